@@ -1,0 +1,20 @@
+# Semporna-TM downlink QoS shaper: build, tests and sign-off
+
+BUILD ?= build
+PYTHON ?= python3
+export BUILD
+
+.PHONY: all ci signoff clean
+
+all: synth pnr
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+# Continuous integration: the function checks, the flow at full size, equivalence and the floorplan check
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*

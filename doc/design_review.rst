@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again later by reading alone.
+Each row gives the failing case that was shown, how serious it was, what changed, and the test or run that covers it.
+Test names are runs of the top-level testbench (``+test=NAME``) unless the row says otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the set full, a waiting-list rotation, an idle-flow enqueue, a calendar release and a configuration request all in one frame, one flow-context bank needed 12 accesses in 10 cycles, the calendar 10 to 12 and the descriptor memory 6 where 2 were planned.
+     - high
+     - Configuration uses the enqueue's slots; calendar and waiting lists are pushed at the head so a link goes out in its owner's write-back; two stacks per class for waiting flows; a worst-frame table for each memory.
+     - ``samebank``: every busy flow in one flow-context bank at full load, one dequeue and one enqueue per 10 cycles
+   * - R2
+     - 64 busy class-1 flows fill the set and a class-7 flow waits for ever; or one session fills the set and all its entries go masked when its AMBR runs out.
+     - high
+     - An eighth of the entries for each class; DWRR only over classes with an unmasked entry; one session holds at most a quarter of a class's entries; masked entries move out when their class has waiting flows.
+     - ``ambr`` (a session over its AMBR while others wait) and ``dwrr`` (one class saturated, another arriving); the same runs at 16 and 96 entries by ``make test-entries``
+   * - R3
+     - Idle, parked or rotating flows keep an old finish time while the class's virtual time moves on, and after about 2**23 units the modulo compare orders them wrongly.
+     - high
+     - A flow leaving the set stores its lag, at most 2**22, and returns at V plus the lag.
+     - an assertion in the eligible set that every live finish time lies within 2**22 of V; ``wfq`` with mixed weights and idle gaps
+   * - R4
+     - With 8-bit refill times a flow idle for 256k+1 units is refilled for one unit and parked, though its debt was repaid long ago.
+     - high
+     - The descriptor word carries its own length; refill times of 16 bits and tokens of 20; a background sweep restamps every context well inside the wrap; field widths derived from the stated rate range.
+     - ``mfbr`` and ``ambr``: idle gaps beyond the timestamp wrap, rate accuracy at the slowest and fastest tested rates
+   * - R5
+     - A flow holds one descriptor and is granted while a new descriptor arrives for it; the append's link write and the retire's free-list push hit one word.
+     - high
+     - The enqueue's flow is compared with the grant at cycle 2, the append counts first, and the dequeue takes the tail and links from the enqueue's registers.
+     - ``appendgrant``: the arrival swept over every cycle of the grant's frame
+   * - R6
+     - After a reset in mid-traffic, gated register banks missed the synchronous clear and kept old valid bits.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted; the reset's minimum length counts the gate's latch.
+     - ``reset``: mid-traffic reset at the minimum length, from a random start state; the four-state simulation after reset
+   * - R7
+     - A bus beat sent just after a bus reset was cleared; ``desc_in_ready`` stayed high for a cycle after reset and a descriptor was lost.
+     - high
+     - The bus has no reset; the handshake outputs are cleared on a clock edge; the integration notes tie the scheduler reset to the packet buffer's.
+     - ``reset`` (reset asserted and released in every cycle around a transfer, an access in the first cycle after release) and ``bus``
+   * - R8
+     - The two west slices' links on M4 used 83% of a 30 um spine before any top logic; the bus alone needs 37 um of M6.
+     - medium
+     - One ``enq_data`` bus shared by all slices, a 40 um spine, and links also on M6 over the slice rows.
+     - the top's global-route congestion map at the first placement
+   * - R9
+     - A 666 x 278 um die gives 26,500 um2 slices at 59%, not 63%.
+     - low
+     - Numbers corrected; the outline is set from the trial synthesis.
+     - the floorplan check's utilization figure
+   * - R10
+     - The kit's SRAM models OR each write into the old word, so the reset sweep cannot clear a word in simulation.
+     - medium
+     - Behavioural models of our own for the three SRAMs.
+     - ``make test-sram``: write a word, clear it, read it back
+   * - R11
+     - 500 flows offered twice their MFBR park once per grant while the calendar released one item every two frames.
+     - medium
+     - At least one flow release in every frame and a second in free slots; the lag is bounded by the number of parked items.
+     - ``mfbr``: many over-rate flows, each flow's delivered rate checked
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A masked entry keeps its finish time while other flows of its class move V on by more than 2**23, so when it is unmasked it looks far ahead or pulls V back.
+     - high
+     - At each grant the finish time of every masked entry of that class that lies behind the new V is raised to V.
+     - the eligible-set assertion of R3, and ``ambr`` with a parked session whose class stays busy
+   * - S2
+     - Two parked flows of one bank come due in one frame while their class is full; each needs a context write for its waiting-list link, and the schedule had one.
+     - high
+     - One flow release per frame with its context write and session read, a second only in free slots; the waiting-list pop has the same; tables recounted.
+     - ``samebank`` and ``mfbr``
+   * - S3
+     - An asynchronously cleared ``desc_in_ready`` or ``desc_out_valid`` changes inside the neighbour's setup window when the reset falls.
+     - high
+     - Both edges of the reset are synchronized; the two port flops are ordinary scan flops cleared on a clock edge, and the logic behind them is reset one cycle later.
+     - ``reset``: the outputs are checked to change only at rising edges of ``sched_clk``
+   * - S4
+     - With ready reaching only a flop, the output stage cannot know whether to hold or advance; the slice links had the same fault with a longer round trip.
+     - high
+     - ``desc_out_ready`` drives the output registers' load enable directly; the slice links are credit based.
+     - ``merge`` with random ``desc_out_ready``; link credit assertions in the RTL
+   * - S5
+     - A class 0 head of one slice hides a class 7 descriptor behind it while another slice's class 5 traffic keeps winning.
+     - medium
+     - Each slice is ranked by the highest class it holds at the top or reports in its rank hint.
+     - ``merge``: class 7 behind class 0 with a slow ``desc_out_ready``

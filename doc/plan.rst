@@ -1,0 +1,157 @@
+Plan
+====
+
+The shaper releases every N3 downlink descriptor of the chip when its session and QoS flow are within their rates and its turn has come.
+It carries 400 Gb/s, which at the smallest frames is 690 M descriptors/s.
+The top steers descriptors by session to six identical slices, and merges their output by DSCP class priority.
+Each slice owns 512 sessions and 1,024 QoS flows and makes one enqueue and one dequeue every 10 cycles of the 1.15 GHz scheduler clock, so six slices give exactly the 690 M/s that line rate needs.
+The port-level behaviour is specified in the interface document; this page explains how the block is built and derives its main sizes.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``shaper_top``
+     - input stage, steering with one skid buffer per slice, the shared ``enq_data`` bus, configuration decoder with the top's registers and counters, the queue of drop notices and replies, the egress merge with one arrival buffer per slice, the output stage, the reset synchronizer and reset pipeline, and the two 576-bit pass-through bus stages on ``bus_clk``
+   * - ``shaper_slice`` (six copies)
+     - ingress, enqueue pipeline, eligible set, DWRR, dequeue loop, calendar, waiting stacks, background sweep, descriptor queues with free list, egress, and eleven SRAMs
+
+A descriptor takes this path: input stage, steering decode, the slice's skid buffer in the top, the shared ``enq_data`` bus (against a credit), the slice's ingress, the enqueue pipeline (which appends it to its flow's queue in the descriptor memory), the eligible set when its flow wins, the dequeue loop (which reads it back and stamps it), the slice's egress buffer, the link back to the top (against a credit), the arrival buffer, the merge and the output stage.
+
+Clocking
+--------
+
+``sched_clk`` (0.8695 ns) enters at the north edge centre and runs along the spine to the six slice clock pins and the top's flops.
+The top's tree is balanced against the slices' insertion delay as their timing views give it.
+Inside a slice the SRAM clock pins are tapped about 30 ps ahead of the flops, which buys hold margin at the SRAM inputs and costs only the registered address paths.
+``bus_clk`` (0.7142 ns) enters at the west edge and runs along the spine to the two bus register columns only.
+The clocks are asynchronous, and no signal crosses between them.
+
+Every context and eligible-set register bank, the DWRR and calendar registers and the configuration registers have a clock gate.
+The gates are held open while the reset is asserted, so that gated banks see their synchronous clear, and in scan shift.
+
+Timing budget at the slow corner (SS, 0.63 V, 100 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sched_clk``
+     - ``bus_clk``
+   * - period
+     - 869.5 ps
+     - 714.2 ps
+   * - setup uncertainty
+     - 25 ps
+     - 20 ps
+   * - OCV, 5% of a path's cell and wire delay
+     - about 35 ps
+     - about 30 ps
+   * - flop clock-to-output and setup
+     - about 80 ps
+     - about 80 ps
+   * - left for logic and wire
+     - about 730 ps
+     - about 585 ps
+
+A pipeline stage therefore holds about 20 to 24 gate levels: a 24-bit compare with a 2:1 select, or a radix-4 minimum, but never a 64-way search.
+
+Reset
+-----
+
+``sched_rst_n`` is taken through a two-flop synchronizer on both edges, so every output changes only on a rising edge of ``sched_clk``.
+The edge that sees the synchronized reset clears ``desc_in_ready`` and ``desc_out_valid``; the rest of the top is reset one cycle later, and three pipeline registers carry the reset to the slices.
+All flops except the two synchronizer stages are scan flops with synchronous reset, because the kit's scan flops have no reset pin.
+After release each slice clears its memories (free list, idle flows and sessions, empty calendar) in about 260 cycles with its enqueue credits withheld.
+
+The minimum reset length of 16 cycles counts 2 synchronizer cycles, 3 cycles of the reset pipeline, 1 cycle for the clock gates' latches, and the clearing edge, with 9 cycles of margin.
+
+Memories
+--------
+
+Each slice has eleven single-port SRAMs, each with a fixed 10-cycle schedule and one named slot per access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Word
+     - Contents
+   * - flow context
+     - 4 x 256x128
+     - 128
+     - queue pointers, finish lag, MFBR bucket, weight, QFI, RQI, class, session, list link
+   * - descriptor queue
+     - 4 x 256x64
+     - 64
+     - buffer handle, length, DSCP, reflective-QoS state, next pointer, next length
+   * - session context
+     - 2 x 256x64
+     - 64
+     - AMBR bucket, rate, burst, last refill, parked, due slot, list link
+   * - calendar
+     - 1 x 256x32
+     - 32
+     - flow list head, session list head, two non-empty flags
+
+Flow context bank is flow index bits 9:8, and session context bank is session bit 8.
+The slice's micro-architecture, with the frame tables, word layouts and forwarding rules, follows.
+
+.. include:: plan_slice.rst
+
+Sizes and units
+---------------
+
+Rates
+   Token buckets count sixteenths of a byte, and time is kept in units of 256 cycles (222.6 ns), so a 16-bit timestamp wraps after 14.6 ms.
+   A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit, which spans 2.53 Mb/s (code 0x01) to beyond 400 Gb/s in steps of one eighth of an octave.
+   Tokens are 20 bits with sign, so a bucket holds up to 32,767 bytes and can carry the debt of one 16,383-byte packet.
+   The background sweep visits every context within about 10,000 cycles, far inside a quarter of the timestamp range (4.4 ms), and restamps those older than a quarter of the range, so elapsed time never aliases.
+
+Finish times
+   The increment of a finish time is length times inverse weight: at most 16,383 x 255 = 4,177,665, just under 2**22, so no scaling is needed.
+   Finish times are 24 bits and compared modulo 2**24, which orders any two values correctly that lie within 2**23 of each other.
+   Every live finish time lies within [V, V + 2**22] of its class's virtual time V, because a flow that leaves the set stores at most 2**22 of lag and because masked entries that fall behind V are raised to it at each grant.
+
+Calendar
+   256 slots of 256 cycles (one time unit each) span 57 us.
+   A parked item's due slot is estimated from its debt and rate so that it never comes back late; an item that is still short on release is parked again, so waits longer than the span cost one re-park per span.
+
+Throughput
+   One enqueue and one dequeue per 10-cycle frame per slice give 115 M/s per slice and 690 M/s for six.
+   The dequeue loop closes in one frame, so one flow can win in back-to-back frames.
+
+Floorplan
+---------
+
+.. note::
+   The outline and utilization figures below are filled in from the trial synthesis and the first placement (see runs/).
+
+The die is about 2.4 wide to 1 tall.
+The slices stand in two rows of three with the south row mirrored about the x axis, so every slice's ports face the 40 um horizontal spine between the rows.
+Plain channels between slices are at most 12 um.
+
+Inside a slice, the eleven macros stand along the outer edge in four facing pairs.
+Each pair shares a logic channel of about 20 um into which both macros' pins face (the kit's SRAMs have every pin on one edge, so one macro of each pair is mirrored).
+The pairs are flow context 0 and 1, descriptor queue 0-1 and 2-3 (stacked), flow context 2 and 3, and session context 0-1 (stacked) with the calendar.
+The flow-context and descriptor pairs stand at the middle of the row, next to the eligible set.
+A logic band of about 33 um runs the full width along the spine edge, with the ports at its centre.
+
+Slices route on M1 to M5 and bring their power out on M5 straps.
+The top routes on M1 to M7 and crosses the slices on M6 and M7.
+M8 and M9 carry the top's power grid, which reaches the slices' M5 straps through via stacks with small M6 and M7 pads.
+The 576 bus wires run on M6 in the spine, and the slice links on M4 along the spine.
+The two bus register columns stand at about a quarter and three quarters of the die width, which splits the bus into three segments: 357 ps in, a full cycle in the middle, and 320 ps out.
+
+Static IR drop is shared out as 0.75% for a slice and 1.75% for the top, out of 2.5% per rail.
+
+Kit update
+----------
+
+The kit update bans the smallest SLVT drive of each function and AND-OR-invert and OR-AND-invert cells of five or more inputs, and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
+We keep the banned cells out of synthesis and repair from the start, keep about 37% whitespace in the slices, and close setup with margin at the slow corner, so the ECO is a re-extraction and a small repair on the routed database.

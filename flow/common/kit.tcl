@@ -1,0 +1,63 @@
+# ASAP7 kit: LEF, Liberty by corner, wire values, cells kept out
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_L
+set vts {L R SL}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef $extra_lefs {
+  read_lef $lef
+}
+
+# Liberty per corner
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  foreach lib [lsearch -all -inline -glob $extra_libs *_$corner.lib] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Cells banned by the coming kit update
+set banned {}
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+  set name [get_name $cell]
+  if {![regexp {^(.+)x(p?[0-9]+(p[0-9]+)?)_ASAP7_75t_SL$} $name -> stem drive]} continue
+  set strength [string map {p .} $drive]
+  if {[string index $strength 0] eq "."} { set strength 0$strength }
+  if {![dict exists $banned $stem] || $strength < [lindex [dict get $banned $stem] 0]} {
+    dict set banned $stem [list $strength $name]
+  }
+}
+set dont_use [lmap {stem entry} $banned { lindex $entry 1 }]
+foreach cell [get_lib_cells {AOI* OAI*}] {
+  set inputs [get_lib_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] >= 5} { lappend dont_use [get_name $cell] }
+}
+lappend dont_use SDF* ICG* DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+set_dont_use [lsort -unique $dont_use]
+
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+  # Clock nets estimated on M5, as the tree is routed there
+  set_wire_rc -clock -layer M5
+}

@@ -1,0 +1,17 @@
+# Stage inputs, outputs and shared steps
+
+set out $::env(PNR_OUT)
+set reports $::env(PNR_REPORTS)
+file mkdir [file dirname $out] $reports
+set_thread_count $::env(PNR_THREADS)
+
+proc save_stage {} {
+  write_db $::out.odb
+  write_def $::out.def
+}
+
+proc read_stage {} {
+  read_db $::env(PNR_IN)
+  read_sdc $::env(PNR_SDC)
+  set_wire_values
+}

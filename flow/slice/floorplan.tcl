@@ -1,0 +1,112 @@
+# shaper_slice floorplan
+
+source flow/slice/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/floorplan_steps.tcl
+
+read_verilog $::env(PNR_NETLIST)
+link_design shaper_slice
+read_sdc $::env(PNR_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macros by wrapper
+set macro_of {}
+foreach inst [macro_instances] {
+  if {[regexp {^(.+)[./]u_macro$} [$inst getName] -> wrapper]} {
+    dict set macro_of $wrapper $inst
+  }
+}
+foreach column $macro_columns {
+  foreach wrapper [lindex $column 1] {
+    if {![dict exists $macro_of $wrapper]} { error "no macro for $wrapper" }
+  }
+}
+
+# Core width from the macro row
+set row_width 0.0
+set pair_count 0
+foreach column $macro_columns {
+  lassign $column orient wrappers
+  set width 0.0
+  foreach wrapper $wrappers {
+    set width [expr {max($width, [[[dict get $macro_of $wrapper] getMaster] getWidth] / double($dbu))}]
+  }
+  set row_width [expr {$row_width + $width}]
+  if {$orient eq "MY"} { incr pair_count }
+}
+set row_width [expr {$row_width + $pair_count * $channel_min + ($pair_count - 1) * $back_gap}]
+set core_width [snap $row_width $site_width]
+
+# Core height from utilization, at least the macros and the logic band
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macro_height 0.0
+foreach column $macro_columns {
+  set height 0.0
+  foreach wrapper [lindex $column 1] {
+    set height [expr {$height + [[[dict get $macro_of $wrapper] getMaster] getHeight] / double($dbu)}]
+  }
+  set macro_height [expr {max($macro_height, $height)}]
+}
+set core_height [snap [expr {max($macro_height + $band_min, ($cell_area + $macro_area) / $utilization / $core_width)}] $row_height]
+set margin [snap $core_margin $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "slice: die %.3f x %.3f, core %.3f x %.3f, cells %.0f um2, macros %.0f um2" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source flow/common/tracks.tcl
+
+# Macro row along the north edge, pins facing each pair's channel
+set spare [expr {$core_width - $row_width}]
+set channel [expr {$channel_min + $spare / $pair_count}]
+set x $margin
+set core_top [expr {$margin + $core_height}]
+foreach column $macro_columns {
+  lassign $column orient wrappers
+  set y $core_top
+  set width 0.0
+  foreach wrapper $wrappers {
+    set inst [dict get $macro_of $wrapper]
+    set master [$inst getMaster]
+    set y [expr {$y - [$master getHeight] / double($dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set width [expr {max($width, [$master getWidth] / double($dbu))}]
+  }
+  set x [expr {$x + $width + ($orient eq "MY" ? $channel : $back_gap)}]
+}
+puts [format "slice: channels %.2f um" $channel]
+
+# Keep-outs and taps
+block_short_rows $macro_halo $short_row
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -row_min_width $short_row \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Signal pins on the spine-facing edge, centred
+set pins [lmap term [$block getBTerms] {
+  if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+  $term getName
+}]
+set pin_from [expr {$die_width / 2 - $pin_span / 2}]
+set pin_to [expr {$die_width / 2 + $pin_span / 2}]
+set_io_pin_constraint -pin_names $pins -region $pin_edge:$pin_from-$pin_to
+place_pins -hor_layers M4 -ver_layers $pin_layers
+
+source flow/common/scan_swap.tcl
+
+save_stage

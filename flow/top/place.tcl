@@ -1,0 +1,19 @@
+# shaper_top placement: timing-driven global placement, repair, legalization
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/report_placed.tcl
+read_stage
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_placed placed
+save_stage
