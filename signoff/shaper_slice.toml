@@ -1,0 +1,49 @@
+# shaper_slice: the hardened slice, placed six times in shaper_top
+include = "signoff/shaper_slice.limits.toml"
+design = "designs/shaper_slice.json"
+
+[files]
+synth = "build/shaper_slice/synth.v"
+def = "build/shaper_slice/final.def"
+gds = "build/shaper_slice/final.gds"
+
+# Reset from the top's last pipeline stage, which stands beside the slice: a fifth of the period (0.1739 ns)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.1739]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Links to the top, registered on both sides: half of the period each (0.43475 ns)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4347]
+output_ns = [0.0, 0.4347]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shaper_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shaper_slice.sdc"]
+
+# SRAMs, simulated by our own models because the kit's ORs each write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low"

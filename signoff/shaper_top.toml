@@ -1,0 +1,76 @@
+# shaper_top: spine, steering, merge and pass-through bus around six hardened slices
+include = "signoff/shaper_top.limits.toml"
+design = "designs/shaper_top.json"
+
+[files]
+synth = "build/shaper_top/synth.v"
+def = "build/shaper_top/final.def"
+gds = "build/shaper_top/final.gds"
+
+# Scan ports, which feed the slices' chains straight: a fifth of the bus period (0.1428 ns)
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.1428]
+output_ns = [0.0, 0.1428]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Every other port, and every port in shift mode: the tightest edge budget above as a floor
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shaper_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shaper_top.sdc"]
+
+# The slice as the layout hardens it
+[[macro]]
+name = "shaper_slice"
+lef = "build/shaper_slice/views/shaper_slice.lef"
+gds = "build/shaper_slice/views/shaper_slice.gds"
+lib = { slow = "build/shaper_slice/views/shaper_slice_SS.lib", typical = "build/shaper_slice/views/shaper_slice_TT.lib", fast = "build/shaper_slice/views/shaper_slice_FF.lib" }
+
+# SRAMs inside the slices, simulated by our own models because the kit's ORs each write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["sched_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pin; both edges pass the two-flop synchronizer before any other flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["sched_rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops are on no chain, so shifting leaves the reset path as in function"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 1.2
+macro_mw.fakeram7_256x32 = 0.7
