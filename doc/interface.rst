@@ -330,7 +330,8 @@ Token buckets
    A rate code of 8 bits gives exponent ``e`` = code bits 7:3 and mantissa ``m`` = code bits 2:0.
    Code 0 means no limit.
    Any other code adds ``((8 + m) * 2**e) / 8`` tokens per time unit, with the fraction of a token dropped at each refill.
-   So code 0x08 is 2.25 Mb/s (one sixteenth of a byte per 222.6 ns), and each step of the mantissa adds one eighth.
+   So code 0x01, the slowest, adds 1.125 tokens per unit (2.53 Mb/s), code 0x08 adds 2 tokens per unit (4.49 Mb/s), and code 0x88 (``e`` = 17) adds 131,072 tokens per unit (294 Gb/s).
+   Each step of the mantissa adds one eighth, and each step of the exponent doubles the rate.
    Codes with ``e`` of 21 and above are above 400 Gb/s and behave as no limit.
    A packet may be sent whenever the bucket is not negative, so a bucket goes negative by at most one packet, and that debt is repaid before the flow or session is eligible again.
    The long-term rate is therefore exact, to within the dropped fractions.
@@ -576,4 +577,4 @@ All its ports are on its spine-facing edge and are registered on both sides of t
 The links are credit based, so neither side needs the other's ready in the same cycle.
 The top starts with no enqueue credits; the slice returns four ``enq_ready`` pulses once its reset sweep is done, and one more for each ingress slot it frees.
 The slice starts with four dequeue credits, one for each entry of the top's arrival buffer, and gets one back on ``deq_ready`` for each entry that the merge sends on.
-The rank hint in ``deq_data`` bits 50:48 is the highest class among the descriptors in the slice's egress buffer behind this one and the classes in which the slice has an eligible flow; the top clears these bits before ``desc_out``.
+The rank hint in ``deq_data`` bits 50:48 is the highest class among the descriptors in the slice's egress buffer behind this one and the classes in which the slice has an eligible flow; the top clears bits 50:48 of every descriptor from a slice before ``desc_out``. No slice table uses data bits 50:48, so a slice reply can carry the hint too.

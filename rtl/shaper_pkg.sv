@@ -1,4 +1,8 @@
 // Shared sizes and descriptor layout
+`ifndef SHAPER_ELIGIBLE_ENTRIES
+`define SHAPER_ELIGIBLE_ENTRIES 64
+`endif
+
 package shaper_pkg;
 
   // Block shape
@@ -84,5 +88,174 @@ package shaper_pkg;
   localparam logic [1:0] STATUS_BAD_TARGET = 2'd1;
   localparam logic [1:0] STATUS_BAD_ADDRESS = 2'd2;
   localparam logic [1:0] STATUS_BUSY = 2'd3;
+
+  // Top buffer depths
+  // A slice takes one descriptor in 10 cycles and the enqueue bus reaches a
+  // waiting slice within 6, so two places per slice stall the input only when
+  // a slice is offered more than one descriptor in 10 cycles.
+  localparam int INPUT_FIFO_DEPTH = 4;
+  localparam int SKID_DEPTH = 2;
+  localparam int TOP_QUEUE_DEPTH = 4;
+  localparam int ARRIVAL_DEPTH = DEQ_CREDITS;
+
+  // Top queue requests
+  localparam logic [1:0] TOP_OP_DROP_SESSION = 2'd0;
+  localparam logic [1:0] TOP_OP_DROP_KIND = 2'd1;
+  localparam logic [1:0] TOP_OP_BAD_TARGET = 2'd2;
+  localparam logic [1:0] TOP_OP_REGISTERS = 2'd3;
+
+  // Top configuration tables
+  localparam logic [2:0] TOP_TABLE_REGISTERS = 3'd0;
+  localparam logic [2:0] TOP_TABLE_COUNTERS = 3'd1;
+  localparam int TOP_COUNTERS = 5;
+  localparam logic [63:0] BLOCK_ID = 64'h0000_0000_5348_5052;
+
+  // Merge rank of a held reply
+  localparam logic [2:0] REPLY_RANK = 3'd7;
+
+  // Eligible set size: a multiple of 8 from 16 to 96
+  localparam int ELIGIBLE_ENTRIES = `SHAPER_ELIGIBLE_ENTRIES;
+
+  // Flow context word; bits 35:0 match table 0
+  localparam int FC_WEIGHT_LSB = 0;
+  localparam int FC_RATE_LSB = 8;
+  localparam int FC_QFI_LSB = 16;
+  localparam int FC_RQI_BIT = 22;
+  localparam int FC_CLASS_LSB = 23;
+  localparam int FC_SESSION_LSB = 26;
+  localparam int FC_ENABLE_BIT = 35;
+  localparam int FC_BACKLOG_BIT = 36;
+  localparam int FC_HEAD_LSB = 37;
+  localparam int FC_TAIL_LSB = 47;
+  localparam int FC_HEAD_LEN_LSB = 57;
+  localparam int FC_TOKENS_LSB = 71;
+  localparam int FC_LAST_LSB = 91;
+  localparam int FC_LINK_LSB = 107;
+  localparam int FC_LINK_VALID_BIT = 117;
+
+  // Session context word; bits 11:0 match table 1
+  localparam int SC_RATE_LSB = 0;
+  localparam int SC_BURST_LSB = 8;
+  localparam int SC_TOKENS_LSB = 12;
+  localparam int SC_LAST_LSB = 32;
+  localparam int SC_DUE_LSB = 46;
+  localparam int SC_LINK_LSB = 54;
+  localparam int SC_LINK_VALID_BIT = 63;
+
+  // Descriptor queue word
+  localparam int DQ_HANDLE_LSB = 0;
+  localparam int DQ_DSCP_LSB = 18;
+  localparam int DQ_RQOS_LSB = 24;
+  localparam int DQ_SESSION_LSB = 26;
+  localparam int DQ_NEXT_LSB = 38;
+  localparam int DQ_NEXT_LEN_LSB = 48;
+
+  // Calendar word
+  localparam int CAL_FLOW_LSB = 0;
+  localparam int CAL_FLOW_VALID_BIT = 10;
+  localparam int CAL_SESSION_LSB = 11;
+  localparam int CAL_SESSION_VALID_BIT = 20;
+
+  // Token buckets, in sixteenths of a byte
+  localparam int FLOW_LAST_W = 16;
+  localparam int SESSION_LAST_W = 14;
+  localparam logic [19:0] FLOW_BUCKET_MAX = 20'd524272;
+  localparam int SWEEP_REFILL_UNITS = 1024;
+
+  // Calendar
+  localparam int PARK_MIN_UNITS = 2;
+  localparam int PARK_MAX_AHEAD = 254;
+
+  // Memory frame slots: the cycle of the frame in which each access is on the macro
+  localparam int FC_REL_WRITE = 0;
+  localparam int FC_DEQ_WRITE = 1;
+  localparam int FC_ENQ_READ = 2;
+  localparam int FC_DEQ_READ = 3;
+  localparam int FC_AUX_WRITE = 4;
+  localparam int FC_REL_READ = 5;
+  localparam int FC_BKG_WRITE = 6;
+  localparam int FC_BKG_READ = 7;
+  localparam int FC_AUX_READ = 8;
+  localparam int FC_ENQ_WRITE = 9;
+
+  localparam int SC_BKG_READ = 0;
+  localparam int SC_DEQ_WRITE = 1;
+  localparam int SC_ENQ_READ = 2;
+  localparam int SC_DEQ_READ = 3;
+  localparam int SC_SREL_READ = 4;
+  localparam int SC_BKG_WRITE = 5;
+  localparam int SC_ENQ_WRITE = 7;
+  localparam int SC_SREL_WRITE = 9;
+
+  localparam int DQ_FREE_POP_READ = 4;
+  localparam int DQ_DEQ_READ = 5;
+  localparam int DQ_ENQ_TAIL_READ = 6;
+  localparam int DQ_FREE_PUSH_WRITE = 7;
+  localparam int DQ_ENQ_WRITE = 8;
+  localparam int DQ_ENQ_TAIL_WRITE = 9;
+
+  localparam int CAL_ENQ_WRITE = 0;
+  localparam int CAL_DEQ_WRITE = 1;
+  localparam int CAL_DRAIN_READ = 2;
+  localparam int CAL_BKG_READ = 4;
+  localparam int CAL_BKG_WRITE = 6;
+  localparam int CAL_ENQ_READ = 7;
+  localparam int CAL_DRAIN_WRITE = 8;
+  localparam int CAL_DEQ_READ = 9;
+
+  // Rate code: no limit for code 0 and for exponents of 21 and above
+  function automatic logic rate_limited(input logic [7:0] code);
+    return (code != 8'd0) && (code[7:3] < 5'd21);
+  endfunction
+
+  // Session bucket size from the burst code
+  function automatic logic [19:0] session_bucket_max(input logic [3:0] burst);
+    logic [19:0] size;
+    case (burst)
+      4'd0: size = 20'd16384;
+      4'd1: size = 20'd32768;
+      4'd2: size = 20'd65536;
+      4'd3: size = 20'd131072;
+      4'd4: size = 20'd262144;
+      default: size = 20'd524272;
+    endcase
+    return size;
+  endfunction
+
+  // Length field to bytes: 0 stands for 16,384
+  function automatic logic [14:0] length_bytes(input logic [13:0] length);
+    return (length == 14'd0) ? 15'd16384 : {1'b0, length};
+  endfunction
+
+  // Time units until a debt is repaid, in two steps: the debt times 8 / (8 + m), taken in
+  // 32nds and rounded up, then divided by 2**e and rounded up to whole units. The estimate
+  // is never short and at most 6% long; it saturates at 255 units.
+  function automatic logic [25:0] wait_scaled(input logic [19:0] debt, input logic [2:0] mantissa);
+    logic [5:0] factor;
+    case (mantissa)
+      3'd0: factor = 6'd32;
+      3'd1: factor = 6'd29;
+      3'd2: factor = 6'd26;
+      3'd3: factor = 6'd24;
+      3'd4: factor = 6'd22;
+      3'd5: factor = 6'd20;
+      3'd6: factor = 6'd19;
+      default: factor = 6'd18;
+    endcase
+    return {6'd0, debt} * {20'd0, factor};
+  endfunction
+
+  function automatic logic [7:0] wait_units(input logic [25:0] scaled, input logic [4:0] exponent);
+    logic [5:0]  shift;
+    logic [25:0] whole;
+    logic [25:0] rest;
+    shift = {1'b0, exponent} + 6'd5;
+    whole = scaled >> shift;
+    rest = scaled & ~(26'h3FFFFFF << shift);
+    if (whole > 26'd254) begin
+      return 8'd255;
+    end
+    return whole[7:0] + {7'd0, rest != 26'd0};
+  endfunction
 
 endpackage
