@@ -1,6 +1,6 @@
 // Shared sizes and descriptor layout
 `ifndef SHAPER_ELIGIBLE_ENTRIES
-`define SHAPER_ELIGIBLE_ENTRIES 64
+`define SHAPER_ELIGIBLE_ENTRIES 16
 `endif
 
 package shaper_pkg;

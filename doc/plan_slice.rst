@@ -1,0 +1,400 @@
+Slice micro-architecture
+========================
+
+A slice works in frames of 10 cycles of ``sched_clk``.
+In every frame it takes one descriptor or configuration request from its ingress buffer, makes one grant, releases up to two parked flows and one parked session from the calendar, pops one waiting flow or moves one masked entry out, and sweeps one flow and one session context.
+Each of the eleven macros has a fixed schedule in the frame, with one named slot for every access and no arbitration.
+A unit puts its request on the memory's port in the cycle before its slot; the requests are merged and registered in front of the macros, and the read data is captured in the cycle after the slot, the only cycle in which the macro holds it.
+
+The frame counter is a one-hot phase register, and every unit starts its work on a fixed phase.
+Below, cycle *n* of a frame is written c\ *n*; a unit that runs past c9 continues into the next frame (c10 is c0 of the next frame).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Work
+   * - ``slice_frame``
+     - phase of the frame, time unit counter
+   * - ``slice_init``
+     - reset sweep of the flow, session and calendar memories (256 cycles, all banks at once)
+   * - ``slice_ingress``
+     - port register, buffer of four, credit return
+   * - ``slice_enqueue``
+     - enqueue pipeline and configuration requests
+   * - ``slice_eligible``
+     - eligible set, two-stage minimum tree, V per class, parked sessions
+   * - ``slice_dwrr``
+     - class choice, quantum and deficit per class
+   * - ``slice_dequeue``
+     - the dequeue loop
+   * - ``slice_calendar``
+     - drain of the calendar and session release
+   * - ``slice_release``
+     - release of a flow from the calendar or from a waiting stack (two instances, ``u_release`` and ``u_aux``)
+   * - ``slice_waiting``
+     - two stacks of waiting flows per class
+   * - ``slice_background``
+     - sweep of old contexts, move-out of masked entries
+   * - ``slice_descq``
+     - free descriptor slots
+   * - ``slice_egress``
+     - egress buffer, credits, rank hint
+   * - ``slice_counters``
+     - class table and counters (tables 2 and 3)
+   * - ``slice_context_copy``
+     - held copy of a memory word, kept current by watching the port's writes
+   * - ``slice_refill``
+     - bucket refill and debit in two stages
+
+Units and widths
+----------------
+
+Time is counted in units of 256 cycles (222.6 ns at 1.15 GHz), and the calendar has one slot per unit, so ``SLOT_CYCLES`` is 256 and the calendar spans 65,536 cycles (57 us).
+Tokens are sixteenths of a byte.
+A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit.
+The slowest code (0x01, 1.125 tokens per unit) is 2.53 Mb/s, code 0x08 is 4.49 Mb/s, and the fastest limited code (``e`` = 20, ``m`` = 7, 1,966,080 tokens per unit) is 4.4 Tb/s; codes with ``e`` of 21 and above, and code 0, are not limited.
+
+The fields are sized from these ranges as follows.
+
+* Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
+* Refill stamp: the sweep visits every flow at least once in 2,048 frames (80 units) and every session in 1,024 frames, and refills any context whose stamp is 1,024 units old or more. A stamp is therefore never more than about 1,100 units old, far inside the 16-bit flow stamp (65,536 units) and the 14-bit session stamp (16,384 units).
+* Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
+* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. A masked flow that is moved out may lose up to one packet of credit.
+
+Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:0
+     - configuration as in table 0 (inverse weight, MFBR rate, QFI, RQI, class, session, enable)
+   * - 36
+     - backlogged
+   * - 46:37
+     - head descriptor
+   * - 56:47
+     - tail descriptor
+   * - 70:57
+     - head length (length field, 0 for 16,384)
+   * - 90:71
+     - MFBR tokens, signed
+   * - 106:91
+     - last refill, time units
+   * - 116:107
+     - link in a calendar list or waiting stack
+   * - 117
+     - link valid
+   * - 127:118
+     - spare
+
+Session context (256x64, bank = session bit 8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - AMBR rate and burst code as in table 1
+   * - 31:12
+     - AMBR tokens, signed
+   * - 45:32
+     - last refill, time units modulo 2**14
+   * - 53:46
+     - due slot while parked
+   * - 62:54
+     - link in a calendar list
+   * - 63
+     - link valid
+
+Whether a session is parked is held in a 512-bit register beside the eligible set, so that an entry is inserted with the right mask in one cycle and no release or pop needs a session read.
+
+Descriptor (256x64, bank = descriptor bits 9:8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - buffer handle
+   * - 23:18
+     - DSCP
+   * - 25:24
+     - reflective-QoS state
+   * - 37:26
+     - session field as received (12 bits)
+   * - 47:38
+     - next descriptor; also the link of the free stack
+   * - 61:48
+     - length of the next descriptor
+   * - 63:62
+     - spare
+
+The head's own length is kept in the flow context, which leaves room for the received session.
+Slots are handed out first from a count of never-used slots and then from the free stack, so the descriptor memory needs no reset sweep.
+
+Calendar (256x32, one word per slot): flow list head (9:0), its valid bit (10), session list head (19:11), its valid bit (20), spare (31:21).
+
+Dequeue loop
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work as built
+   * - c0
+     - DWRR chooses the class from the present classes and the deficits
+   * - c1
+     - class mux of the chosen class's entries, minimum of each group of four
+   * - c2
+     - minimum over the groups, grant registered, V of the class set to its F, context read addresses, grant compared with the enqueue's flow
+   * - c3
+     - flow and session context reads; entries of the class behind the new V raised to it
+   * - c4
+     - contexts captured; head descriptor address
+   * - c5
+     - descriptor read; refill stage 1 for both buckets; deficit debited by the head's length; park estimate stage 1
+   * - c6
+     - descriptor captured; refill stage 2 (cap and debit); free-list push of the head; park estimate stage 2
+   * - c7
+     - retire, flow short and session short decided; next length x inverse weight, stage 1; park estimate stage 3
+   * - c8
+     - multiply stage 2 and F + product; entry rewritten, handed to the waiting stacks, or freed; due slot; calendar read requested; descriptor to the egress buffer
+   * - c9
+     - calendar read; the session's entries masked if it parks
+   * - c10 (c0)
+     - calendar word captured; flow, session and calendar write-backs requested
+   * - c11 (c1)
+     - the three writes
+
+The loop closes in 10 cycles: the entry written at the end of c8 is seen by DWRR in the next c0, so one flow can win every frame.
+The next grant reads the contexts in its c3, after the write-back in c1, so back-to-back grants of one flow or session see each other's writes.
+
+Loop budget: the longest stages are c1 (an 8:1 class mux and a four-way modulo compare of 24-bit finish times, about 20 gate levels), c2 (three-way compare and the port address, about 20), c8 (the due slot from the registered wait estimate, about 20) and the bucket stage 2 in c6 (shift, saturate, cap and debit, about 20).
+The park estimate runs from the context words in parallel with the refill: a bucket grows along a line from its stamp, so the debt is repaid at the stamp plus (debit + 2 - tokens) over the rate, or, for a session bucket that is capped now, at now plus (debit + 1 - size) over the rate.
+
+Frame schedules
+---------------
+
+Each memory has one access per cycle at most; the tables give the slot of each access in the frame and the unit that makes it.
+
+.. list-table:: Flow context (all four banks share the schedule)
+   :header-rows: 1
+
+   * - Slot
+     - Access
+   * - 0
+     - flow release: write (of the previous frame's release)
+   * - 1
+     - dequeue: write (previous frame's grant)
+   * - 2
+     - enqueue or configuration: read
+   * - 3
+     - dequeue: read
+   * - 4
+     - pop or second release: write (previous frame)
+   * - 5
+     - flow release: read
+   * - 6
+     - background: write (previous frame)
+   * - 7
+     - background: read
+   * - 8
+     - pop or second release: read
+   * - 9
+     - enqueue or configuration: write
+
+.. list-table:: Session context
+   :header-rows: 1
+
+   * - Slot
+     - Access
+   * - 0
+     - background: read (sweep, or the due slot for a move-out)
+   * - 1
+     - dequeue: write
+   * - 2
+     - configuration: read
+   * - 3
+     - dequeue: read
+   * - 4
+     - session release: read
+   * - 5
+     - background: write
+   * - 7
+     - configuration: write
+   * - 9
+     - session release: write
+
+.. list-table:: Descriptor queue
+   :header-rows: 1
+
+   * - Slot
+     - Access
+   * - 4
+     - free stack pop: read of the next free slot
+   * - 5
+     - dequeue: head descriptor read
+   * - 6
+     - enqueue: tail descriptor read
+   * - 7
+     - free stack push: write of the freed head
+   * - 8
+     - enqueue: new descriptor write
+   * - 9
+     - enqueue: tail link write
+
+.. list-table:: Calendar
+   :header-rows: 1
+
+   * - Slot
+     - Access
+   * - 0
+     - enqueue park: write
+   * - 1
+     - dequeue park: write
+   * - 2
+     - drain: load of the next slot
+   * - 4
+     - background move-out: read
+   * - 6
+     - background move-out: write
+   * - 7
+     - enqueue park: read
+   * - 8
+     - drain: write-back of the finished slot with the items it keeps
+   * - 9
+     - dequeue park: read
+
+.. list-table:: Worst frame
+   :header-rows: 1
+
+   * - Memory
+     - Accesses
+     - Free slots
+   * - flow context
+     - 10
+     - none
+   * - session context
+     - 8
+     - 6, 8
+   * - descriptor queue
+     - 6
+     - 0 to 3
+   * - calendar
+     - 8
+     - 3, 5
+
+In the worst frame every busy flow sits in one flow-context bank and every access above is made.
+A release is one flow per frame with its own read and write, and the read and write of the pop slot serve a second release in any frame without a pop, so the drain takes up to two flows and one session a frame against at most one new park per grant.
+A flow that is released and still in debt is kept in the slot being drained and written back with it, so it costs no calendar access; a session that is still in debt is kept the same way.
+This is also how a wait longer than the calendar is served, one turn at a time.
+
+The eligible set and the waiting stacks change in fixed cycles too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Eligible set
+     - Waiting stacks
+   * - c1
+     - query for the pop's insert; session unmasked (session release)
+     -
+   * - c2
+     - insert (pop or second release)
+     - push (pop or second release)
+   * - c3
+     - raise of the granted class to V
+     -
+   * - c5
+     - query for the enqueue's insert
+     - stacks swap where the pop side is empty
+   * - c6
+     - insert (enqueue); masked entry taken by the background
+     - push (enqueue)
+   * - c7
+     -
+     - pop chosen
+   * - c8
+     - granted entry rewritten or freed; query for the release's insert
+     - push (rotation by the dequeue)
+   * - c9
+     - insert (release); session masked (dequeue park)
+     - push (release); next flow of the popped stack
+
+An insert is checked one cycle ahead (a free slot and the session's share of the class, at most a quarter of the class's entries and at least one); nothing that happens in the query's cycle can take that room away.
+
+Words that two units touch
+--------------------------
+
+A unit that reads a context word keeps a copy of it until its write-back, and the copy takes every write that lands on the same word meanwhile, including one in the cycle of the read data.
+The write-back is that copy with only the unit's own fields replaced, so the word in memory is always the latest one.
+Which fields a unit owns follows from where the flow is: the dequeue loop owns a flow in the set, the releases own flows in the calendar, the pop owns a waiting flow, the move-out owns a masked entry, and the enqueue owns a flow that is idle.
+For the buckets, a refill alone can be dropped in favour of a newer word, since refilling is idempotent given the stamp; the dequeue's debit is kept unless a configuration write (which refills to full) landed in between, which then counts as the later request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units and word
+     - Overlap
+     - Resolution
+   * - enqueue and dequeue of one flow in the same frame
+     - enqueue reads in c2 and writes in c9; dequeue reads in c3 and writes in c11
+     - the enqueue's flow is compared with the grant in c2 and the append counts first; the dequeue takes the new tail from its copy, and a one-descriptor flow takes the new head and its length from the enqueue's registers and stays backlogged; the enqueue then leaves the tail link alone, because that descriptor is freed
+   * - enqueue and dequeue, frames n and n + 1
+     - none
+     - the dequeue's write in c11 lands before the next enqueue's read in c12
+   * - enqueue and release, pop or move-out of one flow
+     - windows overlap by up to six cycles
+     - the later writer takes the earlier's word; the enqueue owns head, tail and length, the list units own the link
+   * - background sweep and any other unit
+     - sweep reads in c7 and writes in c16
+     - the sweep drops its write when another write landed on the word; others take the sweep's word
+   * - configuration write and dequeue
+     - configuration writes flow in c9 and session in c7, inside the dequeue's window
+     - the dequeue keeps the configuration's bucket and fields and writes only its queue and list fields
+   * - session release and dequeue or configuration
+     - release reads in c4 and writes in c9
+     - a released session is not granted until it is unmasked in c11; the release's refill gives way to a newer word
+   * - enqueue and dequeue parks into one calendar word
+     - enqueue reads in c7 and writes in c10; dequeue reads in c9 and writes in c11
+     - the dequeue's copy takes the enqueue's write in the cycle of its read data
+   * - background move-out and the parks
+     - move-out reads in c14 and writes in c16
+     - the same rule; the windows do not overlap in practice
+   * - drain and the parks
+     - none
+     - a park lands at least two units after real time and at most 254 after the drain, while the drain never passes real time, so no park touches the slot loaded or the slot written back
+   * - tail link and free-list push of one descriptor
+     - c9 and c7
+     - the tail link is suppressed when the tail is the granted head (see the first row)
+   * - free-list pop and push
+     - pop reads in c4 and updates the stack in c5; push computes its link in c6
+     - the push always links to the stack after the pop
+   * - entry insert and mask of one session
+     - mask in c9, unmask in c1, inserts in c2, c6 and c9
+     - an insert takes a park or release of its own session in the same cycle into its mask bit
+
+Parked sessions and masked entries
+----------------------------------
+
+When the dequeue drives a session's AMBR bucket negative, the session is parked at its due slot together with the granted flow (at the later of the two due slots when the flow is short too), and every entry of the session is masked by a match on all entries.
+A flow whose session is parked is inserted masked.
+At each grant every entry of the granted class that lies behind the new V is raised to it, masked or not, so a masked entry's finish time never leaves the window while its session waits.
+When its session is released, the entry is unmasked and competes at once.
+While a class has waiting flows, the background moves one masked entry of that class to its session's due slot every other frame.
+
+Review cases
+------------
+
+Masked entries going stale are fixed by the raise in c3 of every grant, and an assertion checks that every valid entry lies within [V, V + 2**22] of its class outside that cycle.
+The memory schedule was recounted above: the flow context has exactly ten accesses in the worst frame, the session context eight, the calendar eight; releases need no session read because the parked state is in registers, and a second release uses the pop's slots only in a frame without a pop.

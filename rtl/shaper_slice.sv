@@ -1,0 +1,987 @@
+// One slice of the shaper: 512 sessions, 1,024 QoS flows and 1,024 queued descriptors,
+// one enqueue and one dequeue every frame of 10 cycles. Each memory has a fixed schedule
+// in the frame with one slot per access; every unit presents its request in the cycle
+// before its slot, the requests are merged here and registered in front of the macros.
+// A unit that holds a context word watches the writes on its memory's port, so it always
+// writes back the latest word with only its own fields changed.
+module shaper_slice #(
+  parameter int ELIGIBLE_ENTRIES = shaper_pkg::ELIGIBLE_ENTRIES
+) (
+  input  logic         sched_clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out,
+  input  logic         enq_valid,
+  input  logic [127:0] enq_data,
+  output logic         enq_ready,
+  output logic         deq_valid,
+  output logic [127:0] deq_data,
+  input  logic         deq_ready
+);
+
+  import shaper_pkg::*;
+
+  logic clk;
+  assign clk = sched_clk;
+
+  // Scan chains are stitched in the layout
+  logic [5:0] scan_in_unused;
+
+  assign scan_in_unused = scan_in;
+  assign scan_out = 6'd0;
+
+  // ---------------------------------------------------------------------------
+  // Frame, reset sweep
+
+  logic [9:0]  phase;
+  logic [15:0] now_unit;
+  logic        sweeping;
+  logic [7:0]  sweep_address;
+  logic        ready;
+  logic        sweep_finished;
+
+  slice_frame u_frame (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .phase    (phase),
+    .now_unit (now_unit)
+  );
+
+  slice_init u_init (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .sweeping (sweeping),
+    .address  (sweep_address),
+    .done     (ready),
+    .finished (sweep_finished)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory ports: requests, snoop view and read data
+
+  // Flow context
+  logic         deq_fc_request, enq_fc_request, rel_fc_request, aux_fc_request, bkg_fc_request;
+  logic         deq_fc_write, enq_fc_write, rel_fc_write, aux_fc_write, bkg_fc_write;
+  logic [9:0]   deq_fc_index, enq_fc_index, rel_fc_index, aux_fc_index, bkg_fc_index;
+  logic [127:0] deq_fc_data, enq_fc_data, rel_fc_data, aux_fc_data, bkg_fc_data;
+  logic         enq_fc_config;
+
+  logic         fc_port_valid;
+  logic         fc_port_write;
+  logic [9:0]   fc_port_index;
+  logic [127:0] fc_port_data;
+  logic         fc_port_config;
+  logic [3:0]   fc_port_select;
+  logic [1:0]   fc_read_bank;
+  logic [127:0] fc_bank_data [4];
+  logic [127:0] fc_read_data;
+  logic         fc_snoop;
+
+  // Session context
+  logic         deq_sc_request, enq_sc_request, srel_sc_request, bkg_sc_request;
+  logic         deq_sc_write, enq_sc_write, srel_sc_write, bkg_sc_write;
+  logic [8:0]   deq_sc_index, enq_sc_index, srel_sc_index, bkg_sc_index;
+  logic [63:0]  deq_sc_data, enq_sc_data, srel_sc_data, bkg_sc_data;
+
+  logic         sc_port_valid;
+  logic         sc_port_write;
+  logic [8:0]   sc_port_index;
+  logic [63:0]  sc_port_data;
+  logic         sc_port_config;
+  logic [1:0]   sc_port_select;
+  logic         sc_read_bank;
+  logic [63:0]  sc_bank_data [2];
+  logic [63:0]  sc_read_data;
+  logic         sc_snoop;
+
+  // Descriptor queue
+  logic         deq_dq_request, enq_dq_request, free_dq_request;
+  logic         enq_dq_write, free_dq_write;
+  logic [9:0]   deq_dq_index, enq_dq_index, free_dq_index;
+  logic [63:0]  enq_dq_data, free_dq_data;
+
+  logic         dq_port_write;
+  logic [9:0]   dq_port_index;
+  logic [63:0]  dq_port_data;
+  logic [3:0]   dq_port_select;
+  logic [1:0]   dq_read_bank;
+  logic [63:0]  dq_bank_data [4];
+  logic [63:0]  dq_read_data;
+
+  // Calendar
+  logic         deq_cal_request, enq_cal_request, drain_cal_request, bkg_cal_request;
+  logic         deq_cal_write, enq_cal_write, drain_cal_write, bkg_cal_write;
+  logic [7:0]   deq_cal_index, enq_cal_index, drain_cal_index, bkg_cal_index;
+  logic [31:0]  deq_cal_data, enq_cal_data, drain_cal_data, bkg_cal_data;
+
+  logic         cal_port_valid;
+  logic         cal_port_write;
+  logic [7:0]   cal_port_index;
+  logic [31:0]  cal_port_data;
+  logic [31:0]  cal_read_data;
+  logic         cal_snoop;
+
+  // Idle words written by the reset sweep
+  logic [127:0] flow_idle_word;
+  logic [63:0]  session_idle_word;
+
+  always_comb begin
+    flow_idle_word = 128'd0;
+    flow_idle_word[FC_TOKENS_LSB +: 20] = FLOW_BUCKET_MAX;
+    session_idle_word = 64'd0;
+    session_idle_word[SC_TOKENS_LSB +: 20] = session_bucket_max(4'd0);
+  end
+
+  // Port registers: the schedule gives each cycle to at most one request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fc_port_valid <= 1'b0;
+      fc_port_write <= 1'b0;
+      fc_port_index <= 10'd0;
+      fc_port_data <= 128'd0;
+      fc_port_config <= 1'b0;
+      fc_port_select <= 4'd0;
+      sc_port_valid <= 1'b0;
+      sc_port_write <= 1'b0;
+      sc_port_index <= 9'd0;
+      sc_port_data <= 64'd0;
+      sc_port_config <= 1'b0;
+      sc_port_select <= 2'd0;
+      dq_port_write <= 1'b0;
+      dq_port_index <= 10'd0;
+      dq_port_data <= 64'd0;
+      dq_port_select <= 4'd0;
+      cal_port_valid <= 1'b0;
+      cal_port_write <= 1'b0;
+      cal_port_index <= 8'd0;
+      cal_port_data <= 32'd0;
+    end else if (sweeping) begin
+      fc_port_valid <= 1'b1;
+      fc_port_write <= 1'b1;
+      fc_port_index <= {2'd0, sweep_address};
+      fc_port_data <= flow_idle_word;
+      fc_port_config <= 1'b0;
+      fc_port_select <= 4'hF;
+      sc_port_valid <= 1'b1;
+      sc_port_write <= 1'b1;
+      sc_port_index <= {1'b0, sweep_address};
+      sc_port_data <= session_idle_word;
+      sc_port_config <= 1'b0;
+      sc_port_select <= 2'h3;
+      dq_port_write <= 1'b0;
+      dq_port_index <= 10'd0;
+      dq_port_data <= 64'd0;
+      dq_port_select <= 4'd0;
+      cal_port_valid <= 1'b1;
+      cal_port_write <= 1'b1;
+      cal_port_index <= sweep_address;
+      cal_port_data <= 32'd0;
+    end else begin
+      fc_port_valid <= deq_fc_request || enq_fc_request || rel_fc_request || aux_fc_request || bkg_fc_request;
+      fc_port_write <= (deq_fc_request && deq_fc_write) || (enq_fc_request && enq_fc_write)
+                       || (rel_fc_request && rel_fc_write) || (aux_fc_request && aux_fc_write)
+                       || (bkg_fc_request && bkg_fc_write);
+      fc_port_index <= ({10{deq_fc_request}} & deq_fc_index) | ({10{enq_fc_request}} & enq_fc_index)
+                       | ({10{rel_fc_request}} & rel_fc_index) | ({10{aux_fc_request}} & aux_fc_index)
+                       | ({10{bkg_fc_request}} & bkg_fc_index);
+      fc_port_data <= ({128{deq_fc_request}} & deq_fc_data) | ({128{enq_fc_request}} & enq_fc_data)
+                      | ({128{rel_fc_request}} & rel_fc_data) | ({128{aux_fc_request}} & aux_fc_data)
+                      | ({128{bkg_fc_request}} & bkg_fc_data);
+      fc_port_config <= enq_fc_request && enq_fc_config;
+      for (int bank = 0; bank < 4; bank++) begin
+        fc_port_select[bank] <= (deq_fc_request && deq_fc_index[9:8] == 2'(bank))
+                                || (enq_fc_request && enq_fc_index[9:8] == 2'(bank))
+                                || (rel_fc_request && rel_fc_index[9:8] == 2'(bank))
+                                || (aux_fc_request && aux_fc_index[9:8] == 2'(bank))
+                                || (bkg_fc_request && bkg_fc_index[9:8] == 2'(bank));
+      end
+
+      sc_port_valid <= deq_sc_request || enq_sc_request || srel_sc_request || bkg_sc_request;
+      sc_port_write <= (deq_sc_request && deq_sc_write) || (enq_sc_request && enq_sc_write)
+                       || (srel_sc_request && srel_sc_write) || (bkg_sc_request && bkg_sc_write);
+      sc_port_index <= ({9{deq_sc_request}} & deq_sc_index) | ({9{enq_sc_request}} & enq_sc_index)
+                       | ({9{srel_sc_request}} & srel_sc_index) | ({9{bkg_sc_request}} & bkg_sc_index);
+      sc_port_data <= ({64{deq_sc_request}} & deq_sc_data) | ({64{enq_sc_request}} & enq_sc_data)
+                      | ({64{srel_sc_request}} & srel_sc_data) | ({64{bkg_sc_request}} & bkg_sc_data);
+      sc_port_config <= enq_sc_request && enq_sc_write;
+      for (int bank = 0; bank < 2; bank++) begin
+        sc_port_select[bank] <= (deq_sc_request && deq_sc_index[8] == 1'(bank))
+                                || (enq_sc_request && enq_sc_index[8] == 1'(bank))
+                                || (srel_sc_request && srel_sc_index[8] == 1'(bank))
+                                || (bkg_sc_request && bkg_sc_index[8] == 1'(bank));
+      end
+
+      dq_port_write <= (enq_dq_request && enq_dq_write) || (free_dq_request && free_dq_write);
+      dq_port_index <= ({10{deq_dq_request}} & deq_dq_index) | ({10{enq_dq_request}} & enq_dq_index)
+                       | ({10{free_dq_request}} & free_dq_index);
+      dq_port_data <= ({64{enq_dq_request}} & enq_dq_data) | ({64{free_dq_request}} & free_dq_data);
+      for (int bank = 0; bank < 4; bank++) begin
+        dq_port_select[bank] <= (deq_dq_request && deq_dq_index[9:8] == 2'(bank))
+                                || (enq_dq_request && enq_dq_index[9:8] == 2'(bank))
+                                || (free_dq_request && free_dq_index[9:8] == 2'(bank));
+      end
+
+      cal_port_valid <= deq_cal_request || enq_cal_request || drain_cal_request || bkg_cal_request;
+      cal_port_write <= (deq_cal_request && deq_cal_write) || (enq_cal_request && enq_cal_write)
+                        || (drain_cal_request && drain_cal_write) || (bkg_cal_request && bkg_cal_write);
+      cal_port_index <= ({8{deq_cal_request}} & deq_cal_index) | ({8{enq_cal_request}} & enq_cal_index)
+                        | ({8{drain_cal_request}} & drain_cal_index) | ({8{bkg_cal_request}} & bkg_cal_index);
+      cal_port_data <= ({32{deq_cal_request}} & deq_cal_data) | ({32{enq_cal_request}} & enq_cal_data)
+                       | ({32{drain_cal_request}} & drain_cal_data) | ({32{bkg_cal_request}} & bkg_cal_data);
+    end
+  end
+
+  // Bank of the read in flight, for the read data in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fc_read_bank <= 2'd0;
+      sc_read_bank <= 1'b0;
+      dq_read_bank <= 2'd0;
+    end else begin
+      fc_read_bank <= fc_port_index[9:8];
+      sc_read_bank <= sc_port_index[8];
+      dq_read_bank <= dq_port_index[9:8];
+    end
+  end
+
+  assign fc_read_data = fc_bank_data[fc_read_bank];
+  assign sc_read_data = sc_bank_data[sc_read_bank];
+  assign dq_read_data = dq_bank_data[dq_read_bank];
+
+  assign fc_snoop = fc_port_valid && fc_port_write && !sweeping;
+  assign sc_snoop = sc_port_valid && sc_port_write && !sweeping;
+  assign cal_snoop = cal_port_valid && cal_port_write && !sweeping;
+
+  // Macros
+  sram_256x128 u_flow_ctx_sram_0 (
+    .clk (clk), .select (fc_port_select[0]), .write (fc_port_write), .address (fc_port_index[7:0]),
+    .write_data (fc_port_data), .read_data (fc_bank_data[0])
+  );
+  sram_256x128 u_flow_ctx_sram_1 (
+    .clk (clk), .select (fc_port_select[1]), .write (fc_port_write), .address (fc_port_index[7:0]),
+    .write_data (fc_port_data), .read_data (fc_bank_data[1])
+  );
+  sram_256x128 u_flow_ctx_sram_2 (
+    .clk (clk), .select (fc_port_select[2]), .write (fc_port_write), .address (fc_port_index[7:0]),
+    .write_data (fc_port_data), .read_data (fc_bank_data[2])
+  );
+  sram_256x128 u_flow_ctx_sram_3 (
+    .clk (clk), .select (fc_port_select[3]), .write (fc_port_write), .address (fc_port_index[7:0]),
+    .write_data (fc_port_data), .read_data (fc_bank_data[3])
+  );
+
+  sram_256x64 u_desc_sram_0 (
+    .clk (clk), .select (dq_port_select[0]), .write (dq_port_write), .address (dq_port_index[7:0]),
+    .write_data (dq_port_data), .read_data (dq_bank_data[0])
+  );
+  sram_256x64 u_desc_sram_1 (
+    .clk (clk), .select (dq_port_select[1]), .write (dq_port_write), .address (dq_port_index[7:0]),
+    .write_data (dq_port_data), .read_data (dq_bank_data[1])
+  );
+  sram_256x64 u_desc_sram_2 (
+    .clk (clk), .select (dq_port_select[2]), .write (dq_port_write), .address (dq_port_index[7:0]),
+    .write_data (dq_port_data), .read_data (dq_bank_data[2])
+  );
+  sram_256x64 u_desc_sram_3 (
+    .clk (clk), .select (dq_port_select[3]), .write (dq_port_write), .address (dq_port_index[7:0]),
+    .write_data (dq_port_data), .read_data (dq_bank_data[3])
+  );
+
+  sram_256x64 u_session_sram_0 (
+    .clk (clk), .select (sc_port_select[0]), .write (sc_port_write), .address (sc_port_index[7:0]),
+    .write_data (sc_port_data), .read_data (sc_bank_data[0])
+  );
+  sram_256x64 u_session_sram_1 (
+    .clk (clk), .select (sc_port_select[1]), .write (sc_port_write), .address (sc_port_index[7:0]),
+    .write_data (sc_port_data), .read_data (sc_bank_data[1])
+  );
+
+  sram_256x32 u_calendar_sram (
+    .clk (clk), .select (cal_port_valid), .write (cal_port_write), .address (cal_port_index),
+    .write_data (cal_port_data), .read_data (cal_read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Units
+
+  // Ingress and egress
+  logic         ingress_valid;
+  logic [127:0] ingress_data;
+  logic         enq_take;
+  logic         enq_can_take;
+  logic         deq_may_grant;
+  logic         deq_reserved;
+  logic         deq_cancel;
+
+  logic         deq_out_valid;
+  logic [127:0] deq_out_data;
+  logic [2:0]   deq_out_class;
+  logic         enq_out_valid;
+  logic         enq_out_none;
+  logic [127:0] enq_out_data;
+  logic [2:0]   enq_out_class;
+
+  logic [7:0]   present;
+  logic [7:0]   has_free;
+  logic [7:0]   waiting;
+
+  slice_ingress u_ingress (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .enq_valid      (enq_valid),
+    .enq_data       (enq_data),
+    .enq_ready      (enq_ready),
+    .ready_to_start (sweep_finished),
+    .head_valid     (ingress_valid),
+    .head_data      (ingress_data),
+    .take           (enq_take)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deq_reserved <= 1'b0;
+    end else if (phase[0]) begin
+      deq_reserved <= deq_may_grant;
+    end else if (phase[2]) begin
+      deq_reserved <= 1'b0;
+    end
+  end
+
+  slice_egress u_egress (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reserve_dequeue  (phase[0] && ready),
+    .reserve_enqueue  (phase[1] && ready && ingress_valid),
+    .grant_dequeue    (deq_may_grant),
+    .grant_enqueue    (enq_can_take),
+    .cancel_dequeue   (deq_cancel),
+    .cancel_enqueue   (enq_out_none),
+    .dequeue_valid    (deq_out_valid),
+    .dequeue_data     (deq_out_data),
+    .dequeue_class    (deq_out_class),
+    .enqueue_valid    (enq_out_valid),
+    .enqueue_data     (enq_out_data),
+    .enqueue_class    (enq_out_class),
+    .eligible_classes (present | waiting),
+    .deq_valid        (deq_valid),
+    .deq_data         (deq_data),
+    .deq_ready        (deq_ready)
+  );
+
+  // Eligible set and DWRR
+  logic              select_valid;
+  logic [2:0]        select_class;
+  logic              grant_next_valid;
+  logic [9:0]        grant_next_flow;
+  logic [8:0]        grant_next_session;
+  logic [9:0]        grant_flow;
+  logic [8:0]        grant_session;
+  logic [23:0]       grant_finish;
+  logic              rewrite_valid;
+  logic              rewrite_keep;
+  logic [23:0]       rewrite_finish;
+  logic              park_session_valid;
+  logic [8:0]        park_session;
+  logic              unpark_valid;
+  logic [8:0]        unpark_session;
+
+  logic              enq_query_valid, rel_query_valid, aux_query_valid;
+  logic [2:0]        enq_query_class, rel_query_class, aux_query_class;
+  logic [8:0]        enq_query_session, rel_query_session, aux_query_session;
+  logic              enq_insert_valid, rel_insert_valid, aux_insert_valid;
+  logic [9:0]        enq_insert_flow, rel_insert_flow, aux_insert_flow;
+  logic [21:0]       enq_insert_increment, rel_insert_increment, aux_insert_increment;
+  logic              insert_accepted;
+
+  logic              moveout_available;
+  logic [9:0]        moveout_flow;
+  logic [8:0]        moveout_session;
+  logic              moveout_take;
+  logic              parked_query_valid;
+  logic [8:0]        parked_query;
+  logic              parked_answer;
+
+  assign deq_cancel = phase[2] && deq_reserved && !grant_next_valid;
+
+  // Session park (cycle 8) and release (cycle 0) act on the set one cycle later, in
+  // cycles 9 and 1, from registers: the match and the 512-way decode then start at a flop
+  logic       session_op_valid;
+  logic       session_op_park;
+  logic [8:0] session_op_session;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      session_op_valid <= 1'b0;
+      session_op_park <= 1'b0;
+      session_op_session <= 9'd0;
+    end else begin
+      session_op_valid <= park_session_valid || unpark_valid;
+      session_op_park <= park_session_valid;
+      session_op_session <= park_session_valid ? park_session : unpark_session;
+    end
+  end
+
+  slice_eligible #(.ENTRIES(ELIGIBLE_ENTRIES)) u_eligible (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .select_valid       (select_valid),
+    .select_class       (select_class),
+    .grant_next_valid   (grant_next_valid),
+    .grant_next_flow    (grant_next_flow),
+    .grant_next_session (grant_next_session),
+    .grant_flow         (grant_flow),
+    .grant_session      (grant_session),
+    .grant_finish       (grant_finish),
+    .rewrite_valid      (rewrite_valid),
+    .rewrite_keep       (rewrite_keep),
+    .rewrite_finish     (rewrite_finish),
+    .session_op_valid   (session_op_valid),
+    .session_op_park    (session_op_park),
+    .session_op_session (session_op_session),
+    .query_valid        (enq_query_valid || rel_query_valid || aux_query_valid),
+    .query_class        (({3{enq_query_valid}} & enq_query_class) | ({3{rel_query_valid}} & rel_query_class)
+                         | ({3{aux_query_valid}} & aux_query_class)),
+    .query_session      (({9{enq_query_valid}} & enq_query_session) | ({9{rel_query_valid}} & rel_query_session)
+                         | ({9{aux_query_valid}} & aux_query_session)),
+    .insert_valid       (enq_insert_valid || rel_insert_valid || aux_insert_valid),
+    .insert_flow        (({10{enq_insert_valid}} & enq_insert_flow) | ({10{rel_insert_valid}} & rel_insert_flow)
+                         | ({10{aux_insert_valid}} & aux_insert_flow)),
+    .insert_increment   (({22{enq_insert_valid}} & enq_insert_increment)
+                         | ({22{rel_insert_valid}} & rel_insert_increment)
+                         | ({22{aux_insert_valid}} & aux_insert_increment)),
+    .insert_accepted    (insert_accepted),
+    .waiting            (waiting),
+    .moveout_available  (moveout_available),
+    .moveout_flow       (moveout_flow),
+    .moveout_session    (moveout_session),
+    .moveout_take       (moveout_take),
+    .parked_query_valid (parked_query_valid),
+    .parked_query       (parked_query),
+    .parked_answer      (parked_answer),
+    .present            (present),
+    .has_free           (has_free)
+  );
+
+  logic [127:0] quantum;
+  logic         debit_valid;
+  logic [2:0]   debit_class;
+  logic [14:0]  debit_length;
+
+  slice_dwrr u_dwrr (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .prepare      (phase[9]),
+    .choose       (deq_may_grant),
+    .present      (present),
+    .waiting      (waiting),
+    .quantum      (quantum),
+    .debit_valid  (debit_valid),
+    .debit_class  (debit_class),
+    .debit_length (debit_length),
+    .select_valid (select_valid),
+    .select_class (select_class)
+  );
+
+  // Waiting stacks
+  logic        enq_push_valid, deq_push_valid, rel_push_valid, aux_push_valid;
+  logic [2:0]  enq_push_class, deq_push_class, rel_push_class, aux_push_class;
+  logic [9:0]  enq_push_flow, deq_push_flow, rel_push_flow, aux_push_flow;
+  logic [9:0]  push_link;
+  logic        push_link_valid;
+  logic        pop_available;
+  logic [9:0]  pop_flow;
+  logic        aux_link_strobe;
+  logic        aux_link_pop;
+  logic [9:0]  aux_link;
+  logic        aux_link_valid;
+
+  slice_waiting u_waiting (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .swap            (phase[5]),
+    .push_valid      (enq_push_valid || deq_push_valid || rel_push_valid || aux_push_valid),
+    .push_class      (({3{enq_push_valid}} & enq_push_class) | ({3{deq_push_valid}} & deq_push_class)
+                      | ({3{rel_push_valid}} & rel_push_class) | ({3{aux_push_valid}} & aux_push_class)),
+    .push_flow       (({10{enq_push_valid}} & enq_push_flow) | ({10{deq_push_valid}} & deq_push_flow)
+                      | ({10{rel_push_valid}} & rel_push_flow) | ({10{aux_push_valid}} & aux_push_flow)),
+    .push_link       (push_link),
+    .push_link_valid (push_link_valid),
+    .has_free        (has_free),
+    .pop_enable      (ready),
+    .pop_available   (pop_available),
+    .pop_flow        (pop_flow),
+    .pop_take        (phase[7] && pop_available),
+    .pop_link_strobe (aux_link_strobe && aux_link_pop),
+    .pop_link        (aux_link),
+    .pop_link_valid  (aux_link_valid),
+    .waiting         (waiting)
+  );
+
+  // Calendar and flow releases
+  logic [7:0] drain_lag;
+  logic [7:0] drain_slot;
+  logic       release_start;
+  logic       flow_available;
+  logic [9:0] drain_flow;
+  logic       rel_link_strobe;
+  logic       rel_link_pop_unused;
+  logic [9:0] rel_link;
+  logic       rel_link_valid;
+  logic       rel_keep_valid, aux_keep_valid;
+  logic [9:0] rel_keep_flow, aux_keep_flow;
+  logic [9:0] keep_link;
+  logic       keep_link_valid;
+  logic       aux_start;
+  logic       aux_pop;
+
+  slice_calendar u_calendar (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .load_cycle          (phase[1]),
+    .session_cycle       (phase[3]),
+    .release_cycle       (phase[4]),
+    .writeback_cycle     (phase[7]),
+    .now_unit            (now_unit),
+    .enable              (ready),
+    .drain_lag           (drain_lag),
+    .drain_slot          (drain_slot),
+    .release_start       (release_start),
+    .flow_available      (flow_available),
+    .flow_head           (drain_flow),
+    .release_link_strobe (rel_link_strobe),
+    .release_link        (rel_link),
+    .release_link_valid  (rel_link_valid),
+    .aux_link_strobe     (aux_link_strobe && !aux_link_pop),
+    .aux_link            (aux_link),
+    .aux_link_valid      (aux_link_valid),
+    .keep_valid          (rel_keep_valid || aux_keep_valid),
+    .keep_flow           (rel_keep_valid ? rel_keep_flow : aux_keep_flow),
+    .keep_link           (keep_link),
+    .keep_link_valid     (keep_link_valid),
+    .cal_request         (drain_cal_request),
+    .cal_request_write   (drain_cal_write),
+    .cal_request_index   (drain_cal_index),
+    .cal_request_data    (drain_cal_data),
+    .cal_read_data       (cal_read_data),
+    .sc_request          (srel_sc_request),
+    .sc_request_write    (srel_sc_write),
+    .sc_request_index    (srel_sc_index),
+    .sc_request_data     (srel_sc_data),
+    .sc_read_data        (sc_read_data),
+    .sc_port_write       (sc_snoop),
+    .sc_port_index       (sc_port_index),
+    .sc_port_data        (sc_port_data),
+    .sc_port_config      (sc_port_config),
+    .unpark_valid        (unpark_valid),
+    .unpark_session      (unpark_session)
+  );
+
+  slice_release #(.WRITE_DELAY(5)) u_release (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .now_unit         (now_unit),
+    .start            (release_start),
+    .start_pop        (1'b0),
+    .start_flow       (drain_flow),
+    .fc_request       (rel_fc_request),
+    .fc_request_write (rel_fc_write),
+    .fc_request_index (rel_fc_index),
+    .fc_request_data  (rel_fc_data),
+    .fc_read_data     (fc_read_data),
+    .fc_port_write    (fc_snoop),
+    .fc_port_index    (fc_port_index),
+    .fc_port_data     (fc_port_data),
+    .fc_port_config   (fc_port_config),
+    .link_strobe      (rel_link_strobe),
+    .link_pop         (rel_link_pop_unused),
+    .link             (rel_link),
+    .link_valid       (rel_link_valid),
+    .query_valid      (rel_query_valid),
+    .query_class      (rel_query_class),
+    .query_session    (rel_query_session),
+    .insert_valid     (rel_insert_valid),
+    .insert_flow      (rel_insert_flow),
+    .insert_increment (rel_insert_increment),
+    .insert_accepted  (insert_accepted),
+    .push_valid       (rel_push_valid),
+    .push_class       (rel_push_class),
+    .push_flow        (rel_push_flow),
+    .push_link        (push_link),
+    .push_link_valid  (push_link_valid),
+    .keep_valid       (rel_keep_valid),
+    .keep_flow        (rel_keep_flow),
+    .keep_link        (keep_link),
+    .keep_link_valid  (keep_link_valid)
+  );
+
+  // The second list worker pops a waiting flow, or else releases a second calendar flow
+  assign aux_start = phase[7] && ready && (pop_available || flow_available);
+  assign aux_pop = pop_available;
+
+  slice_release #(.WRITE_DELAY(6)) u_aux (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .now_unit         (now_unit),
+    .start            (aux_start),
+    .start_pop        (aux_pop),
+    .start_flow       (aux_pop ? pop_flow : drain_flow),
+    .fc_request       (aux_fc_request),
+    .fc_request_write (aux_fc_write),
+    .fc_request_index (aux_fc_index),
+    .fc_request_data  (aux_fc_data),
+    .fc_read_data     (fc_read_data),
+    .fc_port_write    (fc_snoop),
+    .fc_port_index    (fc_port_index),
+    .fc_port_data     (fc_port_data),
+    .fc_port_config   (fc_port_config),
+    .link_strobe      (aux_link_strobe),
+    .link_pop         (aux_link_pop),
+    .link             (aux_link),
+    .link_valid       (aux_link_valid),
+    .query_valid      (aux_query_valid),
+    .query_class      (aux_query_class),
+    .query_session    (aux_query_session),
+    .insert_valid     (aux_insert_valid),
+    .insert_flow      (aux_insert_flow),
+    .insert_increment (aux_insert_increment),
+    .insert_accepted  (insert_accepted),
+    .push_valid       (aux_push_valid),
+    .push_class       (aux_push_class),
+    .push_flow        (aux_push_flow),
+    .push_link        (push_link),
+    .push_link_valid  (push_link_valid),
+    .keep_valid       (aux_keep_valid),
+    .keep_flow        (aux_keep_flow),
+    .keep_link        (keep_link),
+    .keep_link_valid  (keep_link_valid)
+  );
+
+  // Descriptor slots
+  logic       free_available;
+  logic       allocate;
+  logic [9:0] allocated_desc;
+  logic       free_push;
+  logic [9:0] free_push_desc;
+
+  slice_descq u_descq (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .free_available   (free_available),
+    .allocate         (allocate),
+    .allocated_desc   (allocated_desc),
+    .release_valid    (free_push),
+    .release_desc     (free_push_desc),
+    .dq_request       (free_dq_request),
+    .dq_request_write (free_dq_write),
+    .dq_request_index (free_dq_index),
+    .dq_request_data  (free_dq_data),
+    .next_free        (dq_read_data[DQ_NEXT_LSB +: 10])
+  );
+
+  // Enqueue and dequeue
+  logic        enq_data_valid;
+  logic [9:0]  enq_flow;
+  logic        enq_append;
+  logic [9:0]  enq_new_desc;
+  logic [13:0] enq_new_length;
+  logic        same_flow;
+
+  logic        register_valid;
+  logic        register_write;
+  logic [2:0]  register_table;
+  logic [3:0]  register_index;
+  logic [15:0] register_data;
+  logic [31:0] register_read;
+  logic        count_queued;
+  logic        count_no_slot;
+  logic        count_disabled;
+  logic        count_mismatch;
+
+  slice_enqueue u_enqueue (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .phase             (phase),
+    .now_unit          (now_unit),
+    .drain_lag         (drain_lag),
+    .ingress_valid     (ingress_valid),
+    .ingress_data      (ingress_data),
+    .can_take          (enq_can_take),
+    .take              (enq_take),
+    .data_valid        (enq_data_valid),
+    .data_flow         (enq_flow),
+    .append            (enq_append),
+    .new_desc          (enq_new_desc),
+    .new_length        (enq_new_length),
+    .dequeue_same_flow (same_flow),
+    .fc_request        (enq_fc_request),
+    .fc_request_write  (enq_fc_write),
+    .fc_request_config (enq_fc_config),
+    .fc_request_index  (enq_fc_index),
+    .fc_request_data   (enq_fc_data),
+    .fc_read_data      (fc_read_data),
+    .fc_port_write     (fc_snoop),
+    .fc_port_index     (fc_port_index),
+    .fc_port_data      (fc_port_data),
+    .fc_port_config    (fc_port_config),
+    .sc_request        (enq_sc_request),
+    .sc_request_write  (enq_sc_write),
+    .sc_request_index  (enq_sc_index),
+    .sc_request_data   (enq_sc_data),
+    .sc_read_data      (sc_read_data),
+    .sc_port_write     (sc_snoop),
+    .sc_port_index     (sc_port_index),
+    .sc_port_data      (sc_port_data),
+    .sc_port_config    (sc_port_config),
+    .free_available    (free_available),
+    .allocate          (allocate),
+    .allocated_desc    (allocated_desc),
+    .dq_request        (enq_dq_request),
+    .dq_request_write  (enq_dq_write),
+    .dq_request_index  (enq_dq_index),
+    .dq_request_data   (enq_dq_data),
+    .dq_read_data      (dq_read_data),
+    .cal_request       (enq_cal_request),
+    .cal_request_write (enq_cal_write),
+    .cal_request_index (enq_cal_index),
+    .cal_request_data  (enq_cal_data),
+    .cal_read_data     (cal_read_data),
+    .cal_port_write    (cal_snoop),
+    .cal_port_index    (cal_port_index),
+    .cal_port_data     (cal_port_data),
+    .query_valid       (enq_query_valid),
+    .query_class       (enq_query_class),
+    .query_session     (enq_query_session),
+    .insert_valid      (enq_insert_valid),
+    .insert_flow       (enq_insert_flow),
+    .insert_increment  (enq_insert_increment),
+    .insert_accepted   (insert_accepted),
+    .push_valid        (enq_push_valid),
+    .push_class        (enq_push_class),
+    .push_flow         (enq_push_flow),
+    .push_link         (push_link),
+    .push_link_valid   (push_link_valid),
+    .parked_query_valid (parked_query_valid),
+    .parked_query      (parked_query),
+    .parked_answer     (parked_answer),
+    .register_valid    (register_valid),
+    .register_write    (register_write),
+    .register_table    (register_table),
+    .register_index    (register_index),
+    .register_data     (register_data),
+    .register_read     (register_read),
+    .out_valid         (enq_out_valid),
+    .out_none          (enq_out_none),
+    .out_data          (enq_out_data),
+    .out_class         (enq_out_class),
+    .count_queued      (count_queued),
+    .count_no_slot     (count_no_slot),
+    .count_disabled    (count_disabled),
+    .count_mismatch    (count_mismatch)
+  );
+
+  slice_dequeue u_dequeue (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .phase              (phase),
+    .now_unit           (now_unit),
+    .drain_lag          (drain_lag),
+    .grant_next_valid   (grant_next_valid),
+    .grant_next_flow    (grant_next_flow),
+    .grant_next_session (grant_next_session),
+    .grant_flow         (grant_flow),
+    .grant_session      (grant_session),
+    .grant_finish       (grant_finish),
+    .grant_class        (select_class),
+    .rewrite_valid      (rewrite_valid),
+    .rewrite_keep       (rewrite_keep),
+    .rewrite_finish     (rewrite_finish),
+    .park_session_valid (park_session_valid),
+    .park_session       (park_session),
+    .waiting            (waiting),
+    .enq_data_valid     (enq_data_valid),
+    .enq_flow           (enq_flow),
+    .enq_append         (enq_append),
+    .enq_new_desc       (enq_new_desc),
+    .enq_new_length     (enq_new_length),
+    .fc_request         (deq_fc_request),
+    .fc_request_write   (deq_fc_write),
+    .fc_request_index   (deq_fc_index),
+    .fc_request_data    (deq_fc_data),
+    .fc_read_data       (fc_read_data),
+    .fc_port_write      (fc_snoop),
+    .fc_port_index      (fc_port_index),
+    .fc_port_data       (fc_port_data),
+    .fc_port_config     (fc_port_config),
+    .sc_request         (deq_sc_request),
+    .sc_request_write   (deq_sc_write),
+    .sc_request_index   (deq_sc_index),
+    .sc_request_data    (deq_sc_data),
+    .sc_read_data       (sc_read_data),
+    .sc_port_write      (sc_snoop),
+    .sc_port_index      (sc_port_index),
+    .sc_port_data       (sc_port_data),
+    .sc_port_config     (sc_port_config),
+    .dq_request         (deq_dq_request),
+    .dq_request_index   (deq_dq_index),
+    .dq_read_data       (dq_read_data[61:0]),
+    .free_push          (free_push),
+    .free_push_desc     (free_push_desc),
+    .cal_request        (deq_cal_request),
+    .cal_request_write  (deq_cal_write),
+    .cal_request_index  (deq_cal_index),
+    .cal_request_data   (deq_cal_data),
+    .cal_read_data      (cal_read_data),
+    .cal_port_write     (cal_snoop),
+    .cal_port_index     (cal_port_index),
+    .cal_port_data      (cal_port_data),
+    .push_valid         (deq_push_valid),
+    .push_class         (deq_push_class),
+    .push_flow          (deq_push_flow),
+    .push_link          (push_link),
+    .push_link_valid    (push_link_valid),
+    .debit_valid        (debit_valid),
+    .debit_class        (debit_class),
+    .debit_length       (debit_length),
+    .out_valid          (deq_out_valid),
+    .out_data           (deq_out_data),
+    .out_class          (deq_out_class),
+    .same_flow          (same_flow)
+  );
+
+  // Background sweep and move-out
+  slice_background u_background (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .step              (phase[6]),
+    .now_unit          (now_unit),
+    .enable            (ready),
+    .drain_slot        (drain_slot),
+    .drain_lag         (drain_lag),
+    .moveout_available (moveout_available),
+    .moveout_flow      (moveout_flow),
+    .moveout_session   (moveout_session),
+    .moveout_take      (moveout_take),
+    .fc_request        (bkg_fc_request),
+    .fc_request_write  (bkg_fc_write),
+    .fc_request_index  (bkg_fc_index),
+    .fc_request_data   (bkg_fc_data),
+    .fc_read_data      (fc_read_data),
+    .fc_port_write     (fc_snoop),
+    .fc_port_index     (fc_port_index),
+    .fc_port_data      (fc_port_data),
+    .fc_port_config    (fc_port_config),
+    .sc_request        (bkg_sc_request),
+    .sc_request_write  (bkg_sc_write),
+    .sc_request_index  (bkg_sc_index),
+    .sc_request_data   (bkg_sc_data),
+    .sc_read_data      (sc_read_data),
+    .sc_port_write     (sc_snoop),
+    .sc_port_index     (sc_port_index),
+    .sc_port_data      (sc_port_data),
+    .sc_port_config    (sc_port_config),
+    .cal_request       (bkg_cal_request),
+    .cal_request_write (bkg_cal_write),
+    .cal_request_index (bkg_cal_index),
+    .cal_request_data  (bkg_cal_data),
+    .cal_read_data     (cal_read_data),
+    .cal_port_write    (cal_snoop),
+    .cal_port_index    (cal_port_index),
+    .cal_port_data     (cal_port_data)
+  );
+
+  // Class table and counters
+  slice_counters u_counters (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .access_valid     (register_valid),
+    .access_write     (register_write),
+    .access_table     (register_table),
+    .access_index     (register_index),
+    .access_data      (register_data),
+    .access_read      (register_read),
+    .count_sent       (deq_out_valid),
+    .count_sent_class (deq_out_class),
+    .count_queued     (count_queued),
+    .count_no_slot    (count_no_slot),
+    .count_disabled   (count_disabled),
+    .count_mismatch   (count_mismatch),
+    .quantum          (quantum)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Frame schedule: every request in the cycle before its own slot, and so at most one
+  // request per memory in any cycle
+
+  function automatic logic ahead_of(input logic [9:0] cycle, input int slot);
+    return cycle[(slot + FRAME_CYCLES - 1) % FRAME_CYCLES];
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    deq_fc_request |-> (ahead_of(phase, FC_DEQ_READ) || ahead_of(phase, FC_DEQ_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    enq_fc_request |-> (ahead_of(phase, FC_ENQ_READ) || ahead_of(phase, FC_ENQ_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    rel_fc_request |-> (ahead_of(phase, FC_REL_READ) || ahead_of(phase, FC_REL_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    aux_fc_request |-> (ahead_of(phase, FC_AUX_READ) || ahead_of(phase, FC_AUX_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    bkg_fc_request |-> (ahead_of(phase, FC_BKG_READ) || ahead_of(phase, FC_BKG_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    deq_sc_request |-> (ahead_of(phase, SC_DEQ_READ) || ahead_of(phase, SC_DEQ_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    enq_sc_request |-> (ahead_of(phase, SC_ENQ_READ) || ahead_of(phase, SC_ENQ_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    srel_sc_request |-> (ahead_of(phase, SC_SREL_READ) || ahead_of(phase, SC_SREL_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    bkg_sc_request |-> (ahead_of(phase, SC_BKG_READ) || ahead_of(phase, SC_BKG_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    deq_dq_request |-> ahead_of(phase, DQ_DEQ_READ));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    enq_dq_request |-> (ahead_of(phase, DQ_ENQ_TAIL_READ) || ahead_of(phase, DQ_ENQ_WRITE)
+                        || ahead_of(phase, DQ_ENQ_TAIL_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    free_dq_request |-> (ahead_of(phase, DQ_FREE_POP_READ) || ahead_of(phase, DQ_FREE_PUSH_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    deq_cal_request |-> (ahead_of(phase, CAL_DEQ_READ) || ahead_of(phase, CAL_DEQ_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    enq_cal_request |-> (ahead_of(phase, CAL_ENQ_READ) || ahead_of(phase, CAL_ENQ_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    drain_cal_request |-> (ahead_of(phase, CAL_DRAIN_READ) || ahead_of(phase, CAL_DRAIN_WRITE)));
+  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+    bkg_cal_request |-> (ahead_of(phase, CAL_BKG_READ) || ahead_of(phase, CAL_BKG_WRITE)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({deq_fc_request, enq_fc_request, rel_fc_request, aux_fc_request, bkg_fc_request}))
+    else $error("two flow-context accesses in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({deq_sc_request, enq_sc_request, srel_sc_request, bkg_sc_request}))
+    else $error("two session-context accesses in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({deq_dq_request, enq_dq_request, free_dq_request}))
+    else $error("two descriptor accesses in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({deq_cal_request, enq_cal_request, drain_cal_request, bkg_cal_request}))
+    else $error("two calendar accesses in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({enq_insert_valid, rel_insert_valid, aux_insert_valid}))
+    else $error("two inserts into the eligible set in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({enq_push_valid, deq_push_valid, rel_push_valid, aux_push_valid}))
+    else $error("two waiting pushes in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !(park_session_valid && unpark_valid))
+    else $error("session park and release in one cycle");
+
+endmodule

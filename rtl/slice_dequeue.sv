@@ -1,0 +1,640 @@
+// Dequeue loop: one grant per frame, from the grant in cycle 2 to the rewrite of its entry
+// in cycle 8, so that a flow can win in back-to-back frames. The flow and session contexts
+// are read in cycle 3 and the head descriptor in cycle 5; buckets are refilled and debited,
+// the next finish time is the old one plus the next length times the inverse weight, and
+// the flow is then reinserted, handed to the waiting stacks, parked with or without its
+// session, or retired. The write-back of both contexts and the calendar word lands in
+// cycle 1 of the next frame. An enqueue to the granted flow in the same frame counts first:
+// its flow is compared with the grant in cycle 2 and a one-descriptor flow takes the new
+// descriptor from the enqueue's registers.
+module slice_dequeue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [9:0]   phase,
+  input  logic [15:0]  now_unit,
+  input  logic [7:0]   drain_lag,
+
+  // Eligible set
+  input  logic         grant_next_valid,
+  input  logic [9:0]   grant_next_flow,
+  input  logic [8:0]   grant_next_session,
+  input  logic [9:0]   grant_flow,
+  input  logic [8:0]   grant_session,
+  input  logic [23:0]  grant_finish,
+  input  logic [2:0]   grant_class,
+  output logic         rewrite_valid,
+  output logic         rewrite_keep,
+  output logic [23:0]  rewrite_finish,
+  output logic         park_session_valid,
+  output logic [8:0]   park_session,
+  input  logic [7:0]   waiting,
+
+  // Enqueue in the same frame
+  input  logic         enq_data_valid,
+  input  logic [9:0]   enq_flow,
+  input  logic         enq_append,
+  input  logic [9:0]   enq_new_desc,
+  input  logic [13:0]  enq_new_length,
+
+  // Flow context port
+  output logic         fc_request,
+  output logic         fc_request_write,
+  output logic [9:0]   fc_request_index,
+  output logic [127:0] fc_request_data,
+  input  logic [127:0] fc_read_data,
+  input  logic         fc_port_write,
+  input  logic [9:0]   fc_port_index,
+  input  logic [127:0] fc_port_data,
+  input  logic         fc_port_config,
+
+  // Session context port
+  output logic         sc_request,
+  output logic         sc_request_write,
+  output logic [8:0]   sc_request_index,
+  output logic [63:0]  sc_request_data,
+  input  logic [63:0]  sc_read_data,
+  input  logic         sc_port_write,
+  input  logic [8:0]   sc_port_index,
+  input  logic [63:0]  sc_port_data,
+  input  logic         sc_port_config,
+
+  // Descriptor queue
+  output logic         dq_request,
+  output logic [9:0]   dq_request_index,
+  input  logic [61:0]  dq_read_data,
+  output logic         free_push,
+  output logic [9:0]   free_push_desc,
+
+  // Calendar port
+  output logic         cal_request,
+  output logic         cal_request_write,
+  output logic [7:0]   cal_request_index,
+  output logic [31:0]  cal_request_data,
+  input  logic [31:0]  cal_read_data,
+  input  logic         cal_port_write,
+  input  logic [7:0]   cal_port_index,
+  input  logic [31:0]  cal_port_data,
+
+  // Waiting stacks
+  output logic         push_valid,
+  output logic [2:0]   push_class,
+  output logic [9:0]   push_flow,
+  input  logic [9:0]   push_link,
+  input  logic         push_link_valid,
+
+  // DWRR debit
+  output logic         debit_valid,
+  output logic [2:0]   debit_class,
+  output logic [14:0]  debit_length,
+
+  // Egress and counters
+  output logic         out_valid,
+  output logic [127:0] out_data,
+  output logic [2:0]   out_class,
+  output logic         same_flow
+);
+
+  import shaper_pkg::*;
+
+  // Loop in flight from cycle 3 to cycle 0 of the next frame
+  logic active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      same_flow <= 1'b0;
+    end else begin
+      if (phase[2]) begin
+        active <= grant_next_valid;
+        same_flow <= grant_next_valid && enq_data_valid && (grant_next_flow == enq_flow);
+      end else if (phase[0]) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  logic at [10];
+  always_comb begin
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      at[cycle] = active && phase[cycle];
+    end
+  end
+
+  // Context reads (cycle 3)
+  assign fc_request = (phase[2] && grant_next_valid) || at[0];
+  assign fc_request_write = at[0];
+  assign sc_request = (phase[2] && grant_next_valid) || at[0];
+  assign sc_request_write = at[0];
+  assign fc_request_index = at[0] ? grant_flow : grant_next_flow;
+  assign sc_request_index = at[0] ? grant_session : grant_next_session;
+
+  logic [127:0] flow_word;
+  logic        flow_held_unused;
+  logic         flow_touched_unused;
+  logic         flow_touched_config;
+  logic [9:0]   flow_held;
+  logic [63:0]  session_word;
+  logic        session_held_unused;
+  logic         session_touched_unused;
+  logic         session_touched_config;
+  logic [8:0]   session_held;
+
+  slice_context_copy #(.WIDTH(128), .INDEX_W(10)) u_flow_copy (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .capture        (at[4]),
+    .capture_index  (grant_flow),
+    .read_data      (fc_read_data),
+    .port_write     (fc_port_write),
+    .port_index     (fc_port_index),
+    .port_data      (fc_port_data),
+    .port_config    (fc_port_config),
+    .index          (flow_held),
+    .current        (flow_word),
+    .held           (flow_held_unused),
+    .touched        (flow_touched_unused),
+    .touched_config (flow_touched_config)
+  );
+
+  slice_context_copy #(.WIDTH(64), .INDEX_W(9)) u_session_copy (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .capture        (at[4]),
+    .capture_index  (grant_session),
+    .read_data      (sc_read_data),
+    .port_write     (sc_port_write),
+    .port_index     (sc_port_index),
+    .port_data      (sc_port_data),
+    .port_config    (sc_port_config),
+    .index          (session_held),
+    .current        (session_word),
+    .held           (session_held_unused),
+    .touched        (session_touched_unused),
+    .touched_config (session_touched_config)
+  );
+
+  // Flow and session fields
+  logic [7:0]  flow_weight;
+  logic [7:0]  flow_rate;
+  logic [5:0]  flow_qfi;
+  logic        flow_rqi;
+  logic [2:0]  flow_class;
+  logic [9:0]  flow_head;
+  logic [9:0]  flow_tail;
+  logic [13:0] flow_head_length;
+  logic [14:0] head_bytes;
+  logic [7:0]  session_rate;
+  logic [3:0]  session_burst;
+
+  assign flow_weight = flow_word[FC_WEIGHT_LSB +: 8];
+  assign flow_rate = flow_word[FC_RATE_LSB +: 8];
+  assign flow_qfi = flow_word[FC_QFI_LSB +: 6];
+  assign flow_rqi = flow_word[FC_RQI_BIT];
+  assign flow_class = flow_word[FC_CLASS_LSB +: 3];
+  assign flow_head = flow_word[FC_HEAD_LSB +: 10];
+  assign flow_tail = flow_word[FC_TAIL_LSB +: 10];
+  assign flow_head_length = flow_word[FC_HEAD_LEN_LSB +: 14];
+  assign head_bytes = length_bytes(flow_head_length);
+  assign session_rate = session_word[SC_RATE_LSB +: 8];
+  assign session_burst = session_word[SC_BURST_LSB +: 4];
+
+  // Bucket fields as read, for the refill and the park estimate from cycle 5 on
+  logic [19:0] flow_tokens_read;
+  logic [15:0] flow_last_read;
+  logic [7:0]  flow_rate_read;
+  logic [7:0]  flow_weight_read;
+  logic [14:0] head_bytes_read;
+  logic [19:0] session_tokens_read;
+  logic [13:0] session_last_read;
+  logic [7:0]  session_rate_read;
+  logic [19:0] session_size_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flow_tokens_read <= 20'd0;
+      flow_last_read <= 16'd0;
+      flow_rate_read <= 8'd0;
+      flow_weight_read <= 8'd0;
+      head_bytes_read <= 15'd0;
+      session_tokens_read <= 20'd0;
+      session_last_read <= 14'd0;
+      session_rate_read <= 8'd0;
+      session_size_read <= 20'd0;
+    end else if (at[4]) begin
+      flow_tokens_read <= flow_word[FC_TOKENS_LSB +: 20];
+      flow_last_read <= flow_word[FC_LAST_LSB +: 16];
+      flow_rate_read <= flow_rate;
+      flow_weight_read <= flow_weight;
+      head_bytes_read <= head_bytes;
+      session_tokens_read <= session_word[SC_TOKENS_LSB +: 20];
+      session_last_read <= session_word[SC_LAST_LSB +: 14];
+      session_rate_read <= session_rate;
+      session_size_read <= session_bucket_max(session_burst);
+    end
+  end
+
+  // Head descriptor read (cycle 5)
+  assign dq_request = at[4];
+  assign dq_request_index = flow_head;
+
+  logic head_is_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_is_tail <= 1'b0;
+    end else if (at[5]) begin
+      head_is_tail <= (flow_head == flow_tail);
+    end
+  end
+
+  // Refill and debit of both buckets (cycles 5 and 6)
+  logic [19:0] flow_tokens;
+  logic        flow_negative;
+  logic [15:0] flow_stamp;
+  logic [19:0] session_tokens;
+  logic        session_negative;
+  logic [13:0] session_stamp;
+
+  slice_refill #(.LAST_W(FLOW_LAST_W)) u_flow_refill (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (at[5]),
+    .tokens     (flow_tokens_read),
+    .code       (flow_rate_read),
+    .last       (flow_last_read),
+    .now        (now_unit),
+    .bucket_max (FLOW_BUCKET_MAX),
+    .debit      ({head_bytes_read, 4'd0}),
+    .result     (flow_tokens),
+    .negative   (flow_negative),
+    .stamp      (flow_stamp)
+  );
+
+  slice_refill #(.LAST_W(SESSION_LAST_W)) u_session_refill (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (at[5]),
+    .tokens     (session_tokens_read),
+    .code       (session_rate_read),
+    .last       (session_last_read),
+    .now        (now_unit[13:0]),
+    .bucket_max (session_size_read),
+    .debit      ({head_bytes_read, 4'd0}),
+    .result     (session_tokens),
+    .negative   (session_negative),
+    .stamp      (session_stamp)
+  );
+
+  // Park estimate, in parallel with the refill. From its stamp the bucket grows along a
+  // line, so the debt is repaid at the stamp plus the debt over the rate; a session bucket
+  // that is capped now starts from full. Two tokens cover the fractions dropped by the two
+  // refills in between.
+  logic [20:0] flow_owed;
+  logic [20:0] session_owed;
+  logic [20:0] session_capped_owed;
+  logic [15:0] flow_since;
+  logic [13:0] session_since;
+
+  assign flow_owed = {2'b00, head_bytes_read, 4'd0} + 21'd2 - {flow_tokens_read[19], flow_tokens_read};
+  assign session_owed = {2'b00, head_bytes_read, 4'd0} + 21'd2 - {session_tokens_read[19], session_tokens_read};
+  assign session_capped_owed = {2'b00, head_bytes_read, 4'd0} + 21'd1 - {1'b0, session_size_read};
+  assign flow_since = now_unit - flow_last_read;
+  assign session_since = now_unit[13:0] - session_last_read;
+
+  logic [19:0] flow_debt;
+  logic [19:0] session_debt;
+  logic [19:0] session_capped_debt;
+  logic [8:0]  flow_age;
+  logic [8:0]  session_age;
+  logic [25:0] flow_scaled;
+  logic [25:0] session_scaled;
+  logic [25:0] session_capped_scaled;
+  logic [9:0]  flow_remaining;
+  logic [9:0]  session_remaining;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flow_debt <= 20'd0;
+      session_debt <= 20'd0;
+      session_capped_debt <= 20'd0;
+      flow_age <= 9'd0;
+      session_age <= 9'd0;
+      flow_scaled <= 26'd0;
+      session_scaled <= 26'd0;
+      session_capped_scaled <= 26'd0;
+      flow_remaining <= 10'd0;
+      session_remaining <= 10'd0;
+    end else begin
+      if (at[5]) begin
+        flow_debt <= flow_owed[20] ? 20'd0 : flow_owed[19:0];
+        session_debt <= session_owed[20] ? 20'd0 : session_owed[19:0];
+        session_capped_debt <= session_capped_owed[20] ? 20'd0 : session_capped_owed[19:0];
+        flow_age <= (flow_since > 16'd511) ? 9'd511 : flow_since[8:0];
+        session_age <= (session_since > 14'd511) ? 9'd511 : session_since[8:0];
+      end
+      if (at[6]) begin
+        flow_scaled <= wait_scaled(flow_debt, flow_rate_read[2:0]);
+        session_scaled <= wait_scaled(session_debt, session_rate_read[2:0]);
+        session_capped_scaled <= wait_scaled(session_capped_debt, session_rate_read[2:0]);
+      end
+      if (at[7]) begin
+        flow_remaining <= {2'b00, wait_units(flow_scaled, flow_rate_read[7:3])} - {1'b0, flow_age};
+        session_remaining <= later({2'b00, wait_units(session_scaled, session_rate_read[7:3])} - {1'b0, session_age},
+                                   {2'b00, wait_units(session_capped_scaled, session_rate_read[7:3])});
+      end
+    end
+  end
+
+  // The later of two signed unit counts
+  function automatic logic [9:0] later(input logic [9:0] a, input logic [9:0] b);
+    return ($signed(a) > $signed(b)) ? a : b;
+  endfunction
+
+  // Deficit debit
+  assign debit_valid = at[5];
+  assign debit_class = grant_class;
+  assign debit_length = head_bytes_read;
+
+  // Descriptor fields (cycle 6) and free-list push of the head
+  logic [17:0] desc_handle;
+  logic [5:0]  desc_dscp;
+  logic [1:0]  desc_rqos;
+  logic [11:0] desc_session;
+  logic [9:0]  desc_next;
+  logic [13:0] desc_next_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_handle <= 18'd0;
+      desc_dscp <= 6'd0;
+      desc_rqos <= 2'd0;
+      desc_session <= 12'd0;
+      desc_next <= 10'd0;
+      desc_next_length <= 14'd0;
+    end else if (at[6]) begin
+      desc_handle <= dq_read_data[DQ_HANDLE_LSB +: 18];
+      desc_dscp <= dq_read_data[DQ_DSCP_LSB +: 6];
+      desc_rqos <= dq_read_data[DQ_RQOS_LSB +: 2];
+      desc_session <= dq_read_data[DQ_SESSION_LSB +: 12];
+      desc_next <= dq_read_data[DQ_NEXT_LSB +: 10];
+      desc_next_length <= dq_read_data[DQ_NEXT_LEN_LSB +: 14];
+    end
+  end
+
+  assign free_push = at[6];
+  assign free_push_desc = flow_head;
+
+  // Decisions (cycle 7)
+  logic        appended;
+  logic        retire;
+  logic [9:0]  next_desc;
+  logic [13:0] next_length;
+  logic [14:0] next_bytes;
+  logic [7:0]  weight;
+
+  assign appended = same_flow && enq_append;
+  assign retire = head_is_tail && !appended;
+  assign next_desc = head_is_tail ? enq_new_desc : desc_next;
+  assign next_length = head_is_tail ? enq_new_length : desc_next_length;
+  assign next_bytes = length_bytes(next_length);
+  assign weight = (flow_weight_read == 8'd0) ? 8'd1 : flow_weight_read;
+
+  logic        retire_q;
+  logic        flow_short;
+  logic        session_short;
+  logic [9:0]  next_desc_q;
+  logic [13:0] next_length_q;
+  logic [18:0] product_low;
+  logic [17:0] product_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_q <= 1'b0;
+      flow_short <= 1'b0;
+      session_short <= 1'b0;
+      next_desc_q <= 10'd0;
+      next_length_q <= 14'd0;
+      product_low <= 19'd0;
+      product_high <= 18'd0;
+    end else if (at[7]) begin
+      retire_q <= retire;
+      flow_short <= flow_negative;
+      session_short <= session_negative;
+      next_desc_q <= next_desc;
+      next_length_q <= next_length;
+      product_low <= next_bytes * weight[3:0];
+      product_high <= 18'(next_bytes * weight[7:4]);
+    end
+  end
+
+  // Outcome (cycle 8)
+  logic [21:0] increment;
+  logic        backlogged_after;
+  logic        park_flow;
+  logic        rotate;
+  logic [9:0]  park_units;
+  logic [7:0]  park_slot;
+  logic [7:0]  park_limit;
+  logic [7:0]  park_farthest;
+
+  assign increment = {3'd0, product_low} + {product_high, 4'd0};
+  assign backlogged_after = !retire_q;
+  assign park_flow = backlogged_after && (flow_short || session_short);
+  assign rotate = backlogged_after && !park_flow && waiting[grant_class];
+
+  assign rewrite_valid = at[8];
+  assign rewrite_keep = backlogged_after && !park_flow && !rotate;
+  assign rewrite_finish = grant_finish + {2'b00, increment};
+
+  assign park_session_valid = at[8] && session_short;
+  assign park_session = grant_session;
+
+  assign push_valid = at[8] && rotate;
+  assign push_class = grant_class;
+  assign push_flow = grant_flow;
+
+  // Due slot: the session's wait, or the later of the two when both are short; at least two
+  // units ahead of real time and at most 254 ahead of the drain (the limit is a cycle old,
+  // which only moves it back)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_limit <= 8'd0;
+      park_farthest <= 8'd0;
+    end else begin
+      park_limit <= 8'(PARK_MAX_AHEAD) - drain_lag;
+      park_farthest <= now_unit[7:0] + 8'(PARK_MAX_AHEAD) - drain_lag;
+    end
+  end
+
+  always_comb begin
+    if (session_short && flow_short) begin
+      park_units = later(session_remaining, flow_remaining);
+    end else if (session_short) begin
+      park_units = session_remaining;
+    end else begin
+      park_units = flow_remaining;
+    end
+    if ($signed(park_units) < $signed(10'(PARK_MIN_UNITS))) begin
+      park_slot = now_unit[7:0] + 8'(PARK_MIN_UNITS);
+    end else if (park_units > {2'b00, park_limit}) begin
+      park_slot = park_farthest;
+    end else begin
+      park_slot = now_unit[7:0] + park_units[7:0];
+    end
+  end
+
+  logic       park_any;
+  logic       park_flow_q;
+  logic       park_session_q;
+  logic       rotate_q;
+  logic [9:0] rotate_link;
+  logic       rotate_link_valid;
+  logic [7:0] park_slot_q;
+
+  assign park_any = park_flow || session_short;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_flow_q <= 1'b0;
+      park_session_q <= 1'b0;
+      rotate_q <= 1'b0;
+      rotate_link <= 10'd0;
+      rotate_link_valid <= 1'b0;
+      park_slot_q <= 8'd0;
+    end else if (at[8]) begin
+      park_flow_q <= park_flow;
+      park_session_q <= session_short;
+      rotate_q <= rotate;
+      rotate_link <= push_link;
+      rotate_link_valid <= push_link_valid;
+      park_slot_q <= park_slot;
+    end
+  end
+
+  // Calendar read (cycle 9) and write (cycle 1 of the next frame)
+  logic [31:0] cal_word;
+  logic        cal_held_unused;
+  logic [7:0]  cal_index_unused;
+  logic        cal_touched_unused;
+  logic        cal_config_unused;
+  logic [31:0] cal_new;
+
+  slice_context_copy #(.WIDTH(32), .INDEX_W(8)) u_cal_copy (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .capture        (at[0] && (park_flow_q || park_session_q)),
+    .capture_index  (park_slot_q),
+    .read_data      (cal_read_data),
+    .port_write     (cal_port_write),
+    .port_index     (cal_port_index),
+    .port_data      (cal_port_data),
+    .port_config    (1'b0),
+    .index          (cal_index_unused),
+    .current        (cal_word),
+    .held           (cal_held_unused),
+    .touched        (cal_touched_unused),
+    .touched_config (cal_config_unused)
+  );
+
+  always_comb begin
+    cal_new = cal_word;
+    if (park_flow_q) begin
+      cal_new[CAL_FLOW_LSB +: 10] = grant_flow;
+      cal_new[CAL_FLOW_VALID_BIT] = 1'b1;
+    end
+    if (park_session_q) begin
+      cal_new[CAL_SESSION_LSB +: 9] = grant_session;
+      cal_new[CAL_SESSION_VALID_BIT] = 1'b1;
+    end
+  end
+
+  assign cal_request = (at[8] && park_any) || (at[0] && (park_flow_q || park_session_q));
+  assign cal_request_write = at[0];
+  assign cal_request_index = at[0] ? park_slot_q : park_slot;
+  assign cal_request_data = cal_new;
+
+  // Write-back words
+  logic [15:0] flow_stamp_q;
+  logic [19:0] flow_tokens_q;
+  logic [13:0] session_stamp_q;
+  logic [19:0] session_tokens_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flow_stamp_q <= 16'd0;
+      flow_tokens_q <= 20'd0;
+      session_stamp_q <= 14'd0;
+      session_tokens_q <= 20'd0;
+    end else if (at[7]) begin
+      flow_stamp_q <= flow_stamp;
+      flow_tokens_q <= flow_tokens;
+      session_stamp_q <= session_stamp;
+      session_tokens_q <= session_tokens;
+    end
+  end
+
+  always_comb begin
+    fc_request_data = flow_word;
+    fc_request_data[FC_BACKLOG_BIT] = backlogged_after;
+    if (backlogged_after) begin
+      fc_request_data[FC_HEAD_LSB +: 10] = next_desc_q;
+      fc_request_data[FC_HEAD_LEN_LSB +: 14] = next_length_q;
+    end
+    if (!flow_touched_config) begin
+      fc_request_data[FC_TOKENS_LSB +: 20] = flow_tokens_q;
+      fc_request_data[FC_LAST_LSB +: 16] = flow_stamp_q;
+    end
+    if (park_flow_q) begin
+      fc_request_data[FC_LINK_LSB +: 10] = cal_word[CAL_FLOW_LSB +: 10];
+      fc_request_data[FC_LINK_VALID_BIT] = cal_word[CAL_FLOW_VALID_BIT];
+    end else if (rotate_q) begin
+      fc_request_data[FC_LINK_LSB +: 10] = rotate_link;
+      fc_request_data[FC_LINK_VALID_BIT] = rotate_link_valid;
+    end
+
+    sc_request_data = session_word;
+    if (!session_touched_config) begin
+      sc_request_data[SC_TOKENS_LSB +: 20] = session_tokens_q;
+      sc_request_data[SC_LAST_LSB +: 14] = session_stamp_q;
+    end
+    if (park_session_q) begin
+      sc_request_data[SC_DUE_LSB +: 8] = park_slot_q;
+      sc_request_data[SC_LINK_LSB +: 9] = cal_word[CAL_SESSION_LSB +: 9];
+      sc_request_data[SC_LINK_VALID_BIT] = cal_word[CAL_SESSION_VALID_BIT];
+    end
+  end
+
+  // Departure (cycle 8)
+  logic rqi_out;
+
+  always_comb begin
+    case (desc_rqos)
+      2'd1: rqi_out = flow_rqi;
+      2'd2: rqi_out = 1'b1;
+      default: rqi_out = 1'b0;
+    endcase
+    out_data = 128'd0;
+    out_data[KIND_MSB:KIND_LSB] = KIND_DATA;
+    out_data[HANDLE_MSB:HANDLE_LSB] = desc_handle;
+    out_data[LENGTH_MSB:LENGTH_LSB] = flow_head_length;
+    out_data[SESSION_MSB:SESSION_LSB] = desc_session;
+    out_data[FLOW_MSB:FLOW_LSB] = grant_flow;
+    out_data[DSCP_MSB:DSCP_LSB] = desc_dscp;
+    out_data[CLASS_MSB:CLASS_LSB] = flow_class;
+    out_data[RQOS_MSB:RQOS_LSB] = desc_rqos;
+    out_data[QFI_MSB:QFI_LSB] = flow_qfi;
+    out_data[RQI_BIT] = rqi_out;
+  end
+
+  assign out_valid = at[8];
+  assign out_class = flow_class;
+
+  // The held copies always follow the granted flow and session
+  assert property (@(posedge clk) disable iff (!rst_n) at[8] |-> (flow_held == grant_flow && session_held == grant_session))
+    else $error("dequeue copies do not hold the granted flow");
+
+endmodule

@@ -1,0 +1,473 @@
+// Eligible set: the flows that compete for grants, an eighth of the entries per class.
+// The class chosen by DWRR is searched for its smallest finish time by a radix-4 tree in
+// two stages; V of the class then becomes the granted finish time, and every entry of the
+// class that lies behind V is raised to it so that masked entries never leave the window.
+// Sessions are masked and unmasked by a match on all entries, and the parked state of every
+// session is kept here so that an entry is inserted with the right mask in one step.
+module slice_eligible #(
+  parameter int ENTRIES = 64
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // Selection: class from DWRR, valid in frame cycle 1
+  input  logic                       select_valid,
+  input  logic [2:0]                 select_class,
+  output logic                       grant_next_valid,
+  output logic [9:0]                 grant_next_flow,
+  output logic [8:0]                 grant_next_session,
+  output logic [9:0]                 grant_flow,
+  output logic [8:0]                 grant_session,
+  output logic [23:0]                grant_finish,
+
+  // Rewrite of the granted entry by the dequeue loop
+  input  logic                       rewrite_valid,
+  input  logic                       rewrite_keep,
+  input  logic [23:0]                rewrite_finish,
+
+  // Session park and release
+  input  logic                       session_op_valid,
+  input  logic                       session_op_park,
+  input  logic [8:0]                 session_op_session,
+
+  // Insert: query one cycle ahead, then insert
+  input  logic                       query_valid,
+  input  logic [2:0]                 query_class,
+  input  logic [8:0]                 query_session,
+  input  logic                       insert_valid,
+  input  logic [9:0]                 insert_flow,
+  input  logic [21:0]                insert_increment,
+  output logic                       insert_accepted,
+
+  // Masked entry to move out of a class that has waiting flows
+  input  logic [7:0]                 waiting,
+  output logic                       moveout_available,
+  output logic [9:0]                 moveout_flow,
+  output logic [8:0]                 moveout_session,
+  input  logic                       moveout_take,
+
+  // Parked state for configuration reads
+  input  logic                       parked_query_valid,
+  input  logic [8:0]                 parked_query,
+  output logic                       parked_answer,
+
+  output logic [7:0]                 present,
+  output logic [7:0]                 has_free
+);
+
+  localparam int CLASS_ENTRIES = ENTRIES / 8;
+  localparam int GROUPS = (CLASS_ENTRIES + 3) / 4;
+  localparam int QUOTA = (CLASS_ENTRIES / 4 > 0) ? CLASS_ENTRIES / 4 : 1;
+  localparam int ENTRY_W = $clog2(ENTRIES);
+  localparam int SLOT_W = $clog2(CLASS_ENTRIES);
+  localparam int GROUP_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int COUNT_W = $clog2(CLASS_ENTRIES + 1);
+
+  // Entries
+  logic [23:0] finish [ENTRIES];
+  logic [9:0]  flow [ENTRIES];
+  logic [8:0]  session [ENTRIES];
+  logic        valid [ENTRIES];
+  logic        masked [ENTRIES];
+
+  // Finish time of the last grant, per class
+  logic [23:0] virtual_time [8];
+
+  // Parked sessions
+  logic [511:0] parked;
+
+  // Modulo-2**24 order: a lies before b
+  function automatic logic earlier(input logic [23:0] a, input logic [23:0] b);
+    return (a - b) >= 24'h800000;
+  endfunction
+
+  // Class of an entry
+  function automatic logic [2:0] class_of(input int entry);
+    return 3'(entry / CLASS_ENTRIES);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Selected class, muxed out of the set (cycles 1 to 3)
+
+  logic [23:0] class_finish [CLASS_ENTRIES];
+  logic [9:0]  class_flow [CLASS_ENTRIES];
+  logic [8:0]  class_session [CLASS_ENTRIES];
+  logic        class_valid [CLASS_ENTRIES];
+  logic        class_candidate [CLASS_ENTRIES];
+
+  always_comb begin
+    for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+      class_finish[slot] = finish[int'(select_class) * CLASS_ENTRIES + slot];
+      class_flow[slot] = flow[int'(select_class) * CLASS_ENTRIES + slot];
+      class_session[slot] = session[int'(select_class) * CLASS_ENTRIES + slot];
+      class_valid[slot] = valid[int'(select_class) * CLASS_ENTRIES + slot];
+      class_candidate[slot] = class_valid[slot] && !masked[int'(select_class) * CLASS_ENTRIES + slot];
+    end
+  end
+
+  // Stage 1: minimum of each group of four, lowest slot on a tie
+  logic             group_valid_next [GROUPS];
+  logic [1:0]       group_slot_next [GROUPS];
+  logic             group_valid [GROUPS];
+  logic [1:0]       group_slot [GROUPS];
+  logic [23:0]      group_finish [GROUPS];
+  logic [9:0]       group_flow [GROUPS];
+  logic [8:0]       group_session [GROUPS];
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_valid_next[group] = 1'b0;
+      group_slot_next[group] = 2'd0;
+      for (int member = 3; member >= 0; member--) begin
+        if (group * 4 + member < CLASS_ENTRIES) begin
+          logic wins;
+          wins = class_candidate[group * 4 + member];
+          for (int other = 0; other < 4; other++) begin
+            if (other != member && group * 4 + other < CLASS_ENTRIES) begin
+              if (class_candidate[group * 4 + other]) begin
+                if (other < member) begin
+                  wins = wins && earlier(class_finish[group * 4 + member], class_finish[group * 4 + other]);
+                end else begin
+                  wins = wins && !earlier(class_finish[group * 4 + other], class_finish[group * 4 + member]);
+                end
+              end
+            end
+          end
+          if (wins) begin
+            group_valid_next[group] = 1'b1;
+            group_slot_next[group] = 2'(member);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_valid[group] <= 1'b0;
+        group_slot[group] <= 2'd0;
+        group_finish[group] <= 24'd0;
+        group_flow[group] <= 10'd0;
+        group_session[group] <= 9'd0;
+      end
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_valid[group] <= select_valid && group_valid_next[group];
+        group_slot[group] <= group_slot_next[group];
+        group_finish[group] <= class_finish[group * 4 + int'(group_slot_next[group])];
+        group_flow[group] <= class_flow[group * 4 + int'(group_slot_next[group])];
+        group_session[group] <= class_session[group * 4 + int'(group_slot_next[group])];
+      end
+    end
+  end
+
+  // Stage 2: minimum over the groups, registered as the grant
+  logic [GROUP_W-1:0] best_group;
+  logic [SLOT_W-1:0]  best_slot;
+  logic [23:0]        best_finish;
+
+  always_comb begin
+    grant_next_valid = 1'b0;
+    best_group = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      logic wins;
+      wins = group_valid[group];
+      for (int other = 0; other < GROUPS; other++) begin
+        if (other != group && group_valid[other]) begin
+          if (other < group) begin
+            wins = wins && earlier(group_finish[group], group_finish[other]);
+          end else begin
+            wins = wins && !earlier(group_finish[other], group_finish[group]);
+          end
+        end
+      end
+      if (wins) begin
+        grant_next_valid = 1'b1;
+        best_group = GROUP_W'(group);
+      end
+    end
+    best_slot = SLOT_W'(int'(best_group) * 4 + int'(group_slot[int'(best_group)]));
+    best_finish = group_finish[int'(best_group)];
+    grant_next_flow = group_flow[int'(best_group)];
+    grant_next_session = group_session[int'(best_group)];
+  end
+
+  logic               raise_pending;
+  logic [ENTRY_W-1:0] grant_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_entry <= '0;
+      grant_flow <= 10'd0;
+      grant_session <= 9'd0;
+      grant_finish <= 24'd0;
+      raise_pending <= 1'b0;
+    end else begin
+      raise_pending <= grant_next_valid;
+      if (grant_next_valid) begin
+        grant_entry <= ENTRY_W'(int'(select_class) * CLASS_ENTRIES + int'(best_slot));
+        grant_flow <= grant_next_flow;
+        grant_session <= grant_next_session;
+        grant_finish <= best_finish;
+      end
+    end
+  end
+
+  // V of the class moves to each grant
+  logic time_clk;
+
+  clock_gate u_time_gate (
+    .clk       (clk),
+    .enable    (grant_next_valid),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
+    if (!rst_n) begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        virtual_time[class_index] <= 24'd0;
+      end
+    end else begin
+      virtual_time[select_class] <= best_finish;
+    end
+  end
+
+  // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it
+  logic raise [ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      raise[entry] = 1'b0;
+    end
+    for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+      if (raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_class])) begin
+        raise[int'(select_class) * CLASS_ENTRIES + slot] = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Insert: the query finds a free slot and checks the session's share of the class
+
+  logic                 query_room;
+  logic [SLOT_W-1:0]    query_slot;
+  logic                 answer_room;
+  logic [SLOT_W-1:0]    answer_slot;
+  logic [2:0]           answer_class;
+  logic [8:0]           answer_session;
+
+  always_comb begin
+    logic [COUNT_W-1:0] same_session;
+    logic               free_found;
+    same_session = '0;
+    free_found = 1'b0;
+    query_slot = '0;
+    for (int slot = CLASS_ENTRIES - 1; slot >= 0; slot--) begin
+      if (!valid[int'(query_class) * CLASS_ENTRIES + slot]) begin
+        free_found = 1'b1;
+        query_slot = SLOT_W'(slot);
+      end
+    end
+    for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+      if (valid[int'(query_class) * CLASS_ENTRIES + slot]
+          && session[int'(query_class) * CLASS_ENTRIES + slot] == query_session) begin
+        same_session = same_session + COUNT_W'(1);
+      end
+    end
+    query_room = free_found && (int'(same_session) < QUOTA);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_room <= 1'b0;
+      answer_slot <= '0;
+      answer_class <= 3'd0;
+      answer_session <= 9'd0;
+    end else begin
+      answer_room <= query_valid && query_room;
+      answer_slot <= query_slot;
+      answer_class <= query_class;
+      answer_session <= query_session;
+    end
+  end
+
+  logic [ENTRY_W-1:0] insert_entry;
+  logic [23:0]        insert_finish;
+  logic               insert_masked;
+  logic [8:0]         lookup_session;
+  logic               lookup_parked;
+
+  // One read port on the parked sessions, shared by inserts and configuration reads
+  assign lookup_session = parked_query_valid ? parked_query : answer_session;
+  assign lookup_parked = parked[lookup_session];
+  assign parked_answer = lookup_parked;
+
+  assign insert_accepted = insert_valid && answer_room;
+  assign insert_entry = ENTRY_W'(int'(answer_class) * CLASS_ENTRIES + int'(answer_slot));
+  assign insert_finish = virtual_time[answer_class] + {2'b00, insert_increment};
+
+  // A park or release of the same session in this cycle wins over the stored state
+  always_comb begin
+    if (session_op_valid && session_op_session == answer_session) begin
+      insert_masked = session_op_park;
+    end else begin
+      insert_masked = lookup_parked;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Move-out candidate, registered every cycle
+
+  logic               moveout_found;
+  logic [ENTRY_W-1:0] moveout_pick;
+  logic [ENTRY_W-1:0] moveout_entry;
+
+  always_comb begin
+    moveout_found = 1'b0;
+    moveout_pick = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (valid[entry] && masked[entry] && waiting[class_of(entry)]) begin
+        moveout_found = 1'b1;
+        moveout_pick = ENTRY_W'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moveout_available <= 1'b0;
+      moveout_entry <= '0;
+      moveout_flow <= 10'd0;
+      moveout_session <= 9'd0;
+    end else begin
+      moveout_available <= moveout_found && !moveout_take;
+      moveout_entry <= moveout_pick;
+      moveout_flow <= flow[moveout_pick];
+      moveout_session <= session[moveout_pick];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry updates, one clock gate per entry
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic rewrite_hit;
+    logic free_hit;
+    logic insert_hit;
+    logic session_hit;
+    logic update;
+    logic entry_clk;
+
+    assign rewrite_hit = rewrite_valid && (grant_entry == ENTRY_W'(entry));
+    assign free_hit = moveout_take && (moveout_entry == ENTRY_W'(entry));
+    assign insert_hit = insert_accepted && (insert_entry == ENTRY_W'(entry));
+    assign session_hit = session_op_valid && valid[entry] && (session[entry] == session_op_session);
+    assign update = rewrite_hit || free_hit || insert_hit || raise[entry] || session_hit;
+
+    logic [23:0] entry_finish;
+    logic [9:0]  entry_flow;
+    logic [8:0]  entry_session;
+    logic        entry_valid;
+    logic        entry_masked;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (update),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry_finish <= 24'd0;
+        entry_flow <= 10'd0;
+        entry_session <= 9'd0;
+        entry_valid <= 1'b0;
+        entry_masked <= 1'b0;
+      end else if (rewrite_hit) begin
+        entry_finish <= rewrite_finish;
+        entry_valid <= rewrite_keep;
+      end else if (free_hit) begin
+        entry_valid <= 1'b0;
+      end else if (insert_hit) begin
+        entry_finish <= insert_finish;
+        entry_flow <= insert_flow;
+        entry_session <= answer_session;
+        entry_valid <= 1'b1;
+        entry_masked <= insert_masked;
+      end else begin
+        if (raise[entry]) begin
+          entry_finish <= virtual_time[class_of(entry)];
+        end
+        if (session_hit) begin
+          entry_masked <= session_op_park;
+        end
+      end
+    end
+
+    assign finish[entry] = entry_finish;
+    assign flow[entry] = entry_flow;
+    assign session[entry] = entry_session;
+    assign valid[entry] = entry_valid;
+    assign masked[entry] = entry_masked;
+  end
+
+  // Parked sessions, gated in groups of 64
+  for (genvar group = 0; group < 8; group++) begin : g_parked
+    logic        parked_clk;
+    logic [63:0] group_parked;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (session_op_valid && session_op_session[8:6] == 3'(group)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (parked_clk)
+    );
+
+    always_ff @(posedge parked_clk) begin
+      if (!rst_n) begin
+        group_parked <= 64'd0;
+      end else begin
+        group_parked[session_op_session[5:0]] <= session_op_park;
+      end
+    end
+
+    assign parked[group * 64 +: 64] = group_parked;
+  end
+
+
+  // Class summaries
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      present[class_index] = 1'b0;
+      has_free[class_index] = 1'b0;
+      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+        if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
+          present[class_index] = 1'b1;
+        end
+        if (!valid[class_index * CLASS_ENTRIES + slot]) begin
+          has_free[class_index] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Every valid entry lies within [V, V + 2**22] of its class, except in the cycle
+  // after a grant, before the raise has acted.
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_window
+    logic [23:0] ahead;
+    assign ahead = finish[entry] - virtual_time[class_of(entry)];
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (valid[entry] && !raise_pending) |-> (ahead <= 24'h400000))
+      else $error("entry %0d: finish time outside the window of its class", entry);
+  end
+
+endmodule

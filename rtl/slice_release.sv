@@ -1,0 +1,259 @@
+// Release of one flow from a list: the calendar slot being drained, or (pop mode) a waiting
+// stack. The flow context is read, the bucket refilled, and the flow then gets an entry
+// (masked if its session is parked), goes to the waiting stacks when its class has no
+// room, or, still in debt, is kept in the drained slot until the calendar comes round.
+module slice_release #(
+  parameter int WRITE_DELAY = 5
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [15:0]  now_unit,
+
+  input  logic         start,
+  input  logic         start_pop,
+  input  logic [9:0]   start_flow,
+
+  // Flow context port
+  output logic         fc_request,
+  output logic         fc_request_write,
+  output logic [9:0]   fc_request_index,
+  output logic [127:0] fc_request_data,
+  input  logic [127:0] fc_read_data,
+  input  logic         fc_port_write,
+  input  logic [9:0]   fc_port_index,
+  input  logic [127:0] fc_port_data,
+  input  logic         fc_port_config,
+
+  // Next flow of the list
+  output logic         link_strobe,
+  output logic         link_pop,
+  output logic [9:0]   link,
+  output logic         link_valid,
+
+  // Eligible set, waiting stacks, calendar
+  output logic         query_valid,
+  output logic [2:0]   query_class,
+  output logic [8:0]   query_session,
+  output logic         insert_valid,
+  output logic [9:0]   insert_flow,
+  output logic [21:0]  insert_increment,
+  input  logic         insert_accepted,
+  output logic         push_valid,
+  output logic [2:0]   push_class,
+  output logic [9:0]   push_flow,
+  input  logic [9:0]   push_link,
+  input  logic         push_link_valid,
+  output logic         keep_valid,
+  output logic [9:0]   keep_flow,
+  input  logic [9:0]   keep_link,
+  input  logic         keep_link_valid
+);
+
+  import shaper_pkg::*;
+
+  // Stage valid bits after the start
+  logic [WRITE_DELAY:1] stage;
+  logic                 pop_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+      pop_mode <= 1'b0;
+    end else begin
+      stage <= {stage[WRITE_DELAY-1:1], start};
+      if (start) begin
+        pop_mode <= start_pop;
+      end
+    end
+  end
+
+  logic [9:0] start_flow_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_flow_held <= 10'd0;
+    end else if (start) begin
+      start_flow_held <= start_flow;
+    end
+  end
+
+  // Context copy
+  logic [127:0] flow_word;
+  logic [11:0]  flow_place;
+  logic [9:0]   flow_held;
+  logic         flow_touched;
+  logic         flow_config_unused;
+
+  slice_context_copy #(.WIDTH(128), .INDEX_W(10), .HELD_LSB(FC_CLASS_LSB), .HELD_W(12)) u_flow_copy (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .capture        (stage[2]),
+    .capture_index  (start_flow_held),
+    .read_data      (fc_read_data),
+    .port_write     (fc_port_write),
+    .port_index     (fc_port_index),
+    .port_data      (fc_port_data),
+    .port_config    (fc_port_config),
+    .index          (flow_held),
+    .current        (flow_word),
+    .held           (flow_place),
+    .touched        (flow_touched),
+    .touched_config (flow_config_unused)
+  );
+
+  assign link_strobe = stage[2];
+  assign link_pop = pop_mode;
+  assign link = flow_word[FC_LINK_LSB +: 10];
+  assign link_valid = flow_word[FC_LINK_VALID_BIT];
+
+  // Refill and increment
+  logic [7:0]  flow_weight;
+  logic [7:0]  weight;
+  logic [14:0] head_bytes;
+  logic [19:0] refill_tokens;
+  logic        refill_negative;
+  logic [15:0] refill_stamp;
+  logic [18:0] product_low;
+  logic [17:0] product_high;
+  logic [21:0] increment;
+
+  // Fields as read, for the refill and the increment
+  logic [19:0] tokens_read;
+  logic [15:0] last_read;
+  logic [7:0]  rate_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens_read <= 20'd0;
+      last_read <= 16'd0;
+      rate_read <= 8'd0;
+      flow_weight <= 8'd0;
+      head_bytes <= 15'd0;
+    end else if (stage[2]) begin
+      tokens_read <= flow_word[FC_TOKENS_LSB +: 20];
+      last_read <= flow_word[FC_LAST_LSB +: 16];
+      rate_read <= flow_word[FC_RATE_LSB +: 8];
+      flow_weight <= flow_word[FC_WEIGHT_LSB +: 8];
+      head_bytes <= length_bytes(flow_word[FC_HEAD_LEN_LSB +: 14]);
+    end
+  end
+
+  assign weight = (flow_weight == 8'd0) ? 8'd1 : flow_weight;
+
+  slice_refill #(.LAST_W(FLOW_LAST_W)) u_refill (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (stage[3]),
+    .tokens     (tokens_read),
+    .code       (rate_read),
+    .last       (last_read),
+    .now        (now_unit),
+    .bucket_max (FLOW_BUCKET_MAX),
+    .debit      (19'd0),
+    .result     (refill_tokens),
+    .negative   (refill_negative),
+    .stamp      (refill_stamp)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_low <= 19'd0;
+      product_high <= 18'd0;
+      increment <= 22'd0;
+    end else begin
+      if (stage[3]) begin
+        product_low <= head_bytes * weight[3:0];
+        product_high <= 18'(head_bytes * weight[7:4]);
+      end
+      if (stage[4]) begin
+        increment <= {3'd0, product_low} + {product_high, 4'd0};
+      end
+    end
+  end
+
+  // Outcome (stage 5)
+  logic decide;
+  logic keep;
+
+  assign decide = stage[5];
+  assign keep = !pop_mode && refill_negative;
+
+  assign query_valid = stage[4];
+  // Class and session of a listed flow never change, so the held copy serves
+  assign query_class = flow_place[2:0];
+  assign query_session = flow_place[11:3];
+  assign insert_valid = decide && !keep;
+  assign insert_flow = flow_held;
+  assign insert_increment = increment;
+  assign push_valid = insert_valid && !insert_accepted;
+  assign push_class = flow_place[2:0];
+  assign push_flow = flow_held;
+  assign keep_valid = decide && keep;
+  assign keep_flow = flow_held;
+
+  logic       write_needed;
+  logic       link_change;
+  logic [9:0] new_link;
+  logic       new_link_valid;
+
+  assign write_needed = !pop_mode || push_valid;
+  assign link_change = keep_valid || push_valid;
+  assign new_link = keep_valid ? keep_link : push_link;
+  assign new_link_valid = keep_valid ? keep_link_valid : push_link_valid;
+
+  // Write-back, in the decision cycle or held for a later slot
+  logic       write_now;
+  logic       write_link_change;
+  logic [9:0] write_link;
+  logic       write_link_valid;
+
+  if (WRITE_DELAY == 5) begin : g_write_at_decision
+    assign write_now = decide && write_needed;
+    assign write_link_change = link_change;
+    assign write_link = new_link;
+    assign write_link_valid = new_link_valid;
+  end else begin : g_write_later
+    logic       write_needed_q;
+    logic       link_change_q;
+    logic [9:0] new_link_q;
+    logic       new_link_valid_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_needed_q <= 1'b0;
+        link_change_q <= 1'b0;
+        new_link_q <= 10'd0;
+        new_link_valid_q <= 1'b0;
+      end else if (decide) begin
+        write_needed_q <= write_needed;
+        link_change_q <= link_change;
+        new_link_q <= new_link;
+        new_link_valid_q <= new_link_valid;
+      end
+    end
+
+    assign write_now = stage[WRITE_DELAY] && write_needed_q;
+    assign write_link_change = link_change_q;
+    assign write_link = new_link_q;
+    assign write_link_valid = new_link_valid_q;
+  end
+
+  assign fc_request = start || write_now;
+  assign fc_request_write = write_now;
+  assign fc_request_index = write_now ? flow_held : start_flow;
+
+  always_comb begin
+    fc_request_data = flow_word;
+    if (!pop_mode && !flow_touched) begin
+      fc_request_data[FC_TOKENS_LSB +: 20] = refill_tokens;
+      fc_request_data[FC_LAST_LSB +: 16] = refill_stamp;
+    end
+    if (write_link_change) begin
+      fc_request_data[FC_LINK_LSB +: 10] = write_link;
+      fc_request_data[FC_LINK_VALID_BIT] = write_link_valid;
+    end
+  end
+
+endmodule
