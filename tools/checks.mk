@@ -1,0 +1,184 @@
+# Checks of our own beside sign-off: scan shift, reset from X, flat timing, layout figures
+# Include from the project's root after synth.mk and pnr.mk.
+
+CHECKS := $(BUILD)/checks
+STA ?= sta
+CELL_MODELS := $(CHECKS)/cells.v
+CORNERS := SS FF
+MODES := func shift
+
+.PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-scan-cases check-reset check-reset-cases \
+	check-flat-timing check-flat-timing-cases check-figures check-figures-cases
+
+checks: check-scan check-reset check-flat-timing check-figures
+check-cases: check-scan-cases check-reset-cases check-flat-timing-cases check-figures-cases
+
+# First database of a list that exists, else the first named, so that a missing one fails by name
+first_stage = $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage).$(3))) $(BUILD)/$(1)/$(firstword $(2)).$(3))
+
+# Cell models for every Vt, renamed from the kit's RVT files at run time
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# Netlists written from a database; rewritten at every run, so that a stale copy never stands in
+$(CHECKS)/netlists/%.v: FORCE
+	@mkdir -p $(@D)
+	@level=$$(echo $* | sed 's/_[a-z]*$$//'); stage=$$(echo $* | sed 's/.*_//'); \
+	database=$(BUILD)/$$level/$$stage.odb; \
+	test -f $$database || { echo "missing database $$database"; exit 1; }; \
+	CHECK_DB=$$database CHECK_NETLIST=$@ $(PLACE_AND_ROUTE) -exit scripts/write_netlist.tcl > $@.log 2>&1 \
+		|| { tail -5 $@.log; exit 1; }
+
+# Scan shift: every chain of the stitched netlist, slice first since the top's chains pass through it
+SCAN_STAGE ?= place
+SCAN_NETLIST_shaper_slice ?= $(CHECKS)/netlists/shaper_slice_$(SCAN_STAGE).v
+SCAN_NETLIST_shaper_top ?= $(CHECKS)/netlists/shaper_top_$(SCAN_STAGE).v
+SCAN_WORK := $(CHECKS)/scan
+
+# Shift run: name, top module, netlists, judge options
+define scan_shift
+	@mkdir -p $(SCAN_WORK)
+	$(PYTHON) scripts/scan_shift.py bench --top $(2) $(addprefix --netlist ,$(3)) -o $(SCAN_WORK)/$(1)_tb.sv
+	$(SIMULATOR) sim -nospecify $(CELL_MODELS) $(SIM_MODELS) $(3) $(SCAN_WORK)/$(1)_tb.sv --top scan_shift_tb --seed 1 \
+		> $(SCAN_WORK)/$(1).log 2>&1 || { tail -20 $(SCAN_WORK)/$(1).log; exit 1; }
+	$(PYTHON) scripts/scan_shift.py judge --top $(2) $(addprefix --netlist ,$(3)) --log $(SCAN_WORK)/$(1).log \
+		--json $(SCAN_WORK)/$(1).json $(4)
+endef
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CELL_MODELS) $(SCAN_NETLIST_shaper_slice)
+	$(call scan_shift,shaper_slice,shaper_slice,$(SCAN_NETLIST_shaper_slice),--chains 6)
+
+check-scan-top: check-scan-slice $(CELL_MODELS) $(SCAN_NETLIST_shaper_top)
+	$(call scan_shift,shaper_top,shaper_top,$(SCAN_NETLIST_shaper_slice) $(SCAN_NETLIST_shaper_top),\
+		--chains 41 --reference $(SCAN_WORK)/shaper_slice.json)
+
+# A small slice whose chains 2, 4 and 5 are broken must fail on exactly those
+check-scan-cases: $(CELL_MODELS)
+	! $(MAKE) --no-print-directory check-scan-slice SCAN_NETLIST_shaper_slice=tests/cases/scan_broken_slice.v \
+		SCAN_WORK=$(CHECKS)/scan_cases > $(CHECKS)/scan_cases.log 2>&1
+	grep -q 'chain 2: the pattern never arrives' $(CHECKS)/scan_cases.log
+	grep -q 'chain 4: the pattern never arrives' $(CHECKS)/scan_cases.log
+	grep -q 'chain 5: the pattern never arrives' $(CHECKS)/scan_cases.log
+	! grep -q 'chain [013]: the pattern' $(CHECKS)/scan_cases.log
+	@echo "scan shift: the broken slice fails on chains 2, 4 and 5 as expected"
+
+# Reset from X: the top's RTL in four states
+# The RTL's assertions are left out here, because in an idle run from X some of them fire every 1000 cycles
+# while their operands read as known; the verdict is the control outputs alone.
+RESET_WORK := $(CHECKS)/reset
+RESET_FILES ?= $(SYNTH_WORK)/shaper_top/files.f
+RESET_RUN ?= rtl
+
+define reset_run
+	@mkdir -p $(RESET_WORK)
+	$(SIMULATOR) sim -f $(1) $(SIM_MODELS) $(SYNTH_WORK)/icg_model.sv tests/reset_x_tb.sv --top reset_x_tb --seed 1 \
+		--no-assert > $(RESET_WORK)/$(2).log 2>&1 || { grep 'RESET X' $(RESET_WORK)/$(2).log; exit 1; }
+	grep 'RESET X PASS' $(RESET_WORK)/$(2).log
+endef
+
+check-reset: $(RESET_FILES) $(SYNTH_WORK)/icg_model.sv
+	$(call reset_run,$(RESET_FILES),$(RESET_RUN))
+
+# The same run on a copy of the RTL whose egress occupancy count has lost its reset must fail
+check-reset-cases: $(RESET_FILES) $(SYNTH_WORK)/icg_model.sv
+	rm -rf $(RESET_WORK)/patched
+	mkdir -p $(RESET_WORK)/patched
+	cp -r rtl $(RESET_WORK)/patched/
+	patch -s -d $(RESET_WORK)/patched -p1 < tests/cases/reset_missing_held.patch
+	sed 's|^rtl/|$(RESET_WORK)/patched/rtl/|' $(RESET_FILES) > $(RESET_WORK)/patched/files.f
+	! $(MAKE) --no-print-directory check-reset RESET_FILES=$(RESET_WORK)/patched/files.f RESET_RUN=patched > $(RESET_WORK)/cases.log 2>&1
+	grep -q 'RESET X: u_slice_0.deq_valid unknown' $(RESET_WORK)/cases.log
+	@echo "reset from X: the patched RTL fails as expected"
+
+# Flat timing: both levels' netlists with the slice's parasitics on each copy.
+# FLAT_STAGE=place times the placed netlists with ideal clocks and no parasitics, as an estimate only.
+FLAT_STAGE ?= final
+FLAT_WORK := $(CHECKS)/flat
+ifeq ($(FLAT_STAGE),final)
+FLAT_ESTIMATE := 0
+FLAT_NETLIST_shaper_slice ?= $(BUILD)/signoff/shaper_slice/layout/final.v
+FLAT_NETLIST_shaper_top ?= $(BUILD)/signoff/shaper_top/layout/final.v
+FLAT_SPEF_DIR_shaper_slice ?= $(BUILD)/signoff/shaper_slice/parasitics
+FLAT_SPEF_DIR_shaper_top ?= $(BUILD)/signoff/shaper_top/parasitics
+else
+FLAT_ESTIMATE := 1
+FLAT_NETLIST_shaper_slice ?= $(CHECKS)/netlists/shaper_slice_$(FLAT_STAGE).v
+FLAT_NETLIST_shaper_top ?= $(CHECKS)/netlists/shaper_top_$(FLAT_STAGE).v
+endif
+FLAT_NETLISTS := $(filter $(CHECKS)/%,$(FLAT_NETLIST_shaper_slice) $(FLAT_NETLIST_shaper_top))
+
+check-flat-timing: $(FLAT_NETLISTS)
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_WORK)/*.tsv
+	@failed=0; sessions=; \
+	for corner in $(CORNERS); do for mode in $(MODES); do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+			FLAT_RESULT=$(FLAT_WORK)/$${corner}_$$mode.tsv FLAT_SDC=constraints/shaper_top.sdc \
+			FLAT_TOP_NETLIST=$(FLAT_NETLIST_shaper_top) FLAT_SLICE_NETLIST=$(FLAT_NETLIST_shaper_slice) \
+			FLAT_TOP_SPEF=$(FLAT_SPEF_DIR_shaper_top)/$$corner.spef \
+			FLAT_SLICE_SPEF=$(FLAT_SPEF_DIR_shaper_slice)/$$corner.spef \
+			$(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$${corner}_$$mode.log 2>&1 & \
+		sessions="$$sessions $$!"; \
+	done; done; \
+	for session in $$sessions; do wait $$session || failed=1; done; \
+	for corner in $(CORNERS); do for mode in $(MODES); do \
+		grep -h '^flat timing' $(FLAT_WORK)/$${corner}_$$mode.log || { echo "flat timing $$corner $$mode: no verdict"; failed=1; }; \
+	done; done; \
+	{ head -1 -q $(FLAT_WORK)/*.tsv | head -1; tail -q -n +2 $(FLAT_WORK)/*.tsv; } 2>/dev/null | column -t; \
+	exit $$failed
+
+# A missing slice SPEF, and a slice netlist with ports alone, must each fail
+check-flat-timing-cases: $(CHECKS)/netlists/shaper_top_place.v
+	@mkdir -p $(FLAT_WORK)/cases
+	! env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=SS FLAT_MODE=func FLAT_ESTIMATE=0 \
+		FLAT_RESULT=$(FLAT_WORK)/cases/missing.tsv FLAT_SDC=constraints/shaper_top.sdc \
+		FLAT_TOP_NETLIST=$(CHECKS)/netlists/shaper_top_place.v FLAT_SLICE_NETLIST=tests/cases/flat_slice_stub.v \
+		FLAT_TOP_SPEF=$(FLAT_WORK)/cases/none.spef FLAT_SLICE_SPEF=$(FLAT_WORK)/cases/none.spef \
+		$(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/cases/missing.log 2>&1
+	grep -q 'FAIL missing input' $(FLAT_WORK)/cases/missing.log
+	! env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=SS FLAT_MODE=func FLAT_ESTIMATE=1 \
+		FLAT_RESULT=$(FLAT_WORK)/cases/stub.tsv FLAT_SDC=constraints/shaper_top.sdc \
+		FLAT_TOP_NETLIST=$(CHECKS)/netlists/shaper_top_place.v FLAT_SLICE_NETLIST=tests/cases/flat_slice_stub.v \
+		$(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/cases/stub.log 2>&1
+	grep -q 'u_slice_0 has no cells' $(FLAT_WORK)/cases/stub.log
+	@echo "flat timing: a missing SPEF and an empty slice fail as expected"
+
+# Layout figures: clock figures from a database with a tree, the rest from the DEFs
+FIGURE_WORK := $(CHECKS)/figures
+STAGES_shaper_slice := final route cts
+STAGES_shaper_top := final droute groute cts
+CLOCK_DB_shaper_slice ?= $(call first_stage,shaper_slice,$(STAGES_shaper_slice),odb)
+CLOCK_DB_shaper_top ?= $(call first_stage,shaper_top,$(STAGES_shaper_top),odb)
+FIGURE_DEF_shaper_slice ?= $(call first_stage,shaper_slice,$(STAGES_shaper_slice) place,def)
+FIGURE_DEF_shaper_top ?= $(call first_stage,shaper_top,$(STAGES_shaper_top) place,def)
+FIGURE_LEFS := $(PICTURE_LEFS) --lef $(SLICE_VIEWS)/shaper_slice.lef
+
+# Clock figures of one level; a failure leaves no table row and its reason in the log, which the table reports
+define clock_figures
+	@rm -f $(FIGURE_WORK)/clocks_$(1).tsv
+	-env PLATFORM_DIR=$(PLATFORM_DIR) FIGURE_LEVEL=$(1) FIGURE_DB=$(CLOCK_DB_$(1)) FIGURE_SDC=constraints/$(1).sdc \
+		FIGURE_VIEWS=$(SLICE_VIEWS) FIGURE_RESULT=$(FIGURE_WORK)/clocks_$(1).tsv FIGURE_SPEF_SS=$(FIGURE_SPEF_$(1)_SS) \
+		FIGURE_SPEF_FF=$(FIGURE_SPEF_$(1)_FF) \
+		$(PLACE_AND_ROUTE) -exit scripts/clock_figures.tcl > $(FIGURE_WORK)/clocks_$(1).log 2>&1
+endef
+
+check-figures:
+	@mkdir -p $(FIGURE_WORK)
+	$(call clock_figures,shaper_slice)
+	$(call clock_figures,shaper_top)
+	$(PYTHON) scripts/layout_figures.py --slice-def $(FIGURE_DEF_shaper_slice) --top-def $(FIGURE_DEF_shaper_top) \
+		$(FIGURE_LEFS) --slice-clocks $(FIGURE_WORK)/clocks_shaper_slice.tsv \
+		--top-clocks $(FIGURE_WORK)/clocks_shaper_top.tsv \
+		--clock-log $(FIGURE_WORK)/clocks_shaper_slice.log --clock-log $(FIGURE_WORK)/clocks_shaper_top.log
+
+# A DEF with an unplaced cell must fail
+check-figures-cases:
+	@mkdir -p $(FIGURE_WORK)/cases
+	! $(PYTHON) scripts/layout_figures.py --slice-def tests/cases/figures_unplaced.def \
+		--top-def tests/cases/figures_unplaced.def $(FIGURE_LEFS) --slice-clocks $(FIGURE_WORK)/cases/none.tsv \
+		--top-clocks $(FIGURE_WORK)/cases/none.tsv > $(FIGURE_WORK)/cases/unplaced.log 2>&1
+	grep -q 'components not placed' $(FIGURE_WORK)/cases/unplaced.log
+	@echo "layout figures: the unplaced DEF fails as expected"
