@@ -88,7 +88,7 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "layers": set()}
+              "layers": set(), "declared": {}}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if match:
         design["units"] = float(match.group(1))
@@ -106,6 +106,8 @@ def read_def(path):
             continue
         if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
             section = words[0]
+            if len(words) > 1 and words[1].isdigit():
+                design["declared"][section] = int(words[1])
             continue
         joined = " ".join(words)
         if words[0] == "ROW" and section is None:
@@ -192,14 +194,20 @@ def core_box(design):
 
 # Checks; each returns a list of faults
 
+def utilization(design, masters, skip=("FILLER",)):
+    """Cell and macro area over the core, filler aside: (cells, macros, core) in um2."""
+    cells = sum(area(component_box(c, masters)) for c in design["components"].values()
+                if is_cell(c, masters) and not c["master"].startswith(skip))
+    macros = sum(area(component_box(c, masters)) for c in design["components"].values() if is_macro(c, masters))
+    return cells, macros, area(core_box(design))
+
+
 def check_utilization(level, settings, design, masters):
     if level != "slice":
         return []
     target = float(settings["utilization"])
-    box = core_box(design)
-    used = sum(area(component_box(c, masters)) for c in design["components"].values()
-               if is_macro(c, masters) or is_cell(c, masters))
-    share = used / area(box)
+    cells, macros, core = utilization(design, masters)
+    share = (cells + macros) / core
     print(f"  utilization at floorplan {100 * share:.1f}% (target {100 * target:.0f}%)")
     if abs(share - target) > UTILIZATION_TOLERANCE:
         return [f"utilization {100 * share:.1f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of "
@@ -264,22 +272,29 @@ def check_orientation(level, settings, design, masters):
     return faults
 
 
-def check_channels(level, settings, design, masters):
-    if level != "top":
-        return []
-    limit = float(settings["channel_max"])
-    faults = []
+def channel_widths(design, masters):
+    """Gap from each macro to the nearest macro east of it in the same rows: (name, other, um)."""
     boxes = sorted((component_box(c, masters), name) for name, c in design["components"].items()
                    if is_macro(c, masters))
+    channels = []
     for index, (box, name) in enumerate(boxes):
         right = [(other, oname) for other, oname in boxes[index + 1:]
                  if other[1] < box[3] and other[3] > box[1] and other[0] >= box[2] - 1e-3]
         if right:
             other, oname = min(right)
-            gap = other[0] - box[2]
-            print(f"  channel {name} to {oname}: {gap:.2f} um")
-            if gap > limit + 1e-3:
-                faults.append(f"channel {name} to {oname} is {gap:.2f} um, over {limit} um")
+            channels.append((name, oname, other[0] - box[2]))
+    return channels
+
+
+def check_channels(level, settings, design, masters):
+    if level != "top":
+        return []
+    limit = float(settings["channel_max"])
+    faults = []
+    for name, oname, gap in channel_widths(design, masters):
+        print(f"  channel {name} to {oname}: {gap:.2f} um")
+        if gap > limit + 1e-3:
+            faults.append(f"channel {name} to {oname} is {gap:.2f} um, over {limit} um")
     return faults
 
 
@@ -332,11 +347,16 @@ def check_layers(level, settings, design, masters):
     return faults
 
 
-def check_slvt(level, settings, design, masters):
+def slvt_count(design, masters):
+    """SLVT cells and all standard cells, taps aside."""
     cells = [c["master"] for c in design["components"].values() if is_cell(c, masters)]
-    slvt = sum(1 for master in cells if master.endswith("_SL"))
-    share = slvt / max(len(cells), 1)
-    print(f"  SLVT {slvt} of {len(cells)} cells ({100 * share:.1f}%)")
+    return sum(1 for master in cells if master.endswith("_SL")), len(cells)
+
+
+def check_slvt(level, settings, design, masters):
+    slvt, cells = slvt_count(design, masters)
+    share = slvt / max(cells, 1)
+    print(f"  SLVT {slvt} of {cells} cells ({100 * share:.1f}%)")
     return [f"SLVT share {100 * share:.1f}% over {100 * SLVT_LIMIT:.0f}%"] if share > SLVT_LIMIT else []
 
 
@@ -353,7 +373,7 @@ def trace_chains(design):
     def next_stop(net):
         """Nearest SI, slice scan input or scan output behind a net, through buffers and inverters."""
         frontier, seen = [net], set()
-        for _ in range(8):
+        for _ in range(32):
             later = []
             for current in frontier:
                 if current in seen:
@@ -390,6 +410,17 @@ def trace_chains(design):
             net = pin_net.get((stop[1], "QN" if stop[0] == "flop" else stop[2]))
         chains[int(match.group(1))] = {"members": members, "end": end}
     return chains, pin_net, loads
+
+
+def chain_lengths(design):
+    """Scan flops on each chain by index, and whether the chain ends on its own scan_out."""
+    chains, _, _ = trace_chains(design)
+    lengths = {}
+    for index, chain in chains.items():
+        flops = sum(1 for inst in chain["members"]
+                    if design["components"].get(inst, {}).get("master", "").startswith("SDF"))
+        lengths[index] = (flops, chain["end"] == f"scan_out[{index}]")
+    return lengths
 
 
 def clock_of(inst, pin_net, driver_of):

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Print the layout's main figures for both levels as one table."""
+import argparse
+import csv
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan as floorplan  # noqa: E402
+
+SLICE_COPIES = 6
+ESTIMATES = {"shaper_slice": 40000, "shaper_top": 25000, "all": 265000}
+SLVT_LIMIT = 0.32
+CHAIN_LIMIT = 2000
+TOP_CHANNEL_LIMIT = 12.0
+ROW_HEIGHT = 0.27
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+CLOCK_COLUMNS = ["level", "corner", "clock", "sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps",
+                 "skew_ps", "basis"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_level(path, masters):
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing input: {path}")
+    design = floorplan.read_def(path)
+    declared = design["declared"].get("COMPONENTS")
+    if declared is None or declared != len(design["components"]):
+        raise Unreadable(f"{path}: {len(design['components'])} components read, {declared} declared")
+    unplaced = [name for name, c in design["components"].items() if not c["placed"]]
+    if unplaced:
+        raise Unreadable(f"{path}: {len(unplaced)} components not placed, {unplaced[0]} first")
+    unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
+    if unknown:
+        raise Unreadable(f"{path}: no LEF for {', '.join(unknown[:3])}")
+    if not design["rows"] or not design["die"]:
+        raise Unreadable(f"{path}: no rows or die area")
+    return design
+
+
+def placed_cells(design, masters):
+    return sum(1 for c in design["components"].values()
+               if floorplan.is_cell(c, masters) and not c["master"].startswith(PHYSICAL))
+
+
+def read_clocks(path, log):
+    if not os.path.isfile(path):
+        reason = ""
+        if log and os.path.isfile(log):
+            with open(log) as handle:
+                failures = [line.strip() for line in handle if ": FAIL " in line]
+            reason = f" ({failures[-1]})" if failures else ""
+        raise Unreadable(f"no clock figures in {path}{reason}")
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise Unreadable(f"{path} holds no clock")
+    for row in rows:
+        if list(row) != CLOCK_COLUMNS or None in row.values():
+            raise Unreadable(f"{path}: can't read {row}")
+        try:
+            for column in CLOCK_COLUMNS[3:8]:
+                float(row[column])
+        except ValueError:
+            raise Unreadable(f"{path}: can't read {row}")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--slice-clocks", required=True, help="clock figures of the slice's database")
+    parser.add_argument("--top-clocks", required=True, help="clock figures of the top's database")
+    parser.add_argument("--clock-log", action="append", default=[], help="logs that tell why figures are missing")
+    args = parser.parse_args()
+
+    rows = []
+    faults = []
+
+    def add(figure, value, target="", status=""):
+        rows.append((figure, value, target, status))
+        if status == "OVER":
+            faults.append(f"{figure}: {value} against {target}")
+
+    missing = [lef for lef in args.lef if not os.path.isfile(lef)]
+    if missing or not args.lef:
+        sys.exit(f"layout figures: missing LEF {missing or '(none given)'}")
+    masters = floorplan.read_lefs(args.lef)
+
+    designs = {}
+    for level, path in (("shaper_slice", args.slice_def), ("shaper_top", args.top_def)):
+        try:
+            designs[level] = read_level(path, masters)
+        except Unreadable as error:
+            faults.append(str(error))
+
+    # Cells, utilization and Vt per level
+    counts = {}
+    slvt_all = [0, 0]
+    for level, design in designs.items():
+        cells, macros, core = floorplan.utilization(design, masters)
+        if level == "shaper_slice":
+            add("slice utilization (cells and macros)", f"{100 * (cells + macros) / core:.1f}%", "63% at floorplan")
+        else:
+            # The top's rows run only through the spine and the channels, so its core is taken as the die
+            die = floorplan.area(design["die"])
+            row_area = sum(count * step * ROW_HEIGHT for _, _, count, step in design["rows"])
+            add("top utilization (cells and slices over the die)", f"{100 * (cells + macros) / die:.1f}%")
+            add("top logic utilization of its rows", f"{100 * cells / row_area:.1f}%")
+        slvt, total = floorplan.slvt_count(design, masters)
+        copies = SLICE_COPIES if level == "shaper_slice" else 1
+        slvt_all[0] += copies * slvt
+        slvt_all[1] += copies * total
+        short = level.split("_")[1]
+        add(f"{short} SLVT share", f"{100 * slvt / max(total, 1):.1f}%", f"<= {100 * SLVT_LIMIT:.0f}%",
+            "OVER" if slvt > SLVT_LIMIT * total else "ok")
+        counts[level] = placed_cells(design, masters)
+        add(f"{short} placed cells", f"{counts[level]:,}", f"about {ESTIMATES[level]:,}",
+            f"x{counts[level] / ESTIMATES[level]:.2f}")
+    if len(counts) == 2:
+        total = SLICE_COPIES * counts["shaper_slice"] + counts["shaper_top"]
+        add("placed cells in all (six slices and the top)", f"{total:,}", f"about {ESTIMATES['all']:,}",
+            f"x{total / ESTIMATES['all']:.2f}")
+        add("SLVT share in all", f"{100 * slvt_all[0] / max(slvt_all[1], 1):.1f}%", f"<= {100 * SLVT_LIMIT:.0f}%",
+            "OVER" if slvt_all[0] > SLVT_LIMIT * slvt_all[1] else "ok")
+
+    # Channels
+    if "shaper_slice" in designs:
+        gaps = [gap for _, _, gap in floorplan.channel_widths(designs["shaper_slice"], masters) if gap > 5.0]
+        if not gaps:
+            faults.append("slice: no logic channel between macros found")
+        else:
+            add("slice logic channels between macros", f"{min(gaps):.2f} to {max(gaps):.2f} um ({len(gaps)})",
+                "about 20 um")
+    if "shaper_top" in designs:
+        gaps = [gap for _, _, gap in floorplan.channel_widths(designs["shaper_top"], masters)]
+        if not gaps:
+            faults.append("top: no channel between slices found")
+        else:
+            add("top channels between slices", f"{min(gaps):.2f} to {max(gaps):.2f} um ({len(gaps)})",
+                f"<= {TOP_CHANNEL_LIMIT:g} um", "OVER" if max(gaps) > TOP_CHANNEL_LIMIT + 1e-3 else "ok")
+
+    # Scan chains, traced through the netlist of each DEF
+    for level, first, last in (("shaper_slice", 0, 5), ("shaper_top", 36, 40)):
+        if level not in designs:
+            continue
+        lengths = floorplan.chain_lengths(designs[level])
+        own = {index: lengths.get(index) for index in range(first, last + 1)}
+        broken = [index for index, entry in own.items() if not entry or not entry[1]]
+        if broken:
+            faults.append(f"{level}: chains {broken} do not reach their scan_out")
+            continue
+        flops = [entry[0] for entry in own.values()]
+        short = level.split("_")[1]
+        add(f"{short} scan chains {first} to {last}", f"{min(flops)} to {max(flops)} flops",
+            f"<= {CHAIN_LIMIT}", "OVER" if max(flops) > CHAIN_LIMIT else "ok")
+
+    # Clock tree, per clock and corner
+    for level, path in (("shaper_slice", args.slice_clocks), ("shaper_top", args.top_clocks)):
+        log = next((item for item in args.clock_log if level in os.path.basename(item)), None)
+        try:
+            for row in read_clocks(path, log):
+                short = level.split("_")[1]
+                add(f"{short} {row['clock']} {row['corner']} insertion (min/mean/max)",
+                    f"{float(row['insertion_min_ps']):.0f} / {float(row['insertion_mean_ps']):.0f} / "
+                    f"{float(row['insertion_max_ps']):.0f} ps", "", row["basis"])
+                add(f"{short} {row['clock']} {row['corner']} skew", f"{float(row['skew_ps']):.1f} ps",
+                    f"{row['sinks']} sinks", row["basis"])
+        except Unreadable as error:
+            faults.append(str(error))
+
+    widths = [max(len(str(row[column])) for row in rows + [("figure", "value", "target", "status")])
+              for column in range(4)]
+    for row in [("figure", "value", "target", "status")] + rows:
+        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    for fault in faults:
+        print(f"FAULT {fault}")
+    print(f"layout figures: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

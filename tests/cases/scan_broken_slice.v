@@ -1,0 +1,53 @@
+// Six scan chains of three flops; chains 2, 4 and 5 are broken on purpose
+module shaper_slice (sched_clk, scan_en, scan_in, scan_out);
+ input sched_clk;
+ input scan_en;
+ input [5:0] scan_in;
+ output [5:0] scan_out;
+
+ wire chain0_q0;
+ wire chain0_q1;
+ wire chain0_q2;
+ wire chain1_q0;
+ wire chain1_q1;
+ wire chain1_q2;
+ wire chain2_q0;
+ wire chain2_q1;
+ wire chain2_q2;
+ wire chain3_q0;
+ wire chain3_q1;
+ wire chain3_q2;
+ wire chain4_q0;
+ wire chain4_q1;
+ wire chain4_q2;
+ wire chain5_q0;
+ wire chain5_q1;
+ wire chain5_q2;
+ wire gated_clk;
+
+ ICGx2_ASAP7_75t_L chain5_gate (.CLK(sched_clk), .ENA(1'b0), .SE(1'b0), .GCLK(gated_clk));
+ SDFHx1_ASAP7_75t_L chain0_flop0 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+ SDFHx1_ASAP7_75t_L chain0_flop1 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
+ SDFHx1_ASAP7_75t_L chain0_flop2 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain0_q1), .QN(chain0_q2));
+ assign scan_out[0] = chain0_q2;
+ SDFHx1_ASAP7_75t_L chain1_flop0 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+ SDFHx1_ASAP7_75t_L chain1_flop1 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain1_q0), .QN(chain1_q1));
+ SDFHx1_ASAP7_75t_L chain1_flop2 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain1_q1), .QN(chain1_q2));
+ assign scan_out[1] = chain1_q2;
+ SDFHx1_ASAP7_75t_L chain2_flop0 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+ SDFHx1_ASAP7_75t_L chain2_flop1 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(1'b0), .QN(chain2_q1));
+ SDFHx1_ASAP7_75t_L chain2_flop2 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain2_q1), .QN(chain2_q2));
+ assign scan_out[2] = chain2_q2;
+ SDFHx1_ASAP7_75t_L chain3_flop0 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+ SDFHx1_ASAP7_75t_L chain3_flop1 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain3_q0), .QN(chain3_q1));
+ SDFHx1_ASAP7_75t_L chain3_flop2 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain3_q1), .QN(chain3_q2));
+ assign scan_out[3] = chain3_q2;
+ SDFHx1_ASAP7_75t_L chain4_flop0 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+ SDFHx1_ASAP7_75t_L chain4_flop1 (.CLK(sched_clk), .D(1'b1), .SE(1'b0), .SI(chain4_q0), .QN(chain4_q1));
+ SDFHx1_ASAP7_75t_L chain4_flop2 (.CLK(sched_clk), .D(1'b0), .SE(scan_en), .SI(chain4_q1), .QN(chain4_q2));
+ assign scan_out[4] = chain4_q2;
+ SDFHx1_ASAP7_75t_L chain5_flop0 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+ SDFHx1_ASAP7_75t_L chain5_flop1 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain5_q0), .QN(chain5_q1));
+ SDFHx1_ASAP7_75t_L chain5_flop2 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain5_q1), .QN(chain5_q2));
+ assign scan_out[5] = chain5_q2;
+endmodule
