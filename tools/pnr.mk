@@ -26,7 +26,7 @@ PICTURE_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_22
 .PHONY: pnr pnr-slice pnr-top slice-views pictures check-floorplan check-floorplan-cases FORCE
 
 pnr: pnr-slice pnr-top
-pnr-slice: $(BUILD)/shaper_slice/place.odb slice-views
+pnr-slice: $(BUILD)/shaper_slice/final.gds slice-views
 pnr-top: $(BUILD)/shaper_top/route.odb
 slice-views: $(SLICE_VIEW_FILES)
 
@@ -58,26 +58,45 @@ $(eval $(call pnr_stage,shaper_slice,floorplan,,$(PNR_NETLIST_shaper_slice)))
 $(eval $(call pnr_stage,shaper_slice,pdn,$(BUILD)/shaper_slice/floorplan.odb))
 $(eval $(call pnr_stage,shaper_slice,scan,$(BUILD)/shaper_slice/pdn.odb))
 $(eval $(call pnr_stage,shaper_slice,place,$(BUILD)/shaper_slice/scan.odb))
+$(eval $(call pnr_stage,shaper_slice,cts,$(BUILD)/shaper_slice/place.odb))
+$(eval $(call pnr_stage,shaper_slice,route,$(BUILD)/shaper_slice/cts.odb))
+$(eval $(call pnr_stage,shaper_slice,final,$(BUILD)/shaper_slice/route.odb))
 $(eval $(call pnr_stage,shaper_top,floorplan,,$(PNR_NETLIST_shaper_top) $(SLICE_VIEW_FILES)))
 $(eval $(call pnr_stage,shaper_top,pdn,$(BUILD)/shaper_top/floorplan.odb,$(SLICE_VIEW_FILES)))
 $(eval $(call pnr_stage,shaper_top,scan,$(BUILD)/shaper_top/pdn.odb,$(SLICE_VIEW_FILES)))
 $(eval $(call pnr_stage,shaper_top,place,$(BUILD)/shaper_top/scan.odb,$(SLICE_VIEW_FILES)))
 $(eval $(call pnr_stage,shaper_top,route,$(BUILD)/shaper_top/place.odb,$(SLICE_VIEW_FILES)))
 
-# Slice views for the top, one corner a session; these are placement estimates
+# Slice views for the top, one corner a session, from the routed slice; SLICE_VIEW_STAGE=place gives
+# estimates from the placed one
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_SOURCE := $(BUILD)/shaper_slice/$(SLICE_VIEW_STAGE).odb
 $(BUILD)/shaper_slice/views.hash: flow/slice/views.tcl flow/slice/settings.tcl $(PNR_COMMON) $(PNR_SDC_shaper_slice) \
-		$(BUILD)/shaper_slice/place.odb FORCE
+		$(SLICE_VIEW_SOURCE) FORCE
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_VIEWS)/shaper_slice_%.lib: $(BUILD)/shaper_slice/views.hash
 	@mkdir -p $(@D)
-	$(call run_pnr,shaper_slice,views,$(BUILD)/shaper_slice/place.odb,PNR_VIEW_CORNER=$* SDC_VIEWS=1,_$*)
+	$(call run_pnr,shaper_slice,views,$(SLICE_VIEW_SOURCE),PNR_VIEW_CORNER=$* SDC_VIEWS=1,_$*)
 
 $(SLICE_VIEWS)/shaper_slice.lef: $(SLICE_VIEWS)/shaper_slice_SS.lib
 
+# GDS by KLayout from the final DEF, with the cells' layouts merged in
+ASAP7_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ASAP7_CELL_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(ASAP7_LEF)/$(lef).lef)
+$(BUILD)/shaper_slice/final.gds: $(BUILD)/shaper_slice/final.odb scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py $(BUILD)/shaper_slice/final.def $@ --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(ASAP7_CELL_LEFS)) $(addprefix --cells ,$(ASAP7_GDS)) --allow-empty 'fakeram.*'
+	mkdir -p $(SLICE_VIEWS)
+	cp $@ $(SLICE_VIEWS)/shaper_slice.gds
+
+doc/images/shaper_slice.png: $(BUILD)/shaper_slice/final.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/shaper_slice/final.def $@ $(PICTURE_LEFS) --straps M5 --width 800
+
 # Pictures
-pictures: doc/images/shaper_slice_placed.png doc/images/shaper_top_placed.png doc/images/shaper_top_congestion.png
+pictures: doc/images/shaper_slice.png doc/images/shaper_slice_placed.png doc/images/shaper_top_placed.png doc/images/shaper_top_congestion.png
 
 doc/images/shaper_slice_placed.png: $(BUILD)/shaper_slice/place.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/shaper_slice/place.def $@ $(PICTURE_LEFS) --straps M5
