@@ -10,7 +10,9 @@ all: synth pnr
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/pnr_top.mk
 include tools/sim.mk
+include tools/checks.mk
 
 # Continuous integration: the function checks, the flow at full size, equivalence and the floorplan check
 ci:

@@ -51,6 +51,7 @@
       "rtl/top_steer.sv",
       "rtl/shaper_top.sv",
       "model/shaper_model_pkg.sv",
+      "tb/shaper_stimulus_pkg.sv",
       "tb/shaper_tb.sv"
     ],
     "inc": [],

@@ -56,6 +56,7 @@
     "top": "shaper_tb",
     "files": [
       "model/shaper_model_pkg.sv",
+      "tb/shaper_stimulus_pkg.sv",
       "tb/shaper_tb.sv"
     ],
     "inc": [],

@@ -18,7 +18,7 @@ Units
    * - Module
      - Work
    * - ``slice_frame``
-     - phase of the frame, time unit counter
+     - phase of the frame, time unit counter and one copy of it for each unit with a refill
    * - ``slice_init``
      - reset sweep of the flow, session and calendar memories (256 cycles, all banks at once)
    * - ``slice_ingress``
@@ -48,7 +48,7 @@ Units
    * - ``slice_context_copy``
      - held copy of a memory word, kept current by watching the port's writes
    * - ``slice_refill``
-     - bucket refill and debit in two stages
+     - bucket refill and debit in two stages: elapsed time times the mantissa with the balance terms, then shift, cap and debit
 
 Units and widths
 ----------------
@@ -180,6 +180,27 @@ The next grant reads the contexts in its c3, after the write-back in c1, so back
 
 Loop budget: the longest stages are c1 (an 8:1 class mux and a four-way modulo compare of 24-bit finish times, about 20 gate levels), c2 (three-way compare and the port address, about 20), c8 (the due slot from the registered wait estimate, about 20) and the bucket stage 2 in c6 (shift, saturate, cap and debit, about 20).
 The park estimate runs from the context words in parallel with the refill: a bucket grows along a line from its stamp, so the debt is repaid at the stamp plus (debit + 2 - tokens) over the rate, or, for a session bucket that is capped now, at now plus (debit + 1 - size) over the rate.
+Its stage 1 registers the debts and the mantissa's factor, stage 2 multiplies, and stage 3 registers three waits (the flow's, and the session's from its stamp and from now).
+The latest of the waits that apply is taken in c8, from three compares side by side, so c7 carries no compare.
+
+The refill's first stage takes the balance without the refill (tokens - debit), the capped balance (size - debit) and the room under the cap, so its second stage is one shift and one add.
+Every unit with a refill reads its own copy of the time unit counter, and all copies load on the same edge.
+DWRR registers each class's deficit plus quantum and the signs of both every cycle, since the deficits change only at a choice (c0) and a debit (c5); the choice in c0 then starts at flops.
+The chosen class is held in four more copies for the eligible set's muxes.
+
+DWRR makes a choice in every frame in which some class is present, because a flow that is always backlogged must be served in every frame even with packets longer than its quantum.
+When no present class would go positive with one more quantum, all present classes take the same number of empty rounds at once, and the first class in turn order that is then positive is chosen in the same frame.
+The number of rounds is a power of two, 2 to the power (msb(-deficit) - msb(quantum) + 1), taken at its smallest over the present classes, which is enough for at least that class and less than four times what it needs.
+It is set in c7 from the deficits after the debit of c5, the quanta times the rounds are registered in c8 and the deficits after the empty rounds in c9, so the choice in c0 again starts at flops.
+Only the classes that were present in c7 take the rounds (the set does not change between c7 and c8).
+If the class that set the number leaves the set in c8 or c9 (it retires, parks or is masked), the first present class in turn order is chosen anyway and its deficit keeps the debt, which is repaid in later rounds.
+As an example, a lone class with a quantum of 2,048 bytes and 9,000-byte packets is at -6,952 after a grant, takes 4 rounds (msb 12 - msb 11 + 1 = 2) and goes on at +1,240.
+
+Reset
+-----
+
+The slice registers ``rst_n`` once more, in one copy per unit, and every copy loads on the same edge.
+The units therefore leave reset together, one cycle after ``rst_n`` rises at the slice's pin, and the reset sweep and the first credit returns come one cycle later than the pin alone would give.
 
 Frame schedules
 ---------------
@@ -331,7 +352,15 @@ The eligible set and the waiting stacks change in fixed cycles too.
      - insert (release); session masked (dequeue park)
      - push (release); next flow of the popped stack
 
-An insert is checked one cycle ahead (a free slot and the session's share of the class, at most a quarter of the class's entries and at least one); nothing that happens in the query's cycle can take that room away.
+An insert is checked one cycle ahead (a free slot, and for a flow whose session is parked the session's share of the class, a quarter of the class's entries rounded down); nothing that happens in the query's cycle can take that room away.
+The share limits masked entries only, since they hold room that no grant frees.
+With 16 entries (two per class) the share is 0, so a flow whose session is parked goes back to the waiting stacks and is inserted after its session is released; entries are masked only when a session parks while its flows hold them.
+The flows of a busy session may fill their class, so that two flows of one session and class both have an entry and are served in the ratio of their weights.
+
+At its grant in c8 a flow gives up its entry to the waiting flows of its class (rotation) only while another entry of the class is unmasked, and then only at every second such grant of the class.
+Evicting the last unmasked entry would leave the class empty for at least two frames, and with one pop per frame the set would drain and lose frames.
+The second grant lets a flow that parks its session at once (typically one just released from the calendar with an AMBR-limited session) be served first, so it does not push a busy flow of another session out of the class.
+A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
 
 Words that two units touch
 --------------------------
@@ -388,7 +417,7 @@ Parked sessions and masked entries
 ----------------------------------
 
 When the dequeue drives a session's AMBR bucket negative, the session is parked at its due slot together with the granted flow (at the later of the two due slots when the flow is short too), and every entry of the session is masked by a match on all entries.
-A flow whose session is parked is inserted masked.
+A flow whose session is parked is inserted masked while the session holds less than its share of the class (see above), and otherwise waits.
 At each grant every entry of the granted class that lies behind the new V is raised to it, masked or not, so a masked entry's finish time never leaves the window while its session waits.
 When its session is released, the entry is unmasked and competes at once.
 While a class has waiting flows, the background moves one masked entry of that class to its session's due slot every other frame.

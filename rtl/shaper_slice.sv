@@ -32,25 +32,62 @@ module shaper_slice #(
   assign scan_out = 6'd0;
 
   // ---------------------------------------------------------------------------
+  // Local reset
+
+  // rst_n is registered once more here, in one copy per unit, so that no unit's reset tree
+  // starts at the port. Every copy loads on the same edge, so the units leave reset together.
+  localparam int RST_PORTS = 0;
+  localparam int RST_FRAME = 1;
+  localparam int RST_INGRESS = 2;
+  localparam int RST_EGRESS = 3;
+  localparam int RST_ELIGIBLE = 4;
+  localparam int RST_DWRR = 5;
+  localparam int RST_WAITING = 6;
+  localparam int RST_CALENDAR = 7;
+  localparam int RST_RELEASE = 8;
+  localparam int RST_AUX = 9;
+  localparam int RST_DESCQ = 10;
+  localparam int RST_ENQUEUE = 11;
+  localparam int RST_DEQUEUE = 12;
+  localparam int RST_BACKGROUND = 13;
+  localparam int RST_COUNTERS = 14;
+  localparam int RST_COPIES = 15;
+
+  logic [RST_COPIES-1:0] unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= {RST_COPIES{rst_n}};
+  end
+
+  // ---------------------------------------------------------------------------
   // Frame, reset sweep
 
+  // Time unit copies, one per unit with a bucket refill
+  localparam int NOW_CALENDAR = 0;
+  localparam int NOW_RELEASE = 1;
+  localparam int NOW_AUX = 2;
+  localparam int NOW_ENQUEUE = 3;
+  localparam int NOW_DEQUEUE = 4;
+  localparam int NOW_BACKGROUND = 5;
+  localparam int NOW_COPIES = 6;
+
   logic [9:0]  phase;
-  logic [15:0] now_unit;
+  logic [15:0] now_copy [NOW_COPIES];
   logic        sweeping;
   logic [7:0]  sweep_address;
   logic        ready;
   logic        sweep_finished;
 
-  slice_frame u_frame (
+  slice_frame #(.COPIES(NOW_COPIES)) u_frame (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n[RST_FRAME]),
     .phase    (phase),
-    .now_unit (now_unit)
+    .now_copy (now_copy)
   );
 
   slice_init u_init (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n[RST_FRAME]),
     .sweeping (sweeping),
     .address  (sweep_address),
     .done     (ready),
@@ -135,7 +172,7 @@ module shaper_slice #(
 
   // Port registers: the schedule gives each cycle to at most one request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n[RST_PORTS]) begin
       fc_port_valid <= 1'b0;
       fc_port_write <= 1'b0;
       fc_port_index <= 10'd0;
@@ -234,7 +271,7 @@ module shaper_slice #(
 
   // Bank of the read in flight, for the read data in the next cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n[RST_PORTS]) begin
       fc_read_bank <= 2'd0;
       sc_read_bank <= 1'b0;
       dq_read_bank <= 2'd0;
@@ -323,12 +360,13 @@ module shaper_slice #(
   logic [2:0]   enq_out_class;
 
   logic [7:0]   present;
+  logic [7:0]   crowded;
   logic [7:0]   has_free;
   logic [7:0]   waiting;
 
   slice_ingress u_ingress (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[RST_INGRESS]),
     .scan_en        (scan_en),
     .enq_valid      (enq_valid),
     .enq_data       (enq_data),
@@ -340,7 +378,7 @@ module shaper_slice #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n[RST_EGRESS]) begin
       deq_reserved <= 1'b0;
     end else if (phase[0]) begin
       deq_reserved <= deq_may_grant;
@@ -351,7 +389,7 @@ module shaper_slice #(
 
   slice_egress u_egress (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RST_EGRESS]),
     .scan_en          (scan_en),
     .reserve_dequeue  (phase[0] && ready),
     .reserve_enqueue  (phase[1] && ready && ingress_valid),
@@ -374,6 +412,7 @@ module shaper_slice #(
   // Eligible set and DWRR
   logic              select_valid;
   logic [2:0]        select_class;
+  logic [2:0]        select_copy [4];
   logic              grant_next_valid;
   logic [9:0]        grant_next_flow;
   logic [8:0]        grant_next_session;
@@ -413,7 +452,7 @@ module shaper_slice #(
   logic [8:0] session_op_session;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n[RST_ELIGIBLE]) begin
       session_op_valid <= 1'b0;
       session_op_park <= 1'b0;
       session_op_session <= 9'd0;
@@ -424,12 +463,13 @@ module shaper_slice #(
     end
   end
 
-  slice_eligible #(.ENTRIES(ELIGIBLE_ENTRIES)) u_eligible (
+  slice_eligible #(.ENTRIES(ELIGIBLE_ENTRIES), .SELECT_COPIES(4)) u_eligible (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[RST_ELIGIBLE]),
     .scan_en            (scan_en),
     .select_valid       (select_valid),
     .select_class       (select_class),
+    .select_copy        (select_copy),
     .grant_next_valid   (grant_next_valid),
     .grant_next_flow    (grant_next_flow),
     .grant_next_session (grant_next_session),
@@ -463,6 +503,7 @@ module shaper_slice #(
     .parked_query       (parked_query),
     .parked_answer      (parked_answer),
     .present            (present),
+    .crowded            (crowded),
     .has_free           (has_free)
   );
 
@@ -471,11 +512,11 @@ module shaper_slice #(
   logic [2:0]   debit_class;
   logic [14:0]  debit_length;
 
-  slice_dwrr u_dwrr (
+  slice_dwrr #(.SELECT_COPIES(4)) u_dwrr (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[RST_DWRR]),
     .scan_en      (scan_en),
-    .prepare      (phase[9]),
+    .prepare      (phase[7]),
     .choose       (deq_may_grant),
     .present      (present),
     .waiting      (waiting),
@@ -484,7 +525,8 @@ module shaper_slice #(
     .debit_class  (debit_class),
     .debit_length (debit_length),
     .select_valid (select_valid),
-    .select_class (select_class)
+    .select_class (select_class),
+    .select_copy  (select_copy)
   );
 
   // Waiting stacks
@@ -502,7 +544,7 @@ module shaper_slice #(
 
   slice_waiting u_waiting (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_rst_n[RST_WAITING]),
     .scan_en         (scan_en),
     .swap            (phase[5]),
     .push_valid      (enq_push_valid || deq_push_valid || rel_push_valid || aux_push_valid),
@@ -542,13 +584,13 @@ module shaper_slice #(
 
   slice_calendar u_calendar (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_rst_n[RST_CALENDAR]),
     .scan_en             (scan_en),
     .load_cycle          (phase[1]),
     .session_cycle       (phase[3]),
     .release_cycle       (phase[4]),
     .writeback_cycle     (phase[7]),
-    .now_unit            (now_unit),
+    .now_unit            (now_copy[NOW_CALENDAR]),
     .enable              (ready),
     .drain_lag           (drain_lag),
     .drain_slot          (drain_slot),
@@ -585,9 +627,9 @@ module shaper_slice #(
 
   slice_release #(.WRITE_DELAY(5)) u_release (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RST_RELEASE]),
     .scan_en          (scan_en),
-    .now_unit         (now_unit),
+    .now_unit         (now_copy[NOW_RELEASE]),
     .start            (release_start),
     .start_pop        (1'b0),
     .start_flow       (drain_flow),
@@ -628,9 +670,9 @@ module shaper_slice #(
 
   slice_release #(.WRITE_DELAY(6)) u_aux (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RST_AUX]),
     .scan_en          (scan_en),
-    .now_unit         (now_unit),
+    .now_unit         (now_copy[NOW_AUX]),
     .start            (aux_start),
     .start_pop        (aux_pop),
     .start_flow       (aux_pop ? pop_flow : drain_flow),
@@ -674,7 +716,7 @@ module shaper_slice #(
 
   slice_descq u_descq (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RST_DESCQ]),
     .free_available   (free_available),
     .allocate         (allocate),
     .allocated_desc   (allocated_desc),
@@ -708,10 +750,10 @@ module shaper_slice #(
 
   slice_enqueue u_enqueue (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[RST_ENQUEUE]),
     .scan_en           (scan_en),
     .phase             (phase),
-    .now_unit          (now_unit),
+    .now_unit          (now_copy[NOW_ENQUEUE]),
     .drain_lag         (drain_lag),
     .ingress_valid     (ingress_valid),
     .ingress_data      (ingress_data),
@@ -789,12 +831,30 @@ module shaper_slice #(
     .count_mismatch    (count_mismatch)
   );
 
+  // A granted flow gives up its entry to the waiting flows of its class only while another
+  // entry of the class is unmasked, and only at every second such grant of the class.
+  // Evicting the last one would leave the class empty for at least two frames, and with one
+  // pop per frame the set would drain. The second grant lets a flow whose session parks at
+  // once (one just released from the calendar) go first, so it never crowds out the other.
+  logic [7:0] rotate_armed;
+  logic [7:0] rotate_classes;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n[RST_DEQUEUE]) begin
+      rotate_armed <= 8'd0;
+    end else if (rewrite_valid) begin
+      rotate_armed[select_class] <= waiting[select_class] && crowded[select_class] && !rotate_armed[select_class];
+    end
+  end
+
+  assign rotate_classes = waiting & crowded & rotate_armed;
+
   slice_dequeue u_dequeue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[RST_DEQUEUE]),
     .scan_en            (scan_en),
     .phase              (phase),
-    .now_unit           (now_unit),
+    .now_unit           (now_copy[NOW_DEQUEUE]),
     .drain_lag          (drain_lag),
     .grant_next_valid   (grant_next_valid),
     .grant_next_flow    (grant_next_flow),
@@ -808,7 +868,7 @@ module shaper_slice #(
     .rewrite_finish     (rewrite_finish),
     .park_session_valid (park_session_valid),
     .park_session       (park_session),
-    .waiting            (waiting),
+    .waiting            (rotate_classes),
     .enq_data_valid     (enq_data_valid),
     .enq_flow           (enq_flow),
     .enq_append         (enq_append),
@@ -862,10 +922,10 @@ module shaper_slice #(
   // Background sweep and move-out
   slice_background u_background (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[RST_BACKGROUND]),
     .scan_en           (scan_en),
     .step              (phase[6]),
-    .now_unit          (now_unit),
+    .now_unit          (now_copy[NOW_BACKGROUND]),
     .enable            (ready),
     .drain_slot        (drain_slot),
     .drain_lag         (drain_lag),
@@ -904,7 +964,7 @@ module shaper_slice #(
   // Class table and counters
   slice_counters u_counters (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RST_COUNTERS]),
     .scan_en          (scan_en),
     .access_valid     (register_valid),
     .access_write     (register_write),
@@ -929,59 +989,59 @@ module shaper_slice #(
     return cycle[(slot + FRAME_CYCLES - 1) % FRAME_CYCLES];
   endfunction
 
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     deq_fc_request |-> (ahead_of(phase, FC_DEQ_READ) || ahead_of(phase, FC_DEQ_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     enq_fc_request |-> (ahead_of(phase, FC_ENQ_READ) || ahead_of(phase, FC_ENQ_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     rel_fc_request |-> (ahead_of(phase, FC_REL_READ) || ahead_of(phase, FC_REL_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     aux_fc_request |-> (ahead_of(phase, FC_AUX_READ) || ahead_of(phase, FC_AUX_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     bkg_fc_request |-> (ahead_of(phase, FC_BKG_READ) || ahead_of(phase, FC_BKG_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     deq_sc_request |-> (ahead_of(phase, SC_DEQ_READ) || ahead_of(phase, SC_DEQ_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     enq_sc_request |-> (ahead_of(phase, SC_ENQ_READ) || ahead_of(phase, SC_ENQ_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     srel_sc_request |-> (ahead_of(phase, SC_SREL_READ) || ahead_of(phase, SC_SREL_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     bkg_sc_request |-> (ahead_of(phase, SC_BKG_READ) || ahead_of(phase, SC_BKG_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     deq_dq_request |-> ahead_of(phase, DQ_DEQ_READ));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     enq_dq_request |-> (ahead_of(phase, DQ_ENQ_TAIL_READ) || ahead_of(phase, DQ_ENQ_WRITE)
                         || ahead_of(phase, DQ_ENQ_TAIL_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     free_dq_request |-> (ahead_of(phase, DQ_FREE_POP_READ) || ahead_of(phase, DQ_FREE_PUSH_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     deq_cal_request |-> (ahead_of(phase, CAL_DEQ_READ) || ahead_of(phase, CAL_DEQ_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     enq_cal_request |-> (ahead_of(phase, CAL_ENQ_READ) || ahead_of(phase, CAL_ENQ_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     drain_cal_request |-> (ahead_of(phase, CAL_DRAIN_READ) || ahead_of(phase, CAL_DRAIN_WRITE)));
-  assert property (@(posedge clk) disable iff (!rst_n || sweeping)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS] || sweeping)
     bkg_cal_request |-> (ahead_of(phase, CAL_BKG_READ) || ahead_of(phase, CAL_BKG_WRITE)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS])
     $onehot0({deq_fc_request, enq_fc_request, rel_fc_request, aux_fc_request, bkg_fc_request}))
     else $error("two flow-context accesses in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS])
     $onehot0({deq_sc_request, enq_sc_request, srel_sc_request, bkg_sc_request}))
     else $error("two session-context accesses in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS])
     $onehot0({deq_dq_request, enq_dq_request, free_dq_request}))
     else $error("two descriptor accesses in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS])
     $onehot0({deq_cal_request, enq_cal_request, drain_cal_request, bkg_cal_request}))
     else $error("two calendar accesses in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS])
     $onehot0({enq_insert_valid, rel_insert_valid, aux_insert_valid}))
     else $error("two inserts into the eligible set in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS])
     $onehot0({enq_push_valid, deq_push_valid, rel_push_valid, aux_push_valid}))
     else $error("two waiting pushes in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !(park_session_valid && unpark_valid))
+  assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS]) !(park_session_valid && unpark_valid))
     else $error("session park and release in one cycle");
 
 endmodule

@@ -49,7 +49,7 @@ module shaper_top
   logic                          queue_pop;
 
   logic [SLICES-1:0]             enq_valid;
-  logic [DESC_W-1:0]             enq_data;
+  logic [DESC_W-1:0]             enq_data [SLICES];
   logic [SLICES-1:0]             enq_ready;
   logic [SLICES-1:0]             deq_valid;
   logic [SLICES-1:0][DESC_W-1:0] deq_data;
@@ -150,7 +150,7 @@ module shaper_top
     .scan_in   (scan_in[5:0]),
     .scan_out  (scan_out[5:0]),
     .enq_valid (enq_valid[0]),
-    .enq_data  (enq_data),
+    .enq_data  (enq_data[0]),
     .enq_ready (enq_ready[0]),
     .deq_valid (deq_valid[0]),
     .deq_data  (deq_data[0]),
@@ -164,7 +164,7 @@ module shaper_top
     .scan_in   (scan_in[11:6]),
     .scan_out  (scan_out[11:6]),
     .enq_valid (enq_valid[1]),
-    .enq_data  (enq_data),
+    .enq_data  (enq_data[1]),
     .enq_ready (enq_ready[1]),
     .deq_valid (deq_valid[1]),
     .deq_data  (deq_data[1]),
@@ -178,7 +178,7 @@ module shaper_top
     .scan_in   (scan_in[17:12]),
     .scan_out  (scan_out[17:12]),
     .enq_valid (enq_valid[2]),
-    .enq_data  (enq_data),
+    .enq_data  (enq_data[2]),
     .enq_ready (enq_ready[2]),
     .deq_valid (deq_valid[2]),
     .deq_data  (deq_data[2]),
@@ -192,7 +192,7 @@ module shaper_top
     .scan_in   (scan_in[23:18]),
     .scan_out  (scan_out[23:18]),
     .enq_valid (enq_valid[3]),
-    .enq_data  (enq_data),
+    .enq_data  (enq_data[3]),
     .enq_ready (enq_ready[3]),
     .deq_valid (deq_valid[3]),
     .deq_data  (deq_data[3]),
@@ -206,7 +206,7 @@ module shaper_top
     .scan_in   (scan_in[29:24]),
     .scan_out  (scan_out[29:24]),
     .enq_valid (enq_valid[4]),
-    .enq_data  (enq_data),
+    .enq_data  (enq_data[4]),
     .enq_ready (enq_ready[4]),
     .deq_valid (deq_valid[4]),
     .deq_data  (deq_data[4]),
@@ -220,7 +220,7 @@ module shaper_top
     .scan_in   (scan_in[35:30]),
     .scan_out  (scan_out[35:30]),
     .enq_valid (enq_valid[5]),
-    .enq_data  (enq_data),
+    .enq_data  (enq_data[5]),
     .enq_ready (enq_ready[5]),
     .deq_valid (deq_valid[5]),
     .deq_data  (deq_data[5]),

@@ -307,6 +307,8 @@ module slice_dequeue (
   logic [19:0] flow_debt;
   logic [19:0] session_debt;
   logic [19:0] session_capped_debt;
+  logic [5:0]  flow_factor;
+  logic [5:0]  session_factor;
   logic [8:0]  flow_age;
   logic [8:0]  session_age;
   logic [25:0] flow_scaled;
@@ -314,12 +316,17 @@ module slice_dequeue (
   logic [25:0] session_capped_scaled;
   logic [9:0]  flow_remaining;
   logic [9:0]  session_remaining;
+  logic [9:0]  session_capped_remaining;
 
+  // The factor of the mantissa is registered with the debts, so that the multiply starts at a flop.
+  // Scaling a debt of one gives the factor itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flow_debt <= 20'd0;
       session_debt <= 20'd0;
       session_capped_debt <= 20'd0;
+      flow_factor <= 6'd0;
+      session_factor <= 6'd0;
       flow_age <= 9'd0;
       session_age <= 9'd0;
       flow_scaled <= 26'd0;
@@ -327,31 +334,29 @@ module slice_dequeue (
       session_capped_scaled <= 26'd0;
       flow_remaining <= 10'd0;
       session_remaining <= 10'd0;
+      session_capped_remaining <= 10'd0;
     end else begin
       if (at[5]) begin
         flow_debt <= flow_owed[20] ? 20'd0 : flow_owed[19:0];
         session_debt <= session_owed[20] ? 20'd0 : session_owed[19:0];
         session_capped_debt <= session_capped_owed[20] ? 20'd0 : session_capped_owed[19:0];
+        flow_factor <= 6'(wait_scaled(20'd1, flow_rate_read[2:0]));
+        session_factor <= 6'(wait_scaled(20'd1, session_rate_read[2:0]));
         flow_age <= (flow_since > 16'd511) ? 9'd511 : flow_since[8:0];
         session_age <= (session_since > 14'd511) ? 9'd511 : session_since[8:0];
       end
       if (at[6]) begin
-        flow_scaled <= wait_scaled(flow_debt, flow_rate_read[2:0]);
-        session_scaled <= wait_scaled(session_debt, session_rate_read[2:0]);
-        session_capped_scaled <= wait_scaled(session_capped_debt, session_rate_read[2:0]);
+        flow_scaled <= {6'd0, flow_debt} * {20'd0, flow_factor};
+        session_scaled <= {6'd0, session_debt} * {20'd0, session_factor};
+        session_capped_scaled <= {6'd0, session_capped_debt} * {20'd0, session_factor};
       end
       if (at[7]) begin
         flow_remaining <= {2'b00, wait_units(flow_scaled, flow_rate_read[7:3])} - {1'b0, flow_age};
-        session_remaining <= later({2'b00, wait_units(session_scaled, session_rate_read[7:3])} - {1'b0, session_age},
-                                   {2'b00, wait_units(session_capped_scaled, session_rate_read[7:3])});
+        session_remaining <= {2'b00, wait_units(session_scaled, session_rate_read[7:3])} - {1'b0, session_age};
+        session_capped_remaining <= {2'b00, wait_units(session_capped_scaled, session_rate_read[7:3])};
       end
     end
   end
-
-  // The later of two signed unit counts
-  function automatic logic [9:0] later(input logic [9:0] a, input logic [9:0] b);
-    return ($signed(a) > $signed(b)) ? a : b;
-  endfunction
 
   // Deficit debit
   assign debit_valid = at[5];
@@ -469,11 +474,25 @@ module slice_dequeue (
     end
   end
 
+  // The latest of the waits that apply, from three compares side by side: the session's
+  // two estimates when it is short, and the flow's when it is short or alone
+  logic line_after_capped;
+  logic line_after_flow;
+  logic capped_after_flow;
+  logic take_line;
+  logic take_capped;
+
+  assign line_after_capped = $signed(session_remaining) > $signed(session_capped_remaining);
+  assign line_after_flow = $signed(session_remaining) > $signed(flow_remaining);
+  assign capped_after_flow = $signed(session_capped_remaining) > $signed(flow_remaining);
+  assign take_line = session_short && line_after_capped && (!flow_short || line_after_flow);
+  assign take_capped = session_short && !line_after_capped && (!flow_short || capped_after_flow);
+
   always_comb begin
-    if (session_short && flow_short) begin
-      park_units = later(session_remaining, flow_remaining);
-    end else if (session_short) begin
+    if (take_line) begin
       park_units = session_remaining;
+    end else if (take_capped) begin
+      park_units = session_capped_remaining;
     end else begin
       park_units = flow_remaining;
     end

@@ -5,7 +5,8 @@
 // Sessions are masked and unmasked by a match on all entries, and the parked state of every
 // session is kept here so that an entry is inserted with the right mask in one step.
 module slice_eligible #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 64,
+  parameter int SELECT_COPIES = 4
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -14,6 +15,7 @@ module slice_eligible #(
   // Selection: class from DWRR, valid in frame cycle 1
   input  logic                       select_valid,
   input  logic [2:0]                 select_class,
+  input  logic [2:0]                 select_copy [SELECT_COPIES],
   output logic                       grant_next_valid,
   output logic [9:0]                 grant_next_flow,
   output logic [8:0]                 grant_next_session,
@@ -53,12 +55,13 @@ module slice_eligible #(
   output logic                       parked_answer,
 
   output logic [7:0]                 present,
+  output logic [7:0]                 crowded,
   output logic [7:0]                 has_free
 );
 
   localparam int CLASS_ENTRIES = ENTRIES / 8;
   localparam int GROUPS = (CLASS_ENTRIES + 3) / 4;
-  localparam int QUOTA = (CLASS_ENTRIES / 4 > 0) ? CLASS_ENTRIES / 4 : 1;
+  localparam int QUOTA = CLASS_ENTRIES / 4;
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int SLOT_W = $clog2(CLASS_ENTRIES);
   localparam int GROUP_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
@@ -96,13 +99,15 @@ module slice_eligible #(
   logic        class_valid [CLASS_ENTRIES];
   logic        class_candidate [CLASS_ENTRIES];
 
+  // Each wide mux has its own copy of the class register (finish times, flow and session,
+  // valid and mask, V), so no one flop drives them all
   always_comb begin
     for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
-      class_finish[slot] = finish[int'(select_class) * CLASS_ENTRIES + slot];
-      class_flow[slot] = flow[int'(select_class) * CLASS_ENTRIES + slot];
-      class_session[slot] = session[int'(select_class) * CLASS_ENTRIES + slot];
-      class_valid[slot] = valid[int'(select_class) * CLASS_ENTRIES + slot];
-      class_candidate[slot] = class_valid[slot] && !masked[int'(select_class) * CLASS_ENTRIES + slot];
+      class_finish[slot] = finish[int'(select_copy[0]) * CLASS_ENTRIES + slot];
+      class_flow[slot] = flow[int'(select_copy[1]) * CLASS_ENTRIES + slot];
+      class_session[slot] = session[int'(select_copy[1]) * CLASS_ENTRIES + slot];
+      class_valid[slot] = valid[int'(select_copy[2]) * CLASS_ENTRIES + slot];
+      class_candidate[slot] = class_valid[slot] && !masked[int'(select_copy[2]) * CLASS_ENTRIES + slot];
     end
   end
 
@@ -244,16 +249,20 @@ module slice_eligible #(
       raise[entry] = 1'b0;
     end
     for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
-      if (raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_class])) begin
-        raise[int'(select_class) * CLASS_ENTRIES + slot] = 1'b1;
+      if (raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_copy[3]])) begin
+        raise[int'(select_copy[3]) * CLASS_ENTRIES + slot] = 1'b1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Insert: the query finds a free slot and checks the session's share of the class
+  // Insert: the query finds a free slot and, for a flow whose session is parked, checks the
+  // session's share of the class, a quarter of its entries. Only masked entries are limited,
+  // since they hold room that no grant frees; the flows of a busy session may fill the class
+  // and compete by finish time. With two entries a class takes no masked insert at all.
 
   logic                 query_room;
+  logic                 query_parked;
   logic [SLOT_W-1:0]    query_slot;
   logic                 answer_room;
   logic [SLOT_W-1:0]    answer_slot;
@@ -278,8 +287,12 @@ module slice_eligible #(
         same_session = same_session + COUNT_W'(1);
       end
     end
-    query_room = free_found && (int'(same_session) < QUOTA);
+    query_room = free_found && ((int'(same_session) < QUOTA) || !query_parked);
   end
+
+  // A park or release of the queried session in the query's cycle counts
+  assign query_parked = (session_op_valid && session_op_session == query_session) ? session_op_park
+                                                                                 : parked[query_session];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -442,13 +455,15 @@ module slice_eligible #(
   end
 
 
-  // Class summaries
+  // Class summaries: crowded is two or more unmasked entries
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
       present[class_index] = 1'b0;
+      crowded[class_index] = 1'b0;
       has_free[class_index] = 1'b0;
       for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
         if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
+          crowded[class_index] = crowded[class_index] || present[class_index];
           present[class_index] = 1'b1;
         end
         if (!valid[class_index * CLASS_ENTRIES + slot]) begin

@@ -1,12 +1,17 @@
 // Frame phase and time base of the slice
-module slice_frame (
+module slice_frame #(
+  parameter int COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   output logic [9:0]  phase,
-  output logic [15:0] now_unit
+  output logic [15:0] now_copy [COPIES]
 );
 
-  logic [7:0] unit_cycle;
+  logic [7:0]  unit_cycle;
+  logic [15:0] now_unit;
+  logic        unit_end;
+  logic [15:0] now_next;
 
   // One-hot phase of the 10-cycle frame
   always_ff @(posedge clk) begin
@@ -18,16 +23,34 @@ module slice_frame (
   end
 
   // Time units of 256 cycles
+  assign unit_end = unit_cycle == 8'(shaper_pkg::SLOT_CYCLES - 1);
+  assign now_next = now_unit + 16'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_cycle <= 8'd0;
       now_unit <= 16'd0;
     end else begin
       unit_cycle <= unit_cycle + 8'd1;
-      if (unit_cycle == 8'(shaper_pkg::SLOT_CYCLES - 1)) begin
-        now_unit <= now_unit + 16'd1;
+      if (unit_end) begin
+        now_unit <= now_next;
       end
     end
   end
+
+  // Copies of the counter for the bucket refills, each placed beside its unit. They load the
+  // same value on the same edge, so every unit sees one time.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (!rst_n) begin
+        now_copy[copy] <= 16'd0;
+      end else if (unit_end) begin
+        now_copy[copy] <= now_next;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) now_copy[COPIES-1] == now_unit)
+    else $error("time unit copies differ");
 
 endmodule

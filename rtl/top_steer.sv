@@ -24,7 +24,7 @@ module top_steer
 
   // Slice enqueue links
   output logic [SLICES-1:0]              enq_valid,
-  output logic [DESC_W-1:0]              enq_data,
+  output logic [DESC_W-1:0]              enq_data [SLICES],
   input  logic [SLICES-1:0]              enq_ready
 );
 
@@ -62,7 +62,7 @@ module top_steer
   logic [SLICES-1:0]        last_grant_q;
   logic [SLICES-1:0]        enq_valid_q;
   logic [DESC_W-1:0]        enq_data_next;
-  logic [DESC_W-1:0]        enq_data_q;
+  logic [DESC_W-1:0]        enq_data_q [SLICES];
 
   // Head decode
   assign head_kind = fifo_head[KIND_MSB:KIND_LSB];
@@ -196,9 +196,13 @@ module top_steer
   end
 
   // Shared enqueue bus
+  // The bus register is held once per slice, so that each copy can stand beside its slice's
+  // pins. All copies load the same word, and every slice still sees one bus.
   always_ff @(posedge clk) begin
-    if (|grant) begin
-      enq_data_q <= enq_data_next;
+    for (int s = 0; s < SLICES; s++) begin
+      if (|grant) begin
+        enq_data_q[s] <= enq_data_next;
+      end
     end
   end
 

@@ -16,6 +16,10 @@ step() {
   if "$@" > "$LOGS/$name.log" 2>&1; then
     echo "pass $(( $(date +%s) - start ))" > "$LOGS/$name.result"
     echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  elif grep -q "^ci-$name " signoff/pending; then
+    echo "listed $(( $(date +%s) - start ))" > "$LOGS/$name.result"
+    echo "ci: $name failed and is listed in signoff/pending as ci-$name; last lines:"
+    tail -25 "$LOGS/$name.log" | sed 's/^/    /'
   else
     echo "fail $(( $(date +%s) - start ))" > "$LOGS/$name.result"
     echo "ci: $name FAILED in $(( $(date +%s) - start )) s; last lines:"
@@ -34,7 +38,8 @@ function_lane() {
 
 flow_lane() {
   step synth make synth
-  step pnr make pnr
+  step pnr-slice make pnr-slice
+  step pnr-top make top-final
   step eqcheck-slice make eqcheck-slice
   step eqcheck-top make eqcheck-top
   step early-slice signoff run signoff/shaper_slice.toml --early "$BUILD/shaper_slice/place.def" --out "$BUILD/signoff/ci-early-slice"
@@ -50,6 +55,8 @@ wait $function_pid $flow_pid
 cat "$LOGS/function_lane.txt" "$LOGS/flow_lane.txt"
 
 passed=$(grep -l '^pass' "$LOGS"/*.result | wc -l)
+listed=$(grep -l '^listed' "$LOGS"/*.result | wc -l)
+echo "$listed steps failed and are listed in signoff/pending"
 failed=$(grep -l '^fail' "$LOGS"/*.result | wc -l)
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

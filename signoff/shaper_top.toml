@@ -2,6 +2,10 @@
 include = "signoff/shaper_top.limits.toml"
 design = "designs/shaper_top.json"
 
+# The slice's views; -D slice_views=FOLDER times the top against views of another slice layout
+[vars]
+slice_views = "build/shaper_slice/views"
+
 [files]
 synth = "build/shaper_top/synth.v"
 def = "build/shaper_top/final.def"
@@ -34,9 +38,9 @@ sdc = ["constraints/shaper_top.sdc"]
 # The slice as the layout hardens it
 [[macro]]
 name = "shaper_slice"
-lef = "build/shaper_slice/views/shaper_slice.lef"
-gds = "build/shaper_slice/views/shaper_slice.gds"
-lib = { slow = "build/shaper_slice/views/shaper_slice_SS.lib", typical = "build/shaper_slice/views/shaper_slice_TT.lib", fast = "build/shaper_slice/views/shaper_slice_FF.lib" }
+lef = "$slice_views/shaper_slice.lef"
+gds = "$slice_views/shaper_slice.gds"
+lib = { slow = "$slice_views/shaper_slice_SS.lib", typical = "$slice_views/shaper_slice_TT.lib", fast = "$slice_views/shaper_slice_FF.lib" }
 
 # SRAMs inside the slices, simulated by our own models because the kit's ORs each write into the old word
 [[macro]]

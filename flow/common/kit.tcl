@@ -36,10 +36,12 @@ foreach corner $corners {
   }
 }
 
-# Cells banned by the coming kit update
+# Cells banned by the coming kit update. Fill, decap and tap cells have no
+# drive strength and stay allowed.
 set banned {}
 foreach cell [get_lib_cells *_ASAP7_75t_SL] {
   set name [get_name $cell]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
   if {![regexp {^(.+)x(p?[0-9]+(p[0-9]+)?)_ASAP7_75t_SL$} $name -> stem drive]} continue
   set strength [string map {p .} $drive]
   if {[string index $strength 0] eq "."} { set strength 0$strength }
@@ -47,13 +49,23 @@ foreach cell [get_lib_cells *_ASAP7_75t_SL] {
     dict set banned $stem [list $strength $name]
   }
 }
-set dont_use [lmap {stem entry} $banned { lindex $entry 1 }]
+set kit_update_cells [lmap {stem entry} $banned { lindex $entry 1 }]
 foreach cell [get_lib_cells {AOI* OAI*}] {
   set inputs [get_lib_pins -of_objects $cell -filter "direction == input"]
-  if {[llength $inputs] >= 5} { lappend dont_use [get_name $cell] }
+  if {[llength $inputs] >= 5} { lappend kit_update_cells [get_name $cell] }
 }
-lappend dont_use SDF* ICG* DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
-set_dont_use [lsort -unique $dont_use]
+set kit_update_cells [lsort -unique $kit_update_cells]
+set dont_use [concat $kit_update_cells SDF* ICG* DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R]
+set_dont_use $dont_use
+
+# Kit-update cells in the design, for the stage reports
+proc kit_update_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::kit_update_cells} { lappend found [$inst getName] }
+  }
+  return $found
+}
 
 proc set_wire_values {} {
   source $::platform/setRC.tcl

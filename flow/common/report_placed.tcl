@@ -17,6 +17,7 @@ proc report_placed {name} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} continue
     incr cells
@@ -24,21 +25,25 @@ proc report_placed {name} {
   }
 
   set lines {}
-  lappend lines [format "%-14s %10s %10s %8s" clock wns_ps tns_ps failing]
+  lappend lines [format "%-14s %-6s %10s %10s %8s" clock check wns_ps tns_ps failing]
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set paths [find_timing_paths -path_delay max -corner SS -path_group $clock_name \
-      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set worst [get_property [lindex [find_timing_paths -path_delay max -corner SS -path_group $clock_name] 0] slack]
-    set total 0.0
-    foreach path $paths {
-      set total [expr {$total + [get_property $path slack]}]
+    foreach {check delay corner} {setup max SS hold min FF} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -path_group $clock_name \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -path_group $clock_name] 0] slack]
+      set total 0.0
+      foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      lappend lines [format "%-14s %-6s %10.1f %10.1f %8d" $clock_name $check/$corner $worst $total [llength $paths]]
     }
-    lappend lines [format "%-14s %10.1f %10.1f %8d" $clock_name $worst $total [llength $paths]]
   }
   lappend lines [format "cells %d (slvt %.1f%%), cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
     $cells [expr {100.0 * $slvt / max($cells, 1)}] $cell_area $macro_area $core_area \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  set banned [kit_update_instances]
+  lappend lines "kit-update cells: [llength $banned][expr {[llength $banned] ? " ([lrange $banned 0 4])" : ""}]"
   set summary [join $lines \n]
   puts $summary
 

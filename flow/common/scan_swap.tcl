@@ -33,7 +33,10 @@ foreach inst [$block getInsts] {
     lappend skipped $name
     continue
   }
-  set scan_master [$db findMaster SDF${edge}x${drive}_$suffix]
+  # A banned twin (SLVT at its smallest drive) is taken in LVT instead
+  set scan_name SDF${edge}x${drive}_$suffix
+  if {$scan_name in $::kit_update_cells} { set scan_name SDF${edge}x${drive}_ASAP7_75t_L }
+  set scan_master [$db findMaster $scan_name]
   if {$scan_master eq "NULL"} {
     lappend skipped $name
     continue

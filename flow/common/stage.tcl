@@ -10,7 +10,10 @@ proc save_stage {} {
   write_def $::out.def
 }
 
-proc read_stage {} {
+# After the tree, give built = 1: the SDC then counts port budgets from the
+# registers' mean clock arrival and propagates the clocks.
+proc read_stage {{built 0}} {
+  set ::clock_tree_built $built
   read_db $::env(PNR_IN)
   read_sdc $::env(PNR_SDC)
   set_wire_values

@@ -11,6 +11,9 @@ read_sdc $::env(PNR_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Scan flops go in first, so the core is sized on the area that is placed
+source flow/common/scan_swap.tcl
+
 # Macros by wrapper
 set macro_of {}
 foreach inst [macro_instances] {
@@ -39,7 +42,7 @@ foreach column $macro_columns {
 set row_width [expr {$row_width + $pair_count * $channel_min + ($pair_count - 1) * $back_gap}]
 set core_width [snap $row_width $site_width]
 
-# Core height from utilization, at least the macros and the logic band
+# Core height from utilization of the scan netlist, at least the macros and the logic band
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -71,14 +74,17 @@ initialize_floorplan -site $site \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source flow/common/tracks.tcl
 
-# Macro row along the north edge, pins facing each pair's channel
+# Macro row along the north edge, pins facing each pair's channel. Their M4
+# pins sit on the track grid only if each macro's origin is a multiple of the
+# M4 pitch, else the router finds no access to them.
 set spare [expr {$core_width - $row_width}]
 set channel [expr {$channel_min + $spare / $pair_count}]
 set x $margin
+set channels {}
 set core_top [expr {$margin + $core_height}]
 foreach column $macro_columns {
   lassign $column orient wrappers
-  set y $core_top
+  set y [expr {floor($core_top / $macro_pin_pitch + 1e-6) * $macro_pin_pitch}]
   set width 0.0
   foreach wrapper $wrappers {
     set inst [dict get $macro_of $wrapper]
@@ -88,9 +94,20 @@ foreach column $macro_columns {
     $inst setPlacementStatus FIRM
     set width [expr {max($width, [$master getWidth] / double($dbu))}]
   }
+  if {$orient eq "MY"} { lappend channels [list [expr {$x + $width}] [expr {$x + $width + $channel}] $y] }
   set x [expr {$x + $width + ($orient eq "MY" ? $channel : $back_gap)}]
 }
 puts [format "slice: channels %.2f um" $channel]
+
+# The channels hold both macros' pins and the wires out of them: a partial
+# blockage keeps the placer from filling them with logic, which else makes
+# the global route detour round their mouths.
+foreach span $channels {
+  lassign $span from to bottom
+  set blockage [odb::dbBlockage_create $block [expr {round($from * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($to * $dbu)}] [expr {round($core_top * $dbu)}]]
+  $blockage setMaxDensity [expr {100.0 * $channel_density}]
+}
 
 # Keep-outs and taps
 block_short_rows $macro_halo $short_row
@@ -106,7 +123,5 @@ set pin_from [expr {$die_width / 2 - $pin_span / 2}]
 set pin_to [expr {$die_width / 2 + $pin_span / 2}]
 set_io_pin_constraint -pin_names $pins -region $pin_edge:$pin_from-$pin_to
 place_pins -hor_layers M4 -ver_layers $pin_layers
-
-source flow/common/scan_swap.tcl
 
 save_stage

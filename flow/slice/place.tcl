@@ -9,7 +9,15 @@ read_stage
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -case_ports
+repair_timing -setup -setup_margin $place_setup_margin
+
+# The partial blockages over the channels only steer global placement; the
+# taps and end caps beneath them would fail the placement check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 detailed_placement
 improve_placement
 check_placement

@@ -10,27 +10,32 @@ set core_margin 0.54
 set band_min 32.0
 set channel_min 21.0
 set macro_halo 2.0
+set channel_density 0.35
 set short_row 14.0
 set tap_distance 25
 
 # Macro row, west to east, one column at a time from the north edge down.
 # Each pair is a column mirrored MY (pins east) and one left as is (pins west).
+# The two flow-context pairs stand side by side, because their four read
+# ports meet in one multiplexer and no wire crosses a macro below M5.
 set macro_columns {
   {MY {u_session_sram_0 u_session_sram_1}}
   {R0 {u_calendar_sram}}
   {MY {u_flow_ctx_sram_0}}
   {R0 {u_flow_ctx_sram_1}}
-  {MY {u_desc_sram_0 u_desc_sram_1}}
-  {R0 {u_desc_sram_2 u_desc_sram_3}}
   {MY {u_flow_ctx_sram_2}}
   {R0 {u_flow_ctx_sram_3}}
+  {MY {u_desc_sram_0 u_desc_sram_1}}
+  {R0 {u_desc_sram_2 u_desc_sram_3}}
 }
 set back_gap 0.6
+set macro_pin_pitch 0.048
 
 # Pins
 set pin_edge bottom
 set pin_span 64.0
-set pin_layers {M3 M5}
+# M5 pins at the edge clash with the M5 straps, which reach the boundary
+set pin_layers {M3}
 
 # Power grid
 set supply_pin_layer M5
@@ -44,6 +49,22 @@ set scan_max_length 2000
 set scan_skip {*u_reset_sync*stage*}
 
 # Placement
-set place_density 0.62
+set place_density 0.55
 set routing_layers {M2 M5}
 set clock_layers {M4 M5}
+set place_setup_margin 10
+
+# Clock tree
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root BUFx12f_ASAP7_75t_L
+set tree_max_skew 30
+set macro_clock_lead 30
+set macro_clock_reach 80.0
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10
+set cts_setup_margin 5
+
+# Routing
+set congestion_bin 5.4
+set route_setup_margin 5
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -19,11 +19,11 @@ add_pdn_stripe -grid core -layer M8 {*}$m8_strap
 add_pdn_stripe -grid core -layer M9 {*}$m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo $slice_halo
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen
 check_power_grid -net VDD

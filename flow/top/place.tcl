@@ -9,6 +9,10 @@ read_stage
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# Every switching port gets a buffer of its own; scan_en is held by case analysis, which buffer_ports skips
+buffer_ports -inputs -outputs
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
 repair_design -case_ports
 detailed_placement
 improve_placement

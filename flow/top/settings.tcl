@@ -44,6 +44,8 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0}
 set m8_m9_cut_pitch 0.114
+# The stacks down to M5 would get V6 cuts 34 nm apart, under the 45 nm that the deck asks.
+set stack_cut_pitch {0.078 0.078}
 
 # Scan
 set scan_groups {{sched_clk 4 36} {bus_clk 1 40}}
@@ -55,3 +57,17 @@ set place_density 0.60
 set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 set congestion_bin 5.4
+
+# Clock trees
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+
+# Repair after the tree; the slew margin covers what global routes add to placement estimates
+set slew_margin 30
+set setup_margin 15
+set hold_margin 10
+
+# Routing and finish
+set detail_layers {M1 M7}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,263 @@
+Verification
+============
+
+The top-level testbench ``shaper_tb`` drives ``shaper_top`` the way the classifier and the header editor do, and
+checks everything that leaves the block against a reference model written from the interface specification.
+It never looks inside the design, overrides no parameter and reads no file, so the same bench runs on the RTL and
+on netlists, and the hardened slice is tested where it stands, six times over.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/shaper_model_pkg.sv``
+     - The reference model ``shaper_model``: configuration tables, counters, steering and drop decisions,
+       stamping, per-flow queues and the bounds on rates
+   * - ``tb/shaper_stimulus_pkg.sv``
+     - Descriptor and request builders, flow set-up, and the feeder that keeps chosen flows topped up
+   * - ``tb/shaper_tb.sv``
+     - Clocks, reset, the port monitor, the bus checker and the twelve runs
+   * - ``tb/files.f``
+     - The bench's files, to be read after the RTL
+
+The monitor samples the ports at the falling edge of ``sched_clk``, where every output has settled, and decides
+which transfers happen at the next rising edge. Each transfer on ``desc_in`` is handed to the model, which decides
+at once what must come out. Each transfer on ``desc_out`` is looked up by its buffer handle (data and drop notices)
+or by its target and request order (replies). The bench gives every descriptor a handle that is unique among those
+inside the block, so a lost, duplicated or corrupted descriptor is found at the port where it shows.
+
+What the model predicts exactly, and what it bounds
+----------------------------------------------------
+
+The model predicts exactly what the specification fixes. That covers every field of every output, the drop
+decisions and their reasons, the order of each flow's descriptors, the order of replies of one target, the order
+of the top's own drop notices, the table contents, and the counters once the block is empty. The order across flows
+and slices is free, so the model accepts any interleaving that keeps those orders, and the scheduling runs check
+shares and rates within the bounds below.
+
+A few outcomes depend on timing that the ports do not show. The model then accepts a range and is exact where the
+test makes the state certain.
+
+* A drop for no free slot needs 1,024 descriptors inside the slice. A descriptor that arrives when fewer than 1,024
+  earlier ones of its slice are still to leave must be queued. When a test declares that the slice holds only
+  descriptors that cannot leave, the model also requires the drop.
+* The backlogged bit of a flow must read 0 when none of its descriptors is inside, and 1 when a test declares the
+  flow held. A write that changes the class or session of a flow is refused exactly when the flow is backlogged,
+  so tests make such writes only where this is certain.
+* A counter read while traffic moves must lie between the count of what has surely happened and what may have.
+  Counters read in an empty block must match exactly, and every run ends with such a read of all 77 counters.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Every descriptor that enters leaves exactly once, as data or as a drop notice, with every field as the model
+       says; every request gets exactly one reply
+     - Descriptor format, Steering and drops, Order
+   * - ``desc_out_valid`` never falls without a transfer, and ``desc_out_data`` holds while it waits
+     - Descriptor streams
+   * - Outputs of the ``sched_clk`` domain change only at its rising edges, and the bus outputs only at rising edges
+       of ``bus_clk``
+     - Clocks and resets
+   * - ``desc_in_ready`` and ``desc_out_valid`` are low from the third rising edge after ``sched_rst_n`` falls until
+       release, and ``desc_in_ready`` rises between the 4th and the 10th edge after release
+     - Reset assertion, Reset release
+   * - No unknown value on a control output once reset has acted, nor in ``desc_out_data`` while it is valid, and
+       ``scan_out`` is low
+     - Top ports, Scan
+   * - Each word on ``bus_in`` during cycle n is on ``bus_out`` during cycle n+2, random data every cycle
+     - Pass-through bus
+   * - In the runs with ``desc_out_ready`` always high, the bytes of every limited flow and session over any
+       interval stay within its bucket, its rate and one packet
+     - Token buckets
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and takes ``+seed=N`` (default 1). Every run has a watchdog in cycles and
+ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Rule or finding
+     - Cycles
+   * - ``workload``
+     - Six slices of 32 unlimited flows in 8 sessions and all 8 classes, mixed packet sizes, slices offered in turn.
+       Measures data descriptors per 1,000 cycles over 16,000 cycles of steady state and prints
+       ``FIGURE egress_per_kcycle`` and ``FIGURE dequeue_per_kcycle`` (slowest slice), and the window as
+       ``FIGURE steady_start_ns`` and ``steady_end_ns`` for power. Fails below 100 per slice.
+     - Scheduling in a slice (one every 10 cycles, 600 per 1,000 cycles)
+     - 26,000
+   * - ``config``
+     - Reset values of every table; latency of single descriptors into an empty block; random writes and
+       read-back of every table; invalid target, table and index (and that an index beyond the table does not alias
+       onto a valid entry); refused writes (block identifier, class and session of a backlogged flow); disables and
+       QFI writes between descriptors of one flow, in order; counter clears; all under random ``desc_out_ready``
+     - Configuration tables, Where requests meet, Latency
+     - 9,000
+   * - ``drops``
+     - Invalid sessions, reserved kinds, disabled flows, under random ready; the top's queue of notices filled with
+       the egress held; 1,024 descriptors held in slice 1 by a flow at the slowest rate, then 24 more dropped for no
+       slot, with reads while the slice is full; a reset empties it
+     - Steering and drops, Where requests meet (no free slot, full queue)
+     - 15,000
+   * - ``reset``
+     - Resets of the minimum 16 cycles falling at random points: in mid-traffic, in each cycle from 4 before to 4
+       after a transfer on ``desc_in`` and on ``desc_out``, released in each of 13 cycles before a descriptor is
+       offered, and again while the slices clear their memories. An access follows in the first cycle after
+       release. The bus is checked throughout.
+     - Clocks and resets; design review R6 and R7
+     - 11,000
+   * - ``dwrr``
+     - Always-backlogged classes with quanta from 256 to 65,536 (0) and packets from 1 to 16,384 (0) bytes; shares
+       compared by quantum; a lone class with packets longer than its quantum must keep every frame
+     - Deficit-weighted round robin; Latency (every frame)
+     - 23,000
+   * - ``wfq``
+     - Pairs of always-backlogged flows in one class with inverse weights 1/4, 0/1, 255/16, 7/100, and a pair in one
+       session; a light flow (inverse weight 4) that idles while a heavy one (255) moves the class's virtual time
+       past 2**24 twice
+     - Virtual finish time; design review R3
+     - 22,000
+   * - ``mfbr``
+     - MFBR accuracy at a slow (code 50) and a fast (code 90) rate, the mantissa step (7B against 7C), a rate change
+       while backlogged, the full first bucket (exactly 33 packets of 1,000 bytes at codes 08 and 01), codes A8 and
+       FF as no limit, fractional codes under the bound
+     - Token buckets; design review R4 (rates)
+     - 28,000
+   * - ``ambr``
+     - AMBR accuracy of two sessions beside unlimited ones; 48 flows of one session over its AMBR in class 1 while
+       another session waits; class 7 arrivals beside the saturated class; a flow masked by its session while the
+       class's virtual time wraps, which must resume when the session comes due and not before; a burst after an
+       idle gap of over 20,000 cycles
+     - Token buckets, Sessions; design review R2, R3, R4
+     - 35,000
+   * - ``samebank``
+     - Every busy flow of each slice in one flow-context bank (flow bits 9:8), 100 flows a slice with rate-limited
+       flows and a limited session parking and releasing, writes of rate and weight to backlogged flows; each slice
+       must send and accept one per 10 cycles
+     - Scheduling in a slice; design review R1 and R11
+     - 28,000
+   * - ``appendgrant``
+     - A flow with one descriptor gets a second one 0 to 95 cycles later, in every cycle around the first one's
+       grant, in all six slices at once, then random trains; no loss, no duplicate, order kept, prompt departure
+     - Where requests meet (enqueue against a grant); design review R5
+     - 5,000
+   * - ``merge``
+     - All sources busy under random ready; then one transfer every 35 cycles with class 5 busy in slices 1 to 3
+       and, in slice 0, a class 0 descriptor followed by a class 7 one; replies and drop notices of the top
+     - Egress merge: a low-class head does not hold back a class 7 descriptor behind it; round robin among equal
+       ranks
+     - 20,000
+   * - ``bus``
+     - Random words with every mix of TVALID through four resets of ``sched_rst_n``
+     - Pass-through bus; Clocks and resets
+     - 2,500
+
+With ``+long`` the ``ambr`` run adds idle gaps of 70,000 cycles (beyond one calendar turn) and 16.9 million cycles
+(beyond the wrap of 16-bit timestamps in units of 256 cycles). This takes most of an hour and is outside the twelve.
+
+Tolerances
+----------
+
+The specification fixes the scheduling rules but not the cycle of each decision, so the runs compare shares and
+rates with bounds derived from those rules. L is the largest packet of the flows compared, R a rate in bytes per
+time unit of 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Allowed
+     - Reason
+   * - Bytes of a limited flow or session over a window of T units
+     - R T plus or minus (L + 4 R)
+     - The bucket is between -L and the refill of its release delay (at most 2 units) at each end, and time is
+       counted in whole units at both ends
+   * - Bytes over any interval t, checked on every departure
+     - Bucket + R (t + 2 units + 64 cycles), a packet leaving only while that is not negative
+     - The specification's bound, with unit counting and the egress path's jitter
+   * - Class shares, as rounds S/Q of two always-backlogged classes
+     - 4 + 3 (L_i/Q_i + L_j/Q_j) rounds apart
+     - A partial turn at each end of the window, the carried deficit, and one round of order
+   * - Bytes times inverse weight of two always-backlogged flows in one class
+     - 2 (L_a w_a + L_b w_b) apart
+     - The fairness bound of self-clocked fair queueing, doubled
+   * - Wait of a flow coming back after an idle gap
+     - 80 + 10 x 18 + 40 cycles
+     - At most 2**22 of owed virtual time, which is 16 grants of the heavy flow
+   * - Class 5 descriptors leaving between a class 7 arrival (plus 150 cycles) and its departure
+     - 2
+     - The slice ranks 7 as soon as the descriptor is eligible
+   * - Difference in turns between slices of equal rank
+     - 2 + the departures of higher rank in the window
+     - Each out-of-turn departure may move the rotation by one
+   * - Descriptors per 1,000 cycles of a backlogged slice
+     - At least 99.5 (``workload``) or 99 (other runs)
+     - One every 10 cycles, less the ends of the window
+
+Shares are counted in departure order within one slice, which is the slice's grant order, so the egress path adds
+no error. Tests that rely on always-backlogged flows fail as inconclusive when a flow had fewer than 20 descriptors
+inside during the window, because up to about 18 can sit in the egress path.
+
+Filling the slices
+------------------
+
+A slice takes descriptors and sends them at the same rate, one per frame, so backlog does not build up by itself.
+Holding ``desc_out_ready`` low does not help either, because the slices stop taking descriptors once their egress
+is full. Runs that need backlogged flows therefore hold each unlimited session of the fed flows to a low AMBR rate
+while the feeder runs, set so that about two packets a unit get through and the longest packet is repaid within
+about six units. The sessions are then set back to no limit, and the window starts once they are due.
+
+Assumptions
+-----------
+
+Where the specification leaves room, the bench assumes the following.
+
+* A reply carries the request's tag, target, table, write bit and index unchanged, with reserved bits zero, and
+  data 0 with status 1 or 2.
+* "Appears two ``bus_clk`` edges after it was sampled" means two register stages, so a word on the input during
+  cycle n is on the output during cycle n+2.
+* A transfer sampled at the third rising edge after ``sched_rst_n`` falls is a transfer, and what leaves then must
+  be a correct descriptor. Everything that entered before is gone without notices.
+* A descriptor queued before a write of its flow's QFI or RQI may leave with the old or the new value. One that
+  arrives after the write must carry the new one.
+* The class mismatch counter may or may not count dropped descriptors. The counters of accepted and sent
+  descriptors may include the reading request itself and transfers up to its reply.
+* A session written while parked may read as parked until its calendar slot comes due, although its bucket is full.
+* Bits 53:52 of a data descriptor are zero on ``desc_in`` and on ``desc_out``.
+* The weight rule for two always-eligible flows of one class holds for flows of one session too.
+
+Limits of the bench
+-------------------
+
+* Verilator starts the design from zeros unless it is built with ``--x-initial unique`` and run with
+  ``+verilator+rand+reset+2``. Random start states of the RTL come from resets in mid-traffic instead, and the
+  unknown-value checks only bite in a four-state simulator.
+* The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
+* The eligible-set size cannot be varied from the bench, so the design review's runs at 16 and 96 entries are not
+  covered here.
+* A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
+  cleared counters read back as the model expects.
+* The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of
+  the slice beside them.
+* Priority at the merge is checked over windows, not decision by decision.
+
+Simulator notes
+---------------
+
+In Verilator 5.046, ``push_back`` inside a function onto an element of a fixed array of queues, indexed by a
+variable, can keep only one entry. The model and the stimulus therefore use associative arrays of queues, or fixed
+arrays with counts. Stimulus helpers are class methods, because Verilator inlines module tasks at every call and
+the test tasks then compile for over twenty minutes.

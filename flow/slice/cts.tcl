@@ -1,0 +1,35 @@
+# shaper_slice clock tree, then setup and hold repair on the built tree
+
+source flow/slice/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/report_placed.tcl
+source flow/common/clock_steps.tcl
+read_stage
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+
+# The SRAMs come off the clock before the tree is built, or the builder puts
+# them on a tree of their own far ahead of the registers. They are hung on the
+# register tree afterwards, a little early, to give hold margin at their inputs.
+set sram_clocks [detach_clock_pins $macro_masters clk]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+hang_on_tree $sram_clocks $macro_clock_lead SS $macro_clock_reach $macro_clock_buffer
+
+# Constraints again, with port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+estimate_parasitics -placement
+report_placed tree
+
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_placed cts
+save_stage

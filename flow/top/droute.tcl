@@ -1,0 +1,16 @@
+# shaper_top detailed route
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/top/report_stage.tcl
+read_stage 1
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_layer [lindex $detail_layers 1] \
+  -output_drc $reports/droute_drc.rpt -verbose 1
+set left [finish_route]
+puts "violations after finish_route: $left"
+set antenna_violations [check_antennas -report_file $reports/droute_antenna.rpt]
+puts "antenna violations: $antenna_violations"
+save_stage

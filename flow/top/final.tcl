@@ -1,0 +1,31 @@
+# shaper_top filler, checks, extracted timing and the final views
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/top/report_stage.tcl
+read_stage 1
+
+filler_placement $filler_masters
+global_connect
+check_placement
+
+# Checks on the finished layout
+drt::check_drc -output_file $reports/final_drc.rpt
+check_antennas -report_file $reports/final_antenna.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Views, written before extraction
+write_db $out.odb
+write_def $out.def
+write_verilog [file rootname $out].v
+write_pin_placement [file rootname $out].pins
+
+# M8 and M9 carry no resistance in the kit's technology LEF; the values follow the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage final
+report_clock_skew -digits 1 >> $reports/final.rpt

@@ -1,0 +1,32 @@
+# shaper_top global route, repair on routed estimates, congestion map
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/top/report_stage.tcl
+read_stage 1
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+global_route -congestion_report_file $reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+
+# On global routes, repair_design and a full setup repair buffer every net beside or over the slices for
+# sharper edges, which no limit asks for: each added some 10,000 cells. repair_design is left out and setup
+# repair only sizes the cells of failing paths (its finish alone had added 10,700 buffers).
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+set stage_reports $reports
+set reports $reports/groute
+file mkdir $reports
+source flow/common/congestion.tcl
+set reports $stage_reports
+check_antennas -report_file $reports/groute_antenna.rpt
+report_stage groute
+save_stage
