@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something; the records beside this file give the detail.
+Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless the row says sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial_synthesis
+     - slice
+     - synthesis, 16 to 64 entries
+     - +2 to +29 (estimate)
+     -
+     -
+     -
+     -
+     - 15,416 at 16 entries
+   * - slice_first_layout_signoff
+     - slice
+     - sign-off, whole run
+     - -10.0 (sign-off)
+     - -25.7
+     - +7.7
+     - 0
+     - 3
+     - 7,146
+   * - slice_port_buffers
+     - slice
+     - sign-off, slack, electrical, routing
+     - -0.46 (sign-off)
+     - -0.46
+     - +9.8
+     - 0
+     - 3
+     - about 7,300
+   * - shaper_top_layout
+     - top
+     - detailed route, GDS
+     - -24.0
+     -
+     - -0.2
+     - 0
+     - 8
+     -
+   * - shaper_top_timing_trial
+     - top
+     - sign-off, slack, electrical, clocks
+     - -4.5 (sign-off)
+     -
+     - -4.6
+     - 0
+     - 8
+     -
