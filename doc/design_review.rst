@@ -93,7 +93,7 @@ Second review
    * - S2
      - Two parked flows of one bank come due in one frame while their class is full; each needs a context write for its waiting-list link, and the schedule had one.
      - high
-     - One flow release per frame with its context write and session read, a second only in free slots; the waiting-list pop has the same; tables recounted.
+     - One flow release per frame in slots of its own, with its context write; a second only in the waiting-pop slots when no pop is due. The parked state of every session is held in a 512-bit register, so releases and pops need no session read. Worst frames recounted: flow context 10, session context 8, calendar 8, descriptor memory 6.
      - ``samebank`` and ``mfbr``
    * - S3
      - An asynchronously cleared ``desc_in_ready`` or ``desc_out_valid`` changes inside the neighbour's setup window when the reset falls.
