@@ -45,7 +45,14 @@ module slice_counters (
         quantum[class_index * 16 +: 16] <= 16'd2048;
       end
     end else begin
-      quantum[access_index[2:0] * 16 +: 16] <= access_data;
+      // A constant select per class: a variable part-select write becomes a
+      // negative-offset select in the mutation tool's netlist, which the
+      // simulator there reads as zero.
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        if (access_index[2:0] == 3'(class_index)) begin
+          quantum[class_index * 16 +: 16] <= access_data;
+        end
+      end
     end
   end
 

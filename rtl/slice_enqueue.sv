@@ -309,10 +309,12 @@ module slice_enqueue (
   logic        refill_negative_unused;
   logic [15:0] refill_stamp;
 
+  // Only an append starts the refill. Other items never read the flow context, so the port
+  // carries no word for them, and the result would be garbage that nothing writes back.
   slice_refill #(.LAST_W(FLOW_LAST_W)) u_refill (
     .clk        (clk),
     .rst_n      (rst_n),
-    .start      (at[4]),
+    .start      (at[4] && appending),
     .tokens     (held_tokens),
     .code       (held_rate),
     .last       (held_last),
