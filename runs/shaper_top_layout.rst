@@ -106,7 +106,7 @@ Trial views of the routed slice, SS setup and FF hold in ps, per stage:
      - 8 markers
 
 The detailed route stops at 8 markers on M2 and M4 in the spine at x = 392 to 403 um (three shorts,
-end-of-line and corner spacing), which ``finish_route`` did not mend.
+end-of-line and corner spacing), which the router's mending pass left.
 
 Open: the step from placement estimates to global routes costs 60 to 70 ps of sched_clk setup and up to
 57 ps of hold, which 3,600 hold buffers then mend; the clock wires' estimate at placement should be brought

@@ -53,7 +53,7 @@ if {[info exists ::env(FIGURE_SPEF_SS)] && $::env(FIGURE_SPEF_SS) ne ""} {
   }
   set basis spef
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set basis extracted
 } else {
   estimate_parasitics -placement

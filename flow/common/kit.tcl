@@ -69,7 +69,26 @@ proc kit_update_instances {} {
 
 proc set_wire_values {} {
   source $::platform/setRC.tcl
-  set_extraction_rules_file $::platform/rcx_patterns.rules
+  use_extraction_rules $::platform/rcx_patterns.rules
   # Clock nets estimated on M5, as the tree is routed there
   set_wire_rc -clock -layer M5
+}
+
+# Extraction for timing. The technology LEF gives the cut layers no
+# resistance, so they take the platform's RC table values (kOhm there, ohm
+# here), and M8 and M9 the extraction rules' sheet values. The one set of
+# rules serves every corner.
+proc extract_for_timing {spef} {
+  set tech [ord::get_db_tech]
+  foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $via] setResistance $ohms
+  }
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }

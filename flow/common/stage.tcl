@@ -18,3 +18,24 @@ proc read_stage {{built 0}} {
   read_sdc $::env(PNR_SDC)
   set_wire_values
 }
+
+# Steps that a router may take its own way, through a file that the make
+# include names (PNR_HOOKS): wire estimates from the extraction rules
+# (OpenROAD takes the RC table alone), setup repair by sizing alone, and a
+# pass that mends the detailed route's markers.
+proc use_extraction_rules {rules} {}
+
+proc repair_setup_sizing {margin} {
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning
+}
+
+proc mend_route {report} {
+  set handle [open $report]
+  set markers [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $markers
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}

@@ -22,6 +22,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   close $handle
   puts "detailed route pass $pass: $markers markers"
   if {!$markers} break
+  set markers [mend_route $reports/final_drc.rpt]
+  puts "mending pass $pass: $markers markers"
+  if {!$markers} break
 }
 
 # Extraction drops the router's patches, so the database is written first
@@ -32,7 +35,6 @@ write_verilog -include_pwr_gnd $out.pg.v
 # The extractor refuses a layout with shorts; the markers are then in the
 # report above and the stage ends without figures.
 file delete $out.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out.spef
+extract_for_timing $out.spef
 report_placed final
 report_clock_skew > $reports/final_skew.rpt

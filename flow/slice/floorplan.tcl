@@ -56,13 +56,13 @@ foreach inst [$block getInsts] {
 }
 set macro_height 0.0
 foreach column $macro_columns {
-  set height 0.0
+  set height [expr {([llength [lindex $column 1]] - 1) * $column_gap}]
   foreach wrapper [lindex $column 1] {
     set height [expr {$height + [[[dict get $macro_of $wrapper] getMaster] getHeight] / double($dbu)}]
   }
   set macro_height [expr {max($macro_height, $height)}]
 }
-set core_height [snap [expr {max($macro_height + $band_min, ($cell_area + $macro_area) / $utilization / $core_width)}] $row_height]
+set core_height [snap [expr {max($macro_height + $band_min + $north_strip, ($cell_area + $macro_area) / $utilization / $core_width)}] $row_height]
 set margin [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -84,17 +84,23 @@ set channels {}
 set core_top [expr {$margin + $core_height}]
 foreach column $macro_columns {
   lassign $column orient wrappers
-  set y [expr {floor($core_top / $macro_pin_pitch + 1e-6) * $macro_pin_pitch}]
+  set y [expr {floor(($core_top - $north_strip) / $macro_pin_pitch + 1e-6) * $macro_pin_pitch}]
   set width 0.0
+  set column_top $y
   foreach wrapper $wrappers {
     set inst [dict get $macro_of $wrapper]
     set master [$inst getMaster]
+    if {$y < $column_top} { set y [expr {$y - $column_gap}] }
     set y [expr {$y - [$master getHeight] / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set width [expr {max($width, [$master getWidth] / double($dbu))}]
   }
-  if {$orient eq "MY"} { lappend channels [list [expr {$x + $width}] [expr {$x + $width + $channel}] $y] }
+  if {[llength $wrappers] > 1} {
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($x + $width) * $dbu)}] [expr {round($column_top * $dbu)}]
+  }
+  if {$orient eq "MY"} { lappend channels [list [expr {$x + $width}] [expr {$x + $width + $channel}] $y $column_top] }
   set x [expr {$x + $width + ($orient eq "MY" ? $channel : $back_gap)}]
 }
 puts [format "slice: channels %.2f um" $channel]
@@ -103,10 +109,21 @@ puts [format "slice: channels %.2f um" $channel]
 # blockage keeps the placer from filling them with logic, which else makes
 # the global route detour round their mouths.
 foreach span $channels {
-  lassign $span from to bottom
+  lassign $span from to bottom top
   set blockage [odb::dbBlockage_create $block [expr {round($from * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($to * $dbu)}] [expr {round($core_top * $dbu)}]]
+    [expr {round($to * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setMaxDensity [expr {100.0 * $channel_density}]
+}
+
+# The read multiplexers, pushed out of the channels, piled up at their
+# mouths under the macros' lowest pins and left shorts there that no router
+# pass mended; a lighter density below each mouth spreads them.
+foreach span [expr {$mouth_density > 0 ? $channels : {}}] {
+  lassign $span from to bottom top
+  set blockage [odb::dbBlockage_create $block [expr {round(($from - $mouth_overhang) * $dbu)}] \
+    [expr {round(($bottom - $mouth_depth) * $dbu)}] [expr {round(($to + $mouth_overhang) * $dbu)}] \
+    [expr {round($bottom * $dbu)}]]
+  $blockage setMaxDensity [expr {100.0 * $mouth_density}]
 }
 
 # Keep-outs and taps

@@ -7,6 +7,9 @@ source flow/common/report_placed.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+if {[llength $padded_masters]} {
+  set_placement_padding -masters [get_lib_cells $padded_masters] -left 1 -right 1
+}
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -14,7 +14,7 @@ if {$total > 0} { error "global route overflows by $total" }
 # Repair on global-route wires
 estimate_parasitics -global_routing
 report_placed global_route
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -36,6 +36,8 @@ check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
   -top_routing_layer [lindex $routing_layers 1] -verbose 1
+set left [mend_route $reports/route_drc.rpt]
+puts "markers after the mending pass: $left"
 check_antennas -report_file $reports/antenna.rpt
 
 save_stage

@@ -11,6 +11,9 @@ set band_min 32.0
 set channel_min 21.0
 set macro_halo 2.0
 set channel_density 0.35
+set mouth_depth 6.0
+set mouth_overhang 4.0
+set mouth_density 0.5
 set short_row 14.0
 set tap_distance 25
 
@@ -29,6 +32,14 @@ set macro_columns {
   {R0 {u_desc_sram_2 u_desc_sram_3}}
 }
 set back_gap 0.6
+# Stacked macros stand apart, because the lowest M4 pins of the upper one
+# sit 48 nm above its edge and a wire leaving them breaks the spacing to
+# the lower one's obstruction. A multiple of the M4 pitch.
+set column_gap 0.96
+# A strip along the north edge, above the macros, in which the memories'
+# address and control logic of neighbouring channels meets: over the macros
+# only M5 runs, upright, so without it those wires went round by the band.
+set north_strip 5.4
 set macro_pin_pitch 0.048
 
 # Pins
@@ -50,6 +61,7 @@ set scan_skip {*u_reset_sync*stage*}
 
 # Placement
 set place_density 0.55
+set padded_masters {}
 set routing_layers {M2 M5}
 set clock_layers {M4 M5}
 set place_setup_margin 10
@@ -67,4 +79,14 @@ set cts_setup_margin 5
 # Routing
 set congestion_bin 5.4
 set route_setup_margin 5
+# Extraction here and at sign-off differ a little from the router's estimate
+set slew_margin 15
+# On extracted wires only true hold misses are mended: a wider margin there
+# buffers thousands of nets that the incremental route must then take again.
+set eco_hold_margin 2
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A trial's changed settings, from a file under build/
+if {[info exists ::env(PNR_TRIAL)] && $::env(PNR_TRIAL) ne ""} {
+  source $::env(PNR_TRIAL)
+}

@@ -29,7 +29,7 @@ if {[file exists [file rootname $::env(PNR_IN)].spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -corner $view_corner -library_name shaper_slice_$view_corner \
+write_timing_model -library_name shaper_slice_$view_corner \
   -cell_name shaper_slice $views/shaper_slice_$view_corner.lib
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/shaper_slice.lef

@@ -9,8 +9,8 @@ read_stage 1
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_layer [lindex $detail_layers 1] \
   -output_drc $reports/droute_drc.rpt -verbose 1
-set left [finish_route]
-puts "violations after finish_route: $left"
+set left [mend_route $reports/droute_drc.rpt]
+puts "markers after the mending pass: $left"
 set antenna_violations [check_antennas -report_file $reports/droute_antenna.rpt]
 puts "antenna violations: $antenna_violations"
 save_stage

@@ -22,10 +22,6 @@ write_def $out.def
 write_verilog [file rootname $out].v
 write_pin_placement [file rootname $out].pins
 
-# M8 and M9 carry no resistance in the kit's technology LEF; the values follow the extraction rules
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing [file rootname $out].spef
 report_stage final
 report_clock_skew -digits 1 >> $reports/final.rpt

@@ -15,7 +15,7 @@ report_stage groute_before_repair
 # sharper edges, which no limit asks for: each added some 10,000 cells. repair_design is left out and setup
 # repair only sizes the cells of failing paths (its finish alone had added 10,700 buffers).
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffering
+repair_setup_sizing $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -67,6 +67,8 @@ set clock_max_skew 30
 set slew_margin 30
 set setup_margin 15
 set hold_margin 10
+# On extracted wires, a smaller margin keeps the incremental route small
+set eco_hold_margin 5
 
 # Routing and finish
 set detail_layers {M1 M7}

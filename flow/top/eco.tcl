@@ -1,0 +1,23 @@
+# shaper_top repair on extracted wires, then an incremental route
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/top/report_stage.tcl
+source flow/common/eco_steps.tcl
+read_stage 1
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+eco_round [file rootname $out].spef [list \
+  "report_stage eco_extracted" \
+  "repair_design -slew_margin $slew_margin" \
+  "repair_setup_sizing $setup_margin" \
+  "repair_timing -hold -hold_margin $eco_hold_margin"] $filler_masters
+estimate_parasitics -global_routing
+report_stage eco
+
+detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_layer [lindex $detail_layers 1] \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+set left [mend_route $reports/eco_drc.rpt]
+puts "markers after the mending pass: $left"
+save_stage
