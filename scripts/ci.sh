@@ -40,10 +40,10 @@ flow_lane() {
   step synth make synth
   step pnr-slice make pnr-slice
   step pnr-top make top-final
-  step eqcheck-slice make eqcheck-slice
-  step eqcheck-top make eqcheck-top
-  step eqcheck-slice-final make eqcheck-slice-final
-  step eqcheck-top-final make eqcheck-top-final
+  step equiv-slice make equiv-slice
+  step equiv-top make equiv-top
+  step equiv-slice-final make equiv-slice-final
+  step equiv-top-final make equiv-top-final
   step early-slice signoff run signoff/shaper_slice.toml --early "$BUILD/shaper_slice/place.def" --out "$BUILD/signoff/ci-early-slice"
   step early-top signoff run signoff/shaper_top.toml --early "$BUILD/shaper_top/place.def" --out "$BUILD/signoff/ci-early-top"
   step floorplan make check-floorplan check-floorplan-cases

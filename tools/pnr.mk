@@ -5,6 +5,7 @@
 
 PLACE_AND_ROUTE ?= laypnr
 PNR_THREADS ?= 8
+PNR_HOOKS ?= tools/hooks/laypnr.tcl
 BUILD ?= build
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -17,7 +18,7 @@ PNR_FLOW_shaper_slice := flow/slice
 PNR_FLOW_shaper_top := flow/top
 SLICE_VIEWS := $(BUILD)/shaper_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/shaper_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/shaper_slice_$(corner).lib)
-PNR_COMMON := $(sort $(wildcard flow/common/*.tcl))
+PNR_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(PNR_HOOKS)
 
 ASAP7_LEF := $(PLATFORM_DIR)/lef
 PICTURE_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
@@ -36,7 +37,7 @@ define run_pnr
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
 	env PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEVEL=$(1) PNR_THREADS=$(PNR_THREADS) \
-		PNR_NETLIST=$(PNR_NETLIST_$(1)) PNR_SDC=$(PNR_SDC_$(1)) PNR_VIEWS=$(SLICE_VIEWS) \
+		PNR_NETLIST=$(PNR_NETLIST_$(1)) PNR_SDC=$(PNR_SDC_$(1)) PNR_VIEWS=$(SLICE_VIEWS) PNR_HOOKS=$(PNR_HOOKS) \
 		PNR_IN=$(3) PNR_OUT=$(BUILD)/$(1)/$(2) PNR_REPORTS=$(BUILD)/$(1)/reports $(4) \
 		$(PLACE_AND_ROUTE) -exit $(PNR_FLOW_$(1))/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(5).log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/$(2)$(5).log; exit 1; }; \
@@ -60,7 +61,8 @@ $(eval $(call pnr_stage,shaper_slice,scan,$(BUILD)/shaper_slice/pdn.odb))
 $(eval $(call pnr_stage,shaper_slice,place,$(BUILD)/shaper_slice/scan.odb))
 $(eval $(call pnr_stage,shaper_slice,cts,$(BUILD)/shaper_slice/place.odb))
 $(eval $(call pnr_stage,shaper_slice,route,$(BUILD)/shaper_slice/cts.odb))
-$(eval $(call pnr_stage,shaper_slice,final,$(BUILD)/shaper_slice/route.odb))
+$(eval $(call pnr_stage,shaper_slice,eco,$(BUILD)/shaper_slice/route.odb))
+$(eval $(call pnr_stage,shaper_slice,final,$(BUILD)/shaper_slice/eco.odb))
 $(eval $(call pnr_stage,shaper_top,floorplan,,$(PNR_NETLIST_shaper_top) $(SLICE_VIEW_FILES)))
 $(eval $(call pnr_stage,shaper_top,pdn,$(BUILD)/shaper_top/floorplan.odb,$(SLICE_VIEW_FILES)))
 $(eval $(call pnr_stage,shaper_top,scan,$(BUILD)/shaper_top/pdn.odb,$(SLICE_VIEW_FILES)))

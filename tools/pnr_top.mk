@@ -7,12 +7,13 @@ SLICE_GDS := $(SLICE_VIEWS)/shaper_slice.gds
 ASAP7_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_FLOW := $(wildcard flow/top/report_stage.tcl)
 
-.PHONY: layout-top top-cts top-groute top-droute top-final top-gds top-picture
+.PHONY: layout-top top-cts top-groute top-droute top-eco top-final top-gds top-picture
 
 layout-top: $(TOP_BUILD)/final.gds doc/images/shaper_top.png doc/images/shaper_top_congestion.png
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-droute: $(TOP_BUILD)/droute.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: doc/images/shaper_top.png
@@ -20,7 +21,8 @@ top-picture: doc/images/shaper_top.png
 $(eval $(call pnr_stage,shaper_top,cts,$(TOP_BUILD)/place.odb,$(SLICE_VIEW_FILES) $(TOP_FLOW)))
 $(eval $(call pnr_stage,shaper_top,groute,$(TOP_BUILD)/cts.odb,$(SLICE_VIEW_FILES) $(TOP_FLOW)))
 $(eval $(call pnr_stage,shaper_top,droute,$(TOP_BUILD)/groute.odb,$(SLICE_VIEW_FILES) $(TOP_FLOW)))
-$(eval $(call pnr_stage,shaper_top,final,$(TOP_BUILD)/droute.odb,$(SLICE_VIEW_FILES) $(TOP_FLOW)))
+$(eval $(call pnr_stage,shaper_top,eco,$(TOP_BUILD)/droute.odb,$(SLICE_VIEW_FILES) $(TOP_FLOW)))
+$(eval $(call pnr_stage,shaper_top,final,$(TOP_BUILD)/eco.odb,$(SLICE_VIEW_FILES) $(TOP_FLOW)))
 
 # The cells' and the slice's layouts merged under the routed DEF
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS) flow/top/merge_gds.py

@@ -18,7 +18,7 @@ EQCHECK_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_n
 	OA_SLVT_SS_nldm_211120.lib.gz,$(ASAP7_NLDM)/asap7sc7p5t_$(group)) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(ASAP7_NLDM)/$(macro).lib)
 
-.PHONY: synth synth-slice synth-top eqcheck-slice eqcheck-top sim
+.PHONY: synth synth-slice synth-top equiv-slice equiv-top sim
 
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/shaper_slice/synth.v
@@ -57,13 +57,13 @@ $(foreach level,shaper_slice shaper_top,$(eval $(call synth_rule,$(level))))
 # one level below. An x of the RTL must match exactly; where reference.findings names x, undriven, full_case or
 # parallel_case and the check fails on it, EQCHECK_X=dont_care lets such an x take any value.
 EQCHECK_X ?= free
-eqcheck-slice: EQCHECK_CLOCKS = 'sched_clk'
-eqcheck-top: EQCHECK_CLOCKS = 'sched_clk', 'bus_clk'
-eqcheck-top: EQCHECK_EXTRA = control_rule: off
-eqcheck-top: EQCHECK_SLICE_LIB = $(SLICE_LIB)
-eqcheck-slice: $(BUILD)/shaper_slice/synth.v
+equiv-slice: EQCHECK_CLOCKS = 'sched_clk'
+equiv-top: EQCHECK_CLOCKS = 'sched_clk', 'bus_clk'
+equiv-top: EQCHECK_EXTRA = control_rule: off
+equiv-top: EQCHECK_SLICE_LIB = $(SLICE_LIB)
+equiv-slice: $(BUILD)/shaper_slice/synth.v
 	$(call run_eqcheck,shaper_slice)
-eqcheck-top: $(BUILD)/shaper_top/synth.v
+equiv-top: $(BUILD)/shaper_top/synth.v
 	$(call run_eqcheck,shaper_top)
 
 comma := ,
@@ -106,14 +106,14 @@ PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL \
 	$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-.PHONY: eqcheck-slice-final eqcheck-top-final
-eqcheck-slice-final: EQCHECK_CLOCKS = 'sched_clk'
-eqcheck-top-final: EQCHECK_CLOCKS = 'sched_clk', 'bus_clk'
-eqcheck-top-final: EQCHECK_EXTRA = control_rule: off
-eqcheck-top-final: EQCHECK_SLICE_LIB = $(SLICE_LIB)
-eqcheck-slice-final: $(FINAL_NETLIST_shaper_slice)
+.PHONY: equiv-slice-final equiv-top-final
+equiv-slice-final: EQCHECK_CLOCKS = 'sched_clk'
+equiv-top-final: EQCHECK_CLOCKS = 'sched_clk', 'bus_clk'
+equiv-top-final: EQCHECK_EXTRA = control_rule: off
+equiv-top-final: EQCHECK_SLICE_LIB = $(SLICE_LIB)
+equiv-slice-final: $(FINAL_NETLIST_shaper_slice)
 	$(call run_eqcheck_final,shaper_slice,$<)
-eqcheck-top-final: $(FINAL_NETLIST_shaper_top)
+equiv-top-final: $(FINAL_NETLIST_shaper_top)
 	$(call run_eqcheck_final,shaper_top,$<)
 
 define run_eqcheck_final

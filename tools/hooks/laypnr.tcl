@@ -1,0 +1,16 @@
+# laypnr's own steps, sourced by flow/common/stage.tcl through PNR_HOOKS
+
+# Estimates foretell extraction from the rules
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Sizing only, a few cells a step and each timed
+proc repair_setup_sizing {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells -skip_buffering
+}
+
+# finish_route mends the markers in place and returns those left
+proc mend_route {report} {
+  finish_route
+}
