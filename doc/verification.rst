@@ -50,6 +50,7 @@ test makes the state certain.
   so tests make such writes only where this is certain.
 * A counter read while traffic moves must lie between the count of what has surely happened and what may have.
   Counters read in an empty block must match exactly, and every run ends with such a read of all 77 counters.
+  Each slice counter is then cleared and read again, and must read 0.
 
 Checks in every run
 -------------------
@@ -103,9 +104,14 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
      - Reset values of every table; latency of single descriptors into an empty block; random writes and
        read-back of every table; invalid target, table and index (and that an index beyond the table does not alias
        onto a valid entry); refused writes (block identifier, class and session of a backlogged flow); disables and
-       QFI writes between descriptors of one flow, in order; counter clears; all under random ``desc_out_ready``
-     - Configuration tables, Where requests meet, Latency
-     - 9,000
+       QFI writes between descriptors of one flow, in order; counter clears; all under random ``desc_out_ready``.
+       Then session writes every 60 cycles while the session (index 256 and above) is granted in every frame,
+       which must keep refilling its bucket (at least 47 packets of 64 bytes where one bucket gives 17) and then
+       hold the parked session to its rate (at most 2 packets in the next 600 cycles), and an
+       idle flow in debt at each mantissa of the rate code, whose next descriptor must leave once the debt is
+       repaid (within the debt of 9,000 bytes over the rate, plus 3 time units and 100 cycles)
+     - Configuration tables, Where requests meet, Latency, Token buckets
+     - 18,000
    * - ``drops``
      - Invalid sessions, reserved kinds, disabled flows, under random ready; the top's queue of notices filled with
        the egress held; 1,024 descriptors held in slice 1 by a flow at the slowest rate, then 24 more dropped for no
@@ -121,13 +127,15 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
      - 11,000
    * - ``dwrr``
      - Always-backlogged classes with quanta from 256 to 65,536 (0) and packets from 1 to 16,384 (0) bytes; shares
-       compared by quantum; a lone class with packets longer than its quantum must keep every frame
+       compared by quantum; a lone class with packets longer than its quantum must keep every frame, and every
+       slice must send one descriptor per frame
      - Deficit-weighted round robin; Latency (every frame)
      - 23,000
    * - ``wfq``
      - Pairs of always-backlogged flows in one class with inverse weights 1/4, 0/1, 255/16, 7/100, and a pair in one
-       session; a light flow (inverse weight 4) that idles while a heavy one (255) moves the class's virtual time
-       past 2**24 twice
+       session, and a pair with inverse weights 1/8 beside three flows of another class, which take turns through
+       the waiting stacks; a light flow (inverse weight 4) that idles while a heavy one (255) moves the class's
+       virtual time past 2**24 twice
      - Virtual finish time; design review R3
      - 22,000
    * - ``mfbr``
@@ -140,9 +148,10 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
      - AMBR accuracy of two sessions beside unlimited ones; 48 flows of one session over its AMBR in class 1 while
        another session waits; class 7 arrivals beside the saturated class; a flow masked by its session while the
        class's virtual time wraps, which must resume when the session comes due and not before; a burst after an
-       idle gap of over 20,000 cycles
+       idle gap of over 20,000 cycles and again after 70,000 more (beyond one turn of the calendar, so every slot
+       has been drained and written back once)
      - Token buckets, Sessions; design review R2, R3, R4
-     - 35,000
+     - 104,000
    * - ``samebank``
      - Every busy flow of each slice in one flow-context bank (flow bits 9:8), 100 flows a slice with rate-limited
        flows and a limited session parking and releasing, writes of rate and weight to backlogged flows; each slice
@@ -165,8 +174,8 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
      - Pass-through bus; Clocks and resets
      - 2,500
 
-With ``+long`` the ``ambr`` run adds idle gaps of 70,000 cycles (beyond one calendar turn) and 16.9 million cycles
-(beyond the wrap of 16-bit timestamps in units of 256 cycles). This takes most of an hour and is outside the twelve.
+With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles (beyond the wrap of 16-bit timestamps in
+units of 256 cycles). This takes most of an hour and is outside the twelve.
 
 Tolerances
 ----------
@@ -243,8 +252,15 @@ Limits of the bench
 -------------------
 
 * Verilator starts the design from zeros unless it is built with ``--x-initial unique`` and run with
-  ``+verilator+rand+reset+2``. Random start states of the RTL come from resets in mid-traffic instead, and the
-  unknown-value checks only bite in a four-state simulator.
+  ``+verilator+rand+reset+2`` (or ``+1`` for all ones). The monitor judges nothing, and hands no transfer to the
+  model, until reset has reached the port flops at the third rising edge, so the runs pass from any start state.
+  The unknown-value checks only bite in a four-state simulator.
+* A few RTL assertions are enabled by a register that is itself random before reset, so an RTL run from a random
+  start needs ``+verilator+noassert``. Netlists carry no assertions.
+* The deficit a class keeps while it has no eligible flow, and the order in which a session's flows return when
+  it comes due, are not visible at the ports, so decisions of the round robin are not checked one by one.
+* A refill by the background sweep (once every 1,024 time units) cannot be told from the refill at the next grant,
+  apart from dropped fractions of a token.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
 * The eligible-set size cannot be varied from the bench, so the design review's runs at 16 and 96 entries are not
   covered here.

@@ -338,9 +338,10 @@ module shaper_tb;
       desc_in_data = {$urandom, $urandom, $urandom, $urandom};
     desc_out_ready = ready_now;
 
-    in_xfer = drive_valid && in_ready;
+    // Nothing is judged before reset has acted: from a random start the outputs hold noise until then
+    in_xfer = armed && drive_valid && in_ready;
     in_xfer_data = drive_data;
-    out_xfer = out_valid && ready_now;
+    out_xfer = armed && out_valid && ready_now;
     out_xfer_data = out_data;
     prev_out_valid = out_valid;
     prev_out_ready = ready_now;
@@ -520,6 +521,14 @@ module shaper_tb;
     for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < SLICE_COUNTER_ENTRIES; i++)
         stim.config_op(s, 3, 0, i);
+    wait_quiet(4000);
+
+    // Each slice counter cleared after the run's traffic reads back as zero
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < SLICE_COUNTER_ENTRIES; i++) begin
+        stim.config_op(s, 3, 1, i);
+        stim.config_op(s, 3, 0, i);
+      end
     wait_quiet(4000);
     model.check_empty(when);
   endtask
@@ -793,7 +802,139 @@ module shaper_tb;
       stim.config_op(7, 0, 0, 1);
     end
     wait_quiet(2000);
+    session_write_in_burst();
+    idle_flow_estimate();
     audit("config");
+  endtask
+
+  // Session writes that land while the session is granted in every frame must still refill its AMBR bucket.
+  // Each slice uses a session of the upper session bank (index 256 and above), which parks and comes due
+  // throughout. A bucket of 1,024 bytes gives a burst of 17 packets of 64 bytes; a write every 60 cycles
+  // keeps it full, so the burst must last as long as the writes. Once the last burst is over, the session
+  // is parked and its flow may send only one packet every 4 time units.
+  task automatic session_write_in_burst();
+    int     writes;
+    int     burst;
+    longint write_cycle;
+    longint burst_start[SLICES];
+    int     seen[SLICES];
+    int     burst_count[SLICES];
+    int     waited;
+    bit     all_started;
+    writes = 10;
+    burst = 17;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 259 + 64 * (s % 4), 8'h40, 0);
+      stim.setup_flow(s, 900 + s, 259 + 64 * (s % 4), 2, 1, 0, 1, 0, LENGTH_FIXED, 64);
+    end
+    wait_quiet(2000);
+    for (int n = 0; n < 120; n++)
+      for (int s = 0; s < SLICES; s++)
+        stim.send_data(s, 900 + s);
+    wait_sent(2000);
+    wait_cycles(600);
+
+    // The first write refills each bucket; the burst starts when the session comes due
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 259 + 64 * (s % 4), 8'h40, 0);
+    wait_sent(200);
+    write_cycle = cycle;
+    for (int s = 0; s < SLICES; s++)
+      burst_start[s] = -1;
+    waited = 0;
+    all_started = 0;
+    while (!all_started && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+      all_started = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        seen[s] = 0;
+        foreach (model.departures[i])
+          if (model.departures[i].slice == s && model.departures[i].flow == 900 + s
+              && model.departures[i].cycle > write_cycle + 30)
+            seen[s]++;
+        if (seen[s] >= 2 && burst_start[s] < 0)
+          burst_start[s] = cycle;
+        if (burst_start[s] < 0)
+          all_started = 0;
+      end
+    end
+    if (!all_started)
+      fail("testbench precondition: a session written with a full bucket did not start its burst within 2,000 cycles");
+
+    // Writes during the burst; they reach every slice while its session is granted
+    for (int n = 0; n < writes; n++) begin
+      for (int s = 0; s < SLICES; s++)
+        stim.setup_session(s, 259 + 64 * (s % 4), 8'h40, 0);
+      wait_cycles(60);
+    end
+    wait_cycles(1000);
+    for (int s = 0; s < SLICES; s++) begin
+      int late;
+      late = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 900 + s && burst_start[s] >= 0
+            && model.departures[i].cycle > burst_start[s] + 60 * writes + 400
+            && model.departures[i].cycle <= burst_start[s] + 60 * writes + 1000)
+          late++;
+      if (late > 2)
+        fail($sformatf("slice %0d session %0d sent %0d packets in 600 cycles while parked, its rate allows one in 1,024",
+                       s, 259 + 64 * (s % 4), late));
+      burst_count[s] = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 900 + s && burst_start[s] >= 0
+            && model.departures[i].cycle >= burst_start[s] - 40 && model.departures[i].cycle <= burst_start[s] + 60 * writes + 150)
+          burst_count[s]++;
+      $display("  slice %0d session %0d: %0d packets in the burst with writes every 60 cycles", s, 259 + 64 * (s % 4), burst_count[s]);
+      if (burst_count[s] < burst + 3 * writes)
+        fail($sformatf("slice %0d session %0d sent %0d packets while its bucket was refilled every 60 cycles, at least %0d expected",
+                       s, 259 + 64 * (s % 4), burst_count[s], burst + 3 * writes));
+    end
+
+    // Unlimited again to drain
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 259 + 64 * (s % 4), 0, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A descriptor for an idle flow in debt waits in the calendar until the debt is repaid, and not a whole turn
+  // of the calendar longer. Each slice takes one mantissa of the rate code, so every factor of the estimate is
+  // used. 21 packets of 1,500 bytes and one of 9,000 leave a debt of up to 9,000 bytes.
+  task automatic idle_flow_estimate();
+    int code[SLICES];
+    for (int s = 0; s < SLICES; s++) begin
+      code[s] = (13 << 3) | ((5 + s) % 8);
+      stim.setup_flow(s, 950 + s, 0, 4, 1, code[s], 1, 0, LENGTH_FIXED, 1500);
+    end
+    wait_quiet(2000);
+    for (int n = 0; n < 22; n++)
+      for (int s = 0; s < SLICES; s++)
+        stim.send_data(s, 950 + s, n == 21 ? 9000 : 1500);
+    wait_quiet(3000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 950 + s, 64);
+    wait_quiet(6000);
+    foreach (model.departures[i]) begin
+      real limit;
+      if (model.departures[i].slice < 0 || model.departures[i].flow != 950 + model.departures[i].slice)
+        continue;
+      limit = 9000.0 / rate_bytes_per_cycle(8'(code[model.departures[i].slice])) + 3.0 * SLOT_CYCLES + 100.0;
+      $display("  slice %0d flow %0d code %02h: waited %0d cycles in debt, limit %0.0f", model.departures[i].slice,
+               model.departures[i].flow, code[model.departures[i].slice],
+               model.departures[i].cycle - model.departures[i].accepted, limit);
+      if (real'(model.departures[i].cycle - model.departures[i].accepted) > limit)
+        fail($sformatf("slice %0d flow %0d code %02h waited %0d cycles for a debt of at most 9,000 bytes, limit %0.0f",
+                       model.departures[i].slice, model.departures[i].flow, code[model.departures[i].slice],
+                       model.departures[i].cycle - model.departures[i].accepted, limit));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
   endtask
 
   // Drop notices of every reason
@@ -1108,6 +1249,13 @@ module shaper_tb;
         end
       end
     end
+    // Every slice is backlogged and unlimited, so each must send one descriptor per frame
+    for (int s = 0; s < SLICES; s++) begin
+      $display("  slice %0d: %0.2f data descriptors per 1,000 cycles", s, per_kcycle(s));
+      if (per_kcycle(s) < 99.0)
+        fail($sformatf("slice %0d sent %0.2f data descriptors per 1,000 cycles while backlogged, one per 10 cycles is 100",
+                       s, per_kcycle(s)));
+    end
     model.log_enable = 0;
     model.departures.delete();
     audit("dwrr");
@@ -1145,6 +1293,17 @@ module shaper_tb;
     pairs.push_back(7);
     pairs.push_back(812);
     pairs.push_back(100);
+
+    // Slice 5: a pair in class 2 beside three flows of class 6, which take turns through the waiting stacks
+    stim.setup_flow(5, 70, 8, 2, 1, 0, 1, 40, LENGTH_FIXED, 1500);
+    stim.setup_flow(5, 71, 9, 2, 8, 0, 1, 40, LENGTH_FIXED, 1500);
+    for (int k = 0; k < 3; k++)
+      stim.setup_flow(5, 72 + k, 10 + k, 6, 1, 0, 1, 40, LENGTH_UNIFORM, 64, 1500);
+    pairs.push_back(5);
+    pairs.push_back(70);
+    pairs.push_back(1);
+    pairs.push_back(71);
+    pairs.push_back(8);
 
     // Heavy flow A always busy; light flow C idles long enough for finish times to wrap
     stim.setup_flow(1, 11, 1, 2, 255, 0, 1, 40, LENGTH_FIXED, 1024);
@@ -1327,7 +1486,7 @@ module shaper_tb;
     longint slice3_last;
     longint idle_cycles;
     real rate;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 140000;
     if (long_gaps)
       watchdog_cycles = 17200000;
     bring_up();
@@ -1461,10 +1620,10 @@ module shaper_tb;
     wait_quiet(20000);
 
     // Slice 3: after an idle gap both buckets hold more than the 8,000 bytes of a burst, which leaves at once.
-    // The first gap is the window above, over 20,000 cycles, which refill 19,500 bytes at 256 bytes per unit;
-    // +long adds a gap beyond one calendar turn (65,536 cycles) and one beyond the wrap of 16-bit unit
-    // timestamps (16.8 million cycles).
-    for (int gap = 0; gap < (long_gaps ? 3 : 1); gap++) begin
+    // The first gap is the window above, over 20,000 cycles, which refill 19,500 bytes at 256 bytes per unit.
+    // The second goes beyond one calendar turn (65,536 cycles), so that every slot written back by the drain
+    // comes round again; +long adds one beyond the wrap of 16-bit unit timestamps (16.8 million cycles).
+    for (int gap = 0; gap < (long_gaps ? 3 : 2); gap++) begin
       gap_cycles = gap == 0 ? 0 : (gap == 1 ? 70000 : 16900000);
       wait_cycles(int'(gap_cycles));
       idle_cycles = cycle - slice3_last;
