@@ -71,9 +71,9 @@ Checks in every run
    * - ``desc_in_ready`` and ``desc_out_valid`` are low from the third rising edge after ``sched_rst_n`` falls until
        release, and ``desc_in_ready`` rises between the 4th and the 10th edge after release
      - Reset assertion, Reset release
-   * - No unknown value on a control output once reset has acted, nor in ``desc_out_data`` while it is valid, and
-       ``scan_out`` is low
-     - Top ports, Scan
+   * - No unknown value on a control output once reset has acted, nor in ``desc_out_data`` while it is valid
+       (``scan_out`` is not judged, since a netlist shows the last flop of each chain there)
+     - Top ports
    * - Each word on ``bus_in`` during cycle n is on ``bus_out`` during cycle n+2, random data every cycle
      - Pass-through bus
    * - In the runs with ``desc_out_ready`` always high, the bytes of every limited flow and session over any
