@@ -18,5 +18,14 @@ include tools/checks.mk
 ci:
 	bash scripts/ci.sh
 
+# Everything from a clean checkout, then the whole sign-off and our own checks: the slice first, since the top
+# reads its views
+signoff:
+	$(MAKE) synth pnr-slice
+	signoff run signoff/shaper_slice.toml
+	$(MAKE) layout-top
+	signoff run signoff/shaper_top.toml
+	$(MAKE) checks
+
 clean:
 	rm -rf $(BUILD)/*

@@ -30,7 +30,7 @@ First review
    * - R3
      - Idle, parked or rotating flows keep an old finish time while the class's virtual time moves on, and after about 2**23 units the modulo compare orders them wrongly.
      - high
-     - A flow leaving the set stores its lag, at most 2**22, and returns at V plus the lag.
+     - A flow keeps no finish time while it is out of the set. It comes back at V of its class plus its own increment, so no stale finish time is ever compared. The price is that a flow moved out while ahead of V loses that credit, at most one packet's worth; the lag field that would keep it does not fit in the flow word and was left out.
      - an assertion in the eligible set that every live finish time lies within 2**22 of V; ``wfq`` with mixed weights and idle gaps
    * - R4
      - With 8-bit refill times a flow idle for 256k+1 units is refilled for one unit and parked, though its debt was repaid long ago.

@@ -116,7 +116,7 @@ Rates
 Finish times
    The increment of a finish time is length times inverse weight: at most 16,383 x 255 = 4,177,665, just under 2**22, so no scaling is needed.
    Finish times are 24 bits and compared modulo 2**24, which orders any two values correctly that lie within 2**23 of each other.
-   Every live finish time lies within [V, V + 2**22] of its class's virtual time V, because a flow that leaves the set stores at most 2**22 of lag and because masked entries that fall behind V are raised to it at each grant.
+   Every live finish time lies within [V, V + 2**22] of its class's virtual time V, because a flow enters the set at V plus its own increment (at most 2**22), keeps no finish time while it is out, and because masked entries that fall behind V are raised to it at each grant.
 
 Calendar
    256 slots of 256 cycles (one time unit each) span 57 us.
@@ -129,8 +129,26 @@ Throughput
 Floorplan
 ---------
 
-.. note::
-   The outline and utilization figures below are filled in from the trial synthesis and the first placement (see runs/).
+The outline follows from the trial synthesis and a slice utilization of 63% at the floorplan (cells and macros over the core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - ``shaper_slice``
+     - 212.328
+     - 126.630
+     - 0.0269
+   * - ``shaper_top`` (die)
+     - 663.984
+     - 298.890
+     - 0.1985
+
+The slice's core is 211.248 x 125.550 um inside a 0.54 um margin, and the top's width is three slices, two 10.8 um channels and a 2.7 um margin on each side.
+The height is two slices, the 40 um spine and the margins.
 
 The die is about 2.4 wide to 1 tall.
 The slices stand in two rows of three with the south row mirrored about the x axis, so every slice's ports face the 40 um horizontal spine between the rows.
@@ -140,7 +158,9 @@ Inside a slice, the eleven macros stand along the outer edge in four facing pair
 Each pair shares a logic channel of about 20 um into which both macros' pins face (the kit's SRAMs have every pin on one edge, so one macro of each pair is mirrored).
 The pairs are flow context 0 and 1, descriptor queue 0-1 and 2-3 (stacked), flow context 2 and 3, and session context 0-1 (stacked) with the calendar.
 The flow-context and descriptor pairs stand at the middle of the row, next to the eligible set.
-A logic band of about 33 um runs the full width along the spine edge, with the ports at its centre.
+A logic band of about 35 um runs the full width along the spine edge, with the ports at its centre.
+A 5.4 um strip of rows also runs along the slice's outer edge, above the macros, because the memories' address and control pins sit at the top of each pin channel and only upright M5 crosses a macro; without it, wires between neighbouring channels went round through the band (runs/slice_north_strip.rst).
+Stacked macros stand 0.96 um apart.
 
 Slices route on M1 to M5 and bring their power out on M5 straps.
 The top routes on M1 to M7 and crosses the slices on M6 and M7.
@@ -149,6 +169,14 @@ The 576 bus wires run on M6 in the spine, and the slice links on M4 along the sp
 The two bus register columns stand at about a quarter and three quarters of the die width, which splits the bus into three segments: 357 ps in, a full cycle in the middle, and 320 ps out.
 
 Static IR drop is shared out as 0.75% for a slice and 1.75% for the top, out of 2.5% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that wrote the class table by a constant select per class and started the flow refill only for appends.
+Coverage then stood at 99.3% of lines and 97.8% of branches, and the outline above holds.
+A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is recorded in runs/ with that reason.
+The testbench is not frozen: new stimulus that answers a surviving mutant changes no RTL.
 
 Kit update
 ----------
