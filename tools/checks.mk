@@ -8,10 +8,10 @@ CORNERS := SS FF
 MODES := func shift
 
 .PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-scan-cases check-reset check-reset-cases \
-	check-flat-timing check-flat-timing-cases check-figures check-figures-cases
+	check-flat-timing check-flat-timing-cases check-figures check-figures-cases check-flow-reports check-flow-reports-cases
 
-checks: check-scan check-reset check-flat-timing check-figures
-check-cases: check-scan-cases check-reset-cases check-flat-timing-cases check-figures-cases
+checks: check-scan check-reset check-flat-timing check-figures check-flow-reports
+check-cases: check-scan-cases check-reset-cases check-flat-timing-cases check-figures-cases check-flow-reports-cases
 
 # First database of a list that exists, else the first named, so that a missing one fails by name
 first_stage = $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage).$(3))) $(BUILD)/$(1)/$(firstword $(2)).$(3))
@@ -182,3 +182,19 @@ check-figures-cases:
 		--top-clocks $(FIGURE_WORK)/cases/none.tsv > $(FIGURE_WORK)/cases/unplaced.log 2>&1
 	grep -q 'components not placed' $(FIGURE_WORK)/cases/unplaced.log
 	@echo "layout figures: the unplaced DEF fails as expected"
+
+# The flow's final slack on extracted wires and its router markers, at both levels
+FLOW_REPORTS := --level shaper_slice $(BUILD)/shaper_slice/reports/final.rpt $(BUILD)/shaper_slice/reports/final_drc.rpt \
+	--level shaper_top $(BUILD)/shaper_top/reports/final.rpt $(BUILD)/shaper_top/reports/final_drc.rpt
+
+check-flow-reports:
+	$(PYTHON) scripts/check_flow_reports.py $(FLOW_REPORTS)
+
+# Negative slack, an unparsed row, a missing report and a router marker must each fail; a clean pair passes
+check-flow-reports-cases:
+	$(PYTHON) scripts/check_flow_reports.py --level clean tests/cases/flow_slack_clean.rpt tests/cases/flow_drc_clean.rpt
+	! $(PYTHON) scripts/check_flow_reports.py --level negative tests/cases/flow_slack_negative.rpt tests/cases/flow_drc_clean.rpt
+	! $(PYTHON) scripts/check_flow_reports.py --level unparsed tests/cases/flow_slack_unparsed.rpt tests/cases/flow_drc_clean.rpt
+	! $(PYTHON) scripts/check_flow_reports.py --level missing tests/cases/none.rpt tests/cases/flow_drc_clean.rpt
+	! $(PYTHON) scripts/check_flow_reports.py --level marker tests/cases/flow_slack_clean.rpt tests/cases/flow_drc_marker.rpt
+	@echo "flow reports: every bad input fails as expected"
