@@ -32,6 +32,8 @@ function_lane() {
   step bench-slice signoff run signoff/shaper_slice.toml --only lock,design,bench -j 4 --out "$BUILD/signoff/ci-bench-slice"
   step bench-top signoff run signoff/shaper_top.toml --only lock,design,bench -j 4 --out "$BUILD/signoff/ci-bench-top"
   step test-sram make test-sram test-sram-kit
+  step coverage-slice signoff run signoff/shaper_slice.toml --only coverage -j 4 --out "$BUILD/signoff/ci-coverage-slice"
+  step coverage-top signoff run signoff/shaper_top.toml --only coverage -j 4 --out "$BUILD/signoff/ci-coverage-top"
   step mutants-slice signoff run signoff/shaper_slice.toml --only mutants -j 4 --out "$BUILD/signoff/ci-mutants-slice"
   step mutants-top signoff run signoff/shaper_top.toml --only mutants -j 4 --out "$BUILD/signoff/ci-mutants-top"
 }
@@ -40,6 +42,7 @@ flow_lane() {
   step synth make synth
   step pnr-slice make pnr-slice
   step pnr-top make top-final
+  step flow-reports make check-flow-reports check-flow-reports-cases
   step equiv-slice make equiv-slice
   step equiv-top make equiv-top
   step equiv-slice-final make equiv-slice-final
