@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# Enqueue word bits that only the outgoing word uses
+[[allow]]
+what = "unread_input"
+names = ["enq_data[48]", "enq_data[49]", "enq_data[50]", "enq_data[52]", "enq_data[53]"]
+reason = "rank hint (48-50) and drop reason (52-53) are filled in by the slice on the way out, so their bits on the way in are not read"

@@ -14,7 +14,8 @@ eco_round $out.spef [list \
   "report_placed eco_extracted" \
   "repair_design -slew_margin $slew_margin -cap_margin $slew_margin" \
   "repair_timing -setup -setup_margin $route_setup_margin" \
-  "repair_timing -hold -hold_margin $eco_hold_margin"] $fill_cells
+  "repair_timing -hold -hold_margin $eco_hold_margin" \
+  "repair_design -slew_margin $slew_margin -cap_margin $slew_margin"] $fill_cells
 estimate_parasitics -global_routing
 report_placed eco
 

@@ -10,9 +10,10 @@ read_stage 1
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
-  "repair_design -slew_margin $slew_margin" \
+  "repair_design -slew_margin $eco_slew_margin" \
   "repair_setup_sizing $setup_margin" \
-  "repair_timing -hold -hold_margin $eco_hold_margin"] $filler_masters
+  "repair_timing -hold -hold_margin $eco_hold_margin" \
+  "repair_design -slew_margin $eco_slew_margin"] $filler_masters
 estimate_parasitics -global_routing
 report_stage eco
 

@@ -10,6 +10,16 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
+# The router goes on from its own wires where the ECO's route left markers
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set markers [mend_route $reports/eco_drc.rpt]
+  puts "mending pass $pass: $markers markers"
+  if {!$markers} break
+  detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_layer [lindex $detail_layers 1] \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+}
+
 # Checks on the finished layout
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
