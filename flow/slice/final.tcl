@@ -4,6 +4,7 @@ source flow/slice/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report_placed.tcl
+source flow/common/eco_steps.tcl
 read_stage 1
 
 # Supplies for the fill and every cell added since the grid
@@ -36,5 +37,12 @@ write_verilog -include_pwr_gnd $out.pg.v
 # report above and the stage ends without figures.
 file delete $out.spef
 extract_for_timing $out.spef
+
+# Slew misses left on the extracted wires are mended in place
+if {[swap_slew_drivers SS]} {
+  save_stage
+  write_verilog $out.v
+  write_verilog -include_pwr_gnd $out.pg.v
+}
 report_placed final
 report_clock_skew > $reports/final_skew.rpt
