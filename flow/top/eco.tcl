@@ -1,4 +1,7 @@
 # shaper_top repair on extracted wires, then an incremental route
+#
+# No slew repair here: on extracted wires it buffered some 1,900 nets even at
+# a 5% margin, and the reroute cost 15 to 35 ps of setup.
 
 source flow/top/settings.tcl
 source flow/common/kit.tcl
@@ -10,10 +13,8 @@ read_stage 1
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
-  "repair_design -slew_margin $eco_slew_margin" \
   "repair_setup_sizing $setup_margin" \
-  "repair_timing -hold -hold_margin $eco_hold_margin" \
-  "repair_design -slew_margin $eco_slew_margin"] $filler_masters
+  "repair_timing -hold -hold_margin $eco_hold_margin"] $filler_masters
 estimate_parasitics -global_routing
 report_stage eco
 
