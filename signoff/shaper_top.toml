@@ -73,8 +73,3 @@ scheme = "reset"
 from = ["sched_rst_n"]
 modes = ["shift"]
 reason = "the synchronizer flops are on no chain, so shifting leaves the reset path as in function"
-
-[power]
-macro_mw.fakeram_256x128 = 2.0
-macro_mw.fakeram_256x64 = 1.2
-macro_mw.fakeram7_256x32 = 0.7

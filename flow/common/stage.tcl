@@ -21,9 +21,14 @@ proc read_stage {{built 0}} {
 
 # Steps that a router may take its own way, through a file that the make
 # include names (PNR_HOOKS): wire estimates from the extraction rules
-# (OpenROAD takes the RC table alone), setup repair by sizing alone, and a
+# (OpenROAD takes the RC table alone), a design repair that also buffers
+# nets under case analysis (scan_en), setup repair by sizing alone, and a
 # pass that mends the detailed route's markers.
 proc use_extraction_rules {rules} {}
+
+proc repair_design_all {args} {
+  repair_design {*}$args
+}
 
 proc repair_setup_sizing {margin} {
   repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning

@@ -13,7 +13,7 @@ if {[llength $padded_masters]} {
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_design_all
 repair_timing -setup -setup_margin $place_setup_margin
 
 # The partial blockages over the channels only steer global placement; the

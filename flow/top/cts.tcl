@@ -23,7 +23,7 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_skew -digits 1 -include_internal_latency >> $reports/cts_skew.rpt
 report_clock_latency -include_internal_latency -digits 1 >> $reports/cts_skew.rpt
 
-repair_design -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

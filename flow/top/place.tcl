@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own; scan_en is held by case analysis, which buffer_ports skips
 buffer_ports -inputs -outputs
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
-repair_design -case_ports
+repair_design_all
 detailed_placement
 improve_placement
 check_placement

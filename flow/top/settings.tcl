@@ -67,10 +67,8 @@ set clock_max_skew 30
 set slew_margin 30
 set setup_margin 15
 set hold_margin 10
-# On extracted wires, smaller margins keep the incremental route small: the
-# slew margin above buffered 2,800 nets there and cost 20 ps of setup
+# On extracted wires, a small hold margin keeps the incremental route small
 set eco_hold_margin 2
-set eco_slew_margin 5
 
 # Routing and finish
 set detail_layers {M1 M7}
