@@ -5,6 +5,12 @@ proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
+# Nets of ports under case analysis, such as scan_en, keep all their loads
+# unless named (RSZ-9702)
+proc repair_design_all {args} {
+  repair_design -case_ports {*}$args
+}
+
 # Sizing only, a few cells a step and each timed
 proc repair_setup_sizing {margin} {
   repair_timing -setup -setup_margin $margin -few_cells -skip_buffering
