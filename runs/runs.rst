@@ -61,3 +61,31 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 8
      -
+   * - slice_north_strip
+     - slice
+     - global route trials, then detailed route and ECO
+     - +18.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,638
+   * - freeze_signoff
+     - slice
+     - sign-off, whole run
+     - +21.6 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,534
+   * - freeze_signoff
+     - top
+     - sign-off, whole run
+     - +32.2 (sign-off)
+     - 0
+     - +4.6
+     - 0
+     - 956 (kit deck)
+     - 6,412
+

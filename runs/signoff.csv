@@ -16,3 +16,20 @@ shaper_slice,setup_slack_ns,0.021587
 shaper_slice,synth_cells,40631
 shaper_slice,timed_endpoints,35922
 shaper_slice,wire_length_um,445799
+shaper_top,bench_cycles,16000
+shaper_top,bench_dequeue_per_kcycle,100
+shaper_top,bench_egress_per_kcycle,600
+shaper_top,bench_steady_end_ns,20947
+shaper_top,bench_steady_start_ns,7035
+shaper_top,cell_area_um2,6412.08
+shaper_top,core_area_um2,24894.5
+shaper_top,die_area_um2,198458
+shaper_top,excepted_endpoints,4
+shaper_top,exceptions,3
+shaper_top,hold_slack_ns,0.004634
+shaper_top,max_delays_ns,0.8695
+shaper_top,period_ns,0.8695
+shaper_top,setup_slack_ns,0.032162
+shaper_top,synth_cells,29234
+shaper_top,timed_endpoints,38198
+shaper_top,wire_length_um,882349
