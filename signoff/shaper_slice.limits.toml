@@ -32,3 +32,7 @@ macro_mw.fakeram7_256x32 = 0.7
 [[goal]]
 figure = "bench_dequeue_per_kcycle"   # one dequeue every 10 cycles
 min = 100
+
+[[goal]]
+figure = "die_area_um2"               # outline at RTL freeze: 212.328 x 126.630 um at a starting utilization of 63%
+max = 26890

@@ -73,3 +73,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_egress_per_kcycle"    # six slices at one dequeue every 10 cycles: 690 M descriptors/s at 1.15 GHz
 min = 600
+
+[[goal]]
+figure = "die_area_um2"               # outline at RTL freeze: 663.984 x 298.890 um, from the slice utilization of 63%
+max = 198460
