@@ -18,7 +18,8 @@ PNR_FLOW_shaper_slice := flow/slice
 PNR_FLOW_shaper_top := flow/top
 SLICE_VIEWS := $(BUILD)/shaper_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/shaper_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/shaper_slice_$(corner).lib)
-PNR_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(PNR_HOOKS)
+# A stage's scripts: its own, every flow file that it sources, and the hooks
+pnr_sources = $(1) $(sort $(shell grep -ho 'flow/[a-z]*/[a-z_]*\.tcl' $(1))) $(PNR_HOOKS)
 
 ASAP7_LEF := $(PLATFORM_DIR)/lef
 PICTURE_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
@@ -46,7 +47,7 @@ endef
 
 # Stage rule: level, stage, input database (or none), further inputs
 define pnr_stage
-$(BUILD)/$(1)/$(2).hash: $(PNR_FLOW_$(1))/$(2).tcl $(PNR_FLOW_$(1))/settings.tcl $(PNR_COMMON) $(PNR_SDC_$(1)) $(3) $(4) FORCE
+$(BUILD)/$(1)/$(2).hash: $(call pnr_sources,$(PNR_FLOW_$(1))/$(2).tcl) $(PNR_SDC_$(1)) $(3) $(4) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -73,7 +74,7 @@ $(eval $(call pnr_stage,shaper_top,route,$(BUILD)/shaper_top/place.odb,$(SLICE_V
 # estimates from the placed one
 SLICE_VIEW_STAGE ?= final
 SLICE_VIEW_SOURCE := $(BUILD)/shaper_slice/$(SLICE_VIEW_STAGE).odb
-$(BUILD)/shaper_slice/views.hash: flow/slice/views.tcl flow/slice/settings.tcl $(PNR_COMMON) $(PNR_SDC_shaper_slice) \
+$(BUILD)/shaper_slice/views.hash: $(call pnr_sources,flow/slice/views.tcl) $(PNR_SDC_shaper_slice) \
 		$(SLICE_VIEW_SOURCE) FORCE
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
