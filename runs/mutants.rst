@@ -4,54 +4,117 @@ Mutants
 The mutant check could not judge any mutant until the class table was written by a constant select per class
 (the mutation tool's netlist had turned the variable part-select write into a negative-offset select that
 its simulator reads as zero, so the bench's config run failed with no mutant on). With that change the check
-runs, and new bench checks answered most of the slice's survivors.
+runs, and new bench checks answered most of the slice's survivors and then six of the top's.
 
 Runs: ``signoff run signoff/shaper_slice.toml --only bench,mutants`` and the same for ``shaper_top``, default
-seed, on the RTL of the freeze.
+seed, on the RTL of the freeze. The last column is the bench with the checks described below.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and draw
-     - Old bench
-     - New bench
+     - First bench
+     - Slice checks
+     - Top checks
      - Bar
    * - slice, whole design
      - 20 of 30
      - 26 of 30
+     - 26 of 30
      - 26
    * - slice, control logic
+     - 17 of 20
      - 17 of 20
      - 17 of 20
      - 14
    * - top, whole design
      - 19 of 30
      - 20 of 30
+     - 26 of 30
      - 26
    * - top, control logic
      - 15 of 20
      - 15 of 20
+     - 15 of 20
      - 14
 
-The new checks: every slice counter is cleared and read back after the traffic; session writes land while the
-session is granted in every frame (sessions of the upper bank, 256 and above); an idle flow in debt must leave
-soon after its debt is repaid, one rate mantissa per slice; a pair of flows with inverse weights 1 and 8 rotates
-beside class 6 flows; the 70,000-cycle idle gap is part of the ambr run; and every backlogged slice must send
-one descriptor per frame in the dwrr run. The top's numbers were taken with the bench just before its last two
-checks; the two top survivors those checks aimed at (6 and 26) were rerun singly and still survive.
+All twelve runs pass with no mutant on. Their simulation time together (``rtl_simulation_s``) was 30.2 s and
+30.8 s in runs on a lightly loaded machine, and 33.2 s (top) and 38.8 s (slice) in the last runs, which shared
+the machine with each other and with layout jobs. The budget is 40 s, so the margin is thin under load; the
+ambr run alone took 17.1 s and 19.5 s there.
 
-Survivors that stay, and why:
+Checks for the top's survivors
+------------------------------
+
+Each of these ends in a ``BENCH ERROR`` under its mutant. The lines quoted are from the mutant runs.
+
+* Top 26 (slice 3 never records a park for sessions 192 to 255): a flow that gets its first descriptor while its
+  session is parked was inserted unmasked and served at once. The config run parks session 200 + s in every
+  slice and then offers a new flow of it, which must wait for the session to come due.
+  ``slice 3 flow 981 left 372 cycles after its session parked, 7244 before the session came due``
+* Top 2 (slice 4's sweep selects no session bank): the sweep reads the session when it moves a masked flow out
+  of a full class to the session's calendar slot, and with no bank selected it reads an unknown word and parks
+  the flow in the wrong slot. In the config run, session 486 + s parks with one of its two flows masked, then
+  two flows of another session fill the class, and every packet of the session must leave as it repays
+  64 bytes a unit. The other flows start only after the park, so that the move-out comes some frames after the
+  session's last write, which the sweep would otherwise take in place of its read. The drawn term is the second
+  bank's select, and the same check on a session of the first bank let the mutant through.
+  ``slice 4 session 490: 20 of 24 packets left within 12240 cycles, a flow moved out while the session was parked came back late``
+* Top 14 (slice 4's release drops bit 10 of the head length): a flow that returns from the calendar enters its
+  class with a finish time one packet times its inverse weight ahead. In the config run, a flow of inverse
+  weight 255 with 1,500-byte packets is left in debt and then gets a packet beside a backlogged flow of weight 1,
+  which must send 1,500 * 255 bytes first.
+  ``slice 4 flow 1000 came back from the calendar after only 284000 bytes of flow 994, its weight allows it after 382500``
+* Top 6 (slice 4's DWRR search reports a ready class when it found none): this shows only when no present class
+  can go positive within one round. After the mfbr run's reset, slice 4 runs two classes of 9,000-byte packets
+  with quanta of 256 beside a class 0 flow at code 78, and each class must get 40% of their bytes. The bound
+  of one packet per class per round does not apply, because class 0 comes and goes and moves the turn (the
+  fault-free split is 2,430,000 to 2,538,000 bytes).
+  ``slice 4 classes 3 and 5 of equal quanta sent 495000 and 585000 bytes in 6,000 cycles``
+* Top 3 (slice 0's calendar loses a kept flow when another item of its slot follows): four flows of slice 0 at
+  code 4B go 16,380 bytes into debt at the start of the ambr run. Their parks are clamped at 254 units, at
+  least two of them share a slot, and each must be kept in debt and leave on the next turn, 372 to 514 units
+  after its third packet (the fault-free design takes 509).
+  ``slice 0 flow 122: its fourth packet, kept in the calendar in debt, never left``
+* Top 15 (slice 0's sweep reads the flow's rate with bit 7 set): the sweep refills only a context whose stamp
+  is 1,024 units old, and the mutant then fills the bucket. Flow 130 of slice 0 is left idle in the ambr run
+  with a debt of 1,090 units at code 3F, and a packet sent 1,070 units later must wait for the rest.
+  ``slice 0 flow 130 left 1070 units after a debt of 1,090 units began, allowed 1,088 to 1,100``
+
+The last check makes the ambr run 283,000 cycles long, which is most of the bench's time. The kept flows and
+the idle gap of slice 3 fall inside it and cost nothing more.
+
+A first version ran the DWRR check inside the mfbr run's measuring window. The extra traffic of slice 4 moved
+the timing of slice 0 through the shared ports, and slice mutant 12 (``u_aux.tokens_read[11]`` stuck at 0),
+which the code 50 rate check of slice 0 had caught, survived (25 of 30 at the slice level). The check now runs
+after the reset, and that part of the mfbr run is as before.
+
+Survivors that stay, and why
+----------------------------
 
 * Slice 3, 91 and 115 act only when a context has gone 1,024 time units (about 262,000 cycles) without a
-  refill, far beyond the bench's time budget. Mutant 3 otherwise drops only fractions of a token.
+  refill. Mutant 3 otherwise drops only fractions of a token. The idle flow of the ambr run reaches that age in
+  slice 0 but shows none of them: 91 concerns sessions, and 3 and 115 change nothing for a bucket deep in debt
+  at a rate without fractions.
 * Slice 21 (calendar write data bit 24): calendar bits 21 to 31 are not read by anything.
 * Slice 11 and 32 change only which class goes first after an idle period. The fault-free design itself puts
   two classes first in either order depending on history, so no sound check at the ports was found.
 * Slice 96 needs a write to the same flow in cycles 5 and 6 of its grant, which the ports can't place.
-* Top 3 needs a park clamped at 254 units to be kept for another turn, more than two calendar turns.
-* Top 13 needs a remainder of exactly bit 10 in the calendar estimate.
-* Top 23 and 25 are lost resets that leave no trace when the reset comes in mid-run.
-* Top 1 (a freed entry's session field), 2 (the sweep's session bank select), 15 (the sweep's rate read),
-  6, 14 and 26 were not revealed by the targeted checks.
+* Top 1 (slice 4, session field of eligible entry 14 set on a move-out): an entry's session field is read only
+  while the entry is valid, and a freed entry becomes valid again only by an insert, which writes the field.
+  The rewrite of a granted entry can't follow a move-out, because a granted entry is unmasked and no park
+  reaches the set between the grant and the rewrite.
+* Top 13 (slice 1, bit 10 of the remainder in the enqueue's wait estimate): the remainder has bit 10 only for
+  exponents of 6 and above, where every refill adds a multiple of 8 tokens. Debits are whole bytes (16
+  tokens), and the bucket's size and the value that a write or a reset gives it are multiples of 16. A debt
+  plus the 2 tokens of margin is then 2 modulo 8, and the factor of the mantissa holds at most 2**3, so the
+  remainder always has a bit below bit 5 and is never exactly bit 10.
+* Top 23 (slice 5, egress turn without reset): the first enqueue reservation after reset rewrites it, and until
+  then the slice holds no descriptor that its old value could hold back.
+* Top 25 (slice 0, descriptor slot pop capture without reset): it follows a register that is reset, so it is 0
+  from the second cycle of any reset, and a reset lasts at least 16 cycles.
+* Top control survivors 91, 92, 101, 102 and 104 were not looked at, since that draw meets its bar.
 
-The top's whole-design bar is not met and stays in ``signoff/pending``.
+With the top's whole-design bar met, the sign-off reports that nothing fails under the row
+``shaper_top:mutants`` in ``signoff/pending`` any more, so that row is to be removed. The run table of the
+Verification page does not list the new checks yet.

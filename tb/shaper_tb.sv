@@ -408,11 +408,14 @@ module shaper_tb;
       fail($sformatf("%0d descriptors still not accepted after %0d cycles", stim.in_queue.size() + drive_valid, limit));
   endtask
 
+  // Descriptors that a test leaves inside on purpose, which the waits below do not wait for
+  int kept_inside = 0;
+
   task automatic wait_quiet(int limit = 100000);
     int waited;
     wait_sent(limit);
     waited = 0;
-    while (model.pending() > 0 && waited < limit) begin
+    while (model.pending() > kept_inside && waited < limit) begin
       @(cycle_done);
       waited++;
     end
@@ -616,7 +619,7 @@ module shaper_tb;
     int sessions_used[] = '{10, 11, 12, 13, 14, 15, 40, 41};
     int f;
     int held_flow;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     bring_up();
 
     // Reset values
@@ -808,6 +811,8 @@ module shaper_tb;
     wait_quiet(2000);
     session_write_in_burst();
     idle_flow_estimate();
+    parked_session_return();
+    returning_flow_share();
     audit("config");
   endtask
 
@@ -936,6 +941,198 @@ module shaper_tb;
         fail($sformatf("slice %0d flow %0d code %02h waited %0d cycles for a debt of at most 9,000 bytes, limit %0.0f",
                        model.departures[i].slice, model.departures[i].flow, code[model.departures[i].slice],
                        model.departures[i].cycle - model.departures[i].accepted, limit));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A parked session holds back all of its flows until it comes due. Session 200 + s of slice s (the upper
+  // quarter of the first session bank) pays 16 bytes per time unit and holds 1,024 bytes, so a packet of 1,500
+  // bytes from its flow M parks it for 30 units, with a second packet of M behind. Flow B of the same session gets
+  // its first descriptor while the session is parked. Both must wait for the session and come back with it.
+  //
+  // Beside it, session 486 + s (second session bank, 64 bytes per unit) has flows X and Y in class 3. When the
+  // session parks, the one that was not granted is masked in its entry. Flows Z1 and Z2 of an unlimited session
+  // then join the class, so that it has flows waiting and the masked flow is moved out of the set to the session's
+  // calendar slot. Every packet of X and Y must leave as the session pays its debts, 64 bytes a unit.
+  task automatic parked_session_return();
+    int     session[SLICES];
+    longint parked_from[SLICES];
+    longint due_cycles;
+    longint first_pair;
+    longint last_pair;
+    bit     all_parked;
+    int     waited;
+    due_cycles = (476 * SLOT_CYCLES + 15) / 16;
+    for (int s = 0; s < SLICES; s++) begin
+      session[s] = 200 + s;
+      stim.setup_session(s, session[s], 8'h40, 0);
+      stim.setup_session(s, 210 + s, 0, 0);
+      stim.setup_session(s, 486 + s, 8'h50, 0);
+      stim.config_op(s, 2, 1, 3, 2048);
+      stim.config_op(s, 2, 1, 5, 2048);
+      stim.config_op(s, 2, 1, 6, 2048);
+      stim.setup_flow(s, 960 + s, session[s], 5, 1, 0, 1, 0, LENGTH_FIXED, 1500);
+      stim.setup_flow(s, 978 + s, session[s], 6, 1, 0, 1, 0, LENGTH_FIXED, 64);
+      stim.setup_flow(s, 966 + s, 210 + s, 3, 1, 0, 1, 4, LENGTH_FIXED, 1000);
+      stim.setup_flow(s, 972 + s, 210 + s, 3, 1, 0, 1, 4, LENGTH_FIXED, 1000);
+      stim.setup_flow(s, 984 + s, 486 + s, 3, 1, 0, 1, 0, LENGTH_FIXED, 64);
+      stim.setup_flow(s, 1010 + s, 486 + s, 3, 1, 0, 1, 0, LENGTH_FIXED, 64);
+    end
+    wait_quiet(2000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 960 + s, 1500);
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 960 + s, 64);
+    for (int n = 0; n < 12; n++)
+      for (int s = 0; s < SLICES; s++) begin
+        stim.send_data(s, 984 + s, 64);
+        stim.send_data(s, 1010 + s, 64);
+      end
+
+    // The first packet of M parks its session, and the 17th of X and Y parks theirs. Only then do Z1 and Z2
+    // start, so that the move-out of X or Y comes some frames after its session was last written.
+    for (int s = 0; s < SLICES; s++)
+      parked_from[s] = -1;
+    waited = 0;
+    all_parked = 0;
+    while (!all_parked && waited < 1000) begin
+      int pair_count[SLICES];
+      wait_cycles(1);
+      waited++;
+      all_parked = 1;
+      for (int s = 0; s < SLICES; s++)
+        pair_count[s] = 0;
+      foreach (model.departures[i]) begin
+        departure_t d;
+        d = model.departures[i];
+        if (d.slice >= 0 && d.flow == 960 + d.slice && parked_from[d.slice] < 0)
+          parked_from[d.slice] = d.cycle;
+        if (d.slice >= 0 && (d.flow == 984 + d.slice || d.flow == 1010 + d.slice))
+          pair_count[d.slice]++;
+      end
+      for (int s = 0; s < SLICES; s++)
+        if (parked_from[s] < 0 || pair_count[s] < 17)
+          all_parked = 0;
+    end
+    if (!all_parked)
+      fail("testbench precondition: the sessions did not park within 1,000 cycles");
+    for (int s = 0; s < SLICES; s++) begin
+      stim.feed_flow(s, 966 + s);
+      stim.feed_flow(s, 972 + s);
+    end
+    stim.feeding = 1;
+    wait_cycles(100);
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 978 + s, 64);
+    wait_cycles(int'(due_cycles) + 14 * SLOT_CYCLES);
+    stim.feeding = 0;
+    stim.feed_clear();
+    wait_quiet(4000);
+
+    // Nothing of session 200 + s before its bucket is repaid; M and B within a few units after, since the first
+    // of them parks the session again for 4 units
+    for (int s = 0; s < SLICES; s++) begin
+      int count;
+      int pair_count;
+      count = 0;
+      pair_count = 0;
+      first_pair = -1;
+      last_pair = -1;
+      foreach (model.departures[i]) begin
+        departure_t d;
+        d = model.departures[i];
+        if (d.slice == s && (d.flow == 984 + s || d.flow == 1010 + s)) begin
+          pair_count++;
+          if (first_pair < 0 || d.accepted < first_pair)
+            first_pair = d.accepted;
+          if (d.cycle > last_pair)
+            last_pair = d.cycle;
+        end
+        if (d.slice != s || (d.flow != 960 + s && d.flow != 978 + s) || d.cycle == parked_from[s])
+          continue;
+        count++;
+        $display("  slice %0d session %0d flow %0d left %0d cycles after the session parked, due after %0d",
+                 s, session[s], d.flow, d.cycle - parked_from[s], due_cycles);
+        if (d.cycle - parked_from[s] < due_cycles - 2 * SLOT_CYCLES)
+          fail($sformatf("slice %0d flow %0d left %0d cycles after its session parked, %0d before the session came due",
+                         s, d.flow, d.cycle - parked_from[s], due_cycles - (d.cycle - parked_from[s])));
+        if (d.cycle - parked_from[s] > due_cycles + 10 * SLOT_CYCLES)
+          fail($sformatf("slice %0d flow %0d came back %0d cycles after its session was due, at most 10 time units allowed",
+                         s, d.flow, d.cycle - parked_from[s] - due_cycles));
+      end
+      if (count != 2)
+        fail($sformatf("slice %0d: %0d of the 2 packets held by session %0d left", s, count, session[s]));
+
+      // 24 packets of 64 bytes against a bucket of 1,024: 8 debts of one unit, each parked for 2 or 3 units
+      $display("  slice %0d session %0d: %0d of 24 packets of flows %0d and %0d left, the last %0d cycles after the first arrived",
+               s, 486 + s, pair_count, 984 + s, 1010 + s, last_pair - first_pair);
+      if (pair_count != 24 || last_pair - first_pair > 8 * 5 * SLOT_CYCLES + 2000)
+        fail($sformatf("slice %0d session %0d: %0d of 24 packets left within %0d cycles, a flow moved out while the session was parked came back late",
+                       s, 486 + s, pair_count, 8 * 5 * SLOT_CYCLES + 2000));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A flow that comes back from the calendar enters its class one packet times its inverse weight ahead of the
+  // class's virtual time. Flow L (inverse weight 255, 1,500-byte packets) is left idle with a debt of about 7
+  // units and then gets a packet while flow H (inverse weight 1, 1,000 bytes) of the same class is backlogged.
+  // L waits in the calendar for its debt and then for 1,500 * 255 bytes of H before it is served.
+  task automatic returning_flow_share();
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 220 + s, 0, 0);
+      stim.setup_flow(s, 990 + s, 220 + s, 4, 1, 0, 1, 40, LENGTH_FIXED, 1000);
+      stim.setup_flow(s, 996 + s, 220 + s, 4, 255, 8'h40, 1, 0, LENGTH_FIXED, 1500);
+    end
+    wait_quiet(2000);
+
+    // 32,766 bytes from a full bucket of 32,767, then 120 more
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 996 + s, 16383);
+      stim.send_data(s, 996 + s, 16383);
+      stim.send_data(s, 996 + s, 120);
+    end
+    wait_quiet(1000);
+    for (int s = 0; s < SLICES; s++)
+      stim.feed_flow(s, 990 + s);
+    stim.feeding = 1;
+    wait_cycles(250);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 996 + s, 1500);
+    wait_cycles(6000);
+    stim.feeding = 0;
+    stim.feed_clear();
+    wait_quiet(3000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      longint left;
+      longint accepted;
+      longint heavy_bytes;
+      left = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 996 + s) begin
+          left = model.departures[i].cycle;
+          accepted = model.departures[i].accepted;
+        end
+      if (left < 0) begin
+        fail($sformatf("slice %0d flow %0d: the packet after the debt did not leave", s, 996 + s));
+        continue;
+      end
+      heavy_bytes = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 990 + s
+            && model.departures[i].cycle > accepted && model.departures[i].cycle < left)
+          heavy_bytes += model.departures[i].length;
+      $display("  slice %0d flow %0d (inverse weight 255) back after %0d cycles, %0d bytes of flow %0d (inverse weight 1) meanwhile",
+               s, 996 + s, left - accepted, heavy_bytes, 990 + s);
+      if (heavy_bytes < 1500 * 255 - 4 * 1000)
+        fail($sformatf("slice %0d flow %0d came back from the calendar after only %0d bytes of flow %0d, its weight allows it after %0d",
+                       s, 996 + s, heavy_bytes, 990 + s, 1500 * 255));
     end
     model.log_enable = 0;
     model.departures.delete();
@@ -1461,6 +1658,7 @@ module shaper_tb;
     stim.check_rate("slice 4 flow 513 code 70", bytes[513], rate_bytes_per_cycle(8'h70), change_cycle - start_cycle, 1500);
     stim.window_bytes(4, change_cycle + 3000, stop_cycle, 0, bytes, max_length);
     stim.check_rate("slice 4 flow 513 code 78", bytes[513], rate_bytes_per_cycle(8'h78), stop_cycle - change_cycle - 3000, 1500);
+
     model.log_enable = 0;
     model.departures.delete();
 
@@ -1474,7 +1672,47 @@ module shaper_tb;
     wait_cycles(400);
     apply_reset(16);
     wait_ready();
+    long_packet_rounds();
     audit("mfbr");
+  endtask
+
+  // Slice 4: two classes with 9,000-byte packets and quanta of 256 beside a flow of class 0 at code 78, so that at
+  // most choices no present class can go positive within one round. Class 0 comes and goes with that flow and
+  // moves the turn, which the bound of one packet per class per round does not cover, so each of the two classes
+  // must get 40% of their bytes, and together they must fill the frames that class 0 leaves.
+  task automatic long_packet_rounds();
+    longint start_cycle;
+    longint bytes[int];
+    int max_length[int];
+    stim.config_op(4, 2, 1, 3, 256);
+    stim.config_op(4, 2, 1, 5, 256);
+    stim.setup_flow(4, 513, 1, 0, 1, 8'h78, 1, 8, LENGTH_FIXED, 1500);
+    stim.setup_flow(4, 600, 2, 3, 1, 0, 1, 8, LENGTH_FIXED, 9000);
+    stim.setup_flow(4, 601, 3, 5, 1, 0, 1, 8, LENGTH_FIXED, 9000);
+    stim.feed_clear();
+    stim.feed_flow(4, 513);
+    stim.feed_flow(4, 600);
+    stim.feed_flow(4, 601);
+    wait_quiet(1000);
+    stim.feeding = 1;
+    wait_cycles(500);
+    model.log_enable = 1;
+    start_cycle = cycle;
+    wait_cycles(6000);
+    stim.feeding = 0;
+    stim.feed_clear();
+    stim.window_bytes(4, start_cycle, cycle, 1, bytes, max_length);
+    if (!bytes.exists(3) || !bytes.exists(5))
+      fail("slice 4: a class of 9,000-byte packets sent nothing while backlogged");
+    else begin
+      $display("  slice 4 classes 3 and 5, quantum 256, 9,000-byte packets beside class 0: %0d and %0d bytes",
+               bytes[3], bytes[5]);
+      if (bytes[3] * 10 < (bytes[3] + bytes[5]) * 4 || bytes[5] * 10 < (bytes[3] + bytes[5]) * 4
+          || bytes[3] + bytes[5] < 500 * 9000)
+        fail($sformatf("slice 4 classes 3 and 5 of equal quanta sent %0d and %0d bytes in 6,000 cycles", bytes[3], bytes[5]));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
   endtask
 
   // AMBR accuracy, sessions over their rate while others wait, and idle gaps
@@ -1490,7 +1728,7 @@ module shaper_tb;
     longint slice3_last;
     longint idle_cycles;
     real rate;
-    watchdog_cycles = 140000;
+    watchdog_cycles = 300000;
     if (long_gaps)
       watchdog_cycles = 17200000;
     bring_up();
@@ -1534,6 +1772,28 @@ module shaper_tb;
       stim.feed_flow(1, 400 + k);
     stim.feed_flow(2, 30);
     stim.feed_flow(2, 32);
+
+    // Slice 0: four flows at code 4B (44 bytes a unit) whose third packet of 16,383 bytes leaves a debt of about
+    // 16,380 bytes, 372 units. Their parks are clamped at 254 units, so they are released still in debt and kept
+    // in their calendar slot, at least two of them in one slot, and must leave on the next turn.
+    for (int k = 0; k < 4; k++)
+      stim.setup_flow(0, 120 + k, 14, 5, 1, 8'h4B, 1, 0, LENGTH_FIXED, 16383);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 4; k++)
+        stim.send_data(0, 120 + k, 16383);
+
+    // Slice 0: flow 130 at code 3F (15 bytes a unit) is left idle with a debt of about 16,350 bytes, which takes
+    // 1,090 units to repay. The background sweep refills it once its stamp is 1,024 units old, and a packet sent
+    // 1,070 units after the debt began must still wait for the rest.
+    stim.setup_flow(0, 130, 14, 7, 1, 8'h3F, 1, 0, LENGTH_FIXED, 16383);
+    stim.send_data(0, 130, 16383);
+    stim.send_data(0, 130, 16383);
+    stim.send_data(0, 130, 16351);
+    kept_inside = 4;
+    fork
+      watch_kept_flows();
+      watch_idle_debt();
+    join_none
     wait_quiet(3000);
 
     // Fill so that unlimited sessions are never short of descriptors
@@ -1648,7 +1908,77 @@ module shaper_tb;
       model.log_enable = 0;
       model.departures.delete();
     end
+
+    // The kept flows of slice 0: not before the debt is repaid, and on the second turn at the latest
+    wait_cycles(100);
+    while (kept_inside > 0 && cycle < watchdog_cycles - 5000)
+      wait_cycles(100);
+    for (int k = 0; k < 4; k++) begin
+      $display("  slice 0 flow %0d, kept for a second turn: fourth packet %0d cycles after the third",
+               120 + k, kept_fourth[k] - kept_third[k]);
+      if (kept_third[k] < 0 || kept_fourth[k] < 0)
+        fail($sformatf("slice 0 flow %0d: its fourth packet, kept in the calendar in debt, never left", 120 + k));
+      else if (kept_fourth[k] - kept_third[k] < 370 * SLOT_CYCLES || kept_fourth[k] - kept_third[k] > 514 * SLOT_CYCLES)
+        fail($sformatf("slice 0 flow %0d left %0d cycles after its debt of 372 units began, allowed %0d to %0d",
+                       120 + k, kept_fourth[k] - kept_third[k], 370 * SLOT_CYCLES, 514 * SLOT_CYCLES));
+    end
+
+    // The idle flow in debt of slice 0
+    idle_random = 0;
+    while ((debt_fourth < 0 || kept_inside > 0) && cycle < watchdog_cycles - 5000)
+      wait_cycles(100);
+    idle_random = 1;
+    $display("  slice 0 flow 130, idle in debt: packet sent %0d units after the debt began, left after %0d units",
+             (debt_sent - debt_third) / SLOT_CYCLES, (debt_fourth - debt_third) / SLOT_CYCLES);
+    if (debt_fourth < 0)
+      fail("slice 0 flow 130: the packet sent while the flow was idle in debt never left");
+    else if (debt_fourth - debt_third < 1088 * SLOT_CYCLES || debt_fourth - debt_third > 1100 * SLOT_CYCLES + 400)
+      fail($sformatf("slice 0 flow 130 left %0d units after a debt of 1,090 units began, allowed 1,088 to 1,100",
+                     (debt_fourth - debt_third) / SLOT_CYCLES));
     audit("ambr");
+  endtask
+
+  // Departures of the third and fourth packets of the kept flows in slice 0
+  longint kept_third[4];
+  longint kept_fourth[4];
+
+  task automatic watch_kept_flows();
+    for (int k = 0; k < 4; k++) begin
+      kept_third[k] = -1;
+      kept_fourth[k] = -1;
+    end
+    while (kept_inside > 0) begin
+      @(cycle_done);
+      kept_inside = debt_sent >= 0 && debt_fourth < 0;
+      for (int k = 0; k < 4; k++) begin
+        if (model.flow_packets[0][120 + k] >= 3 && kept_third[k] < 0)
+          kept_third[k] = cycle;
+        if (model.flow_packets[0][120 + k] >= 4 && kept_fourth[k] < 0)
+          kept_fourth[k] = cycle;
+        if (kept_fourth[k] < 0)
+          kept_inside++;
+      end
+    end
+  endtask
+
+  // The idle flow in debt of slice 0: its third packet, the packet sent 1,070 units later, and its departure
+  longint debt_third = -1;
+  longint debt_sent = -1;
+  longint debt_fourth = -1;
+
+  task automatic watch_idle_debt();
+    while (model.flow_packets[0][130] < 3)
+      @(cycle_done);
+    debt_third = cycle;
+    while (cycle < debt_third + 1070 * SLOT_CYCLES)
+      @(cycle_done);
+    debt_sent = cycle;
+    kept_inside++;
+    stim.send_data(0, 130, 64);
+    while (model.flow_packets[0][130] < 4)
+      @(cycle_done);
+    debt_fourth = cycle;
+    kept_inside--;
   endtask
 
   // Every busy flow in one flow-context bank at full load
