@@ -74,3 +74,88 @@ proc swap_slew_drivers {corner} {
   foreach swap $swapped { puts "  $swap" }
   return [llength $swapped]
 }
+
+# A net still over a slew limit (ps, under the library's, since sign-off's
+# extraction can read some nets slower) at a cell's pin, as macros keep their
+# own limits, gets one buffer halfway between its
+# driver and its loads beyond reach (um), which then hang on the buffer. It is
+# placed by location, so only that net and the buffer's own are routed again.
+proc buffer_slow_nets {corner buffer_cell reach limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -corner $corner }
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    dict set nets [get_full_name $net] $net
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+    if {!$found} continue
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $load]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found || [[$iterm getInst] isDoNotTouch] || abs($x - $x0) + abs($y - $y0) < $reach * $dbu} continue
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {![llength $far]} continue
+    set x [expr {($x0 + $sum_x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($y0 + $sum_y / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
+      -buffer_name slew_buffer -net_name slew_buffer_net
+    puts [format "slew buffer %d: %s, %d of its loads, at %.1f %.1f" $count $name [llength $far] $x $y]
+    incr count
+  }
+  puts "slew buffers: $count"
+  return $count
+}
+
+# A register whose clock pin is over the clock slew limit (ps) at a corner and
+# stands beyond reach (um) of the rest of its leaf gets a buffer of its own
+# beside it. Moving the register instead rerouted its data nets through the
+# crowded north strip of the slice, one of them 160 um round.
+proc buffer_far_clock_sinks {corner limit reach buffer_cell} {
+  set_max_transition -clock_path $limit [all_clocks]
+  with_output_to_variable text { report_check_types -max_slew -violators -corner $corner }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$inst isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set others 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] || [$other getInst] eq $inst} continue
+      lassign [[$other getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr others
+    }
+    if {!$others} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($sum_x / $others - $x) + abs($sum_y / $others - $y) < $reach * $dbu} continue
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_sink_buffer -net_name clock_sink_buffer_net
+    puts "clock sink buffer: [$inst getName]"
+    incr count
+  }
+  puts "clock sink buffers: $count"
+}

@@ -84,6 +84,15 @@ set slew_margin 15
 # On extracted wires only true hold misses are mended: a wider margin there
 # buffers thousands of nets that the incremental route must then take again.
 set eco_hold_margin 2
+# Nets that extraction still reads over 280 ps at SS get a buffer halfway to their loads beyond 20 um;
+# sign-off's own extraction read some nets 5 to 10% slower than the flow's
+set slew_buffer BUFx4_ASAP7_75t_L
+set slew_reach 20
+set eco_slew_limit 280
+# A register over 50 ps of clock slew at SS (sign-off allows 60 at TT) that stands over 8 um from the rest of
+# its leaf gets a buffer of its own
+set eco_clock_slew_limit 50
+set clock_sink_reach 8
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # A trial's changed settings, from a file under build/

@@ -29,6 +29,22 @@ if {[file exists [file rootname $::env(PNR_IN)].spef]} {
   estimate_parasitics -placement
 }
 
+# Mean clock arrival at the registers, midway between early and late, which the top's tree balances its own
+# registers against
+set arrival_sum 0.0
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} continue
+  set arrival_sum [expr {$arrival_sum + ($early + $late) / 2}]
+  incr registers
+}
+if {!$registers} { error "no register has a clock arrival" }
+set handle [open $views/shaper_slice_$view_corner.clock w]
+puts $handle [format "mean_register_arrival_ps %.1f registers %d" [expr {$arrival_sum / $registers}] $registers]
+close $handle
+
 write_timing_model -library_name shaper_slice_$view_corner \
   -cell_name shaper_slice $views/shaper_slice_$view_corner.lib
 if {$view_corner eq "SS"} {
