@@ -4,6 +4,9 @@ source flow/top/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/top/report_stage.tcl
+source flow/common/clock_steps.tcl
+source flow/top/slice_clocks.tcl
+source flow/common/scan_reorder.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -13,6 +16,15 @@ estimate_parasitics -placement
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
 clock_tree_synthesis -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+balance_slice_clocks 1
+
+# Chains leaf by leaf, before hold repair
+foreach group $scan_groups {
+  lassign $group clock count first
+  for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
+}
 
 # Port budgets now count from the trees' mean arrival, so the constraints are read again
 set ::clock_tree_built 1

@@ -1,20 +1,26 @@
 # shaper_top repair on extracted wires, then an incremental route
 #
-# No slew repair here: on extracted wires it buffered some 1,900 nets even at
-# a 5% margin, and the reroute cost 15 to 35 ps of setup.
+# No design repair here: on extracted wires it buffered some 1,900 nets even
+# at a 5% margin, and the reroute cost 15 to 35 ps of setup. Only the nets that
+# are still slow get a buffer each.
 
 source flow/top/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/top/report_stage.tcl
 source flow/common/eco_steps.tcl
+source flow/common/clock_steps.tcl
+source flow/top/slice_clocks.tcl
 read_stage 1
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
+  "buffer_far_clock_sinks SS $eco_clock_slew_limit $clock_sink_reach $slew_buffer" \
+  "balance_slice_clocks 0" \
   "repair_setup_sizing $setup_margin" \
-  "repair_timing -hold -hold_margin $eco_hold_margin"] $filler_masters
+  "repair_timing -hold -hold_margin $eco_hold_margin" \
+  "buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit"] $filler_masters
 estimate_parasitics -global_routing
 report_stage eco
 

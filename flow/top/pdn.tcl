@@ -11,11 +11,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
-add_pdn_stripe -grid core -layer M8 {*}$m8_strap
+
+# M8 pairs on each slice row's edges, centre line and quarter lines, where the slices' supply pins end
+# and where the block's own analysis meets them in the middle; the spine gets pairs at an even pitch
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  set box [$inst getBBox]
+  dict set rows [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+set pair [expr {2 * $m8_width + $m8_spacing}]
+set m8_pairs {}
+dict for {bottom top} $rows {
+  set height [expr {$top - $bottom}]
+  lappend m8_pairs $bottom [expr {$bottom + $height / 4}] [expr {$bottom + $height / 2 - $m8_width - $m8_spacing / 2}] \
+    [expr {$bottom + 3 * $height / 4}] [expr {$top - $pair}]
+}
+lassign [lsort -real [dict keys $rows]] lower upper
+set spine_bottom [dict get $rows $lower]
+for {set y [expr {$spine_bottom + $spine_m8_pitch}]} {$y + $pair < $upper - 1.0} {set y [expr {$y + $spine_m8_pitch}]} {
+  lappend m8_pairs $y
+}
+foreach y $m8_pairs {
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch [expr {2 * $pair}] \
+    -offset [expr {$y - $core_bottom}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M9 {*}$m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -25,6 +25,20 @@ set bus_columns {
   {bus_stage_2 {u_bus_stage_2[./]*} 0.75}
 }
 set bus_column_width 16.2
+# Repeaters between the columns at a third and two thirds of their distance, some 110 um apart on M4,
+# which keeps slew near 80 ps at SS with a four-times buffer
+set bus_repeater BUFx4_ASAP7_75t_L
+set bus_repeater_shares {0.4167 0.5833}
+set bus_repeater_width 5.4
+
+# scan_en tree, by level: square (um), most loads a buffer, buffer. Leaves take at most 24 pins in 12 um,
+# then 16 leaves in 60 um, then 8 branches in 200 um, so the port buffer drives a few trunks.
+set scan_en_root_buffer BUFx12f_ASAP7_75t_L
+set scan_en_levels {
+  {12.0 24 BUFx4_ASAP7_75t_L}
+  {60.0 16 BUFx4_ASAP7_75t_L}
+  {200.0 8 BUFx8_ASAP7_75t_L}
+}
 
 # Pins: edge, share of the edge (from, to) and ports
 set pin_groups {
@@ -41,8 +55,12 @@ set pin_ver_layers {M5 M7}
 set supply_pin_layer M9
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0}
+# M8 pairs lie on each slice's edges and centre line, where the block's supply pins end and meet, and on its
+# quarter lines. At 0.64 um the stacks' M6 pads stay under the 0.64 um that the deck allows upright.
+set m8_width 0.64
+set m8_spacing 0.5
+set spine_m8_pitch 8.0
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0}
 set m8_m9_cut_pitch 0.114
 # The stacks down to M5 would get V6 cuts 34 nm apart, under the 45 nm that the deck asks.
 set stack_cut_pitch {0.078 0.078}
@@ -62,6 +80,10 @@ set congestion_bin 5.4
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+# Buffers at each slice's clock pin, one at a time while its registers run over half a step (ps) ahead
+set slice_clock_buffer BUFx2_ASAP7_75t_L
+set slice_clock_step 30
+set slice_clock_buffers_max 12
 
 # Repair after the tree; the slew margin covers what global routes add to placement estimates
 set slew_margin 30
@@ -69,6 +91,15 @@ set setup_margin 15
 set hold_margin 10
 # On extracted wires, a small hold margin keeps the incremental route small
 set eco_hold_margin 2
+# Nets that extraction still reads over 280 ps at SS get a buffer halfway to their loads beyond 20 um;
+# sign-off's own extraction read some nets 5 to 10% slower than the flow's
+set slew_buffer BUFx4_ASAP7_75t_L
+set slew_reach 20
+set eco_slew_limit 280
+# A register over 50 ps of clock slew at SS (sign-off allows 60 at TT) that stands over 8 um from the rest of
+# its leaf gets a buffer of its own
+set eco_clock_slew_limit 50
+set clock_sink_reach 8
 
 # Routing and finish
 set detail_layers {M1 M7}
