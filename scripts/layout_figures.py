@@ -3,6 +3,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -15,6 +16,19 @@ CHAIN_LIMIT = 2000
 TOP_CHANNEL_LIMIT = 12.0
 ROW_HEIGHT = 0.27
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+# Placed cells by kind, from the names that each flow step gives its cells; the rest is synthesized logic
+CELL_KINDS = [
+    ("hold buffers", re.compile(r"^hold\d")),
+    ("setup repair (rebuffer, split, clone)", re.compile(r"^(rebuffer|split|clone)\d")),
+    ("design repair (slew, load, length)", re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d")),
+    ("restructured logic (remap)", re.compile(r"^remap\d")),
+    ("port buffers", re.compile(r"^(input|output)\d")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|macro_clock_buffer|u_slice_\d_clock_delay)")),
+    ("scan_en tree", re.compile(r"^scan_en_")),
+    ("bus repeaters", re.compile(r"^bus_repeater")),
+    ("slew buffers on routed wires", re.compile(r"^slew_buffer")),
+]
 CLOCK_COLUMNS = ["level", "corner", "clock", "sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps",
                  "skew_ps", "basis"]
 
@@ -44,6 +58,21 @@ def read_level(path, masters):
 def placed_cells(design, masters):
     return sum(1 for c in design["components"].values()
                if floorplan.is_cell(c, masters) and not c["master"].startswith(PHYSICAL))
+
+
+def cells_by_kind(design, masters):
+    counts = {kind: 0 for kind, _ in CELL_KINDS}
+    counts["ties"] = 0
+    counts["synthesized logic and registers"] = 0
+    for name, component in design["components"].items():
+        if not floorplan.is_cell(component, masters) or component["master"].startswith(PHYSICAL):
+            continue
+        if component["master"].startswith("TIE"):
+            counts["ties"] += 1
+            continue
+        kind = next((kind for kind, pattern in CELL_KINDS if pattern.match(name)), "synthesized logic and registers")
+        counts[kind] += 1
+    return counts
 
 
 def read_clocks(path, log):
@@ -122,6 +151,9 @@ def main():
         counts[level] = placed_cells(design, masters)
         add(f"{short} placed cells", f"{counts[level]:,}", f"about {ESTIMATES[level]:,}",
             f"x{counts[level] / ESTIMATES[level]:.2f}")
+        for kind, count in cells_by_kind(design, masters).items():
+            if count:
+                add(f"  {short} {kind}", f"{count:,}", f"{100 * count / max(counts[level], 1):.1f}%")
     if len(counts) == 2:
         total = SLICE_COPIES * counts["shaper_slice"] + counts["shaper_top"]
         add("placed cells in all (six slices and the top)", f"{total:,}", f"about {ESTIMATES['all']:,}",
