@@ -5,7 +5,6 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report_placed.tcl
 source flow/common/clock_steps.tcl
-source flow/common/scan_reorder.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -18,12 +17,6 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tre
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_on_tree $sram_clocks $macro_clock_lead SS $macro_clock_reach $macro_clock_buffer
-
-# Chains leaf by leaf, before hold repair
-foreach group $scan_groups {
-  lassign $group clock count first
-  for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
-}
 
 # Constraints again, with port budgets on the built tree
 set ::clock_tree_built 1

@@ -6,7 +6,6 @@ source flow/common/stage.tcl
 source flow/top/report_stage.tcl
 source flow/common/clock_steps.tcl
 source flow/top/slice_clocks.tcl
-source flow/common/scan_reorder.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -19,12 +18,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 balance_slice_clocks 1
-
-# Chains leaf by leaf, before hold repair
-foreach group $scan_groups {
-  lassign $group clock count first
-  for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
-}
 
 # Port budgets now count from the trees' mean arrival, so the constraints are read again
 set ::clock_tree_built 1
