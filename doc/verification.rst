@@ -109,8 +109,11 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        which must keep refilling its bucket (at least 47 packets of 64 bytes where one bucket gives 17) and then
        hold the parked session to its rate (at most 2 packets in the next 600 cycles), and an
        idle flow in debt at each mantissa of the rate code, whose next descriptor must leave once the debt is
-       repaid (within the debt of 9,000 bytes over the rate, plus 3 time units and 100 cycles)
-     - Configuration tables, Where requests meet, Latency, Token buckets
+       repaid (within the debt of 9,000 bytes over the rate, plus 3 time units and 100 cycles). Then parked
+       sessions in both session banks: a new flow of a parked session waits for the session, a flow moved out of
+       a full class while its session is parked comes back with the session, and a flow of inverse weight 255
+       back from the calendar waits for 1,500 x 255 bytes of a weight-1 flow
+     - Configuration tables, Where requests meet, Latency, Token buckets, Sessions, Virtual finish time
      - 18,000
    * - ``drops``
      - Invalid sessions, reserved kinds, disabled flows, under random ready; the top's queue of notices filled with
@@ -141,17 +144,20 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
    * - ``mfbr``
      - MFBR accuracy at a slow (code 50) and a fast (code 90) rate, the mantissa step (7B against 7C), a rate change
        while backlogged, the full first bucket (exactly 33 packets of 1,000 bytes at codes 08 and 01), codes A8 and
-       FF as no limit, fractional codes under the bound
-     - Token buckets; design review R4 (rates)
+       FF as no limit, fractional codes under the bound; after a reset, two classes of 9,000-byte packets with
+       quantum 256 beside an on-and-off class 0 flow, each of which must get at least 40% of its bytes
+     - Token buckets, Deficit-weighted round robin; design review R4 (rates)
      - 28,000
    * - ``ambr``
      - AMBR accuracy of two sessions beside unlimited ones; 48 flows of one session over its AMBR in class 1 while
        another session waits; class 7 arrivals beside the saturated class; a flow masked by its session while the
        class's virtual time wraps, which must resume when the session comes due and not before; a burst after an
        idle gap of over 20,000 cycles and again after 70,000 more (beyond one turn of the calendar, so every slot
-       has been drained and written back once)
-     - Token buckets, Sessions; design review R2, R3, R4
-     - 104,000
+       has been drained and written back once); four flows whose waits are capped at 254 units must stay in debt
+       and leave on the next calendar turn; a packet for a flow idle 1,070 units while 1,090 units in debt must
+       wait for the rest of its debt (the background sweep's refill)
+     - Token buckets, Sessions, Where requests meet (background sweep); design review R2, R3, R4
+     - 283,000
    * - ``samebank``
      - Every busy flow of each slice in one flow-context bank (flow bits 9:8), 100 flows a slice with rate-limited
        flows and a limited session parking and releasing, writes of rate and weight to backlogged flows; each slice
