@@ -24,7 +24,7 @@ CELL_KINDS = [
     ("design repair (slew, load, length)", re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d")),
     ("restructured logic (remap)", re.compile(r"^remap\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
-    ("clock tree", re.compile(r"^(clkbuf|clkload|macro_clock_buffer|u_slice_\d_clock_delay)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|macro_clock_buffer|clock_sink_buffer|u_slice_\d_clock_delay)")),
     ("scan_en tree", re.compile(r"^scan_en_")),
     ("bus repeaters", re.compile(r"^bus_repeater")),
     ("slew buffers on routed wires", re.compile(r"^slew_buffer")),
