@@ -110,3 +110,38 @@ Second review
      - medium
      - Each slice is ranked by the highest class it holds at the top or reports in its rank hint.
      - ``merge``: class 7 behind class 0 with a slow ``desc_out_ready``
+
+Closure review
+--------------
+
+Findings from reading the freeze's layout and sign-off reports, each with the run record that decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Flat timing missed hold at the ``desc_in_*`` capture registers by 18.3 ps at FF while the top's own run passed. The views were not at fault (boundary paths agree within 2.8 ps of setup and 6.2 ps of hold at FF); the slices' registers ran 38 ps (FF) to 68 ps (SS) ahead of the top's, and port budgets count from the mean arrival of every register.
+     - high
+     - The views stage writes the slice registers' mean clock arrival; buffers at each slice's clock pin bring it to the top registers' mean after the tree and again on extracted wires.
+     - run record *Flat hold at the ports*; the own flat-timing check
+   * - C2
+     - The top's static drop was 3.22% against 1.75%: sign-off draws a slice's current at the ends and middle of its M5 supply straps, which sat 6.7 to 10.6 um of thin M5 from the nearest stack. The 1.6 um M8 straps also gave M6 pads taller than the deck allows, and one V7 row too many.
+     - high
+     - M8 pairs of 0.64 um on every slice row's edges, centre and quarter lines, M9 every 10.8 um, stacks with matching rows.
+     - run record *Top power grid*; sign-off ir and drc checks
+   * - C3
+     - Slew over 0.32 ns on 36 top pins (bus wires driven 150 um by one repair buffer, a scan-enable buffer with one load 217 um away) and on one slice net (a repair inverter 90 um from its loads).
+     - medium
+     - Two repeater columns between the bus registers and one at each pin-side half, placed as regions; a planned scan-enable tree of leaf and branch buffers; in both ECO stages one buffer halfway to the far loads of any net still over 280 ps at a cell's pin.
+     - run record *Slew closure*; sign-off electrical check
+   * - C4
+     - About 4,100 of a slice's 5,455 hold buffers sit on scan inputs: chains stitched by place before the tree hop between leaf buffers every few flops, and the tree's skew beats the short scan wires.
+     - low
+     - Not changed yet. Reordering the chains leaf by leaf after the tree cut them to 737, but its first version broke function at the chains' tails (caught by both equivalence checks) and the fixed one overflowed the slice's global route; the chains keep their stitch order.
+     - run record *Placed cells by kind*; the routed-netlist equivalence check

@@ -26,7 +26,8 @@ Clocking
 --------
 
 ``sched_clk`` (0.8695 ns) enters at the north edge centre and runs along the spine to the six slice clock pins and the top's flops.
-The top's tree is balanced against the slices' insertion delay as their timing views give it.
+The tree builder balances each slice's clock pin by the latest insertion that the slice's view gives, which leaves the slices' registers ahead of the top's.
+Buffers at each slice's clock pin then bring the slice registers' mean arrival, which the views stage writes beside each view, to the top registers' mean, after the tree and again on extracted wires (run record *Flat hold at the ports*).
 Inside a slice the SRAM clock pins are tapped about 30 ps ahead of the flops, which buys hold margin at the SRAM inputs and costs only the registered address paths.
 ``bus_clk`` (0.7142 ns) enters at the west edge and runs along the spine to the two bus register columns only.
 The clocks are asynchronous, and no signal crosses between them.
@@ -159,7 +160,7 @@ Each pair shares a logic channel of about 20 um into which both macros' pins fac
 The pairs are flow context 0 and 1, descriptor queue 0-1 and 2-3 (stacked), flow context 2 and 3, and session context 0-1 (stacked) with the calendar.
 The flow-context and descriptor pairs stand at the middle of the row, next to the eligible set.
 A logic band of about 35 um runs the full width along the spine edge, with the ports at its centre.
-A 5.4 um strip of rows also runs along the slice's outer edge, above the macros, because the memories' address and control pins sit at the top of each pin channel and only upright M5 crosses a macro; without it, wires between neighbouring channels went round through the band (runs/slice_north_strip.rst).
+A 5.4 um strip of rows also runs along the slice's outer edge, above the macros, because the memories' address and control pins sit at the top of each pin channel and only upright M5 crosses a macro; without it, wires between neighbouring channels went round through the band (run record *Slice: a routing strip above the macros*).
 Stacked macros stand 0.96 um apart.
 
 Slices route on M1 to M5 and bring their power out on M5 straps.
@@ -169,6 +170,24 @@ The 576 bus wires run on M6 in the spine, and the slice links on M4 along the sp
 The two bus register columns stand at about a quarter and three quarters of the die width, which splits the bus into three segments: 357 ps in, a full cycle in the middle, and 320 ps out.
 
 Static IR drop is shared out as 0.75% for a slice and 1.75% for the top, out of 2.5% per rail.
+
+Top power grid
+--------------
+
+The grid is sized from the slices' own sign-off power, 64.9 mW each, which is 93 mA per rail at 0.7 V, so six slices draw 556 mA and the top's own cells about 56 mA more.
+Sign-off feeds each rail along the whole length of its M9 straps and draws a slice's current at the nodes of the slice's M5 supply pins: both ends and the middle of each strap.
+With 40 straps per rail in a slice, that is 120 nodes of about 0.8 mA each.
+The resistances that sign-off uses are 0.463 ohm a square on M5 (3.86 ohm/um on a 0.12 um strap), 0.401 ohm a square on M8 and M9, and 11.8, 8.2, 8.2 and 6.3 ohm a cut on V5 to V8.
+
+The freeze's grid had 1.6 um M8 straps every 21.6 um, so a strap's end or middle node sat 6.7 to 10.6 um of M5 away from the nearest stack: 26 to 41 ohm, and about 20 mV at those currents (3.2%).
+Setting the M5 resistance to zero in the same analysis took the drop to 0.59%, while zeroing V5 to V7, M8 or V8 left it above 3.0% (run record *Top power grid*).
+
+So M8 now runs in pairs (VDD and VSS, 0.64 um wide, 0.5 um apart) on each slice row's two edges and centre line, and on its quarter lines for the current in between, found from the slices' placement by query; the spine gets pairs every 8 um.
+Every node then has a stack of its own rail within 0.3 to 1.5 um, at most 5.6 ohm or about 4.5 mV.
+A stack has eight cuts on each of V5, V6 and V7 (1.5, 1.0 and 1.0 ohm), about 2.8 mV at 0.8 mA.
+A feed-line strap carries some 32 mA across a slice, fed from M9 every 10.8 um (1.6 um straps), which costs about 1.3 mV.
+That sums to about 9 mV, or 1.3%, within the top's 1.75%.
+The 0.64 um width also keeps the stacks inside the deck: their M6 pads stand 0.600 um tall (the deck allows 0.64 um upright, and no even multiple of 64 nm), and V6 and V7 have the same number of rows, so every V7 cut keeps its 11 nm M7 enclosure.
 
 RTL freeze
 ----------

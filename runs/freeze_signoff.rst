@@ -1,8 +1,8 @@
 Whole sign-off of the freeze
 ============================
 
-Both levels were laid out again from the frozen RTL, with the north strip in the slice (see
-slice_north_strip.rst) and an ECO stage on extracted wires at both levels, and each was run whole:
+Both levels were laid out again from the frozen RTL, with the north strip in the slice (run record
+*Slice: a routing strip above the macros*) and an ECO stage on extracted wires at both levels, and each was run whole:
 ``signoff run signoff/shaper_slice.toml --record`` and then ``signoff run signoff/shaper_top.toml --record``.
 
 Slice
@@ -53,7 +53,7 @@ Top
      - fail: 794 markers of M6.W.2 and 162 of V7.M7.EN.1, at the via stacks from the M8 and M9 grid down to
        M5 in the spine
    * - mutants
-     - 20 of 30 in the whole-design draw (see mutants.rst)
+     - 20 of 30 in the whole-design draw (run record *Mutants*)
    * - levels
      - fail, since the slice's run is not a PASS
 

@@ -89,3 +89,57 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 956 (kit deck)
      - 6,412
 
+   * - top_power_grid
+     - top
+     - sign-off drop analysis, slices' power alone, then whole run
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - flat_hold
+     - both
+     - flat timing against the top's own views (freeze layout)
+     - +21.6 (flat)
+     - 0
+     - -18.3 (flat, FF)
+     - -
+     - -
+     - -
+   * - slew_closure
+     - top
+     - detailed route, ECO, final
+     - +41.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - -
+   * - placed_cells
+     - slice
+     - tree stage with leaf-ordered chains, then routed (taken out)
+     - +12.3
+     - 0
+     - +9.3
+     - 62 (second form)
+     - 0
+     - 7,453
+   * - closure_signoff
+     - slice
+     - sign-off, whole run
+     - +21.6 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,534
+   * - closure_signoff
+     - top
+     - sign-off, whole run to the ir check, then the deck checks alone
+     - +38.7 (sign-off)
+     - 0
+     - +7.3
+     - 0
+     - see record
+     - -
