@@ -35,3 +35,17 @@ continuous integration ran beside it) after its ir check. Up to there::
 ``signoff run signoff/shaper_top.toml --only drc,lvs,clocks,sdc,constrained,exceptions,antenna``, with the
 results below, and the mutants by ``--only bench,mutants`` (26 of 30 and 15 of 20, run record *Mutants*).
 The levels and record checks have not run for this top.
+
+The deck checks run alone::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   OPEN  drc          3 of 4 items passed
+         fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction
+         perpendicular to the M1 length' at (293.41, 142.15) in shaper_top, (269.79, 135.40) in shaper_top;
+         stock blocks have none
+
+The freeze's 794 markers of M6.W.2 and 162 of V7.M7.EN.1 at the grid's stacks are gone. The two V0 markers
+sit among the spine's cells; their cause has not been read. The top's rows in ``runs/signoff.csv`` are still
+the freeze's, since this top's whole run did not reach its record check.

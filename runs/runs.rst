@@ -141,5 +141,5 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - +7.3
      - 0
-     - see record
+     - 2 (kit deck, V0.M1.AUX.3)
      - -
