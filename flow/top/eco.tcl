@@ -13,13 +13,30 @@ source flow/common/clock_steps.tcl
 source flow/top/slice_clocks.tcl
 read_stage 1
 
+# Hold margin at the data inputs, for the flow's repair only
+proc port_hold_margin {margin} {
+  set_input_delay {*}[at_mean_arrival sched_clk] -min [expr {-$margin}] \
+    [get_ports {desc_in_valid desc_in_data[*] desc_out_ready}]
+  set_input_delay {*}[at_mean_arrival bus_clk] -min [expr {-$margin}] [get_ports {bus_in_data[*] bus_in_side[*]}]
+}
+
+# The planned bus repeaters may take one more buffer where the route left their wire slow (M2 across the
+# spine)
+proc release_bus_repeaters {} {
+  set cells [get_cells bus_repeater*]
+  unset_dont_touch $cells
+  unset_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+}
+
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
   "buffer_far_clock_sinks SS $eco_clock_slew_limit $clock_sink_reach $slew_buffer" \
   "balance_slice_clocks 0" \
   "repair_setup_sizing $setup_margin" \
+  "port_hold_margin $port_hold_margin" \
   "repair_timing -hold -hold_margin $eco_hold_margin" \
+  "release_bus_repeaters" \
   "buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit"] $filler_masters
 estimate_parasitics -global_routing
 report_stage eco

@@ -126,11 +126,33 @@ unset_dont_touch [get_nets -of_objects [get_pins -of_objects $port_buffer -filte
 set enables [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]] \
   -filter "direction == input"]
 set level 0
+set trunks {}
 foreach entry $scan_en_levels {
   lassign $entry size most cell
   set enables [buffer_by_squares $enables $size $most $cell scan_en_level$level]
+  if {$level >= 2} { lappend trunks {*}$enables }
   incr level
 }
+
+# Trunk repeaters, halfway to each far load
+set repeated 0
+foreach input [concat $trunks [get_pins -of_objects $port_buffer -filter "direction == input"]] {
+  set driver [get_pins -of_objects [get_cells -of_objects $input] -filter "direction == output"]
+  lassign [pin_xy $driver] x0 y0
+  set trunk [get_nets -of_objects $driver]
+  unset_dont_touch $trunk
+  foreach load [get_pins -of_objects $trunk -filter "direction == input"] {
+    lassign [pin_xy $load] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $scan_en_trunk_reach} continue
+    set repeater [insert_buffer -buffer_cell $scan_en_trunk_buffer -load_pins $load \
+      -location [list [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]] -buffer_name scan_en_trunk \
+      -net_name scan_en_trunk_net]
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+    incr repeated
+  }
+  set_dont_touch $trunk
+}
+puts "scan_en trunk repeaters: $repeated"
 
 repair_design_all
 detailed_placement

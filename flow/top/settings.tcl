@@ -32,13 +32,19 @@ set bus_repeater_shares {0.4167 0.5833}
 set bus_repeater_width 5.4
 
 # scan_en tree, by level: square (um), most loads a buffer, buffer. Leaves take at most 24 pins in 12 um,
-# then 16 leaves in 60 um, then 8 branches in 200 um, so the port buffer drives a few trunks.
+# then 16 leaves in 60 um, then 8 branches in 200 um, then trunks of 150 um and die halves. A trunk load
+# further than the reach (um) from its driver gets a repeater halfway: the port buffer's six trunks spanning
+# the die gave 0.52 ns of slew at SS on extracted wires.
 set scan_en_root_buffer BUFx12f_ASAP7_75t_L
 set scan_en_levels {
   {12.0 24 BUFx4_ASAP7_75t_L}
   {60.0 16 BUFx4_ASAP7_75t_L}
   {200.0 8 BUFx8_ASAP7_75t_L}
+  {150.0 3 BUFx8_ASAP7_75t_L}
+  {330.0 3 BUFx8_ASAP7_75t_L}
 }
+set scan_en_trunk_reach 90.0
+set scan_en_trunk_buffer BUFx8_ASAP7_75t_L
 
 # Pins: edge, share of the edge (from, to) and ports
 set pin_groups {
@@ -91,6 +97,9 @@ set setup_margin 15
 set hold_margin 10
 # On extracted wires, a small hold margin keeps the incremental route small
 set eco_hold_margin 2
+# Input ports get more: flat timing read a port register's hold 10 ps below the top's own run at SS, as the
+# slices' registers may sit up to half a clock buffer step off the top's mean
+set port_hold_margin 12
 # Nets that extraction still reads over 280 ps at SS get a buffer halfway to their loads beyond 20 um;
 # sign-off's own extraction read some nets 5 to 10% slower than the flow's
 set slew_buffer BUFx4_ASAP7_75t_L
@@ -102,5 +111,7 @@ set eco_clock_slew_limit 50
 set clock_sink_reach 8
 
 # Routing and finish
-set detail_layers {M1 M7}
+# No signal wire on M1: wires off the cells' pin centres by 3 nm widened their M1 beside a V0, which the
+# kit's deck flags (V0.M1.AUX.3)
+set detail_layers {M2 M7}
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
