@@ -21,15 +21,16 @@ shaper_top,bench_dequeue_per_kcycle,100
 shaper_top,bench_egress_per_kcycle,600
 shaper_top,bench_steady_end_ns,20947
 shaper_top,bench_steady_start_ns,7035
-shaper_top,cell_area_um2,6412.08
+shaper_top,cell_area_um2,6391.3
 shaper_top,core_area_um2,24894.5
 shaper_top,die_area_um2,198458
 shaper_top,excepted_endpoints,4
 shaper_top,exceptions,3
-shaper_top,hold_slack_ns,0.004634
+shaper_top,hold_slack_ns,0.009214
 shaper_top,max_delays_ns,0.8695
 shaper_top,period_ns,0.8695
-shaper_top,setup_slack_ns,0.032162
-shaper_top,synth_cells,29234
+shaper_top,power_mw,427.384
+shaper_top,setup_slack_ns,0.037791
+shaper_top,synth_cells,29310
 shaper_top,timed_endpoints,38198
-shaper_top,wire_length_um,882349
+shaper_top,wire_length_um,894601

@@ -7,6 +7,11 @@ synth = "build/shaper_slice/synth.v"
 def = "build/shaper_slice/final.def"
 gds = "build/shaper_slice/final.gds"
 
+# Pin file of the hand-off, written from the final DEF by make handoff-signed
+[[rebuilt]]
+committed = "handoff/shaper_slice.pins"
+built = "build/handoff/shaper_slice/signed/shaper_slice.pins"
+
 # Reset from the top's last pipeline stage, which stands beside the slice: a fifth of the period (0.1739 ns)
 [[timing.port]]
 name = "rst_n"

@@ -11,6 +11,11 @@ synth = "build/shaper_top/synth.v"
 def = "build/shaper_top/final.def"
 gds = "build/shaper_top/final.gds"
 
+# Pin file of the hand-off, written from the final DEF by make handoff-signed
+[[rebuilt]]
+committed = "handoff/shaper_top.pins"
+built = "build/handoff/shaper_top/signed/shaper_top.pins"
+
 # Scan ports, which feed the slices' chains straight: a fifth of the bus period (0.1428 ns)
 [[timing.port]]
 name = "scan_*"

@@ -10,6 +10,9 @@ module shaper_tb;
   localparam int BUS_W = BUS_DATA_W + BUS_SIDE_W;
   localparam int MAX_ERRORS = 10;
 
+  // Eligible entries of one class; tests that need waiting flows size their classes from it
+  localparam int CLASS_ENTRIES = ELIGIBLE_ENTRIES / CLASSES;
+
   // Clocks and reset
   real  sched_period_ns = 0.8695;
   real  bus_period_ns = 0.7142;
@@ -1495,11 +1498,12 @@ module shaper_tb;
     pairs.push_back(812);
     pairs.push_back(100);
 
-    // Slice 5: a pair in class 2 beside three flows of class 6, which take turns through the waiting stacks
+    // Slice 5: a pair in class 2 beside one more flow of class 6 than the class has entries, so that they take
+    // turns through the waiting stacks
     stim.setup_flow(5, 70, 8, 2, 1, 0, 1, 40, LENGTH_FIXED, 1500);
     stim.setup_flow(5, 71, 9, 2, 8, 0, 1, 40, LENGTH_FIXED, 1500);
-    for (int k = 0; k < 3; k++)
-      stim.setup_flow(5, 72 + k, 10 + k, 6, 1, 0, 1, 40, LENGTH_UNIFORM, 64, 1500);
+    for (int k = 0; k < CLASS_ENTRIES + 1; k++)
+      stim.setup_flow(5, 72 + k, 10 + k, 6, 1, 0, 1, 120 / (CLASS_ENTRIES + 1), LENGTH_UNIFORM, 64, 1500);
     pairs.push_back(5);
     pairs.push_back(70);
     pairs.push_back(1);
@@ -1984,13 +1988,16 @@ module shaper_tb;
   // Every busy flow in one flow-context bank at full load
   task automatic run_samebank();
     longint start_cycle;
+    int flows_per_slice;
     watchdog_cycles = 45000;
+    // Half again as many flows in each class as it has entries, at least 100 in all, so the set stays full
+    flows_per_slice = 12 * CLASS_ENTRIES > 100 ? 12 * CLASS_ENTRIES : 100;
     bring_up();
     for (int s = 0; s < SLICES; s++) begin
       int bank;
       bank = s % 4;
       stim.setup_session(s, 7, 8'h68, 1);
-      for (int k = 0; k < 100; k++) begin
+      for (int k = 0; k < flows_per_slice; k++) begin
         int f;
         int rate;
         f = bank * 256 + (k * 7 + s) % 256;
@@ -2000,7 +2007,8 @@ module shaper_tb;
         stim.feed_flow(s, f);
       end
     end
-    wait_quiet(6000);
+    // One context write a flow on each slice, ten cycles each
+    wait_quiet(flows_per_slice * SLICES * 10);
     fill_backlog(2400);
     window_clear();
     window_on = 1;
@@ -2244,7 +2252,8 @@ module shaper_tb;
     long_gaps = $test$plusargs("long");
     void'($urandom(seed));
     window_clear();
-    $display("shaper_tb: test %s seed %0d sched_clk %0.4f ns bus_clk %0.4f ns", test_name, seed, sched_period_ns, bus_period_ns);
+    $display("shaper_tb: test %s seed %0d eligible entries %0d sched_clk %0.4f ns bus_clk %0.4f ns", test_name, seed,
+             ELIGIBLE_ENTRIES, sched_period_ns, bus_period_ns);
     case (test_name)
       "workload": run_workload();
       "config": run_config();

@@ -1,0 +1,66 @@
+# shaper_top kit-update ECO on the signed-off database, timed with the ECO slice's views: banned cells
+# swapped, then setup, hold and slew repaired under the updated wire capacitance, other Vt first
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/top/report_stage.tcl
+source flow/common/eco_steps.tcl
+source flow/common/kit_update.tcl
+read_stage 1
+
+set slack_report $reports/kit_slack.rpt
+file delete $slack_report
+
+# Slack on the signed-off wires, then on the same wires under the updated rules
+foreach corner $corners {
+  read_spef -corner $corner [file rootname $::env(PNR_IN)].spef
+}
+report_kit_slack signed_off $slack_report
+extract_for_timing [file rootname $out].start.spef
+report_kit_slack updated_rules $slack_report
+report_stage kit_start
+
+# Banned cells
+puts "banned instances at the start: [llength [banned_instances]]"
+swap_banned_cells
+
+# Repair in place first, as in the slice
+set kit_setup_margin 10
+set kit_slew_limit 300
+repair_in_place $kit_setup_margin $kit_slew_limit
+report_kit_slack in_place $slack_report
+
+# A round that sizes, then buffers, and the incremental route, where that was not enough. The planned
+# repeaters and the scan_en tree keep their cells.
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+if {[kit_misses $kit_slew_limit]} {
+  kit_round [list \
+    "size_slow_drivers $kit_slew_limit" \
+    "repair_setup_misses $kit_setup_margin" \
+    "repair_hold_misses $eco_hold_margin" \
+    "buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit"] $filler_masters
+  estimate_parasitics -global_routing
+  report_stage kit_repaired
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_layer [lindex $detail_layers 1] \
+      -output_drc $reports/kit_drc.rpt -verbose 1
+    set markers [mend_route $reports/kit_drc.rpt]
+    puts "kit route pass $pass: $markers markers"
+    if {!$markers} break
+  }
+}
+check_antennas -report_file $reports/kit_antenna.rpt
+global_connect
+
+write_db $out.odb
+write_def $out.def
+write_verilog [file rootname $out].v
+file delete [file rootname $out].spef
+extract_for_timing [file rootname $out].spef
+report_kit_slack repaired $slack_report
+report_stage kit_final
+
+set left [llength [banned_instances]]
+puts "banned instances at the end: $left"
+if {$left} { error "kit update: $left banned instances left" }
