@@ -26,7 +26,7 @@ First review
      - 64 busy class-1 flows fill the set and a class-7 flow waits for ever; or one session fills the set and all its entries go masked when its AMBR runs out.
      - high
      - An eighth of the entries for each class; DWRR only over classes with an unmasked entry; one session holds at most a quarter of a class's entries; masked entries move out when their class has waiting flows.
-     - ``ambr`` (a session over its AMBR while others wait) and ``dwrr`` (one class saturated, another arriving); runs at 96 entries are not set up yet (the build uses 16)
+     - ``ambr`` (a session over its AMBR while others wait) and ``dwrr`` (one class saturated, another arriving); every test at 64 and 96 entries by ``make bench-range`` (the build uses 16)
    * - R3
      - Idle, parked or rotating flows keep an old finish time while the class's virtual time moves on, and after about 2**23 units the modulo compare orders them wrongly.
      - high

@@ -268,8 +268,9 @@ Limits of the bench
 * A refill by the background sweep (once every 1,024 time units) cannot be told from the refill at the next grant,
   apart from dropped fractions of a token.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
-* The eligible-set size cannot be varied from the bench, so the design review's runs at 16 and 96 entries are not
-  covered here.
+* The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
+  entries (run record *Testbench at 64 and 96 eligible entries*); ``wfq`` and ``samebank`` size their busy
+  classes from the set size, while ``workload`` and ``dwrr`` fill no class beyond its entries above 16.
 * A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
   cleared counters read back as the model expects.
 * The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of

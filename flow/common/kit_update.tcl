@@ -105,9 +105,26 @@ proc report_kit_slack {label file} {
 # still move their pins, which opened and shorted 99 nets on the routed slice.
 proc repair_in_place {setup_margin slew_limit} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
-  set_max_transition $slew_limit [current_design]
-  swap_slew_drivers SS
+  swap_slow_drivers $slew_limit
   global_connect
+}
+
+# Drivers of cell pins over the limit take their SLVT twin where it is not banned. Macro pins keep their
+# own limits, which the SRAMs' data inputs meet at over 1 ns.
+proc swap_slow_drivers {slew_limit} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach name [slow_drivers $slew_limit] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster] || $faster in $::banned_cells} continue
+    set target [[ord::get_db] findMaster $faster]
+    if {$target eq "NULL"} continue
+    $inst swapMaster $target
+    puts "kit update: $name $master -> $faster for slew"
+    incr swapped
+  }
+  puts "kit update: $swapped drivers swapped to SLVT for slew"
 }
 
 # Misses left for a round that buffers
