@@ -31,5 +31,11 @@ signoff:
 	signoff run signoff/shaper_top_eco.toml
 	$(MAKE) checks check-flat-timing-eco
 
+# The README's picture: the routed top from its merged GDS, the slices' cells and wires in it (active, M2, M3,
+# and the top's M6 and M7)
+doc/images/shaper_top_gds.png: $(BUILD)/shaper_top/final.gds scripts/gds_picture.py
+	$(PYTHON) scripts/gds_picture.py $< $@ --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --width 800 \
+		--show 60/0 --show 70/0 --show 30/0 --show 20/0 --show 11/0
+
 clean:
 	rm -rf $(BUILD)/*

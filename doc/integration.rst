@@ -56,8 +56,109 @@ The two clocks are asynchronous to each other and no signal crosses between them
 The chip's scan controller drives ``scan_en`` and the 41 chains at 100 MHz on both clocks; ``scan_en`` must be low in functional mode.
 Chain 40 is clocked by ``bus_clk`` and the others by ``sched_clk``.
 
+Port budgets
+------------
+
+The SDC (``constraints/shaper_top.sdc``) gives every port budget against the mean clock arrival of the
+block's registers, so the chip's tree must bring the neighbours' flops to that arrival (0.554 ns of
+``sched_clk`` and 0.298 ns of ``bus_clk`` insertion at SS in the sign-off run). Delays below are the outside's
+share in ps; minimum delays are 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside's share, func (869.5 / 714.2 ps)
+     - Outside's share, shift (10 ns)
+   * - ``desc_in_valid``, ``desc_in_data`` (in), ``desc_in_ready`` (out)
+     - ``sched_clk``
+     - 390
+     - 390
+   * - ``desc_out_valid``, ``desc_out_data`` (out), ``desc_out_ready`` (in)
+     - ``sched_clk``
+     - 350
+     - 350
+   * - ``bus_in_data``, ``bus_in_side`` (in)
+     - ``bus_clk``
+     - 357
+     - 357
+   * - ``bus_out_data``, ``bus_out_side`` (out)
+     - ``bus_clk``
+     - 320
+     - 320
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - ``sched_clk``
+     - 173.9
+     - 2,000
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - ``bus_clk``
+     - 142.8
+     - 2,000
+   * - ``sched_rst_n``
+     - none
+     - 869.5 ps to the synchronizer's first stage, no hold check
+     - same
+
+Inputs are timed with a BUFx4 driving them and outputs with a 5 fF load. ``scan_en`` is held low in func
+and high in shift by case analysis.
+
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on the M9 and M8 grid.
-Its static IR drop share is 1.75% for the top's grid and 0.75% inside each slice, out of 2.5% per rail for the whole path.
+The block's supplies are ``VDD`` and ``VSS``, pins on M9: straps 1.6 um wide at a 10.8 um pitch across the
+whole die, 61 shapes each (rows ``VDD`` and ``VSS`` of the pin file). The chip's M9 grid or bumps land on
+these straps; the block's own M8 pairs (0.64 um, on each slice row's edges, quarter and centre lines, and
+every 8 um in the spine) carry the current down to the slices' M5 straps.
+Its static IR drop share is 1.75% for the top's grid and 0.75% inside each slice, out of 2.5% per rail for the
+whole path. Sign-off, fed at the 61 M9 pin shapes of each rail, reads 1.14% (VDD) and 1.24% (VSS) at the
+top and 0.47% and 0.42% in the slice.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/LEVEL/signed`` from the signed-off layout and
+into ``build/handoff/LEVEL/eco`` from the kit-update ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout; the top's has the slices' and cells' layouts merged in, the SRAMs are abstracts
+   * - ``LEVEL.lef``
+     - the abstract, with every used layer blocked over the core
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models, each written with its corner alone loaded and without a driving cell on the ports
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the extraction; one set of rules serves every corner, so the three files are the same
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the SDC with the mode set
+   * - ``LEVEL.pins``
+     - pin, direction, layer, edge and coordinates, from the final DEF (committed as ``handoff/LEVEL.pins``)
+
+The slice's Liberty views are its timing abstract. The top's own sign-off run times the slices through them,
+and flat timing of both netlists agrees with that run on the boundary paths within 2.8 ps of setup and
+6.2 ps of hold at FF (run record *Flat hold at the ports*). Flat timing of the signed-off design passes in
+func and shift at SS and FF (run record *Top sign-off*). The pin files of the signed-off and the ECO layout
+are the same, and sign-off compares each with the committed one.
+
+Kit update
+----------
+
+The updated kit bans 140 cells (SLVT at the smallest drive of each function, and AND-OR-invert and
+OR-AND-invert cells of five or more inputs) and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
+The block used none of the banned cells. The ECO keeps the outline, pins, macros, clock tree and every
+placement; it changes threshold voltages and sizes in place and, at the top, adds 47 buffers on slow nets.
+Run record *Kit-update ECO* gives the figures and what is open.
+
+What was run
+------------
+
+The sign-off command's whole runs of both levels, for the signed-off and the ECO layouts, and the project's
+own flat timing, scan shift, four-state reset, layout figures and flow report checks. Not run: timing with
+on-chip variation beyond the flat 5% derate, any check of the chip's own grid or bumps, power with a
+workload other than the bench's, and simulation with SDF delays.
