@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 SYNTH_WORK := $(BUILD)/synth
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLICE_LIB ?= $(wildcard $(BUILD)/shaper_slice/views/shaper_slice_SS.lib)
+SLICE_LIB ?= $(BUILD)/shaper_slice/views/shaper_slice_SS.lib
 EQCHECK_WALL_S ?= 3600
 
 # Libraries as synthesis reads them, for the equivalence job
@@ -32,7 +32,9 @@ $(SYNTH_WORK)/%/files.f: designs/%.json
 SYNTH_FILES_shaper_slice ?= $(SYNTH_WORK)/shaper_slice/files.f
 SYNTH_FILES_shaper_top ?= $(SYNTH_WORK)/shaper_top/files.f
 
-# The top reads the slice's slow view once the layout has written it, else keeps the slice as a black box.
+# The top reads the slice's slow view, so the routed slice comes first. Taken only where it existed, the view
+# gave a clean checkout another top netlist (29,240 cells against 29,310) and other pins. SLICE_LIB= leaves
+# the slice a black box.
 $(BUILD)/shaper_top/synth.v: SYNTH_SLICE_LIB = $(SLICE_LIB)
 $(BUILD)/shaper_top/synth.v: $(SLICE_LIB)
 
