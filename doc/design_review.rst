@@ -145,3 +145,23 @@ Findings from reading the freeze's layout and sign-off reports, each with the ru
      - low
      - Not changed yet. Reordering the chains leaf by leaf after the tree cut them to 737, but its first version broke function at the chains' tails (caught by both equivalence checks) and the fixed one overflowed the slice's global route; the chains keep their stitch order.
      - run record *Placed cells by kind*; the routed-netlist equivalence check
+   * - C5
+     - Four ``scan_en`` trunk pins read 0.52 ns of slew at SS: the port buffer drove the tree's six branch buffers, spread along the spine from x = 157 um to 458 um, on one net.
+     - medium
+     - Two more tree levels (150 um squares, then the die's halves) and a repeater halfway to any trunk load beyond 90 um.
+     - run record *Top sign-off*; sign-off electrical check (worst 0.267 ns)
+   * - C6
+     - Two V0.M1.AUX.3 markers of the kit's deck in the spine: router wires on M1 ran 3 nm off two cells' pin centres and widened their M1 beside a V0.
+     - medium
+     - The top's detailed route starts at M2, as the slice's does.
+     - run record *Top sign-off*; sign-off drc and routing checks
+   * - C7
+     - Flat hold at SS missed by 2.5 ps at one port register, which the top's own run passed by 7.3 ps, since the slices' registers may sit half a clock-buffer step off the top's mean.
+     - low
+     - The top's ECO stage repairs hold with 12 ps more at the data inputs.
+     - run record *Top sign-off*; ``make check-flat-timing`` in func and shift
+   * - C8
+     - The kit update's extra wire capacitance took 15 ps of setup from the slice and 28 ps from the top. An ECO round with an incremental route rerouted 130 to 500 untouched slice nets round the macros and lost 113 to 140 ps.
+     - high
+     - The ECO repairs by threshold voltage in place and grows slow drivers over free filler sites with their pins in place; only timing misses would call for a round that routes again.
+     - run record *Kit-update ECO*; whole runs of ``signoff/shaper_slice_eco.toml`` and ``signoff/shaper_top_eco.toml``

@@ -143,3 +143,30 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 2 (kit deck, V0.M1.AUX.3)
      - -
+   * - top_signoff
+     - top
+     - sign-off, whole run (SIGNOFF PASS)
+     - +37.8 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,391
+   * - top_signoff
+     - both
+     - flat timing, func and shift, SS and FF
+     - +25.0 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - -
+     - -
+     - -
+   * - bench_range
+     - both
+     - testbench on the RTL at 16, 64 and 96 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
