@@ -63,6 +63,7 @@ sdc = ["constraints/shaper_top.sdc"]
 name = "shaper_slice"
 lef = "$slice_views/shaper_slice.lef"
 gds = "$slice_views/shaper_slice.gds"
+report = "build/signoff/shaper_slice_eco/report.json"
 lib = { slow = "$slice_views/shaper_slice_SS.lib", typical = "$slice_views/shaper_slice_TT.lib", fast = "$slice_views/shaper_slice_FF.lib" }
 
 # SRAMs inside the slices, simulated by our own models because the kit's ORs each write into the old word
