@@ -75,9 +75,8 @@ before any change (flow extraction, func mode):
      - +9.4 ps
      - +9.6 ps
 
-Shift mode runs at 10 ns and keeps thousands of ps of setup; its hold equals func's (the same paths with
-``scan_en`` held high only adds the scan inputs, which meet hold by more). Sign-off figures of both modes
-are in the table at the end.
+Shift mode runs at 10 ns and keeps thousands of ps of setup. Sign-off's figures of both modes, before and
+after, are in the table at the end.
 
 What the ECO changed
 --------------------
@@ -149,4 +148,81 @@ A try with ``-match_cell_footprint`` sized cells of another width in place, whic
 Sign-off
 --------
 
-Figures to be filled from the whole runs of the ECO layouts.
+Each ECO layout was run whole with its own configuration, ``signoff run signoff/shaper_slice_eco.toml
+--record`` and ``signoff run signoff/shaper_top_eco.toml --record`` (run record *Release 1.0*). The slice::
+
+   PASS  frozen       6 of 6 items passed
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst rebuffer4111/A 0.3205 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst rebuffer4111/A 0.3205 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   SIGNOFF OPEN shaper_slice_eco (not signed off): 29 passed; open: electrical
+
+The first run of the top's ECO layout, before its configuration named the ECO slice's run::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+         fail shaper_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL shaper_top_eco (not signed off): 30 passed; failed: levels
+
+The levels check looked for the frozen slice's run, which judged the other GDS; the configuration now names
+the ECO slice's own run (``report`` of the slice's macro), which is OPEN on one slew pin, so the ECO top
+stays open with it (``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice, signed off
+     - slice, ECO
+     - top, signed off
+     - top, ECO
+   * - setup, func SS
+     - +23.7 ps
+     - +19.1 ps
+     - +37.8 ps
+     - +29.6 ps
+   * - setup, func FF
+     - +193.2 ps
+     - +189.9 ps
+     - +182.2 ps
+     - +176.3 ps
+   * - hold, func FF
+     - +9.2 ps
+     - +9.0 ps
+     - +9.2 ps
+     - +9.3 ps
+   * - hold, func SS
+     - +21.3 ps
+     - +24.6 ps
+     - +26.9 ps
+     - +27.0 ps
+   * - setup, shift SS
+     - +4,589 ps
+     - +4,584.7 ps
+     - +713.3 ps
+     - +705.5 ps
+   * - hold, shift FF
+     - +9.2 ps
+     - +9.0 ps
+     - +9.2 ps
+     - +9.3 ps
+   * - worst slew, SS
+     - 0.299 ns
+     - 0.3205 ns (1 pin over)
+     - 0.267 ns
+     - 0.264 ns
+   * - IR drop, VDD and VSS
+     - 0.47%, 0.42%
+     - 0.47%, 0.42%
+     - 1.14%, 1.24%
+     - 1.21%, 1.30%
+   * - frozen items (logic, ports, pins, pin order, outline, clock tree)
+     - -
+     - all unchanged; 9 cells resized, no net rerouted
+     - -
+     - all unchanged; 47 cells added, 10 resized, 1 moved, 677 nets rerouted

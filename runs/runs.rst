@@ -170,3 +170,30 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - -
      - -
      - -
+   * - kit_eco
+     - slice
+     - ECO on the signed-off layout, sign-off whole run (OPEN, one slew pin)
+     - +19.1 (sign-off)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,535
+   * - kit_eco
+     - top
+     - ECO on the signed-off layout, sign-off whole run
+     - +29.6 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,396
+   * - release
+     - both
+     - make signoff from a clean clone, ECOs included
+     - +23.7 slice, +37.8 top (sign-off)
+     - 0
+     - +9.2, +9.2
+     - 0
+     - 0
+     - -
