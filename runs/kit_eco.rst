@@ -169,9 +169,16 @@ The first run of the top's ECO layout, before its configuration named the ECO sl
          fail shaper_slice: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL shaper_top_eco (not signed off): 30 passed; failed: levels
 
-The levels check looked for the frozen slice's run, which judged the other GDS; the configuration now names
-the ECO slice's own run (``report`` of the slice's macro), which is OPEN on one slew pin, so the ECO top
-stays open with it (``signoff/pending``).
+The levels check looked for the frozen slice's run, which judged the other GDS. The configuration now names
+the ECO slice's own run (``report`` of the slice's macro), and the release run gives::
+
+   OPEN  levels       0 of 1 items passed
+         fail shaper_slice: build/signoff/shaper_slice_eco/report.json says OPEN
+   SIGNOFF OPEN shaper_top_eco (not signed off): 30 passed; open: levels
+
+Every other check of the ECO top passes; it stays open only with the ECO slice's one slew pin. Power with
+the six slices is 429.9 mW (427.4 mW signed off). Flat timing of both ECO netlists passes in func and shift
+at SS and FF (setup +19.1 ps at SS, hold +9.0 ps at FF).
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ names the ECO slice's run, and its row in ``signoff/pending``; no flow file chan
    * - ``signoff run signoff/shaper_slice_eco.toml --record``
      - SIGNOFF OPEN shaper_slice_eco: 29 passed; open: electrical (``rebuffer4111/A`` 0.3205 ns)
    * - ``signoff run signoff/shaper_top_eco.toml --record``
-     - TOP_ECO_VERDICT
+     - SIGNOFF OPEN shaper_top_eco: 30 passed; open: levels (the ECO slice's run is OPEN)
    * - ``make checks``
      - scan shift PASS at both levels, four-state reset PASS, flat timing PASS (func and shift, SS and FF),
        layout figures PASS, flow reports pass

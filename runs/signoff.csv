@@ -16,6 +16,23 @@ shaper_slice,setup_slack_ns,0.023701
 shaper_slice,synth_cells,40631
 shaper_slice,timed_endpoints,35922
 shaper_slice,wire_length_um,445030
+shaper_slice_eco,bench_cycles,16000
+shaper_slice_eco,bench_dequeue_per_kcycle,100
+shaper_slice_eco,bench_egress_per_kcycle,600
+shaper_slice_eco,bench_steady_end_ns,20947
+shaper_slice_eco,bench_steady_start_ns,7035
+shaper_slice_eco,cell_area_um2,7534.51
+shaper_slice_eco,core_area_um2,26522.2
+shaper_slice_eco,die_area_um2,26887.1
+shaper_slice_eco,excepted_endpoints,0
+shaper_slice_eco,exceptions,1
+shaper_slice_eco,hold_slack_ns,0.008984
+shaper_slice_eco,period_ns,0.8695
+shaper_slice_eco,power_mw,65.0979
+shaper_slice_eco,setup_slack_ns,0.019081
+shaper_slice_eco,synth_cells,40631
+shaper_slice_eco,timed_endpoints,35922
+shaper_slice_eco,wire_length_um,445030
 shaper_top,bench_cycles,16000
 shaper_top,bench_dequeue_per_kcycle,100
 shaper_top,bench_egress_per_kcycle,600
@@ -34,3 +51,21 @@ shaper_top,setup_slack_ns,0.037791
 shaper_top,synth_cells,29310
 shaper_top,timed_endpoints,38198
 shaper_top,wire_length_um,894601
+shaper_top_eco,bench_cycles,16000
+shaper_top_eco,bench_dequeue_per_kcycle,100
+shaper_top_eco,bench_egress_per_kcycle,600
+shaper_top_eco,bench_steady_end_ns,20947
+shaper_top_eco,bench_steady_start_ns,7035
+shaper_top_eco,cell_area_um2,6396.19
+shaper_top_eco,core_area_um2,24894.5
+shaper_top_eco,die_area_um2,198458
+shaper_top_eco,excepted_endpoints,4
+shaper_top_eco,exceptions,3
+shaper_top_eco,hold_slack_ns,0.009328
+shaper_top_eco,max_delays_ns,0.8695
+shaper_top_eco,period_ns,0.8695
+shaper_top_eco,power_mw,429.923
+shaper_top_eco,setup_slack_ns,0.029602
+shaper_top_eco,synth_cells,29310
+shaper_top_eco,timed_endpoints,38198
+shaper_top_eco,wire_length_um,894855
