@@ -21,15 +21,10 @@ ci:
 	bash scripts/ci.sh
 
 # Everything from a clean checkout, then the whole sign-off and our own checks: the slice first, since the top
-# reads its views, then the kit-update ECO of both levels on the signed-off layouts
+# reads its views, then the kit-update ECO of both levels on the signed-off layouts. Every step runs even where
+# one before it failed; the target fails at the end if any did, after printing each verdict.
 signoff:
-	$(MAKE) synth pnr-slice layout-top pin-files-signed
-	signoff run signoff/shaper_slice.toml
-	signoff run signoff/shaper_top.toml
-	$(MAKE) eco-slice eco-top eco-targets pin-files
-	signoff run signoff/shaper_slice_eco.toml
-	signoff run signoff/shaper_top_eco.toml
-	$(MAKE) checks check-flat-timing-eco
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS="$(SIGNOFF_JOBS)" MAKE="$(MAKE)" bash scripts/signoff_all.sh
 
 # The README's picture: the routed top from its merged GDS, the slices' cells and wires in it (active, M2, M3,
 # and the top's M6 and M7)

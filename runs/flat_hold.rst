@@ -3,8 +3,8 @@ Flat hold at the ports
 
 The freeze's own flat timing (both levels' final netlists with sign-off's parasitics on every slice copy)
 failed hold on ``sched_clk`` by 18.3 ps at FF (88 endpoints) and 19.8 ps at SS (14), while the top's own
-sign-off run through the slice's timing views passed hold with 4.6 ps. The issue took the views to misstate
-the clock arrival at the slices' boundary registers.
+sign-off run through the slice's timing views passed hold with 4.6 ps. A first reading was that the views
+misstated the clock arrival at the slices' boundary registers; the run below compared them pin by pin.
 
 Boundary paths, view against flat
 ---------------------------------

@@ -28,11 +28,11 @@ shaper_slice_eco,excepted_endpoints,0
 shaper_slice_eco,exceptions,1
 shaper_slice_eco,hold_slack_ns,0.008984
 shaper_slice_eco,period_ns,0.8695
-shaper_slice_eco,power_mw,65.0979
-shaper_slice_eco,setup_slack_ns,0.019081
+shaper_slice_eco,power_mw,65.0966
+shaper_slice_eco,setup_slack_ns,0.019083
 shaper_slice_eco,synth_cells,40631
 shaper_slice_eco,timed_endpoints,35922
-shaper_slice_eco,wire_length_um,445030
+shaper_slice_eco,wire_length_um,444880
 shaper_top,bench_cycles,16000
 shaper_top,bench_dequeue_per_kcycle,100
 shaper_top,bench_egress_per_kcycle,600

@@ -330,17 +330,89 @@ proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin
 }
 
-# One repair round: unchanged cells are locked while the new and resized ones are legalized, and only the
-# nets on changed cells are routed again
-proc kit_round {repairs fill_cells} {
+# Guides of every net, to show that the incremental global route gives new ones only to the ECO's nets
+proc guide_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set signatures [$net getName] [lsort [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+  }
+  return $signatures
+}
+
+# Wire length of a net and its pins' direct length (half the perimeter of their box), in um
+proc net_wire_um {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  return [expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc net_direct_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / \
+    double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Nets with a cell pin over the slew limit at SS whose wire runs longer than ratio times their direct
+# length plus reach (um): a short route can mend them, where a stronger driver on the same wire may not
+proc detoured_slow_nets {slew_limit ratio reach} {
+  set_max_transition $slew_limit [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -corner SS }
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set wire [net_wire_um $net]
+    set direct [net_direct_um $net]
+    if {$wire <= $ratio * $direct + $reach} continue
+    if {![dict exists $nets [$net getName]]} {
+      puts [format "kit update: %s runs %.1f um for a direct %.1f um, at %s" [$net getName] $wire $direct $name]
+    }
+    dict set nets [$net getName] 1
+  }
+  return [dict keys $nets]
+}
+
+# The ECO's route. The repairs run inside an incremental global route, with unchanged cells locked while
+# new and resized ones are legalized. Only the ECO's nets lose their wires and get new guides: nets of new,
+# resized or moved cells, and the nets named in reroute. The detailed route loads every other wire and may
+# shift some to make way; those are listed by name as the router's, with their lengths, in the report,
+# and scripts/route_diff.py compares the written DEF with the signed-off one.
+proc kit_round {repairs reroute fill_cells layers report} {
+  set block [ord::get_db_block]
   set before [placed_cells]
+  set guides_before [guide_signatures]
+  set lengths_before {}
+  foreach net [$block getNets] {
+    dict set lengths_before [$net getName] [net_wire_um $net]
+  }
   remove_fillers
   global_route -start_incremental -allow_congestion
   foreach command $repairs {
     uplevel #0 $command
   }
   set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
         [$inst getLocation] [$inst getOrient]]} continue
@@ -354,9 +426,80 @@ proc kit_round {repairs fill_cells} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  unroute_changed $before
+
+  # The ECO's nets, each with its reason
+  set eco_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      set reason new
+    } else {
+      lassign [dict get $before $name] master location orient
+      if {$master ne [[$inst getMaster] getName]} {
+        set reason resized
+      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        set reason moved
+      } else {
+        continue
+      }
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![dict exists $eco_nets [$net getName]]} { dict set eco_nets [$net getName] "$reason $name" }
+    }
+  }
+  foreach name $reroute {
+    if {![dict exists $eco_nets $name]} { dict set eco_nets $name "detour" }
+  }
+  dict for {name reason} $eco_nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "kit route: [dict size $eco_nets] nets of the ECO to route again"
   global_route -end_incremental
+
+  # Guides: only the ECO's nets may have new ones
+  set guides_after [guide_signatures]
+  set stray {}
+  dict for {name signature} $guides_after {
+    if {[dict exists $eco_nets $name]} continue
+    if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $signature} { lappend stray $name }
+  }
+  puts "kit route: [llength $stray] nets outside the ECO got new guides"
+  if {[llength $stray]} { error "kit route: the incremental global route gave new guides to [lrange $stray 0 9]" }
+
   filler_placement $fill_cells
   global_connect
   check_placement
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -output_drc $::reports/kit_drc.rpt -bottom_routing_layer [lindex $layers 0] \
+      -top_routing_layer [lindex $layers 1] -verbose 1
+    set markers [mend_route $::reports/kit_drc.rpt]
+    puts "kit route pass $pass: $markers markers"
+    if {!$markers} break
+  }
+  if {$markers} { error "kit route: $markers markers left" }
+
+  # Nets whose wire length changed: the ECO's, and those the router moved to make way
+  set handle [open $report w]
+  puts $handle "# Nets routed again by the kit-update ECO: net, whose (eco or router), reason, um before, um after"
+  set moved 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set after [net_wire_um $net]
+    if {[dict exists $eco_nets $name]} {
+      set length [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0.0}]
+      puts $handle [format "%s eco {%s} %.3f %.3f" $name [dict get $eco_nets $name] $length $after]
+      continue
+    }
+    if {![dict exists $lengths_before $name]} continue
+    set length [dict get $lengths_before $name]
+    if {abs($after - $length) < 0.0005} continue
+    puts $handle [format "%s router {made way} %.3f %.3f" $name $length $after]
+    incr moved
+  }
+  close $handle
+  puts "kit route: [dict size $eco_nets] nets of the ECO and $moved nets moved by the router changed length"
 }

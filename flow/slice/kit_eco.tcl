@@ -37,28 +37,29 @@ report_kit_slack in_place $slack_report
 set_max_transition $kit_slew_limit [current_design]
 report_check_types -max_slew -violators > $reports/kit_in_place_slew.rpt
 
-# A round that sizes or buffers, then the incremental route, where that was not enough. It stays off for
-# slew alone: on this route the incremental route took 130 to 500 untouched nets in the north strip round
-# the macros, one 167 um longer, and lost 113 to 140 ps of setup.
-set kit_round_for_slew 0
+# The ECO's route. A pin still over the ECO's slew target on a net that runs far longer than its direct
+# length is mended by a new route of that net alone: in the signed-off route three such nets ran about
+# 200 um round the macros for loads 16 to 25 um away. Misses left after that get a round that sizes, and
+# buffers for timing. Each round routes only the ECO's nets, and reports every net whose wire length changed.
+set kit_detour_ratio 2.0
+set kit_detour_reach 20.0
+file delete {*}[glob -nocomplain $reports/kit_route_round*.rpt]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-set misses [kit_misses $kit_slew_limit]
-set timing_misses [expr {[get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack] < 0 || \
-  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack] < 0}]
-if {$timing_misses || ($misses && $kit_round_for_slew)} {
-  kit_round [list \
-    "size_slow_drivers $kit_slew_limit" \
-    "repair_setup_misses $kit_setup_margin" \
-    "repair_hold_misses $eco_hold_margin"] $fill_cells
-  estimate_parasitics -global_routing
-  report_placed kit_repaired
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    detailed_route -output_drc $reports/kit_drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
-      -top_routing_layer [lindex $routing_layers 1] -verbose 1
-    set markers [mend_route $reports/kit_drc.rpt]
-    puts "kit route pass $pass: $markers markers"
-    if {!$markers} break
+for {set round 1} {$round <= 3} {incr round} {
+  set detours [detoured_slow_nets $kit_slew_limit $kit_detour_ratio $kit_detour_reach]
+  set misses [kit_misses $kit_slew_limit]
+  if {![llength $detours] && !$misses} break
+  set repairs {}
+  if {![llength $detours]} {
+    set repairs [list \
+      "size_slow_drivers $kit_slew_limit" \
+      "repair_setup_misses $kit_setup_margin" \
+      "repair_hold_misses $eco_hold_margin"]
   }
+  kit_round $repairs $detours $fill_cells $routing_layers $reports/kit_route_round$round.rpt
+  extract_for_timing $out.round$round.spef
+  report_kit_slack round$round $slack_report
+  report_placed kit_round$round
 }
 check_antennas -report_file $reports/kit_antenna.rpt
 global_connect
@@ -70,6 +71,8 @@ file delete $out.spef
 extract_for_timing $out.spef
 report_kit_slack repaired $slack_report
 report_placed kit_final
+set_max_transition $kit_slew_limit [current_design]
+report_check_types -max_slew -violators > $reports/kit_final_slew.rpt
 
 set left [llength [banned_instances]]
 puts "banned instances at the end: $left"

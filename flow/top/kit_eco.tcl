@@ -31,24 +31,29 @@ set kit_slew_limit 300
 repair_in_place $kit_setup_margin $kit_slew_limit
 report_kit_slack in_place $slack_report
 
-# A round that sizes, then buffers, and the incremental route, where that was not enough. The planned
-# repeaters and the scan_en tree keep their cells.
+# The ECO's route, as in the slice: nets that run far longer than their direct length get a new route of
+# their own first, then misses get a round that sizes, then buffers. The planned repeaters and the scan_en
+# tree keep their cells. Each round routes only the ECO's nets and reports every net whose length changed.
+set kit_detour_ratio 2.0
+set kit_detour_reach 20.0
+file delete {*}[glob -nocomplain $reports/kit_route_round*.rpt]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-if {[kit_misses $kit_slew_limit]} {
-  kit_round [list \
-    "size_slow_drivers $kit_slew_limit" \
-    "repair_setup_misses $kit_setup_margin" \
-    "repair_hold_misses $eco_hold_margin" \
-    "buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit"] $filler_masters
-  estimate_parasitics -global_routing
-  report_stage kit_repaired
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_layer [lindex $detail_layers 1] \
-      -output_drc $reports/kit_drc.rpt -verbose 1
-    set markers [mend_route $reports/kit_drc.rpt]
-    puts "kit route pass $pass: $markers markers"
-    if {!$markers} break
+for {set round 1} {$round <= 3} {incr round} {
+  set detours [detoured_slow_nets $kit_slew_limit $kit_detour_ratio $kit_detour_reach]
+  set misses [kit_misses $kit_slew_limit]
+  if {![llength $detours] && !$misses} break
+  set repairs {}
+  if {![llength $detours]} {
+    set repairs [list \
+      "size_slow_drivers $kit_slew_limit" \
+      "repair_setup_misses $kit_setup_margin" \
+      "repair_hold_misses $eco_hold_margin" \
+      "buffer_slow_nets SS $slew_buffer $slew_reach $kit_slew_limit"]
   }
+  kit_round $repairs $detours $filler_masters $detail_layers $reports/kit_route_round$round.rpt
+  extract_for_timing [file rootname $out].round$round.spef
+  report_kit_slack round$round $slack_report
+  report_stage kit_round$round
 }
 check_antennas -report_file $reports/kit_antenna.rpt
 global_connect
@@ -60,6 +65,8 @@ file delete [file rootname $out].spef
 extract_for_timing [file rootname $out].spef
 report_kit_slack repaired $slack_report
 report_stage kit_final
+set_max_transition $kit_slew_limit [current_design]
+report_check_types -max_slew -violators > $reports/kit_final_slew.rpt
 
 set left [llength [banned_instances]]
 puts "banned instances at the end: $left"
