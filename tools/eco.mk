@@ -14,7 +14,8 @@ PNR_FLOW_shaper_top_eco := flow/top
 PNR_SDC_shaper_slice_eco := $(PNR_SDC_shaper_slice)
 PNR_SDC_shaper_top_eco := $(PNR_SDC_shaper_top)
 
-.PHONY: kit-update eco eco-slice eco-top eco-targets check-kit-update-cases check-eco-targets-cases check-flat-timing-eco
+.PHONY: kit-update eco eco-slice eco-top eco-targets check-kit-update-cases check-eco-targets-cases check-flat-timing-eco \
+	check-route-diff-cases
 
 kit-update: $(KIT_FILES)
 eco: eco-slice eco-top eco-targets
@@ -72,6 +73,15 @@ eco-targets: $(SLICE_ECO)/final.odb $(TOP_ECO)/final.odb $(KIT_FILES)
 		--banned $(KIT_UPDATE)/banned_cells.txt --clock sched_clk --json $(SLICE_ECO)/targets.json
 	$(PYTHON) scripts/eco_targets.py --start $(BUILD)/shaper_top/final.def --final $(TOP_ECO)/final.def \
 		--banned $(KIT_UPDATE)/banned_cells.txt --clock sched_clk --clock bus_clk --json $(TOP_ECO)/targets.json
+	$(PYTHON) scripts/route_diff.py --before $(BUILD)/shaper_slice/final.def --after $(SLICE_ECO)/final.def \
+		--eco-nets $(wildcard $(SLICE_ECO)/reports/kit_route_round*.rpt) --max-growth $(ROUTE_MAX_GROWTH) \
+		--json $(SLICE_ECO)/route_changes.json
+	$(PYTHON) scripts/route_diff.py --before $(BUILD)/shaper_top/final.def --after $(TOP_ECO)/final.def \
+		--eco-nets $(wildcard $(TOP_ECO)/reports/kit_route_round*.rpt) --max-growth $(ROUTE_MAX_GROWTH) \
+		--json $(TOP_ECO)/route_changes.json
+
+# A net that the ECO did not route again may be moved by the router to make way, by this much at most (um)
+ROUTE_MAX_GROWTH ?= 10
 
 # The scripts on bad inputs: each case must fail as its file says
 check-kit-update-cases:
@@ -79,6 +89,9 @@ check-kit-update-cases:
 
 check-eco-targets-cases:
 	$(PYTHON) scripts/eco_targets.py --cases tests/cases/eco_targets_cases.json
+
+check-route-diff-cases:
+	$(PYTHON) scripts/route_diff.py --cases tests/cases/route_diff_cases.json
 
 # Flat timing of the ECO netlists, on the ECO sign-off runs' netlists and parasitics
 check-flat-timing-eco:
