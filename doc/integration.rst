@@ -152,8 +152,10 @@ Kit update
 The updated kit bans 140 cells (SLVT at the smallest drive of each function, and AND-OR-invert and
 OR-AND-invert cells of five or more inputs) and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 The block used none of the banned cells. The ECO keeps the outline, pins, macros, clock tree and every
-placement; it changes threshold voltages and sizes in place and, at the top, adds 47 buffers on slow nets.
-Run record *Kit-update ECO* gives the figures and what is open.
+placement. It changes threshold voltages and sizes in place, routes one detoured slice net again
+(``net14305``, 181 to 38 um), and at the top sizes one driver and adds two buffers on slow nets. Only the
+ECO's own nets get new routes; other nets that the router shifted to make way are listed by name, and none
+grew by over 1.4 um. Run records *Kit-update ECO* and *ECO closure* give the figures.
 
 What was run
 ------------

@@ -9,6 +9,10 @@ judge the result with the same locked limits, the updated extraction rules at ev
 ``[frozen]`` table on the signed-off layout (logic, ports, pins, pin order, outline and clock tree).
 The slice was taken first, and the top with the ECO slice's views.
 
+This record gives the ECO of release 1.0. Run record *ECO closure* finds the cause of the failed rounds below
+in the routing step, changes that step, and closes both levels; its figures replace the ones here for
+release 1.1.
+
 The updated kit
 ---------------
 

@@ -56,16 +56,16 @@ shaper_top_eco,bench_dequeue_per_kcycle,100
 shaper_top_eco,bench_egress_per_kcycle,600
 shaper_top_eco,bench_steady_end_ns,20947
 shaper_top_eco,bench_steady_start_ns,7035
-shaper_top_eco,cell_area_um2,6396.19
+shaper_top_eco,cell_area_um2,6391.59
 shaper_top_eco,core_area_um2,24894.5
 shaper_top_eco,die_area_um2,198458
 shaper_top_eco,excepted_endpoints,4
 shaper_top_eco,exceptions,3
-shaper_top_eco,hold_slack_ns,0.009328
+shaper_top_eco,hold_slack_ns,0.009329
 shaper_top_eco,max_delays_ns,0.8695
 shaper_top_eco,period_ns,0.8695
-shaper_top_eco,power_mw,429.923
-shaper_top_eco,setup_slack_ns,0.029602
+shaper_top_eco,power_mw,429.885
+shaper_top_eco,setup_slack_ns,0.029998
 shaper_top_eco,synth_cells,29310
 shaper_top_eco,timed_endpoints,38198
-shaper_top_eco,wire_length_um,894855
+shaper_top_eco,wire_length_um,894605
