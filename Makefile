@@ -6,6 +6,10 @@ export BUILD
 
 .PHONY: all ci signoff clean
 
+# A recipe that fails takes its target with it, so that a cut-off copy or a half-written database is never
+# taken as built by the next make
+.DELETE_ON_ERROR:
+
 all: synth pnr
 
 include tools/synth.mk

@@ -84,11 +84,14 @@ The ECO stage's round (``kit_round`` in ``flow/common/kit_update.tcl``):
 
 The slice names as a detour any net with a cell pin over the ECO's 300 ps target whose wire runs over twice its
 pins' half-perimeter plus 20 um. It routes those alone first, before any resize. A sizing round follows only
-where a miss is left. The top buffers at the ECO's own 300 ps target, as the slice does; the 280 ps of the
-frozen flow was a margin for its placement-stage estimates. ``make eco-targets`` then compares each ECO DEF with the
-signed-off one (``scripts/route_diff.py``, ``build/LEVEL_eco/route_changes.json``). It fails if a net that the
-ECO did not route grows by over 10 um, is added or removed, or if any net loses its wire. That check fails on 8
-of the 13 bad inputs in ``make check-route-diff-cases``, and the other 5 pass as expected.
+where a miss is left. The top buffers at the ECO's own 300 ps target, as the slice does. The frozen flow's ECO
+stage buffers at 280 ps, which leaves 40 ps for sign-off's timer reading some pins slower than the flow's: the
+slice's worst pin below reads 270 ps in the flow and 310.5 ps in sign-off, on the same parasitics. At 300 ps
+that margin is not assumed but checked by the sign-off run, whose worst top pin is 0.287 ns.
+``make eco-targets`` then compares each ECO DEF with the signed-off one (``scripts/route_diff.py``,
+``build/LEVEL_eco/route_changes.json``). It fails if a net that the ECO did not route grows by over 10 um, is
+added or removed, or if any net loses its wire. ``make check-route-diff-cases`` shows it failing on 11 bad
+inputs, each with its own message, and passing on 2 good ones.
 
 Nets changed, before and after
 ------------------------------
@@ -186,8 +189,9 @@ file. The third, with the row gone, passed.
 
 The worst slew left in the slice is 0.3105 ns at SS on ``u_aux.u_refill.negative$_SDFF_PP0_/SE``. It sits on
 the scan-enable net ``net71``, driven by a BUFx12f with 66 loads over 179 um of wire. The pins' half-perimeter
-is 122 um, so this is no detour, and the flow's extraction reads it under 300 ps. It read 0.2991 ns in the
-frozen design and gained 11 ps from the kit's capacitance.
+is 122 um, so this is no detour. The flow's timer reads it at 270 ps, with its own parasitics or with
+sign-off's, so the ECO's 300 ps target did not reach it. In sign-off it read 0.2991 ns in the frozen design and
+gained 11 ps from the kit's capacitance.
 
 Top
 ---
@@ -239,6 +243,24 @@ driver sized and two buffers, 6 ECO nets routed again. Sign-off (``signoff run s
 ``make eco-targets``: both levels keep every placement but the top's one resized and moved driver (slice
 55,329 of 55,329, top 45,734 of 45,735), no banned instance, and no change of outline, pins, macros or clock
 roots.
+
+Flat timing of both ECO netlists with the sign-off runs' parasitics (``make check-flat-timing-eco``) passes in
+func and shift at SS and FF:
+
+::
+
+   corner  mode   group      check  wns_ps
+   SS      func   sched_clk  setup  19.1
+   SS      func   sched_clk  hold   25.0
+   SS      func   bus_clk    setup  74.5
+   FF      func   sched_clk  hold   9.0
+   FF      func   bus_clk    hold   10.2
+   SS      shift  sched_clk  hold   27.0
+   FF      shift  sched_clk  hold   9.3
+   flat timing SS func: PASS
+   flat timing SS shift: PASS
+   flat timing FF func: PASS
+   flat timing FF shift: PASS
 
 Failed attempts
 ---------------

@@ -197,3 +197,48 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - -
+   * - eco_closure
+     - slice
+     - release 1.0's third failed round run again with guides and wires recorded (diagnostic; 91 endpoints fail)
+     - -113.5
+     - -
+     - +9.0
+     - 0
+     - 0
+     - -
+   * - eco_closure
+     - top
+     - new round with the frozen flow's 280 ps buffering margin: 599 nets moved, four over 10 um (rejected)
+     - +13.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - -
+   * - eco_closure
+     - slice
+     - ECO with the one detoured net routed alone, sign-off whole run (SIGNOFF PASS)
+     - +19.1 (sign-off)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,535
+   * - eco_closure
+     - top
+     - ECO with 2 buffers at the ECO's 300 ps target, sign-off whole run (SIGNOFF PASS)
+     - +30.0 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,392
+   * - release_1_1
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone: four whole runs SIGNOFF PASS, 123 minutes
+     - +23.7 slice, +37.8 top, +19.1 slice ECO, +30.0 top ECO (sign-off)
+     - 0
+     - +9.2, +9.2, +9.0, +9.3
+     - 0
+     - 0
+     - -
