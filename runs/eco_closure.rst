@@ -11,8 +11,9 @@ Cause, as read from the logs
 ----------------------------
 
 The third failed round (the three slow drivers sized from BUFx2 to BUFx4, their six nets routed again) was run
-once more on the signed-off slice with each net's guides and wire recorded before the round, after the
-incremental global route and after the detailed route (diagnostic copy of the ECO stage, not committed):
+once more on the signed-off slice: commit cffcbe3's slice ECO stage with its slew round on and its in-place
+growth left out, with ``scripts/route_probe.tcl`` recording each net's guides and wire before the round, after
+the incremental global route and after the detailed route:
 
 ::
 
@@ -24,14 +25,10 @@ incremental global route and after the detailed route (diagnostic copy of the EC
 
 The session reads a routed database whose guides are stored in it; ``global_route -start_incremental`` keeps
 them, and ``-end_incremental`` gave new guides only to the ECO's own nets. The global route was incremental.
-The detailed route was where untouched nets changed. It loads every wire in the design and may move one to make
-way (laypnr's ``detailed_route`` help: ``-around_routed_nets`` "always so ... may be moved to make way"). Its log
-for that round:
-
-::
-
-   [INFO DRT-0199]   Number of violations = 86.     first start: shorts and spacing on M2 and M4
-   ...                                     = 118, 90, 81, 73, 56, then 7, 2, 5, 0 over three more starts
+The detailed route was where untouched nets changed. The router's detailed route loads every wire in the
+design and may move one to make way for the nets it routes (its help, quoted in ``tools/logs/eco_closure.txt``
+with its log). In that round the router counted 86 violations at its first pass, shorts and spacing on M2 and M4,
+and went through four starts (86 and 12; 7, 118, 90, 81, 73 and 56; 7; 2, 5 and 0) before it ended clean.
 
 Three nets of about 200 um (``net14304``, ``net14305``, ``net14306``), routed direct through the full north strip
 at once, began with 86 markers against loaded wires. Clearing them over four starts ripped up loaded nets, and
@@ -64,7 +61,8 @@ six left the strip round the macros (``route_diff.py`` against the signed-off DE
 
 Those are the setup paths that lost 113.5 ps. The same session with only ``net14305`` stripped of its wire
 (no cell changed) gave that net 38.0 um, began the detailed route with 27 markers, and shifted other nets by
-2.6 um at most. ``-no_timing`` on the detailed route changed 69 nets against 64 with timing, and is not used.
+2.6 um at most. The fixed round (below) began with 16 and ended clean in its first start. A detailed route
+without timing changed 69 nets against 64 with timing, and is not used.
 
 At the top, release 1.0's ECO buffered every net over the frozen flow's own 280 ps margin (47 buffers), routed
 96 nets again, and the DEF comparison shows 677 changed nets. Re-run with the new report, that round's router
@@ -272,7 +270,7 @@ sized at -113.5 ps with 130 nets changed. Run again this session on the release 
 
 * the slice's round with only the stuck driver sized (BUFx2 to BUFx4) and its two nets routed again: 64 nets
   changed, setup +10.0 ps in the flow. It passed, but it also changes a cell that a route alone does not need;
-* the same with ``-no_timing``: 69 nets changed, setup +10.0 ps;
+* the same with the detailed route run without timing: 69 nets changed, setup +10.0 ps;
 * the top's ECO with the new round and the frozen flow's 280 ps buffering margin: 47 buffers, 96 ECO nets and
   599 nets moved, four of them by 16 to 22 um. This is over the 10 um bound of ``make eco-targets``, so the top
   now buffers at the ECO's 300 ps target.
