@@ -78,10 +78,11 @@ The ECO stage's round (``kit_round`` in ``flow/common/kit_update.tcl``):
 * checks that no other net got new guides (the stage stops if one did);
 * writes ``reports/kit_route_roundN.rpt``: each ECO net with its reason (new, resized, moved, detour) and every
   other net whose wire length changed, marked as moved by the router, with its lengths before and after;
-* leaves the stage on a marker.
+* stops the stage if the detailed route leaves a marker.
 
-The slice names as a detour any net with a cell pin over the ECO's 300 ps target whose wire runs over twice its
-pins' half-perimeter plus 20 um. It routes those alone first, before any resize. A sizing round follows only
+Each level names as a detour any net with a cell pin over the ECO's 300 ps target whose wire runs over twice
+its pins' half-perimeter plus 20 um, and routes those alone first, before any resize; the slice had one, the
+top none. A sizing round follows only
 where a miss is left. The top buffers at the ECO's own 300 ps target, as the slice does. The frozen flow's ECO
 stage buffers at 280 ps, which leaves 40 ps for sign-off's timer reading some pins slower than the flow's: the
 slice's worst pin below reads 270 ps in the flow and 310.5 ps in sign-off, on the same parasitics. At 300 ps
