@@ -84,3 +84,10 @@ machine's disk filled up (other builds on it). The copy of ``shaper_slice_FF.spe
 cut off, and the next call took it as built. That file was removed, and the next call wrote it whole, the same
 size as its source (88,911,384 bytes). The Makefile now declares ``.DELETE_ON_ERROR``, so a failed recipe takes
 its target with it.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 96f9a16 with an empty ``HOME``, with nothing else heavy beside it:
+21 steps passed, none failed or listed, in about 34 minutes (17:49 to 18:23 UTC). The ECO step's wire
+comparison gave the same counts as the release run (slice 1 ECO net and 111 shifted, top 6 and 14).
