@@ -371,7 +371,7 @@ def trace_chains(design):
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
     def next_stop(net):
-        """Nearest SI, slice scan input or scan output behind a net, through buffers and inverters."""
+        """Nearest SI, slice scan input or scan output behind a net, through buffers, delay cells and inverters."""
         frontier, seen = [net], set()
         for _ in range(32):
             later = []
@@ -387,7 +387,7 @@ def trace_chains(design):
                     if inst in SLICE_INSTANCES and pin.startswith("scan_in"):
                         return ("slice", inst, pin.replace("scan_in", "scan_out"))
                     master = design["components"].get(inst, {}).get("master", "")
-                    if pin == "A" and master.startswith(("BUF", "INV")):
+                    if pin == "A" and master.startswith(("BUF", "INV", "HB")):
                         later.append(pin_net.get((inst, "Y")))
             frontier = [item for item in later if item]
         return None

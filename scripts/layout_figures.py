@@ -10,7 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan as floorplan  # noqa: E402
 
 SLICE_COPIES = 6
-ESTIMATES = {"shaper_slice": 40000, "shaper_top": 25000, "all": 265000}
+ESTIMATES = {"shaper_slice": 40000, "shaper_top": 25000}
+CELL_TARGET = 310000
+HOLD_TARGETS = {"shaper_slice": 2000, "shaper_top": 3000}
+SCAN_HOLD_TARGETS = {"shaper_slice": 800, "shaper_top": 300}
 SLVT_LIMIT = 0.32
 CHAIN_LIMIT = 2000
 TOP_CHANNEL_LIMIT = 12.0
@@ -29,6 +32,10 @@ CELL_KINDS = [
     ("bus repeaters", re.compile(r"^bus_repeater")),
     ("slew buffers on routed wires", re.compile(r"^slew_buffer")),
 ]
+HOLD_BUFFER = re.compile(r"hold\d+")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC")
+ENDPOINTS = ["scan input (SI)", "data input (D)", "SRAM inputs", "slice inputs", "through logic", "port", "mixed"]
 CLOCK_COLUMNS = ["level", "corner", "clock", "sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps",
                  "skew_ps", "basis"]
 
@@ -44,6 +51,9 @@ def read_level(path, masters):
     declared = design["declared"].get("COMPONENTS")
     if declared is None or declared != len(design["components"]):
         raise Unreadable(f"{path}: {len(design['components'])} components read, {declared} declared")
+    declared = design["declared"].get("NETS")
+    if declared is None or declared != len(design["nets"]):
+        raise Unreadable(f"{path}: {len(design['nets'])} nets read, {declared} declared")
     unplaced = [name for name, c in design["components"].items() if not c["placed"]]
     if unplaced:
         raise Unreadable(f"{path}: {len(unplaced)} components not placed, {unplaced[0]} first")
@@ -73,6 +83,139 @@ def cells_by_kind(design, masters):
         kind = next((kind for kind, pattern in CELL_KINDS if pattern.match(name)), "synthesized logic and registers")
         counts[kind] += 1
     return counts
+
+
+def read_directions(paths):
+    """MACRO name -> pin -> DIRECTION, from the same LEFs as the masters."""
+    directions = {}
+    for path in paths:
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master, pin = words[1], None
+                    directions[master] = {}
+                elif master and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and words[0] == "DIRECTION":
+                    directions[master][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] in (pin, master):
+                    pin = None
+    return directions
+
+
+def read_port_directions(path):
+    """Port name -> DIRECTION from the DEF's PINS section, which read_def leaves out."""
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["PINS"]:
+                lines = [""]
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif lines:
+                lines.append(line)
+    ports = {}
+    for statement in " ".join(lines).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s.*?\+\s*DIRECTION\s+(\w+)", statement, re.S)
+        if match:
+            ports[match.group(1)] = match.group(2)
+    return ports
+
+
+class Unclassified(Exception):
+    pass
+
+
+def pin_class(master, pin, masters):
+    if PASS_THROUGH.match(master):
+        return "pass"
+    if master.startswith("SDF") and pin == "SI":
+        return "scan input (SI)"
+    if master.startswith(REGISTERS):
+        return "data input (D)" if pin == "D" else None
+    if master.startswith("fakeram"):
+        return "SRAM inputs"
+    if master == "shaper_slice":
+        return "slice inputs"
+    return "through logic" if masters.get(master, {}).get("class") == "CORE" else None
+
+
+def chain_ends(name, design, masters, directions, ports, pin_net):
+    """Classes of the pins that end the chain of buffers and inverters behind one hold buffer."""
+    components = design["components"]
+
+    def driven_nets(inst):
+        master = components[inst]["master"]
+        outputs = [pin for pin, direction in directions.get(master, {}).items() if direction == "OUTPUT"]
+        if not outputs:
+            raise Unclassified(f"{inst} ({master}) has no output pin in the LEFs")
+        for pin in outputs:
+            if (inst, pin) not in pin_net:
+                raise Unclassified(f"output {pin}{'' if inst == name else ' of ' + inst} is on no net")
+        return [pin_net[(inst, pin)] for pin in outputs]
+
+    classes = set()
+    pending = driven_nets(name)
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        loads = 0
+        for inst, pin in design["nets"][net]:
+            if inst == "PIN":
+                direction = ports.get(pin)
+                if direction is None:
+                    raise Unclassified(f"net {net} reaches port {pin}, which has no direction")
+                if direction != "INPUT":
+                    classes.add("port")
+                    loads += 1
+                continue
+            if inst not in components:
+                raise Unclassified(f"net {net} names {inst}, which is not placed")
+            master = components[inst]["master"]
+            direction = directions.get(master, {}).get(pin)
+            if direction is None:
+                raise Unclassified(f"net {net} reaches pin {pin} of {master}, which has no direction in the LEFs")
+            if direction == "OUTPUT":
+                continue
+            loads += 1
+            kind = pin_class(master, pin, masters)
+            if kind is None:
+                raise Unclassified(f"net {net} ends on pin {pin} of {inst} ({master}), which fits no class")
+            if kind == "pass":
+                pending.extend(driven_nets(inst))
+            else:
+                classes.add(kind)
+        if not loads:
+            raise Unclassified(f"net {net} reaches no input pin")
+    return classes
+
+
+def hold_endpoints(design, masters, directions, ports):
+    """Hold buffers by the class of the pins they protect, and the faults of those that fit none."""
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    counts = dict.fromkeys(ENDPOINTS, 0)
+    problems = []
+    for name in design["components"]:
+        if not HOLD_BUFFER.fullmatch(name):
+            continue
+        try:
+            classes = chain_ends(name, design, masters, directions, ports, pin_net)
+        except Unclassified as error:
+            problems.append(f"hold buffer {name}: {error}")
+            continue
+        counts[classes.pop() if len(classes) == 1 else "mixed"] += 1
+    return counts, problems
 
 
 def read_clocks(path, log):
@@ -120,16 +263,28 @@ def main():
     if missing or not args.lef:
         sys.exit(f"layout figures: missing LEF {missing or '(none given)'}")
     masters = floorplan.read_lefs(args.lef)
+    directions = read_directions(args.lef)
 
     designs = {}
+    ports = {}
     for level, path in (("shaper_slice", args.slice_def), ("shaper_top", args.top_def)):
         try:
             designs[level] = read_level(path, masters)
+            ports[level] = read_port_directions(path)
         except Unreadable as error:
             faults.append(str(error))
 
+    # Targets are listed as met or missed and never fail the check
+    targets = []
+
+    def add_target(figure, value, limit):
+        status = "MET" if value <= limit else "MISSED"
+        add(figure, f"{value:,}", f"<= {limit:,}", status)
+        targets.append(status)
+
     # Cells, utilization and Vt per level
     counts = {}
+    endpoints = {}
     slvt_all = [0, 0]
     for level, design in designs.items():
         cells, macros, core = floorplan.utilization(design, masters)
@@ -154,10 +309,18 @@ def main():
         for kind, count in cells_by_kind(design, masters).items():
             if count:
                 add(f"  {short} {kind}", f"{count:,}", f"{100 * count / max(counts[level], 1):.1f}%")
+
+        endpoints[level], problems = hold_endpoints(design, masters, directions, ports[level])
+        faults.extend(f"{level}: {problem}" for problem in problems[:3])
+        if len(problems) > 3:
+            faults.append(f"{level}: {len(problems)} hold buffers in all fit no endpoint class")
+        endpoints[level]["unclassified"] = len(problems)
+        add_target(f"{short} hold buffers", sum(endpoints[level].values()), HOLD_TARGETS[level])
+        add_target(f"{short} hold buffers on scan inputs (SI)", endpoints[level]["scan input (SI)"],
+                   SCAN_HOLD_TARGETS[level])
     if len(counts) == 2:
         total = SLICE_COPIES * counts["shaper_slice"] + counts["shaper_top"]
-        add("placed cells in all (six slices and the top)", f"{total:,}", f"about {ESTIMATES['all']:,}",
-            f"x{total / ESTIMATES['all']:.2f}")
+        add_target("placed cells in all (six slices and the top)", total, CELL_TARGET)
         add("SLVT share in all", f"{100 * slvt_all[0] / max(slvt_all[1], 1):.1f}%", f"<= {100 * SLVT_LIMIT:.0f}%",
             "OVER" if slvt_all[0] > SLVT_LIMIT * slvt_all[1] else "ok")
 
@@ -210,8 +373,30 @@ def main():
               for column in range(4)]
     for row in [("figure", "value", "target", "status")] + rows:
         print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+    # Hold buffers by endpoint, a column per level and one for the block in all
+    if endpoints:
+        table = [["hold buffers by endpoint"] + [level.split("_")[1] for level in endpoints]]
+        if len(endpoints) == 2:
+            table[0].append("in all")
+        kinds = ENDPOINTS + ["unclassified"] * any(counted["unclassified"] for counted in endpoints.values())
+        for kind in kinds + ["total"]:
+            values = [sum(counted.values()) if kind == "total" else counted[kind] for counted in endpoints.values()]
+            if len(endpoints) == 2:
+                values.append(SLICE_COPIES * values[0] + values[1])
+            table.append([kind] + [f"{value:,}" for value in values])
+        widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+        print()
+        for row in table:
+            cells = [row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]
+            print("  ".join(cells))
+        print("Each hold buffer is followed through buffers, inverters and delay cells to the pins that end its chain.")
+        print("A hold buffer whose pins fall in more than one class counts as mixed.")
+        print()
+
     for fault in faults:
         print(f"FAULT {fault}")
+    print(f"targets: {targets.count('MET')} met, {targets.count('MISSED')} missed")
     print(f"layout figures: {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
 
