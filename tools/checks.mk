@@ -174,14 +174,25 @@ check-figures:
 		--top-clocks $(FIGURE_WORK)/clocks_shaper_top.tsv \
 		--clock-log $(FIGURE_WORK)/clocks_shaper_slice.log --clock-log $(FIGURE_WORK)/clocks_shaper_top.log
 
-# A DEF with an unplaced cell must fail
+# A DEF with an unplaced cell must fail, and so must one whose hold buffers end on no net, no load or a scan enable;
+# the same DEF's buffer chain to SI and its port must still be counted
 check-figures-cases:
 	@mkdir -p $(FIGURE_WORK)/cases
 	! $(PYTHON) scripts/layout_figures.py --slice-def tests/cases/figures_unplaced.def \
 		--top-def tests/cases/figures_unplaced.def $(FIGURE_LEFS) --slice-clocks $(FIGURE_WORK)/cases/none.tsv \
 		--top-clocks $(FIGURE_WORK)/cases/none.tsv > $(FIGURE_WORK)/cases/unplaced.log 2>&1
 	grep -q 'components not placed' $(FIGURE_WORK)/cases/unplaced.log
-	@echo "layout figures: the unplaced DEF fails as expected"
+	! $(PYTHON) scripts/layout_figures.py --slice-def tests/cases/figures_hold_nowhere.def \
+		--top-def tests/cases/figures_hold_nowhere.def $(FIGURE_LEFS) --slice-clocks $(FIGURE_WORK)/cases/none.tsv \
+		--top-clocks $(FIGURE_WORK)/cases/none.tsv > $(FIGURE_WORK)/cases/hold_nowhere.log 2>&1
+	grep -q 'shaper_slice: hold buffer hold1: output Y is on no net' $(FIGURE_WORK)/cases/hold_nowhere.log
+	grep -q 'shaper_slice: hold buffer hold2: net hold2_out reaches no input pin' $(FIGURE_WORK)/cases/hold_nowhere.log
+	grep -q 'shaper_slice: hold buffer hold4: net hold4_out ends on pin SE of flop_a .*fits no class' \
+		$(FIGURE_WORK)/cases/hold_nowhere.log
+	grep -Eq '^scan input \(SI\) +1 +1 +7$$' $(FIGURE_WORK)/cases/hold_nowhere.log
+	grep -Eq '^port +1 +1 +7$$' $(FIGURE_WORK)/cases/hold_nowhere.log
+	grep -Eq '^unclassified +3 +3 +21$$' $(FIGURE_WORK)/cases/hold_nowhere.log
+	@echo "layout figures: the unplaced DEF and the unclassified hold buffers fail as expected"
 
 # The flow's final slack on extracted wires and its router markers, at both levels
 FLOW_REPORTS := --level shaper_slice $(BUILD)/shaper_slice/reports/final.rpt $(BUILD)/shaper_slice/reports/final_drc.rpt \
@@ -198,3 +209,34 @@ check-flow-reports-cases:
 	! $(PYTHON) scripts/check_flow_reports.py --level missing tests/cases/none.rpt tests/cases/flow_drc_clean.rpt
 	! $(PYTHON) scripts/check_flow_reports.py --level marker tests/cases/flow_slack_clean.rpt tests/cases/flow_drc_marker.rpt
 	@echo "flow reports: every bad input fails as expected"
+
+# Flow against sign-off: slew and slack of every pin and endpoint from one timer session, to size the flow's margins
+MARGIN_WORK ?= $(CHECKS)/margins
+MARGIN_TIMER ?= openroad -no_splash -no_init -threads 2
+PROBE_CONFIG ?= shaper_slice
+PROBE_STAGE ?= final
+PROBE_CORNER ?= SS
+PROBE_MODE ?= func
+PROBE_LIBS ?= flow
+PROBE_WIRES ?= extract
+PROBE_CASE ?= sdc
+PROBE_THREADS ?= 2
+PROBE_FLOW ?= $(CURDIR)
+PROBE_RESULT ?= $(MARGIN_WORK)/$(PROBE_CONFIG)_$(PROBE_STAGE)_$(PROBE_LIBS)_$(notdir $(basename $(PROBE_WIRES)))_$(PROBE_CORNER)_$(PROBE_MODE).tsv
+
+# Sign-off's database is written by the open timer in an older schema, so its setup runs there
+.PHONY: margin-probe
+margin-probe:
+	@mkdir -p $(MARGIN_WORK)
+	env PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
+		PNR_VIEWS=$(abspath $(if $(filter %_eco,$(PROBE_CONFIG)),$(SLICE_ECO_VIEWS),$(SLICE_VIEWS))) \
+		KIT_UPDATE=$(if $(filter %_eco,$(PROBE_CONFIG)),$(abspath $(KIT_UPDATE))) \
+		PROBE_LEVEL=$(PROBE_CONFIG:_eco=) PROBE_CORNER=$(PROBE_CORNER) PROBE_MODE=$(PROBE_MODE) \
+		PROBE_LIBS=$(PROBE_LIBS) PROBE_CASE=$(PROBE_CASE) PROBE_THREADS=$(PROBE_THREADS) PROBE_FLOW=$(PROBE_FLOW) \
+		PROBE_RESULT=$(abspath $(PROBE_RESULT)) \
+		PROBE_WIRES=$(if $(filter signoff,$(PROBE_WIRES)),$(abspath $(BUILD)/signoff/$(PROBE_CONFIG)/parasitics/$(PROBE_CORNER).spef),$(PROBE_WIRES)) \
+		PROBE_SIGNOFF_STA=$(abspath $(BUILD)/signoff/$(PROBE_CONFIG)/timing/$(PROBE_MODE)/$(PROBE_CORNER)/sta.tcl) \
+		PROBE_DB=$(abspath $(if $(filter signoff,$(PROBE_LIBS)),$(BUILD)/signoff/$(PROBE_CONFIG)/layout/final.odb,$(BUILD)/$(PROBE_CONFIG)/$(PROBE_STAGE).odb)) \
+		$(if $(filter signoff,$(PROBE_LIBS)),$(MARGIN_TIMER),$(PLACE_AND_ROUTE)) -exit scripts/margin_probe.tcl \
+		> $(basename $(PROBE_RESULT)).log 2>&1 || { tail -5 $(basename $(PROBE_RESULT)).log; exit 1; }
+	@grep -h '^margin probe' $(basename $(PROBE_RESULT)).log
