@@ -1,5 +1,11 @@
 # Repair on extracted wires and the incremental route after it, for both levels
 
+# A cell's master without its Vt, since the three flavours share one footprint and one set of pin shapes
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+
 proc placed_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -8,13 +14,17 @@ proc placed_cells {} {
   return $cells
 }
 
-# Nets on new, resized or moved cells lose their wires, so the router takes them afresh
+# Nets on new, resized or moved cells lose their wires, so the router takes them afresh. A cell that only
+# changed its Vt keeps its wires.
 proc unroute_changed {before} {
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation] &&
+          $orient eq [$inst getOrient]} continue
+    }
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -28,10 +38,22 @@ proc unroute_changed {before} {
   puts "eco: [dict size $touched] nets to route again"
 }
 
-# repairs is a list of commands run between the incremental route's start and end
-proc eco_round {spef repairs fill_cells} {
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
+# Picked on estimates, it read 37 ps late on the slice's extracted wires, so the SDC is read again on them,
+# as sign-off reads it.
+proc read_constraints_again {} {
+  read_sdc $::env(PNR_SDC)
+}
+
+# repairs is a list of commands run between the incremental route's start and end. Changes that keep every
+# footprint, such as a swap of Vt, go in first: made inside the session, they would cost their nets' wires.
+proc eco_round {spef repairs fill_cells {first {}}} {
   global_connect
   extract_for_timing $spef
+  read_constraints_again
+  foreach command $first {
+    uplevel #0 $command
+  }
   set before [placed_cells]
   remove_fillers
   global_route -start_incremental
@@ -45,6 +67,17 @@ proc eco_round {spef repairs fill_cells} {
   filler_placement $fill_cells
   global_connect
   check_placement
+}
+
+# The router's timer gives a driver on a net under case analysis no output slew, so the scan_en tree's slew
+# goes unseen while the port is held; sign-off reads it in full. Slew steps therefore run with scan_en free,
+# and it is held low again afterwards, as the flow times function mode.
+proc with_scan_enable_free {command} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set result [uplevel 1 $command]
+  set_case_analysis 0 $port
+  return $result
 }
 
 # The drivers of nets over the slew limit take the SLVT cell of the same
@@ -158,4 +191,90 @@ proc buffer_far_clock_sinks {corner limit reach buffer_cell} {
     incr count
   }
   puts "clock sink buffers: $count"
+}
+
+# Power recovery: a cell with setup slack at the corner moves to the next higher Vt (SLVT to LVT, LVT to RVT),
+# which leaks less. The footprint stays, so no cell moves and no wire changes. Cells go in batches from the
+# most slack down. Where a batch takes a path under the target slack (ps), the batch's cells on that path
+# go back. Clock cells, kept cells and drivers already near the slew limit (ps) stay as they are.
+proc next_vt {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} higher]} { return $higher }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} higher]} { return $higher }
+  return ""
+}
+
+proc cell_setup_slack {inst corner} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc cell_output_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc recover_power_by_vt {corner target slew_limit} {
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+    set higher [next_vt [$master getName]]
+    if {$higher eq "" || $higher in $::kit_update_cells || [regexp {x1p|xp} $higher]} continue
+    if {[string match ICG* [$master getName]]} continue
+    set clock 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock || [$db findMaster $higher] eq "NULL"} continue
+    lappend candidates $inst
+  }
+  puts "power recovery: [llength $candidates] cells may move to a higher Vt"
+
+  set swapped 0
+  set kept_back 0
+  foreach threshold {300 200 150 100 70 50 35} {
+    set batch {}
+    foreach inst $candidates {
+      if {[cell_setup_slack $inst $corner] < $threshold} continue
+      if {[cell_output_slew $inst] > 0.6 * $slew_limit} continue
+      set old [[$inst getMaster] getName]
+      $inst swapMaster [$db findMaster [next_vt $old]]
+      dict set batch [$inst getName] [list $inst $old]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set paths [find_timing_paths -path_delay max -corner $corner -slack_max $target \
+        -group_path_count 10000 -endpoint_path_count 1]
+      if {![llength $paths]} break
+      set back 0
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+          if {![dict exists $batch $name]} continue
+          lassign [dict get $batch $name] inst old
+          $inst swapMaster [$db findMaster $old]
+          dict unset batch $name
+          incr back
+        }
+      }
+      incr kept_back $back
+      if {!$back} break
+    }
+    incr swapped [dict size $batch]
+    set candidates [lmap inst $candidates { expr {[dict exists $batch [$inst getName]] ? [continue] : $inst} }]
+    set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
+    puts [format "power recovery above %d ps of slack: %d cells to a higher Vt, worst slack %.1f ps" \
+      $threshold [dict size $batch] $worst]
+  }
+  puts "power recovery: $swapped cells to a higher Vt, $kept_back taken back"
+  return $swapped
 }

@@ -58,6 +58,15 @@ set kit_update_cells [lsort -unique $kit_update_cells]
 set dont_use [concat $kit_update_cells SDF* ICG* DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R]
 set_dont_use $dont_use
 
+# Hold repair may also take the kit's delay cells, as one of them gives the delay of a string of buffers.
+# Other repairs keep off them.
+proc repair_hold {margin args} {
+  set cells [get_lib_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $cells
+}
+
 # Kit-update cells in the design, for the stage reports
 proc kit_update_instances {} {
   set found {}

@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report_placed.tcl
 source flow/common/clock_steps.tcl
+source flow/common/scan_reorder.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -18,6 +19,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_on_tree $sram_clocks $macro_clock_lead SS $macro_clock_reach $macro_clock_buffer
 
+# Chains leaf by leaf, before hold repair
+foreach group $scan_groups {
+  lassign $group clock count first
+  for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
+}
+
 # Constraints again, with port budgets on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
@@ -25,7 +32,7 @@ estimate_parasitics -placement
 report_placed tree
 
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

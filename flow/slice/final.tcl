@@ -37,9 +37,10 @@ write_verilog -include_pwr_gnd $out.pg.v
 # report above and the stage ends without figures.
 file delete $out.spef
 extract_for_timing $out.spef
+read_constraints_again
 
 # Slew misses left on the extracted wires are mended in place
-if {[swap_slew_drivers SS]} {
+if {[with_scan_enable_free {swap_slew_drivers SS}]} {
   save_stage
   write_verilog $out.v
   write_verilog -include_pwr_gnd $out.pg.v

@@ -40,6 +40,7 @@ set column_gap 0.96
 # address and control logic of neighbouring channels meets: over the macros
 # only M5 runs, upright, so without it those wires went round by the band.
 set north_strip 5.4
+set north_strip_density 0.5
 set macro_pin_pitch 0.048
 
 # Pins
@@ -73,27 +74,33 @@ set tree_max_skew 30
 set macro_clock_lead 30
 set macro_clock_reach 80.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set hold_margin 10
+# Hold margins cover how far each stage's estimate reads above sign-off's slack (run record Flow margins
+# against sign-off): 99th percentile on placement and global-route estimates, 99.9th on extraction
+set hold_margin 8
 set cts_setup_margin 5
 
 # Routing
 set congestion_bin 5.4
 set route_setup_margin 5
+set route_hold_margin 7
+set eco_setup_margin 20
 # Extraction here and at sign-off differ a little from the router's estimate
 set slew_margin 15
-# On extracted wires only true hold misses are mended: a wider margin there
-# buffers thousands of nets that the incremental route must then take again.
-set eco_hold_margin 2
-# Nets that extraction still reads over 280 ps at SS get a buffer halfway to their loads beyond 20 um;
-# sign-off's own extraction read some nets 5 to 10% slower than the flow's
+set eco_hold_margin 7
+# Nets that extraction still reads over 290 ps at SS get a buffer halfway to their loads beyond 20 um;
+# sign-off read slews up to 1.09 times the flow's extraction
 set slew_buffer BUFx4_ASAP7_75t_L
 set slew_reach 20
-set eco_slew_limit 280
+set eco_slew_limit 290
+# Power recovery keeps this much setup slack at SS in the flow's timer. At 20 ps, an SRAM read path came out
+# of the incremental route at -6.4 ps; 35 ps leaves sign-off 15 ps for the kit-update ECO.
+set power_setup_target 35
 # A register over 50 ps of clock slew at SS (sign-off allows 60 at TT) that stands over 8 um from the rest of
 # its leaf gets a buffer of its own
 set eco_clock_slew_limit 50
 set clock_sink_reach 8
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # A trial's changed settings, from a file under build/
 if {[info exists ::env(PNR_TRIAL)] && $::env(PNR_TRIAL) ne ""} {

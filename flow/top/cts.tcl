@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/top/report_stage.tcl
 source flow/common/clock_steps.tcl
+source flow/common/scan_reorder.tcl
 source flow/top/slice_clocks.tcl
 read_stage
 
@@ -19,6 +20,12 @@ estimate_parasitics -placement
 
 balance_slice_clocks 1
 
+# Chains leaf by leaf, before hold repair
+foreach group $scan_groups {
+  lassign $group clock count first
+  for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
+}
+
 # Port budgets now count from the trees' mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
@@ -30,7 +37,7 @@ report_clock_latency -include_internal_latency -digits 1 >> $reports/cts_skew.rp
 
 repair_design_all -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -4,7 +4,7 @@ source flow/top/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/top/report_stage.tcl
-source flow/top/route_steps.tcl
+source flow/common/route_steps.tcl
 read_stage 1
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]

@@ -35,9 +35,10 @@ eco_round [file rootname $out].spef [list \
   "balance_slice_clocks 0" \
   "repair_setup_sizing $setup_margin" \
   "port_hold_margin $port_hold_margin" \
-  "repair_timing -hold -hold_margin $eco_hold_margin" \
+  "repair_hold $eco_hold_margin" \
   "release_bus_repeaters" \
-  "buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit"] $filler_masters
+  "with_scan_enable_free {buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit}"] $filler_masters \
+  [list "recover_power_by_vt SS $power_setup_target $eco_slew_limit"]
 estimate_parasitics -global_routing
 report_stage eco
 

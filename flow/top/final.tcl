@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/top/report_stage.tcl
+source flow/common/eco_steps.tcl
 read_stage 1
 
 filler_placement $filler_masters
@@ -33,5 +34,6 @@ write_verilog [file rootname $out].v
 write_pin_placement [file rootname $out].pins
 
 extract_for_timing [file rootname $out].spef
+read_constraints_again
 report_stage final
 report_clock_skew -digits 1 >> $reports/final.rpt

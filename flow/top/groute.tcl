@@ -16,7 +16,7 @@ report_stage groute_before_repair
 # repair only sizes the cells of failing paths (its finish alone had added 10,700 buffers).
 global_route -start_incremental
 repair_setup_sizing $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -90,13 +90,19 @@ set clock_max_skew 30
 set slice_clock_buffer BUFx2_ASAP7_75t_L
 set slice_clock_step 30
 set slice_clock_buffers_max 12
+# The slices' registers run this much (ps) after the top's mean, which gives the paths out of the slices hold
+# and takes it from those into them, which had over 70 ps to spare
+set slice_clock_lag 30
 
 # Repair after the tree; the slew margin covers what global routes add to placement estimates
 set slew_margin 30
-set setup_margin 15
+# The flow reads the top's near-critical paths up to 10 ps better than sign-off, and the ECO's second balance
+# of the slice clocks takes up to 15 ps more from the paths out of the slices
+set setup_margin 25
+# Hold margins cover how far each stage's estimate reads above sign-off's slack (run record Flow margins
+# against sign-off)
 set hold_margin 10
-# On extracted wires, a small hold margin keeps the incremental route small
-set eco_hold_margin 2
+set eco_hold_margin 7
 # Input ports get more: flat timing read a port register's hold 10 ps below the top's own run at SS, as the
 # slices' registers may sit up to half a clock buffer step off the top's mean
 set port_hold_margin 12
@@ -105,6 +111,10 @@ set port_hold_margin 12
 set slew_buffer BUFx4_ASAP7_75t_L
 set slew_reach 20
 set eco_slew_limit 280
+# Power recovery keeps this much setup slack at SS in the flow's timer, which reads the top's near-critical
+# paths up to 10 ps above sign-off, so that sign-off keeps 15 ps for the kit-update ECO after the incremental
+# route has taken a few
+set power_setup_target 35
 # A register over 50 ps of clock slew at SS (sign-off allows 60 at TT) that stands over 8 um from the rest of
 # its leaf gets a buffer of its own
 set eco_clock_slew_limit 50
@@ -115,3 +125,8 @@ set clock_sink_reach 8
 # kit's deck flags (V0.M1.AUX.3)
 set detail_layers {M2 M7}
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# A trial's changed settings, from a file under build/
+if {[info exists ::env(PNR_TRIAL)] && $::env(PNR_TRIAL) ne ""} {
+  source $::env(PNR_TRIAL)
+}

@@ -6,8 +6,11 @@
 # register, so the top's own timing and flat timing then differed at the ports.
 # Buffers at each slice's clock pin bring its registers' mean arrival (the
 # view's own figure, midway between early and late) up to the top registers'
-# mean. Run after the tree on estimates, and again on extracted wires, where
-# the new buffers' short nets go untimed until the next extraction.
+# mean, plus a lag: paths from the slices into the top's registers were the
+# top's main hold repair, while paths into the slices kept over 70 ps of hold
+# and those out of them over 80 ps of setup. Run after the tree on estimates,
+# and again on extracted wires, where the new buffers' short nets go untimed
+# until the next extraction.
 
 proc balance_slice_clocks {estimate} {
   set corner [lindex $::corners 0]
@@ -29,7 +32,7 @@ proc balance_slice_clocks {estimate} {
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set added 0
     while {1} {
-      set ahead [expr {$top_arrival - [rise_arrival [get_pins $name/sched_clk] $corner] - $slice_arrival}]
+      set ahead [expr {$top_arrival + $::slice_clock_lag - [rise_arrival [get_pins $name/sched_clk] $corner] - $slice_arrival}]
       if {$ahead < $::slice_clock_step / 2 || $added >= $::slice_clock_buffers_max} break
       set buffer [insert_buffer -buffer_cell $::slice_clock_buffer -load_pins $load -location $location \
         -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay_net]
@@ -37,7 +40,7 @@ proc balance_slice_clocks {estimate} {
       if {$estimate} { estimate_parasitics -placement }
       incr added
     }
-    puts [format "%s: %d clock buffers added, registers %.1f ps ahead of the top's mean at %.1f ps" \
+    puts [format "%s: %d clock buffers added, registers %.1f ps ahead of the top's mean plus the lag at %.1f ps" \
       $name $added $ahead $top_arrival]
   }
 }
