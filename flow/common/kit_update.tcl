@@ -26,6 +26,7 @@ proc extract_for_timing {spef {rules ""}} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
+  read_constraints_again
 }
 
 # Banned cells
@@ -104,9 +105,30 @@ proc report_kit_slack {label file} {
 # Setup and slew by other Vt alone, whose cells share every footprint and pin shape. Sizes with equal widths
 # still move their pins, which opened and shorted 99 nets on the routed slice.
 proc repair_in_place {setup_margin slew_limit} {
+  set before [placed_cells]
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+  keep_vt_swaps_only $before
   swap_slow_drivers $slew_limit
   global_connect
+}
+
+# The Vt swap may also take a cell of another size that the Liberty gives the same footprint (BUFx5 for
+# BUFx4f). Its pins differ, so the signed-off wires would no longer reach them: such a cell goes back.
+proc keep_vt_swaps_only {before} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set back 0
+  dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set old [lindex $entry 0]
+    set now [[$inst getMaster] getName]
+    if {$now eq $old || [footprint $now] eq [footprint $old]} continue
+    $inst swapMaster [$db findMaster $old]
+    puts "kit update: $name $now taken back to $old, whose pins differ"
+    incr back
+  }
+  puts "kit update: $back swaps to other sizes taken back"
 }
 
 # Drivers of cell pins over the limit take their SLVT twin where it is not banned. Macro pins keep their

@@ -18,6 +18,7 @@ file delete $slack_report
 foreach corner $corners {
   read_spef -corner $corner [file rootname $::env(PNR_IN)].spef
 }
+read_constraints_again
 report_kit_slack signed_off $slack_report
 extract_for_timing $out.start.spef
 report_kit_slack updated_rules $slack_report
