@@ -387,7 +387,7 @@ def trace_chains(design):
                     if inst in SLICE_INSTANCES and pin.startswith("scan_in"):
                         return ("slice", inst, pin.replace("scan_in", "scan_out"))
                     master = design["components"].get(inst, {}).get("master", "")
-                    if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                    if pin == "A" and master.startswith(("BUF", "INV", "HB", "CKINV")):
                         later.append(pin_net.get((inst, "Y")))
             frontier = [item for item in later if item]
         return None

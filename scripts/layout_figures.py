@@ -33,7 +33,7 @@ CELL_KINDS = [
     ("slew buffers on routed wires", re.compile(r"^slew_buffer")),
 ]
 HOLD_BUFFER = re.compile(r"hold\d+")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC")
 ENDPOINTS = ["scan input (SI)", "data input (D)", "SRAM inputs", "slice inputs", "through logic", "port", "mixed"]
 CLOCK_COLUMNS = ["level", "corner", "clock", "sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps",

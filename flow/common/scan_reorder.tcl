@@ -23,9 +23,9 @@ proc chain_next {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         if {!$inverted} { lappend found $inst }
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} { lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]] }
+        if {$next ne "NULL"} { lappend queue [list $next [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]] }
       }
     }
   }
@@ -119,7 +119,7 @@ proc reorder_chain {index} {
       }
       if {$loads || $driver eq ""} break
       set inst_driver [$driver getInst]
-      if {![regexp {^(BUF|HB|INV)} [[$inst_driver getMaster] getName]] || [$inst_driver isDoNotTouch]} break
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst_driver getMaster] getName]] || [$inst_driver isDoNotTouch]} break
       set upstream [[$inst_driver findITerm A] getNet]
       odb::dbInst_destroy $inst_driver
       odb::dbNet_destroy $net
