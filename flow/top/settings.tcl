@@ -106,11 +106,12 @@ set eco_hold_margin 7
 # Input ports get more: flat timing read a port register's hold 10 ps below the top's own run at SS, as the
 # slices' registers may sit up to half a clock buffer step off the top's mean
 set port_hold_margin 12
-# Nets that extraction still reads over 280 ps at SS get a buffer halfway to their loads beyond 20 um;
-# sign-off's own extraction read some nets 5 to 10% slower than the flow's
+# Nets that extraction still reads over 270 ps at SS get a buffer halfway to their loads beyond 20 um. The
+# kit update's wire capacitance raised the bus repeaters' input slews by up to 10%, and at 280 ps its ECO
+# had to size repeaters on the spine, whose new wires moved a neighbour by 11.8 um.
 set slew_buffer BUFx4_ASAP7_75t_L
 set slew_reach 20
-set eco_slew_limit 280
+set eco_slew_limit 270
 # Power recovery keeps this much setup slack at SS in the flow's timer, which reads the top's near-critical
 # paths up to 10 ps above sign-off, so that sign-off keeps 15 ps for the kit-update ECO after the incremental
 # route has taken a few
