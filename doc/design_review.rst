@@ -141,10 +141,10 @@ Findings from reading the freeze's layout and sign-off reports, each with the ru
      - Two repeater columns between the bus registers and one at each pin-side half, placed as regions; a planned scan-enable tree of leaf and branch buffers; in both ECO stages one buffer halfway to the far loads of any net still over 280 ps at a cell's pin.
      - run record *Slew closure*; sign-off electrical check
    * - C4
-     - About 4,100 of a slice's 5,455 hold buffers sit on scan inputs: chains stitched by place before the tree hop between leaf buffers every few flops, and the tree's skew beats the short scan wires.
+     - About 4,100 of a slice's 5,455 hold buffers sat on scan inputs: chains stitched by place before the tree hop between leaf buffers every few flops, and the tree's skew beats the short scan wires.
      - low
-     - Not changed yet. Reordering the chains leaf by leaf after the tree cut them to 737, but its first version broke function at the chains' tails (caught by both equivalence checks) and the fixed one overflowed the slice's global route; the chains keep their stitch order.
-     - run record *Placed cells by kind*; the routed-netlist equivalence check
+     - After the tree each chain takes its flops leaf by leaf, nearest first, and ends on its old last flop. The buffers left on the old scan paths are removed. See C10 for the two faults of the first tries.
+     - run record *Area and power recovery*; ``make check-figures`` (hold buffers by endpoint); ``make check-scan``
    * - C5
      - Four ``scan_en`` trunk pins read 0.52 ns of slew at SS: the port buffer drove the tree's six branch buffers, spread along the spine from x = 157 um to 458 um, on one net.
      - medium
@@ -170,3 +170,18 @@ Findings from reading the freeze's layout and sign-off reports, each with the ru
      - high
      - The ECO routes only nets it changed or names: in the slice, the one detoured net over the slew target, alone, and at the top, buffers at the ECO's own 300 ps target. The stage checks that no other net got new guides and lists every net that the router moved. ``make eco-targets`` compares each ECO DEF with the signed-off one and fails if a net that the ECO did not route grows by over 10 um or loses its wire.
      - run record *ECO closure*; ``make eco-targets``; ``make check-route-diff-cases``; whole runs of ``signoff/shaper_slice_eco.toml`` and ``signoff/shaper_top_eco.toml``
+   * - C10
+     - The first leaf-order reorder moved each chain's way out to its new last flop at the first buffer on the old way, which in some chains also fed the old last flop's functional loads: 17 registers' next states changed. Its second form overflowed the slice's global route by 62 in the north strip.
+     - high
+     - Each chain now ends on its old last flop, so the way out to scan_out is not touched, and the reorder only reconnects scan inputs. The north strip is placed at half density, which leaves its horizontal tracks the room that they lacked by two in places.
+     - our equivalence check of the routed netlist with scan_en held low (CI) and sign-off's equiv check (whole runs); the route stage stops on any global-route overflow; ``make check-scan``
+   * - C11
+     - The router's timer gives the drivers of a net under case analysis no output slew, so the flow never saw the slew on the scan_en tree, which sign-off reads in full (310.5 ps at one SE pin against the flow's 252 ps).
+     - medium
+     - The flow's slew steps run with scan_en free and hold it low again afterwards.
+     - run record *Flow margins against sign-off*; sign-off electrical check in whole runs
+   * - C12
+     - Port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. Picked on estimates, it read 37 ps late on the slice's extracted wires, and the flow's final report showed a false -13.6 ps at ``enq_valid``.
+     - medium
+     - The ECO rounds and the final stages read the SDC again on extracted wires, as sign-off does.
+     - ``make check-flow-reports``; run record *Area and power recovery*

@@ -266,8 +266,8 @@ Failed attempts
 
 Release 1.0's three attempts are in run record *Kit-update ECO*: a buffering and hold round at -140.2 ps with
 about 500 nets moved, then 38 cells changed at -132.3 ps with 536 nets changed, then the three slow drivers
-sized at -113.5 ps with 130 nets changed. Run again this session on the release 1.0 database, the third gave
-190 changed nets and -113.5 ps. This session also tried:
+sized at -113.5 ps with 130 nets changed. Run again on the release 1.0 database with the new round's
+reports, the third gave 190 changed nets and -113.5 ps. These rounds were then run on the same database:
 
 * the slice's round with only the stuck driver sized (BUFx2 to BUFx4) and its two nets routed again: 64 nets
   changed, setup +10.0 ps in the flow. It passed, but it also changes a cell that a route alone does not need;

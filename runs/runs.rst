@@ -242,3 +242,66 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - -
+   * - area_power (s1)
+     - slice
+     - tree stage, chains in leaf order; global route
+     - -
+     - -
+     - +10.0
+     - 64
+     - -
+     - -
+   * - area_power (s3, s7)
+     - slice
+     - placement without its own buffers, no setup repair on global routes; ECO
+     - -61.6 on extraction before the ECO, +15.1 after its sizing
+     - -
+     - +8.0
+     - 0
+     - 45 to 77 shorts after the ECO route
+     - 7,377
+   * - area_power (n50)
+     - slice
+     - north strip at half density, every release 1.2 change, power recovery at 20 ps
+     - -13.6 (false, port budget picked on estimates); -6.4 with the SDC read again
+     - -
+     - +9.0
+     - 0
+     - 0
+     - 7,293
+   * - area_power (n51)
+     - slice
+     - as n50, power recovery at 35 ps
+     - +14.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 7,293
+   * - area_power (t6)
+     - top
+     - leaf order, delay cells, slices 30 ps late, on release 1.1 slice views
+     - +32.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - -
+   * - area_power (t7)
+     - top
+     - as t6 with slices 45 ps late
+     - +11.4 (4.7 before the ECO)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+   * - area_power (main)
+     - slice, top
+     - release 1.2 settings, sign-off slack and electrical checks only
+     - +24.2 slice, +15.1 top (sign-off, top setup margin 15 ps)
+     - 0
+     - +11.5, +10.2
+     - 0
+     - 0
+     - 7,293
