@@ -189,6 +189,51 @@ A feed-line strap carries some 32 mA across a slice, fed from M9 every 10.8 um (
 That sums to about 9 mV, or 1.3%, within the top's 1.75%.
 The 0.64 um width also keeps the stacks inside the deck: their M6 pads stand 0.600 um tall (the deck allows 0.64 um upright, and no even multiple of 64 nm), and V6 and V7 have the same number of rows, so every V7 cut keeps its 11 nm M7 enclosure.
 
+Flow margins
+------------
+
+The layout flow repairs each stage to a margin on top of what the SDC already holds (8 ps of hold and 25 ps
+of setup uncertainty). The margins come from a pin-by-pin comparison of the flow's timer with sign-off's on
+release 1.1 (run record *Flow margins against sign-off*), so each covers what that stage's estimate reads
+above sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Slice
+     - Top
+     - Basis
+   * - hold at the tree (placement estimates)
+     - 8 ps
+     - 10 ps
+     - 99th percentile of the estimate's excess over sign-off (slice 7.9 ps)
+   * - hold on global routes
+     - 7 ps
+     - 10 ps
+     - 99th percentile (6.4 ps, 9.3 ps)
+   * - hold on extracted wires
+     - 7 ps
+     - 7 ps
+     - 99.9th percentile (6.7 ps, 6.5 ps); the largest, 9.8 ps, is left to sign-off
+   * - slew on extracted wires
+     - 290 ps
+     - 270 ps
+     - sign-off read slews at most 1.09 times the slice's extraction (320 / 1.09); at the top the kit update
+       raised the bus repeaters' input slews by up to 10% (300 / 1.1)
+   * - setup on extracted wires
+     - 20 ps
+     - 25 ps
+     - the top's near-critical paths read up to 10 ps better in the flow than at sign-off
+   * - setup kept by power recovery
+     - 35 ps
+     - 35 ps
+     - an SRAM read path lost 26 ps in the ECO's incremental route at a 20 ps target
+
+The flow's timer gives the driver of a net under case analysis no output slew, so the slew steps run with
+``scan_en`` free. Sign-off's setup slack is kept at 15 ps or more at SS at each level, which leaves the
+kit-update ECO its own 10 ps.
+
 RTL freeze
 ----------
 

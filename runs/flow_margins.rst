@@ -251,6 +251,10 @@ beyond it is left to the ECO, whose margin on extracted wires covers the 99.9th 
 
 The port hold margin (12 ps) and the slew margins of repair_design at global route were not measured.
 
+Release 1.2 takes these margins, with one change: the top's slew limit went down to 270 ps, since the kit
+update raised the bus repeaters' input slews by up to 10% and its ECO otherwise had to size repeaters on the
+spine (run record *Area and power recovery*). The plan's section Flow margins lists them.
+
 Unchecked
 ---------
 
