@@ -126,16 +126,6 @@ foreach span [expr {$mouth_density > 0 ? $channels : {}}] {
   $blockage setMaxDensity [expr {100.0 * $mouth_density}]
 }
 
-# The north strip carries the memories' address and control wires east and west over the macro row, and
-# with a full strip of logic its horizontal tracks ran short by two in places; a lighter density there
-# leaves room for them.
-if {$north_strip_density > 0} {
-  set blockage [odb::dbBlockage_create $block [expr {round($margin * $dbu)}] \
-    [expr {round(($core_top - $north_strip) * $dbu)}] [expr {round(($margin + $core_width) * $dbu)}] \
-    [expr {round($core_top * $dbu)}]]
-  $blockage setMaxDensity [expr {100.0 * $north_strip_density}]
-}
-
 # Keep-outs and taps
 block_short_rows $macro_halo $short_row
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -row_min_width $short_row \
@@ -150,5 +140,16 @@ set pin_from [expr {$die_width / 2 - $pin_span / 2}]
 set pin_to [expr {$die_width / 2 + $pin_span / 2}]
 set_io_pin_constraint -pin_names $pins -region $pin_edge:$pin_from-$pin_to
 place_pins -hor_layers M4 -ver_layers $pin_layers
+
+# The north strip carries the memories' address and control wires east and west over the macro row, and
+# with a full strip of logic its horizontal tracks ran short by two in places; a lighter density there
+# leaves room for them. It is made after the pins, which the pin placer would otherwise
+# assign anew.
+if {$north_strip_density > 0} {
+  set blockage [odb::dbBlockage_create $block [expr {round($margin * $dbu)}] \
+    [expr {round(($core_top - $north_strip) * $dbu)}] [expr {round(($margin + $core_width) * $dbu)}] \
+    [expr {round($core_top * $dbu)}]]
+  $blockage setMaxDensity [expr {100.0 * $north_strip_density}]
+}
 
 save_stage
