@@ -85,5 +85,32 @@ foreach group $pin_groups {
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 1 -min_distance_in_tracks
 
+# The top's pins are the chip's interface and stay where the hand-off pin file puts them. The pin placer
+# above assigns them anew whenever the netlist changes, so every signal pin is moved to its committed
+# shape; a port that the file lacks, or a pin left over, stops the stage.
+set tech [ord::get_db_tech]
+set handle [open $pin_file]
+set committed 0
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match "pin\t*" $line]} continue
+  lassign [split $line \t] name direction layer edge x y x1 y1 x2 y2
+  if {$direction eq "inout"} continue
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} { error "pin file: no port $name" }
+  foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $pin setPlacementStatus PLACED
+  incr committed
+}
+close $handle
+set signal_ports [llength [lmap term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set term
+}]]
+if {$committed != $signal_ports} { error "pin file: $committed pins for $signal_ports signal ports" }
+puts "pins: $committed placed from $pin_file"
+
 
 save_stage

@@ -56,6 +56,7 @@ set pin_groups {
 }
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
+set pin_file handoff/shaper_top.pins
 
 # Power grid
 set supply_pin_layer M9
