@@ -11,6 +11,161 @@ The trials ran each stage on a copy of the release 1.1 databases (commit 2143740
 time, and are named below by their trial folder. The release figures come from the release 1.2 run (run
 record *Release 1.2*).
 
+Results
+-------
+
+Placed cells by kind, from ``make check-figures`` on the final DEFs of release 1.1 and of release 1.2
+(commit 7b886c3, whose pins are the committed ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - hold buffers
+     - 5,455
+     - 1,717
+     - 6,025
+     - 2,489
+   * - setup repair (rebuffer, split, clone)
+     - 3,837
+     - 3,161
+     - 3,474
+     - 3,305
+   * - design repair (slew, load, length)
+     - 67
+     - 60
+     - 1,158
+     - 977
+   * - restructured logic (remap)
+     - 3,024
+     - 3,135
+     - 265
+     - 132
+   * - port buffers
+     - 268
+     - 262
+     - 226
+     - 222
+   * - clock tree
+     - 970
+     - 820
+     - 486
+     - 560
+   * - scan_en tree, bus repeaters, slew buffers
+     - -
+     - -
+     - 2,827
+     - 2,839
+   * - synthesized logic and registers
+     - 38,153
+     - 38,231
+     - 29,141
+     - 29,037
+   * - placed cells
+     - 51,775
+     - 47,387
+     - 43,603
+     - 39,562
+
+In all, six slices and the top, 354,253 became 323,884, against a target of 310,000 that stays open
+(``signoff/pending``). The restructured logic replaces synthesized cells about one for one.
+
+Hold buffers by the endpoint that each protects (``make check-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - scan input (SI)
+     - 4,088
+     - 588
+     - 1,022
+     - 190
+   * - data input (D)
+     - 740
+     - 664
+     - 3,492
+     - 1,883
+   * - SRAM inputs
+     - 333
+     - 182
+     - 0
+     - 0
+   * - through logic
+     - 251
+     - 223
+     - 1,495
+     - 415
+   * - port, mixed
+     - 43
+     - 60
+     - 16
+     - 1
+   * - total (target)
+     - 5,455
+     - 1,717 (2,000)
+     - 6,025
+     - 2,489 (3,000)
+
+The scan-input target is 800 a slice and 300 at the top, and both are met. What stays: hold buffers on scan
+inputs sit on hops within a leaf; those on data inputs guard the slices' port registers and, at the top, the
+paths from the slices and the input ports into the top's registers, which the 30 ps lag of the slice clocks
+only partly covers; those on SRAM inputs keep the macros' hold, which the 30 ps early macro clock only partly
+gives.
+
+Power, utilization and timing, sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - TT workload power, slice (leakage)
+     - 64.90 mW (1.507 mW)
+     - 64.33 mW (1.475 mW), f0cf199
+   * - TT workload power, top with six slices (top's own leakage)
+     - 427.4 mW (0.096 mW)
+     - 423.1 mW, f0cf199
+   * - whole block (six slices counted in the top)
+     - 427.4 mW
+     - 423.1 mW
+   * - utilization, slice (cells and macros)
+     - 67.2%
+     - 65.4%
+   * - utilization, spine (the top's rows)
+     - 25.7%
+     - 24.4%
+   * - setup at SS, slice and top
+     - +23.7 ps, +37.8 ps
+     - +26.7 ps, +10.2 ps
+   * - hold at FF, slice and top
+     - +9.2 ps, +9.2 ps
+     - +12.4 ps, +10.6 ps
+   * - worst slew at SS, slice and top
+     - 0.299 ns, 0.267 ns
+     - 0.250 ns, 0.251 ns
+   * - static IR drop, slice
+     - 0.47%, 0.42%
+     - 0.46%, 0.46%, f0cf199
+   * - setup after the kit-update ECO, slice and top
+     - +19.1 ps, +30.0 ps
+     - +16.9 ps, +3.9 ps
+
+Power recovery moved about 28,000 cells of each level to a higher Vt, but leakage at TT fell only 2% in the
+slice (1.507 to 1.475 mW): most of it is the SRAM macros'. Total power fell by about 1% at both levels. The top's IR drop was not run on release 1.2. The top's setup slack
+at sign-off fell from +37.8 to +10.2 ps, on the port path from ``desc_in_valid``; it is under the 15 ps that
+the kit-update ECO was to keep and is listed in ``signoff/pending``.
+
+
 Scan chains in clock-leaf order
 -------------------------------
 

@@ -305,3 +305,21 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 7,293
+   * - release_1_2 (f0cf199)
+     - slice
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone, stopped after the slice: every check but rebuilt (pin file)
+     - +25.9 (sign-off)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 7,160
+   * - release_1_2 (7b886c3)
+     - slice, top, both ECOs
+     - pins restored; sign-off slack, electrical and rebuilt checks only
+     - +26.7 slice, +10.2 top, +16.9 slice ECO, +3.9 top ECO (sign-off)
+     - 0
+     - +12.4, +10.6, +12.6, +10.8
+     - 0
+     - 0
+     - -

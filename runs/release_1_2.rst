@@ -1,0 +1,133 @@
+Release 1.2
+===========
+
+Release 1.2 is the area and power recovery of run record *Area and power recovery*, with the kit-update ECO
+taken again on the new database. It is not signed off: its one whole release run failed the slice's pin file
+and was stopped, and the layout of the commits that mend the pins has had no whole run.
+
+Sign-off record
+---------------
+
+The record check compares each run's figures with ``runs/signoff.csv``, and a release run refuses
+``--record``. The layouts' figures had moved, so the file was renewed first by ``signoff run ... --record``
+with only the checks whose figures it keeps (size, placement, routing, power, slack, constrained,
+exceptions), on a clone of commit 3c6c47f whose final DEFs are byte for byte those of commit f0cf199. The top
+counts its slices' power from the slices' own runs only where these traced the slice's GDS, so the slices'
+power was recorded in runs that also ran the lvs check. The renewed file is in commit f0cf199.
+
+The release run of f0cf199
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` was started on a clean clone of commit f0cf199 with ``PNR_THREADS=8``
+and 15 sign-off cores::
+
+   signoff_all: 8 threads for place and route, 15 cores a sign-off run, sign-off flags '--release', began 2026-12-25 23:36 UTC on commit f0cf199
+   layout                 PASS    721 s
+   signoff shaper_slice   SIGNOFF FAIL shaper_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults  (808 s)
+
+Every check of the slice passed but ``rebuilt``, record included (the slice's figures below). The committed
+``handoff/shaper_slice.pins`` differed from the one built: the north strip's partial blockage was made before
+the pins, and the pin placer then assigned 264 of the slice's pins anew. Through the slice's views the top's
+pin placer moved 1,434 of the top's pins as well, which the issue's terms forbid. The run was stopped during
+the top's sign-off.
+
+Two commits mend this. 5eb44cb makes the blockage after the pins, which gives the slice its committed pins
+again. The top's pins still moved (its netlist changed, 29,013 cells against 29,310), so 7b886c3 gives every
+top signal pin its shape from ``handoff/shaper_top.pins`` after the pin placer. Both pin files of the layout
+built from 7b886c3 equal the committed ones.
+
+Figures
+-------
+
+The whole slice run of f0cf199:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (f0cf199)
+   * - setup at SS, hold at FF
+     - +23.7 ps, +9.2 ps
+     - +25.9 ps, +11.3 ps
+   * - worst slew at SS
+     - 0.299 ns
+     - 0.254 ns
+   * - static IR drop (VDD, VSS)
+     - 0.47%, 0.42%
+     - 0.46%, 0.46%
+   * - TT workload power, leakage
+     - 64.90 mW, 1.507 mW
+     - 64.33 mW, 1.475 mW
+   * - clock skew, port skew at SS
+     - 66 ps, 17 ps
+     - 43 ps, 19 ps
+   * - kit DRC, LVS, router DRC
+     - clean, pass, 0
+     - clean, pass, 0
+
+The record runs on the same layouts (sign-off, partial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (SS)
+     - Hold (FF)
+     - TT workload power
+   * - shaper_slice_eco
+     - +15.3 ps
+     - +11.4 ps
+     - 64.51 mW
+   * - shaper_top
+     - +23.7 ps
+     - +10.3 ps
+     - 423.1 mW with the six slices
+   * - shaper_top_eco
+     - +3.5 ps
+     - +10.3 ps
+     - 425.5 mW
+
+The layout of 7b886c3
+---------------------
+
+The layout built from 7b886c3 in the working tree (``make synth pnr-slice layout-top pin-files-signed``, then
+the ECOs with ``make eco-slice eco-top eco-targets pin-files``) was checked by sign-off's slack, electrical and
+rebuilt checks at all four configurations (``signoff run ... --only slack,electrical,rebuilt``), by
+``make eco-targets``, ``make check-scan``, ``make check-figures``, ``make check-flow-reports`` and ``make
+check-floorplan``. All of these passed::
+
+   shaper_slice      setup +26.7 ps  hold +12.4 ps  slew 0.250 ns  pin file equal
+   shaper_top        setup +10.2 ps  hold +10.6 ps  slew 0.251 ns  pin file equal
+   shaper_slice_eco  setup +16.9 ps  hold +12.6 ps  slew 0.273 ns  pin file equal
+   shaper_top_eco    setup  +3.9 ps  hold +10.8 ps  slew 0.273 ns  pin file equal
+   ECO targets: PASS at both levels; no net routed again, none moved; banned cells 0
+   scan shift: PASS at both levels; layout figures: PASS (4 of 5 targets met); flow reports: pass
+
+The top's setup slack at sign-off, +10.2 ps on ``desc_in_valid`` into ``u_input.capture_data_q``, is under
+the 15 ps that was asked for the frozen design, so that the ECO keeps its own 10 ps; the ECO top keeps
++3.9 ps. The flow read that path at +19.4 ps. Whole runs, flat timing, IR drop, DRC and LVS were not run on
+this layout, and ``runs/signoff.csv`` holds the f0cf199 figures, against which this layout's top setup slack
+lies 13.5 ps lower (within the record check's 17.4 ps).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3df78dd (the flow of f0cf199; later commits up to f0cf199 change
+documents, the pending list, the sign-off record and pictures) with an empty ``HOME`` passed 21 of 21 steps in
+about 36 minutes (21:41 to 22:17 UTC), the longest being the top's mutants at 1,225 s. An earlier rehearsal
+of the same flow was spoiled: a killed run's process wrote into the new clone's mutant folder, and sign-off
+refused the folder. The two pin commits were not rehearsed.
+
+Hand-off views
+--------------
+
+``make handoff`` on the clone of 3c6c47f (the f0cf199 layouts) wrote every view of both levels and both
+halves (signed-off and ECO): GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner, SDC for func
+and shift, and the pin file, 17 entries in each of the four folders, in about 12 minutes.
+
+Wall time
+---------
+
+The release run's layout took 721 s and the slice's whole run 808 s with 15 cores. The rest was not run to
+the end.
