@@ -7,6 +7,7 @@ source flow/top/report_stage.tcl
 source flow/common/clock_steps.tcl
 source flow/common/scan_reorder.tcl
 source flow/top/slice_clocks.tcl
+source flow/top/port_branches.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -37,6 +38,7 @@ report_clock_latency -include_internal_latency -digits 1 >> $reports/cts_skew.rp
 
 repair_design_all -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+pad_port_branches {desc_in_data[*]} FF [expr {$hold_margin + $port_hold_margin}] $port_branch_cell 3
 repair_hold $hold_margin
 detailed_placement
 check_placement

@@ -11,6 +11,7 @@ source flow/top/report_stage.tcl
 source flow/common/eco_steps.tcl
 source flow/common/clock_steps.tcl
 source flow/top/slice_clocks.tcl
+source flow/top/port_branches.tcl
 read_stage 1
 
 # Hold margin at the data inputs, for the flow's repair only
@@ -35,6 +36,7 @@ eco_round [file rootname $out].spef [list \
   "balance_slice_clocks 0" \
   "repair_setup_sizing $setup_margin" \
   "port_hold_margin $port_hold_margin" \
+  "pad_port_branches {desc_in_data[*]} FF $eco_hold_margin $port_branch_cell 3" \
   "repair_hold $eco_hold_margin" \
   "release_bus_repeaters" \
   "with_scan_enable_free {buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit}"] $filler_masters \

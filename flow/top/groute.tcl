@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/top/report_stage.tcl
+source flow/top/port_branches.tcl
 read_stage 1
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -16,6 +17,7 @@ report_stage groute_before_repair
 # repair only sizes the cells of failing paths (its finish alone had added 10,700 buffers).
 global_route -start_incremental
 repair_setup_sizing $setup_margin
+pad_port_branches {desc_in_data[*]} FF [expr {$hold_margin + $port_hold_margin}] $port_branch_cell 3
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

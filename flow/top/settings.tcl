@@ -107,6 +107,8 @@ set eco_hold_margin 7
 # Input ports get more: flat timing read a port register's hold 10 ps below the top's own run at SS, as the
 # slices' registers may sit up to half a clock buffer step off the top's mean
 set port_hold_margin 12
+# Delay cell for the north data inputs' own hold delay
+set port_branch_cell HB4xp67_ASAP7_75t_L
 # Nets that extraction still reads over 270 ps at SS get a buffer halfway to their loads beyond 20 um. The
 # kit update's wire capacitance raised the bus repeaters' input slews by up to 10%, and at 280 ps its ECO
 # had to size repeaters on the spine, whose new wires moved a neighbour by 11.8 um.
