@@ -22,7 +22,7 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 # Placed cells by kind, from the names that each flow step gives its cells; the rest is synthesized logic
 CELL_KINDS = [
-    ("hold buffers", re.compile(r"^hold\d")),
+    ("hold buffers", re.compile(r"^(port_)?hold\d")),
     ("setup repair (rebuffer, split, clone)", re.compile(r"^(rebuffer|split|clone)\d")),
     ("design repair (slew, load, length)", re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d")),
     ("restructured logic (remap)", re.compile(r"^remap\d")),
@@ -32,7 +32,7 @@ CELL_KINDS = [
     ("bus repeaters", re.compile(r"^bus_repeater")),
     ("slew buffers on routed wires", re.compile(r"^slew_buffer")),
 ]
-HOLD_BUFFER = re.compile(r"hold\d+")
+HOLD_BUFFER = re.compile(r"(port_)?hold\d+")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC")
 ENDPOINTS = ["scan input (SI)", "data input (D)", "SRAM inputs", "slice inputs", "through logic", "port", "mixed"]
