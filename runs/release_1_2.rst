@@ -110,6 +110,53 @@ the 15 ps that was asked for the frozen design, so that the ECO keeps its own 10
 this layout, and ``runs/signoff.csv`` holds the f0cf199 figures, against which this layout's top setup slack
 lies 13.5 ps lower (within the record check's 17.4 ps).
 
+The top's setup margin
+----------------------
+
+On the 7b886c3 top, sign-off's twelve worst setup paths ran from ``desc_in_valid`` into
+``u_input.capture_data_q``. Each data bit meets the valid and enable paths in one AO32 ahead of its register,
+and hold repair had put its buffers between that gate and the D pin (three or four a register, about 110 ps
+at SS), where they protect the data bit's hold but also delay the valid path::
+
+   desc_in_valid (in)          1.0096
+   rebuffer4437/Y  (fanout 36) 1.1580
+   _47576_/Y       AO32x1      1.2132
+   hold9409, hold12049, hold9410, hold9411
+   capture_data_q[39]/D        1.3263   slack 0.0102 ns
+
+The data bits need that delay: their minimum input delay counts from the tree's mean arrival, and with 5%
+OCV on both clock paths a port path needs about 40 ps at FF. The data ports' own branches have hundreds of ps
+of setup. Commit 58f3c92 therefore pads them first. Ahead of each hold repair at the tree, on global routes
+and on extracted wires, every ``desc_in_data`` bit whose worst hold path at FF is under the stage's margin
+(10 + 12 ps, then 7 ps) gets an HB4xp67 delay cell before the first changeable pin on that path, up to three
+in a row. Hold repair then has less to pad at those registers. An earlier try, passing the setup margin to hold
+repair, changed nothing: the repair gave the same 83 and 1,474 buffers at the two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top (sign-off, slack check)
+     - 7b886c3
+     - 58f3c92
+   * - setup at SS
+     - +10.2 ps (desc_in_valid)
+     - +19.0 ps (desc_in_valid)
+   * - hold at FF
+     - +10.6 ps
+     - +10.7 ps
+   * - flow's setup at SS, final
+     - +19.4 ps
+     - +20.3 ps
+   * - hold buffers, of them on scan inputs
+     - 2,489, 190
+     - 2,566, 187 (88 of them the data bits' delay cells)
+   * - placed cells in all
+     - 323,884
+     - 323,970
+
+Some registers still have hold buffers at the D pin, and their valid paths are now the worst at +19.0 ps
+(``capture_data_q[111]``). The slices, their ECO and their pins did not change.
+
 CI
 --
 

@@ -323,3 +323,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - -
+   * - release_1_2 (58f3c92)
+     - top, top ECO
+     - data inputs padded on their own branches; sign-off record runs (size, placement, routing, power, slack, constrained, exceptions)
+     - +19.0 top, +6.6 top ECO (sign-off)
+     - 0
+     - +10.7, +11.0
+     - 0
+     - 0
+     - 6,093
