@@ -2,8 +2,8 @@ Release 1.2
 ===========
 
 Release 1.2 is the area and power recovery of run record *Area and power recovery*, with the kit-update ECO
-taken again on the new database. It is not signed off: its one whole release run failed the slice's pin file
-and was stopped, and the layout of the commits that mend the pins has had no whole run.
+taken again on the new database. The release run of commit 5517b80 signed off the frozen design and the ECO
+at both levels. An earlier release run, of f0cf199, failed the slice's pin file and was stopped.
 
 Sign-off record
 ---------------
@@ -13,7 +13,8 @@ The record check compares each run's figures with ``runs/signoff.csv``, and a re
 with only the checks whose figures it keeps (size, placement, routing, power, slack, constrained,
 exceptions), on a clone of commit 3c6c47f whose final DEFs are byte for byte those of commit f0cf199. The top
 counts its slices' power from the slices' own runs only where these traced the slice's GDS, so the slices'
-power was recorded in runs that also ran the lvs check. The renewed file is in commit f0cf199.
+power was recorded in runs that also ran the lvs check. The renewed file is in commit f0cf199. It was
+renewed the same way on the layouts of 58f3c92 (commit 5517b80), each run taking 9 to 12 minutes.
 
 The release run of f0cf199
 --------------------------
@@ -157,6 +158,98 @@ repair, changed nothing: the repair gave the same 83 and 1,474 buffers at the tw
 Some registers still have hold buffers at the D pin, and their valid paths are now the worst at +19.0 ps
 (``capture_data_q[111]``). The slices, their ECO and their pins did not change.
 
+The release run of 5517b80
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 5517b80 (the flow of 58f3c92, with the
+renewed sign-off record) with ``PNR_THREADS=8``::
+
+   signoff_all: 8 threads for place and route, 15 cores a sign-off run, sign-off flags '--release', began 2026-12-26 02:45 UTC on commit 5517b80
+   layout                 PASS    703 s
+   signoff shaper_slice   SIGNOFF PASS shaper_slice: 30 passed; not applicable: frozen, antenna, levels, faults  (851 s)
+   signoff shaper_top     SIGNOFF PASS shaper_top: 31 passed; not applicable: frozen, antenna, faults  (1836 s)
+   eco                    PASS    228 s
+   signoff shaper_slice_eco SIGNOFF PASS shaper_slice_eco: 31 passed; not applicable: antenna, levels, faults  (967 s)
+   signoff shaper_top_eco SIGNOFF PASS shaper_top_eco: 32 passed; not applicable: antenna, faults  (1943 s)
+   checks                 PASS    455 s
+   flat-timing-eco        PASS    431 s
+   wall time 124 min with 8 place-and-route threads and 15 sign-off cores on 15 cores; 0 steps failed
+
+The clone's final DEFs of both levels are byte for byte those from which the record was renewed, so the
+record check compared equal figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - shaper_slice
+     - shaper_top
+     - shaper_slice_eco
+     - shaper_top_eco
+   * - setup at SS
+     - +26.7 ps
+     - +19.0 ps
+     - +16.9 ps
+     - +6.6 ps
+   * - hold at FF
+     - +12.4 ps
+     - +10.7 ps
+     - +12.6 ps
+     - +11.0 ps
+   * - worst slew at SS
+     - 0.250 ns
+     - 0.247 ns
+     - 0.273 ns
+     - 0.268 ns
+   * - static IR drop (VDD, VSS)
+     - 0.55%, 0.54%
+     - 1.15%, 1.08%
+     - 0.58%, 0.56%
+     - 1.22%, 1.16%
+   * - TT workload power
+     - 64.41 mW
+     - 423.67 mW
+     - 64.60 mW
+     - 426.06 mW
+   * - leakage
+     - 1.468 mW
+     - 0.050 mW (top cells)
+     - 1.468 mW
+     - 0.050 mW (top cells)
+   * - clock skew, port skew at SS
+     - 37 ps, 20 ps
+     - 33 ps, 12 ps
+     - 39 ps, 22 ps
+     - 36 ps, 13 ps
+   * - kit DRC, LVS, router DRC
+     - clean, pass, 0
+     - clean, pass, 0
+     - clean, pass, 0
+     - clean, pass, 0
+
+Flat timing of both levels (our own check, on sign-off's netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - sched_clk setup (SS)
+     - bus_clk setup (SS)
+     - hold (FF)
+   * - frozen design
+     - +22.6 ps
+     - +74.0 ps
+     - +10.7 ps (bus_clk)
+   * - after the kit-update ECO
+     - +14.4 ps
+     - +41.6 ps
+     - +11.0 ps (bus_clk)
+
+The slice's IR drop rose from 0.46% (f0cf199) to 0.55%, at the same clock buffer; the limit is 0.75%. The
+kit-update ECO took 12.5 ps of the top's setup at sign-off, on the same valid paths into
+``u_input.capture_data_q``, which is more than the 10 ps planned for it. Flat timing reads the ECO top 7.8 ps
+better than the top's own run on the slices' views.
+
 CI
 --
 
@@ -176,5 +269,6 @@ and shift, and the pin file, 17 entries in each of the four folders, in about 12
 Wall time
 ---------
 
-The release run's layout took 721 s and the slice's whole run 808 s with 15 cores. The rest was not run to
-the end.
+The release run of 5517b80 took 124 minutes with 8 layout threads and 15 sign-off cores: layout 12 minutes,
+the four whole sign-off runs 14, 31, 16 and 32 minutes, the ECOs 4 and our checks 15. The run of f0cf199
+took 721 s for its layout and 808 s for the slice's whole run before it was stopped.

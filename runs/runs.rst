@@ -332,3 +332,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 6,093
+   * - release_1_2 (5517b80)
+     - slice, top, both ECOs
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS at all four, our checks pass, 124 min
+     - +26.7 slice, +19.0 top, +16.9 slice ECO, +6.6 top ECO (sign-off); flat +22.6, ECO flat +14.4
+     - 0
+     - +12.4, +10.7, +12.6, +11.0
+     - 0
+     - 0
+     - 7,161 slice, 6,093 top
