@@ -234,6 +234,11 @@ The flow's timer gives the driver of a net under case analysis no output slew, s
 ``scan_en`` free. Sign-off's setup slack is kept at 15 ps or more at SS at each level, which leaves the
 kit-update ECO its own 10 ps.
 
+At the top, each ``desc_in_data`` bit meets ``desc_in_valid`` in one gate ahead of its capture register.
+The data bits take their hold delay (an HB4xp67 each, up to three) on their own branch before each hold
+repair, since padding at the D pin would slow the valid path, the top's worst setup path (run record
+*Release 1.2*, section The top's setup margin).
+
 RTL freeze
 ----------
 
