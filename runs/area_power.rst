@@ -15,7 +15,7 @@ Results
 -------
 
 Placed cells by kind, from ``make check-figures`` on the final DEFs of release 1.1 and of release 1.2
-(commit 7b886c3, whose pins are the committed ones):
+(commit 58f3c92, whose top pads the data inputs' own branches for hold; its slice is that of 7b886c3):
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ Placed cells by kind, from ``make check-figures`` on the final DEFs of release 1
      - 5,455
      - 1,717
      - 6,025
-     - 2,489
+     - 2,566
    * - setup repair (rebuffer, split, clone)
      - 3,837
      - 3,161
@@ -59,7 +59,7 @@ Placed cells by kind, from ``make check-figures`` on the final DEFs of release 1
      - -
      - -
      - 2,827
-     - 2,839
+     - 2,848
    * - synthesized logic and registers
      - 38,153
      - 38,231
@@ -69,9 +69,9 @@ Placed cells by kind, from ``make check-figures`` on the final DEFs of release 1
      - 51,775
      - 47,387
      - 43,603
-     - 39,562
+     - 39,648
 
-In all, six slices and the top, 354,253 became 323,884, against a target of 310,000 that stays open
+In all, six slices and the top, 354,253 became 323,970, against a target of 310,000 that stays open
 (``signoff/pending``). The restructured logic replaces synthesized cells about one for one.
 
 Hold buffers by the endpoint that each protects (``make check-figures``):
@@ -88,12 +88,12 @@ Hold buffers by the endpoint that each protects (``make check-figures``):
      - 4,088
      - 588
      - 1,022
-     - 190
+     - 187
    * - data input (D)
      - 740
      - 664
      - 3,492
-     - 1,883
+     - 1,860
    * - SRAM inputs
      - 333
      - 182
@@ -103,17 +103,17 @@ Hold buffers by the endpoint that each protects (``make check-figures``):
      - 251
      - 223
      - 1,495
-     - 415
+     - 519
    * - port, mixed
      - 43
      - 60
      - 16
-     - 1
+     - 0
    * - total (target)
      - 5,455
      - 1,717 (2,000)
      - 6,025
-     - 2,489 (3,000)
+     - 2,566 (3,000)
 
 The scan-input target is 800 a slice and 300 at the top, and both are met. What stays: hold buffers on scan
 inputs sit on hops within a leaf; those on data inputs guard the slices' port registers and, at the top, the
@@ -131,39 +131,41 @@ Power, utilization and timing, sign-off figures:
      - Release 1.2
    * - TT workload power, slice (leakage)
      - 64.90 mW (1.507 mW)
-     - 64.33 mW (1.475 mW), f0cf199
+     - 64.41 mW (1.468 mW)
    * - TT workload power, top with six slices (top's own leakage)
      - 427.4 mW (0.096 mW)
-     - 423.1 mW, f0cf199
+     - 423.7 mW (0.050 mW)
    * - whole block (six slices counted in the top)
      - 427.4 mW
-     - 423.1 mW
+     - 423.7 mW
    * - utilization, slice (cells and macros)
      - 67.2%
      - 65.4%
    * - utilization, spine (the top's rows)
      - 25.7%
-     - 24.4%
+     - 24.5%
    * - setup at SS, slice and top
      - +23.7 ps, +37.8 ps
-     - +26.7 ps, +10.2 ps
+     - +26.7 ps, +19.0 ps
    * - hold at FF, slice and top
      - +9.2 ps, +9.2 ps
-     - +12.4 ps, +10.6 ps
+     - +12.4 ps, +10.7 ps
    * - worst slew at SS, slice and top
      - 0.299 ns, 0.267 ns
-     - 0.250 ns, 0.251 ns
+     - 0.250 ns, 0.247 ns
    * - static IR drop, slice
      - 0.47%, 0.42%
-     - 0.46%, 0.46%, f0cf199
+     - 0.55%, 0.54%
    * - setup after the kit-update ECO, slice and top
      - +19.1 ps, +30.0 ps
-     - +16.9 ps, +3.9 ps
+     - +16.9 ps, +6.6 ps
 
 Power recovery moved about 28,000 cells of each level to a higher Vt, but leakage at TT fell only 2% in the
-slice (1.507 to 1.475 mW): most of it is the SRAM macros'. Total power fell by about 1% at both levels. The top's IR drop was not run on release 1.2. The top's setup slack
-at sign-off fell from +37.8 to +10.2 ps, on the port path from ``desc_in_valid``; it is under the 15 ps that
-the kit-update ECO was to keep and is listed in ``signoff/pending``.
+slice (1.507 to 1.468 mW): most of it is the SRAM macros'. Total power fell by about 1% at both levels. The
+top's IR drop was 1.15% and 1.08% (release 1.1: 1.14% and 1.24%). The top's setup slack at sign-off fell from
++37.8 to +10.2 ps on 7b886c3, on the port path from ``desc_in_valid``, where hold buffers at the capture
+registers' D pins also delayed the valid path; with the data inputs padded on their own branches (58f3c92) it
+is +19.0 ps (run record *Release 1.2*).
 
 
 Scan chains in clock-leaf order

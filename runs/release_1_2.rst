@@ -262,9 +262,11 @@ refused the folder. The two pin commits were not rehearsed.
 Hand-off views
 --------------
 
-``make handoff`` on the clone of 3c6c47f (the f0cf199 layouts) wrote every view of both levels and both
+``make handoff`` on the clone of 5517b80, after its release run, wrote every view of both levels and both
 halves (signed-off and ECO): GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner, SDC for func
-and shift, and the pin file, 17 entries in each of the four folders, in about 12 minutes.
+and shift, and the pin file, 17 entries in each of the four folders, in about a minute on the run's databases.
+Both signed-off pin files equal ``handoff/shaper_slice.pins`` and ``handoff/shaper_top.pins``. The clone of
+3c6c47f (the f0cf199 layouts) had written the same set in about 12 minutes.
 
 Wall time
 ---------
