@@ -253,11 +253,9 @@ better than the top's own run on the slices' views.
 CI
 --
 
-``.ci/run`` on a clean clone of commit 3df78dd (the flow of f0cf199; later commits up to f0cf199 change
-documents, the pending list, the sign-off record and pictures) with an empty ``HOME`` passed 21 of 21 steps in
-about 36 minutes (21:41 to 22:17 UTC), the longest being the top's mutants at 1,225 s. An earlier rehearsal
-of the same flow was spoiled: a killed run's process wrote into the new clone's mutant folder, and sign-off
-refused the folder. The two pin commits were not rehearsed.
+``.ci/run`` on a clean clone of commit 6d3b152 (the flow and record of the release run; later commits change
+run records only) with an empty ``HOME`` passed 21 of 21 steps in about 37 minutes (04:55 to 05:32 UTC), the
+longest being the top's mutants at 1,269 s. The earlier rehearsal of 3df78dd had passed 21 of 21 as well.
 
 Hand-off views
 --------------
