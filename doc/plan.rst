@@ -252,3 +252,72 @@ Kit update
 
 The kit update bans the smallest SLVT drive of each function and AND-OR-invert and OR-AND-invert cells of five or more inputs, and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 We keep the banned cells out of synthesis and repair from the start, keep about 37% whitespace in the slices, and close setup with margin at the slow corner, so the ECO is a re-extraction and a small repair on the routed database.
+
+Spare cells
+-----------
+
+A functional fix found after the masks are made should need new metal only, so both levels carry spare cells in their base layers.
+They come in clusters of 17 cells, each with the mix below, and stand where the logic sits, so that a fix never reaches far for a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - What a fix uses it for
+   * - Inverter
+     - INVx1
+     - 2
+     - the polarity of a new term or enable
+   * - Buffer
+     - BUFx2
+     - 1
+     - a longer new wire, or hold delay on a new path
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - 2 each
+     - a new enable or qualifier, an added term in a condition
+   * - AND-OR-invert, OR-AND-invert
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - a changed priority (AOI21, OAI21) or a new select between two values (AOI22, OAI22)
+   * - XOR, XNOR
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - one bit each of a compare against a field or a constant
+   * - Register
+     - SDFHx1
+     - 2
+     - a new state bit or pipeline stage, of the scan type that every register of the design uses
+   * - Ties
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - TIELO holds every spare input low; TIEHI is free as a constant one
+
+Every cell is LVT at x1 drive.
+The kit update bans only the smallest SLVT drive of each function and five-input AND-OR-invert cells, so none of these, and LVT is the Vt that repair uses, so a fix on a path with 20 ps of slack still has a chance of meeting timing.
+One cluster builds a two-bit compare of a field against a register or a constant, qualified by an enable and registered (an XOR and an XNOR, a NOR, a NAND and an inverter, and a register), with a two-way select and a changed priority left over.
+A change of about 20 gates and 4 registers takes two clusters when its gates match the mix, and three when it needs more of one kind, such as a four-bit compare.
+
+Each cluster stands on a site that the level's settings give.
+In the slice there are 33 sites: two staggered rows of seven and eight over the logic band, three or four down each of the four channels between the macro columns, and five in the north strip, one over each group of macros that no channel cluster reaches.
+The strip overflowed at full density, so it takes only those five.
+The top has 35 sites in two staggered rows 30 um apart along the spine, over the 510 um that its logic takes.
+On the placement of release 1.2, every logic cell had a cluster centre within 24.4 um in the slice and 24.3 um at the top, which leaves about 5 um for the new placement and the spread of a cluster's own cells against the 30 um that a fix may reach.
+That gives 561 spare cells in a slice and 595 at the top, 1.2% and 1.5% of the placed cells.
+
+Spare inputs are tied low through the cluster's TIELO and spare outputs stay open.
+The clusters go in after global placement and before detailed placement: each spare takes the nearest free sites to its cluster's site and is fixed, and detailed placement moves the other cells out of its way.
+Global placement, and with it the clock tree, then comes out as without spares.
+Created before the first global placement, as fixed obstacles with their chain links, the spares changed the placement enough that the slice's tree grew a level (mean insertion at SS 322 ps against 282 ps), the slice needed about 360 more hold buffers (2,080, over the 2,000 allowed), and its incremental route after the last repair ended with 52 markers.
+
+Each spare register joins the chain of the nearest register on the free-running ``sched_clk``, just ahead of it, and takes that register's scan enable.
+The chains grow by at most a dozen flops (about 1,410 a chain in the slice and 1,925 at the top, against 2,000).
+The registers come off the clock while the tree is built, which would otherwise stretch branches out to the clusters in the channels and the north strip, and then hang on the nearest leaf net of the free-running tree, reached from the port through buffers alone, never a gated leaf or a ``bus_clk`` leaf.
+A fix then needs no new clock wire and adds no crossing.
+
+Gates, ties and tie nets are dont_touch from the start, so no repair, sizing, Vt recovery or scan reorder changes them.
+The registers become dont_touch once they hang on the tree, because their clock pins have to be connected first.
+The kit-update ECO bans none of the spare cells and moves only cells that it changed, so it leaves them too.
+``make check-figures`` counts the spares at the end of each level's flow and after the kit-update ECO, and fails on one that is missing, moved, resized or connected beyond its ties, clock and scan pins.

@@ -6,6 +6,7 @@ source flow/common/stage.tcl
 source flow/common/report_placed.tcl
 source flow/common/clock_steps.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/spare_cells.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -14,16 +15,19 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 # them on a tree of their own far ahead of the registers. They are hung on the
 # register tree afterwards, a little early, to give hold margin at their inputs.
 set sram_clocks [detach_clock_pins $macro_masters clk]
+set spare_clocks [detach_spare_clocks]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew -no_inverters
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_on_tree $sram_clocks $macro_clock_lead SS $macro_clock_reach $macro_clock_buffer
+hang_spares_on_leaves $spare_clocks SS
 
 # Chains leaf by leaf, before hold repair
 foreach group $scan_groups {
   lassign $group clock count first
   for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
 }
+spare_registers_dont_touch
 
 # Constraints again, with port budgets on the built tree
 set ::clock_tree_built 1

@@ -4,6 +4,7 @@ source flow/slice/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report_placed.tcl
+source flow/common/spare_cells.tcl
 read_stage
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -11,6 +12,7 @@ if {[llength $padded_masters]} {
   set_placement_padding -masters [get_lib_cells $padded_masters] -left 1 -right 1
 }
 global_placement -timing_driven -density $place_density
+create_spare_clusters $spare_sites $spare_mix {*}$spare_ties $spare_clock $macro_halo
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design_all

@@ -102,6 +102,37 @@ set clock_sink_reach 8
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
+# Spare cells (plan, Spare cells): one cluster of the mix below at each site (um), placed before any
+# other cell and fixed. The sites lie where the logic sits: two staggered rows over the logic band,
+# a column down each channel between the macro columns (the west channel is wider below the calendar
+# SRAM), and five in the north strip, one over each macro group that no channel cluster reaches.
+# Every placed logic cell then has a cluster centre within 24.4 um on the placement of release 1.2.
+set spare_prefix spare_
+set spare_mix {
+  INVx1_ASAP7_75t_L   2 inv
+  BUFx2_ASAP7_75t_L   1 buf
+  NAND2x1_ASAP7_75t_L 2 nand2
+  NOR2x1_ASAP7_75t_L  2 nor2
+  AOI21x1_ASAP7_75t_L 1 aoi21
+  OAI21x1_ASAP7_75t_L 1 oai21
+  AOI22x1_ASAP7_75t_L 1 aoi22
+  OAI22x1_ASAP7_75t_L 1 oai22
+  XOR2x1_ASAP7_75t_L  1 xor2
+  XNOR2x1_ASAP7_75t_L 1 xnor2
+  SDFHx1_ASAP7_75t_L  2 reg
+}
+set spare_ties {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
+set spare_clock sched_clk
+set spare_sites {
+  {15.59 8.0} {45.78 8.0} {75.96 8.0} {106.15 8.0} {136.34 8.0} {166.52 8.0} {196.71 8.0}
+  {2.0 26.0} {30.38 26.0} {60.62 26.0} {90.88 26.0} {121.12 26.0} {151.38 26.0} {181.62 26.0} {210.0 26.0}
+  {32.0 48.0} {32.0 70.0} {27.8 93.0} {27.8 114.0}
+  {74.5 50.0} {74.5 82.0} {74.5 112.0}
+  {129.5 50.0} {129.5 82.0} {129.5 112.0}
+  {184.6 50.0} {184.6 82.0} {184.6 112.0}
+  {8.0 123.0} {55.0 123.0} {102.0 123.0} {158.0 123.0} {203.0 123.0}
+}
+
 # A trial's changed settings, from a file under build/
 if {[info exists ::env(PNR_TRIAL)] && $::env(PNR_TRIAL) ne ""} {
   source $::env(PNR_TRIAL)

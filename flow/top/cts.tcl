@@ -6,6 +6,7 @@ source flow/common/stage.tcl
 source flow/top/report_stage.tcl
 source flow/common/clock_steps.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/spare_cells.tcl
 source flow/top/slice_clocks.tcl
 source flow/top/port_branches.tcl
 read_stage
@@ -14,18 +15,21 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 estimate_parasitics -placement
 
 # Both trees; the slices' clock pins are balanced by the insertion delay that their Liberty views give
+set spare_clocks [detach_spare_clocks]
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
 clock_tree_synthesis -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 balance_slice_clocks 1
+hang_spares_on_leaves $spare_clocks SS
 
 # Chains leaf by leaf, before hold repair
 foreach group $scan_groups {
   lassign $group clock count first
   for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
 }
+spare_registers_dont_touch
 
 # Port budgets now count from the trees' mean arrival, so the constraints are read again
 set ::clock_tree_built 1

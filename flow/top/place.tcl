@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/common/kit.tcl
 source flow/common/stage.tcl
+source flow/common/spare_cells.tcl
 source flow/common/report_placed.tcl
 read_stage
 
@@ -78,6 +79,7 @@ set port_buffer [insert_buffer -net scan_en -buffer_cell $scan_en_root_buffer -b
   -net_name scan_en_buffered]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
 global_placement -timing_driven -density $place_density
+create_spare_clusters $spare_sites $spare_mix {*}$spare_ties $spare_clock $slice_halo
 estimate_parasitics -placement
 
 # Every other switching port gets a buffer of its own, which timing repair may not take away

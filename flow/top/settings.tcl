@@ -130,6 +130,33 @@ set clock_sink_reach 8
 set detail_layers {M2 M7}
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
+# Spare cells (plan, Spare cells): one cluster of the mix below at each site (um), placed before any
+# other cell and fixed. The sites stand in two staggered rows along the spine, 30 um apart, over the
+# stretch that the spine's logic takes (x 80 to 590 um). Every placed logic cell then has a cluster
+# centre within 24.3 um on the placement of release 1.2.
+set spare_prefix spare_
+set spare_mix {
+  INVx1_ASAP7_75t_L   2 inv
+  BUFx2_ASAP7_75t_L   1 buf
+  NAND2x1_ASAP7_75t_L 2 nand2
+  NOR2x1_ASAP7_75t_L  2 nor2
+  AOI21x1_ASAP7_75t_L 1 aoi21
+  OAI21x1_ASAP7_75t_L 1 oai21
+  AOI22x1_ASAP7_75t_L 1 aoi22
+  OAI22x1_ASAP7_75t_L 1 oai22
+  XOR2x1_ASAP7_75t_L  1 xor2
+  XNOR2x1_ASAP7_75t_L 1 xnor2
+  SDFHx1_ASAP7_75t_L  2 reg
+}
+set spare_ties {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
+set spare_clock sched_clk
+set spare_sites {
+  {95.0 139.5} {125.0 139.5} {155.0 139.5} {185.0 139.5} {215.0 139.5} {245.0 139.5} {275.0 139.5} {305.0 139.5} {335.0 139.5}
+  {365.0 139.5} {395.0 139.5} {425.0 139.5} {455.0 139.5} {485.0 139.5} {515.0 139.5} {545.0 139.5} {575.0 139.5} {80.0 158.5}
+  {110.0 158.5} {140.0 158.5} {170.0 158.5} {200.0 158.5} {230.0 158.5} {260.0 158.5} {290.0 158.5} {320.0 158.5} {350.0 158.5}
+  {380.0 158.5} {410.0 158.5} {440.0 158.5} {470.0 158.5} {500.0 158.5} {530.0 158.5} {560.0 158.5} {590.0 158.5}
+}
+
 # A trial's changed settings, from a file under build/
 if {[info exists ::env(PNR_TRIAL)] && $::env(PNR_TRIAL) ne ""} {
   source $::env(PNR_TRIAL)
