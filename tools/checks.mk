@@ -8,7 +8,8 @@ CORNERS := SS FF
 MODES := func shift
 
 .PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-scan-cases check-reset check-reset-cases \
-	check-flat-timing check-flat-timing-cases check-figures check-figures-cases check-flow-reports check-flow-reports-cases
+	check-flat-timing check-flat-timing-cases check-figures check-figures-cases check-spare-cells-cases check-flow-reports \
+	check-flow-reports-cases
 
 checks: check-scan check-reset check-flat-timing check-figures check-flow-reports
 check-cases: check-scan-cases check-reset-cases check-flat-timing-cases check-figures-cases check-flow-reports-cases
@@ -165,6 +166,12 @@ define clock_figures
 		$(PLACE_AND_ROUTE) -exit scripts/clock_figures.tcl > $(FIGURE_WORK)/clocks_$(1).log 2>&1
 endef
 
+# Spare cells of one level, a DEF against the level's placement: level, DEF, LEF options
+spare_cells = $(PYTHON) scripts/spare_cells.py --level $(1) --settings $(PNR_FLOW_$(1))/settings.tcl \
+	--placed $(BUILD)/$(1)/place.def --def $(2) $(3)
+SPARE_DEF_shaper_slice ?= $(BUILD)/shaper_slice/final.def
+SPARE_DEF_shaper_top ?= $(BUILD)/shaper_top/final.def
+
 check-figures:
 	@mkdir -p $(FIGURE_WORK)
 	$(call clock_figures,shaper_slice)
@@ -173,10 +180,12 @@ check-figures:
 		$(FIGURE_LEFS) --slice-clocks $(FIGURE_WORK)/clocks_shaper_slice.tsv \
 		--top-clocks $(FIGURE_WORK)/clocks_shaper_top.tsv \
 		--clock-log $(FIGURE_WORK)/clocks_shaper_slice.log --clock-log $(FIGURE_WORK)/clocks_shaper_top.log
+	$(call spare_cells,shaper_slice,$(SPARE_DEF_shaper_slice),$(PICTURE_LEFS))
+	$(call spare_cells,shaper_top,$(SPARE_DEF_shaper_top),$(FIGURE_LEFS))
 
 # A DEF with an unplaced cell must fail, and so must one whose hold buffers end on no net, no load or a scan enable;
 # the same DEF's buffer chain to SI and its port must still be counted
-check-figures-cases:
+check-figures-cases: check-spare-cells-cases
 	@mkdir -p $(FIGURE_WORK)/cases
 	! $(PYTHON) scripts/layout_figures.py --slice-def tests/cases/figures_unplaced.def \
 		--top-def tests/cases/figures_unplaced.def $(FIGURE_LEFS) --slice-clocks $(FIGURE_WORK)/cases/none.tsv \
@@ -193,6 +202,43 @@ check-figures-cases:
 	grep -Eq '^port +1 +1 +7$$' $(FIGURE_WORK)/cases/hold_nowhere.log
 	grep -Eq '^unclassified +3 +3 +21$$' $(FIGURE_WORK)/cases/hold_nowhere.log
 	@echo "layout figures: the unplaced DEF and the unclassified hold buffers fail as expected"
+
+# Spare cells on a small layout of two clusters. It passes as it stands, apart from the share, which a layout this
+# small can't meet; a missing, moved, resized or rewired spare and a cell far from both clusters each fail.
+SPARE_CASES := $(FIGURE_WORK)/spare_cases
+spare_case_run = $(PYTHON) scripts/spare_cells.py --level case --settings tests/cases/spares_settings.tcl \
+	--placed tests/cases/$(1) --def tests/cases/$(2) $(PICTURE_LEFS) $(3) > $(SPARE_CASES)/$(4).log 2>&1
+SPARE_FAULT_share := spares are 66.67% of 15 placed cells, over 2%
+SPARE_FAULT_missing := spare_c01_nand20 (NAND2x1_ASAP7_75t_L) is missing
+SPARE_FAULT_moved := spare_c00_inv0 moved from (10.854, 4.860) N to (11.232, 4.860) N
+SPARE_FAULT_resized := spare_c01_inv0 resized from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L
+SPARE_FAULT_beyond := spare_c00_inv0: Y on net spare_patch: connected beyond its ties, clock and scan pins
+SPARE_FAULT_far := and_a lies 40.6 um from the nearest full cluster in cases/spares_far.def, over 30 um
+SPARE_VERDICT_share := share
+SPARE_VERDICT_missing := count
+SPARE_VERDICT_moved := unchanged
+SPARE_VERDICT_resized := count, unchanged
+SPARE_VERDICT_beyond := connections
+SPARE_VERDICT_far := reach
+
+# One bad case: name, placed DEF, checked DEF, options
+define spare_case
+	! $(call spare_case_run,$(2),$(3),$(4),$(1))
+	grep -qxF 'FAULT $(SPARE_FAULT_$(1))' $(SPARE_CASES)/$(1).log
+	grep -qxF 'spare cells case: FAIL $(SPARE_VERDICT_$(1))' $(SPARE_CASES)/$(1).log
+endef
+
+check-spare-cells-cases:
+	@mkdir -p $(SPARE_CASES)
+	$(call spare_case_run,spares_placed.def,spares_placed.def,--max-share 100,clean) \
+		|| { cat $(SPARE_CASES)/clean.log; exit 1; }
+	$(call spare_case,share,spares_placed.def,spares_placed.def)
+	$(call spare_case,missing,spares_placed.def,spares_missing.def,--max-share 100)
+	$(call spare_case,moved,spares_placed.def,spares_moved.def,--max-share 100)
+	$(call spare_case,resized,spares_placed.def,spares_resized.def,--max-share 100)
+	$(call spare_case,beyond,spares_placed.def,spares_beyond.def,--max-share 100)
+	$(call spare_case,far,spares_far.def,spares_far.def,--max-share 100)
+	@echo "spare cells: the clean layout passes and each bad one fails as expected"
 
 # The flow's final slack on extracted wires and its router markers, at both levels
 FLOW_REPORTS := --level shaper_slice $(BUILD)/shaper_slice/reports/final.rpt $(BUILD)/shaper_slice/reports/final_drc.rpt \

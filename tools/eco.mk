@@ -1,4 +1,5 @@
-# Kit-update ECO on the signed-off layouts, run by laypnr; include after tools/pnr.mk and tools/pnr_top.mk
+# Kit-update ECO on the signed-off layouts, run by laypnr; include after tools/pnr.mk, tools/pnr_top.mk and
+# tools/checks.mk
 #
 # The updated kit is derived from the installed platform into $(KIT_UPDATE). Each level's ECO is one laypnr
 # session on the signed-off database, rerun when the content of its inputs changes.
@@ -67,7 +68,7 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(SLICE_ECO)/final.gds flow/top/merge
 		--lef $(SLICE_ECO_VIEWS)/shaper_slice.lef \
 		$(foreach gds,$(ASAP7_GDS) $(SLICE_ECO_VIEWS)/shaper_slice.gds,--gds $(gds))
 
-# The ECO's own targets at both levels
+# The ECO's own targets at both levels, and the spare cells of both ECO layouts against their placement
 eco-targets: $(SLICE_ECO)/final.odb $(TOP_ECO)/final.odb $(KIT_FILES)
 	$(PYTHON) scripts/eco_targets.py --start $(BUILD)/shaper_slice/final.def --final $(SLICE_ECO)/final.def \
 		--banned $(KIT_UPDATE)/banned_cells.txt --clock sched_clk --json $(SLICE_ECO)/targets.json
@@ -79,6 +80,8 @@ eco-targets: $(SLICE_ECO)/final.odb $(TOP_ECO)/final.odb $(KIT_FILES)
 	$(PYTHON) scripts/route_diff.py --before $(BUILD)/shaper_top/final.def --after $(TOP_ECO)/final.def \
 		--eco-nets $(wildcard $(TOP_ECO)/reports/kit_route_round*.rpt) --max-growth $(ROUTE_MAX_GROWTH) \
 		--json $(TOP_ECO)/route_changes.json
+	$(call spare_cells,shaper_slice,$(SLICE_ECO)/final.def,$(PICTURE_LEFS))
+	$(call spare_cells,shaper_top,$(TOP_ECO)/final.def,$(PICTURE_LEFS) --lef $(SLICE_ECO_VIEWS)/shaper_slice.lef)
 
 # A net that the ECO did not route again may be moved by the router to make way, by this much at most (um)
 ROUTE_MAX_GROWTH ?= 10
