@@ -18,6 +18,7 @@ include tools/pnr_top.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/metal_eco.mk
 include tools/handoff.mk
 
 # Continuous integration: the function checks, the flow at full size, equivalence and the floorplan check
