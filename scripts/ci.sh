@@ -50,8 +50,10 @@ flow_lane() {
   step early-slice signoff run signoff/shaper_slice.toml --early "$BUILD/shaper_slice/place.def" --out "$BUILD/signoff/ci-early-slice"
   step early-top signoff run signoff/shaper_top.toml --early "$BUILD/shaper_top/place.def" --out "$BUILD/signoff/ci-early-top"
   step floorplan make check-floorplan check-floorplan-cases
-  step eco-cases make check-kit-update-cases check-eco-targets-cases check-route-diff-cases check-pin-file-cases
+  step eco-cases make check-kit-update-cases check-eco-targets-cases check-route-diff-cases check-pin-file-cases \
+    check-spare-cells-cases
   step eco make eco-targets
+  step metal-eco-cases make check-metal-eco-cases
   step pin-files make pin-files
 }
 
