@@ -185,3 +185,43 @@ Findings from reading the freeze's layout and sign-off reports, each with the ru
      - medium
      - The ECO rounds and the final stages read the SDC again on extracted wires, as sign-off does.
      - ``make check-flow-reports``; run record *Area and power recovery*
+
+Spare-cell review
+-----------------
+
+Failing cases for the spare cells of release 1.3 and the metal-only ECO stage, each with the run or check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A late fix lands in logic with no spare near it, so its new wires run far and miss timing.
+     - high
+     - Clusters stand on a grid over the slice's band, down each channel, in the north strip over macros that no channel cluster reaches, and in two rows along the spine. Every placed logic cell has a full cluster within 25.5 um.
+     - ``make check-figures`` (spare cells, reach, 30 um bound); ``make check-spare-cells-cases`` (a cell 40.6 um away fails); run record *Spare cells*
+   * - S2
+     - A fix takes a spare register on a gated or ``bus_clk`` leaf, which needs a new clock wire or adds a crossing.
+     - medium
+     - Spare registers hang on the nearest leaf net reached from ``sched_clk`` through buffers alone. The stage maps a new register only to a spare whose leaf traces to the replaced register's clock.
+     - ``make check-figures`` (spare cells, connections, which fails on a clock through an ICG or from another port); ``make check-metal-eco-cases`` (a register behind a clock gate fails)
+   * - S3
+     - A spare register on no scan chain leaves a register that a fix takes unscanned.
+     - medium
+     - Each spare register joins the chain of its nearest register on the same clock, ahead of it.
+     - ``make check-floorplan`` (a scan flop on no chain fails); ``make check-scan`` (every chain flushed); ``make check-figures`` (spare SI and QN on scan paths only)
+   * - S4
+     - A trial that proves nothing: two inverters in a row are an inverter pair that equivalence accepts without a mapping.
+     - medium
+     - Each trial rebuilds a count's next state with XOR or XNOR, AND-OR-invert, NAND and NOR cells and moves a bit onto a spare register, so equivalence has to prove a new cone against the synthesized netlist.
+     - sign-off's equiv check on ``signoff/shaper_slice_metal_eco.toml`` and ``signoff/shaper_top_metal_eco.toml`` (run record *Spare cells*)
+   * - S5
+     - An ECO step places, fills or reroutes beyond the touched nets, which changes the base layers or other wires.
+     - high
+     - The stage only connects pins. It routes the touched nets in a scratch session in which every other net is held as special wires, and checks that the held shapes and the cell count did not change.
+     - ``make metal-eco-targets`` (every other net and the supplies against the kit-update ECO, 0 um); ``make check-metal-eco-cases`` (a moved net of the same length fails); sign-off's frozen check with ``keep = ["base_layers"]``
