@@ -341,3 +341,57 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 7,161 slice, 6,093 top
+   * - spare_cells (spares before the first placement)
+     - slice
+     - sign-off, slack, lvs, power, placement, routing
+     - +21.0 (sign-off)
+     - 0
+     - +11.4
+     - 0
+     - 0; 2,080 hold buffers (limit 2,000)
+     - 7,279
+   * - spare_cells (spare registers off the tree)
+     - slice
+     - flow ECO stage, stopped
+     - -
+     - -
+     - -
+     - 25 at the second incremental route
+     - 52 markers after three reroutes
+     - -
+   * - spare_cells (spares after global placement)
+     - slice, slice ECO
+     - sign-off, slack, electrical, lvs, power, placement, routing
+     - +26.9, +17.0 (sign-off)
+     - 0
+     - +11.2, +11.3
+     - 0
+     - 0; 1,615 hold buffers
+     - 7,215
+   * - spare_cells (spares after global placement)
+     - top, top ECO
+     - sign-off, slack, electrical, lvs, power, placement, routing
+     - +23.4, +1.2 (sign-off)
+     - 0
+     - +9.2, +9.5
+     - 0
+     - 0; 2,799 hold buffers
+     - 6,264
+   * - spare_cells (top ECO margin 20 ps)
+     - top ECO
+     - flow ECO stage, taken back
+     - +6.4 (flow; +6.6 at 10 ps)
+     - 0
+     - +10.9
+     - -
+     - -
+     - -
+   * - spare_cells (metal-only ECO trial)
+     - slice, top
+     - sign-off frozen, equiv, routing, lvs, drc, slack
+     - +17.0, -1.8 (sign-off)
+     - 0
+     - +11.3, +9.5
+     - 0
+     - 0
+     - unchanged
