@@ -73,3 +73,6 @@ Flat timing over both levels gave setup +23.4 ps and hold +9.2 ps on the frozen 
 after the kit-update ECO, in both modes at SS and FF. ``make checks`` passed scan shift through every chain, the
 four-state reset run, the layout figures with the spare cells of both levels, and the flow's reports. The
 placed cells in all (327,767 with the spares) stay over the 310,000 asked and listed in ``signoff/pending``.
+
+``make handoff`` on the release clone then wrote all 17 entries into each of its four folders (slice and top,
+signed-off and ECO) in 40 seconds, and both signed-off pin files equal the committed ones.
