@@ -40,8 +40,8 @@ There is no reset on ``bus_clk``; the bus keeps running and keeps its two-cycle 
 
 Reset assertion
    ``desc_in_ready`` and ``desc_out_valid`` are cleared at the third rising edge of ``sched_clk`` after ``sched_rst_n`` falls (two edges in the synchronizer, one in the port flop), and stay low until the reset has been released.
-   A transfer completed on either port before that edge is complete on the wire.
-   Descriptors that had entered the block are discarded by the reset without drop notices, and so is all configuration (tables return to their reset values).
+   A transfer on either port at that edge or before it is complete on the wire.
+   Descriptors that had entered the block, including one taken at that edge, are discarded by the reset without drop notices, and so is all configuration (tables return to their reset values).
    The reset must therefore be asserted only together with the packet buffer's reset (see the integration notes).
 
 Reset release
@@ -169,7 +169,7 @@ Descriptor streams
    ``desc_in_ready`` may go low at any edge; the classifier must not assume that ready stays high.
 
 Pass-through bus
-   Every ``bus_clk`` edge loads ``bus_in_data`` and ``bus_in_side`` into the first stage, and the word appears on ``bus_out_data`` and ``bus_out_side`` two ``bus_clk`` edges after it was sampled, unchanged.
+   The bus passes through two register stages on ``bus_clk``, so a word on ``bus_in_data`` and ``bus_in_side`` during cycle n is on ``bus_out_data`` and ``bus_out_side`` during cycle n + 2, unchanged.
    There is no TREADY.
    Bit 0 of the side-band is TVALID; the block does not look at any bit.
 
@@ -201,7 +201,7 @@ Bits that no table below names are reserved: they must be zero on ``desc_in`` an
      - bytes, 1 to 16,383; 0 is treated as 16,384 by the shapers
    * - 93:82
      - session
-     - bits 93:91 (session 11:9) pick the slice, 0 to 5; bits 90:82 are the slice-local session
+     - bits 93:91 (session 11:9) pick the slice, 0 to 5. The flow's configured session, not bits 90:82, decides the AMBR bucket, and the field is carried unchanged
    * - 81:72
      - QoS flow
      - slice-local flow index, 0 to 1,023
@@ -227,6 +227,7 @@ Bits that no table below names are reserved: they must be zero on ``desc_in`` an
 Stamping of a data descriptor on the way out:
 
 * QFI is the flow's configured QFI.
+  QFI and RQI come from the flow's configuration when the slice sends the descriptor, so a write of either also applies to descriptors that the flow already holds.
 * The class field becomes the flow's configured class, which is the class the slice scheduled it in.
 * DSCP, buffer handle, length, session, flow and the reflective-QoS state are carried unchanged.
 * RQI follows the reflective-QoS state: state 0 gives 0, state 1 gives the flow's configured RQI bit, state 2 gives 1, state 3 gives 0.
@@ -245,7 +246,7 @@ Every other bit is as it was received, including the QFI and RQI fields.
      - 1
    * - 125:118
      - tag
-     - returned unchanged in the reply
+     - opaque to the block
    * - 117:115
      - target
      - 0 to 5 a slice, 7 the top, 6 invalid
@@ -266,6 +267,7 @@ Every other bit is as it was received, including the QFI and RQI fields.
      - write data in a request; in a reply, the entry's value after the request
 
 Bits 96:64 are reserved in both.
+A reply carries its request's tag, target, table, write bit and index unchanged.
 At the merge a reply ranks as class 7 wherever it waits, since the top recognizes it by its kind.
 
 Steering and drops
@@ -291,7 +293,7 @@ The top decodes each accepted descriptor in arrival order.
    * - configuration, target 6
      - reply from the top with status 1 and data 0
 
-A slice makes its own drop notices: reason 2 when all 1,024 descriptor slots of the slice are in use, and reason 3 when the flow is disabled.
+A slice makes its own drop notices: reason 3 whenever the flow is disabled, whether or not a slot is free, and otherwise reason 2 when all 1,024 descriptor slots of the slice are in use.
 A drop notice, like a reply, leaves the block on ``desc_out`` and is never lost.
 
 Egress merge
@@ -320,6 +322,13 @@ Scheduling in a slice
 
 Each slice owns 512 sessions and 1,024 QoS flows, holds up to 1,024 queued descriptors, and can accept one descriptor or configuration request and send one descriptor every 10 cycles of ``sched_clk``.
 Six slices give 600 descriptors per 1,000 cycles, 690 M descriptors/s.
+
+A slice takes a descriptor or request only while its egress path has room for what that may send, a drop notice or a reply included.
+That path holds seven descriptors (two in the slice's egress buffer, four in the top's arrival buffer for the slice, and the output register).
+So while ``desc_out`` is stalled, a slice with descriptors to send takes at most seven more, and a slice whose flows all wait for their rates keeps queuing.
+The descriptors behind a full path fill the slice's ingress buffer (four), its skid buffer in the top (two), the steering register and the input FIFO (four), and ``desc_in_ready`` then stays low.
+Everything behind them in arrival order waits too, the top's own requests included.
+With one busy slice and its egress path empty at the stall, the block takes at most 18 more descriptors before ``desc_in_ready`` stays low.
 
 A flow is eligible when it is enabled or still holds descriptors, holds at least one descriptor, its MFBR bucket is not negative, and its session's AMBR bucket is not negative.
 At each decision the slice first picks a class by deficit-weighted round robin and then, within that class, the eligible flow with the smallest virtual finish time.
@@ -353,7 +362,7 @@ Deficit-weighted round robin
    When every class is always eligible, each receives bytes in proportion to its quantum, within one largest packet per class per round.
 
 Sessions
-   A session whose AMBR bucket goes negative is parked until its bucket is refilled.
+   A session whose AMBR bucket goes negative is parked in the calendar until its rate has repaid the debt.
    None of its flows are served while it is parked, and they return when it comes due.
 
 Latency
@@ -364,7 +373,7 @@ Configuration tables
 --------------------
 
 Each slice holds tables 0 to 3; the top holds tables 0 and 1 under target 7.
-An index beyond a table's size, or a table that does not exist, gives status 2 and changes nothing.
+An index beyond a table's size, or a table that does not exist, gives status 2 with data 0 and changes nothing.
 Every request is answered after it has taken effect.
 
 .. list-table:: Slice table 0: QoS flow (index 0 to 1,023)
@@ -395,12 +404,13 @@ Every request is answered after it has taken effect.
      - enable
      - 0
    * - 36
-     - backlogged (read only)
+     - backlogged (read only): 1 while the flow holds a descriptor that the slice has not yet sent
      - 0
 
 A write sets bits 35:0; bit 36 and bits 63:37 are ignored, and read as 0 except bit 36.
 A write that would change the class or the session of a flow that is backlogged is refused with status 3 and changes nothing.
 A write refills the flow's MFBR bucket to full.
+A parked flow or session stays parked, and a session reads as parked, until the calendar slot at which it was parked comes due, even after a write has refilled its bucket.
 A disabled flow accepts no descriptors (they are dropped with reason 3), and the descriptors that it still holds are sent as usual.
 
 .. list-table:: Slice table 1: session (index 0 to 511)
@@ -419,7 +429,8 @@ A disabled flow accepts no descriptors (they are dropped with reason 3), and the
      - parked (read only)
      - 0
 
-A write sets bits 11:0 and refills the session's AMBR bucket to full.
+A write sets bits 11:0 and refills the session's AMBR bucket to full, but does not release a parked session (see table 0).
+Bits 63:12 are ignored and read as 0, except bit 12.
 
 .. list-table:: Slice table 2: class (index 0 to 7)
    :header-rows: 1
@@ -430,6 +441,8 @@ A write sets bits 11:0 and refills the session's AMBR bucket to full.
    * - 15:0
      - DWRR quantum, bytes; 0 behaves as 65,536
      - 2,048
+
+Bits 63:16 are ignored and read as 0.
 
 .. list-table:: Slice table 3: counters (read; a write clears the counter to 0)
    :header-rows: 1
@@ -445,7 +458,7 @@ A write sets bits 11:0 and refills the session's AMBR bucket to full.
    * - 10
      - drops for a disabled flow
    * - 11
-     - descriptors whose class field differed from their flow's class
+     - descriptors queued whose class field differed from their flow's class (dropped ones are not counted)
 
 Counters are 32 bits in data bits 31:0 and wrap.
 A clear and a count in the same cycle leave the counter at 0.
@@ -469,7 +482,7 @@ A clear and a count in the same cycle leave the counter at 0.
    * - Index
      - Counts
    * - 0
-     - descriptors accepted on ``desc_in``
+     - descriptors accepted on ``desc_in`` before the reading request
    * - 1
      - descriptors sent on ``desc_out``
    * - 2

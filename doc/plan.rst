@@ -112,7 +112,8 @@ Rates
    Token buckets count sixteenths of a byte, and time is kept in units of 256 cycles (222.6 ns), so a 16-bit timestamp wraps after 14.6 ms.
    A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit, which spans 2.53 Mb/s (code 0x01) to beyond 400 Gb/s in steps of one eighth of an octave.
    Tokens are 20 bits with sign, so a bucket holds up to 32,767 bytes and can carry the debt of one 16,383-byte packet.
-   The background sweep visits every context within about 10,000 cycles, far inside a quarter of the timestamp range (4.4 ms), and restamps those older than a quarter of the range, so elapsed time never aliases.
+   The background sweep visits every flow context at least once in 2,048 frames (80 units) and every session context once in 1,024 frames, and refills any context whose stamp is 1,024 units old or more.
+   A stamp is therefore never more than about 1,100 units old, far inside the 16-bit flow stamp (65,536 units) and the 14-bit session stamp (16,384 units, 3.6 ms), so elapsed time never aliases.
 
 Finish times
    The increment of a finish time is length times inverse weight: at most 16,383 x 255 = 4,177,665, just under 2**22, so no scaling is needed.
@@ -151,7 +152,7 @@ The outline follows from the trial synthesis and a slice utilization of 63% at t
 The slice's core is 211.248 x 125.550 um inside a 0.54 um margin, and the top's width is three slices, two 10.8 um channels and a 2.7 um margin on each side.
 The height is two slices, the 40 um spine and the margins.
 
-The die is about 2.4 wide to 1 tall.
+The die is 2.22 wide to 1 tall.
 The slices stand in two rows of three with the south row mirrored about the x axis, so every slice's ports face the 40 um horizontal spine between the rows.
 Plain channels between slices are at most 12 um.
 

@@ -61,7 +61,7 @@ The slowest code (0x01, 1.125 tokens per unit) is 2.53 Mb/s, code 0x08 is 4.49 M
 The fields are sized from these ranges as follows.
 
 * Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
-* Refill stamp: the sweep visits every flow at least once in 2,048 frames (80 units) and every session in 1,024 frames, and refills any context whose stamp is 1,024 units old or more. A stamp is therefore never more than about 1,100 units old, far inside the 16-bit flow stamp (65,536 units) and the 14-bit session stamp (16,384 units).
+* Refill stamp: 16 bits in the flow context and 14 bits in the session context, which the background sweep keeps far from wrapping (section Sizes and units below).
 * Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
 * Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. A masked flow that is moved out may lose up to one packet of credit.
 

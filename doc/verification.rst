@@ -49,8 +49,14 @@ test makes the state certain.
   flow held. A write that changes the class or session of a flow is refused exactly when the flow is backlogged,
   so tests make such writes only where this is certain.
 * A counter read while traffic moves must lie between the count of what has surely happened and what may have.
-  Counters read in an empty block must match exactly, and every run ends with such a read of all 77 counters.
+  Counters read in an empty block must match exactly, apart from the two under Limits of the bench, and every run
+  ends with such a read of all 77 counters.
   Each slice counter is then cleared and read again, and must read 0.
+* QFI and RQI are stamped when the slice sends a descriptor (Descriptor format). A descriptor that arrived before
+  a write of either may already have been sent, so it may leave with the old or the new value. One that arrives
+  after the write must carry the new one.
+* A session with limited traffic may be parked at any read, and stays parked after a write until its calendar
+  slot comes due (Slice table 0), so its parked bit is checked only for sessions that carried no limited traffic.
 
 Checks in every run
 -------------------
@@ -224,7 +230,8 @@ time unit of 256 cycles.
 
 Shares are counted in departure order within one slice, which is the slice's grant order, so the egress path adds
 no error. Tests that rely on always-backlogged flows fail as inconclusive when a flow had fewer than 20 descriptors
-inside during the window, because up to about 18 can sit in the egress path.
+inside during the window, because up to 18 of a slice's descriptors can sit in the buffers in front of and
+behind its queues (Scheduling in a slice).
 
 Filling the slices
 ------------------
@@ -240,17 +247,6 @@ Assumptions
 
 Where the specification leaves room, the bench assumes the following.
 
-* A reply carries the request's tag, target, table, write bit and index unchanged, with reserved bits zero, and
-  data 0 with status 1 or 2.
-* "Appears two ``bus_clk`` edges after it was sampled" means two register stages, so a word on the input during
-  cycle n is on the output during cycle n+2.
-* A transfer sampled at the third rising edge after ``sched_rst_n`` falls is a transfer, and what leaves then must
-  be a correct descriptor. Everything that entered before is gone without notices.
-* A descriptor queued before a write of its flow's QFI or RQI may leave with the old or the new value. One that
-  arrives after the write must carry the new one.
-* The class mismatch counter may or may not count dropped descriptors. The counters of accepted and sent
-  descriptors may include the reading request itself and transfers up to its reply.
-* A session written while parked may read as parked until its calendar slot comes due, although its bucket is full.
 * Bits 53:52 of a data descriptor are zero on ``desc_in`` and on ``desc_out``.
 * The weight rule for two always-eligible flows of one class holds for flows of one session too.
 
@@ -276,6 +272,9 @@ Limits of the bench
 * The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of
   the slice beside them.
 * Priority at the merge is checked over windows, not decision by decision.
+* Two counters are checked more loosely than Top table 1 and Slice table 3 give them, even in an empty block.
+  The count of accepted descriptors may include the reading request and later transfers up to its reply, and the
+  class mismatch count may include dropped descriptors.
 
 Simulator notes
 ---------------
