@@ -1,4 +1,4 @@
-# shaper_slice power grid: M1/M2 rails, M4 and M5 straps, M5 straps as pins
+# shaper_slice power grid: M1 and M2 rails, M5 straps as pins
 
 source flow/slice/settings.tcl
 source flow/common/kit.tcl

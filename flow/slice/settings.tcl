@@ -52,7 +52,6 @@ set pin_layers {M3}
 # Power grid
 set supply_pin_layer M5
 set rail_width 0.018
-set m4_strap {-width 0.12 -spacing 0.216 -pitch 10.8 -offset 1.0}
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 
 # Scan
