@@ -1,13 +1,14 @@
 // Egress merge and the south output stage
 // Seven heads compete: the six arrival buffers, ranked by the highest class
 // they hold or their slice reports, and the top's queue at rank 7. The heads
-// of the highest rank take turns. The winner is chosen a cycle ahead into
+// of the highest rank take turns, and each rank keeps its own turn, which a
+// win at another rank leaves alone. The winner is chosen a cycle ahead into
 // the grant register and chosen again every cycle until it leaves, so the
 // wide data select starts from flops and nothing is committed ahead of the
 // output registers. Two choices are made in parallel, one for the case that
 // the current winner stays and one for the case that it leaves at this edge
-// (with its head taken away and the turn moved past it); desc_out_ready only
-// picks between them and enables the output registers.
+// (with its head taken away and its rank's turn moved past it);
+// desc_out_ready only picks between them and enables the output registers.
 module top_merge
   import shaper_pkg::*;
 (
@@ -33,6 +34,7 @@ module top_merge
 );
 
   localparam int HEADS = SLICES + 1;
+  localparam int RANKS = 8;
   localparam int QUEUE_COUNT_W = $clog2(TOP_QUEUE_DEPTH + 1);
 
   logic [DESC_W-1:0]        head_data [HEADS];
@@ -47,15 +49,23 @@ module top_merge
 
   logic [HEADS-1:0]         held_after;
   logic [HEADS-1:0][6:0]    rank_after;
+  logic [6:0]               stay_level;
+  logic [6:0]               move_level;
+  logic [RANKS-1:0]         stay_rank;
+  logic [RANKS-1:0]         move_rank;
+  logic [RANKS-1:0][HEADS-1:0] turn_q;
+  logic [HEADS-1:0]         turn_stay;
+  logic [HEADS-1:0]         turn_move;
   logic [HEADS-1:0]         eligible_stay;
   logic [HEADS-1:0]         eligible_move;
   logic [HEADS-1:0]         grant_stay;
   logic [HEADS-1:0]         grant_move;
   logic [HEADS-1:0]         grant_q;
   logic                     grant_valid_q;
-  logic [HEADS-1:0]         last_grant_q;
+  logic [RANKS-1:0]         grant_rank_q;
   logic [HEADS-1:0]         pop;
   logic                     moving;
+  logic                     keep_winner;
   logic                     out_load;
   logic [DESC_W-1:0]        out_next;
   logic                     out_valid_q;
@@ -63,17 +73,34 @@ module top_merge
   logic [DESC_W-1:0]        out_data_q;
   logic                     sent_event_q;
 
-  // Heads of the highest rank present
-  function automatic logic [HEADS-1:0] highest(input logic [HEADS-1:0] present, input logic [HEADS-1:0][6:0] level);
-    logic [6:0] top_level;
+  // Highest rank present
+  function automatic logic [6:0] top_level(input logic [HEADS-1:0] present, input logic [HEADS-1:0][6:0] level);
+    logic [6:0] result;
+    result = '0;
+    for (int h = 0; h < HEADS; h++) begin
+      result = result | (level[h] & {7{present[h]}});
+    end
+    return result;
+  endfunction
+
+  // Heads of that rank
+  function automatic logic [HEADS-1:0] highest(input logic [HEADS-1:0] present, input logic [HEADS-1:0][6:0] level,
+                                               input logic [6:0] top);
     logic [HEADS-1:0] result;
-    top_level = '0;
     for (int h = 0; h < HEADS; h++) begin
-      top_level = top_level | (level[h] & {7{present[h]}});
+      result[h] = present[h] && ((top & ~level[h]) == '0);
     end
-    for (int h = 0; h < HEADS; h++) begin
-      result[h] = present[h] && ((top_level & ~level[h]) == '0);
+    return result;
+  endfunction
+
+  // One-hot rank of a thermometer code
+  function automatic logic [RANKS-1:0] rank_select(input logic [6:0] level);
+    logic [RANKS-1:0] result;
+    result[0] = !level[0];
+    for (int r = 1; r < RANKS - 1; r++) begin
+      result[r] = level[r-1] && !level[r];
     end
+    result[RANKS-1] = level[6];
     return result;
   endfunction
 
@@ -118,8 +145,10 @@ module top_merge
 
   assign held[SLICES] = queue_held_q;
   assign rank[SLICES] = {7{queue_held_q}};
-  assign held_behind[SLICES] = queue_two_q;
-  assign rank_behind[SLICES] = {7{queue_two_q}};
+  // A push of this cycle counts behind the head, because the head may be the
+  // last entry and leave now, and the next choice must still see the queue.
+  assign held_behind[SLICES] = queue_two_q || queue_push;
+  assign rank_behind[SLICES] = {7{held_behind[SLICES]}};
   assign head_data[SLICES] = queue_head;
   assign queue_pop = pop[SLICES];
 
@@ -131,14 +160,28 @@ module top_merge
     end
   end
 
-  assign eligible_stay = highest(held, rank);
-  assign eligible_move = highest(held_after, rank_after);
+  assign stay_level = top_level(held, rank);
+  assign move_level = top_level(held_after, rank_after);
+  assign stay_rank = rank_select(stay_level);
+  assign move_rank = rank_select(move_level);
+  assign eligible_stay = highest(held, rank, stay_level);
+  assign eligible_move = highest(held_after, rank_after, move_level);
+
+  // Turn of the rank chosen in
+  always_comb begin
+    turn_stay = '0;
+    turn_move = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      turn_stay = turn_stay | (turn_q[r] & {HEADS{stay_rank[r]}});
+      turn_move = turn_move | ((grant_rank_q[r] ? grant_q : turn_q[r]) & {HEADS{move_rank[r]}});
+    end
+  end
 
   top_round_robin #(
     .WIDTH (HEADS)
   ) u_stay_arbiter (
     .request (eligible_stay),
-    .last    (last_grant_q),
+    .last    (turn_stay),
     .grant   (grant_stay)
   );
 
@@ -146,7 +189,7 @@ module top_merge
     .WIDTH (HEADS)
   ) u_move_arbiter (
     .request (eligible_move),
-    .last    (grant_q),
+    .last    (turn_move),
     .grant   (grant_move)
   );
 
@@ -155,18 +198,41 @@ module top_merge
   assign moving = grant_valid_q && (desc_out_ready || !out_busy_q);
   assign pop = grant_q & {HEADS{moving}};
 
+  // A descriptor that reaches the winner's arrival buffer as its last entry
+  // leaves is not in held_behind. We keep the winner for it when no other
+  // head is left, which saves an idle cycle at the output. Counting it in
+  // held_behind instead would run deq_valid from the slice through both
+  // arbiters.
+  assign keep_winner = !(|held_after) && (|(grant_q[SLICES-1:0] & deq_valid));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q <= '0;
       grant_valid_q <= 1'b0;
-      last_grant_q <= {1'b1, {(HEADS-1){1'b0}}};
+      grant_rank_q <= RANKS'(1);
     end else if (moving) begin
-      grant_q <= grant_move;
-      grant_valid_q <= |grant_move;
-      last_grant_q <= grant_q;
+      grant_q <= grant_move | (grant_q & {HEADS{keep_winner}});
+      grant_valid_q <= (|grant_move) || keep_winner;
+      grant_rank_q <= keep_winner ? grant_rank_q : move_rank;
     end else begin
       grant_q <= grant_stay;
       grant_valid_q <= |grant_stay;
+      grant_rank_q <= stay_rank;
+    end
+  end
+
+  // Last head out of each rank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < RANKS; r++) begin
+        turn_q[r] <= {1'b1, {(HEADS-1){1'b0}}};
+      end
+    end else if (moving) begin
+      for (int r = 0; r < RANKS; r++) begin
+        if (grant_rank_q[r]) begin
+          turn_q[r] <= grant_q;
+        end
+      end
     end
   end
 
@@ -228,5 +294,10 @@ module top_merge
     !moving |-> (grant_stay & ~eligible_stay) == '0 && $onehot0(grant_stay));
   busy_merge_chooses: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(|held) && !$past(moving) |-> grant_valid_q);
   queue_count_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count_q <= QUEUE_COUNT_W'(TOP_QUEUE_DEPTH));
+  levels_thermometer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((stay_level >> 1) & ~stay_level) == '0 && ((move_level >> 1) & ~move_level) == '0);
+  grant_rank_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(grant_rank_q));
+  turn_passes_on: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    moving && !keep_winner && move_rank == grant_rank_q && (eligible_move & ~grant_q) != '0 |-> (grant_move & grant_q) == '0);
 
 endmodule
