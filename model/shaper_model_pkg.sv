@@ -86,7 +86,7 @@ package shaper_model_pkg;
     mantissa = int'(code[2:0]);
     if (code == 0 || exponent >= 21)
       return 0.0;
-    return real'(longint'(8 + mantissa) << exponent) / 8.0 / 16.0 / real'(SLOT_CYCLES);
+    return real'(longint'(8 + mantissa) << exponent) / 8.0 / 16.0 / real'(UNIT_CYCLES);
   endfunction
 
   function automatic int session_bucket_bytes(bit [3:0] burst);
@@ -890,7 +890,7 @@ package shaper_model_pkg;
     // A packet may leave while the bound is not negative, as in the bucket itself; the slack is two time units
     // of refill granularity and 64 cycles of egress jitter
     function real credit_limit(real bucket_bytes, real rate);
-      return bucket_bytes + rate * real'(2 * SLOT_CYCLES + 64);
+      return bucket_bytes + rate * real'(2 * UNIT_CYCLES + 64);
     endfunction
 
     function void rate_bound(descriptor_record record, longint cycle);

@@ -24,7 +24,8 @@ package shaper_pkg;
   localparam int CLASSES = 8;
   localparam int FRAME_CYCLES = 10;
   localparam int CALENDAR_SLOTS = 256;
-  localparam int SLOT_CYCLES = 256;
+  localparam int UNIT_CYCLES = 256;
+  localparam int SLOT_CYCLES = 32;
 
   // Link credits
   localparam int ENQ_CREDITS = 4;
@@ -160,10 +161,10 @@ package shaper_pkg;
   localparam int FLOW_LAST_W = 16;
   localparam int SESSION_LAST_W = 14;
   localparam logic [19:0] FLOW_BUCKET_MAX = 20'd524272;
-  localparam int SWEEP_REFILL_UNITS = 1024;
+  localparam int SWEEP_REFILL_SLOTS = 8192;
 
-  // Calendar
-  localparam int PARK_MIN_UNITS = 2;
+  // Calendar, in slots of SLOT_CYCLES
+  localparam int PARK_MIN_SLOTS = 2;
   localparam int PARK_MAX_AHEAD = 254;
 
   // Memory frame slots: the cycle of the frame in which each access is on the macro
@@ -227,35 +228,43 @@ package shaper_pkg;
     return (length == 14'd0) ? 15'd16384 : {1'b0, length};
   endfunction
 
-  // Time units until a debt is repaid, in two steps: the debt times 8 / (8 + m), taken in
-  // 32nds and rounded up, then divided by 2**e and rounded up to whole units. The estimate
-  // is never short and at most 6% long; it saturates at 255 units.
-  function automatic logic [25:0] wait_scaled(input logic [19:0] debt, input logic [2:0] mantissa);
-    logic [5:0] factor;
+  // Slots until a debt of tokens is repaid, ceil(64 * debt / ((8 + m) * 2**e)), in two steps: the
+  // debt times 8 / (8 + m) in 2**-12 (the factor rounded up), then shifted down and rounded up to
+  // whole slots. The estimate is never short, and long by at most one slot plus 0.022% of the wait.
+  function automatic logic [12:0] wait_factor(input logic [2:0] mantissa);
+    logic [12:0] factor;
     case (mantissa)
-      3'd0: factor = 6'd32;
-      3'd1: factor = 6'd29;
-      3'd2: factor = 6'd26;
-      3'd3: factor = 6'd24;
-      3'd4: factor = 6'd22;
-      3'd5: factor = 6'd20;
-      3'd6: factor = 6'd19;
-      default: factor = 6'd18;
+      3'd0: factor = 13'd4096;
+      3'd1: factor = 13'd3641;
+      3'd2: factor = 13'd3277;
+      3'd3: factor = 13'd2979;
+      3'd4: factor = 13'd2731;
+      3'd5: factor = 13'd2521;
+      3'd6: factor = 13'd2341;
+      default: factor = 13'd2185;
     endcase
-    return {6'd0, debt} * {20'd0, factor};
+    return factor;
   endfunction
 
-  function automatic logic [7:0] wait_units(input logic [25:0] scaled, input logic [4:0] exponent);
+  function automatic logic [23:0] wait_slots(input logic [32:0] scaled, input logic [4:0] exponent);
     logic [5:0]  shift;
-    logic [25:0] whole;
-    logic [25:0] rest;
-    shift = {1'b0, exponent} + 6'd5;
+    logic [32:0] whole;
+    logic [32:0] rest;
+    shift = {1'b0, exponent} + 6'd9;
     whole = scaled >> shift;
-    rest = scaled & ~(26'h3FFFFFF << shift);
-    if (whole > 26'd254) begin
-      return 8'd255;
-    end
-    return whole[7:0] + {7'd0, rest != 26'd0};
+    rest = scaled & ~({33{1'b1}} << shift);
+    return whole[23:0] + {23'd0, rest != 33'd0};
+  endfunction
+
+  // Slots from now to the due slot of a park. A wait shorter than the minimum takes the minimum.
+  // A wait that fits the parking window lands on its own slot. A longer one lands on the slot that
+  // it reaches modulo the calendar, where it is kept turn by turn until it is repaid, or, when that
+  // slot falls outside the window, on the minimum, which makes it at most the lag plus three slots late.
+  function automatic logic [7:0] park_offset(input logic [24:0] remaining, input logic [7:0] limit);
+    logic fits;
+    fits = !remaining[24] && (remaining[23:1] != 23'd0) && (remaining[7:0] >= 8'(PARK_MIN_SLOTS))
+           && (remaining[7:0] <= limit);
+    return fits ? remaining[7:0] : 8'(PARK_MIN_SLOTS);
   endfunction
 
 endpackage

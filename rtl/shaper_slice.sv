@@ -542,6 +542,13 @@ module shaper_slice #(
   logic [9:0]  aux_link;
   logic        aux_link_valid;
 
+  // A pop may take the entry that the current grant gives up at cycle 8, so a class with
+  // waiting flows is refilled in the frame after it loses an entry and never goes empty.
+  logic [7:0] pop_room;
+  logic       grant_leaves;
+
+  assign pop_room = has_free | ({7'd0, grant_leaves} << select_class);
+
   slice_waiting u_waiting (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_WAITING]),
@@ -554,7 +561,7 @@ module shaper_slice #(
                       | ({10{rel_push_valid}} & rel_push_flow) | ({10{aux_push_valid}} & aux_push_flow)),
     .push_link       (push_link),
     .push_link_valid (push_link_valid),
-    .has_free        (has_free),
+    .has_free        (pop_room),
     .pop_enable      (ready),
     .pop_available   (pop_available),
     .pop_flow        (pop_flow),
@@ -590,7 +597,7 @@ module shaper_slice #(
     .session_cycle       (phase[3]),
     .release_cycle       (phase[4]),
     .writeback_cycle     (phase[7]),
-    .now_unit            (now_copy[NOW_CALENDAR]),
+    .now_slot            (now_copy[NOW_CALENDAR]),
     .enable              (ready),
     .drain_lag           (drain_lag),
     .drain_slot          (drain_slot),
@@ -629,7 +636,7 @@ module shaper_slice #(
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_RELEASE]),
     .scan_en          (scan_en),
-    .now_unit         (now_copy[NOW_RELEASE]),
+    .now_slot         (now_copy[NOW_RELEASE]),
     .start            (release_start),
     .start_pop        (1'b0),
     .start_flow       (drain_flow),
@@ -672,7 +679,7 @@ module shaper_slice #(
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_AUX]),
     .scan_en          (scan_en),
-    .now_unit         (now_copy[NOW_AUX]),
+    .now_slot         (now_copy[NOW_AUX]),
     .start            (aux_start),
     .start_pop        (aux_pop),
     .start_flow       (aux_pop ? pop_flow : drain_flow),
@@ -753,7 +760,7 @@ module shaper_slice #(
     .rst_n             (unit_rst_n[RST_ENQUEUE]),
     .scan_en           (scan_en),
     .phase             (phase),
-    .now_unit          (now_copy[NOW_ENQUEUE]),
+    .now_slot          (now_copy[NOW_ENQUEUE]),
     .drain_lag         (drain_lag),
     .ingress_valid     (ingress_valid),
     .ingress_data      (ingress_data),
@@ -854,7 +861,7 @@ module shaper_slice #(
     .rst_n              (unit_rst_n[RST_DEQUEUE]),
     .scan_en            (scan_en),
     .phase              (phase),
-    .now_unit           (now_copy[NOW_DEQUEUE]),
+    .now_slot           (now_copy[NOW_DEQUEUE]),
     .drain_lag          (drain_lag),
     .grant_next_valid   (grant_next_valid),
     .grant_next_flow    (grant_next_flow),
@@ -869,6 +876,7 @@ module shaper_slice #(
     .park_session_valid (park_session_valid),
     .park_session       (park_session),
     .waiting            (rotate_classes),
+    .grant_leaves       (grant_leaves),
     .enq_data_valid     (enq_data_valid),
     .enq_flow           (enq_flow),
     .enq_append         (enq_append),
@@ -925,7 +933,7 @@ module shaper_slice #(
     .rst_n             (unit_rst_n[RST_BACKGROUND]),
     .scan_en           (scan_en),
     .step              (phase[6]),
-    .now_unit          (now_copy[NOW_BACKGROUND]),
+    .now_slot          (now_copy[NOW_BACKGROUND]),
     .enable            (ready),
     .drain_slot        (drain_slot),
     .drain_lag         (drain_lag),

@@ -8,7 +8,7 @@ module slice_background (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         step,
-  input  logic [15:0]  now_unit,
+  input  logic [15:0]  now_slot,
   input  logic         enable,
   input  logic [7:0]   drain_slot,
   input  logic [7:0]   drain_lag,
@@ -144,7 +144,7 @@ module slice_background (
     .tokens     (flow_tokens_read),
     .code       (flow_rate_read),
     .last       (flow_last_read),
-    .now        (now_unit),
+    .now        (now_slot),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      (19'd0),
     .result     (flow_tokens),
@@ -156,7 +156,7 @@ module slice_background (
     if (!rst_n) begin
       flow_old <= 1'b0;
     end else if (stage[3]) begin
-      flow_old <= (now_unit - flow_last_read) >= 16'(SWEEP_REFILL_UNITS);
+      flow_old <= (now_slot - flow_last_read) >= 16'(SWEEP_REFILL_SLOTS);
     end
   end
 
@@ -215,7 +215,7 @@ module slice_background (
     .tokens     (session_tokens_read),
     .code       (session_rate_read),
     .last       (session_last_read),
-    .now        (now_unit[13:0]),
+    .now        (now_slot[13:0]),
     .bucket_max (session_size_read),
     .debit      (19'd0),
     .result     (session_tokens),
@@ -227,7 +227,7 @@ module slice_background (
     if (!rst_n) begin
       session_old <= 1'b0;
     end else if (stage[6]) begin
-      session_old <= (now_unit[13:0] - session_last_read) >= 14'(SWEEP_REFILL_UNITS);
+      session_old <= (now_slot[13:0] - session_last_read) >= 14'(SWEEP_REFILL_SLOTS);
     end
   end
 
@@ -235,8 +235,8 @@ module slice_background (
   logic [7:0] ahead;
   logic [8:0] remaining;
   logic [7:0] park_limit;
-  logic [7:0] park_units;
-  logic [7:0] park_units_q;
+  logic [7:0] park_slots;
+  logic [7:0] park_slots_q;
   logic [7:0] park_slot;
   logic [7:0] park_slot_next;
 
@@ -245,24 +245,24 @@ module slice_background (
 
   always_comb begin
     park_limit = 8'(PARK_MAX_AHEAD) - drain_lag;
-    if (remaining[8] || remaining[7:0] < 8'(PARK_MIN_UNITS)) begin
-      park_units = 8'(PARK_MIN_UNITS);
+    if (remaining[8] || remaining[7:0] < 8'(PARK_MIN_SLOTS)) begin
+      park_slots = 8'(PARK_MIN_SLOTS);
     end else if (remaining[7:0] > park_limit) begin
-      park_units = park_limit;
+      park_slots = park_limit;
     end else begin
-      park_units = remaining[7:0];
+      park_slots = remaining[7:0];
     end
   end
 
-  assign park_slot_next = now_unit[7:0] + park_units_q;
+  assign park_slot_next = now_slot[7:0] + park_slots_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_units_q <= 8'd0;
+      park_slots_q <= 8'd0;
       park_slot <= 8'd0;
     end else begin
       if (stage[6]) begin
-        park_units_q <= park_units;
+        park_slots_q <= park_slots;
       end
       if (stage[7]) begin
         park_slot <= park_slot_next;

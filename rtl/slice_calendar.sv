@@ -1,10 +1,10 @@
-// Calendar of 256 slots, one per time unit, each holding a list of parked flows and a list
+// Calendar of 256 slots of 32 cycles, each holding a list of parked flows and a list
 // of parked sessions, both pushed at the head by the pipelines that park. The drain holds
 // the lists of its current slot in registers and releases from them one flow (a second one
 // when the waiting stacks leave the slots free) and one session per frame. An item that is
 // still in debt is kept in the slot and written back with it when the drain moves on, so a
-// wait longer than the calendar costs nothing but one more turn. Parks always land at least
-// two units ahead of real time and never on the slot that is loaded, so the drain and the
+// wait longer than the calendar costs one more visit per turn. Parks always land at least
+// two slots ahead of real time and never on the slot that is loaded, so the drain and the
 // parks never touch the same word.
 module slice_calendar (
   input  logic         clk,
@@ -14,7 +14,7 @@ module slice_calendar (
   input  logic         session_cycle,
   input  logic         release_cycle,
   input  logic         writeback_cycle,
-  input  logic [15:0]  now_unit,
+  input  logic [15:0]  now_slot,
   input  logic         enable,
   output logic [7:0]   drain_lag,
   output logic [7:0]   drain_slot,
@@ -59,7 +59,7 @@ module slice_calendar (
 
   import shaper_pkg::*;
 
-  logic [15:0] drain_unit;
+  logic [15:0] drain_time;
   logic        flow_head_valid;
   logic [8:0]  session_head;
   logic        session_head_valid;
@@ -72,9 +72,9 @@ module slice_calendar (
   logic        loading;
 
   logic [15:0] lag_full;
-  assign lag_full = now_unit - drain_unit;
+  assign lag_full = now_slot - drain_time;
   assign drain_lag = (lag_full > 16'(CALENDAR_SLOTS - 1)) ? 8'(CALENDAR_SLOTS - 1) : lag_full[7:0];
-  assign drain_slot = drain_unit[7:0];
+  assign drain_slot = drain_time[7:0];
 
   // Session release pipeline
   logic       session_start;
@@ -144,7 +144,7 @@ module slice_calendar (
     .tokens     (session_tokens_read),
     .code       (session_rate_read),
     .last       (session_last_read),
-    .now        (now_unit[13:0]),
+    .now        (now_slot[13:0]),
     .bucket_max (session_size_read),
     .debit      (19'd0),
     .result     (session_tokens),
@@ -197,7 +197,7 @@ module slice_calendar (
 
   assign cal_request = (writeback_cycle && advance) || (load_cycle && load_pending);
   assign cal_request_write = writeback_cycle;
-  assign cal_request_index = drain_unit[7:0];
+  assign cal_request_index = drain_time[7:0];
 
   always_comb begin
     cal_request_data = 32'd0;
@@ -225,7 +225,7 @@ module slice_calendar (
 
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
-      drain_unit <= 16'd0;
+      drain_time <= 16'd0;
       flow_head <= 10'd0;
       flow_head_valid <= 1'b0;
       session_head <= 9'd0;
@@ -240,7 +240,7 @@ module slice_calendar (
       if (writeback_cycle && advance) begin
         kept_flow_valid <= 1'b0;
         kept_session_valid <= 1'b0;
-        drain_unit <= drain_unit + 16'd1;
+        drain_time <= drain_time + 16'd1;
         load_pending <= 1'b1;
       end
       if (loading) begin
@@ -281,7 +281,7 @@ module slice_calendar (
   end
 
   // The drain never falls a whole calendar behind
-  assert property (@(posedge clk) disable iff (!rst_n) lag_full < 16'd200)
-    else $error("calendar drain lags real time by %0d units", lag_full);
+  assert property (@(posedge clk) disable iff (!rst_n) lag_full < 16'd240)
+    else $error("calendar drain lags real time by %0d slots", lag_full);
 
 endmodule

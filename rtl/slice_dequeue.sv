@@ -12,7 +12,7 @@ module slice_dequeue (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [9:0]   phase,
-  input  logic [15:0]  now_unit,
+  input  logic [15:0]  now_slot,
   input  logic [7:0]   drain_lag,
 
   // Eligible set
@@ -29,6 +29,7 @@ module slice_dequeue (
   output logic         park_session_valid,
   output logic [8:0]   park_session,
   input  logic [7:0]   waiting,
+  output logic         grant_leaves,
 
   // Enqueue in the same frame
   input  logic         enq_data_valid,
@@ -265,7 +266,7 @@ module slice_dequeue (
     .tokens     (flow_tokens_read),
     .code       (flow_rate_read),
     .last       (flow_last_read),
-    .now        (now_unit),
+    .now        (now_slot),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      ({head_bytes_read, 4'd0}),
     .result     (flow_tokens),
@@ -280,7 +281,7 @@ module slice_dequeue (
     .tokens     (session_tokens_read),
     .code       (session_rate_read),
     .last       (session_last_read),
-    .now        (now_unit[13:0]),
+    .now        (now_slot[13:0]),
     .bucket_max (session_size_read),
     .debit      ({head_bytes_read, 4'd0}),
     .result     (session_tokens),
@@ -301,59 +302,58 @@ module slice_dequeue (
   assign flow_owed = {2'b00, head_bytes_read, 4'd0} + 21'd2 - {flow_tokens_read[19], flow_tokens_read};
   assign session_owed = {2'b00, head_bytes_read, 4'd0} + 21'd2 - {session_tokens_read[19], session_tokens_read};
   assign session_capped_owed = {2'b00, head_bytes_read, 4'd0} + 21'd1 - {1'b0, session_size_read};
-  assign flow_since = now_unit - flow_last_read;
-  assign session_since = now_unit[13:0] - session_last_read;
+  assign flow_since = now_slot - flow_last_read;
+  assign session_since = now_slot[13:0] - session_last_read;
 
   logic [19:0] flow_debt;
   logic [19:0] session_debt;
   logic [19:0] session_capped_debt;
-  logic [5:0]  flow_factor;
-  logic [5:0]  session_factor;
-  logic [8:0]  flow_age;
-  logic [8:0]  session_age;
-  logic [25:0] flow_scaled;
-  logic [25:0] session_scaled;
-  logic [25:0] session_capped_scaled;
-  logic [9:0]  flow_remaining;
-  logic [9:0]  session_remaining;
-  logic [9:0]  session_capped_remaining;
+  logic [12:0] flow_factor;
+  logic [12:0] session_factor;
+  logic [15:0] flow_age;
+  logic [13:0] session_age;
+  logic [32:0] flow_scaled;
+  logic [32:0] session_scaled;
+  logic [32:0] session_capped_scaled;
+  logic [24:0] flow_remaining;
+  logic [24:0] session_remaining;
+  logic [24:0] session_capped_remaining;
 
-  // The factor of the mantissa is registered with the debts, so that the multiply starts at a flop.
-  // Scaling a debt of one gives the factor itself.
+  // The factor of the mantissa is registered with the debts, so that the multiply starts at a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flow_debt <= 20'd0;
       session_debt <= 20'd0;
       session_capped_debt <= 20'd0;
-      flow_factor <= 6'd0;
-      session_factor <= 6'd0;
-      flow_age <= 9'd0;
-      session_age <= 9'd0;
-      flow_scaled <= 26'd0;
-      session_scaled <= 26'd0;
-      session_capped_scaled <= 26'd0;
-      flow_remaining <= 10'd0;
-      session_remaining <= 10'd0;
-      session_capped_remaining <= 10'd0;
+      flow_factor <= 13'd0;
+      session_factor <= 13'd0;
+      flow_age <= 16'd0;
+      session_age <= 14'd0;
+      flow_scaled <= 33'd0;
+      session_scaled <= 33'd0;
+      session_capped_scaled <= 33'd0;
+      flow_remaining <= 25'd0;
+      session_remaining <= 25'd0;
+      session_capped_remaining <= 25'd0;
     end else begin
       if (at[5]) begin
         flow_debt <= flow_owed[20] ? 20'd0 : flow_owed[19:0];
         session_debt <= session_owed[20] ? 20'd0 : session_owed[19:0];
         session_capped_debt <= session_capped_owed[20] ? 20'd0 : session_capped_owed[19:0];
-        flow_factor <= 6'(wait_scaled(20'd1, flow_rate_read[2:0]));
-        session_factor <= 6'(wait_scaled(20'd1, session_rate_read[2:0]));
-        flow_age <= (flow_since > 16'd511) ? 9'd511 : flow_since[8:0];
-        session_age <= (session_since > 14'd511) ? 9'd511 : session_since[8:0];
+        flow_factor <= wait_factor(flow_rate_read[2:0]);
+        session_factor <= wait_factor(session_rate_read[2:0]);
+        flow_age <= flow_since;
+        session_age <= session_since;
       end
       if (at[6]) begin
-        flow_scaled <= {6'd0, flow_debt} * {20'd0, flow_factor};
-        session_scaled <= {6'd0, session_debt} * {20'd0, session_factor};
-        session_capped_scaled <= {6'd0, session_capped_debt} * {20'd0, session_factor};
+        flow_scaled <= {13'd0, flow_debt} * {20'd0, flow_factor};
+        session_scaled <= {13'd0, session_debt} * {20'd0, session_factor};
+        session_capped_scaled <= {13'd0, session_capped_debt} * {20'd0, session_factor};
       end
       if (at[7]) begin
-        flow_remaining <= {2'b00, wait_units(flow_scaled, flow_rate_read[7:3])} - {1'b0, flow_age};
-        session_remaining <= {2'b00, wait_units(session_scaled, session_rate_read[7:3])} - {1'b0, session_age};
-        session_capped_remaining <= {2'b00, wait_units(session_capped_scaled, session_rate_read[7:3])};
+        flow_remaining <= {1'b0, wait_slots(flow_scaled, flow_rate_read[7:3])} - {9'd0, flow_age};
+        session_remaining <= {1'b0, wait_slots(session_scaled, session_rate_read[7:3])} - {11'd0, session_age};
+        session_capped_remaining <= {1'b0, wait_slots(session_capped_scaled, session_rate_read[7:3])};
       end
     end
   end
@@ -407,6 +407,10 @@ module slice_dequeue (
   assign next_bytes = length_bytes(next_length);
   assign weight = (flow_weight_read == 8'd0) ? 8'd1 : flow_weight_read;
 
+  // The granted flow leaves its entry at cycle 8 when it retires, parks or rotates. The waiting
+  // stacks learn it in cycle 7, so that a pop chosen then refills the entry in the next frame.
+  assign grant_leaves = at[7] && (retire || flow_negative || session_negative || waiting[grant_class]);
+
   logic        retire_q;
   logic        flow_short;
   logic        session_short;
@@ -440,10 +444,9 @@ module slice_dequeue (
   logic        backlogged_after;
   logic        park_flow;
   logic        rotate;
-  logic [9:0]  park_units;
+  logic [7:0]  park_slots;
   logic [7:0]  park_slot;
   logic [7:0]  park_limit;
-  logic [7:0]  park_farthest;
 
   assign increment = {3'd0, product_low} + {product_high, 4'd0};
   assign backlogged_after = !retire_q;
@@ -461,48 +464,47 @@ module slice_dequeue (
   assign push_class = grant_class;
   assign push_flow = grant_flow;
 
-  // Due slot: the session's wait, or the later of the two when both are short; at least two
-  // units ahead of real time and at most 254 ahead of the drain (the limit is a cycle old,
-  // which only moves it back)
+  // Due slot: the session's wait, or the later of the two when both are short, placed by
+  // park_offset between two slots ahead of real time and 254 ahead of the drain (the limit is a
+  // cycle old, which only moves it back)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_limit <= 8'd0;
-      park_farthest <= 8'd0;
     end else begin
       park_limit <= 8'(PARK_MAX_AHEAD) - drain_lag;
-      park_farthest <= now_unit[7:0] + 8'(PARK_MAX_AHEAD) - drain_lag;
     end
   end
 
   // The latest of the waits that apply, from three compares side by side: the session's
-  // two estimates when it is short, and the flow's when it is short or alone
+  // two estimates when it is short, and the flow's when it is short or alone. The offset of
+  // each is taken beside the compares, so only the choice waits for them.
   logic line_after_capped;
   logic line_after_flow;
   logic capped_after_flow;
   logic take_line;
   logic take_capped;
+  logic [7:0] line_offset;
+  logic [7:0] capped_offset;
+  logic [7:0] flow_offset;
 
   assign line_after_capped = $signed(session_remaining) > $signed(session_capped_remaining);
   assign line_after_flow = $signed(session_remaining) > $signed(flow_remaining);
   assign capped_after_flow = $signed(session_capped_remaining) > $signed(flow_remaining);
   assign take_line = session_short && line_after_capped && (!flow_short || line_after_flow);
   assign take_capped = session_short && !line_after_capped && (!flow_short || capped_after_flow);
+  assign line_offset = park_offset(session_remaining, park_limit);
+  assign capped_offset = park_offset(session_capped_remaining, park_limit);
+  assign flow_offset = park_offset(flow_remaining, park_limit);
 
   always_comb begin
     if (take_line) begin
-      park_units = session_remaining;
+      park_slots = line_offset;
     end else if (take_capped) begin
-      park_units = session_capped_remaining;
+      park_slots = capped_offset;
     end else begin
-      park_units = flow_remaining;
+      park_slots = flow_offset;
     end
-    if ($signed(park_units) < $signed(10'(PARK_MIN_UNITS))) begin
-      park_slot = now_unit[7:0] + 8'(PARK_MIN_UNITS);
-    end else if (park_units > {2'b00, park_limit}) begin
-      park_slot = park_farthest;
-    end else begin
-      park_slot = now_unit[7:0] + park_units[7:0];
-    end
+    park_slot = now_slot[7:0] + park_slots;
   end
 
   logic       park_any;

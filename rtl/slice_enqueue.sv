@@ -9,7 +9,7 @@ module slice_enqueue (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [9:0]   phase,
-  input  logic [15:0]  now_unit,
+  input  logic [15:0]  now_slot,
   input  logic [7:0]   drain_lag,
 
   // Ingress
@@ -289,19 +289,26 @@ module slice_enqueue (
   logic [15:0] held_last;
   logic [7:0]  held_rate;
   logic [7:0]  held_weight;
+  logic [19:0] held_debt;
+  logic [12:0] held_factor;
 
-  // Fields as read, for the refill, the increment and the park estimate
+  // Fields as read, for the refill, the increment and the park estimate. Two tokens in the
+  // debt cover the dropped fractions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_tokens <= 20'd0;
       held_last <= 16'd0;
       held_rate <= 8'd0;
       held_weight <= 8'd0;
+      held_debt <= 20'd0;
+      held_factor <= 13'd0;
     end else if (at[3]) begin
       held_tokens <= flow_tokens_held;
       held_last <= flow_last;
       held_rate <= flow_rate;
       held_weight <= flow_weight;
+      held_debt <= 20'd2 - flow_tokens_held;
+      held_factor <= wait_factor(flow_rate[2:0]);
     end
   end
 
@@ -318,7 +325,7 @@ module slice_enqueue (
     .tokens     (held_tokens),
     .code       (held_rate),
     .last       (held_last),
-    .now        (now_unit),
+    .now        (now_slot),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      (19'd0),
     .result     (refill_tokens),
@@ -331,65 +338,54 @@ module slice_enqueue (
   logic [18:0] product_low;
   logic [17:0] product_high;
   logic [21:0] increment;
-  logic [25:0] owed_scaled;
+  logic [32:0] owed_scaled;
   logic        owed_valid;
   logic [15:0] since_last;
-  logic [7:0]  owed_units;
+  logic [23:0] owed_slots;
 
   assign length_full = length_bytes(length);
   assign weight = (held_weight == 8'd0) ? 8'd1 : held_weight;
 
   // The bucket of an idle flow in debt refills along a line from its stamp, so the debt is
-  // repaid at the stamp plus the debt over the rate; two tokens cover the dropped fractions
+  // repaid at the stamp plus the debt over the rate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_low <= 19'd0;
       product_high <= 18'd0;
-      owed_scaled <= 26'd0;
+      owed_scaled <= 33'd0;
       owed_valid <= 1'b0;
       since_last <= 16'd0;
     end else if (at[4]) begin
       product_low <= length_full * weight[3:0];
       product_high <= 18'(length_full * weight[7:4]);
-      owed_scaled <= wait_scaled(20'd2 - held_tokens, held_rate[2:0]);
+      owed_scaled <= {13'd0, held_debt} * {20'd0, held_factor};
       owed_valid <= held_tokens[19] && rate_limited(held_rate);
-      since_last <= now_unit - held_last;
+      since_last <= now_slot - held_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       increment <= 22'd0;
-      owed_units <= 8'd0;
+      owed_slots <= 24'd0;
     end else if (at[5]) begin
       increment <= {3'd0, product_low} + {product_high, 4'd0};
-      owed_units <= wait_units(owed_scaled, held_rate[7:3]);
+      owed_slots <= wait_slots(owed_scaled, held_rate[7:3]);
     end
   end
 
   // Outcome of an append to an idle flow (cycle 6)
   logic        idle_append;
-  logic [16:0] remaining;
+  logic [24:0] remaining;
   logic        park;
   logic [7:0]  park_limit;
-  logic [7:0]  park_units;
   logic [7:0]  park_slot;
 
   assign idle_append = appending && !was_backlogged;
-  assign remaining = {9'd0, owed_units} - {1'b0, since_last};
-  assign park = idle_append && owed_valid && !remaining[16] && (remaining != 17'd0);
-
-  always_comb begin
-    park_limit = 8'(PARK_MAX_AHEAD) - drain_lag;
-    if (remaining[16] || remaining[15:0] < 16'(PARK_MIN_UNITS)) begin
-      park_units = 8'(PARK_MIN_UNITS);
-    end else if (remaining[15:0] > {8'd0, park_limit}) begin
-      park_units = park_limit;
-    end else begin
-      park_units = remaining[7:0];
-    end
-    park_slot = now_unit[7:0] + park_units;
-  end
+  assign remaining = {1'b0, owed_slots} - {9'd0, since_last};
+  assign park = idle_append && owed_valid && !remaining[24] && (remaining != 25'd0);
+  assign park_limit = 8'(PARK_MAX_AHEAD) - drain_lag;
+  assign park_slot = now_slot[7:0] + park_offset(remaining, park_limit);
 
   assign query_valid = at[5] && appending && !was_backlogged;
   // An idle flow's class and session change only by this pipeline, so the held copy serves
@@ -566,7 +562,7 @@ module slice_enqueue (
     if (flow_write_config) begin
       fc_request_data[35:0] = new_flow_config;
       fc_request_data[FC_TOKENS_LSB +: 20] = FLOW_BUCKET_MAX;
-      fc_request_data[FC_LAST_LSB +: 16] = now_unit;
+      fc_request_data[FC_LAST_LSB +: 16] = now_slot;
     end else begin
       fc_request_data[FC_TAIL_LSB +: 10] = new_desc;
       if (!was_backlogged) begin
@@ -599,7 +595,7 @@ module slice_enqueue (
     sc_request_data = session_word;
     sc_request_data[11:0] = item[11:0];
     sc_request_data[SC_TOKENS_LSB +: 20] = session_bucket_max(item[11:8]);
-    sc_request_data[SC_LAST_LSB +: 14] = now_unit[13:0];
+    sc_request_data[SC_LAST_LSB +: 14] = now_slot[13:0];
   end
 
   // Descriptor queue: tail read (cycle 6), new descriptor (cycle 8), tail link (cycle 9)

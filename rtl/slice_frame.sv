@@ -8,10 +8,12 @@ module slice_frame #(
   output logic [15:0] now_copy [COPIES]
 );
 
-  logic [7:0]  unit_cycle;
-  logic [15:0] now_unit;
-  logic        unit_end;
-  logic [15:0] now_next;
+  localparam int SLOT_W = $clog2(shaper_pkg::SLOT_CYCLES);
+
+  logic [SLOT_W-1:0] slot_cycle;
+  logic [15:0]       now_slot;
+  logic              slot_end;
+  logic [15:0]       now_next;
 
   // One-hot phase of the 10-cycle frame
   always_ff @(posedge clk) begin
@@ -22,18 +24,18 @@ module slice_frame #(
     end
   end
 
-  // Time units of 256 cycles
-  assign unit_end = unit_cycle == 8'(shaper_pkg::SLOT_CYCLES - 1);
-  assign now_next = now_unit + 16'd1;
+  // Slots of 32 cycles, eight to a time unit
+  assign slot_end = slot_cycle == SLOT_W'(shaper_pkg::SLOT_CYCLES - 1);
+  assign now_next = now_slot + 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unit_cycle <= 8'd0;
-      now_unit <= 16'd0;
+      slot_cycle <= '0;
+      now_slot <= 16'd0;
     end else begin
-      unit_cycle <= unit_cycle + 8'd1;
-      if (unit_end) begin
-        now_unit <= now_next;
+      slot_cycle <= slot_cycle + 1'b1;
+      if (slot_end) begin
+        now_slot <= now_next;
       end
     end
   end
@@ -44,13 +46,13 @@ module slice_frame #(
     for (int copy = 0; copy < COPIES; copy++) begin
       if (!rst_n) begin
         now_copy[copy] <= 16'd0;
-      end else if (unit_end) begin
+      end else if (slot_end) begin
         now_copy[copy] <= now_next;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) now_copy[COPIES-1] == now_unit)
-    else $error("time unit copies differ");
+  assert property (@(posedge clk) disable iff (!rst_n) now_copy[COPIES-1] == now_slot)
+    else $error("slot counter copies differ");
 
 endmodule

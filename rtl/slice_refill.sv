@@ -1,7 +1,7 @@
 // Token bucket refill and debit in two stages: elapsed time times rate, then shift, cap and debit.
 // Everything that does not wait for the product is taken in the first stage (the balance
 // without the refill, the room under the cap and the capped balance), so the second stage
-// is one shift and one add. Each instance gets its own copy of the time unit counter.
+// is one shift and one add. Each instance gets its own copy of the slot counter.
 module slice_refill #(
   parameter int LAST_W = 16
 ) (
@@ -43,7 +43,7 @@ module slice_refill #(
   logic [21:0]           sum;
   logic [21:0]           balance;
 
-  // Stage A: elapsed units times (8 + m), and the terms of the balance
+  // Stage A: elapsed slots times (8 + m), and the terms of the balance
   assign elapsed = now - last;
   assign product = {elapsed, 3'd0} + ({{(PRODUCT_W-LAST_W){1'b0}}, elapsed} & {PRODUCT_W{code[0]}})
                    + ({{(PRODUCT_W-LAST_W-1){1'b0}}, elapsed, 1'b0} & {PRODUCT_W{code[1]}})
@@ -77,10 +77,10 @@ module slice_refill #(
     end
   end
 
-  // Stage B: scale by 2**e / 8, saturate, cap at the bucket size
-  // A saturated refill is above every room, so it only selects the capped balance.
-  assign shifted[20:0] = 21'(({32'd0, product_a} << shift_low_a) >> 3);
-  assign shifted[PRODUCT_W+31:21] = (PRODUCT_W+11)'(({32'd0, product_a} << shift_high_a) >> 24);
+  // Stage B: scale by 2**e / 64 (a slot is an eighth of the rate's time unit), saturate, cap at
+  // the bucket size. A saturated refill is above every room, so it only selects the capped balance.
+  assign shifted[20:0] = 21'(({32'd0, product_a} << shift_low_a) >> 6);
+  assign shifted[PRODUCT_W+31:21] = (PRODUCT_W+11)'(({32'd0, product_a} << shift_high_a) >> 27);
   assign add = shifted[20:0];
   assign saturated = |shifted[PRODUCT_W+31:21];
   assign capped = saturated || (add >= room_a);

@@ -8,7 +8,7 @@ module slice_release #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [15:0]  now_unit,
+  input  logic [15:0]  now_slot,
 
   input  logic         start,
   input  logic         start_pop,
@@ -149,7 +149,7 @@ module slice_release #(
     .tokens     (tokens_read),
     .code       (rate_read),
     .last       (last_read),
-    .now        (now_unit),
+    .now        (now_slot),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      (19'd0),
     .result     (refill_tokens),

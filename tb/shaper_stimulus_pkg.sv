@@ -284,7 +284,7 @@ package shaper_stimulus_pkg;
       real expected;
       real tolerance;
       expected = rate * real'(cycles);
-      tolerance = real'(max_length) + 4.0 * rate * real'(SLOT_CYCLES);
+      tolerance = real'(max_length) + 4.0 * rate * real'(UNIT_CYCLES);
       $display("  %s: %0d bytes in %0d cycles, expected %0.0f +- %0.0f (%0.2f%%)",
                what, bytes, cycles, expected, tolerance, 100.0 * (real'(bytes) - expected) / expected);
       if (real'(bytes) > expected + tolerance || real'(bytes) < expected - tolerance)

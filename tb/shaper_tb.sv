@@ -501,8 +501,8 @@ module shaper_tb;
           while (exponent < 20 && real'(longint'(1) << (exponent + 1)) / 16.0 <= target)
             exponent++;
           code[s][n] = exponent << 3;
-          if (real'(longest[s][n]) / rate_bytes_per_cycle(8'(code[s][n])) / real'(SLOT_CYCLES) > release_units)
-            release_units = real'(longest[s][n]) / rate_bytes_per_cycle(8'(code[s][n])) / real'(SLOT_CYCLES);
+          if (real'(longest[s][n]) / rate_bytes_per_cycle(8'(code[s][n])) / real'(UNIT_CYCLES) > release_units)
+            release_units = real'(longest[s][n]) / rate_bytes_per_cycle(8'(code[s][n])) / real'(UNIT_CYCLES);
           stim.config_op(s, 1, 1, n, {52'd0, 4'd0, 8'(code[s][n])});
         end
     stim.feeding = 1;
@@ -511,7 +511,7 @@ module shaper_tb;
       for (int n = 0; n < SESSIONS_PER_SLICE; n++)
         if (code[s][n] != 0)
           stim.config_op(s, 1, 1, n, 0);
-    wait_cycles(int'((release_units + 3.0) * real'(SLOT_CYCLES)));
+    wait_cycles(int'((release_units + 3.0) * real'(UNIT_CYCLES)));
   endtask
 
   // Tests that rely on backlogged flows check it: with at least 20 inside, some are past the egress path
@@ -936,7 +936,7 @@ module shaper_tb;
       real limit;
       if (model.departures[i].slice < 0 || model.departures[i].flow != 950 + model.departures[i].slice)
         continue;
-      limit = 9000.0 / rate_bytes_per_cycle(8'(code[model.departures[i].slice])) + 3.0 * SLOT_CYCLES + 100.0;
+      limit = 9000.0 / rate_bytes_per_cycle(8'(code[model.departures[i].slice])) + 3.0 * UNIT_CYCLES + 100.0;
       $display("  slice %0d flow %0d code %02h: waited %0d cycles in debt, limit %0.0f", model.departures[i].slice,
                model.departures[i].flow, code[model.departures[i].slice],
                model.departures[i].cycle - model.departures[i].accepted, limit);
@@ -966,7 +966,7 @@ module shaper_tb;
     longint last_pair;
     bit     all_parked;
     int     waited;
-    due_cycles = (476 * SLOT_CYCLES + 15) / 16;
+    due_cycles = (476 * UNIT_CYCLES + 15) / 16;
     for (int s = 0; s < SLICES; s++) begin
       session[s] = 200 + s;
       stim.setup_session(s, session[s], 8'h40, 0);
@@ -1030,7 +1030,7 @@ module shaper_tb;
     wait_cycles(100);
     for (int s = 0; s < SLICES; s++)
       stim.send_data(s, 978 + s, 64);
-    wait_cycles(int'(due_cycles) + 14 * SLOT_CYCLES);
+    wait_cycles(int'(due_cycles) + 14 * UNIT_CYCLES);
     stim.feeding = 0;
     stim.feed_clear();
     wait_quiet(4000);
@@ -1059,10 +1059,10 @@ module shaper_tb;
         count++;
         $display("  slice %0d session %0d flow %0d left %0d cycles after the session parked, due after %0d",
                  s, session[s], d.flow, d.cycle - parked_from[s], due_cycles);
-        if (d.cycle - parked_from[s] < due_cycles - 2 * SLOT_CYCLES)
+        if (d.cycle - parked_from[s] < due_cycles - 2 * UNIT_CYCLES)
           fail($sformatf("slice %0d flow %0d left %0d cycles after its session parked, %0d before the session came due",
                          s, d.flow, d.cycle - parked_from[s], due_cycles - (d.cycle - parked_from[s])));
-        if (d.cycle - parked_from[s] > due_cycles + 10 * SLOT_CYCLES)
+        if (d.cycle - parked_from[s] > due_cycles + 10 * UNIT_CYCLES)
           fail($sformatf("slice %0d flow %0d came back %0d cycles after its session was due, at most 10 time units allowed",
                          s, d.flow, d.cycle - parked_from[s] - due_cycles));
       end
@@ -1072,9 +1072,9 @@ module shaper_tb;
       // 24 packets of 64 bytes against a bucket of 1,024: 8 debts of one unit, each parked for 2 or 3 units
       $display("  slice %0d session %0d: %0d of 24 packets of flows %0d and %0d left, the last %0d cycles after the first arrived",
                s, 486 + s, pair_count, 984 + s, 1010 + s, last_pair - first_pair);
-      if (pair_count != 24 || last_pair - first_pair > 8 * 5 * SLOT_CYCLES + 2000)
+      if (pair_count != 24 || last_pair - first_pair > 8 * 5 * UNIT_CYCLES + 2000)
         fail($sformatf("slice %0d session %0d: %0d of 24 packets left within %0d cycles, a flow moved out while the session was parked came back late",
-                       s, 486 + s, pair_count, 8 * 5 * SLOT_CYCLES + 2000));
+                       s, 486 + s, pair_count, 8 * 5 * UNIT_CYCLES + 2000));
     end
     model.log_enable = 0;
     model.departures.delete();
@@ -1873,9 +1873,9 @@ module shaper_tb;
       end
     $display("  slice 2 flow 30 resumed %0d cycles after the 9,000-byte grant, due after %0.0f to %0.0f",
              first_after - big_cycle, (9000.0 - 1024.0) / rate, 9000.0 / rate);
-    if (first_after < 0 || real'(first_after - big_cycle) > 9000.0 / rate + 3.0 * SLOT_CYCLES)
+    if (first_after < 0 || real'(first_after - big_cycle) > 9000.0 / rate + 3.0 * UNIT_CYCLES)
       fail("slice 2 flow 30 was not served when its session came due: its finish time was stale");
-    if (first_after >= 0 && real'(first_after - big_cycle) < (9000.0 - 1024.0) / rate - 2.0 * SLOT_CYCLES)
+    if (first_after >= 0 && real'(first_after - big_cycle) < (9000.0 - 1024.0) / rate - 2.0 * UNIT_CYCLES)
       fail("slice 2 flow 30 was served while its session's AMBR bucket was negative");
     model.log_enable = 0;
     model.departures.delete();
@@ -1922,9 +1922,9 @@ module shaper_tb;
                120 + k, kept_fourth[k] - kept_third[k]);
       if (kept_third[k] < 0 || kept_fourth[k] < 0)
         fail($sformatf("slice 0 flow %0d: its fourth packet, kept in the calendar in debt, never left", 120 + k));
-      else if (kept_fourth[k] - kept_third[k] < 370 * SLOT_CYCLES || kept_fourth[k] - kept_third[k] > 514 * SLOT_CYCLES)
+      else if (kept_fourth[k] - kept_third[k] < 370 * UNIT_CYCLES || kept_fourth[k] - kept_third[k] > 514 * UNIT_CYCLES)
         fail($sformatf("slice 0 flow %0d left %0d cycles after its debt of 372 units began, allowed %0d to %0d",
-                       120 + k, kept_fourth[k] - kept_third[k], 370 * SLOT_CYCLES, 514 * SLOT_CYCLES));
+                       120 + k, kept_fourth[k] - kept_third[k], 370 * UNIT_CYCLES, 514 * UNIT_CYCLES));
     end
 
     // The idle flow in debt of slice 0
@@ -1933,12 +1933,12 @@ module shaper_tb;
       wait_cycles(100);
     idle_random = 1;
     $display("  slice 0 flow 130, idle in debt: packet sent %0d units after the debt began, left after %0d units",
-             (debt_sent - debt_third) / SLOT_CYCLES, (debt_fourth - debt_third) / SLOT_CYCLES);
+             (debt_sent - debt_third) / UNIT_CYCLES, (debt_fourth - debt_third) / UNIT_CYCLES);
     if (debt_fourth < 0)
       fail("slice 0 flow 130: the packet sent while the flow was idle in debt never left");
-    else if (debt_fourth - debt_third < 1088 * SLOT_CYCLES || debt_fourth - debt_third > 1100 * SLOT_CYCLES + 400)
+    else if (debt_fourth - debt_third < 1088 * UNIT_CYCLES || debt_fourth - debt_third > 1100 * UNIT_CYCLES + 400)
       fail($sformatf("slice 0 flow 130 left %0d units after a debt of 1,090 units began, allowed 1,088 to 1,100",
-                     (debt_fourth - debt_third) / SLOT_CYCLES));
+                     (debt_fourth - debt_third) / UNIT_CYCLES));
     audit("ambr");
   endtask
 
@@ -1974,7 +1974,7 @@ module shaper_tb;
     while (model.flow_packets[0][130] < 3)
       @(cycle_done);
     debt_third = cycle;
-    while (cycle < debt_third + 1070 * SLOT_CYCLES)
+    while (cycle < debt_third + 1070 * UNIT_CYCLES)
       @(cycle_done);
     debt_sent = cycle;
     kept_inside++;
