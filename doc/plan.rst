@@ -109,11 +109,12 @@ Sizes and units
 ---------------
 
 Rates
-   Token buckets count sixteenths of a byte, and time is kept in units of 256 cycles (222.6 ns), so a 16-bit timestamp wraps after 14.6 ms.
+   Token buckets count sixteenths of a byte, and rates are given per time unit of 256 cycles (222.6 ns).
    A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit, which spans 2.53 Mb/s (code 0x01) to beyond 400 Gb/s in steps of one eighth of an octave.
+   The slice keeps time in slots of 32 cycles, an eighth of a unit, so a bucket is refilled and released at that grain and a 16-bit timestamp wraps after 1.8 ms.
    Tokens are 20 bits with sign, so a bucket holds up to 32,767 bytes and can carry the debt of one 16,383-byte packet.
-   The background sweep visits every flow context at least once in 2,048 frames (80 units) and every session context once in 1,024 frames, and refills any context whose stamp is 1,024 units old or more.
-   A stamp is therefore never more than about 1,100 units old, far inside the 16-bit flow stamp (65,536 units) and the 14-bit session stamp (16,384 units, 3.6 ms), so elapsed time never aliases.
+   The background sweep visits every flow context at least once in 2,048 frames (80 units) and every session context once in 1,024 frames, and refills any context whose stamp is 1,024 units (8,192 slots) old or more.
+   A stamp is therefore never more than about 1,100 units old, inside the 16-bit flow stamp (8,192 units) and the 14-bit session stamp (2,048 units, 0.46 ms), so elapsed time never aliases.
 
 Finish times
    The increment of a finish time is length times inverse weight: at most 16,383 x 255 = 4,177,665, just under 2**22, so no scaling is needed.
@@ -121,8 +122,11 @@ Finish times
    Every live finish time lies within [V, V + 2**22] of its class's virtual time V, because a flow enters the set at V plus its own increment (at most 2**22), keeps no finish time while it is out, and because masked entries that fall behind V are raised to it at each grant.
 
 Calendar
-   256 slots of 256 cycles (one time unit each) span 57 us.
-   A parked item's due slot is estimated from its debt and rate so that it never comes back late; an item that is still short on release is parked again, so waits longer than the span cost one re-park per span.
+   256 slots of 32 cycles span 8,192 cycles (7.1 us, 32 units).
+   A parked item's due slot is computed from its debt and rate, rounded up to whole slots, so it comes back within a slot of the time its bucket stops being negative.
+   A wait longer than the calendar lands on the slot that it reaches modulo 256 and is kept there, one visit per turn, until it is repaid.
+   Parks land at least two slots (a quarter of a unit) ahead, so a bucket loses refill only where a quarter of a unit of its rate exceeds its size plus its debt.
+   That takes a rate of more than four times the bucket a unit, for example a session with the smallest bucket (1,024 bytes) above code 0x80 (4,096 bytes a unit, 147 Gb/s); no flow code gets there, since a flow's bucket holds 32,767 bytes and the fastest limited code adds 122,880 bytes a unit.
 
 Throughput
    One enqueue and one dequeue per 10-cycle frame per slice give 115 M/s per slice and 690 M/s for six.
@@ -131,7 +135,8 @@ Throughput
 Floorplan
 ---------
 
-The outline follows from the trial synthesis and a slice utilization of 63% at the floorplan (cells and macros over the core):
+The outline was set from the trial synthesis at a slice utilization of 63% (cells and macros over the core at the floorplan), and it is held as handed off.
+The slice's floorplan keeps its core height and stops if the netlist fills more than 66% of it; the present netlist fills 64.1%.
 
 .. list-table::
    :header-rows: 1

@@ -53,9 +53,10 @@ Units
 Units and widths
 ----------------
 
-Time is counted in units of 256 cycles (222.6 ns at 1.15 GHz), and the calendar has one slot per unit, so ``SLOT_CYCLES`` is 256 and the calendar spans 65,536 cycles (57 us).
+Rates are given per time unit of 256 cycles (222.6 ns at 1.15 GHz), but the slice keeps time in slots of 32 cycles, an eighth of a unit.
+Refill stamps count slots, and the calendar has one slot of ``SLOT_CYCLES`` (32) per word, so it spans 8,192 cycles (7.1 us, 32 units).
 Tokens are sixteenths of a byte.
-A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit.
+A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit, so a refill adds ``(8 + m) * 2**e / 64`` tokens per slot, with the fraction dropped.
 The slowest code (0x01, 1.125 tokens per unit) is 2.53 Mb/s, code 0x08 is 4.49 Mb/s, and the fastest limited code (``e`` = 20, ``m`` = 7, 1,966,080 tokens per unit) is 4.4 Tb/s; codes with ``e`` of 21 and above, and code 0, are not limited.
 
 The fields are sized from these ranges as follows.
@@ -85,7 +86,7 @@ Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
    * - 90:71
      - MFBR tokens, signed
    * - 106:91
-     - last refill, time units
+     - last refill, slots
    * - 116:107
      - link in a calendar list or waiting stack
    * - 117
@@ -105,7 +106,7 @@ Session context (256x64, bank = session bit 8)
    * - 31:12
      - AMBR tokens, signed
    * - 45:32
-     - last refill, time units modulo 2**14
+     - last refill, slots modulo 2**14
    * - 53:46
      - due slot while parked
    * - 62:54
@@ -180,7 +181,12 @@ The next grant reads the contexts in its c3, after the write-back in c1, so back
 
 Loop budget: the longest stages are c1 (an 8:1 class mux and a four-way modulo compare of 24-bit finish times, about 20 gate levels), c2 (three-way compare and the port address, about 20), c8 (the due slot from the registered wait estimate, about 20) and the bucket stage 2 in c6 (shift, saturate, cap and debit, about 20).
 The park estimate runs from the context words in parallel with the refill: a bucket grows along a line from its stamp, so the debt is repaid at the stamp plus (debit + 2 - tokens) over the rate, or, for a session bucket that is capped now, at now plus (debit + 1 - size) over the rate.
-Its stage 1 registers the debts and the mantissa's factor, stage 2 multiplies, and stage 3 registers three waits (the flow's, and the session's from its stamp and from now).
+Its stage 1 registers the debts and the mantissa's factor, stage 2 multiplies, and stage 3 registers three waits in slots (the flow's, and the session's from its stamp and from now).
+The factor is 8 / (8 + m) in 2**-12, rounded up, and the product is shifted down by 9 + e and rounded up to whole slots, so a wait is never short and at most one slot long (plus 0.022% of the wait, which is under a unit for any wait below 4,000 units).
+A wait that fits between two slots ahead of real time and 254 ahead of the drain lands on its own slot.
+A longer wait lands on the slot that it reaches modulo the calendar, where the item is kept turn by turn until it is repaid, and only when that slot lies outside the window does it take the slot two ahead, which brings it back at most the drain's lag plus three slots late.
+The offset of each of the three waits is taken beside the compares that choose among them, so c8 holds one compare, a three-way select and the 8-bit add of the slot.
+As an example, a flow at code 0x4E (56 bytes a unit) that owes 16,382 bytes waits 2,341 slots; it lands 37 slots ahead (2,341 modulo 256), is kept there on 9 turns and leaves on the 10th visit, within a slot of its bucket turning positive.
 The latest of the waits that apply is taken in c8, from three compares side by side, so c7 carries no compare.
 
 The refill's first stage takes the balance without the refill (tokens - debit), the capped balance (size - debit) and the room under the cap, so its second stage is one shift and one add.
@@ -317,7 +323,7 @@ Each memory has one access per cycle at most; the tables give the slot of each a
 In the worst frame every busy flow sits in one flow-context bank and every access above is made.
 A release is one flow per frame with its own read and write, and the read and write of the pop slot serve a second release in any frame without a pop, so the drain takes up to two flows and one session a frame against at most one new park per grant.
 A flow that is released and still in debt is kept in the slot being drained and written back with it, so it costs no calendar access; a session that is still in debt is kept the same way.
-This is also how a wait longer than the calendar is served, one turn at a time.
+This is also how a wait longer than the calendar is served, one turn at a time, on the slot that its wait reaches modulo the calendar.
 
 The eligible set and the waiting stacks change in fixed cycles too.
 
@@ -344,7 +350,7 @@ The eligible set and the waiting stacks change in fixed cycles too.
      - push (enqueue)
    * - c7
      -
-     - pop chosen
+     - pop chosen, counting the entry that the grant gives up in c8
    * - c8
      - granted entry rewritten or freed; query for the release's insert
      - push (rotation by the dequeue)
@@ -361,6 +367,7 @@ At its grant in c8 a flow gives up its entry to the waiting flows of its class (
 Evicting the last unmasked entry would leave the class empty for at least two frames, and with one pop per frame the set would drain and lose frames.
 The second grant lets a flow that parks its session at once (typically one just released from the calendar with an AMBR-limited session) be served first, so it does not push a busy flow of another session out of the class.
 A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
+The pop in c7 already counts the entry that the frame's grant gives up in c8 (it retires, parks or rotates), so a class with waiting flows gets a flow back in the next frame, and a grant that parks the last unmasked entry's session does not leave the class empty.
 
 Words that two units touch
 --------------------------
@@ -402,7 +409,7 @@ For the buckets, a refill alone can be dropped in favour of a newer word, since 
      - the same rule; the windows do not overlap in practice
    * - drain and the parks
      - none
-     - a park lands at least two units after real time and at most 254 after the drain, while the drain never passes real time, so no park touches the slot loaded or the slot written back
+     - a park lands at least two slots after real time and at most 254 after the drain, while the drain never passes real time, so no park touches the slot loaded or the slot written back
    * - tail link and free-list push of one descriptor
      - c9 and c7
      - the tail link is suppressed when the tail is the granted head (see the first row)
