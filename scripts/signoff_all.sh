@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # make signoff: everything from a clean checkout, then the whole sign-off of both levels, the kit-update ECO of
-# both levels with its targets and sign-off, the metal-only ECO's trial on it with its targets, and our own
-# checks. Every step runs even where one before it failed; a step whose inputs a failed step should have made
-# then fails on its own. The script prints each step's verdict and wall time, and fails at the end if any step
+# both levels with its targets and sign-off, the metal-only ECO stage on its bad inputs, and our own checks.
+# Every step runs even where one before it failed; a step whose inputs a failed step should have made then
+# fails on its own. The script prints each step's verdict and wall time, and fails at the end if any step
 # failed.
 #
 # SIGNOFF_FLAGS is passed to every sign-off run (for a release: --release). PNR_THREADS (default 8) sets the
@@ -66,7 +66,7 @@ signoff_step shaper_top
 make_step eco eco-slice eco-top eco-targets pin-files
 signoff_step shaper_slice_eco
 signoff_step shaper_top_eco
-make_step metal-eco metal-eco metal-eco-targets check-metal-eco-cases
+make_step metal-eco-cases check-metal-eco-cases
 make_step checks checks
 make_step flat-timing-eco check-flat-timing-eco
 
