@@ -1731,11 +1731,13 @@ module shaper_tb;
     longint first_after;
     longint slice3_last;
     longint idle_cycles;
+    longint gap_start;
     real rate;
     watchdog_cycles = 300000;
     if (long_gaps)
       watchdog_cycles = 17200000;
     bring_up();
+    bucket_wait_setup();
 
     // Slice 0: two limited sessions among unlimited ones
     stim.setup_session(0, 10, 8'h68, 0);
@@ -1777,15 +1779,6 @@ module shaper_tb;
     stim.feed_flow(2, 30);
     stim.feed_flow(2, 32);
 
-    // Slice 0: four flows at code 4B (44 bytes a unit) whose third packet of 16,383 bytes leaves a debt of about
-    // 16,380 bytes, 372 units. Their parks are clamped at 254 units, so they are released still in debt and kept
-    // in their calendar slot, at least two of them in one slot, and must leave on the next turn.
-    for (int k = 0; k < 4; k++)
-      stim.setup_flow(0, 120 + k, 14, 5, 1, 8'h4B, 1, 0, LENGTH_FIXED, 16383);
-    for (int n = 0; n < 4; n++)
-      for (int k = 0; k < 4; k++)
-        stim.send_data(0, 120 + k, 16383);
-
     // Slice 0: flow 130 at code 3F (15 bytes a unit) is left idle with a debt of about 16,350 bytes, which takes
     // 1,090 units to repay. The background sweep refills it once its stamp is 1,024 units old, and a packet sent
     // 1,070 units after the debt began must still wait for the rest.
@@ -1793,9 +1786,8 @@ module shaper_tb;
     stim.send_data(0, 130, 16383);
     stim.send_data(0, 130, 16383);
     stim.send_data(0, 130, 16351);
-    kept_inside = 4;
     fork
-      watch_kept_flows();
+      watch_bucket_waits();
       watch_idle_debt();
     join_none
     wait_quiet(3000);
@@ -1890,10 +1882,15 @@ module shaper_tb;
     // Slice 3: after an idle gap both buckets hold more than the 8,000 bytes of a burst, which leaves at once.
     // The first gap is the window above, over 20,000 cycles, which refill 19,500 bytes at 256 bytes per unit.
     // The second goes beyond one calendar turn (65,536 cycles), so that every slot written back by the drain
-    // comes round again; +long adds one beyond the wrap of 16-bit unit timestamps (16.8 million cycles).
+    // comes round again; +long adds one beyond the wrap of 16-bit unit timestamps (16.8 million cycles). The
+    // other slices measure small buckets during the second gap.
     for (int gap = 0; gap < (long_gaps ? 3 : 2); gap++) begin
       gap_cycles = gap == 0 ? 0 : (gap == 1 ? 70000 : 16900000);
-      wait_cycles(int'(gap_cycles));
+      gap_start = cycle;
+      if (gap == 1)
+        small_bucket_rates();
+      while (cycle < gap_start + gap_cycles)
+        wait_cycles(1);
       idle_cycles = cycle - slice3_last;
       $display("  slice 3 idle for %0d cycles", idle_cycles);
       if (idle_cycles < 20000)
@@ -1913,19 +1910,10 @@ module shaper_tb;
       model.departures.delete();
     end
 
-    // The kept flows of slice 0: not before the debt is repaid, and on the second turn at the latest
-    wait_cycles(100);
-    while (kept_inside > 0 && cycle < watchdog_cycles - 5000)
+    // Packets that waited for a bucket: not before it could be repaid, and soon after
+    while (wait_pending > 0 && cycle < watchdog_cycles - 5000)
       wait_cycles(100);
-    for (int k = 0; k < 4; k++) begin
-      $display("  slice 0 flow %0d, kept for a second turn: fourth packet %0d cycles after the third",
-               120 + k, kept_fourth[k] - kept_third[k]);
-      if (kept_third[k] < 0 || kept_fourth[k] < 0)
-        fail($sformatf("slice 0 flow %0d: its fourth packet, kept in the calendar in debt, never left", 120 + k));
-      else if (kept_fourth[k] - kept_third[k] < 370 * SLOT_CYCLES || kept_fourth[k] - kept_third[k] > 514 * SLOT_CYCLES)
-        fail($sformatf("slice 0 flow %0d left %0d cycles after its debt of 372 units began, allowed %0d to %0d",
-                       120 + k, kept_fourth[k] - kept_third[k], 370 * SLOT_CYCLES, 514 * SLOT_CYCLES));
-    end
+    bucket_wait_check();
 
     // The idle flow in debt of slice 0
     idle_random = 0;
@@ -1942,26 +1930,191 @@ module shaper_tb;
     audit("ambr");
   endtask
 
-  // Departures of the third and fourth packets of the kept flows in slice 0
-  longint kept_third[4];
-  longint kept_fourth[4];
-
-  task automatic watch_kept_flows();
-    for (int k = 0; k < 4; k++) begin
-      kept_third[k] = -1;
-      kept_fourth[k] = -1;
+  // Buckets that one or two units of refill overfill. Slice 1: a session at code 70 (1,024 bytes a unit) with a
+  // bucket of 1,024 bytes. Slice 2: a session at code 78 (2,048 bytes a unit) with the same bucket, which a
+  // packet of 1,500 bytes always leaves in debt and one unit always repays, so one packet leaves every unit.
+  // Slice 0: a flow at code 97 (30,720 bytes a unit) with packets of 16,383 bytes. Each has one backlogged
+  // flow alone in its slice, and the bytes of 100 units after 20 of warm-up must be what the rules give.
+  task automatic small_bucket_rates();
+    int slices[] = '{1, 2, 0};
+    int flows[] = '{170, 171, 172};
+    int sessions[] = '{70, 71, 72};
+    int codes[] = '{8'h70, 8'h78, 8'h97};
+    int lengths[] = '{1500, 1500, 16383};
+    longint start_cycle;
+    longint stop_cycle;
+    stim.feed_clear();
+    for (int k = 0; k < 3; k++) begin
+      if (k < 2)
+        stim.setup_session(slices[k], sessions[k], codes[k], 0);
+      stim.setup_flow(slices[k], flows[k], sessions[k], 2, 1, k < 2 ? 0 : codes[k], 1, 24, LENGTH_FIXED, lengths[k]);
+      stim.feed_flow(slices[k], flows[k]);
     end
-    while (kept_inside > 0) begin
-      @(cycle_done);
-      kept_inside = debt_sent >= 0 && debt_fourth < 0;
-      for (int k = 0; k < 4; k++) begin
-        if (model.flow_packets[0][120 + k] >= 3 && kept_third[k] < 0)
-          kept_third[k] = cycle;
-        if (model.flow_packets[0][120 + k] >= 4 && kept_fourth[k] < 0)
-          kept_fourth[k] = cycle;
-        if (kept_fourth[k] < 0)
-          kept_inside++;
+    model.log_enable = 1;
+    stim.feeding = 1;
+    wait_cycles(20 * SLOT_CYCLES);
+    start_cycle = cycle;
+    window_clear();
+    window_on = 1;
+    wait_cycles(100 * SLOT_CYCLES);
+    stop_cycle = cycle;
+    window_on = 0;
+    stim.feeding = 0;
+    stim.feed_clear();
+    for (int k = 0; k < 3; k++) begin
+      longint bytes[int];
+      int max_length[int];
+      real rate;
+      real expected;
+      real tolerance;
+      int bucket;
+      check_backlogged(slices[k], flows[k], "small buckets");
+      stim.window_bytes(slices[k], start_cycle, stop_cycle, 0, bytes, max_length);
+      if (!bytes.exists(flows[k]))
+        bytes[flows[k]] = 0;
+      bucket = k < 2 ? session_bucket_bytes(0) : FLOW_BUCKET_BYTES;
+      rate = rate_bytes_per_cycle(8'(codes[k])) * SLOT_CYCLES;
+      expected = 100.0 * (rate <= real'(bucket) ? rate : real'(lengths[k]));
+      tolerance = real'(bucket + lengths[k]) + rate;
+      $display("  slice %0d flow %0d, code %02h, bucket %0d bytes: %0d bytes in 100 units, expected %0.0f +- %0.0f",
+               slices[k], flows[k], codes[k], bucket, bytes[flows[k]], expected, tolerance);
+      if (real'(bytes[flows[k]]) < expected - tolerance || real'(bytes[flows[k]]) > expected + tolerance)
+        fail($sformatf("slice %0d flow %0d sent %0d bytes in 100 units through a bucket of %0d bytes at code %02h, the token rules give %0.0f +- %0.0f (Token buckets)",
+                       slices[k], flows[k], bytes[flows[k]], bucket, codes[k], expected, tolerance));
+    end
+
+    // Unlimited again to drain
+    stim.config_op(1, 1, 1, 70, 0);
+    stim.config_op(2, 1, 1, 71, 0);
+    stim.config_op(0, 0, 1, 172, flow_word(72, 2, 1, 0, 0, 0, 1));
+    wait_quiet(4000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // Packets that wait for a bucket in debt. Each case writes a flow or session, which fills its bucket, and
+  // sends packets until the bucket is in debt, then one more that must wait for the debt. That last packet is
+  // queued behind the others (the grant parks the flow) or sent some units after the one before (the enqueue
+  // parks it).
+  localparam int WAIT_CASES = 11;
+  localparam int WAIT_LATE_CYCLES = 3 * SLOT_CYCLES / 2 + 100;
+
+  int     wait_slice[WAIT_CASES];
+  int     wait_flow[WAIT_CASES];
+  bit     wait_by_session[WAIT_CASES];
+  int     wait_code[WAIT_CASES];
+  int     wait_packets[WAIT_CASES];
+  int     wait_last_length[WAIT_CASES];
+  int     wait_idle_units[WAIT_CASES];
+  int     wait_debt[WAIT_CASES];
+  bit     wait_last_sent[WAIT_CASES];
+  longint wait_written[WAIT_CASES];
+  longint wait_first[WAIT_CASES];
+  longint wait_before[WAIT_CASES];
+  longint wait_left[WAIT_CASES];
+  int     wait_pending = 0;
+
+  // Slice 0: four flows of one class at code 4B (44 bytes a unit), each with a debt of 16,382 bytes or 372
+  // units. Slice 4: flows of an unlimited session at codes 4E (56 bytes a unit, 292.5 units) and 4F (60 bytes a
+  // unit, mantissa 7, 68 and 136 units), with the last packet queued or sent after 20 or 30 idle units. Slice 5:
+  // sessions with 1,024-byte buckets at the same codes, 274 and 68 units.
+  task automatic bucket_wait_setup();
+    int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5};
+    int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151};
+    int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2};
+    int sessions[] = '{14, 14, 14, 14, 50, 50, 50, 50, 50, 60, 61};
+    bit by_session[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    int codes[] = '{8'h4B, 8'h4B, 8'h4B, 8'h4B, 8'h4E, 8'h4E, 8'h4F, 8'h4F, 8'h4F, 8'h4E, 8'h4F};
+    int longest[] = '{3, 3, 3, 3, 3, 3, 2, 2, 2, 1, 0};
+    int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104};
+    int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64};
+    int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0};
+    for (int k = 0; k < WAIT_CASES; k++) begin
+      int bucket;
+      wait_slice[k] = slices[k];
+      wait_flow[k] = flows[k];
+      wait_by_session[k] = by_session[k];
+      wait_code[k] = codes[k];
+      wait_packets[k] = longest[k] + (rest[k] > 0) + 1;
+      wait_last_length[k] = last[k];
+      wait_idle_units[k] = idle[k];
+      bucket = wait_by_session[k] ? session_bucket_bytes(0) : FLOW_BUCKET_BYTES;
+      wait_debt[k] = longest[k] * 16383 + rest[k] - bucket;
+      wait_last_sent[k] = idle[k] == 0;
+      wait_written[k] = cycle;
+      wait_first[k] = -1;
+      wait_before[k] = -1;
+      wait_left[k] = -1;
+      if (wait_by_session[k])
+        stim.setup_session(slices[k], sessions[k], codes[k], 0);
+      stim.setup_flow(slices[k], flows[k], sessions[k], classes[k], 1, wait_by_session[k] ? 0 : codes[k], 1, 0,
+                      LENGTH_FIXED, 16383);
+      for (int n = 0; n < longest[k]; n++)
+        stim.send_data(slices[k], flows[k], 16383);
+      if (rest[k] > 0)
+        stim.send_data(slices[k], flows[k], rest[k]);
+      if (idle[k] == 0) begin
+        stim.send_data(slices[k], flows[k], last[k]);
+        kept_inside++;
       end
+    end
+    wait_pending = WAIT_CASES;
+  endtask
+
+  task automatic watch_bucket_waits();
+    while (wait_pending > 0) begin
+      @(cycle_done);
+      for (int k = 0; k < WAIT_CASES; k++) begin
+        longint sent;
+        if (wait_left[k] >= 0)
+          continue;
+        sent = model.flow_packets[wait_slice[k]][wait_flow[k]];
+        if (sent >= 1 && wait_first[k] < 0)
+          wait_first[k] = cycle;
+        if (sent >= wait_packets[k] - 1 && wait_before[k] < 0)
+          wait_before[k] = cycle;
+        if (!wait_last_sent[k] && wait_before[k] >= 0 && cycle >= wait_before[k] + wait_idle_units[k] * SLOT_CYCLES) begin
+          stim.send_data(wait_slice[k], wait_flow[k], wait_last_length[k]);
+          wait_last_sent[k] = 1;
+          kept_inside++;
+        end
+        if (sent >= wait_packets[k]) begin
+          wait_left[k] = cycle;
+          kept_inside--;
+          wait_pending--;
+        end
+      end
+    end
+  endtask
+
+  // The bucket stops being negative one debt over the rate after the first grant, give or take a unit, since
+  // refills come in whole units. The packet must not leave a unit before that counted from the write, and must
+  // leave within 1.5 units and the egress path after it counted from the first departure.
+  task automatic bucket_wait_check();
+    for (int k = 0; k < WAIT_CASES; k++) begin
+      real   due;
+      string what;
+      what = $sformatf("slice %0d flow %0d (MFBR code %02h)", wait_slice[k], wait_flow[k], wait_code[k]);
+      if (wait_by_session[k])
+        what = $sformatf("slice %0d flow %0d (session code %02h)", wait_slice[k], wait_flow[k], wait_code[k]);
+      if (wait_left[k] < 0 || wait_first[k] < 0) begin
+        fail($sformatf("%s: the packet that waited for %0d bytes of debt never left", what, wait_debt[k]));
+        continue;
+      end
+      due = real'(wait_debt[k]) / rate_bytes_per_cycle(8'(wait_code[k]));
+      $display("  %s: debt of %0d bytes repaid %0.1f units after the first packet, last packet left %0.2f units after that",
+               what, wait_debt[k], due / SLOT_CYCLES, (real'(wait_left[k] - wait_first[k]) - due) / SLOT_CYCLES);
+      if (real'(wait_left[k] - wait_first[k]) > due + real'(WAIT_LATE_CYCLES))
+        fail($sformatf("%s left %0.1f units after its bucket stopped being negative, a flow is eligible again within 1.5 units and 100 cycles (Scheduling in a slice, Token buckets)",
+                       what, (real'(wait_left[k] - wait_first[k]) - due) / SLOT_CYCLES));
+      if (real'(wait_left[k] - wait_written[k]) < due - real'(SLOT_CYCLES))
+        fail($sformatf("%s left %0.1f units after its write, before a debt of %0.1f units could be repaid (Token buckets)",
+                       what, real'(wait_left[k] - wait_written[k]) / SLOT_CYCLES, due / SLOT_CYCLES));
+
+      // The flows of slice 0 also wait 370 units from the packet that began the debt
+      if (wait_slice[k] == 0 && wait_left[k] - wait_before[k] < 370 * SLOT_CYCLES)
+        fail($sformatf("%s left %0d cycles after the packet that began its debt of 372 units, at least %0d expected",
+                       what, wait_left[k] - wait_before[k], 370 * SLOT_CYCLES));
     end
   endtask
 
