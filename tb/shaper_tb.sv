@@ -1472,7 +1472,12 @@ module shaper_tb;
     longint idle_from[$];
     longint idle_to[$];
     int pairs[$];
+    int share_slices[];
+    int share_classes[];
+    int equal_flows;
+    int fill_cycles;
     watchdog_cycles = 40000;
+    equal_flows = 2 * CLASS_ENTRIES + 4;
     bring_up();
 
     // Pairs in one class: flow, inverse weight, flow, inverse weight
@@ -1510,6 +1515,17 @@ module shaper_tb;
     pairs.push_back(71);
     pairs.push_back(8);
 
+    // More backlogged flows in a class than it has entries: in slice 2 class 5, three more than the entries, with
+    // inverse weights 1, 2 and 3 in turn; in slice 4 class 6, which takes most frames with the largest quantum,
+    // twice the entries and four more, all of equal weight
+    share_slices = '{2, 4};
+    share_classes = '{5, 6};
+    for (int k = 0; k < CLASS_ENTRIES + 3; k++)
+      stim.setup_flow(2, 100 + k, 20, 5, 1 + k % 3, 0, 1, 24, LENGTH_FIXED, 512);
+    stim.config_op(4, 2, 1, 6, 0);
+    for (int k = 0; k < equal_flows; k++)
+      stim.setup_flow(4, 200 + k, 21, 6, 1, 0, 1, 22, LENGTH_FIXED, 512);
+
     // Heavy flow A always busy; light flow C idles long enough for finish times to wrap
     stim.setup_flow(1, 11, 1, 2, 255, 0, 1, 40, LENGTH_FIXED, 1024);
     stim.setup_flow(1, 12, 2, 2, 4, 0, 1, 40, LENGTH_FIXED, 1024);
@@ -1521,7 +1537,17 @@ module shaper_tb;
           stim.feed_flow(s, f);
     wait_quiet(3000);
 
-    fill_backlog(3000);
+    // One descriptor a frame goes into each slice, so the slice with the most to fill sets the time
+    fill_cycles = 3000;
+    for (int s = 0; s < SLICES; s++) begin
+      int depth;
+      depth = 0;
+      for (int k = 0; k < stim.feed_count[s]; k++)
+        depth += stim.tb_flow[s][stim.feed_list[s][k]].depth;
+      if (12 * depth + 400 > fill_cycles)
+        fill_cycles = 12 * depth + 400;
+    end
+    fill_backlog(fill_cycles);
     model.log_enable = 1;
     start_cycle = cycle;
     window_clear();
@@ -1568,6 +1594,40 @@ module shaper_tb;
       if (service_a - service_b > tolerance || service_b - service_a > tolerance)
         fail($sformatf("slice %0d flows %0d and %0d: bytes %0d and %0d are not in the ratio of their weights",
                        s, pairs[p+1], pairs[p+3], bytes[pairs[p+1]], bytes[pairs[p+3]]));
+    end
+
+    // Flows of one class against their weighted shares of the class's grants
+    foreach (share_slices[g]) begin
+      longint bytes[int];
+      int max_length[int];
+      int packets[int];
+      int total;
+      int s;
+      real weights;
+      string counts;
+      s = share_slices[g];
+      stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
+      total = 0;
+      weights = 0.0;
+      for (int f = 0; f < FLOWS_PER_SLICE; f++)
+        if (stim.tb_flow[s][f].depth > 0 && stim.tb_flow[s][f].klass == share_classes[g]) begin
+          check_backlogged(s, f, "weighted shares");
+          packets[f] = bytes.exists(f) ? int'(bytes[f] / 512) : 0;
+          total += packets[f];
+          weights += 1.0 / real'(model.flow_config[s][f].inverse_weight);
+        end
+      counts = "";
+      foreach (packets[f]) begin
+        real share;
+        real tolerance;
+        share = real'(total) / real'(model.flow_config[s][f].inverse_weight) / weights;
+        tolerance = 2.0 * (1.0 + real'(packets.num()) / real'(model.flow_config[s][f].inverse_weight) / weights);
+        counts = $sformatf("%s %0d/%0.1f", counts, packets[f], share);
+        if (real'(packets[f]) > share + tolerance || real'(packets[f]) < share - tolerance)
+          fail($sformatf("slice %0d class %0d flow %0d (inverse weight %0d) got %0d of %0d grants, its weighted share is %0.1f +- %0.1f (Virtual finish time)",
+                         s, share_classes[g], f, model.flow_config[s][f].inverse_weight, packets[f], total, share, tolerance));
+      end
+      $display("  slice %0d class %0d, %0d flows: grants/share%s", s, share_classes[g], packets.num(), counts);
     end
 
     // After an idle gap the light flow comes back at most 2**22 of virtual time ahead, which is 16 grants of the
