@@ -1354,7 +1354,7 @@ module shaper_tb;
     longint stop_cycle;
     int quanta[SLICES][CLASSES];
     bit active[SLICES][CLASSES];
-    watchdog_cycles = 36000;
+    watchdog_cycles = 50000;
     bring_up();
     quanta[0] = '{512, 1024, 1536, 2048, 3072, 4096, 6144, 8192};
     quanta[1] = '{0, 2048, 2048, 16384, 2048, 40000, 2048, 65535};
@@ -1462,7 +1462,94 @@ module shaper_tb;
     end
     model.log_enable = 0;
     model.departures.delete();
+    stim.feed_clear();
+    wait_quiet(40000);
+    busy_beside_parking();
     audit("dwrr");
+  endtask
+
+  // Slices 0 and 1: an unlimited flow U with a backlog of 256-byte descriptors shares its class with flows of
+  // sessions that park at their first or second grant, each session with a bucket of 1,024 bytes and kept
+  // supplied with 600-byte descriptors. In slice 0 the sessions pay 64 bytes a unit and there are four for each
+  // entry of the class and eight more; in slice 1, 56 sessions pay 128 bytes a unit. While U holds descriptors,
+  // every frame must have a grant.
+  //
+  // U's backlog builds up while its session is parked by one packet of 16,383 bytes of another flow at 768 bytes
+  // a unit. The session is written to no limit before it comes due 20 units later, so U has no limit from its
+  // first departure on.
+  task automatic busy_beside_parking();
+    int     parkers[2];
+    int     codes[2];
+    longint first[2];
+    int     waited;
+    parkers = '{4 * CLASS_ENTRIES + 8, 56};
+    codes = '{8'h50, 8'h58};
+    for (int s = 0; s < 2; s++) begin
+      stim.setup_session(s, 500, 8'h6C, 0);
+      stim.setup_flow(s, 900, 500, 3, 1, 0, 1, s == 0 ? 340 : 220, LENGTH_FIXED, 256);
+      stim.setup_flow(s, 901, 500, 3, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      for (int k = 0; k < parkers[s]; k++) begin
+        stim.setup_session(s, 100 + k, codes[s], 0);
+        stim.setup_flow(s, 600 + k, 100 + k, 3, 1, 0, 1, 2, LENGTH_FIXED, 600);
+      end
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < 2; s++) begin
+      stim.send_data(s, 901, 16383);
+      stim.feed_flow(s, 900);
+    end
+    wait_sent(100);
+    while (model.flow_packets[0][901] == 0 || model.flow_packets[1][901] == 0)
+      wait_cycles(1);
+    stim.feeding = 1;
+    wait_cycles(14 * SLOT_CYCLES);
+
+    // The parking flows start six units before U's session comes due
+    for (int s = 0; s < 2; s++) begin
+      stim.feed_flow(s, 900, 0);
+      for (int k = 0; k < parkers[s]; k++)
+        stim.feed_flow(s, 600 + k);
+      stim.config_op(s, 1, 1, 500, 0);
+    end
+    waited = 0;
+    while (!(model.flow_packets[0][900] > 0 && model.flow_packets[1][900] > 0) && waited < 12 * SLOT_CYCLES) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    wait_cycles(3000);
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    // Every frame of the 300 from U's first departure
+    for (int s = 0; s < 2; s++) begin
+      int grants;
+      first[s] = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 900 && first[s] < 0)
+          first[s] = model.departures[i].cycle;
+      grants = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].kind == int'(KIND_DATA)
+            && model.departures[i].cycle >= first[s] && model.departures[i].cycle < first[s] + 3000)
+          grants++;
+      $display("  slice %0d: flow 900 beside %0d parking sessions at code %02h: %0d grants in 300 frames, %0d descriptors left",
+               s, parkers[s], codes[s], grants, model.flow_outstanding(s, 900));
+      if (first[s] < 0 || model.flow_outstanding(s, 900) == 0)
+        fail($sformatf("testbench precondition: slice %0d flow 900 did not hold descriptors for 300 frames", s));
+      else if (grants < 299)
+        fail($sformatf("slice %0d made %0d grants in 300 frames while unlimited flow 900 was backlogged beside parking sessions, a grant every frame is the rule (Latency, Scheduling in a slice)",
+                       s, grants));
+    end
+
+    // Unlimited again to drain
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < parkers[s]; k++)
+        stim.config_op(s, 1, 1, 100 + k, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
   endtask
 
   // Weight shares within a class, and a flow coming back after finish times have wrapped
