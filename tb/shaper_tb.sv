@@ -183,6 +183,10 @@ module shaper_tb;
   desc_t prev_out_data;
   bit    ready_went_low = 0;
 
+  // Cycles of every transfer on desc_out, while a test asks for them
+  bit     port_log_on = 0;
+  longint port_log[$];
+
   // Throughput windows
   bit     window_on = 0;
   longint out_first[SLICES+1];
@@ -243,6 +247,8 @@ module shaper_tb;
     // Transfers completed at the last rising edge
     if (out_xfer) begin
       model.depart(out_xfer_data, cycle);
+      if (port_log_on)
+        port_log.push_back(cycle);
       if (window_on) begin
         if (kind_of(out_xfer_data) == int'(KIND_DATA) && slice_of(out_xfer_data) < SLICES) begin
           note_out(slice_of(out_xfer_data));
@@ -2510,7 +2516,116 @@ module shaper_tb;
     ready_mode = READY_HIGH;
     model.log_enable = 0;
     model.departures.delete();
+    wait_quiet(8000);
+    equal_ranks_turns();
+    top_queue_back_to_back();
     audit("merge");
+  endtask
+
+  // Heads of equal rank take turns even when a higher rank wins between them. With desc_out_ready low, the top
+  // fills its arrival buffer with four descriptors of each slice: class 2 from slices 2, 3 and 5 and class 0 from
+  // slices 0 and 4. The higher rank comes from slice 1, whose class 4 flow keeps sending one a frame after the
+  // four held, and in a second round from the top's own replies, offered every third cycle from four cycles
+  // before the release. Each of slices 2, 3 and 5 has a head at the merge until its fourth departure, so until
+  // then their counts may differ by one at most.
+  task automatic equal_ranks_turns();
+    int slices[] = '{1, 2, 3, 5, 0, 4};
+    int classes[] = '{4, 2, 2, 2, 0, 0};
+    for (int k = 0; k < 6; k++)
+      stim.setup_flow(slices[k], 40, 40, classes[k], 1, 0, 1, 0, LENGTH_FIXED, 64);
+    wait_quiet(2000);
+    for (int round = 0; round < 2; round++) begin
+      int counts[SLICES];
+      int departures;
+      bit broken;
+      string order;
+      ready_mode = READY_LOW;
+      for (int n = 0; n < 6; n++)
+        for (int k = round; k < 6; k++)
+          stim.send_data(slices[k], 40, 64);
+      if (round == 0)
+        for (int n = 0; n < 10; n++)
+          stim.send_data(1, 40, 64);
+      wait_sent(2000);
+      wait_cycles(300);
+      model.log_enable = 1;
+      model.departures.delete();
+      if (round == 1) begin
+        for (int n = 0; n < 12; n++)
+          stim.config_op(7, 0, 0, 1, 0, 2);
+        wait_cycles(4);
+      end
+      ready_mode = READY_HIGH;
+      wait_quiet(2000);
+
+      foreach (counts[s])
+        counts[s] = 0;
+      order = "";
+      departures = 0;
+      broken = 0;
+      foreach (model.departures[i]) begin
+        int s;
+        s = model.departures[i].slice;
+        if (departures++ < 16)
+          order = $sformatf("%s %0d", order, s);
+        if ((s != 2 && s != 3 && s != 5) || counts[2] >= 4 || counts[3] >= 4 || counts[5] >= 4)
+          continue;
+        counts[s]++;
+        if (!broken && (counts[s] > counts[2] + 1 || counts[s] > counts[3] + 1 || counts[s] > counts[5] + 1)) begin
+          broken = 1;
+          fail($sformatf("slice %0d sent its class 2 descriptor %0d while slices 2, 3 and 5 of equal rank had sent %0d, %0d and %0d, heads of equal rank take turns (Egress merge)",
+                         s, counts[s], counts[2], counts[3], counts[5]));
+        end
+      end
+      if (round == 0)
+        $display("  slices of the first data descriptors after the release, beside slice 1 at class 4:%s", order);
+      else
+        $display("  slices of the first data descriptors after the release, beside the top's replies:%s", order);
+      model.log_enable = 0;
+      model.departures.delete();
+    end
+  endtask
+
+  // One descriptor leaves per cycle while desc_out_ready is high, also when the top's own queue of notices and
+  // replies empties as a new one is pushed. With desc_out_ready low, drop notices and replies of the top are
+  // offered until the queue is full and the input holds more, and all that were taken in must then leave in
+  // consecutive cycles.
+  task automatic top_queue_back_to_back();
+    for (int items = 4; items <= 8; items++) begin
+      longint taken;
+      longint released;
+      string cycles;
+      wait_quiet(2000);
+      ready_mode = READY_LOW;
+      wait_cycles(4);
+      taken = model.top_accepted;
+      for (int n = 0; n < items; n++)
+        if (n % 2 == 0) begin
+          desc_t d;
+          d = stim.data_descriptor(0, 1, 64);
+          d[SESSION_MSB:SESSION_MSB-2] = 3'd6 + 3'(n % 4 / 2);
+          stim.push(d);
+        end else
+          stim.config_op(n % 4 == 1 ? 7 : 6, 0, 0, 1);
+      wait_cycles(60);
+      taken = model.top_accepted - taken;
+      port_log.delete();
+      port_log_on = 1;
+      released = cycle;
+      ready_mode = READY_HIGH;
+      wait_quiet(2000);
+      port_log_on = 0;
+      cycles = "";
+      foreach (port_log[i])
+        cycles = $sformatf("%s %0d", cycles, port_log[i] - released);
+      $display("  %0d notices and replies offered, %0d taken in before the release, left in cycles%s", items, taken, cycles);
+      for (int i = 1; i < taken && i < port_log.size(); i++)
+        if (port_log[i] != port_log[i-1] + 1) begin
+          fail($sformatf("the top's notices and replies held while desc_out_ready was low left in cycles%s after the release, one per cycle is the rule (Egress merge)",
+                         cycles));
+          break;
+        end
+    end
   endtask
 
   // Pass-through bus through resets of the scheduler domain
