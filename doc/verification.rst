@@ -99,7 +99,7 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        ``FIGURE egress_per_kcycle`` and ``FIGURE dequeue_per_kcycle`` (slowest slice), and the window as
        ``FIGURE steady_start_ns`` and ``steady_end_ns`` for power. Fails below 100 per slice.
      - Scheduling in a slice (one every 10 cycles, 600 per 1,000 cycles)
-     - 26,000
+     - 27,500
    * - ``config``
      - Reset values of every table; latency of single descriptors into an empty block; random writes and
        read-back of every table; invalid target, table and index (and that an index beyond the table does not alias
@@ -114,71 +114,87 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        a full class while its session is parked comes back with the session, and a flow of inverse weight 255
        back from the calendar waits for 1,500 x 255 bytes of a weight-1 flow
      - Configuration tables, Where requests meet, Latency, Token buckets, Sessions, Virtual finish time
-     - 18,000
+     - 36,500
    * - ``drops``
      - Invalid sessions, reserved kinds, disabled flows, under random ready; the top's queue of notices filled with
        the egress held; 1,024 descriptors held in slice 1 by a flow at the slowest rate, then 24 more dropped for no
        slot, with reads while the slice is full; a reset empties it
      - Steering and drops, Where requests meet (no free slot, full queue)
-     - 15,000
+     - 16,000
    * - ``reset``
      - Resets of the minimum 16 cycles falling at random points: in mid-traffic, in each cycle from 4 before to 4
        after a transfer on ``desc_in`` and on ``desc_out``, released in each of 13 cycles before a descriptor is
        offered, and again while the slices clear their memories. An access follows in the first cycle after
        release. The bus is checked throughout.
      - Clocks and resets; design review R6 and R7
-     - 11,000
+     - 12,000
    * - ``dwrr``
      - Always-backlogged classes with quanta from 256 to 65,536 (0) and packets from 1 to 16,384 (0) bytes; shares
        compared by quantum; a lone class with packets longer than its quantum must keep every frame, and every
-       slice must send one descriptor per frame
-     - Deficit-weighted round robin; Latency (every frame)
-     - 23,000
+       slice must send one descriptor per frame. Then an unlimited flow with a backlog of 256-byte descriptors in
+       one class with flows of sessions that park at their first or second grant (1,024-byte buckets, 600-byte
+       packets): in slice 0, four sessions for each entry of the class and eight more at code 50, in slice 1, 56
+       sessions at code 58. The slice must grant in each of the 300 frames from the unlimited flow's first
+       departure.
+     - Deficit-weighted round robin; Latency (every frame); Scheduling in a slice
+     - 37,000
    * - ``wfq``
      - Pairs of always-backlogged flows in one class with inverse weights 1/4, 0/1, 255/16, 7/100, and a pair in one
        session, and a pair with inverse weights 1/8 beside three flows of another class, which take turns through
        the waiting stacks; a light flow (inverse weight 4) that idles while a heavy one (255) moves the class's
-       virtual time past 2**24 twice
+       virtual time past 2**24 twice. Classes with more backlogged flows than entries, each flow held to its
+       weighted share of the class's grants: three flows more than the entries with inverse weights 1, 2 and 3 in
+       turn (slice 2), and twice the entries and four more of equal weight (slice 4).
      - Virtual finish time; design review R3
-     - 22,000
+     - 24,000
    * - ``mfbr``
      - MFBR accuracy at a slow (code 50) and a fast (code 90) rate, the mantissa step (7B against 7C), a rate change
        while backlogged, the full first bucket (exactly 33 packets of 1,000 bytes at codes 08 and 01), codes A8 and
        FF as no limit, fractional codes under the bound; after a reset, two classes of 9,000-byte packets with
        quantum 256 beside an on-and-off class 0 flow, each of which must get at least 40% of its bytes
      - Token buckets, Deficit-weighted round robin; design review R4 (rates)
-     - 28,000
+     - 37,500
    * - ``ambr``
      - AMBR accuracy of two sessions beside unlimited ones; 48 flows of one session over its AMBR in class 1 while
        another session waits; class 7 arrivals beside the saturated class; a flow masked by its session while the
        class's virtual time wraps, which must resume when the session comes due and not before; a burst after an
        idle gap of over 20,000 cycles and again after 70,000 more (beyond one turn of the calendar, so every slot
-       has been drained and written back once); four flows whose waits are capped at 254 units must stay in debt
-       and leave on the next calendar turn; a packet for a flow idle 1,070 units while 1,090 units in debt must
-       wait for the rest of its debt (the background sweep's refill)
-     - Token buckets, Sessions, Where requests meet (background sweep); design review R2, R3, R4
+       has been drained and written back once); a packet for a flow idle 1,070 units while 1,090 units in debt must
+       wait for the rest of its debt (the background sweep's refill). Packets that wait for the debt of their
+       bucket must leave soon after it is repaid: flows at codes 4B, 4E and 4F with waits of 68 to 372 units,
+       queued behind the packets that made the debt or sent after 20 or 30 idle units, and sessions with
+       1,024-byte buckets at codes 4E and 4F (274 and 68 units). During the second idle gap, the bytes of 100 units
+       through small buckets: sessions of 1,024 bytes at codes 70 and 78 with 1,500-byte packets, and a flow at
+       code 97 with 16,383-byte packets.
+     - Token buckets, Sessions, Scheduling in a slice, Where requests meet (background sweep); design review R2,
+       R3, R4
      - 283,000
    * - ``samebank``
      - Every busy flow of each slice in one flow-context bank (flow bits 9:8), 100 flows a slice with rate-limited
        flows and a limited session parking and releasing, writes of rate and weight to backlogged flows; each slice
        must send and accept one per 10 cycles
      - Scheduling in a slice; design review R1 and R11
-     - 28,000
+     - 29,500
    * - ``appendgrant``
      - A flow with one descriptor gets a second one 0 to 95 cycles later, in every cycle around the first one's
        grant, in all six slices at once, then random trains; no loss, no duplicate, order kept, prompt departure
      - Where requests meet (enqueue against a grant); design review R5
-     - 5,000
+     - 6,000
    * - ``merge``
      - All sources busy under random ready; then one transfer every 35 cycles with class 5 busy in slices 1 to 3
-       and, in slice 0, a class 0 descriptor followed by a class 7 one; replies and drop notices of the top
+       and, in slice 0, a class 0 descriptor followed by a class 7 one; replies and drop notices of the top. Then
+       ``desc_out_ready`` is held low until the top holds four descriptors of each slice (class 2 in slices 2, 3
+       and 5, class 0 in slices 0 and 4, class 4 in slice 1, whose flow keeps sending), and slices 2, 3 and 5
+       must take turns after the release, beside slice 1 and again beside replies of the top. Last, four to eight
+       drop notices and replies of the top are taken in while ``desc_out_ready`` is low, and must leave in
+       consecutive cycles.
      - Egress merge: a low-class head does not hold back a class 7 descriptor behind it; round robin among equal
-       ranks
-     - 20,000
+       ranks; one descriptor per cycle
+     - 23,000
    * - ``bus``
      - Random words with every mix of TVALID through four resets of ``sched_rst_n``
      - Pass-through bus; Clocks and resets
-     - 2,500
+     - 3,500
 
 With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles (beyond the wrap of 16-bit timestamps in
 units of 256 cycles). This takes most of an hour and is outside the twelve.
@@ -221,6 +237,30 @@ time unit of 256 cycles.
    * - Descriptors per 1,000 cycles of a backlogged slice
      - At least 99.5 (``workload``) or 99 (other runs)
      - One every 10 cycles, less the ends of the window
+   * - Departure of a packet that waits for a debt D of its flow's or session's bucket (``ambr``)
+     - No earlier than D / R less one unit after the write that filled the bucket, and no later than D / R plus
+       1.5 units and 100 cycles after the first departure
+     - Refills come in whole units, so the bucket stops being negative within one unit of D / R after the first
+       grant. Half a unit and 100 cycles are left for the release, the grant and the egress path.
+   * - Bytes of one backlogged flow through a bucket of B bytes over 100 units (``ambr``)
+     - 100 E plus or minus (B + L + R), where E = R when R is at most B, and E = L (one packet a unit) when L
+       is above B and R at least L
+     - The bucket lies between -L and B at both ends of the window, and a window counted at ``desc_out`` may hold
+       one unit boundary more or less than the grants in it
+   * - Grants of each of N backlogged flows of one class against its share, G w / W of the class's G grants
+       (weight w, the weights' sum W, equal packets)
+     - 2 (1 + N w / W) packets, 4 for equal weights
+     - The fairness bound of self-clocked fair queueing taken against every other flow of the class, doubled as
+       for pairs
+   * - Grants of a slice in 300 frames while an unlimited flow holds descriptors (``dwrr``)
+     - At least 299
+     - One every frame, less the ends of the window
+   * - Departures of three slices of equal rank, each with a head at the merge (``merge``)
+     - Counts differ by at most 1
+     - Round robin among heads that are always present
+   * - Departures of the top's notices and replies held at the release of ``desc_out_ready`` (``merge``)
+     - One every cycle
+     - One descriptor per cycle while ``desc_out_ready`` is high
 
 Shares are counted in departure order within one slice, which is the slice's grant order, so the egress path adds
 no error. Tests that rely on always-backlogged flows fail as inconclusive when a flow had fewer than 20 descriptors
@@ -233,7 +273,14 @@ A slice takes descriptors and sends them at the same rate, one per frame, so bac
 Holding ``desc_out_ready`` low does not help either, because the slices stop taking descriptors once their egress
 is full. Runs that need backlogged flows therefore hold each unlimited session of the fed flows to a low AMBR rate
 while the feeder runs, set so that about two packets a unit get through and the longest packet is repaid within
-about six units. The sessions are then set back to no limit, and the window starts once they are due.
+about six units. The sessions are then set back to no limit, and the window starts once they are due. Each slice
+takes one descriptor a frame, so ``wfq`` fills for 12 cycles per descriptor of its fullest slice, and at least
+3,000 cycles.
+
+Where the window must start at a known point, as for the unlimited flow beside parking sessions in ``dwrr``, one
+packet of 16,383 bytes of another flow parks the flow's session for 20 units instead. The flow's descriptors are
+queued meanwhile, the session is written to no limit before it comes due, and the window starts at the flow's
+first departure.
 
 Assumptions
 -----------
@@ -253,6 +300,8 @@ Where the specification leaves room, the bench assumes the following.
 * A session written while parked may read as parked until its calendar slot comes due, although its bucket is full.
 * Bits 53:52 of a data descriptor are zero on ``desc_in`` and on ``desc_out``.
 * The weight rule for two always-eligible flows of one class holds for flows of one session too.
+* The top's arrival buffer holds four descriptors of each slice (the slice starts with four dequeue credits), so
+  with ``desc_out_ready`` held low each slice has a head at the merge until its fourth departure.
 
 Limits of the bench
 -------------------
@@ -269,8 +318,9 @@ Limits of the bench
   apart from dropped fractions of a token.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
-  entries (run record *Testbench at 64 and 96 eligible entries*); ``wfq`` and ``samebank`` size their busy
-  classes from the set size, while ``workload`` and ``dwrr`` fill no class beyond its entries above 16.
+  entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank`` and the parking sessions
+  of slice 0 in ``dwrr`` are sized from the set size, while ``workload`` and the class shares of ``dwrr`` fill no
+  class beyond its entries above 16.
 * A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
   cleared counters read back as the model expects.
 * The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of
