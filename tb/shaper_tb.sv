@@ -183,6 +183,10 @@ module shaper_tb;
   desc_t prev_out_data;
   bit    ready_went_low = 0;
 
+  // Cycles of every transfer on desc_out, while a test asks for them
+  bit     port_log_on = 0;
+  longint port_log[$];
+
   // Throughput windows
   bit     window_on = 0;
   longint out_first[SLICES+1];
@@ -243,6 +247,8 @@ module shaper_tb;
     // Transfers completed at the last rising edge
     if (out_xfer) begin
       model.depart(out_xfer_data, cycle);
+      if (port_log_on)
+        port_log.push_back(cycle);
       if (window_on) begin
         if (kind_of(out_xfer_data) == int'(KIND_DATA) && slice_of(out_xfer_data) < SLICES) begin
           note_out(slice_of(out_xfer_data));
@@ -1354,7 +1360,7 @@ module shaper_tb;
     longint stop_cycle;
     int quanta[SLICES][CLASSES];
     bit active[SLICES][CLASSES];
-    watchdog_cycles = 36000;
+    watchdog_cycles = 50000;
     bring_up();
     quanta[0] = '{512, 1024, 1536, 2048, 3072, 4096, 6144, 8192};
     quanta[1] = '{0, 2048, 2048, 16384, 2048, 40000, 2048, 65535};
@@ -1462,7 +1468,94 @@ module shaper_tb;
     end
     model.log_enable = 0;
     model.departures.delete();
+    stim.feed_clear();
+    wait_quiet(40000);
+    busy_beside_parking();
     audit("dwrr");
+  endtask
+
+  // Slices 0 and 1: an unlimited flow U with a backlog of 256-byte descriptors shares its class with flows of
+  // sessions that park at their first or second grant, each session with a bucket of 1,024 bytes and kept
+  // supplied with 600-byte descriptors. In slice 0 the sessions pay 64 bytes a unit and there are four for each
+  // entry of the class and eight more; in slice 1, 56 sessions pay 128 bytes a unit. While U holds descriptors,
+  // every frame must have a grant.
+  //
+  // U's backlog builds up while its session is parked by one packet of 16,383 bytes of another flow at 768 bytes
+  // a unit. The session is written to no limit before it comes due 20 units later, so U has no limit from its
+  // first departure on.
+  task automatic busy_beside_parking();
+    int     parkers[2];
+    int     codes[2];
+    longint first[2];
+    int     waited;
+    parkers = '{4 * CLASS_ENTRIES + 8, 56};
+    codes = '{8'h50, 8'h58};
+    for (int s = 0; s < 2; s++) begin
+      stim.setup_session(s, 500, 8'h6C, 0);
+      stim.setup_flow(s, 900, 500, 3, 1, 0, 1, s == 0 ? 340 : 220, LENGTH_FIXED, 256);
+      stim.setup_flow(s, 901, 500, 3, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      for (int k = 0; k < parkers[s]; k++) begin
+        stim.setup_session(s, 100 + k, codes[s], 0);
+        stim.setup_flow(s, 600 + k, 100 + k, 3, 1, 0, 1, 2, LENGTH_FIXED, 600);
+      end
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < 2; s++) begin
+      stim.send_data(s, 901, 16383);
+      stim.feed_flow(s, 900);
+    end
+    wait_sent(100);
+    while (model.flow_packets[0][901] == 0 || model.flow_packets[1][901] == 0)
+      wait_cycles(1);
+    stim.feeding = 1;
+    wait_cycles(14 * UNIT_CYCLES);
+
+    // The parking flows start six units before U's session comes due
+    for (int s = 0; s < 2; s++) begin
+      stim.feed_flow(s, 900, 0);
+      for (int k = 0; k < parkers[s]; k++)
+        stim.feed_flow(s, 600 + k);
+      stim.config_op(s, 1, 1, 500, 0);
+    end
+    waited = 0;
+    while (!(model.flow_packets[0][900] > 0 && model.flow_packets[1][900] > 0) && waited < 12 * UNIT_CYCLES) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    wait_cycles(3000);
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    // Every frame of the 300 from U's first departure
+    for (int s = 0; s < 2; s++) begin
+      int grants;
+      first[s] = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 900 && first[s] < 0)
+          first[s] = model.departures[i].cycle;
+      grants = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].kind == int'(KIND_DATA)
+            && model.departures[i].cycle >= first[s] && model.departures[i].cycle < first[s] + 3000)
+          grants++;
+      $display("  slice %0d: flow 900 beside %0d parking sessions at code %02h: %0d grants in 300 frames, %0d descriptors left",
+               s, parkers[s], codes[s], grants, model.flow_outstanding(s, 900));
+      if (first[s] < 0 || model.flow_outstanding(s, 900) == 0)
+        fail($sformatf("testbench precondition: slice %0d flow 900 did not hold descriptors for 300 frames", s));
+      else if (grants < 299)
+        fail($sformatf("slice %0d made %0d grants in 300 frames while unlimited flow 900 was backlogged beside parking sessions, a grant every frame is the rule (Latency, Scheduling in a slice)",
+                       s, grants));
+    end
+
+    // Unlimited again to drain
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < parkers[s]; k++)
+        stim.config_op(s, 1, 1, 100 + k, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
   endtask
 
   // Weight shares within a class, and a flow coming back after finish times have wrapped
@@ -1472,7 +1565,12 @@ module shaper_tb;
     longint idle_from[$];
     longint idle_to[$];
     int pairs[$];
+    int share_slices[];
+    int share_classes[];
+    int equal_flows;
+    int fill_cycles;
     watchdog_cycles = 40000;
+    equal_flows = 2 * CLASS_ENTRIES + 4;
     bring_up();
 
     // Pairs in one class: flow, inverse weight, flow, inverse weight
@@ -1510,6 +1608,17 @@ module shaper_tb;
     pairs.push_back(71);
     pairs.push_back(8);
 
+    // More backlogged flows in a class than it has entries: in slice 2 class 5, three more than the entries, with
+    // inverse weights 1, 2 and 3 in turn; in slice 4 class 6, which takes most frames with the largest quantum,
+    // twice the entries and four more, all of equal weight
+    share_slices = '{2, 4};
+    share_classes = '{5, 6};
+    for (int k = 0; k < CLASS_ENTRIES + 3; k++)
+      stim.setup_flow(2, 100 + k, 20, 5, 1 + k % 3, 0, 1, 24, LENGTH_FIXED, 512);
+    stim.config_op(4, 2, 1, 6, 0);
+    for (int k = 0; k < equal_flows; k++)
+      stim.setup_flow(4, 200 + k, 21, 6, 1, 0, 1, 22, LENGTH_FIXED, 512);
+
     // Heavy flow A always busy; light flow C idles long enough for finish times to wrap
     stim.setup_flow(1, 11, 1, 2, 255, 0, 1, 40, LENGTH_FIXED, 1024);
     stim.setup_flow(1, 12, 2, 2, 4, 0, 1, 40, LENGTH_FIXED, 1024);
@@ -1521,7 +1630,17 @@ module shaper_tb;
           stim.feed_flow(s, f);
     wait_quiet(3000);
 
-    fill_backlog(3000);
+    // One descriptor a frame goes into each slice, so the slice with the most to fill sets the time
+    fill_cycles = 3000;
+    for (int s = 0; s < SLICES; s++) begin
+      int depth;
+      depth = 0;
+      for (int k = 0; k < stim.feed_count[s]; k++)
+        depth += stim.tb_flow[s][stim.feed_list[s][k]].depth;
+      if (12 * depth + 400 > fill_cycles)
+        fill_cycles = 12 * depth + 400;
+    end
+    fill_backlog(fill_cycles);
     model.log_enable = 1;
     start_cycle = cycle;
     window_clear();
@@ -1568,6 +1687,40 @@ module shaper_tb;
       if (service_a - service_b > tolerance || service_b - service_a > tolerance)
         fail($sformatf("slice %0d flows %0d and %0d: bytes %0d and %0d are not in the ratio of their weights",
                        s, pairs[p+1], pairs[p+3], bytes[pairs[p+1]], bytes[pairs[p+3]]));
+    end
+
+    // Flows of one class against their weighted shares of the class's grants
+    foreach (share_slices[g]) begin
+      longint bytes[int];
+      int max_length[int];
+      int packets[int];
+      int total;
+      int s;
+      real weights;
+      string counts;
+      s = share_slices[g];
+      stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
+      total = 0;
+      weights = 0.0;
+      for (int f = 0; f < FLOWS_PER_SLICE; f++)
+        if (stim.tb_flow[s][f].depth > 0 && stim.tb_flow[s][f].klass == share_classes[g]) begin
+          check_backlogged(s, f, "weighted shares");
+          packets[f] = bytes.exists(f) ? int'(bytes[f] / 512) : 0;
+          total += packets[f];
+          weights += 1.0 / real'(model.flow_config[s][f].inverse_weight);
+        end
+      counts = "";
+      foreach (packets[f]) begin
+        real share;
+        real tolerance;
+        share = real'(total) / real'(model.flow_config[s][f].inverse_weight) / weights;
+        tolerance = 2.0 * (1.0 + real'(packets.num()) / real'(model.flow_config[s][f].inverse_weight) / weights);
+        counts = $sformatf("%s %0d/%0.1f", counts, packets[f], share);
+        if (real'(packets[f]) > share + tolerance || real'(packets[f]) < share - tolerance)
+          fail($sformatf("slice %0d class %0d flow %0d (inverse weight %0d) got %0d of %0d grants, its weighted share is %0.1f +- %0.1f (Virtual finish time)",
+                         s, share_classes[g], f, model.flow_config[s][f].inverse_weight, packets[f], total, share, tolerance));
+      end
+      $display("  slice %0d class %0d, %0d flows: grants/share%s", s, share_classes[g], packets.num(), counts);
     end
 
     // After an idle gap the light flow comes back at most 2**22 of virtual time ahead, which is 16 grants of the
@@ -1731,11 +1884,13 @@ module shaper_tb;
     longint first_after;
     longint slice3_last;
     longint idle_cycles;
+    longint gap_start;
     real rate;
     watchdog_cycles = 300000;
     if (long_gaps)
       watchdog_cycles = 17200000;
     bring_up();
+    bucket_wait_setup();
 
     // Slice 0: two limited sessions among unlimited ones
     stim.setup_session(0, 10, 8'h68, 0);
@@ -1777,15 +1932,6 @@ module shaper_tb;
     stim.feed_flow(2, 30);
     stim.feed_flow(2, 32);
 
-    // Slice 0: four flows at code 4B (44 bytes a unit) whose third packet of 16,383 bytes leaves a debt of about
-    // 16,380 bytes, 372 units. Their parks are clamped at 254 units, so they are released still in debt and kept
-    // in their calendar slot, at least two of them in one slot, and must leave on the next turn.
-    for (int k = 0; k < 4; k++)
-      stim.setup_flow(0, 120 + k, 14, 5, 1, 8'h4B, 1, 0, LENGTH_FIXED, 16383);
-    for (int n = 0; n < 4; n++)
-      for (int k = 0; k < 4; k++)
-        stim.send_data(0, 120 + k, 16383);
-
     // Slice 0: flow 130 at code 3F (15 bytes a unit) is left idle with a debt of about 16,350 bytes, which takes
     // 1,090 units to repay. The background sweep refills it once its stamp is 1,024 units old, and a packet sent
     // 1,070 units after the debt began must still wait for the rest.
@@ -1793,9 +1939,8 @@ module shaper_tb;
     stim.send_data(0, 130, 16383);
     stim.send_data(0, 130, 16383);
     stim.send_data(0, 130, 16351);
-    kept_inside = 4;
     fork
-      watch_kept_flows();
+      watch_bucket_waits();
       watch_idle_debt();
     join_none
     wait_quiet(3000);
@@ -1890,10 +2035,15 @@ module shaper_tb;
     // Slice 3: after an idle gap both buckets hold more than the 8,000 bytes of a burst, which leaves at once.
     // The first gap is the window above, over 20,000 cycles, which refill 19,500 bytes at 256 bytes per unit.
     // The second goes beyond one calendar turn (65,536 cycles), so that every slot written back by the drain
-    // comes round again; +long adds one beyond the wrap of 16-bit unit timestamps (16.8 million cycles).
+    // comes round again; +long adds one beyond the wrap of 16-bit unit timestamps (16.8 million cycles). The
+    // other slices measure small buckets during the second gap.
     for (int gap = 0; gap < (long_gaps ? 3 : 2); gap++) begin
       gap_cycles = gap == 0 ? 0 : (gap == 1 ? 70000 : 16900000);
-      wait_cycles(int'(gap_cycles));
+      gap_start = cycle;
+      if (gap == 1)
+        small_bucket_rates();
+      while (cycle < gap_start + gap_cycles)
+        wait_cycles(1);
       idle_cycles = cycle - slice3_last;
       $display("  slice 3 idle for %0d cycles", idle_cycles);
       if (idle_cycles < 20000)
@@ -1913,19 +2063,10 @@ module shaper_tb;
       model.departures.delete();
     end
 
-    // The kept flows of slice 0: not before the debt is repaid, and on the second turn at the latest
-    wait_cycles(100);
-    while (kept_inside > 0 && cycle < watchdog_cycles - 5000)
+    // Packets that waited for a bucket: not before it could be repaid, and soon after
+    while (wait_pending > 0 && cycle < watchdog_cycles - 5000)
       wait_cycles(100);
-    for (int k = 0; k < 4; k++) begin
-      $display("  slice 0 flow %0d, kept for a second turn: fourth packet %0d cycles after the third",
-               120 + k, kept_fourth[k] - kept_third[k]);
-      if (kept_third[k] < 0 || kept_fourth[k] < 0)
-        fail($sformatf("slice 0 flow %0d: its fourth packet, kept in the calendar in debt, never left", 120 + k));
-      else if (kept_fourth[k] - kept_third[k] < 370 * UNIT_CYCLES || kept_fourth[k] - kept_third[k] > 514 * UNIT_CYCLES)
-        fail($sformatf("slice 0 flow %0d left %0d cycles after its debt of 372 units began, allowed %0d to %0d",
-                       120 + k, kept_fourth[k] - kept_third[k], 370 * UNIT_CYCLES, 514 * UNIT_CYCLES));
-    end
+    bucket_wait_check();
 
     // The idle flow in debt of slice 0
     idle_random = 0;
@@ -1942,26 +2083,191 @@ module shaper_tb;
     audit("ambr");
   endtask
 
-  // Departures of the third and fourth packets of the kept flows in slice 0
-  longint kept_third[4];
-  longint kept_fourth[4];
-
-  task automatic watch_kept_flows();
-    for (int k = 0; k < 4; k++) begin
-      kept_third[k] = -1;
-      kept_fourth[k] = -1;
+  // Buckets that one or two units of refill overfill. Slice 1: a session at code 70 (1,024 bytes a unit) with a
+  // bucket of 1,024 bytes. Slice 2: a session at code 78 (2,048 bytes a unit) with the same bucket, which a
+  // packet of 1,500 bytes always leaves in debt. Slice 0: a flow at code 97 (30,720 bytes a unit) with packets
+  // of 16,383 bytes. Each has one backlogged flow alone in its slice, and the bytes of 100 units after 20 of
+  // warm-up must be the code's rate, within a bucket and a packet.
+  task automatic small_bucket_rates();
+    int slices[] = '{1, 2, 0};
+    int flows[] = '{170, 171, 172};
+    int sessions[] = '{70, 71, 72};
+    int codes[] = '{8'h70, 8'h78, 8'h97};
+    int lengths[] = '{1500, 1500, 16383};
+    longint start_cycle;
+    longint stop_cycle;
+    stim.feed_clear();
+    for (int k = 0; k < 3; k++) begin
+      if (k < 2)
+        stim.setup_session(slices[k], sessions[k], codes[k], 0);
+      stim.setup_flow(slices[k], flows[k], sessions[k], 2, 1, k < 2 ? 0 : codes[k], 1, 24, LENGTH_FIXED, lengths[k]);
+      stim.feed_flow(slices[k], flows[k]);
     end
-    while (kept_inside > 0) begin
-      @(cycle_done);
-      kept_inside = debt_sent >= 0 && debt_fourth < 0;
-      for (int k = 0; k < 4; k++) begin
-        if (model.flow_packets[0][120 + k] >= 3 && kept_third[k] < 0)
-          kept_third[k] = cycle;
-        if (model.flow_packets[0][120 + k] >= 4 && kept_fourth[k] < 0)
-          kept_fourth[k] = cycle;
-        if (kept_fourth[k] < 0)
-          kept_inside++;
+    model.log_enable = 1;
+    stim.feeding = 1;
+    wait_cycles(20 * UNIT_CYCLES);
+    start_cycle = cycle;
+    window_clear();
+    window_on = 1;
+    wait_cycles(100 * UNIT_CYCLES);
+    stop_cycle = cycle;
+    window_on = 0;
+    stim.feeding = 0;
+    stim.feed_clear();
+    for (int k = 0; k < 3; k++) begin
+      longint bytes[int];
+      int max_length[int];
+      real rate;
+      real expected;
+      real tolerance;
+      int bucket;
+      check_backlogged(slices[k], flows[k], "small buckets");
+      stim.window_bytes(slices[k], start_cycle, stop_cycle, 0, bytes, max_length);
+      if (!bytes.exists(flows[k]))
+        bytes[flows[k]] = 0;
+      bucket = k < 2 ? session_bucket_bytes(0) : FLOW_BUCKET_BYTES;
+      rate = rate_bytes_per_cycle(8'(codes[k])) * UNIT_CYCLES;
+      expected = 100.0 * rate;
+      tolerance = real'(bucket + lengths[k]) + rate / 4.0;
+      $display("  slice %0d flow %0d, code %02h, bucket %0d bytes: %0d bytes in 100 units, expected %0.0f +- %0.0f",
+               slices[k], flows[k], codes[k], bucket, bytes[flows[k]], expected, tolerance);
+      if (real'(bytes[flows[k]]) < expected - tolerance || real'(bytes[flows[k]]) > expected + tolerance)
+        fail($sformatf("slice %0d flow %0d sent %0d bytes in 100 units through a bucket of %0d bytes at code %02h, the token rules give %0.0f +- %0.0f (Token buckets)",
+                       slices[k], flows[k], bytes[flows[k]], bucket, codes[k], expected, tolerance));
+    end
+
+    // Unlimited again to drain
+    stim.config_op(1, 1, 1, 70, 0);
+    stim.config_op(2, 1, 1, 71, 0);
+    stim.config_op(0, 0, 1, 172, flow_word(72, 2, 1, 0, 0, 0, 1));
+    wait_quiet(4000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // Packets that wait for a bucket in debt. Each case writes a flow or session, which fills its bucket, and
+  // sends packets until the bucket is in debt, then one more that must wait for the debt. That last packet is
+  // queued behind the others (the grant parks the flow) or sent some units after the one before (the enqueue
+  // parks it).
+  localparam int WAIT_CASES = 11;
+  localparam int WAIT_LATE_CYCLES = 3 * UNIT_CYCLES / 2 + 100;
+
+  int     wait_slice[WAIT_CASES];
+  int     wait_flow[WAIT_CASES];
+  bit     wait_by_session[WAIT_CASES];
+  int     wait_code[WAIT_CASES];
+  int     wait_packets[WAIT_CASES];
+  int     wait_last_length[WAIT_CASES];
+  int     wait_idle_units[WAIT_CASES];
+  int     wait_debt[WAIT_CASES];
+  bit     wait_last_sent[WAIT_CASES];
+  longint wait_written[WAIT_CASES];
+  longint wait_first[WAIT_CASES];
+  longint wait_before[WAIT_CASES];
+  longint wait_left[WAIT_CASES];
+  int     wait_pending = 0;
+
+  // Slice 0: four flows of one class at code 4B (44 bytes a unit), each with a debt of 16,382 bytes or 372
+  // units. Slice 4: flows of an unlimited session at codes 4E (56 bytes a unit, 292.5 units) and 4F (60 bytes a
+  // unit, mantissa 7, 68 and 136 units), with the last packet queued or sent after 20 or 30 idle units. Slice 5:
+  // sessions with 1,024-byte buckets at the same codes, 274 and 68 units.
+  task automatic bucket_wait_setup();
+    int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5};
+    int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151};
+    int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2};
+    int sessions[] = '{14, 14, 14, 14, 50, 50, 50, 50, 50, 60, 61};
+    bit by_session[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    int codes[] = '{8'h4B, 8'h4B, 8'h4B, 8'h4B, 8'h4E, 8'h4E, 8'h4F, 8'h4F, 8'h4F, 8'h4E, 8'h4F};
+    int longest[] = '{3, 3, 3, 3, 3, 3, 2, 2, 2, 1, 0};
+    int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104};
+    int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64};
+    int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0};
+    for (int k = 0; k < WAIT_CASES; k++) begin
+      int bucket;
+      wait_slice[k] = slices[k];
+      wait_flow[k] = flows[k];
+      wait_by_session[k] = by_session[k];
+      wait_code[k] = codes[k];
+      wait_packets[k] = longest[k] + (rest[k] > 0) + 1;
+      wait_last_length[k] = last[k];
+      wait_idle_units[k] = idle[k];
+      bucket = wait_by_session[k] ? session_bucket_bytes(0) : FLOW_BUCKET_BYTES;
+      wait_debt[k] = longest[k] * 16383 + rest[k] - bucket;
+      wait_last_sent[k] = idle[k] == 0;
+      wait_written[k] = cycle;
+      wait_first[k] = -1;
+      wait_before[k] = -1;
+      wait_left[k] = -1;
+      if (wait_by_session[k])
+        stim.setup_session(slices[k], sessions[k], codes[k], 0);
+      stim.setup_flow(slices[k], flows[k], sessions[k], classes[k], 1, wait_by_session[k] ? 0 : codes[k], 1, 0,
+                      LENGTH_FIXED, 16383);
+      for (int n = 0; n < longest[k]; n++)
+        stim.send_data(slices[k], flows[k], 16383);
+      if (rest[k] > 0)
+        stim.send_data(slices[k], flows[k], rest[k]);
+      if (idle[k] == 0) begin
+        stim.send_data(slices[k], flows[k], last[k]);
+        kept_inside++;
       end
+    end
+    wait_pending = WAIT_CASES;
+  endtask
+
+  task automatic watch_bucket_waits();
+    while (wait_pending > 0) begin
+      @(cycle_done);
+      for (int k = 0; k < WAIT_CASES; k++) begin
+        longint sent;
+        if (wait_left[k] >= 0)
+          continue;
+        sent = model.flow_packets[wait_slice[k]][wait_flow[k]];
+        if (sent >= 1 && wait_first[k] < 0)
+          wait_first[k] = cycle;
+        if (sent >= wait_packets[k] - 1 && wait_before[k] < 0)
+          wait_before[k] = cycle;
+        if (!wait_last_sent[k] && wait_before[k] >= 0 && cycle >= wait_before[k] + wait_idle_units[k] * UNIT_CYCLES) begin
+          stim.send_data(wait_slice[k], wait_flow[k], wait_last_length[k]);
+          wait_last_sent[k] = 1;
+          kept_inside++;
+        end
+        if (sent >= wait_packets[k]) begin
+          wait_left[k] = cycle;
+          kept_inside--;
+          wait_pending--;
+        end
+      end
+    end
+  endtask
+
+  // The bucket stops being negative one debt over the rate after the first grant, give or take a unit, since
+  // refills come in whole units. The packet must not leave a unit before that counted from the write, and must
+  // leave within 1.5 units and the egress path after it counted from the first departure.
+  task automatic bucket_wait_check();
+    for (int k = 0; k < WAIT_CASES; k++) begin
+      real   due;
+      string what;
+      what = $sformatf("slice %0d flow %0d (MFBR code %02h)", wait_slice[k], wait_flow[k], wait_code[k]);
+      if (wait_by_session[k])
+        what = $sformatf("slice %0d flow %0d (session code %02h)", wait_slice[k], wait_flow[k], wait_code[k]);
+      if (wait_left[k] < 0 || wait_first[k] < 0) begin
+        fail($sformatf("%s: the packet that waited for %0d bytes of debt never left", what, wait_debt[k]));
+        continue;
+      end
+      due = real'(wait_debt[k]) / rate_bytes_per_cycle(8'(wait_code[k]));
+      $display("  %s: debt of %0d bytes repaid %0.1f units after the first packet, last packet left %0.2f units after that",
+               what, wait_debt[k], due / UNIT_CYCLES, (real'(wait_left[k] - wait_first[k]) - due) / UNIT_CYCLES);
+      if (real'(wait_left[k] - wait_first[k]) > due + real'(WAIT_LATE_CYCLES))
+        fail($sformatf("%s left %0.1f units after its bucket stopped being negative, a flow is eligible again within 1.5 units and 100 cycles (Scheduling in a slice, Token buckets)",
+                       what, (real'(wait_left[k] - wait_first[k]) - due) / UNIT_CYCLES));
+      if (real'(wait_left[k] - wait_written[k]) < due - real'(UNIT_CYCLES))
+        fail($sformatf("%s left %0.1f units after its write, before a debt of %0.1f units could be repaid (Token buckets)",
+                       what, real'(wait_left[k] - wait_written[k]) / UNIT_CYCLES, due / UNIT_CYCLES));
+
+      // The flows of slice 0 also wait 370 units from the packet that began the debt
+      if (wait_slice[k] == 0 && wait_left[k] - wait_before[k] < 370 * UNIT_CYCLES)
+        fail($sformatf("%s left %0d cycles after the packet that began its debt of 372 units, at least %0d expected",
+                       what, wait_left[k] - wait_before[k], 370 * UNIT_CYCLES));
     end
   endtask
 
@@ -2210,7 +2516,116 @@ module shaper_tb;
     ready_mode = READY_HIGH;
     model.log_enable = 0;
     model.departures.delete();
+    wait_quiet(8000);
+    equal_ranks_turns();
+    top_queue_back_to_back();
     audit("merge");
+  endtask
+
+  // Heads of equal rank take turns even when a higher rank wins between them. With desc_out_ready low, the top
+  // fills its arrival buffer with four descriptors of each slice: class 2 from slices 2, 3 and 5 and class 0 from
+  // slices 0 and 4. The higher rank comes from slice 1, whose class 4 flow keeps sending one a frame after the
+  // four held, and in a second round from the top's own replies, offered every third cycle from four cycles
+  // before the release. Each of slices 2, 3 and 5 has a head at the merge until its fourth departure, so until
+  // then their counts may differ by one at most.
+  task automatic equal_ranks_turns();
+    int slices[] = '{1, 2, 3, 5, 0, 4};
+    int classes[] = '{4, 2, 2, 2, 0, 0};
+    for (int k = 0; k < 6; k++)
+      stim.setup_flow(slices[k], 40, 40, classes[k], 1, 0, 1, 0, LENGTH_FIXED, 64);
+    wait_quiet(2000);
+    for (int round = 0; round < 2; round++) begin
+      int counts[SLICES];
+      int departures;
+      bit broken;
+      string order;
+      ready_mode = READY_LOW;
+      for (int n = 0; n < 6; n++)
+        for (int k = round; k < 6; k++)
+          stim.send_data(slices[k], 40, 64);
+      if (round == 0)
+        for (int n = 0; n < 10; n++)
+          stim.send_data(1, 40, 64);
+      wait_sent(2000);
+      wait_cycles(300);
+      model.log_enable = 1;
+      model.departures.delete();
+      if (round == 1) begin
+        for (int n = 0; n < 12; n++)
+          stim.config_op(7, 0, 0, 1, 0, 2);
+        wait_cycles(4);
+      end
+      ready_mode = READY_HIGH;
+      wait_quiet(2000);
+
+      foreach (counts[s])
+        counts[s] = 0;
+      order = "";
+      departures = 0;
+      broken = 0;
+      foreach (model.departures[i]) begin
+        int s;
+        s = model.departures[i].slice;
+        if (departures++ < 16)
+          order = $sformatf("%s %0d", order, s);
+        if ((s != 2 && s != 3 && s != 5) || counts[2] >= 4 || counts[3] >= 4 || counts[5] >= 4)
+          continue;
+        counts[s]++;
+        if (!broken && (counts[s] > counts[2] + 1 || counts[s] > counts[3] + 1 || counts[s] > counts[5] + 1)) begin
+          broken = 1;
+          fail($sformatf("slice %0d sent its class 2 descriptor %0d while slices 2, 3 and 5 of equal rank had sent %0d, %0d and %0d, heads of equal rank take turns (Egress merge)",
+                         s, counts[s], counts[2], counts[3], counts[5]));
+        end
+      end
+      if (round == 0)
+        $display("  slices of the first data descriptors after the release, beside slice 1 at class 4:%s", order);
+      else
+        $display("  slices of the first data descriptors after the release, beside the top's replies:%s", order);
+      model.log_enable = 0;
+      model.departures.delete();
+    end
+  endtask
+
+  // One descriptor leaves per cycle while desc_out_ready is high, also when the top's own queue of notices and
+  // replies empties as a new one is pushed. With desc_out_ready low, drop notices and replies of the top are
+  // offered until the queue is full and the input holds more, and all that were taken in must then leave in
+  // consecutive cycles.
+  task automatic top_queue_back_to_back();
+    for (int items = 4; items <= 8; items++) begin
+      longint taken;
+      longint released;
+      string cycles;
+      wait_quiet(2000);
+      ready_mode = READY_LOW;
+      wait_cycles(4);
+      taken = model.top_accepted;
+      for (int n = 0; n < items; n++)
+        if (n % 2 == 0) begin
+          desc_t d;
+          d = stim.data_descriptor(0, 1, 64);
+          d[SESSION_MSB:SESSION_MSB-2] = 3'd6 + 3'(n % 4 / 2);
+          stim.push(d);
+        end else
+          stim.config_op(n % 4 == 1 ? 7 : 6, 0, 0, 1);
+      wait_cycles(60);
+      taken = model.top_accepted - taken;
+      port_log.delete();
+      port_log_on = 1;
+      released = cycle;
+      ready_mode = READY_HIGH;
+      wait_quiet(2000);
+      port_log_on = 0;
+      cycles = "";
+      foreach (port_log[i])
+        cycles = $sformatf("%s %0d", cycles, port_log[i] - released);
+      $display("  %0d notices and replies offered, %0d taken in before the release, left in cycles%s", items, taken, cycles);
+      for (int i = 1; i < taken && i < port_log.size(); i++)
+        if (port_log[i] != port_log[i-1] + 1) begin
+          fail($sformatf("the top's notices and replies held while desc_out_ready was low left in cycles%s after the release, one per cycle is the rule (Egress merge)",
+                         cycles));
+          break;
+        end
+    end
   endtask
 
   // Pass-through bus through resets of the scheduler domain
