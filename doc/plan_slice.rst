@@ -63,7 +63,7 @@ The fields are sized from these ranges as follows.
 * Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
 * Refill stamp: the sweep visits every flow at least once in 2,048 frames (80 units) and every session in 1,024 frames, and refills any context whose stamp is 1,024 units old or more. A stamp is therefore never more than about 1,100 units old, far inside the 16-bit flow stamp (65,536 units) and the 14-bit session stamp (16,384 units).
 * Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
-* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. A masked flow that is moved out may lose up to one packet of credit.
+* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below). Larger debts are cut at -512 units, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
 
 Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
 
@@ -91,7 +91,7 @@ Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
    * - 117
      - link valid
    * - 127:118
-     - spare
+     - balance of the flow's visits, signed, units of 64
 
 Session context (256x64, bank = session bit 8)
 
@@ -357,9 +357,30 @@ The share limits masked entries only, since they hold room that no grant frees.
 With 16 entries (two per class) the share is 0, so a flow whose session is parked goes back to the waiting stacks and is inserted after its session is released; entries are masked only when a session parks while its flows hold them.
 The flows of a busy session may fill their class, so that two flows of one session and class both have an entry and are served in the ratio of their weights.
 
-At its grant in c8 a flow gives up its entry to the waiting flows of its class (rotation) only while another entry of the class is unmasked, and then only at every second such grant of the class.
-Evicting the last unmasked entry would leave the class empty for at least two frames, and with one pop per frame the set would drain and lose frames.
-The second grant lets a flow that parks its session at once (typically one just released from the calendar with an AMBR-limited session) be served first, so it does not push a busy flow of another session out of the class.
+When a class has more backlogged flows than entries, its flows take turns in the set in visits of one quantum Q of virtual time, with Q = 2,048.
+An entry holds a limit beside its finish time, set on insert to V + Q + the flow's balance.
+Each grant compares its finish time with its entry's limit in c4, from registers, and a grant at or past the limit has spent the visit.
+At such a grant the flow gives up its entry to the waiting flows of its class in c8 (rotation) and writes its balance back with its context.
+What it overran the limit by is debited, and a quantum is credited for every swap of its class's stacks while it held the entry, since it missed that round's list.
+The stacks give every waiting flow one turn a round, so each flow gets one quantum a round and its bytes follow its weight.
+For example, with 512-byte packets a flow at inverse weight 1 sends four packets a visit and one at inverse weight 2 sends two, while one at inverse weight 3 sends four packets in three visits (two, one, one) as its overrun is carried.
+
+Q is the smallest power of two above a 1,500-byte packet at inverse weight 1.
+One pop a frame hands out one quantum, so the stacks keep up with a busy class only while its grants average no more than Q of virtual time, and Q must cover a full-size packet of a weight-1 flow.
+A larger Q would let a flow run further ahead of its share between its visits, by up to Q bytes for a weight-1 flow.
+A class whose grants average more than Q (1,500-byte packets at inverse weight 2 or more in all of its flows, say) cannot be served exactly, because the waiting flows' debts then reach the floor of -16 quanta and the shares tend toward one packet a visit.
+
+A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, and goes back on the stacks one quantum less in debt, while its class holds a solvent entry (below).
+This uses the pop's read and write slots like a pop that finds no room.
+A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
+
+A flow rotates only while another unmasked entry of its class is solvent, that is, its last grant left both of its buckets enough for its next packet, so it cannot park at its next grant.
+Handing the class to an entry that parks at once would empty it for several frames, because the stacks refill it at one pop a frame.
+A newcomer is not solvent until its first grant, so the first flow of a class that is kept spent for want of a solvent entry becomes the class's senior and rotates before the others.
+A flow also does not rotate while the last pop of its class found no room, since the waiting flows' sessions are then most likely parked.
+A flow that cannot rotate stays spent, and its extra grants are debited when it goes.
+It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits, when it is alone in its class and the last pop found no room, or when its balance is at the floor.
+Raising an entry to V in c3 raises its limit by the same amount in c4, so a raise takes nothing from its visit.
 A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
 
 Words that two units touch

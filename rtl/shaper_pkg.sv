@@ -166,6 +166,16 @@ package shaper_pkg;
   localparam int PARK_MIN_UNITS = 2;
   localparam int PARK_MAX_AHEAD = 254;
 
+  // Visits to the eligible set: a flow keeps its entry for one quantum of virtual time while
+  // others wait. Its balance (a quantum for each round it missed while in the set, less what
+  // it overran) is kept in the flow context's spare bits, signed, in units of 64.
+  localparam int BALANCE_UNIT_SHIFT = 6;
+  localparam int VISIT_QUANTUM_UNITS = 32;
+  localparam logic [23:0] VISIT_QUANTUM = 24'(VISIT_QUANTUM_UNITS) << BALANCE_UNIT_SHIFT;
+  localparam int BALANCE_W = 10;
+  localparam int FC_BALANCE_LSB = 118;
+  localparam int ROUND_W = 4;
+
   // Memory frame slots: the cycle of the frame in which each access is on the macro
   localparam int FC_REL_WRITE = 0;
   localparam int FC_DEQ_WRITE = 1;

@@ -360,9 +360,12 @@ module shaper_slice #(
   logic [2:0]   enq_out_class;
 
   logic [7:0]   present;
-  logic [7:0]   crowded;
+  logic [7:0]   relieved;
+  logic [7:0]   steady;
+  logic [7:0]   blocked;
   logic [7:0]   has_free;
   logic [7:0]   waiting;
+  logic [31:0]  rounds;
 
   slice_ingress u_ingress (
     .clk            (clk),
@@ -419,9 +422,12 @@ module shaper_slice #(
   logic [9:0]        grant_flow;
   logic [8:0]        grant_session;
   logic [23:0]       grant_finish;
+  logic              grant_spent;
+  logic [9:0]        grant_balance;
   logic              rewrite_valid;
   logic              rewrite_keep;
   logic [23:0]       rewrite_finish;
+  logic              rewrite_solvent;
   logic              park_session_valid;
   logic [8:0]        park_session;
   logic              unpark_valid;
@@ -433,6 +439,7 @@ module shaper_slice #(
   logic              enq_insert_valid, rel_insert_valid, aux_insert_valid;
   logic [9:0]        enq_insert_flow, rel_insert_flow, aux_insert_flow;
   logic [21:0]       enq_insert_increment, rel_insert_increment, aux_insert_increment;
+  logic [23:0]       rel_insert_budget, aux_insert_budget;
   logic              insert_accepted;
 
   logic              moveout_available;
@@ -476,9 +483,12 @@ module shaper_slice #(
     .grant_flow         (grant_flow),
     .grant_session      (grant_session),
     .grant_finish       (grant_finish),
+    .grant_spent        (grant_spent),
+    .grant_balance      (grant_balance),
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
+    .rewrite_solvent    (rewrite_solvent),
     .session_op_valid   (session_op_valid),
     .session_op_park    (session_op_park),
     .session_op_session (session_op_session),
@@ -493,8 +503,12 @@ module shaper_slice #(
     .insert_increment   (({22{enq_insert_valid}} & enq_insert_increment)
                          | ({22{rel_insert_valid}} & rel_insert_increment)
                          | ({22{aux_insert_valid}} & aux_insert_increment)),
+    .insert_budget      (({24{enq_insert_valid}} & VISIT_QUANTUM) | ({24{rel_insert_valid}} & rel_insert_budget)
+                         | ({24{aux_insert_valid}} & aux_insert_budget)),
     .insert_accepted    (insert_accepted),
     .waiting            (waiting),
+    .rounds             (rounds),
+    .blocked            (blocked),
     .moveout_available  (moveout_available),
     .moveout_flow       (moveout_flow),
     .moveout_session    (moveout_session),
@@ -503,8 +517,9 @@ module shaper_slice #(
     .parked_query       (parked_query),
     .parked_answer      (parked_answer),
     .present            (present),
-    .crowded            (crowded),
-    .has_free           (has_free)
+    .has_free           (has_free),
+    .relieved           (relieved),
+    .steady             (steady)
   );
 
   logic [127:0] quantum;
@@ -562,7 +577,8 @@ module shaper_slice #(
     .pop_link_strobe (aux_link_strobe && aux_link_pop),
     .pop_link        (aux_link),
     .pop_link_valid  (aux_link_valid),
-    .waiting         (waiting)
+    .waiting         (waiting),
+    .rounds          (rounds)
   );
 
   // Calendar and flow releases
@@ -652,7 +668,9 @@ module shaper_slice #(
     .insert_valid     (rel_insert_valid),
     .insert_flow      (rel_insert_flow),
     .insert_increment (rel_insert_increment),
+    .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
+    .steady           (steady),
     .push_valid       (rel_push_valid),
     .push_class       (rel_push_class),
     .push_flow        (rel_push_flow),
@@ -695,7 +713,9 @@ module shaper_slice #(
     .insert_valid     (aux_insert_valid),
     .insert_flow      (aux_insert_flow),
     .insert_increment (aux_insert_increment),
+    .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
+    .steady           (steady),
     .push_valid       (aux_push_valid),
     .push_class       (aux_push_class),
     .push_flow        (aux_push_flow),
@@ -831,23 +851,24 @@ module shaper_slice #(
     .count_mismatch    (count_mismatch)
   );
 
-  // A granted flow gives up its entry to the waiting flows of its class only while another
-  // entry of the class is unmasked, and only at every second such grant of the class.
-  // Evicting the last one would leave the class empty for at least two frames, and with one
-  // pop per frame the set would drain. The second grant lets a flow whose session parks at
-  // once (one just released from the calendar) go first, so it never crowds out the other.
-  logic [7:0] rotate_armed;
-  logic [7:0] rotate_classes;
-
+  // Classes whose last pop found no room, because the popped flow's session is parked
   always_ff @(posedge clk) begin
-    if (!unit_rst_n[RST_DEQUEUE]) begin
-      rotate_armed <= 8'd0;
-    end else if (rewrite_valid) begin
-      rotate_armed[select_class] <= waiting[select_class] && crowded[select_class] && !rotate_armed[select_class];
+    if (!unit_rst_n[RST_AUX]) begin
+      blocked <= 8'd0;
+    end else if (aux_insert_valid && aux_link_pop) begin
+      blocked[aux_query_class] <= !insert_accepted;
     end
   end
 
-  assign rotate_classes = waiting & crowded & rotate_armed;
+  // A granted flow gives up its entry to the waiting flows of its class at the grant that
+  // spends its visit, and only while another unmasked entry of the class is sure to be served
+  // at its own next grant. Leaving the class to an entry that parks at once would empty it
+  // for several frames, since the stacks refill it at one pop a frame. Nor does it rotate
+  // while the class's last pop found no room, as the waiting flows are then likely parked
+  // too. A flow that cannot rotate stays spent and goes at its next chance.
+  logic [7:0] rotate_classes;
+
+  assign rotate_classes = waiting & relieved & ~blocked & {8{grant_spent}};
 
   slice_dequeue u_dequeue (
     .clk                (clk),
@@ -863,9 +884,11 @@ module shaper_slice #(
     .grant_session      (grant_session),
     .grant_finish       (grant_finish),
     .grant_class        (select_class),
+    .grant_balance      (grant_balance),
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
+    .rewrite_solvent    (rewrite_solvent),
     .park_session_valid (park_session_valid),
     .park_session       (park_session),
     .waiting            (rotate_classes),

@@ -23,9 +23,11 @@ module slice_dequeue (
   input  logic [8:0]   grant_session,
   input  logic [23:0]  grant_finish,
   input  logic [2:0]   grant_class,
+  input  logic [9:0]   grant_balance,
   output logic         rewrite_valid,
   output logic         rewrite_keep,
   output logic [23:0]  rewrite_finish,
+  output logic         rewrite_solvent,
   output logic         park_session_valid,
   output logic [8:0]   park_session,
   input  logic [7:0]   waiting,
@@ -576,6 +578,23 @@ module slice_dequeue (
   assign cal_request_index = at[0] ? park_slot_q : park_slot;
   assign cal_request_data = cal_new;
 
+  // Whether the flow's next grant leaves both buckets non-negative, so that the flow cannot park
+  // at it by its own debit (cycle 7)
+  logic flow_solvent;
+  logic session_solvent;
+
+  assign flow_solvent = !rate_limited(flow_rate_read) || $signed(flow_tokens) >= $signed({1'b0, next_bytes, 4'd0});
+  assign session_solvent = !rate_limited(session_rate_read)
+                           || $signed(session_tokens) >= $signed({1'b0, next_bytes, 4'd0});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewrite_solvent <= 1'b0;
+    end else if (at[7]) begin
+      rewrite_solvent <= flow_solvent && session_solvent;
+    end
+  end
+
   // Write-back words
   logic [15:0] flow_stamp_q;
   logic [19:0] flow_tokens_q;
@@ -613,6 +632,12 @@ module slice_dequeue (
     end else if (rotate_q) begin
       fc_request_data[FC_LINK_LSB +: 10] = rotate_link;
       fc_request_data[FC_LINK_VALID_BIT] = rotate_link_valid;
+    end
+    // A parked flow keeps only a debt, since it comes back without waiting for a round
+    if (rotate_q || (park_flow_q && grant_balance[BALANCE_W-1])) begin
+      fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = grant_balance;
+    end else begin
+      fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = '0;
     end
 
     sc_request_data = session_word;

@@ -3,7 +3,9 @@
 // two stages; V of the class then becomes the granted finish time, and every entry of the
 // class that lies behind V is raised to it so that masked entries never leave the window.
 // Sessions are masked and unmasked by a match on all entries, and the parked state of every
-// session is kept here so that an entry is inserted with the right mask in one step.
+// session is kept here so that an entry is inserted with the right mask in one step. Each
+// entry also holds the end of its visit in virtual time, and a grant at or past it may hand
+// the entry to a waiting flow.
 module slice_eligible #(
   parameter int ENTRIES = 64,
   parameter int SELECT_COPIES = 4
@@ -22,11 +24,14 @@ module slice_eligible #(
   output logic [9:0]                 grant_flow,
   output logic [8:0]                 grant_session,
   output logic [23:0]                grant_finish,
+  output logic                       grant_spent,
+  output logic [9:0]                 grant_balance,
 
   // Rewrite of the granted entry by the dequeue loop
   input  logic                       rewrite_valid,
   input  logic                       rewrite_keep,
   input  logic [23:0]                rewrite_finish,
+  input  logic                       rewrite_solvent,
 
   // Session park and release
   input  logic                       session_op_valid,
@@ -40,10 +45,13 @@ module slice_eligible #(
   input  logic                       insert_valid,
   input  logic [9:0]                 insert_flow,
   input  logic [21:0]                insert_increment,
+  input  logic [23:0]                insert_budget,
   output logic                       insert_accepted,
 
-  // Masked entry to move out of a class that has waiting flows
+  // Masked entry to move out of a class that has waiting flows; rounds of the waiting stacks
   input  logic [7:0]                 waiting,
+  input  logic [31:0]                rounds,
+  input  logic [7:0]                 blocked,
   output logic                       moveout_available,
   output logic [9:0]                 moveout_flow,
   output logic [8:0]                 moveout_session,
@@ -55,9 +63,12 @@ module slice_eligible #(
   output logic                       parked_answer,
 
   output logic [7:0]                 present,
-  output logic [7:0]                 crowded,
-  output logic [7:0]                 has_free
+  output logic [7:0]                 has_free,
+  output logic [7:0]                 relieved,
+  output logic [7:0]                 steady
 );
+
+  import shaper_pkg::*;
 
   localparam int CLASS_ENTRIES = ENTRIES / 8;
   localparam int GROUPS = (CLASS_ENTRIES + 3) / 4;
@@ -69,10 +80,17 @@ module slice_eligible #(
 
   // Entries
   logic [23:0] finish [ENTRIES];
+  logic [23:0] limit [ENTRIES];
+  logic [ROUND_W-1:0] round_stamp [ENTRIES];
+  logic        solvent [ENTRIES];
+  logic        senior [ENTRIES];
   logic [9:0]  flow [ENTRIES];
   logic [8:0]  session [ENTRIES];
   logic        valid [ENTRIES];
   logic        masked [ENTRIES];
+
+  // Two or more unmasked entries, per class
+  logic [7:0]  crowded;
 
   // Finish time of the last grant, per class
   logic [23:0] virtual_time [8];
@@ -201,10 +219,12 @@ module slice_eligible #(
 
   logic               raise_pending;
   logic [ENTRY_W-1:0] grant_entry;
+  logic [2:0]         grant_class;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_entry <= '0;
+      grant_class <= 3'd0;
       grant_flow <= 10'd0;
       grant_session <= 9'd0;
       grant_finish <= 24'd0;
@@ -213,12 +233,86 @@ module slice_eligible #(
       raise_pending <= grant_next_valid;
       if (grant_next_valid) begin
         grant_entry <= ENTRY_W'(int'(select_class) * CLASS_ENTRIES + int'(best_slot));
+        grant_class <= select_class;
         grant_flow <= grant_next_flow;
         grant_session <= grant_next_session;
         grant_finish <= best_finish;
       end
     end
   end
+
+  // Visit of the grant (cycles 3 to 7), from registers only, so that the rotation in cycle 8
+  // starts at a flop. The balance credits a quantum for every round that began while the flow
+  // held its entry, since it missed that round's list, and debits what it overran, rounded to
+  // the nearest unit. The rounds are read in cycle 6, after the swap of cycle 5.
+  localparam logic [23:0] UNIT_HALF = 24'd1 << (BALANCE_UNIT_SHIFT - 1);
+  localparam int OVERRUN_MAX = (1 << BALANCE_W) - 1;
+
+  logic [3:0]          visit_stage;
+  logic [23:0]         grant_limit;
+  logic [ROUND_W-1:0]  grant_round;
+  logic                grant_senior;
+  logic [23:0]         overrun_rounded;
+  logic [BALANCE_W-1:0] overrun;
+  logic [ROUND_W-1:0]  missed;
+  logic [BALANCE_W+1:0] balance_wide;
+  logic                grant_saturated;
+  logic [23:0]         renew_limit;
+
+  assign overrun_rounded = (grant_finish - grant_limit + UNIT_HALF) >> BALANCE_UNIT_SHIFT;
+  assign missed = rounds[int'(grant_class) * ROUND_W +: ROUND_W] - grant_round;
+  assign balance_wide = (BALANCE_W + 2)'(missed) * (BALANCE_W + 2)'(VISIT_QUANTUM_UNITS) - {2'b00, overrun};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_stage <= 4'd0;
+      grant_limit <= 24'd0;
+      grant_round <= '0;
+      grant_senior <= 1'b0;
+      grant_spent <= 1'b0;
+      overrun <= '0;
+      grant_balance <= '0;
+      grant_saturated <= 1'b0;
+      renew_limit <= 24'd0;
+    end else begin
+      visit_stage <= {visit_stage[2:0], raise_pending};
+      if (raise_pending) begin
+        grant_limit <= limit[grant_entry];
+        grant_round <= round_stamp[grant_entry];
+        grant_senior <= senior[grant_entry];
+      end
+      if (visit_stage[0]) begin
+        grant_spent <= !earlier(grant_finish, grant_limit);
+        overrun <= (overrun_rounded > 24'(OVERRUN_MAX)) ? BALANCE_W'(OVERRUN_MAX) : overrun_rounded[BALANCE_W-1:0];
+      end
+      if (visit_stage[2]) begin
+        grant_saturated <= grant_spent && $signed(balance_wide) < -$signed(12'(1 << (BALANCE_W - 1)));
+        if (!grant_spent) begin
+          grant_balance <= '0;
+        end else if ($signed(balance_wide) < -$signed(12'(1 << (BALANCE_W - 1)))) begin
+          grant_balance <= {1'b1, {(BALANCE_W - 1){1'b0}}};
+        end else if ($signed(balance_wide) >= $signed(12'(1 << (BALANCE_W - 1)))) begin
+          grant_balance <= {1'b0, {(BALANCE_W - 1){1'b1}}};
+        end else begin
+          grant_balance <= balance_wide[BALANCE_W-1:0];
+        end
+      end
+      if (visit_stage[3]) begin
+        renew_limit <= grant_finish + VISIT_QUANTUM + (24'($signed(grant_balance)) << BALANCE_UNIT_SHIFT);
+      end
+    end
+  end
+
+  // A spent entry that is kept starts its next visit at once, with its balance, when no flow
+  // waits, or when it is alone in its class and the last pop of the class found no room (the
+  // waiting flows' sessions are parked). Otherwise it stays spent and rotates at its next
+  // chance, so that a flow left alone while its class is refilled pays for the extra grants.
+  // A saturated balance renews too, so that the limit never leaves the window of V.
+  logic       renew;
+  logic [7:0] senior_held;
+
+  assign renew = grant_spent && (!waiting[grant_class] || (!crowded[grant_class] && blocked[grant_class])
+                                 || grant_saturated);
 
   // V of the class moves to each grant
   logic time_clk;
@@ -241,8 +335,16 @@ module slice_eligible #(
     end
   end
 
-  // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it
-  logic raise [ENTRIES];
+  // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, and
+  // its limit by as much in cycle 5, so that the raise takes nothing from its visit. The limit
+  // is worked out in cycle 4 from registers, off the paths of the class muxes, and nothing
+  // else writes a limit in cycles 4 and 5.
+  logic        raise [ENTRIES];
+  logic        raise_late [ENTRIES];
+  logic        raise_later [ENTRIES];
+  logic [23:0] raise_to;
+  logic [23:0] raise_from [CLASS_ENTRIES];
+  logic [23:0] raise_limit [CLASS_ENTRIES];
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -251,6 +353,30 @@ module slice_eligible #(
     for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
       if (raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_copy[3]])) begin
         raise[int'(select_copy[3]) * CLASS_ENTRIES + slot] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raise_to <= 24'd0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        raise_late[entry] <= 1'b0;
+        raise_later[entry] <= 1'b0;
+      end
+      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+        raise_from[slot] <= 24'd0;
+        raise_limit[slot] <= 24'd0;
+      end
+    end else begin
+      raise_to <= virtual_time[select_copy[3]];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        raise_late[entry] <= raise[entry];
+        raise_later[entry] <= raise_late[entry];
+      end
+      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+        raise_from[slot] <= class_finish[slot];
+        raise_limit[slot] <= limit[int'(grant_class) * CLASS_ENTRIES + slot] + raise_to - raise_from[slot];
       end
     end
   end
@@ -310,6 +436,7 @@ module slice_eligible #(
 
   logic [ENTRY_W-1:0] insert_entry;
   logic [23:0]        insert_finish;
+  logic [23:0]        insert_limit;
   logic               insert_masked;
   logic [8:0]         lookup_session;
   logic               lookup_parked;
@@ -322,6 +449,7 @@ module slice_eligible #(
   assign insert_accepted = insert_valid && answer_room;
   assign insert_entry = ENTRY_W'(int'(answer_class) * CLASS_ENTRIES + int'(answer_slot));
   assign insert_finish = virtual_time[answer_class] + {2'b00, insert_increment};
+  assign insert_limit = virtual_time[answer_class] + insert_budget;
 
   // A park or release of the same session in this cycle wins over the stored state
   always_comb begin
@@ -379,9 +507,13 @@ module slice_eligible #(
     assign free_hit = moveout_take && (moveout_entry == ENTRY_W'(entry));
     assign insert_hit = insert_accepted && (insert_entry == ENTRY_W'(entry));
     assign session_hit = session_op_valid && valid[entry] && (session[entry] == session_op_session);
-    assign update = rewrite_hit || free_hit || insert_hit || raise[entry] || session_hit;
+    assign update = rewrite_hit || free_hit || insert_hit || raise[entry] || raise_later[entry] || session_hit;
 
     logic [23:0] entry_finish;
+    logic [23:0] entry_limit;
+    logic [ROUND_W-1:0] entry_round;
+    logic        entry_solvent;
+    logic        entry_senior;
     logic [9:0]  entry_flow;
     logic [8:0]  entry_session;
     logic        entry_valid;
@@ -398,6 +530,10 @@ module slice_eligible #(
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         entry_finish <= 24'd0;
+        entry_limit <= 24'd0;
+        entry_round <= '0;
+        entry_solvent <= 1'b0;
+        entry_senior <= 1'b0;
         entry_flow <= 10'd0;
         entry_session <= 9'd0;
         entry_valid <= 1'b0;
@@ -405,10 +541,20 @@ module slice_eligible #(
       end else if (rewrite_hit) begin
         entry_finish <= rewrite_finish;
         entry_valid <= rewrite_keep;
+        entry_solvent <= rewrite_solvent;
+        entry_senior <= grant_spent && !renew && (grant_senior || !senior_held[grant_class]);
+        if (renew) begin
+          entry_limit <= renew_limit;
+          entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
+        end
       end else if (free_hit) begin
         entry_valid <= 1'b0;
       end else if (insert_hit) begin
         entry_finish <= insert_finish;
+        entry_limit <= insert_limit;
+        entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
+        entry_solvent <= 1'b0;
+        entry_senior <= 1'b0;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
         entry_valid <= 1'b1;
@@ -416,14 +562,23 @@ module slice_eligible #(
       end else begin
         if (raise[entry]) begin
           entry_finish <= virtual_time[class_of(entry)];
+          entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
+        end
+        if (raise_later[entry]) begin
+          entry_limit <= raise_limit[entry % CLASS_ENTRIES];
         end
         if (session_hit) begin
           entry_masked <= session_op_park;
+          entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
       end
     end
 
     assign finish[entry] = entry_finish;
+    assign limit[entry] = entry_limit;
+    assign round_stamp[entry] = entry_round;
+    assign solvent[entry] = entry_solvent;
+    assign senior[entry] = entry_senior;
     assign flow[entry] = entry_flow;
     assign session[entry] = entry_session;
     assign valid[entry] = entry_valid;
@@ -469,6 +624,43 @@ module slice_eligible #(
         if (!valid[class_index * CLASS_ENTRIES + slot]) begin
           has_free[class_index] = 1'b1;
         end
+      end
+    end
+  end
+
+  // Rotation guards. A granted flow may hand its entry on only while another unmasked entry
+  // of its class is solvent (its last grant left both buckets enough for its next packet, so
+  // it cannot park at its next grant); a newcomer is not known yet. The first flow kept spent
+  // for want of such an entry becomes the senior of its class and goes before the others, or
+  // a newcomer with a short visit would always leave first. A class with a solvent entry is
+  // steady, and a waiting flow in debt may sit out a round without leaving it empty. The
+  // registers take the state of cycle 7, which nothing that acts on unmasked entries
+  // changes before the rotation in cycle 8.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relieved <= 8'd0;
+      senior_held <= 8'd0;
+      steady <= 8'd0;
+    end else begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        logic solvent_other;
+        logic senior_other;
+        logic solvent_any;
+        solvent_other = 1'b0;
+        senior_other = 1'b0;
+        solvent_any = 1'b0;
+        for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+          if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
+            solvent_any = solvent_any || solvent[class_index * CLASS_ENTRIES + slot];
+            if (grant_entry != ENTRY_W'(class_index * CLASS_ENTRIES + slot)) begin
+              solvent_other = solvent_other || solvent[class_index * CLASS_ENTRIES + slot];
+              senior_other = senior_other || senior[class_index * CLASS_ENTRIES + slot];
+            end
+          end
+        end
+        relieved[class_index] <= solvent_other && (grant_senior || !senior_other);
+        senior_held[class_index] <= senior_other;
+        steady[class_index] <= solvent_any;
       end
     end
   end

@@ -2,6 +2,8 @@
 // stack. The flow context is read, the bucket refilled, and the flow then gets an entry
 // (masked if its session is parked), goes to the waiting stacks when its class has no
 // room, or, still in debt, is kept in the drained slot until the calendar comes round.
+// A waiting flow whose balance is a whole quantum or more in debt sits out one round instead,
+// while its class is steady, and goes back on the stacks one quantum less in debt.
 module slice_release #(
   parameter int WRITE_DELAY = 5
 ) (
@@ -38,7 +40,9 @@ module slice_release #(
   output logic         insert_valid,
   output logic [9:0]   insert_flow,
   output logic [21:0]  insert_increment,
+  output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
+  input  logic [7:0]   steady,
   output logic         push_valid,
   output logic [2:0]   push_class,
   output logic [9:0]   push_flow,
@@ -119,10 +123,11 @@ module slice_release #(
   logic [17:0] product_high;
   logic [21:0] increment;
 
-  // Fields as read, for the refill and the increment
-  logic [19:0] tokens_read;
-  logic [15:0] last_read;
-  logic [7:0]  rate_read;
+  // Fields as read, for the refill, the increment and the visit budget
+  logic [19:0]          tokens_read;
+  logic [15:0]          last_read;
+  logic [7:0]           rate_read;
+  logic [BALANCE_W-1:0] balance_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,12 +136,30 @@ module slice_release #(
       rate_read <= 8'd0;
       flow_weight <= 8'd0;
       head_bytes <= 15'd0;
+      balance_read <= '0;
     end else if (stage[2]) begin
       tokens_read <= flow_word[FC_TOKENS_LSB +: 20];
       last_read <= flow_word[FC_LAST_LSB +: 16];
       rate_read <= flow_word[FC_RATE_LSB +: 8];
       flow_weight <= flow_word[FC_WEIGHT_LSB +: 8];
       head_bytes <= length_bytes(flow_word[FC_HEAD_LEN_LSB +: 14]);
+      balance_read <= flow_word[FC_BALANCE_LSB +: BALANCE_W];
+    end
+  end
+
+  // Visit budget: a quantum plus the balance, negative after a large overrun
+  localparam logic [BALANCE_W-1:0] BALANCE_QUANTUM = BALANCE_W'(VISIT_QUANTUM_UNITS);
+
+  logic [23:0] budget;
+  logic        owes_round;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      budget <= 24'd0;
+      owes_round <= 1'b0;
+    end else if (stage[3]) begin
+      budget <= VISIT_QUANTUM + (24'($signed(balance_read)) << BALANCE_UNIT_SHIFT);
+      owes_round <= $signed(balance_read) <= -$signed(BALANCE_QUANTUM);
     end
   end
 
@@ -176,49 +199,62 @@ module slice_release #(
   // Outcome (stage 5)
   logic decide;
   logic keep;
+  logic skip;
 
   assign decide = stage[5];
   assign keep = !pop_mode && refill_negative;
+  assign skip = pop_mode && owes_round && steady[flow_place[2:0]];
 
   assign query_valid = stage[4];
   // Class and session of a listed flow never change, so the held copy serves
   assign query_class = flow_place[2:0];
   assign query_session = flow_place[11:3];
-  assign insert_valid = decide && !keep;
+  assign insert_valid = decide && !keep && !skip;
   assign insert_flow = flow_held;
   assign insert_increment = increment;
-  assign push_valid = insert_valid && !insert_accepted;
+  assign insert_budget = budget;
+  assign push_valid = decide && !keep && (skip || !insert_accepted);
   assign push_class = flow_place[2:0];
   assign push_flow = flow_held;
   assign keep_valid = decide && keep;
   assign keep_flow = flow_held;
 
-  logic       write_needed;
-  logic       link_change;
-  logic [9:0] new_link;
-  logic       new_link_valid;
+  logic                 write_needed;
+  logic                 link_change;
+  logic [9:0]           new_link;
+  logic                 new_link_valid;
+  logic                 balance_change;
+  logic [BALANCE_W-1:0] new_balance;
 
   assign write_needed = !pop_mode || push_valid;
   assign link_change = keep_valid || push_valid;
   assign new_link = keep_valid ? keep_link : push_link;
   assign new_link_valid = keep_valid ? keep_link_valid : push_link_valid;
+  assign balance_change = decide && skip;
+  assign new_balance = balance_read + BALANCE_QUANTUM;
 
   // Write-back, in the decision cycle or held for a later slot
-  logic       write_now;
-  logic       write_link_change;
-  logic [9:0] write_link;
-  logic       write_link_valid;
+  logic                 write_now;
+  logic                 write_link_change;
+  logic [9:0]           write_link;
+  logic                 write_link_valid;
+  logic                 write_balance_change;
+  logic [BALANCE_W-1:0] write_balance;
 
   if (WRITE_DELAY == 5) begin : g_write_at_decision
     assign write_now = decide && write_needed;
     assign write_link_change = link_change;
     assign write_link = new_link;
     assign write_link_valid = new_link_valid;
+    assign write_balance_change = balance_change;
+    assign write_balance = new_balance;
   end else begin : g_write_later
-    logic       write_needed_q;
-    logic       link_change_q;
-    logic [9:0] new_link_q;
-    logic       new_link_valid_q;
+    logic                 write_needed_q;
+    logic                 link_change_q;
+    logic [9:0]           new_link_q;
+    logic                 new_link_valid_q;
+    logic                 balance_change_q;
+    logic [BALANCE_W-1:0] new_balance_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -226,11 +262,15 @@ module slice_release #(
         link_change_q <= 1'b0;
         new_link_q <= 10'd0;
         new_link_valid_q <= 1'b0;
+        balance_change_q <= 1'b0;
+        new_balance_q <= '0;
       end else if (decide) begin
         write_needed_q <= write_needed;
         link_change_q <= link_change;
         new_link_q <= new_link;
         new_link_valid_q <= new_link_valid;
+        balance_change_q <= balance_change;
+        new_balance_q <= new_balance;
       end
     end
 
@@ -238,6 +278,8 @@ module slice_release #(
     assign write_link_change = link_change_q;
     assign write_link = new_link_q;
     assign write_link_valid = new_link_valid_q;
+    assign write_balance_change = balance_change_q;
+    assign write_balance = new_balance_q;
   end
 
   assign fc_request = start || write_now;
@@ -253,6 +295,9 @@ module slice_release #(
     if (write_link_change) begin
       fc_request_data[FC_LINK_LSB +: 10] = write_link;
       fc_request_data[FC_LINK_VALID_BIT] = write_link_valid;
+    end
+    if (write_balance_change) begin
+      fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = write_balance;
     end
   end
 

@@ -1,6 +1,7 @@
 // Waiting flows, two stacks per class: flows are pushed on one and popped from the other,
 // and the two swap when the pop side runs empty, so every waiting flow gets an entry
-// within one round. A pushed flow's link goes out in its own context write-back.
+// within one round. A pushed flow's link goes out in its own context write-back. Each class
+// counts its swaps (rounds), so the eligible set can tell how many rounds a visit spanned.
 module slice_waiting (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +24,8 @@ module slice_waiting (
   input  logic [9:0]  pop_link,
   input  logic        pop_link_valid,
 
-  output logic [7:0]  waiting
+  output logic [7:0]  waiting,
+  output logic [31:0] rounds
 );
 
   logic [9:0] push_top [8];
@@ -33,6 +35,7 @@ module slice_waiting (
   logic [2:0] pointer;
   logic [2:0] pop_class;
   logic [2:0] popped_class;
+  logic [3:0] round_count [8];
 
   assign push_link = push_top[push_class];
   assign push_link_valid = push_full[push_class];
@@ -40,6 +43,7 @@ module slice_waiting (
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
       waiting[class_index] = push_full[class_index] || pop_full[class_index];
+      rounds[class_index * 4 +: 4] = round_count[class_index];
     end
   end
 
@@ -73,6 +77,7 @@ module slice_waiting (
       for (int class_index = 0; class_index < 8; class_index++) begin
         push_top[class_index] <= 10'd0;
         pop_top[class_index] <= 10'd0;
+        round_count[class_index] <= 4'd0;
       end
       push_full <= 8'd0;
       pop_full <= 8'd0;
@@ -86,6 +91,7 @@ module slice_waiting (
             pop_top[class_index] <= push_top[class_index];
             pop_full[class_index] <= 1'b1;
             push_full[class_index] <= 1'b0;
+            round_count[class_index] <= round_count[class_index] + 4'd1;
           end
         end
       end
