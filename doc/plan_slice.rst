@@ -64,7 +64,7 @@ The fields are sized from these ranges as follows.
 * Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
 * Refill stamp: 16 bits in the flow context and 14 bits in the session context, which the background sweep keeps far from wrapping (section Sizes and units below).
 * Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
-* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below). Larger debts are cut at -512 units, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
+* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below at 16 entries). Larger debts are cut at -512 units, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
 
 Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
 
@@ -363,18 +363,22 @@ The share limits masked entries only, since they hold room that no grant frees.
 With 16 entries (two per class) the share is 0, so a flow whose session is parked goes back to the waiting stacks and is inserted after its session is released; entries are masked only when a session parks while its flows hold them.
 The flows of a busy session may fill their class, so that two flows of one session and class both have an entry and are served in the ratio of their weights.
 
-When a class has more backlogged flows than entries, its flows take turns in the set in visits of one quantum Q of virtual time, with Q = 2,048.
+When a class has more backlogged flows than entries, its flows take turns in the set in visits of one quantum Q of virtual time.
 An entry holds a limit beside its finish time, set on insert to V + Q + the flow's balance.
 Each grant compares its finish time with its entry's limit in c4, from registers, and a grant at or past the limit has spent the visit.
 At such a grant the flow gives up its entry to the waiting flows of its class in c8 (rotation) and writes its balance back with its context.
 What it overran the limit by is debited, and a quantum is credited for every swap of its class's stacks while it held the entry, since it missed that round's list.
 The stacks give every waiting flow one turn a round, so each flow gets one quantum a round and its bytes follow its weight.
-For example, with 512-byte packets a flow at inverse weight 1 sends four packets a visit and one at inverse weight 2 sends two, while one at inverse weight 3 sends four packets in three visits (two, one, one) as its overrun is carried.
+For example, at 16 entries (Q = 2,048) with 512-byte packets a flow at inverse weight 1 sends four packets a visit and one at inverse weight 2 sends two, while one at inverse weight 3 sends four packets in three visits (two, one, one) as its overrun is carried.
 
-Q is the smallest power of two above a 1,500-byte packet at inverse weight 1.
-One pop a frame hands out one quantum, so the stacks keep up with a busy class only while its grants average no more than Q of virtual time, and Q must cover a full-size packet of a weight-1 flow.
-A larger Q would let a flow run further ahead of its share between its visits, by up to Q bytes for a weight-1 flow.
-A class whose grants average more than Q (1,500-byte packets at inverse weight 2 or more in all of its flows, say) cannot be served exactly, because the waiting flows' debts then reach the floor of -16 quanta and the shares tend toward one packet a visit.
+Q depends on the entries a class, C: it is 4,096 / C but not below 512, that is 2,048 at 16 entries, 1,024 at 32 and 512 from 64 entries on.
+With two entries a class Q is the smallest power of two above a 1,500-byte packet at inverse weight 1.
+One pop a frame hands out one quantum, so the stacks keep up with a busy class only while its grants average no more than Q of virtual time, and with two entries a class Q must cover a full-size packet of a weight-1 flow.
+A larger class has more room to wait for a pop, and its visits are long anyway.
+With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
+At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
+A class whose grants average more than Q (1,500-byte packets at inverse weight 2 or more in all of its flows at 16 entries, say) cannot be served exactly, because the waiting flows' debts then reach the floor of -512 units and the shares tend toward one packet a visit.
+From 64 entries a weight-1 flow of full-size packets overruns its visit about threefold and sits out rounds to repay it, which the testbench covers only with packets of 64 to 1,500 bytes and one waiting flow in the class.
 
 A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, and goes back on the stacks one quantum less in debt, while its class holds a solvent entry (below).
 This uses the pop's read and write slots like a pop that finds no room.

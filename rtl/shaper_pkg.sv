@@ -170,8 +170,12 @@ package shaper_pkg;
   // Visits to the eligible set: a flow keeps its entry for one quantum of virtual time while
   // others wait. Its balance (a quantum for each round it missed while in the set, less what
   // it overran) is kept in the flow context's spare bits, signed, in units of 64.
+  // The quantum is 4,096 / (entries a class), not below 512. A visit collects a quantum for
+  // every round it spans, and with few waiting flows it spans several, so a large quantum
+  // lets shares stray by many packets. Two entries a class need a full-size packet's worth,
+  // since the stacks refill them at one pop a frame.
   localparam int BALANCE_UNIT_SHIFT = 6;
-  localparam int VISIT_QUANTUM_UNITS = 32;
+  localparam int VISIT_QUANTUM_UNITS = (64 / (ELIGIBLE_ENTRIES / 8) > 8) ? 64 / (ELIGIBLE_ENTRIES / 8) : 8;
   localparam logic [23:0] VISIT_QUANTUM = 24'(VISIT_QUANTUM_UNITS) << BALANCE_UNIT_SHIFT;
   localparam int BALANCE_W = 10;
   localparam int FC_BALANCE_LSB = 118;
