@@ -246,7 +246,7 @@ time unit of 256 cycles.
    * - Departure of a packet that waits for a debt D of its flow's or session's bucket (``ambr``)
      - No earlier than D / R less one unit after the write that filled the bucket, and no later than D / R plus
        1.5 units and 100 cycles after the first departure
-     - Refills come in whole units, so the bucket stops being negative within one unit of D / R after the first
+     - The rate is given per unit, so the bucket stops being negative within one unit of D / R after the first
        grant. Half a unit and 100 cycles are left for the release, the grant and the egress path.
    * - Bytes of one backlogged flow through a bucket of B bytes over 100 units (``ambr``)
      - 100 R plus or minus (B + L + R / 4)
