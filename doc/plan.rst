@@ -135,7 +135,9 @@ Throughput
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist and a slice utilization of 63% at the floorplan (cells and macros over the core):
+The outline was set from the trial synthesis at a slice utilization of 63% (cells and macros over the core at the floorplan), and it is held as handed off.
+The slice's floorplan keeps its core height and stops if the netlist fills more than 67% of it; the present netlist fills 66.4% and closes with room for the kit-update ECO.
+
 
 .. list-table::
    :header-rows: 1

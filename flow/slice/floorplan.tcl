@@ -42,7 +42,7 @@ foreach column $macro_columns {
 set row_width [expr {$row_width + $pair_count * $channel_min + ($pair_count - 1) * $back_gap}]
 set core_width [snap $row_width $site_width]
 
-# Core height from utilization of the scan netlist, at least the macros and the logic band
+# Core height held at the handed-off outline; the scan netlist must fit it, with the macros and the logic band
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,12 +62,20 @@ foreach column $macro_columns {
   }
   set macro_height [expr {max($macro_height, $height)}]
 }
-set core_height [snap [expr {max($macro_height + $band_min + $north_strip, ($cell_area + $macro_area) / $utilization / $core_width)}] $row_height]
+set core_height [snap $held_core_height $row_height]
+if {$core_height < $macro_height + $band_min + $north_strip} {
+  error [format "slice: core height %.3f leaves no room for the macros and the logic band" $core_height]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $utilization_max} {
+  error [format "slice: cells and macros fill %.1f%% of the core, over the %.0f%% allowed" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+}
 set margin [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "slice: die %.3f x %.3f, core %.3f x %.3f, cells %.0f um2, macros %.0f um2" \
-  $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "slice: die %.3f x %.3f, core %.3f x %.3f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

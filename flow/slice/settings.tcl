@@ -5,7 +5,10 @@ set extra_lefs {}
 set extra_libs {}
 
 # Floorplan
-set utilization 0.63
+# The outline stays the one handed off: the core height is held, and the netlist may fill it up to the
+# density below (cells and macros over the core)
+set held_core_height 125.55
+set utilization_max 0.67
 set core_margin 0.54
 set band_min 32.0
 set channel_min 21.0
