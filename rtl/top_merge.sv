@@ -54,6 +54,10 @@ module top_merge
   logic [RANKS-1:0]         stay_rank;
   logic [RANKS-1:0]         move_rank;
   logic [RANKS-1:0][HEADS-1:0] turn_q;
+  logic [RANKS-1:0][HEADS-1:0] turn_now;
+  logic                     moved_q;
+  logic [HEADS-1:0]         moved_grant_q;
+  logic [RANKS-1:0]         moved_rank_q;
   logic [HEADS-1:0]         turn_stay;
   logic [HEADS-1:0]         turn_move;
   logic [HEADS-1:0]         eligible_stay;
@@ -167,13 +171,18 @@ module top_merge
   assign eligible_stay = highest(held, rank, stay_level);
   assign eligible_move = highest(held_after, rank_after, move_level);
 
-  // Turn of the rank chosen in
+  // Turn of the rank chosen in. The turns are written a cycle after a move, from registers, so that
+  // desc_out_ready enables no more than the grant registers; the cycle after a move reads the
+  // mover's turn from those registers.
   always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      turn_now[r] = (moved_q && moved_rank_q[r]) ? moved_grant_q : turn_q[r];
+    end
     turn_stay = '0;
     turn_move = '0;
     for (int r = 0; r < RANKS; r++) begin
-      turn_stay = turn_stay | (turn_q[r] & {HEADS{stay_rank[r]}});
-      turn_move = turn_move | ((grant_rank_q[r] ? grant_q : turn_q[r]) & {HEADS{move_rank[r]}});
+      turn_stay = turn_stay | (turn_now[r] & {HEADS{stay_rank[r]}});
+      turn_move = turn_move | ((grant_rank_q[r] ? grant_q : turn_now[r]) & {HEADS{move_rank[r]}});
     end
   end
 
@@ -224,13 +233,25 @@ module top_merge
   // Last head out of each rank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      moved_q <= 1'b0;
+      moved_grant_q <= '0;
+      moved_rank_q <= '0;
+    end else begin
+      moved_q <= moving;
+      moved_grant_q <= grant_q;
+      moved_rank_q <= grant_rank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int r = 0; r < RANKS; r++) begin
         turn_q[r] <= {1'b1, {(HEADS-1){1'b0}}};
       end
-    end else if (moving) begin
+    end else if (moved_q) begin
       for (int r = 0; r < RANKS; r++) begin
-        if (grant_rank_q[r]) begin
-          turn_q[r] <= grant_q;
+        if (moved_rank_q[r]) begin
+          turn_q[r] <= moved_grant_q;
         end
       end
     end

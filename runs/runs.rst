@@ -395,3 +395,48 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - unchanged
+   * - scheduling_faults (outline held at 125.55 um)
+     - slice, slice ECO
+     - flow final; kit-update ECO stopped
+     - +0.4 (flow); -4.1 after the ECO's in-place repair
+     - 0
+     - +11.7
+     - 0
+     - 0; the ECO's buffering rerouted 830 nets
+     - 64.1% of the core at the floorplan (RTL without the visit limits)
+   * - scheduling_faults (outline from the netlist at 63%)
+     - slice
+     - flow final
+     - +26.9 (flow)
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 8,382 (54,954 cells) in a core 132.570 um tall
+   * - scheduling_faults (outline held, visit limits in)
+     - slice, slice ECO
+     - flow final; kit-update ECO
+     - +20.8 (flow); +10.0 after the ECO's in-place repair
+     - 0
+     - +11.4, +11.5
+     - 0
+     - 0
+     - 66.4% of the core at the floorplan
+   * - scheduling_faults (top with the old pin positions)
+     - top
+     - detailed route
+     - +27.9 (global route)
+     - 0
+     - +10.1
+     - 0
+     - 638 markers; the floorplan kept the pins of the 298.890 um die
+     - -
+   * - scheduling_faults (bus pins moved with the spine, 7.02 um)
+     - top
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - over 5,000 markers at both side edges, pins between M4 and M6 tracks
+     - -

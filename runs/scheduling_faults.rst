@@ -1,0 +1,90 @@
+Scheduling and merge faults
+===========================
+
+Release 1.3 broke the specification at the ports in six ways: four in the slice's scheduling and two in the
+top's egress merge. Each now has a test in the bench that fails on the RTL of release 1.3 (commit cd0ddae) and
+passes on the mended RTL, at 16, 64 and 96 eligible entries. The figures below come from the bench on
+cd0ddae with the new tests, and from ``signoff run signoff/shaper_top.toml --only lock,design,bench`` and
+``make bench-range`` on commit 12576bd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Release 1.3
+     - Mended
+   * - 1. A parked flow or session comes back late
+     - ``ambr``
+     - 137.6 units late at code 4B, 217 at 4E, 4.0 to 7.9 at 4F; sessions 235.5 and 3.6 units late
+     - every one of the eleven packets leaves 0.06 to 0.26 units after its bucket allows it
+   * - 2. A small bucket loses refill to the minimum park
+     - ``ambr``
+     - 75,000 bytes in 100 units at code 70 (102,400 due), 75,000 at 78 (204,800), 2,473,833 at 97 (3,072,000)
+     - 103,500, 205,500 and 3,080,004 bytes
+   * - 3. Weights are lost beyond the class's entries
+     - ``wfq``
+     - 45, 452, 90, 46, 90 of 723 grants against 217, 108, 72, 217, 108 (16 entries)
+     - 217, 110, 71, 215, 108 at 16; every flow within its bound at 64 and 96
+   * - 4. Frames are lost beside parking sessions
+     - ``dwrr``
+     - 291 and 223 grants in 300 frames (slices 0 and 1, 16 entries)
+     - 300 and 300
+   * - 5. Equal ranks lose their turn to a higher rank
+     - ``merge``
+     - slices 1 1 1 1 1 2 3 1 1 2: slice 2 goes twice while slice 5 waits
+     - equal ranks alternate within one turn
+   * - 6. The merge misses a cycle after the top's queue
+     - ``merge``
+     - six items leave in cycles 2, 3, 4, 5, 6 and 8
+     - one every cycle
+
+Causes and mends
+----------------
+
+Faults 1 and 2 came from the time base. Buckets were refilled and stamped in units of 256 cycles and the
+calendar had one slot a unit, so a park of two units could refill a small bucket far beyond its size, and a
+wait was estimated with the mantissa's factor in 32nds and saturated at 255 units, after which the item was
+kept a whole turn of the calendar. The slice now keeps time in slots of 32 cycles, the calendar's 256 slots
+span 32 units, the wait is estimated with the factor in 2**-12 and rounded up to whole slots, and a wait longer
+than the calendar lands on the slot that it reaches modulo 256, where it is kept turn by turn until it is
+repaid. Fault 4 came from the waiting stacks refilling a freed entry only in the frame after the pop had seen
+it free; the pop of cycle 7 now counts the entry that the grant gives up in cycle 8.
+
+Fault 3 needed a memory of what a flow was owed while it waited. Each entry now holds a visit limit in virtual
+time, and a flow yields its entry at the grant that spends its visit, 4,096 / (entries a class) units of
+virtual time and at least 512. What it took beyond the visit, or the rounds it missed while it held its entry,
+is kept signed in units of 64 in the flow context's ten spare bits and settled at its next visit. A rotation
+waits for another unmasked entry of the class whose buckets can pay for its next packet, so a class is not left
+to flows that park at once, which fault 4 also needed. A single quantum of 2,048 held the shares at 16 entries
+but left them 5 to 8 packets off at 64 and 96, where a visit spans several rounds of the stacks.
+
+Faults 5 and 6 were in ``top_merge``: one last winner for all ranks, and a count behind the top queue's head
+that left out a push in the same cycle. The merge now keeps a turn for each rank, and the push counts.
+
+Cost in the layout
+------------------
+
+The park estimate's four multipliers and the visit limits take the slice's netlist from 40,631 to 46,655
+cells. The outline is held as handed off, because both levels' die areas are goals of the specification
+(26,890 and 198,460 um2), so the netlist now fills 66.4% of the slice's core where it filled 63%.
+
+The way there went through three layouts. With the new estimate alone and the core held (64.1% full), the
+slice closed at only +0.4 ps, on the DWRR's quantum paths with 61 ps of launch skew, and its kit-update ECO
+stopped at -4.1 ps after the in-place repair and rerouted 830 nets when it buffered. Letting the outline follow
+the netlist at 63% made the slice 7.02 um taller, closed it at +26.9 ps and the top at +33.1 ps, but broke the
+die goals, moved the top's north and bus pins, and took one spare cluster out of reach (30.9 um). With the visit
+limits added and the core held again (66.4%), the slice closed at +20.8 ps and its kit-update ECO at +10.0 ps
+by swapping cells in place, and the outline, the die and both pin files are those of release 1.3.
+
+The top's first layout on the taller slice ended with 638 router markers: its floorplan had kept the old pin
+positions, because the stage did not count the committed pin file among its inputs. It now does. A second,
+with the bus pins moved by the spine's 7.02 um, left over 5,000 markers at both side edges, since 7.02 um is
+not a whole number of M4 and M6 tracks.
+
+Not checked
+-----------
+
+A session whose rate refills more than four times its bucket in a unit (above code 0x80 with the smallest
+bucket) still loses refill to the two-slot minimum park; the interface says so. Shares with more flows than
+entries were measured at 16, 64 and 96 entries only, not at the sizes between.
