@@ -171,10 +171,12 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        queued behind the packets that made the debt or sent after 20 or 30 idle units, and sessions with
        1,024-byte buckets at codes 4E and 4F (274 and 68 units). During the second idle gap, the bytes of 100 units
        through small buckets: sessions of 1,024 bytes at codes 70 and 78 with 1,500-byte packets, and a flow at
-       code 97 with 16,383-byte packets.
+       code 97 with 16,383-byte packets. Last, the bucket waits are repeated across 2,048 units after reset (where
+       the count of units carries into bit 11) for a flow and a session at code 57 in every slice, with waits of 20
+       to 42 units that begin 8 units before that point and must end within the same bound.
      - Token buckets, Sessions, Scheduling in a slice, Where requests meet (background sweep); design review R2,
        R3, R4
-     - 283,000
+     - 535,000
    * - ``samebank``
      - Every busy flow of each slice in one flow-context bank (flow bits 9:8), 100 flows a slice with rate-limited
        flows and a limited session parking and releasing, writes of rate and weight to backlogged flows; each slice
@@ -311,6 +313,9 @@ Limits of the bench
   it comes due, are not visible at the ports, so decisions of the round robin are not checked one by one.
 * A refill by the background sweep (once every 1,024 time units) cannot be told from the refill at the next grant,
   apart from dropped fractions of a token.
+* Whether a flow past its visit keeps its entry while the other entries of its class are masked, and whether a
+  class that becomes eligible just before a choice takes the empty rounds of the others, are not visible at the
+  ports, since either way keeps shares and frames within the bounds above.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
   entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank`` and the parking sessions

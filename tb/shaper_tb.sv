@@ -1886,10 +1886,12 @@ module shaper_tb;
     longint idle_cycles;
     longint gap_start;
     real rate;
-    watchdog_cycles = 300000;
+    longint reset_done;
+    watchdog_cycles = 560000;
     if (long_gaps)
       watchdog_cycles = 17200000;
     bring_up();
+    reset_done = cycle;
     bucket_wait_setup();
 
     // Slice 0: two limited sessions among unlimited ones
@@ -2080,6 +2082,19 @@ module shaper_tb;
     else if (debt_fourth - debt_third < 1088 * UNIT_CYCLES || debt_fourth - debt_third > 1100 * UNIT_CYCLES + 400)
       fail($sformatf("slice 0 flow 130 left %0d units after a debt of 1,090 units began, allowed 1,088 to 1,100",
                      (debt_fourth - debt_third) / UNIT_CYCLES));
+
+    // Bucket waits again across 2,048 units after reset, where the count of units carries into bit 11. They
+    // begin 8 units before that point, so every wait straddles it.
+    while (cycle < reset_done + 2048 * UNIT_CYCLES - 8 * UNIT_CYCLES)
+      wait_cycles(100);
+    $display("  bucket waits from unit %0d after reset", (cycle - reset_done) / UNIT_CYCLES);
+    bucket_wait_setup(1);
+    fork
+      watch_bucket_waits();
+    join_none
+    while (wait_pending > 0 && cycle < watchdog_cycles - 5000)
+      wait_cycles(100);
+    bucket_wait_check();
     audit("ambr");
   endtask
 
@@ -2149,9 +2164,11 @@ module shaper_tb;
   // sends packets until the bucket is in debt, then one more that must wait for the debt. That last packet is
   // queued behind the others (the grant parks the flow) or sent some units after the one before (the enqueue
   // parks it).
-  localparam int WAIT_CASES = 11;
+  localparam int WAIT_CASES = 12;
   localparam int WAIT_LATE_CYCLES = 3 * UNIT_CYCLES / 2 + 100;
 
+  int     wait_count = 0;
+  bit     wait_late = 0;
   int     wait_slice[WAIT_CASES];
   int     wait_flow[WAIT_CASES];
   bit     wait_by_session[WAIT_CASES];
@@ -2171,7 +2188,9 @@ module shaper_tb;
   // units. Slice 4: flows of an unlimited session at codes 4E (56 bytes a unit, 292.5 units) and 4F (60 bytes a
   // unit, mantissa 7, 68 and 136 units), with the last packet queued or sent after 20 or 30 idle units. Slice 5:
   // sessions with 1,024-byte buckets at the same codes, 274 and 68 units.
-  task automatic bucket_wait_setup();
+  // The late set has a flow and a session at code 57 (120 bytes a unit) in every slice, with waits of 20 to 42
+  // units.
+  task automatic bucket_wait_setup(bit late = 0);
     int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5};
     int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151};
     int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2};
@@ -2182,7 +2201,21 @@ module shaper_tb;
     int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104};
     int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64};
     int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0};
-    for (int k = 0; k < WAIT_CASES; k++) begin
+    if (late) begin
+      slices = '{0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5};
+      flows = '{180, 180, 180, 180, 180, 180, 181, 181, 181, 181, 181, 181};
+      classes = '{3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4};
+      sessions = '{80, 80, 80, 80, 80, 80, 81, 81, 81, 81, 81, 81};
+      by_session = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
+      codes = '{8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57};
+      longest = '{2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0};
+      rest = '{2401, 2881, 3361, 3841, 4321, 4801, 3664, 4144, 4624, 5104, 5584, 6064};
+      last = '{64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64};
+      idle = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    end
+    wait_late = late;
+    wait_count = slices.size();
+    for (int k = 0; k < wait_count; k++) begin
       int bucket;
       wait_slice[k] = slices[k];
       wait_flow[k] = flows[k];
@@ -2211,13 +2244,13 @@ module shaper_tb;
         kept_inside++;
       end
     end
-    wait_pending = WAIT_CASES;
+    wait_pending = wait_count;
   endtask
 
   task automatic watch_bucket_waits();
     while (wait_pending > 0) begin
       @(cycle_done);
-      for (int k = 0; k < WAIT_CASES; k++) begin
+      for (int k = 0; k < wait_count; k++) begin
         longint sent;
         if (wait_left[k] >= 0)
           continue;
@@ -2244,7 +2277,7 @@ module shaper_tb;
   // refills come in whole units. The packet must not leave a unit before that counted from the write, and must
   // leave within 1.5 units and the egress path after it counted from the first departure.
   task automatic bucket_wait_check();
-    for (int k = 0; k < WAIT_CASES; k++) begin
+    for (int k = 0; k < wait_count; k++) begin
       real   due;
       string what;
       what = $sformatf("slice %0d flow %0d (MFBR code %02h)", wait_slice[k], wait_flow[k], wait_code[k]);
@@ -2265,7 +2298,7 @@ module shaper_tb;
                        what, real'(wait_left[k] - wait_written[k]) / UNIT_CYCLES, due / UNIT_CYCLES));
 
       // The flows of slice 0 also wait 370 units from the packet that began the debt
-      if (wait_slice[k] == 0 && wait_left[k] - wait_before[k] < 370 * UNIT_CYCLES)
+      if (!wait_late && wait_slice[k] == 0 && wait_left[k] - wait_before[k] < 370 * UNIT_CYCLES)
         fail($sformatf("%s left %0d cycles after the packet that began its debt of 372 units, at least %0d expected",
                        what, wait_left[k] - wait_before[k], 370 * UNIT_CYCLES));
     end
