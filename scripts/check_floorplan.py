@@ -8,11 +8,10 @@ import subprocess
 import sys
 
 SLVT_LIMIT = 0.32
-UTILIZATION_TOLERANCE = 0.03
 TOP_LAYER = {"slice": "M5", "top": "M7"}
 SLICE_INSTANCES = [f"u_slice_{index}" for index in range(6)]
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
-SETTINGS = ["utilization", "macro_halo", "slice_halo", "channel_min", "slice_channel", "channel_max",
+SETTINGS = ["utilization_max", "held_core_height", "macro_halo", "slice_halo", "channel_min", "slice_channel", "channel_max",
             "short_row", "routing_layers", "scan_groups", "scan_max_length", "scan_skip", "pin_span",
             "pin_edge", "pin_groups", "spine_height", "bus_columns", "bus_column_width"]
 
@@ -205,14 +204,20 @@ def utilization(design, masters, skip=("FILLER",)):
 def check_utilization(level, settings, design, masters):
     if level != "slice":
         return []
-    target = float(settings["utilization"])
+    ceiling = float(settings["utilization_max"])
+    held = float(settings["held_core_height"])
     cells, macros, core = utilization(design, masters)
     share = (cells + macros) / core
-    print(f"  utilization at floorplan {100 * share:.1f}% (target {100 * target:.0f}%)")
-    if abs(share - target) > UTILIZATION_TOLERANCE:
-        return [f"utilization {100 * share:.1f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of "
-                f"{100 * target:.0f}%"]
-    return []
+    box = core_box(design)
+    height = box[3] - box[1]
+    print(f"  utilization at floorplan {100 * share:.1f}% (at most {100 * ceiling:.0f}%), core height {height:.3f} um "
+          f"(held at {held:.3f} um)")
+    faults = []
+    if share > ceiling:
+        faults.append(f"utilization {100 * share:.1f}% is over {100 * ceiling:.0f}%")
+    if abs(height - held) > 0.27:
+        faults.append(f"core height {height:.3f} um is not the held {held:.3f} um")
+    return faults
 
 
 def check_halos(level, settings, design, masters):
