@@ -822,6 +822,7 @@ module shaper_tb;
     idle_flow_estimate();
     parked_session_return();
     returning_flow_share();
+    parking_neighbours();
     audit("config");
   endtask
 
@@ -1075,12 +1076,13 @@ module shaper_tb;
       if (count != 2)
         fail($sformatf("slice %0d: %0d of the 2 packets held by session %0d left", s, count, session[s]));
 
-      // 24 packets of 64 bytes against a bucket of 1,024: 8 debts of one unit, each parked for 2 or 3 units
+      // 24 packets of 64 bytes against a bucket of 1,024: 8 debts of one unit, each repaid at the next refill and
+      // followed within 32 cycles by the return of the session's flows
       $display("  slice %0d session %0d: %0d of 24 packets of flows %0d and %0d left, the last %0d cycles after the first arrived",
                s, 486 + s, pair_count, 984 + s, 1010 + s, last_pair - first_pair);
-      if (pair_count != 24 || last_pair - first_pair > 8 * 5 * UNIT_CYCLES + 2000)
+      if (pair_count != 24 || last_pair - first_pair > 8 * (UNIT_CYCLES + 32) + 1000)
         fail($sformatf("slice %0d session %0d: %0d of 24 packets left within %0d cycles, a flow moved out while the session was parked came back late",
-                       s, 486 + s, pair_count, 8 * 5 * UNIT_CYCLES + 2000));
+                       s, 486 + s, pair_count, 8 * (UNIT_CYCLES + 32) + 1000));
     end
     model.log_enable = 0;
     model.departures.delete();
@@ -1143,6 +1145,70 @@ module shaper_tb;
         fail($sformatf("slice %0d flow %0d came back from the calendar after only %0d bytes of flow %0d, its weight allows it after %0d",
                        s, 996 + s, heavy_bytes, 990 + s, 1500 * 255));
     end
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A parked session stays parked while the sessions next to it park and come due, also for its flows that become
+  // backlogged meanwhile. In every slice, flow 930 of session 393 (512 bytes a unit, a bucket of 1,024 bytes) is
+  // alone in class 5 and sends one packet of 16,383 bytes, which parks the session for about 30 units, with four
+  // more packets behind. Sessions 390 to 397 around it pay 64 bytes a unit and are kept supplied with 600-byte
+  // packets in class 2, so that each of them parks and comes due every few units. Flows 931 to 934 of session 393
+  // get a packet each, one every three units. Nothing more of session 393 may leave during the next 16 units.
+  task automatic parking_neighbours();
+    watchdog_cycles += 8000;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 393, 8'h68, 0);
+      stim.setup_flow(s, 930, 393, 5, 1, 0, 1, 0, LENGTH_FIXED, 64);
+      for (int k = 1; k <= 4; k++)
+        stim.setup_flow(s, 930 + k, 393, 6, 1, 0, 1, 0, LENGTH_FIXED, 64);
+      for (int n = 390; n <= 397; n++)
+        if (n != 393) begin
+          stim.setup_session(s, n, 8'h50, 0);
+          stim.setup_flow(s, 500 + n, n, 2, 1, 0, 1, 4, LENGTH_FIXED, 600);
+          stim.feed_flow(s, 500 + n);
+        end
+    end
+    wait_quiet(2000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 930, 16383);
+      for (int n = 0; n < 4; n++)
+        stim.send_data(s, 930, 64);
+    end
+    wait_sent(200);
+    stim.feeding = 1;
+    for (int k = 1; k <= 4; k++) begin
+      wait_cycles(3 * UNIT_CYCLES);
+      for (int s = 0; s < SLICES; s++)
+        stim.send_data(s, 930 + k, 64);
+    end
+    wait_cycles(4 * UNIT_CYCLES);
+    stim.feeding = 0;
+    stim.feed_clear();
+    for (int s = 0; s < SLICES; s++) begin
+      int count;
+      int neighbours;
+      count = 0;
+      neighbours = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].session == 393)
+          count++;
+        else if (model.departures[i].slice == s && model.departures[i].session != 393)
+          neighbours++;
+      $display("  slice %0d session 393: %0d of 9 packets left in 16 units while parked, %0d packets of sessions 390 to 397 meanwhile",
+               s, count, neighbours);
+      if (count != 1)
+        fail($sformatf("slice %0d session 393 sent %0d packets within 16 units of a debt of 30 units, only the packet that parked it may leave (Sessions)",
+                       s, count));
+    end
+
+    // Unlimited again to drain
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 390; n <= 397; n++)
+        stim.setup_session(s, n, 0, 0);
+    wait_quiet(8000);
     model.log_enable = 0;
     model.departures.delete();
   endtask
@@ -1745,7 +1811,69 @@ module shaper_tb;
     end
     model.log_enable = 0;
     model.departures.delete();
+    kilobyte_turns();
     audit("wfq");
+  endtask
+
+  // Flows that take turns at the entries of a class are inserted one head packet ahead of the class's virtual
+  // time, whatever the length of that packet. In every slice, class 3 holds two more backlogged flows of equal
+  // weight than it has entries, every other one sending packets of 1,024 bytes and the rest packets of 1,000
+  // bytes. Each must get an equal share of the class's bytes, within two packets for every flow of the class.
+  task automatic kilobyte_turns();
+    int     flows;
+    longint start_cycle;
+    longint stop_cycle;
+    flows = CLASS_ENTRIES + 2;
+    watchdog_cycles += 30000;
+    stim.feed_clear();
+    wait_quiet(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 42, 0, 0);
+      for (int k = 0; k < flows; k++) begin
+        stim.setup_flow(s, 440 + k, 42, 3, 1, 0, 1, 24, LENGTH_FIXED, k % 2 == 0 ? 1024 : 1000);
+        stim.feed_flow(s, 440 + k);
+      end
+    end
+    wait_quiet(3000);
+    fill_backlog(12 * 24 * flows + 400);
+    model.log_enable = 1;
+    model.departures.delete();
+    start_cycle = cycle;
+    window_clear();
+    window_on = 1;
+    wait_cycles(8000);
+    stop_cycle = cycle;
+    window_on = 0;
+    stim.feeding = 0;
+    stim.feed_clear();
+    for (int s = 0; s < SLICES; s++) begin
+      longint bytes[int];
+      int max_length[int];
+      longint total;
+      real share;
+      real tolerance;
+      string counts;
+      stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
+      total = 0;
+      for (int k = 0; k < flows; k++) begin
+        check_backlogged(s, 440 + k, "turns with packets of 1,024 bytes");
+        if (!bytes.exists(440 + k))
+          bytes[440 + k] = 0;
+        total += bytes[440 + k];
+      end
+      share = real'(total) / real'(flows);
+      tolerance = 2.0 * real'(flows) * 1024.0;
+      counts = "";
+      for (int k = 0; k < flows; k++) begin
+        counts = $sformatf("%s %0d", counts, bytes[440 + k]);
+        if (real'(bytes[440 + k]) > share + tolerance || real'(bytes[440 + k]) < share - tolerance)
+          fail($sformatf("slice %0d class 3 flow %0d (packets of %0d bytes) sent %0d bytes, an equal share of the class is %0.0f +- %0.0f (Virtual finish time)",
+                         s, 440 + k, k % 2 == 0 ? 1024 : 1000, bytes[440 + k], share, tolerance));
+      end
+      $display("  slice %0d class 3, %0d flows of 1,024 and 1,000 bytes in turn: bytes%s", s, flows, counts);
+    end
+    model.log_enable = 0;
+    model.departures.delete();
   endtask
 
   // MFBR accuracy at a slow and a fast rate, the largest burst, and codes that mean no limit
@@ -2519,6 +2647,7 @@ module shaper_tb;
     wait_quiet(8000);
     equal_ranks_turns();
     top_queue_back_to_back();
+    low_rank_turns();
     audit("merge");
   endtask
 
@@ -2581,6 +2710,73 @@ module shaper_tb;
         $display("  slices of the first data descriptors after the release, beside slice 1 at class 4:%s", order);
       else
         $display("  slices of the first data descriptors after the release, beside the top's replies:%s", order);
+      model.log_enable = 0;
+      model.departures.delete();
+    end
+  endtask
+
+  // Heads of a low rank take turns also when desc_out_ready takes one descriptor every fourth cycle, so that each
+  // choice waits at the output. Slices 0, 2, 3 and 5 each hold four class 1 descriptors behind a low
+  // desc_out_ready, and a higher rank wins between them as in the test above: slice 1 at class 4 in the first
+  // round, the top's own replies in the second. Until one of the four has sent all of its descriptors, their
+  // counts may differ by one at most.
+  task automatic low_rank_turns();
+    int slices[] = '{1, 0, 2, 3, 5};
+    int classes[] = '{4, 1, 1, 1, 1};
+    for (int k = 0; k < 5; k++)
+      stim.setup_flow(slices[k], 41, 41, classes[k], 1, 0, 1, 0, LENGTH_FIXED, 64);
+    wait_quiet(2000);
+    for (int round = 0; round < 2; round++) begin
+      int counts[SLICES];
+      int least;
+      bit broken;
+      string order;
+      ready_mode = READY_LOW;
+      for (int n = 0; n < 4; n++)
+        for (int k = 1; k < 5; k++)
+          stim.send_data(slices[k], 41, 64);
+      if (round == 0)
+        for (int n = 0; n < 14; n++)
+          stim.send_data(1, 41, 64);
+      wait_sent(2000);
+      wait_cycles(300);
+      model.log_enable = 1;
+      model.departures.delete();
+      if (round == 1) begin
+        for (int n = 0; n < 12; n++)
+          stim.config_op(7, 0, 0, 1, 0, 2);
+        wait_cycles(4);
+      end
+      ready_mode = READY_PERIOD;
+      ready_period = 4;
+      wait_quiet(2000);
+      ready_mode = READY_HIGH;
+
+      foreach (counts[s])
+        counts[s] = 0;
+      order = "";
+      broken = 0;
+      foreach (model.departures[i]) begin
+        int s;
+        s = model.departures[i].slice;
+        order = $sformatf("%s %0d", order, s);
+        if (s < 0 || s == 1 || s == 4)
+          continue;
+        if (counts[0] >= 4 || counts[2] >= 4 || counts[3] >= 4 || counts[5] >= 4)
+          continue;
+        counts[s]++;
+        least = counts[0];
+        foreach (slices[k])
+          if (k > 0 && counts[slices[k]] < least)
+            least = counts[slices[k]];
+        if (!broken && counts[s] > least + 1) begin
+          broken = 1;
+          fail($sformatf("slice %0d sent its class 1 descriptor %0d while slices 0, 2, 3 and 5 of equal rank had sent %0d, %0d, %0d and %0d, heads of equal rank take turns (Egress merge)",
+                         s, counts[s], counts[0], counts[2], counts[3], counts[5]));
+        end
+      end
+      $display("  slices of the departures after the release, class 1 beside %s:%s",
+               round == 0 ? "slice 1 at class 4" : "the top's replies", order);
       model.log_enable = 0;
       model.departures.delete();
     end
