@@ -210,8 +210,8 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
      - Pass-through bus; Clocks and resets
      - 3,500
 
-With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles (beyond the wrap of 16-bit timestamps in
-units of 256 cycles). This takes most of an hour and is outside the twelve.
+With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 16-bit timestamps
+(slots of 32 cycles, 2.1 million cycles). This takes most of an hour and is outside the twelve.
 
 Tolerances
 ----------
