@@ -60,8 +60,9 @@ Port budgets
 ------------
 
 The SDC (``constraints/shaper_top.sdc``) gives every port budget against the mean clock arrival of the
-block's registers, so the chip's tree must bring the neighbours' flops to that arrival (0.554 ns of
-``sched_clk`` and 0.298 ns of ``bus_clk`` insertion at SS in the sign-off run). Delays below are the outside's
+block's registers, so the chip's tree must bring the neighbours' flops to that arrival (0.538 ns of
+``sched_clk`` and 0.306 ns of ``bus_clk`` insertion at SS in the whole sign-off run of the top on the layouts
+of commit cdfc01a). Delays below are the outside's
 share in ps; minimum delays are 0 throughout.
 
 .. list-table::
@@ -111,8 +112,8 @@ whole die, 61 shapes each (rows ``VDD`` and ``VSS`` of the pin file). The chip's
 these straps; the block's own M8 pairs (0.64 um, on each slice row's edges, quarter and centre lines, and
 every 8 um in the spine) carry the current down to the slices' M5 straps.
 Its static IR drop share is 1.75% for the top's grid and 0.75% inside each slice, out of 2.5% per rail for the
-whole path. Sign-off, fed at the 61 M9 pin shapes of each rail, reads 1.14% (VDD) and 1.24% (VSS) at the
-top and 0.47% and 0.42% in the slice.
+whole path. Sign-off, fed at the 61 M9 pin shapes of each rail, reads 1.16% (VDD) and 1.14% (VSS) at the
+top and 0.43% and 0.42% in the slice (whole sign-off runs of both levels on the layouts of commit cdfc01a).
 
 Hand-off views
 --------------
@@ -152,10 +153,10 @@ Kit update
 The updated kit bans 140 cells (SLVT at the smallest drive of each function, and AND-OR-invert and
 OR-AND-invert cells of five or more inputs) and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 The block used none of the banned cells. The ECO keeps the outline, pins, macros, clock tree and every
-placement. It changes threshold voltages and sizes in place, routes one detoured slice net again
-(``net14305``, 181 to 38 um), and at the top sizes one driver and adds two buffers on slow nets. Only the
-ECO's own nets get new routes; other nets that the router shifted to make way are listed by name, and none
-grew by over 1.4 um. Run records *Kit-update ECO* and *ECO closure* give the figures.
+placement. On the layouts of commit cdfc01a it changes threshold voltages and sizes in place and routes no net
+again at either level, and closes at +10.0 ps of setup in the slice and +10.5 ps at the top in the flow's
+timing (``make eco-targets``). Its whole sign-off runs on these layouts have not been run; run records
+*Kit-update ECO* and *ECO closure* describe the method.
 
 What was run
 ------------
