@@ -82,6 +82,52 @@ positions, because the stage did not count the committed pin file among its inpu
 with the bus pins moved by the spine's 7.02 um, left over 5,000 markers at both side edges, since 7.02 um is
 not a whole number of M4 and M6 tracks.
 
+Sign-off on the mended RTL
+--------------------------
+
+``signoff run signoff/shaper_slice.toml --record`` and then the top's, on the layouts of commit cdfc01a with 15
+cores, renewed both levels' rows of ``runs/signoff.csv``::
+
+   SIGNOFF FAIL shaper_slice (not signed off): 27 passed; failed: mutants, rebuilt; not applicable: frozen, antenna, levels, faults, record
+     fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL shaper_top (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, faults, record
+     fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
+     fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+The slice's rebuilt check found no pin file in ``build/`` because ``make pin-files-signed`` had not yet run, and
+the top's levels check reads the slice's verdict. The top's mutants ran on the bench before the checks of
+commit d78b71c (turns of a low rank, kilobyte turns in every slice, a parked session among parking
+neighbours), with which the top's check gave 25 of 30 and control 14 of 20 in a separate run; the slice's ran
+with the late phase of ``ambr`` already in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - setup at SS
+     - +23.6 ps
+     - +22.5 ps
+   * - hold at FF
+     - +11.1 ps
+     - +10.6 ps
+   * - IR drop, VDD and VSS
+     - 0.43%, 0.42%
+     - 1.16%, 1.14%
+   * - power (TT, workload run)
+     - 65.8 mW
+     - 431.8 mW
+   * - sched_clk insertion at SS
+     - 0.300 ns
+     - 0.538 ns
+   * - coverage, lines and branches
+     - 99.9%, 99.2%
+     - 99.8%, 98.9%
+   * - placed cells
+     - 54,941
+     - 41,051
+
 Not checked
 -----------
 

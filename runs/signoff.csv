@@ -4,18 +4,18 @@ shaper_slice,bench_dequeue_per_kcycle,100
 shaper_slice,bench_egress_per_kcycle,600
 shaper_slice,bench_steady_end_ns,20947
 shaper_slice,bench_steady_start_ns,7035
-shaper_slice,cell_area_um2,7214.65
+shaper_slice,cell_area_um2,8277.04
 shaper_slice,core_area_um2,26522.2
 shaper_slice,die_area_um2,26887.1
 shaper_slice,excepted_endpoints,0
 shaper_slice,exceptions,1
-shaper_slice,hold_slack_ns,0.011157
+shaper_slice,hold_slack_ns,0.011092
 shaper_slice,period_ns,0.8695
-shaper_slice,power_mw,64.3377
-shaper_slice,setup_slack_ns,0.026948
-shaper_slice,synth_cells,40631
-shaper_slice,timed_endpoints,36054
-shaper_slice,wire_length_um,431066
+shaper_slice,power_mw,65.8288
+shaper_slice,setup_slack_ns,0.02357
+shaper_slice,synth_cells,46644
+shaper_slice,timed_endpoints,39970
+shaper_slice,wire_length_um,469860
 shaper_slice_eco,bench_cycles,16000
 shaper_slice_eco,bench_dequeue_per_kcycle,100
 shaper_slice_eco,bench_egress_per_kcycle,600
@@ -38,19 +38,19 @@ shaper_top,bench_dequeue_per_kcycle,100
 shaper_top,bench_egress_per_kcycle,600
 shaper_top,bench_steady_end_ns,20947
 shaper_top,bench_steady_start_ns,7035
-shaper_top,cell_area_um2,6263.63
+shaper_top,cell_area_um2,6263.73
 shaper_top,core_area_um2,24894.5
 shaper_top,die_area_um2,198458
 shaper_top,excepted_endpoints,4
 shaper_top,exceptions,3
-shaper_top,hold_slack_ns,0.009206
+shaper_top,hold_slack_ns,0.010575
 shaper_top,max_delays_ns,0.8695
 shaper_top,period_ns,0.8695
-shaper_top,power_mw,423.672
-shaper_top,setup_slack_ns,0.023408
-shaper_top,synth_cells,29510
-shaper_top,timed_endpoints,38338
-shaper_top,wire_length_um,882791
+shaper_top,power_mw,431.756
+shaper_top,setup_slack_ns,0.022485
+shaper_top,synth_cells,29400
+shaper_top,timed_endpoints,38598
+shaper_top,wire_length_um,877455
 shaper_top_eco,bench_cycles,16000
 shaper_top_eco,bench_dequeue_per_kcycle,100
 shaper_top_eco,bench_egress_per_kcycle,600
