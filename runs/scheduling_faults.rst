@@ -128,6 +128,9 @@ with the late phase of ``ambr`` already in.
      - 54,941
      - 41,051
 
+Flat timing of both netlists (``make check-flat-timing``) passes in func and shift at SS and FF, with setup
++23.7 ps at SS and hold +10.6 ps at FF.
+
 Not checked
 -----------
 
