@@ -131,6 +131,11 @@ with the late phase of ``ambr`` already in.
 Flat timing of both netlists (``make check-flat-timing``) passes in func and shift at SS and FF, with setup
 +23.7 ps at SS and hold +10.6 ps at FF.
 
+A rehearsal of CI on a clean clone of commit 9053fdc, with an empty HOME, passed 22 of 22 steps in about 43
+minutes beside other runs. Its mutant steps, on the bench of that commit, caught 25 of 30 at each level (control
+15 and 14 of 20, both over the bar), and both stand open under the rows ``shaper_slice:mutants`` and
+``shaper_top:mutants`` of ``signoff/pending``.
+
 Not checked
 -----------
 
