@@ -155,8 +155,10 @@ OR-AND-invert cells of five or more inputs) and raises wire capacitance by 12% o
 The block used none of the banned cells. The ECO keeps the outline, pins, macros, clock tree and every
 placement. On the layouts of commit cdfc01a it changes threshold voltages and sizes in place and routes no net
 again at either level, and closes at +10.0 ps of setup in the slice and +10.5 ps at the top in the flow's
-timing (``make eco-targets``). Its whole sign-off runs on these layouts have not been run; run records
-*Kit-update ECO* and *ECO closure* describe the method.
+timing (``make eco-targets``). Sign-off of the ECO slice reads +17.5 ps of setup and +11.1 ps of hold. At the
+top, sign-off finds one path 10.1 ps short, from port ``scan_in[20]`` to a slice's scan input in func mode, so
+the top's ECO database is not ready for hand-off. Run records *Kit-update ECO* and *ECO closure* describe the
+method.
 
 What was run
 ------------

@@ -131,6 +131,12 @@ with the late phase of ``ambr`` already in.
 Flat timing of both netlists (``make check-flat-timing``) passes in func and shift at SS and FF, with setup
 +23.7 ps at SS and hold +10.6 ps at FF.
 
+The kit-update ECO's whole runs followed, with ``--record``. The slice's passed every check but the mutant
+check (25 of 30) and the rebuilt check, which found no ECO pin file in ``build/`` because ``make pin-files``
+had not run; setup +17.5 ps, hold +11.1 ps, IR drop 0.43%, 66.0 mW. The top's fails setup in func mode at SS
+by 10.1 ps on one endpoint, from port ``scan_in[20]`` to ``u_slice_3/scan_in[2]``, timed through the ECO
+slice's views; the flow's own timing of the ECO had it at +10.5 ps over all paths.
+
 A rehearsal of CI on a clean clone of commit 9053fdc, with an empty HOME, passed 22 of 22 steps in about 43
 minutes beside other runs. Its mutant steps, on the bench of that commit, caught 25 of 30 at each level (control
 15 and 14 of 20, both over the bar), and both stand open under the rows ``shaper_slice:mutants`` and

@@ -21,18 +21,18 @@ shaper_slice_eco,bench_dequeue_per_kcycle,100
 shaper_slice_eco,bench_egress_per_kcycle,600
 shaper_slice_eco,bench_steady_end_ns,20947
 shaper_slice_eco,bench_steady_start_ns,7035
-shaper_slice_eco,cell_area_um2,7214.65
+shaper_slice_eco,cell_area_um2,8277.04
 shaper_slice_eco,core_area_um2,26522.2
 shaper_slice_eco,die_area_um2,26887.1
 shaper_slice_eco,excepted_endpoints,0
 shaper_slice_eco,exceptions,1
-shaper_slice_eco,hold_slack_ns,0.011251
+shaper_slice_eco,hold_slack_ns,0.011079
 shaper_slice_eco,period_ns,0.8695
-shaper_slice_eco,power_mw,64.5249
-shaper_slice_eco,setup_slack_ns,0.017027
-shaper_slice_eco,synth_cells,40631
-shaper_slice_eco,timed_endpoints,36054
-shaper_slice_eco,wire_length_um,431066
+shaper_slice_eco,power_mw,66.0255
+shaper_slice_eco,setup_slack_ns,0.017518
+shaper_slice_eco,synth_cells,46644
+shaper_slice_eco,timed_endpoints,39970
+shaper_slice_eco,wire_length_um,469860
 shaper_top,bench_cycles,16000
 shaper_top,bench_dequeue_per_kcycle,100
 shaper_top,bench_egress_per_kcycle,600
