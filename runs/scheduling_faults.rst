@@ -136,6 +136,10 @@ check (25 of 30) and the rebuilt check, which found no ECO pin file in ``build/`
 had not run; setup +17.5 ps, hold +11.1 ps, IR drop 0.43%, 66.0 mW. The top's fails setup in func mode at SS
 by 10.1 ps on one endpoint, from port ``scan_in[20]`` to ``u_slice_3/scan_in[2]``, timed through the ECO
 slice's views; the flow's own timing of the ECO had it at +10.5 ps over all paths.
+The top's whole ECO run also fails its mutants (25 of 30 on the same bench), rebuilt (no ECO pin file in
+``build/``) and levels (the slice's verdict), and passes the other 27 checks::
+
+   SIGNOFF FAIL shaper_top_eco (not signed off): 27 passed; failed: mutants, slack, rebuilt, levels; not applicable: antenna, faults, record
 
 A rehearsal of CI on a clean clone of commit 9053fdc, with an empty HOME, passed 22 of 22 steps in about 43
 minutes beside other runs. Its mutant steps, on the bench of that commit, caught 25 of 30 at each level (control

@@ -56,16 +56,16 @@ shaper_top_eco,bench_dequeue_per_kcycle,100
 shaper_top_eco,bench_egress_per_kcycle,600
 shaper_top_eco,bench_steady_end_ns,20947
 shaper_top_eco,bench_steady_start_ns,7035
-shaper_top_eco,cell_area_um2,6263.63
+shaper_top_eco,cell_area_um2,6263.73
 shaper_top_eco,core_area_um2,24894.5
 shaper_top_eco,die_area_um2,198458
 shaper_top_eco,excepted_endpoints,4
 shaper_top_eco,exceptions,3
-shaper_top_eco,hold_slack_ns,0.009515
+shaper_top_eco,hold_slack_ns,0.010726
 shaper_top_eco,max_delays_ns,0.8695
 shaper_top_eco,period_ns,0.8695
-shaper_top_eco,power_mw,426.065
-shaper_top_eco,setup_slack_ns,0.001227
-shaper_top_eco,synth_cells,29510
-shaper_top_eco,timed_endpoints,38338
-shaper_top_eco,wire_length_um,882791
+shaper_top_eco,power_mw,434.192
+shaper_top_eco,setup_slack_ns,-0.010087
+shaper_top_eco,synth_cells,29400
+shaper_top_eco,timed_endpoints,38598
+shaper_top_eco,wire_length_um,877455
