@@ -42,6 +42,7 @@ if {$libraries eq "flow"} {
   source flow/common/kit.tcl
   source flow/common/stage.tcl
   if {[info exists ::env(KIT_UPDATE)] && $::env(KIT_UPDATE) ne ""} {
+    source flow/common/eco_steps.tcl
     source flow/common/kit_update.tcl
   }
   read_stage 1

@@ -26,10 +26,22 @@ report_stage kit_start
 puts "banned instances at the start: [llength [banned_instances]]"
 swap_banned_cells
 
-# Repair in place first, as in the slice
+# Repair in place first, as in the slice. The scan inputs run from the north edge straight into the slices,
+# over their wiring, which this session's extraction does not see: sign-off read those paths 31 to 40 ps
+# below the flow on release 1.4's ECO (run record Scheduling and merge faults). Their budget is
+# tightened by that much for the repair only.
 set kit_setup_margin 10
 set kit_slew_limit 300
+set kit_scan_input_extra 45
+set scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[40\]"} { lappend scan_inputs $port }
+}
+set_input_delay {*}[at_mean_arrival sched_clk] -max \
+  [expr {0.2 * [get_property [get_clocks sched_clk] period] + $kit_scan_input_extra}] $scan_inputs
+report_kit_slack scan_inputs_tightened $slack_report
 repair_in_place $kit_setup_margin $kit_slew_limit
+read_constraints_again
 report_kit_slack in_place $slack_report
 
 # The ECO's route, as in the slice: nets that run far longer than their direct length get a new route of
