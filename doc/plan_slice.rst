@@ -158,15 +158,15 @@ Dequeue loop
    * - c2
      - minimum over the groups, grant registered, V of the class set to its F, context read addresses, grant compared with the enqueue's flow
    * - c3
-     - flow and session context reads; entries of the class behind the new V raised to it
+     - flow and session context reads; entries of the class behind the new V raised to it; the grant's visit (its limit, round and seniority) taken from registers
    * - c4
-     - contexts captured; head descriptor address
+     - contexts captured; head descriptor address; finish time compared with the visit's limit; the raised entries' new limits worked out
    * - c5
-     - descriptor read; refill stage 1 for both buckets; deficit debited by the head's length; park estimate stage 1
+     - descriptor read; refill stage 1 for both buckets; deficit debited by the head's length; park estimate stage 1; raised limits written; waiting stacks swapped at the end of a round
    * - c6
-     - descriptor captured; refill stage 2 (cap and debit); free-list push of the head; park estimate stage 2
+     - descriptor captured; refill stage 2 (cap and debit); free-list push of the head; park estimate stage 2; the class's round count read for the balance
    * - c7
-     - retire, flow short and session short decided; next length x inverse weight, stage 1; park estimate stage 3
+     - retire, flow short and session short decided; next length x inverse weight, stage 1; park estimate stage 3; balance and rotation decided; pop counts the entry that the grant gives up
    * - c8
      - multiply stage 2 and F + product; entry rewritten, handed to the waiting stacks, or freed; due slot; calendar read requested; descriptor to the egress buffer
    * - c9

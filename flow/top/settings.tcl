@@ -91,9 +91,9 @@ set clock_max_skew 30
 set slice_clock_buffer BUFx2_ASAP7_75t_L
 set slice_clock_step 30
 set slice_clock_buffers_max 12
-# The slices' registers run this much (ps) after the top's mean, which gives the paths out of the slices hold
-# and takes it from those into them, which had over 70 ps to spare
-set slice_clock_lag 30
+# The slices' registers run this much (ps) after the top's mean. Paths out of the slices into the merge's rank
+# logic and scan paths into them both keep under 35 ps of setup at sign-off, so neither side gets a lag.
+set slice_clock_lag 0
 
 # Repair after the tree; the slew margin covers what global routes add to placement estimates
 set slew_margin 30

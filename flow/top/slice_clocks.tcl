@@ -5,12 +5,10 @@
 # SS in the freeze's layout. Port budgets count from the mean arrival of every
 # register, so the top's own timing and flat timing then differed at the ports.
 # Buffers at each slice's clock pin bring its registers' mean arrival (the
-# view's own figure, midway between early and late) up to the top registers'
-# mean, plus a lag: paths from the slices into the top's registers were the
-# top's main hold repair, while paths into the slices kept over 70 ps of hold
-# and those out of them over 80 ps of setup. Run after the tree on estimates,
-# and again on extracted wires, where the new buffers' short nets go untimed
-# until the next extraction.
+# view's own figure, midway between early and late) up to the mean of the
+# top's sched_clk registers, plus a lag. Run after the tree on estimates, and
+# again on extracted wires, where the new buffers' short nets go untimed until
+# the next extraction.
 
 proc balance_slice_clocks {estimate} {
   set corner [lindex $::corners 0]
@@ -18,7 +16,7 @@ proc balance_slice_clocks {estimate} {
   set slice_arrival [lindex [read $handle] 1]
   close $handle
   set top_arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks sched_clk] -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} continue
     set arrival [rise_arrival $pin $corner]
     if {$arrival ne ""} { lappend top_arrivals $arrival }
