@@ -141,6 +141,70 @@ The top's whole ECO run also fails its mutants (25 of 30 on the same bench), reb
 
    SIGNOFF FAIL shaper_top_eco (not signed off): 27 passed; failed: mutants, slack, rebuilt, levels; not applicable: antenna, faults, record
 
+Scan inputs into the slices
+---------------------------
+
+The failing path runs from the north edge, through five repair buffers, into slice 3 in the south row. The flow
+timed it at +29.2 ps on its own extraction and at -3.8 ps on sign-off's SPEF of the same layout (margin probe,
+``make margin-probe PROBE_CONFIG=shaper_top_eco``). The nets' totals agree within 1.3 fF, but the wire delays
+of the chain read 28 ps longer on sign-off's SPEF, which is extracted from the flat layout with the slices' own
+wiring under the top's, and the register that sign-off takes for the mean clock arrival reads 13 ps later. The
+other scan inputs into the slices differ by 31 to 40 ps the same way, and no other path of the top comes near.
+
+The kit-update ECO now repairs the scan inputs of sched_clk against a budget 45 ps tighter than the SDC's, and
+reads the SDC again before it reports. The in-place repair takes 25 Vt swaps on those paths. Sign-off's timing
+group on that ECO layout (base layout of commit 27fd256's parent) passed, with the path at +18.6 ps and setup
++6.1 ps over all.
+
+The same look at the clock trees showed that the slices' registers ran about 28 ps ahead of the mean of the
+top's sched_clk registers at sign-off, where the settings meant them 30 ps behind. The balance of the slices'
+clock pins took the mean over the registers of both clocks, and bus_clk's sit some 31 ps earlier. It now takes
+sched_clk's alone, with no lag, since the paths out of the slices (into the merge's rank logic) and the scan
+paths into them keep similar setup. The top was laid out again (commit 6fac680):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off timing group, func mode
+     - Base, before
+     - Base, after
+     - ECO, before
+     - ECO, after
+   * - setup at SS, all paths
+     - +22.5 ps
+     - +23.2 ps
+     - -10.1 ps
+     - +5.5 ps
+   * - setup at SS, out of the slices
+     - +33.9 ps
+     - +31.4 ps
+     - +14.5 ps
+     - +13.8 ps
+   * - setup at SS, into the slices
+     - +22.5 ps
+     - +30.2 ps
+     - -10.1 ps
+     - +23.1 ps
+   * - hold at FF, all paths
+     - +10.6 ps
+     - +10.4 ps
+     - +10.7 ps
+     - +10.5 ps
+   * - hold at FF, out of the slices
+     - +43.0 ps
+     - +60.6 ps
+     - +43.4 ps
+     - +60.4 ps
+   * - hold at FF, into the slices
+     - +54.8 ps
+     - +43.4 ps
+     - +57.7 ps
+     - +45.0 ps
+
+The top's hold buffers went from 3,203 to 3,218, although the paths out of the slices gained 17 ps of hold.
+Of the 1,087 that end at the arrival buffers' data inputs, most sit between each entry's AO32 write mux and its
+register; which of the mux's paths needs them was not traced.
+
 A rehearsal of CI on a clean clone of commit 9053fdc, with an empty HOME, passed 22 of 22 steps in about 43
 minutes beside other runs. Its mutant steps, on the bench of that commit, caught 25 of 30 at each level (control
 15 and 14 of 20, both over the bar), and both stand open under the rows ``shaper_slice:mutants`` and
