@@ -1624,6 +1624,39 @@ module shaper_tb;
     model.departures.delete();
   endtask
 
+  // Grants of every backlogged flow of a class against its weighted share of the class's grants, for packets
+  // of 512 bytes
+  function automatic void weighted_grants(int s, int klass, longint from_cycle, longint to_cycle);
+    longint bytes[int];
+    int max_length[int];
+    int packets[int];
+    int total;
+    real weights;
+    string counts;
+    stim.window_bytes(s, from_cycle, to_cycle, 0, bytes, max_length);
+    total = 0;
+    weights = 0.0;
+    for (int f = 0; f < FLOWS_PER_SLICE; f++)
+      if (stim.tb_flow[s][f].depth > 0 && stim.tb_flow[s][f].klass == klass) begin
+        check_backlogged(s, f, "weighted shares");
+        packets[f] = bytes.exists(f) ? int'(bytes[f] / 512) : 0;
+        total += packets[f];
+        weights += 1.0 / real'(model.flow_config[s][f].inverse_weight);
+      end
+    counts = "";
+    foreach (packets[f]) begin
+      real share;
+      real tolerance;
+      share = real'(total) / real'(model.flow_config[s][f].inverse_weight) / weights;
+      tolerance = 2.0 * (1.0 + real'(packets.num()) / real'(model.flow_config[s][f].inverse_weight) / weights);
+      counts = $sformatf("%s %0d/%0.1f", counts, packets[f], share);
+      if (real'(packets[f]) > share + tolerance || real'(packets[f]) < share - tolerance)
+        fail($sformatf("slice %0d class %0d flow %0d (inverse weight %0d) got %0d of %0d grants, its weighted share is %0.1f +- %0.1f (Virtual finish time)",
+                       s, klass, f, model.flow_config[s][f].inverse_weight, packets[f], total, share, tolerance));
+    end
+    $display("  slice %0d class %0d, %0d flows: grants/share%s", s, klass, packets.num(), counts);
+  endfunction
+
   // Weight shares within a class, and a flow coming back after finish times have wrapped
   task automatic run_wfq();
     longint start_cycle;
@@ -1756,38 +1789,8 @@ module shaper_tb;
     end
 
     // Flows of one class against their weighted shares of the class's grants
-    foreach (share_slices[g]) begin
-      longint bytes[int];
-      int max_length[int];
-      int packets[int];
-      int total;
-      int s;
-      real weights;
-      string counts;
-      s = share_slices[g];
-      stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
-      total = 0;
-      weights = 0.0;
-      for (int f = 0; f < FLOWS_PER_SLICE; f++)
-        if (stim.tb_flow[s][f].depth > 0 && stim.tb_flow[s][f].klass == share_classes[g]) begin
-          check_backlogged(s, f, "weighted shares");
-          packets[f] = bytes.exists(f) ? int'(bytes[f] / 512) : 0;
-          total += packets[f];
-          weights += 1.0 / real'(model.flow_config[s][f].inverse_weight);
-        end
-      counts = "";
-      foreach (packets[f]) begin
-        real share;
-        real tolerance;
-        share = real'(total) / real'(model.flow_config[s][f].inverse_weight) / weights;
-        tolerance = 2.0 * (1.0 + real'(packets.num()) / real'(model.flow_config[s][f].inverse_weight) / weights);
-        counts = $sformatf("%s %0d/%0.1f", counts, packets[f], share);
-        if (real'(packets[f]) > share + tolerance || real'(packets[f]) < share - tolerance)
-          fail($sformatf("slice %0d class %0d flow %0d (inverse weight %0d) got %0d of %0d grants, its weighted share is %0.1f +- %0.1f (Virtual finish time)",
-                         s, share_classes[g], f, model.flow_config[s][f].inverse_weight, packets[f], total, share, tolerance));
-      end
-      $display("  slice %0d class %0d, %0d flows: grants/share%s", s, share_classes[g], packets.num(), counts);
-    end
+    foreach (share_slices[g])
+      weighted_grants(share_slices[g], share_classes[g], start_cycle, stop_cycle);
 
     // After an idle gap the light flow comes back at most 2**22 of virtual time ahead, which is 16 grants of the
     // heavy flow (1,024 bytes at inverse weight 255); a finish time that went stale while the class's virtual time
@@ -1819,23 +1822,48 @@ module shaper_tb;
   // time, whatever the length of that packet. In every slice, class 3 holds two more backlogged flows of equal
   // weight than it has entries, every other one sending packets of 1,024 bytes and the rest packets of 1,000
   // bytes. Each must get an equal share of the class's bytes, within two packets for every flow of the class.
+  // Slice 3 holds a second such class (class 5) beside class 1, which has one flow more than its entries at
+  // inverse weights 1, 2 and 3 in turn with packets of 512 bytes, each held to its weighted share of the class's
+  // grants. The three classes then swap their waiting stacks each at its own pace, and a visit must be credited
+  // with the rounds of its own class.
   task automatic kilobyte_turns();
     int     flows;
+    int     group_slice[$];
+    int     group_class[$];
+    int     group_first[$];
     longint start_cycle;
     longint stop_cycle;
     flows = CLASS_ENTRIES + 2;
-    watchdog_cycles += 30000;
+    watchdog_cycles += 30000 + 12 * 24 * (flows + CLASS_ENTRIES + 1);
     stim.feed_clear();
     wait_quiet(20000);
     for (int s = 0; s < SLICES; s++) begin
-      stim.setup_session(s, 42, 0, 0);
+      group_slice.push_back(s);
+      group_class.push_back(3);
+      group_first.push_back(440);
+    end
+    group_slice.push_back(3);
+    group_class.push_back(5);
+    group_first.push_back(460);
+    // Each slice's session write goes just ahead of its own flows. With the writes of all six sessions sent
+    // first, two flows of slice 0 went unserved through the whole window at 64 entries.
+    foreach (group_slice[g]) begin
+      if (group_class[g] == 3)
+        stim.setup_session(group_slice[g], 42, 0, 0);
       for (int k = 0; k < flows; k++) begin
-        stim.setup_flow(s, 440 + k, 42, 3, 1, 0, 1, 24, LENGTH_FIXED, k % 2 == 0 ? 1024 : 1000);
-        stim.feed_flow(s, 440 + k);
+        stim.setup_flow(group_slice[g], group_first[g] + k, 42, group_class[g], 1, 0, 1, 24, LENGTH_FIXED,
+                        k % 2 == 0 ? 1024 : 1000);
+        stim.feed_flow(group_slice[g], group_first[g] + k);
       end
     end
+
+    // Weighted turns beside them
+    for (int k = 0; k < CLASS_ENTRIES + 1; k++) begin
+      stim.setup_flow(3, 480 + k, 42, 1, 1 + k % 3, 0, 1, 24, LENGTH_FIXED, 512);
+      stim.feed_flow(3, 480 + k);
+    end
     wait_quiet(3000);
-    fill_backlog(12 * 24 * flows + 400);
+    fill_backlog(12 * 24 * (2 * flows + CLASS_ENTRIES + 1) + 400);
     model.log_enable = 1;
     model.departures.delete();
     start_cycle = cycle;
@@ -1846,32 +1874,37 @@ module shaper_tb;
     window_on = 0;
     stim.feeding = 0;
     stim.feed_clear();
-    for (int s = 0; s < SLICES; s++) begin
+    foreach (group_slice[g]) begin
       longint bytes[int];
       int max_length[int];
       longint total;
       real share;
       real tolerance;
       string counts;
+      int s;
+      int first;
+      s = group_slice[g];
+      first = group_first[g];
       stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
       total = 0;
       for (int k = 0; k < flows; k++) begin
-        check_backlogged(s, 440 + k, "turns with packets of 1,024 bytes");
-        if (!bytes.exists(440 + k))
-          bytes[440 + k] = 0;
-        total += bytes[440 + k];
+        check_backlogged(s, first + k, "turns with packets of 1,024 bytes");
+        if (!bytes.exists(first + k))
+          bytes[first + k] = 0;
+        total += bytes[first + k];
       end
       share = real'(total) / real'(flows);
       tolerance = 2.0 * real'(flows) * 1024.0;
       counts = "";
       for (int k = 0; k < flows; k++) begin
-        counts = $sformatf("%s %0d", counts, bytes[440 + k]);
-        if (real'(bytes[440 + k]) > share + tolerance || real'(bytes[440 + k]) < share - tolerance)
-          fail($sformatf("slice %0d class 3 flow %0d (packets of %0d bytes) sent %0d bytes, an equal share of the class is %0.0f +- %0.0f (Virtual finish time)",
-                         s, 440 + k, k % 2 == 0 ? 1024 : 1000, bytes[440 + k], share, tolerance));
+        counts = $sformatf("%s %0d", counts, bytes[first + k]);
+        if (real'(bytes[first + k]) > share + tolerance || real'(bytes[first + k]) < share - tolerance)
+          fail($sformatf("slice %0d class %0d flow %0d (packets of %0d bytes) sent %0d bytes, an equal share of the class is %0.0f +- %0.0f (Virtual finish time)",
+                         s, group_class[g], first + k, k % 2 == 0 ? 1024 : 1000, bytes[first + k], share, tolerance));
       end
-      $display("  slice %0d class 3, %0d flows of 1,024 and 1,000 bytes in turn: bytes%s", s, flows, counts);
+      $display("  slice %0d class %0d, %0d flows of 1,024 and 1,000 bytes in turn: bytes%s", s, group_class[g], flows, counts);
     end
+    weighted_grants(3, 1, start_cycle, stop_cycle);
     model.log_enable = 0;
     model.departures.delete();
   endtask
