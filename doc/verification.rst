@@ -144,9 +144,13 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        one class with flows of sessions that park at their first or second grant (1,024-byte buckets, 600-byte
        packets): in slice 0, four sessions for each entry of the class and eight more at code 50, in slice 1, 56
        sessions at code 58. The slice must grant in each of the 300 frames from the unlimited flow's first
-       departure.
-     - Deficit-weighted round robin; Latency (every frame); Scheduling in a slice
-     - 37,000
+       departure. Last, in slices 2 to 5, an unlimited flow whose every grant ends its visit shares class 0 with a
+       flow of a limited session, which a 6,000-byte packet of that session's class 6 flow masks three times while
+       a new flow of class 0 waits. Handing the class to the masked entry would empty it, so the slice must again
+       grant in every frame from the unlimited flow's first departure.
+     - Deficit-weighted round robin; Latency (every frame); Scheduling in a slice; Slice micro-architecture
+       (Frame schedules, rotation)
+     - 45,000
    * - ``wfq``
      - Pairs of always-backlogged flows in one class with inverse weights 1/4, 0/1, 255/16, 7/100, and a pair in one
        session, and a pair with inverse weights 1/8 beside three flows of another class, which take turns through
@@ -265,8 +269,9 @@ time unit of 256 cycles.
      - 2 (1 + N w / W) packets, 4 for equal weights
      - The fairness bound of self-clocked fair queueing taken against every other flow of the class, doubled as
        for pairs
-   * - Grants of a slice in 300 frames while an unlimited flow holds descriptors (``dwrr``)
-     - At least 299
+   * - Grants of a slice in N frames while an unlimited flow holds descriptors (``dwrr``, N is 300 beside
+       parking sessions and about 275 beside a masked entry)
+     - At least N - 1
      - One every frame, less the ends of the window
    * - Departures of three or four slices of equal rank, each with a head at the merge (``merge``)
      - Counts differ by at most 1
@@ -331,9 +336,10 @@ Limits of the bench
   it comes due, are not visible at the ports, so decisions of the round robin are not checked one by one.
 * A refill by the background sweep (once every 1,024 time units) cannot be told from the refill at the next grant,
   apart from dropped fractions of a token.
-* Whether a flow past its visit keeps its entry while the other entries of its class are masked, and whether a
-  class that becomes eligible just before a choice takes the empty rounds of the others, are not visible at the
-  ports, since either way keeps shares and frames within the bounds above.
+* Whether a flow past its visit keeps its entry while the other entries of its class are masked shows at the
+  ports only where handing it on empties the class, which ``dwrr`` sets up with two entries a class. Whether a
+  class that becomes eligible just before a choice takes the empty rounds of the others is not visible at all,
+  since either way keeps shares and frames within the bounds above.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
   entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank`` and the parking sessions

@@ -1426,7 +1426,7 @@ module shaper_tb;
     longint stop_cycle;
     int quanta[SLICES][CLASSES];
     bit active[SLICES][CLASSES];
-    watchdog_cycles = 50000;
+    watchdog_cycles = 65000;
     bring_up();
     quanta[0] = '{512, 1024, 1536, 2048, 3072, 4096, 6144, 8192};
     quanta[1] = '{0, 2048, 2048, 16384, 2048, 40000, 2048, 65535};
@@ -1537,6 +1537,7 @@ module shaper_tb;
     stim.feed_clear();
     wait_quiet(40000);
     busy_beside_parking();
+    masked_beside_busy();
     audit("dwrr");
   endtask
 
@@ -1619,6 +1620,130 @@ module shaper_tb;
     for (int s = 0; s < 2; s++)
       for (int k = 0; k < parkers[s]; k++)
         stim.config_op(s, 1, 1, 100 + k, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // Slices 2 to 5: an unlimited flow U with a backlog in class 0 beside flow A of a limited session, which holds the
+  // class's other entry and is sure of its next packet. B, a class 6 flow of A's session, sends one packet of
+  // 6,000 bytes, which parks the session and masks A for about two units, and a new flow of class 0 arrives
+  // meanwhile. U's packets are one visit of virtual time each, so every grant of U ends its visit, but with A
+  // masked U must keep its entry, and the slice must grant in every frame.
+  //
+  // The backlogs of U and A build while their sessions are parked by one packet of 16,383 bytes each, U's a unit
+  // ahead of A's, so that U takes the first entry of the class and A the second.
+  task automatic masked_beside_busy();
+    int     quantum;
+    longint first[SLICES];
+    longint base[SLICES];
+    longint sent_at[SLICES];
+    longint last_cycle;
+    int     waited;
+    bit     done;
+    quantum = 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    for (int s = 2; s < SLICES; s++) begin
+      stim.setup_session(s, 500, 8'h6C, 0);
+      stim.setup_session(s, 120, 8'h6C, 0);
+      stim.setup_flow(s, 900, 500, 0, quantum / 256, 0, 1, 340, LENGTH_FIXED, 256);
+      stim.setup_flow(s, 901, 500, 6, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      stim.setup_flow(s, 610, 120, 0, 255, 0, 1, 8, LENGTH_FIXED, 64);
+      stim.setup_flow(s, 611, 120, 6, 1, 0, 1, 0, LENGTH_FIXED, 6000);
+      for (int k = 0; k < 3; k++)
+        stim.setup_flow(s, 620 + k, 501, 0, 1, 0, 1, 0, LENGTH_FIXED, 64);
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+
+    // Sessions parked, U's first
+    for (int s = 2; s < SLICES; s++)
+      stim.send_data(s, 901, 16383);
+    wait_cycles(UNIT_CYCLES);
+    for (int s = 2; s < SLICES; s++) begin
+      stim.send_data(s, 611, 16383);
+      stim.feed_flow(s, 610);
+      stim.feed_flow(s, 900);
+    end
+    do begin
+      wait_cycles(1);
+      done = 1;
+      for (int s = 2; s < SLICES; s++)
+        if (model.flow_packets[s][901] == 0 || model.flow_packets[s][611] == 0)
+          done = 0;
+    end while (!done);
+    stim.feeding = 1;
+    wait_cycles(15 * UNIT_CYCLES);
+
+    // A's session at 2,048 bytes a unit, so that A never parks it by itself, and U's unlimited, before they come due
+    for (int s = 2; s < SLICES; s++) begin
+      stim.config_op(s, 1, 1, 120, 8'h78);
+      stim.config_op(s, 1, 1, 500, 0);
+    end
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int s = 2; s < SLICES; s++)
+        if (model.flow_packets[s][900] == 0)
+          done = 0;
+    end while (!done && waited < 12 * UNIT_CYCLES);
+    for (int s = 2; s < SLICES; s++)
+      stim.feed_flow(s, 900, 0);
+    wait_cycles(200);
+
+    // Three times: B parks the session, and a newcomer of class 0 follows at a different delay in each slice
+    for (int e = 0; e < 3; e++) begin
+      for (int s = 2; s < SLICES; s++) begin
+        base[s] = model.flow_packets[s][611];
+        sent_at[s] = -1;
+        stim.send_data(s, 611, 6000);
+      end
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        waited++;
+        done = 1;
+        for (int s = 2; s < SLICES; s++) begin
+          if (sent_at[s] < 0 && model.flow_packets[s][611] > base[s]) begin
+            stim.send_data(s, 620 + e, 64, 30 + 23 * (s - 2) + 11 * e);
+            sent_at[s] = cycle;
+          end
+          if (sent_at[s] < 0)
+            done = 0;
+        end
+      end while (!done && waited < 2000);
+      if (!done)
+        fail("testbench precondition: flow 611 did not leave within 2,000 cycles in slices 2 to 5");
+      wait_cycles(750);
+    end
+    last_cycle = cycle;
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    // Every frame from U's first departure on
+    for (int s = 2; s < SLICES; s++) begin
+      int grants;
+      int frames;
+      first[s] = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 900 && first[s] < 0)
+          first[s] = model.departures[i].cycle;
+      frames = int'(last_cycle - first[s]) / 10;
+      grants = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].kind == int'(KIND_DATA)
+            && model.departures[i].cycle >= first[s] && model.departures[i].cycle < first[s] + 10 * frames)
+          grants++;
+      $display("  slice %0d: class 0 flow 900 beside a masked entry: %0d grants in %0d frames, %0d descriptors left",
+               s, grants, frames, model.flow_outstanding(s, 900));
+      if (first[s] < 0 || model.flow_outstanding(s, 900) == 0)
+        fail($sformatf("testbench precondition: slice %0d flow 900 did not hold descriptors to the end of the window", s));
+      else if (grants < frames - 1)
+        fail($sformatf("slice %0d made %0d grants in %0d frames while unlimited flow 900 was backlogged beside a masked entry of its class, a grant every frame is the rule (Latency; Slice micro-architecture, Frame schedules)",
+                       s, grants, frames));
+    end
     wait_quiet(8000);
     model.log_enable = 0;
     model.departures.delete();
