@@ -159,9 +159,13 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        weighted share of the class's grants: three flows more than the entries with inverse weights 1, 2 and 3 in
        turn (slice 2), and twice the entries and four more of equal weight (slice 4). Then, in every slice, two
        flows more than the entries of class 3, with packets of 1,024 and 1,000 bytes in turn, each of which
-       must get an equal share of the class's bytes.
-     - Virtual finish time; design review R3
-     - 37,500
+       must get an equal share of the class's bytes. Last, in every slice, a class 4 flow comes back from the
+       calendar with no balance, its rate written to no limit while it waited, and flows of inverse weight 8 fill
+       the class's other entries behind it while one more waits. It must send exactly one visit of Q before the
+       waiting flow's first packet (32 packets of Q / 32 bytes at inverse weight 1, 128 of Q / 128 bytes from 8
+       entries a class).
+     - Virtual finish time; design review R3; Slice micro-architecture (Frame schedules, visits)
+     - 40,500
    * - ``mfbr``
      - MFBR accuracy at a slow (code 50) and a fast (code 90) rate, the mantissa step (7B against 7C), a rate change
        while backlogged, the full first bucket (exactly 33 packets of 1,000 bytes at codes 08 and 01), codes A8 and

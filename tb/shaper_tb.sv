@@ -1749,6 +1749,114 @@ module shaper_tb;
     model.departures.delete();
   endtask
 
+  // A flow back from the calendar with no balance gets a visit of exactly one quantum Q. In every slice, flow X of
+  // class 4 (256 bytes a unit) runs about 2,000 bytes into debt and goes idle, so its next packet waits in the
+  // calendar, and its rate is then written to no limit. Once it is back, flows of inverse weight 8 fill the other
+  // entries of the class, and one more flow W waits. Their visits end later than X's in virtual time, so X must
+  // hand its entry on at the grant that ends its own visit: with packets of Q / 32 bytes at inverse weight 1
+  // (Q / 128 from 8 entries a class, to give the fillers time), X sends exactly 32 (128) packets before W's first.
+  task automatic visit_after_calendar();
+    int     quantum;
+    int     packets;
+    int     length;
+    int     fillers;
+    longint back[SLICES];
+    longint joined[SLICES];
+    longint sent_at[SLICES];
+    int     waited;
+    bit     done;
+    watchdog_cycles += 12000;
+    quantum = 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    packets = CLASS_ENTRIES == 2 ? 32 : 128;
+    length = quantum / packets;
+    fillers = CLASS_ENTRIES - 1;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 44, 0, 0);
+      stim.setup_flow(s, 460, 44, 4, 1, 8'h60, 1, 2 * packets, LENGTH_FIXED, length);
+      stim.setup_flow(s, 461, 44, 4, 8, 0, 1, 8, LENGTH_FIXED, length);
+      for (int k = 0; k < fillers; k++)
+        stim.setup_flow(s, 462 + k, 44, 4, 8, 0, 1, 8, LENGTH_FIXED, length);
+    end
+    wait_quiet(20000);
+    model.log_enable = 1;
+    model.departures.delete();
+
+    // X into debt, then one packet that parks it and the write to no limit behind it
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 460, 16383);
+      stim.send_data(s, 460, 16383);
+      stim.send_data(s, 460, 2100);
+    end
+    wait_quiet(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 460, length);
+      stim.setup_flow(s, 460, 44, 4, 1, 0, 1, 2 * packets, LENGTH_FIXED, length);
+      stim.feed_flow(s, 460);
+      back[s] = -1;
+      joined[s] = -1;
+      sent_at[s] = -1;
+    end
+    stim.feeding = 1;
+
+    // The other entries fill 80 cycles after X is back, and W follows once they have all been served and hold
+    // two packets each
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (back[s] < 0 && model.flow_packets[s][460] > 3)
+          back[s] = cycle;
+        if (back[s] >= 0 && cycle == back[s] + 80)
+          for (int k = 0; k < fillers; k++)
+            stim.feed_flow(s, 462 + k);
+        if (back[s] >= 0 && cycle > back[s] + 80 && joined[s] < 0) begin
+          joined[s] = cycle;
+          for (int k = 0; k < fillers; k++)
+            if (model.flow_packets[s][462 + k] == 0 || model.flow_outstanding(s, 462 + k) < 2)
+              joined[s] = -1;
+        end
+        if (joined[s] >= 0 && sent_at[s] < 0) begin
+          stim.feed_flow(s, 461);
+          sent_at[s] = cycle;
+        end
+        if (model.flow_packets[s][461] == 0)
+          done = 0;
+      end
+    end while (!done && waited < 12000);
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    for (int s = 0; s < SLICES; s++) begin
+      int     visit;
+      int     seen;
+      longint first_w;
+      first_w = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 461 && first_w < 0)
+          first_w = model.departures[i].cycle;
+      visit = 0;
+      seen = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 460) begin
+          seen++;
+          if (seen > 3 && (first_w < 0 || model.departures[i].cycle < first_w))
+            visit++;
+        end
+      $display("  slice %0d class 4: flow 460 back from the calendar sent %0d packets of %0d bytes before the waiting flow's first",
+               s, visit, length);
+      if (first_w < 0)
+        fail($sformatf("slice %0d: waiting flow 461 of class 4 was not served within 12,000 cycles", s));
+      else if (visit != packets)
+        fail($sformatf("slice %0d: flow 460 back from the calendar with no balance sent %0d packets of %0d bytes at inverse weight 1 in its visit, a visit of one quantum (%0d) is %0d (Slice micro-architecture, Frame schedules)",
+                       s, visit, length, quantum, packets));
+    end
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
   // Weight shares within a class, and a flow coming back after finish times have wrapped
   task automatic run_wfq();
     longint start_cycle;
@@ -1937,6 +2045,7 @@ module shaper_tb;
     model.log_enable = 0;
     model.departures.delete();
     kilobyte_turns();
+    visit_after_calendar();
     audit("wfq");
   endtask
 
