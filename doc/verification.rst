@@ -150,7 +150,7 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
        grant in every frame from the unlimited flow's first departure.
      - Deficit-weighted round robin; Latency (every frame); Scheduling in a slice; Slice micro-architecture
        (Frame schedules, rotation)
-     - 45,000
+     - 44,500
    * - ``wfq``
      - Pairs of always-backlogged flows in one class with inverse weights 1/4, 0/1, 255/16, 7/100, and a pair in one
        session, and a pair with inverse weights 1/8 beside three flows of another class, which take turns through
@@ -342,8 +342,8 @@ Limits of the bench
   apart from dropped fractions of a token.
 * Whether a flow past its visit keeps its entry while the other entries of its class are masked shows at the
   ports only where handing it on empties the class, which ``dwrr`` sets up with two entries a class. Whether a
-  class that becomes eligible just before a choice takes the empty rounds of the others is not visible at all,
-  since either way keeps shares and frames within the bounds above.
+  class that becomes eligible just before a choice takes the empty rounds of the others is not visible at the
+  ports, since either way keeps shares and frames within the bounds above.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
   entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank`` and the parking sessions
