@@ -1831,6 +1831,7 @@ module shaper_tb;
     for (int s = 0; s < SLICES; s++) begin
       int     visit;
       int     seen;
+      longint held;
       longint first_w;
       first_w = -1;
       foreach (model.departures[i])
@@ -1838,15 +1839,22 @@ module shaper_tb;
           first_w = model.departures[i].cycle;
       visit = 0;
       seen = 0;
+      held = 0;
       foreach (model.departures[i])
         if (model.departures[i].slice == s && model.departures[i].flow == 460) begin
           seen++;
+          if (seen == 4)
+            held = model.departures[i].cycle - model.departures[i].accepted;
           if (seen > 3 && (first_w < 0 || model.departures[i].cycle < first_w))
             visit++;
         end
-      $display("  slice %0d class 4: flow 460 back from the calendar sent %0d packets of %0d bytes before the waiting flow's first",
-               s, visit, length);
-      if (first_w < 0)
+      $display("  slice %0d class 4: flow 460 back from the calendar after %0d cycles sent %0d packets of %0d bytes before the waiting flow's first",
+               s, held, visit, length);
+
+      // The debt of about 2,000 bytes takes 8 units to repay, so a shorter wait means X never went to the calendar
+      if (held < 6 * UNIT_CYCLES)
+        fail($sformatf("testbench precondition: slice %0d flow 460 waited only %0d cycles for its debt", s, held));
+      else if (first_w < 0)
         fail($sformatf("slice %0d: waiting flow 461 of class 4 was not served within 12,000 cycles", s));
       else if (visit != packets)
         fail($sformatf("slice %0d: flow 460 back from the calendar with no balance sent %0d packets of %0d bytes at inverse weight 1 in its visit, a visit of one quantum (%0d) is %0d (Slice micro-architecture, Frame schedules)",
