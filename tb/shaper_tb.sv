@@ -1426,7 +1426,7 @@ module shaper_tb;
     longint stop_cycle;
     int quanta[SLICES][CLASSES];
     bit active[SLICES][CLASSES];
-    watchdog_cycles = 50000;
+    watchdog_cycles = 65000;
     bring_up();
     quanta[0] = '{512, 1024, 1536, 2048, 3072, 4096, 6144, 8192};
     quanta[1] = '{0, 2048, 2048, 16384, 2048, 40000, 2048, 65535};
@@ -1537,6 +1537,7 @@ module shaper_tb;
     stim.feed_clear();
     wait_quiet(40000);
     busy_beside_parking();
+    masked_beside_busy();
     audit("dwrr");
   endtask
 
@@ -1656,6 +1657,246 @@ module shaper_tb;
     end
     $display("  slice %0d class %0d, %0d flows: grants/share%s", s, klass, packets.num(), counts);
   endfunction
+
+  // Slices 2 to 5: an unlimited flow U with a backlog in class 0 beside flow A of a limited session, which holds the
+  // class's other entry and is sure of its next packet. B, a class 6 flow of A's session, sends one packet of
+  // 6,000 bytes, which parks the session and masks A for about two units, and a new flow of class 0 arrives
+  // meanwhile. U's packets are one visit of virtual time each, so every grant of U ends its visit, but with A
+  // masked U must keep its entry, and the slice must grant in every frame.
+  //
+  // The backlogs of U and A build while their sessions are parked by one packet of 16,383 bytes each, U's a unit
+  // ahead of A's, so that U takes the first entry of the class and A the second.
+  task automatic masked_beside_busy();
+    int     quantum;
+    longint first[SLICES];
+    longint base[SLICES];
+    longint sent_at[SLICES];
+    longint last_cycle;
+    int     waited;
+    bit     done;
+    quantum = 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    for (int s = 2; s < SLICES; s++) begin
+      stim.setup_session(s, 500, 8'h6C, 0);
+      stim.setup_session(s, 120, 8'h6C, 0);
+      stim.setup_flow(s, 900, 500, 0, quantum / 256, 0, 1, 340, LENGTH_FIXED, 256);
+      stim.setup_flow(s, 901, 500, 6, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      stim.setup_flow(s, 610, 120, 0, 255, 0, 1, 8, LENGTH_FIXED, 64);
+      stim.setup_flow(s, 611, 120, 6, 1, 0, 1, 0, LENGTH_FIXED, 6000);
+      for (int k = 0; k < 3; k++)
+        stim.setup_flow(s, 620 + k, 501, 0, 1, 0, 1, 0, LENGTH_FIXED, 64);
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+
+    // Sessions parked, U's first
+    for (int s = 2; s < SLICES; s++)
+      stim.send_data(s, 901, 16383);
+    wait_cycles(UNIT_CYCLES);
+    for (int s = 2; s < SLICES; s++) begin
+      stim.send_data(s, 611, 16383);
+      stim.feed_flow(s, 610);
+      stim.feed_flow(s, 900);
+    end
+    do begin
+      wait_cycles(1);
+      done = 1;
+      for (int s = 2; s < SLICES; s++)
+        if (model.flow_packets[s][901] == 0 || model.flow_packets[s][611] == 0)
+          done = 0;
+    end while (!done);
+    stim.feeding = 1;
+    wait_cycles(15 * UNIT_CYCLES);
+
+    // A's session at 2,048 bytes a unit, so that A never parks it by itself, and U's unlimited, before they come due
+    for (int s = 2; s < SLICES; s++) begin
+      stim.config_op(s, 1, 1, 120, 8'h78);
+      stim.config_op(s, 1, 1, 500, 0);
+    end
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int s = 2; s < SLICES; s++)
+        if (model.flow_packets[s][900] == 0)
+          done = 0;
+    end while (!done && waited < 12 * UNIT_CYCLES);
+    for (int s = 2; s < SLICES; s++)
+      stim.feed_flow(s, 900, 0);
+    wait_cycles(200);
+
+    // Three times: B parks the session, and a newcomer of class 0 follows at a different delay in each slice
+    for (int e = 0; e < 3; e++) begin
+      for (int s = 2; s < SLICES; s++) begin
+        base[s] = model.flow_packets[s][611];
+        sent_at[s] = -1;
+        stim.send_data(s, 611, 6000);
+      end
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        waited++;
+        done = 1;
+        for (int s = 2; s < SLICES; s++) begin
+          if (sent_at[s] < 0 && model.flow_packets[s][611] > base[s]) begin
+            stim.send_data(s, 620 + e, 64, 30 + 23 * (s - 2) + 11 * e);
+            sent_at[s] = cycle;
+          end
+          if (sent_at[s] < 0)
+            done = 0;
+        end
+      end while (!done && waited < 2000);
+      if (!done)
+        fail("testbench precondition: flow 611 did not leave within 2,000 cycles in slices 2 to 5");
+      wait_cycles(750);
+    end
+    last_cycle = cycle;
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    // Every frame from U's first departure on
+    for (int s = 2; s < SLICES; s++) begin
+      int grants;
+      int frames;
+      first[s] = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 900 && first[s] < 0)
+          first[s] = model.departures[i].cycle;
+      frames = int'(last_cycle - first[s]) / 10;
+      grants = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].kind == int'(KIND_DATA)
+            && model.departures[i].cycle >= first[s] && model.departures[i].cycle < first[s] + 10 * frames)
+          grants++;
+      $display("  slice %0d: class 0 flow 900 beside a masked entry: %0d grants in %0d frames, %0d descriptors left",
+               s, grants, frames, model.flow_outstanding(s, 900));
+      if (first[s] < 0 || model.flow_outstanding(s, 900) == 0)
+        fail($sformatf("testbench precondition: slice %0d flow 900 did not hold descriptors to the end of the window", s));
+      else if (grants < frames - 1)
+        fail($sformatf("slice %0d made %0d grants in %0d frames while unlimited flow 900 was backlogged beside a masked entry of its class, a grant every frame is the rule (Latency; Slice micro-architecture, Frame schedules)",
+                       s, grants, frames));
+    end
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A flow back from the calendar with no balance gets a visit of exactly one quantum Q. In every slice, flow X of
+  // class 4 (256 bytes a unit) runs about 2,000 bytes into debt and goes idle, so its next packet waits in the
+  // calendar, and its rate is then written to no limit. Once it is back, flows of inverse weight 8 fill the other
+  // entries of the class, and one more flow W waits. Their visits end later than X's in virtual time, so X must
+  // hand its entry on at the grant that ends its own visit: with packets of Q / 32 bytes at inverse weight 1
+  // (Q / 128 from 8 entries a class, to give the fillers time), X sends exactly 32 (128) packets before W's first.
+  task automatic visit_after_calendar();
+    int     quantum;
+    int     packets;
+    int     length;
+    int     fillers;
+    longint back[SLICES];
+    longint joined[SLICES];
+    longint sent_at[SLICES];
+    int     waited;
+    bit     done;
+    watchdog_cycles += 12000;
+    quantum = 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    packets = CLASS_ENTRIES == 2 ? 32 : 128;
+    length = quantum / packets;
+    fillers = CLASS_ENTRIES - 1;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 44, 0, 0);
+      stim.setup_flow(s, 420, 44, 4, 1, 8'h60, 1, 2 * packets, LENGTH_FIXED, length);
+      stim.setup_flow(s, 421, 44, 4, 8, 0, 1, 8, LENGTH_FIXED, length);
+      for (int k = 0; k < fillers; k++)
+        stim.setup_flow(s, 422 + k, 44, 4, 8, 0, 1, 8, LENGTH_FIXED, length);
+    end
+    wait_quiet(20000);
+    model.log_enable = 1;
+    model.departures.delete();
+
+    // X into debt, then one packet that parks it and the write to no limit behind it
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 420, 16383);
+      stim.send_data(s, 420, 16383);
+      stim.send_data(s, 420, 2100);
+    end
+    wait_quiet(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 420, length);
+      stim.setup_flow(s, 420, 44, 4, 1, 0, 1, 2 * packets, LENGTH_FIXED, length);
+      stim.feed_flow(s, 420);
+      back[s] = -1;
+      joined[s] = -1;
+      sent_at[s] = -1;
+    end
+    stim.feeding = 1;
+
+    // The other entries fill 80 cycles after X is back, and W follows once they have all been served and hold
+    // two packets each
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (back[s] < 0 && model.flow_packets[s][420] > 3)
+          back[s] = cycle;
+        if (back[s] >= 0 && cycle == back[s] + 80)
+          for (int k = 0; k < fillers; k++)
+            stim.feed_flow(s, 422 + k);
+        if (back[s] >= 0 && cycle > back[s] + 80 && joined[s] < 0) begin
+          joined[s] = cycle;
+          for (int k = 0; k < fillers; k++)
+            if (model.flow_packets[s][422 + k] == 0 || model.flow_outstanding(s, 422 + k) < 2)
+              joined[s] = -1;
+        end
+        if (joined[s] >= 0 && sent_at[s] < 0) begin
+          stim.feed_flow(s, 421);
+          sent_at[s] = cycle;
+        end
+        if (model.flow_packets[s][421] == 0)
+          done = 0;
+      end
+    end while (!done && waited < 12000);
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    for (int s = 0; s < SLICES; s++) begin
+      int     visit;
+      int     seen;
+      longint held;
+      longint first_w;
+      first_w = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 421 && first_w < 0)
+          first_w = model.departures[i].cycle;
+      visit = 0;
+      seen = 0;
+      held = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 420) begin
+          seen++;
+          if (seen == 4)
+            held = model.departures[i].cycle - model.departures[i].accepted;
+          if (seen > 3 && (first_w < 0 || model.departures[i].cycle < first_w))
+            visit++;
+        end
+      $display("  slice %0d class 4: flow 420 back from the calendar after %0d cycles sent %0d packets of %0d bytes before the waiting flow's first",
+               s, held, visit, length);
+
+      // The debt of about 2,000 bytes takes 8 units to repay, so a shorter wait means X never went to the calendar
+      if (held < 6 * UNIT_CYCLES)
+        fail($sformatf("testbench precondition: slice %0d flow 420 waited only %0d cycles for its debt", s, held));
+      else if (first_w < 0)
+        fail($sformatf("slice %0d: waiting flow 421 of class 4 was not served within 12,000 cycles", s));
+      else if (visit != packets)
+        fail($sformatf("slice %0d: flow 420 back from the calendar with no balance sent %0d packets of %0d bytes at inverse weight 1 in its visit, a visit of one quantum (%0d) is %0d (Slice micro-architecture, Frame schedules)",
+                       s, visit, length, quantum, packets));
+    end
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
 
   // Weight shares within a class, and a flow coming back after finish times have wrapped
   task automatic run_wfq();
@@ -1815,6 +2056,7 @@ module shaper_tb;
     model.log_enable = 0;
     model.departures.delete();
     kilobyte_turns();
+    visit_after_calendar();
     audit("wfq");
   endtask
 
