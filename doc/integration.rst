@@ -60,9 +60,9 @@ Port budgets
 ------------
 
 The SDC (``constraints/shaper_top.sdc``) gives every port budget against the mean clock arrival of the
-block's registers, so the chip's tree must bring the neighbours' flops to that arrival (0.538 ns of
-``sched_clk`` and 0.306 ns of ``bus_clk`` insertion at SS in the whole sign-off run of the top on the layouts
-of commit cdfc01a). Delays below are the outside's
+block's registers, so the chip's tree must bring the neighbours' flops to that arrival (0.535 ns of
+``sched_clk`` and 0.310 ns of ``bus_clk`` insertion at SS in the release run of release 1.4, commit e29c1c2,
+for the signed-off top; 0.551 ns and 0.320 ns for its kit-update ECO). Delays below are the outside's
 share in ps; minimum delays are 0 throughout.
 
 .. list-table::
@@ -112,8 +112,9 @@ whole die, 61 shapes each (rows ``VDD`` and ``VSS`` of the pin file). The chip's
 these straps; the block's own M8 pairs (0.64 um, on each slice row's edges, quarter and centre lines, and
 every 8 um in the spine) carry the current down to the slices' M5 straps.
 Its static IR drop share is 1.75% for the top's grid and 0.75% inside each slice, out of 2.5% per rail for the
-whole path. Sign-off, fed at the 61 M9 pin shapes of each rail, reads 1.16% (VDD) and 1.14% (VSS) at the
-top and 0.43% and 0.42% in the slice (whole sign-off runs of both levels on the layouts of commit cdfc01a).
+whole path. Sign-off, fed at the 61 M9 pin shapes of each rail, reads 1.15% (VDD) and 1.14% (VSS) at the
+top and 0.43% and 0.42% in the slice (release run of release 1.4, commit e29c1c2); after the kit-update ECO
+it reads 1.23% and 1.22% at the top and 0.43% and 0.43% in the slice.
 
 Hand-off views
 --------------
@@ -153,12 +154,12 @@ Kit update
 The updated kit bans 140 cells (SLVT at the smallest drive of each function, and AND-OR-invert and
 OR-AND-invert cells of five or more inputs) and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 The block used none of the banned cells. The ECO keeps the outline, pins, macros, clock tree and every
-placement. On the layouts of commit cdfc01a it changes threshold voltages and sizes in place and routes no net
-again at either level, and closes at +10.0 ps of setup in the slice and +10.5 ps at the top in the flow's
-timing (``make eco-targets``). Sign-off of the ECO slice reads +17.5 ps of setup and +11.1 ps of hold. At the
-top, sign-off finds one path 10.1 ps short, from port ``scan_in[20]`` to a slice's scan input in func mode, so
-the top's ECO database is not ready for hand-off. Run records *Kit-update ECO* and *ECO closure* describe the
-method.
+placement. In release 1.4 (release run of commit e29c1c2) it changes threshold voltages in place and routes no
+net again at either level: 55 cells in the slice and 7 at the top, whose scan inputs into the slices it repairs
+against a budget 45 ps tighter than the SDC's. The flow's timing (``make eco-targets``) closes at +10.0 ps of
+setup in the slice and +10.1 ps at the top. Sign-off reads +17.5 ps of setup and +11.1 ps of hold in the ECO
+slice, and +5.5 ps and +10.5 ps at the ECO top. Run records *Kit-update ECO* and *ECO closure* describe the
+method, and *Scheduling and merge faults* the scan inputs.
 
 What was run
 ------------

@@ -440,3 +440,30 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - over 5,000 markers at both side edges, pins between M4 and M6 tracks
      - -
+   * - scheduling_faults (top ECO, scan inputs repaired against a tighter budget)
+     - top ECO
+     - sign-off timing group
+     - +6.1 (sign-off); scan_in[20] path -10.1 before, +18.6 after
+     - 0
+     - +10.7
+     - 0
+     - -
+     - 25 Vt swaps
+   * - scheduling_faults (slices' clock pins balanced against sched_clk alone)
+     - top, top ECO
+     - whole sign-off (mutants on the earlier bench)
+     - +23.2 and +5.5 (sign-off)
+     - 0
+     - +10.4, +10.5
+     - 0
+     - 0
+     - 3,218 hold buffers at the top
+   * - release_1_4
+     - slice, top, both ECOs
+     - release run, whole sign-off with the release bars
+     - +23.6, +23.2, +17.5, +5.5 (sign-off)
+     - 0
+     - +11.1, +10.4, +11.1, +10.5
+     - 0
+     - 0
+     - 370,540 placed cells in all

@@ -147,14 +147,15 @@ Scan inputs into the slices
 The failing path runs from the north edge, through five repair buffers, into slice 3 in the south row. The flow
 timed it at +29.2 ps on its own extraction and at -3.8 ps on sign-off's SPEF of the same layout (margin probe,
 ``make margin-probe PROBE_CONFIG=shaper_top_eco``). The nets' totals agree within 1.3 fF, but the wire delays
-of the chain read 28 ps longer on sign-off's SPEF, which is extracted from the flat layout with the slices' own
-wiring under the top's, and the register that sign-off takes for the mean clock arrival reads 13 ps later. The
+of the chain read 28 ps longer on sign-off's SPEF, most likely because sign-off extracts the flat layout with
+the slices' own wiring under the top's, and the register that sign-off takes for the mean clock arrival reads
+13 ps later. The
 other scan inputs into the slices differ by 31 to 40 ps the same way, and no other path of the top comes near.
 
 The kit-update ECO now repairs the scan inputs of sched_clk against a budget 45 ps tighter than the SDC's, and
-reads the SDC again before it reports. The in-place repair takes 25 Vt swaps on those paths. Sign-off's timing
-group on that ECO layout (base layout of commit 27fd256's parent) passed, with the path at +18.6 ps and setup
-+6.1 ps over all.
+reads the SDC again before it reports. On the base layout of the time the in-place repair took 25 Vt swaps on
+those paths, and sign-off's timing group on that ECO layout passed, with the path at +18.6 ps and setup +6.1 ps
+over all. On the released base (below) it takes 7.
 
 The same look at the clock trees showed that the slices' registers ran about 28 ps ahead of the mean of the
 top's sched_clk registers at sign-off, where the settings meant them 30 ps behind. The balance of the slices'

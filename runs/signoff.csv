@@ -38,34 +38,34 @@ shaper_top,bench_dequeue_per_kcycle,100
 shaper_top,bench_egress_per_kcycle,600
 shaper_top,bench_steady_end_ns,20947
 shaper_top,bench_steady_start_ns,7035
-shaper_top,cell_area_um2,6263.73
+shaper_top,cell_area_um2,6255.55
 shaper_top,core_area_um2,24894.5
 shaper_top,die_area_um2,198458
 shaper_top,excepted_endpoints,4
 shaper_top,exceptions,3
-shaper_top,hold_slack_ns,0.010575
+shaper_top,hold_slack_ns,0.010363
 shaper_top,max_delays_ns,0.8695
 shaper_top,period_ns,0.8695
-shaper_top,power_mw,431.756
-shaper_top,setup_slack_ns,0.022485
+shaper_top,power_mw,431.551
+shaper_top,setup_slack_ns,0.023179
 shaper_top,synth_cells,29400
 shaper_top,timed_endpoints,38598
-shaper_top,wire_length_um,877455
+shaper_top,wire_length_um,876955
 shaper_top_eco,bench_cycles,16000
 shaper_top_eco,bench_dequeue_per_kcycle,100
 shaper_top_eco,bench_egress_per_kcycle,600
 shaper_top_eco,bench_steady_end_ns,20947
 shaper_top_eco,bench_steady_start_ns,7035
-shaper_top_eco,cell_area_um2,6263.73
+shaper_top_eco,cell_area_um2,6255.55
 shaper_top_eco,core_area_um2,24894.5
 shaper_top_eco,die_area_um2,198458
 shaper_top_eco,excepted_endpoints,4
 shaper_top_eco,exceptions,3
-shaper_top_eco,hold_slack_ns,0.010726
+shaper_top_eco,hold_slack_ns,0.010503
 shaper_top_eco,max_delays_ns,0.8695
 shaper_top_eco,period_ns,0.8695
-shaper_top_eco,power_mw,434.192
-shaper_top_eco,setup_slack_ns,-0.010087
+shaper_top_eco,power_mw,433.981
+shaper_top_eco,setup_slack_ns,0.005515
 shaper_top_eco,synth_cells,29400
 shaper_top_eco,timed_endpoints,38598
-shaper_top_eco,wire_length_um,877455
+shaper_top_eco,wire_length_um,876955
