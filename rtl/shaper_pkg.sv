@@ -164,8 +164,10 @@ package shaper_pkg;
   localparam int SWEEP_REFILL_SLOTS = 8192;
 
   // Calendar, in slots of SLOT_CYCLES
-  localparam int PARK_MIN_SLOTS = 2;
+  localparam int PARK_MIN_SLOTS = 1;
   localparam int PARK_MAX_AHEAD = 254;
+  localparam int NEAR_PARKS = 4;
+  localparam int NEAR_PARK_SLOTS = 4;
 
   // Visits to the eligible set: a flow keeps its entry for one quantum of virtual time while
   // others wait. Its balance (a quantum for each round it missed while in the set, less what

@@ -432,6 +432,8 @@ module shaper_slice #(
   logic [8:0]        park_session;
   logic              unpark_valid;
   logic [8:0]        unpark_session;
+  logic              near_release_valid;
+  logic [8:0]        near_release_session;
 
   logic              enq_query_valid, rel_query_valid, aux_query_valid;
   logic [2:0]        enq_query_class, rel_query_class, aux_query_class;
@@ -464,9 +466,9 @@ module shaper_slice #(
       session_op_park <= 1'b0;
       session_op_session <= 9'd0;
     end else begin
-      session_op_valid <= park_session_valid || unpark_valid;
+      session_op_valid <= park_session_valid || unpark_valid || near_release_valid;
       session_op_park <= park_session_valid;
-      session_op_session <= park_session_valid ? park_session : unpark_session;
+      session_op_session <= park_session_valid ? park_session : unpark_valid ? unpark_session : near_release_session;
     end
   end
 
@@ -858,9 +860,13 @@ module shaper_slice #(
     .count_mismatch    (count_mismatch)
   );
 
-  // Classes whose last pop found no room, because the popped flow's session is parked
+  // Classes whose last pop found no room, because the popped flow's session is parked. A
+  // session release may let the waiting flows in again, and a full class pops nothing that
+  // would clear the flag, so every release clears it.
   always_ff @(posedge clk) begin
     if (!unit_rst_n[RST_AUX]) begin
+      blocked <= 8'd0;
+    end else if (unpark_valid || near_release_valid) begin
       blocked <= 8'd0;
     end else if (aux_insert_valid && aux_link_pop) begin
       blocked[aux_query_class] <= !insert_accepted;
@@ -897,6 +903,9 @@ module shaper_slice #(
     .rewrite_finish     (rewrite_finish),
     .rewrite_solvent    (rewrite_solvent),
     .park_session_valid (park_session_valid),
+    .release_busy       (unpark_valid),
+    .near_release_valid (near_release_valid),
+    .near_release_session (near_release_session),
     .park_session       (park_session),
     .waiting            (rotate_classes),
     .grant_leaves       (grant_leaves),

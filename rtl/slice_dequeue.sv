@@ -30,6 +30,9 @@ module slice_dequeue (
   output logic         rewrite_solvent,
   output logic         park_session_valid,
   output logic [8:0]   park_session,
+  input  logic         release_busy,
+  output logic         near_release_valid,
+  output logic [8:0]   near_release_session,
   input  logic [7:0]   waiting,
   output logic         grant_leaves,
 
@@ -449,10 +452,11 @@ module slice_dequeue (
   logic [7:0]  park_slots;
   logic [7:0]  park_slot;
   logic [7:0]  park_limit;
+  logic        near_park;
 
   assign increment = {3'd0, product_low} + {product_high, 4'd0};
   assign backlogged_after = !retire_q;
-  assign park_flow = backlogged_after && (flow_short || session_short);
+  assign park_flow = backlogged_after && (flow_short || (session_short && !near_park));
   assign rotate = backlogged_after && !park_flow && waiting[grant_class];
 
   assign rewrite_valid = at[8];
@@ -512,28 +516,85 @@ module slice_dequeue (
   logic       park_any;
   logic       park_flow_q;
   logic       park_session_q;
+  logic       session_due_q;
   logic       rotate_q;
   logic [9:0] rotate_link;
   logic       rotate_link_valid;
   logic [7:0] park_slot_q;
 
-  assign park_any = park_flow || session_short;
+  assign park_any = park_flow || (session_short && !near_park);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_flow_q <= 1'b0;
       park_session_q <= 1'b0;
+      session_due_q <= 1'b0;
       rotate_q <= 1'b0;
       rotate_link <= 10'd0;
       rotate_link_valid <= 1'b0;
       park_slot_q <= 8'd0;
     end else if (at[8]) begin
       park_flow_q <= park_flow;
-      park_session_q <= session_short;
+      park_session_q <= session_short && !near_park;
+      session_due_q <= session_short;
       rotate_q <= rotate;
       rotate_link <= push_link;
       rotate_link_valid <= push_link_valid;
       park_slot_q <= park_slot;
+    end
+  end
+
+  // Near parks. A session whose debt is repaid within a few slot boundaries waits here instead
+  // of in the calendar, and is released at the boundary itself, one session a cycle, with the
+  // granted flow kept in its entry under the session's mask. The calendar's drain takes up to
+  // two slots to release a session and its flow, and a small bucket that refills a slot's worth
+  // meanwhile would overflow.
+  logic [NEAR_PARKS-1:0] near_valid;
+  logic [8:0]            near_session [NEAR_PARKS];
+  logic [7:0]            near_due [NEAR_PARKS];
+  logic                  near_room;
+  logic [$clog2(NEAR_PARKS)-1:0] near_free;
+  logic                  near_ready;
+  logic [$clog2(NEAR_PARKS)-1:0] near_pick;
+
+  assign near_park = session_short && !flow_short && (park_slots <= 8'(NEAR_PARK_SLOTS)) && near_room;
+
+  always_comb begin
+    near_room = 1'b0;
+    near_free = '0;
+    near_ready = 1'b0;
+    near_pick = '0;
+    for (int index = NEAR_PARKS - 1; index >= 0; index--) begin
+      if (!near_valid[index]) begin
+        near_room = 1'b1;
+        near_free = index[$clog2(NEAR_PARKS)-1:0];
+      end
+      if (near_valid[index] && (now_slot[7:0] - near_due[index]) < 8'd128) begin
+        near_ready = 1'b1;
+        near_pick = index[$clog2(NEAR_PARKS)-1:0];
+      end
+    end
+  end
+
+  assign near_release_valid = near_ready && !release_busy && !park_session_valid;
+  assign near_release_session = near_session[near_pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_valid <= '0;
+      for (int index = 0; index < NEAR_PARKS; index++) begin
+        near_session[index] <= 9'd0;
+        near_due[index] <= 8'd0;
+      end
+    end else begin
+      if (near_release_valid) begin
+        near_valid[near_pick] <= 1'b0;
+      end
+      if (at[8] && near_park) begin
+        near_valid[near_free] <= 1'b1;
+        near_session[near_free] <= grant_session;
+        near_due[near_free] <= park_slot;
+      end
     end
   end
 
@@ -647,8 +708,10 @@ module slice_dequeue (
       sc_request_data[SC_TOKENS_LSB +: 20] = session_tokens_q;
       sc_request_data[SC_LAST_LSB +: 14] = session_stamp_q;
     end
-    if (park_session_q) begin
+    if (session_due_q) begin
       sc_request_data[SC_DUE_LSB +: 8] = park_slot_q;
+    end
+    if (park_session_q) begin
       sc_request_data[SC_LINK_LSB +: 9] = cal_word[CAL_SESSION_LSB +: 9];
       sc_request_data[SC_LINK_VALID_BIT] = cal_word[CAL_SESSION_VALID_BIT];
     end
