@@ -131,6 +131,7 @@ package shaper_pkg;
   localparam int FC_HEAD_LEN_LSB = 57;
   localparam int FC_TOKENS_LSB = 71;
   localparam int FC_LAST_LSB = 91;
+  localparam int FC_OPEN_BIT = 106;
   localparam int FC_LINK_LSB = 107;
   localparam int FC_LINK_VALID_BIT = 117;
 
@@ -158,7 +159,7 @@ package shaper_pkg;
   localparam int CAL_SESSION_VALID_BIT = 20;
 
   // Token buckets, in sixteenths of a byte
-  localparam int FLOW_LAST_W = 16;
+  localparam int FLOW_LAST_W = 15;
   localparam int SESSION_LAST_W = 14;
   localparam logic [19:0] FLOW_BUCKET_MAX = 20'd524272;
   localparam int SWEEP_REFILL_SLOTS = 8192;

@@ -361,6 +361,8 @@ module shaper_slice #(
 
   logic [7:0]   present;
   logic [7:0]   relieved;
+  logic [7:0]   relieved_unlimited;
+  logic [7:0]   roomy;
   logic [7:0]   steady;
   logic [7:0]   blocked;
   logic [7:0]   has_free;
@@ -428,6 +430,7 @@ module shaper_slice #(
   logic              rewrite_keep;
   logic [23:0]       rewrite_finish;
   logic              rewrite_solvent;
+  logic              rewrite_unlimited;
   logic              park_session_valid;
   logic [8:0]        park_session;
   logic              unpark_valid;
@@ -440,6 +443,7 @@ module shaper_slice #(
   logic [8:0]        enq_query_session, rel_query_session, aux_query_session;
   logic              enq_insert_valid, rel_insert_valid, aux_insert_valid;
   logic [9:0]        enq_insert_flow, rel_insert_flow, aux_insert_flow;
+  logic              enq_insert_open, rel_insert_open, aux_insert_open;
   logic [21:0]       enq_insert_increment, rel_insert_increment, aux_insert_increment;
   logic [23:0]       rel_insert_budget, aux_insert_budget;
   logic              insert_accepted;
@@ -491,6 +495,7 @@ module shaper_slice #(
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
     .rewrite_solvent    (rewrite_solvent),
+    .rewrite_unlimited  (rewrite_unlimited),
     .session_op_valid   (session_op_valid),
     .session_op_park    (session_op_park),
     .session_op_session (session_op_session),
@@ -502,6 +507,8 @@ module shaper_slice #(
     .insert_valid       (enq_insert_valid || rel_insert_valid || aux_insert_valid),
     .insert_flow        (({10{enq_insert_valid}} & enq_insert_flow) | ({10{rel_insert_valid}} & rel_insert_flow)
                          | ({10{aux_insert_valid}} & aux_insert_flow)),
+    .insert_open        ((enq_insert_valid && enq_insert_open) || (rel_insert_valid && rel_insert_open)
+                         || (aux_insert_valid && aux_insert_open)),
     .insert_increment   (({22{enq_insert_valid}} & enq_insert_increment)
                          | ({22{rel_insert_valid}} & rel_insert_increment)
                          | ({22{aux_insert_valid}} & aux_insert_increment)),
@@ -521,6 +528,8 @@ module shaper_slice #(
     .present            (present),
     .has_free           (has_free),
     .relieved           (relieved),
+    .relieved_unlimited (relieved_unlimited),
+    .roomy              (roomy),
     .steady             (steady)
   );
 
@@ -676,6 +685,7 @@ module shaper_slice #(
     .query_session    (rel_query_session),
     .insert_valid     (rel_insert_valid),
     .insert_flow      (rel_insert_flow),
+    .insert_open      (rel_insert_open),
     .insert_increment (rel_insert_increment),
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
@@ -721,10 +731,11 @@ module shaper_slice #(
     .query_session    (aux_query_session),
     .insert_valid     (aux_insert_valid),
     .insert_flow      (aux_insert_flow),
+    .insert_open      (aux_insert_open),
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
-    .steady           (steady),
+    .steady           (present & ~roomy),
     .push_valid       (aux_push_valid),
     .push_class       (aux_push_class),
     .push_flow        (aux_push_flow),
@@ -834,6 +845,7 @@ module shaper_slice #(
     .query_session     (enq_query_session),
     .insert_valid      (enq_insert_valid),
     .insert_flow       (enq_insert_flow),
+    .insert_open       (enq_insert_open),
     .insert_increment  (enq_insert_increment),
     .insert_accepted   (insert_accepted),
     .push_valid        (enq_push_valid),
@@ -881,7 +893,7 @@ module shaper_slice #(
   // too. A flow that cannot rotate stays spent and goes at its next chance.
   logic [7:0] rotate_classes;
 
-  assign rotate_classes = waiting & relieved & ~blocked & {8{grant_spent}};
+  assign rotate_classes = waiting & (rewrite_unlimited ? relieved_unlimited : relieved) & {8{grant_spent}};
 
   slice_dequeue u_dequeue (
     .clk                (clk),
@@ -902,6 +914,7 @@ module shaper_slice #(
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
     .rewrite_solvent    (rewrite_solvent),
+    .rewrite_unlimited  (rewrite_unlimited),
     .park_session_valid (park_session_valid),
     .release_busy       (unpark_valid),
     .near_release_valid (near_release_valid),

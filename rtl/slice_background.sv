@@ -117,22 +117,22 @@ module slice_background (
 
   logic [19:0] flow_tokens;
   logic        flow_negative_unused;
-  logic [15:0] flow_stamp;
+  logic [FLOW_LAST_W-1:0] flow_stamp;
   logic        flow_old;
 
   // Bucket fields as read, for the refills
   logic [19:0] flow_tokens_read;
-  logic [15:0] flow_last_read;
+  logic [FLOW_LAST_W-1:0] flow_last_read;
   logic [7:0]  flow_rate_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flow_tokens_read <= 20'd0;
-      flow_last_read <= 16'd0;
+      flow_last_read <= '0;
       flow_rate_read <= 8'd0;
     end else if (stage[2]) begin
       flow_tokens_read <= flow_word[FC_TOKENS_LSB +: 20];
-      flow_last_read <= flow_word[FC_LAST_LSB +: 16];
+      flow_last_read <= flow_word[FC_LAST_LSB +: FLOW_LAST_W];
       flow_rate_read <= flow_word[FC_RATE_LSB +: 8];
     end
   end
@@ -144,7 +144,7 @@ module slice_background (
     .tokens     (flow_tokens_read),
     .code       (flow_rate_read),
     .last       (flow_last_read),
-    .now        (now_slot),
+    .now        (now_slot[FLOW_LAST_W-1:0]),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      (19'd0),
     .result     (flow_tokens),
@@ -156,7 +156,7 @@ module slice_background (
     if (!rst_n) begin
       flow_old <= 1'b0;
     end else if (stage[3]) begin
-      flow_old <= (now_slot - flow_last_read) >= 16'(SWEEP_REFILL_SLOTS);
+      flow_old <= FLOW_LAST_W'(now_slot[FLOW_LAST_W-1:0] - flow_last_read) >= FLOW_LAST_W'(SWEEP_REFILL_SLOTS);
     end
   end
 
@@ -312,7 +312,7 @@ module slice_background (
       fc_request_data[FC_LINK_VALID_BIT] = cal_word[CAL_FLOW_VALID_BIT];
     end else begin
       fc_request_data[FC_TOKENS_LSB +: 20] = flow_tokens;
-      fc_request_data[FC_LAST_LSB +: 16] = flow_stamp;
+      fc_request_data[FC_LAST_LSB +: FLOW_LAST_W] = flow_stamp;
     end
   end
 

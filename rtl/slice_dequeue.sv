@@ -28,6 +28,7 @@ module slice_dequeue (
   output logic         rewrite_keep,
   output logic [23:0]  rewrite_finish,
   output logic         rewrite_solvent,
+  output logic         rewrite_unlimited,
   output logic         park_session_valid,
   output logic [8:0]   park_session,
   input  logic         release_busy,
@@ -209,7 +210,7 @@ module slice_dequeue (
 
   // Bucket fields as read, for the refill and the park estimate from cycle 5 on
   logic [19:0] flow_tokens_read;
-  logic [15:0] flow_last_read;
+  logic [FLOW_LAST_W-1:0] flow_last_read;
   logic [7:0]  flow_rate_read;
   logic [7:0]  flow_weight_read;
   logic [14:0] head_bytes_read;
@@ -221,7 +222,7 @@ module slice_dequeue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flow_tokens_read <= 20'd0;
-      flow_last_read <= 16'd0;
+      flow_last_read <= '0;
       flow_rate_read <= 8'd0;
       flow_weight_read <= 8'd0;
       head_bytes_read <= 15'd0;
@@ -231,7 +232,7 @@ module slice_dequeue (
       session_size_read <= 20'd0;
     end else if (at[4]) begin
       flow_tokens_read <= flow_word[FC_TOKENS_LSB +: 20];
-      flow_last_read <= flow_word[FC_LAST_LSB +: 16];
+      flow_last_read <= flow_word[FC_LAST_LSB +: FLOW_LAST_W];
       flow_rate_read <= flow_rate;
       flow_weight_read <= flow_weight;
       head_bytes_read <= head_bytes;
@@ -259,7 +260,7 @@ module slice_dequeue (
   // Refill and debit of both buckets (cycles 5 and 6)
   logic [19:0] flow_tokens;
   logic        flow_negative;
-  logic [15:0] flow_stamp;
+  logic [FLOW_LAST_W-1:0] flow_stamp;
   logic [19:0] session_tokens;
   logic        session_negative;
   logic [13:0] session_stamp;
@@ -271,7 +272,7 @@ module slice_dequeue (
     .tokens     (flow_tokens_read),
     .code       (flow_rate_read),
     .last       (flow_last_read),
-    .now        (now_slot),
+    .now        (now_slot[FLOW_LAST_W-1:0]),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      ({head_bytes_read, 4'd0}),
     .result     (flow_tokens),
@@ -307,7 +308,7 @@ module slice_dequeue (
   assign flow_owed = {2'b00, head_bytes_read, 4'd0} + 21'd2 - {flow_tokens_read[19], flow_tokens_read};
   assign session_owed = {2'b00, head_bytes_read, 4'd0} + 21'd2 - {session_tokens_read[19], session_tokens_read};
   assign session_capped_owed = {2'b00, head_bytes_read, 4'd0} + 21'd1 - {1'b0, session_size_read};
-  assign flow_since = now_slot - flow_last_read;
+  assign flow_since = {1'b0, FLOW_LAST_W'(now_slot[FLOW_LAST_W-1:0] - flow_last_read)};
   assign session_since = now_slot[13:0] - session_last_read;
 
   logic [19:0] flow_debt;
@@ -653,20 +654,22 @@ module slice_dequeue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rewrite_solvent <= 1'b0;
+      rewrite_unlimited <= 1'b0;
     end else if (at[7]) begin
       rewrite_solvent <= flow_solvent && session_solvent;
+      rewrite_unlimited <= !rate_limited(flow_rate_read) && !rate_limited(session_rate_read);
     end
   end
 
   // Write-back words
-  logic [15:0] flow_stamp_q;
+  logic [FLOW_LAST_W-1:0] flow_stamp_q;
   logic [19:0] flow_tokens_q;
   logic [13:0] session_stamp_q;
   logic [19:0] session_tokens_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flow_stamp_q <= 16'd0;
+      flow_stamp_q <= '0;
       flow_tokens_q <= 20'd0;
       session_stamp_q <= 14'd0;
       session_tokens_q <= 20'd0;
@@ -681,13 +684,14 @@ module slice_dequeue (
   always_comb begin
     fc_request_data = flow_word;
     fc_request_data[FC_BACKLOG_BIT] = backlogged_after;
+    fc_request_data[FC_OPEN_BIT] = rewrite_unlimited;
     if (backlogged_after) begin
       fc_request_data[FC_HEAD_LSB +: 10] = next_desc_q;
       fc_request_data[FC_HEAD_LEN_LSB +: 14] = next_length_q;
     end
     if (!flow_touched_config) begin
       fc_request_data[FC_TOKENS_LSB +: 20] = flow_tokens_q;
-      fc_request_data[FC_LAST_LSB +: 16] = flow_stamp_q;
+      fc_request_data[FC_LAST_LSB +: FLOW_LAST_W] = flow_stamp_q;
     end
     if (park_flow_q) begin
       fc_request_data[FC_LINK_LSB +: 10] = cal_word[CAL_FLOW_LSB +: 10];

@@ -32,6 +32,7 @@ module slice_eligible #(
   input  logic                       rewrite_keep,
   input  logic [23:0]                rewrite_finish,
   input  logic                       rewrite_solvent,
+  input  logic                       rewrite_unlimited,
 
   // Session park and release
   input  logic                       session_op_valid,
@@ -44,6 +45,7 @@ module slice_eligible #(
   input  logic [8:0]                 query_session,
   input  logic                       insert_valid,
   input  logic [9:0]                 insert_flow,
+  input  logic                       insert_open,
   input  logic [21:0]                insert_increment,
   input  logic [23:0]                insert_budget,
   output logic                       insert_accepted,
@@ -64,7 +66,9 @@ module slice_eligible #(
 
   output logic [7:0]                 present,
   output logic [7:0]                 has_free,
+  output logic [7:0]                 roomy,
   output logic [7:0]                 relieved,
+  output logic [7:0]                 relieved_unlimited,
   output logic [7:0]                 steady
 );
 
@@ -83,6 +87,7 @@ module slice_eligible #(
   logic [23:0] limit [ENTRIES];
   logic [ROUND_W-1:0] round_stamp [ENTRIES];
   logic        solvent [ENTRIES];
+  logic        unlimited [ENTRIES];
   logic        senior [ENTRIES];
   logic [9:0]  flow [ENTRIES];
   logic [8:0]  session [ENTRIES];
@@ -257,6 +262,7 @@ module slice_eligible #(
   logic [ROUND_W-1:0]  missed;
   logic [BALANCE_W+1:0] balance_wide;
   logic                grant_saturated;
+  logic                grant_far;
   logic [23:0]         renew_limit;
 
   assign overrun_rounded = (grant_finish - grant_limit + UNIT_HALF) >> BALANCE_UNIT_SHIFT;
@@ -273,6 +279,7 @@ module slice_eligible #(
       overrun <= '0;
       grant_balance <= '0;
       grant_saturated <= 1'b0;
+      grant_far <= 1'b0;
       renew_limit <= 24'd0;
     end else begin
       visit_stage <= {visit_stage[2:0], raise_pending};
@@ -283,6 +290,7 @@ module slice_eligible #(
       end
       if (visit_stage[0]) begin
         grant_spent <= !earlier(grant_finish, grant_limit);
+        grant_far <= !earlier(grant_finish, grant_limit) && (grant_finish - grant_limit) >= 24'h200000;
         overrun <= (overrun_rounded > 24'(OVERRUN_MAX)) ? BALANCE_W'(OVERRUN_MAX) : overrun_rounded[BALANCE_W-1:0];
       end
       if (visit_stage[2]) begin
@@ -307,12 +315,14 @@ module slice_eligible #(
   // waits, or when it is alone in its class and the last pop of the class found no room (the
   // waiting flows' sessions are parked). Otherwise it stays spent and rotates at its next
   // chance, so that a flow left alone while its class is refilled pays for the extra grants.
-  // A saturated balance renews too, so that the limit never leaves the window of V.
+  // A balance at its floor moves the limit up to the grant's finish time, so that the limit
+  // never leaves the window of V and the entry stays spent.
   logic       renew;
+  logic       floor_limit;
   logic [7:0] senior_held;
 
-  assign renew = grant_spent && (!waiting[grant_class] || (!crowded[grant_class] && blocked[grant_class])
-                                 || grant_saturated);
+  assign renew = grant_spent && !waiting[grant_class];
+  assign floor_limit = grant_far && !renew;
 
   // V of the class moves to each grant
   logic time_clk;
@@ -513,6 +523,7 @@ module slice_eligible #(
     logic [23:0] entry_limit;
     logic [ROUND_W-1:0] entry_round;
     logic        entry_solvent;
+    logic        entry_unlimited;
     logic        entry_senior;
     logic [9:0]  entry_flow;
     logic [8:0]  entry_session;
@@ -533,6 +544,7 @@ module slice_eligible #(
         entry_limit <= 24'd0;
         entry_round <= '0;
         entry_solvent <= 1'b0;
+        entry_unlimited <= 1'b0;
         entry_senior <= 1'b0;
         entry_flow <= 10'd0;
         entry_session <= 9'd0;
@@ -542,10 +554,13 @@ module slice_eligible #(
         entry_finish <= rewrite_finish;
         entry_valid <= rewrite_keep;
         entry_solvent <= rewrite_solvent;
+        entry_unlimited <= rewrite_unlimited;
         entry_senior <= grant_spent && !renew && (grant_senior || !senior_held[grant_class]);
         if (renew) begin
           entry_limit <= renew_limit;
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
+        end else if (floor_limit) begin
+          entry_limit <= grant_finish;
         end
       end else if (free_hit) begin
         entry_valid <= 1'b0;
@@ -554,6 +569,7 @@ module slice_eligible #(
         entry_limit <= insert_limit;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         entry_solvent <= 1'b0;
+        entry_unlimited <= insert_open && !insert_masked;
         entry_senior <= 1'b0;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
@@ -578,6 +594,7 @@ module slice_eligible #(
     assign limit[entry] = entry_limit;
     assign round_stamp[entry] = entry_round;
     assign solvent[entry] = entry_solvent;
+    assign unlimited[entry] = entry_unlimited;
     assign senior[entry] = entry_senior;
     assign flow[entry] = entry_flow;
     assign session[entry] = entry_session;
@@ -616,12 +633,14 @@ module slice_eligible #(
       present[class_index] = 1'b0;
       crowded[class_index] = 1'b0;
       has_free[class_index] = 1'b0;
+      roomy[class_index] = 1'b0;
       for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
         if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
           crowded[class_index] = crowded[class_index] || present[class_index];
           present[class_index] = 1'b1;
         end
         if (!valid[class_index * CLASS_ENTRIES + slot]) begin
+          roomy[class_index] = roomy[class_index] || has_free[class_index];
           has_free[class_index] = 1'b1;
         end
       end
@@ -639,6 +658,7 @@ module slice_eligible #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       relieved <= 8'd0;
+      relieved_unlimited <= 8'd0;
       senior_held <= 8'd0;
       steady <= 8'd0;
     end else begin
@@ -646,6 +666,8 @@ module slice_eligible #(
         logic solvent_other;
         logic senior_other;
         logic solvent_any;
+        logic unlimited_other;
+        unlimited_other = 1'b0;
         solvent_other = 1'b0;
         senior_other = 1'b0;
         solvent_any = 1'b0;
@@ -653,12 +675,14 @@ module slice_eligible #(
           if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
             solvent_any = solvent_any || solvent[class_index * CLASS_ENTRIES + slot];
             if (grant_entry != ENTRY_W'(class_index * CLASS_ENTRIES + slot)) begin
-              solvent_other = solvent_other || solvent[class_index * CLASS_ENTRIES + slot];
+              solvent_other = 1'b1;
+              unlimited_other = unlimited_other || unlimited[class_index * CLASS_ENTRIES + slot];
               senior_other = senior_other || senior[class_index * CLASS_ENTRIES + slot];
             end
           end
         end
-        relieved[class_index] <= solvent_other && (grant_senior || !senior_other);
+        relieved[class_index] <= solvent_other;
+        relieved_unlimited[class_index] <= unlimited_other;
         senior_held[class_index] <= senior_other;
         steady[class_index] <= solvent_any;
       end

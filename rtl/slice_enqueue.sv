@@ -75,6 +75,7 @@ module slice_enqueue (
   output logic [8:0]   query_session,
   output logic         insert_valid,
   output logic [9:0]   insert_flow,
+  output logic         insert_open,
   output logic [21:0]  insert_increment,
   input  logic         insert_accepted,
   output logic         push_valid,
@@ -239,7 +240,7 @@ module slice_enqueue (
   logic        flow_enabled;
   logic        flow_backlogged;
   logic [19:0] flow_tokens_held;
-  logic [15:0] flow_last;
+  logic [FLOW_LAST_W-1:0] flow_last;
 
   assign flow_weight = flow_word[FC_WEIGHT_LSB +: 8];
   assign flow_rate = flow_word[FC_RATE_LSB +: 8];
@@ -248,7 +249,7 @@ module slice_enqueue (
   assign flow_enabled = flow_word[FC_ENABLE_BIT];
   assign flow_backlogged = flow_word[FC_BACKLOG_BIT];
   assign flow_tokens_held = flow_word[FC_TOKENS_LSB +: 20];
-  assign flow_last = flow_word[FC_LAST_LSB +: 16];
+  assign flow_last = flow_word[FC_LAST_LSB +: FLOW_LAST_W];
 
   // Data decisions (cycle 3)
   logic       appending;
@@ -286,7 +287,7 @@ module slice_enqueue (
 
   // Refill, finish-time increment and park estimate (cycles 4 and 5)
   logic [19:0] held_tokens;
-  logic [15:0] held_last;
+  logic [FLOW_LAST_W-1:0] held_last;
   logic [7:0]  held_rate;
   logic [7:0]  held_weight;
   logic [19:0] held_debt;
@@ -297,7 +298,7 @@ module slice_enqueue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_tokens <= 20'd0;
-      held_last <= 16'd0;
+      held_last <= '0;
       held_rate <= 8'd0;
       held_weight <= 8'd0;
       held_debt <= 20'd0;
@@ -314,7 +315,7 @@ module slice_enqueue (
 
   logic [19:0] refill_tokens;
   logic        refill_negative_unused;
-  logic [15:0] refill_stamp;
+  logic [FLOW_LAST_W-1:0] refill_stamp;
 
   // Only an append starts the refill. Other items never read the flow context, so the port
   // carries no word for them, and the result would be garbage that nothing writes back.
@@ -325,7 +326,7 @@ module slice_enqueue (
     .tokens     (held_tokens),
     .code       (held_rate),
     .last       (held_last),
-    .now        (now_slot),
+    .now        (now_slot[FLOW_LAST_W-1:0]),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      (19'd0),
     .result     (refill_tokens),
@@ -360,7 +361,7 @@ module slice_enqueue (
       product_high <= 18'(length_full * weight[7:4]);
       owed_scaled <= {13'd0, held_debt} * {20'd0, held_factor};
       owed_valid <= held_tokens[19] && rate_limited(held_rate);
-      since_last <= now_slot - held_last;
+      since_last <= {1'b0, FLOW_LAST_W'(now_slot[FLOW_LAST_W-1:0] - held_last)};
     end
   end
 
@@ -393,6 +394,7 @@ module slice_enqueue (
   assign query_session = flow_place[11:3];
   assign insert_valid = at[6] && idle_append && !park;
   assign insert_flow = flow_held;
+  assign insert_open = flow_word[FC_OPEN_BIT];
   assign insert_increment = increment;
   assign push_valid = insert_valid && !insert_accepted;
   assign push_class = flow_place[2:0];
@@ -562,7 +564,8 @@ module slice_enqueue (
     if (flow_write_config) begin
       fc_request_data[35:0] = new_flow_config;
       fc_request_data[FC_TOKENS_LSB +: 20] = FLOW_BUCKET_MAX;
-      fc_request_data[FC_LAST_LSB +: 16] = now_slot;
+      fc_request_data[FC_LAST_LSB +: FLOW_LAST_W] = now_slot[FLOW_LAST_W-1:0];
+      fc_request_data[FC_OPEN_BIT] = 1'b0;
     end else begin
       fc_request_data[FC_TAIL_LSB +: 10] = new_desc;
       if (!was_backlogged) begin
@@ -572,7 +575,7 @@ module slice_enqueue (
       end
       if (!flow_touched) begin
         fc_request_data[FC_TOKENS_LSB +: 20] = refill_tokens;
-        fc_request_data[FC_LAST_LSB +: 16] = refill_stamp;
+        fc_request_data[FC_LAST_LSB +: FLOW_LAST_W] = refill_stamp;
       end
       if (park_q) begin
         fc_request_data[FC_LINK_LSB +: 10] = cal_word[CAL_FLOW_LSB +: 10];

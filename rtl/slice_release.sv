@@ -39,6 +39,7 @@ module slice_release #(
   output logic [8:0]   query_session,
   output logic         insert_valid,
   output logic [9:0]   insert_flow,
+  output logic         insert_open,
   output logic [21:0]  insert_increment,
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
@@ -118,28 +119,28 @@ module slice_release #(
   logic [14:0] head_bytes;
   logic [19:0] refill_tokens;
   logic        refill_negative;
-  logic [15:0] refill_stamp;
+  logic [FLOW_LAST_W-1:0] refill_stamp;
   logic [18:0] product_low;
   logic [17:0] product_high;
   logic [21:0] increment;
 
   // Fields as read, for the refill, the increment and the visit budget
   logic [19:0]          tokens_read;
-  logic [15:0]          last_read;
+  logic [FLOW_LAST_W-1:0] last_read;
   logic [7:0]           rate_read;
   logic [BALANCE_W-1:0] balance_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tokens_read <= 20'd0;
-      last_read <= 16'd0;
+      last_read <= '0;
       rate_read <= 8'd0;
       flow_weight <= 8'd0;
       head_bytes <= 15'd0;
       balance_read <= '0;
     end else if (stage[2]) begin
       tokens_read <= flow_word[FC_TOKENS_LSB +: 20];
-      last_read <= flow_word[FC_LAST_LSB +: 16];
+      last_read <= flow_word[FC_LAST_LSB +: FLOW_LAST_W];
       rate_read <= flow_word[FC_RATE_LSB +: 8];
       flow_weight <= flow_word[FC_WEIGHT_LSB +: 8];
       head_bytes <= length_bytes(flow_word[FC_HEAD_LEN_LSB +: 14]);
@@ -172,7 +173,7 @@ module slice_release #(
     .tokens     (tokens_read),
     .code       (rate_read),
     .last       (last_read),
-    .now        (now_slot),
+    .now        (now_slot[FLOW_LAST_W-1:0]),
     .bucket_max (FLOW_BUCKET_MAX),
     .debit      (19'd0),
     .result     (refill_tokens),
@@ -211,6 +212,7 @@ module slice_release #(
   assign query_session = flow_place[11:3];
   assign insert_valid = decide && !keep && !skip;
   assign insert_flow = flow_held;
+  assign insert_open = flow_word[FC_OPEN_BIT];
   assign insert_increment = increment;
   assign insert_budget = budget;
   assign push_valid = decide && !keep && (skip || !insert_accepted);
@@ -290,7 +292,7 @@ module slice_release #(
     fc_request_data = flow_word;
     if (!pop_mode && !flow_touched) begin
       fc_request_data[FC_TOKENS_LSB +: 20] = refill_tokens;
-      fc_request_data[FC_LAST_LSB +: 16] = refill_stamp;
+      fc_request_data[FC_LAST_LSB +: FLOW_LAST_W] = refill_stamp;
     end
     if (write_link_change) begin
       fc_request_data[FC_LINK_LSB +: 10] = write_link;
