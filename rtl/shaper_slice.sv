@@ -363,8 +363,6 @@ module shaper_slice #(
   logic [7:0]   relieved;
   logic [7:0]   relieved_unlimited;
   logic [7:0]   roomy;
-  logic [7:0]   steady;
-  logic [7:0]   blocked;
   logic [7:0]   has_free;
   logic [7:0]   waiting;
   logic [31:0]  rounds;
@@ -429,7 +427,6 @@ module shaper_slice #(
   logic              rewrite_valid;
   logic              rewrite_keep;
   logic [23:0]       rewrite_finish;
-  logic              rewrite_solvent;
   logic              rewrite_unlimited;
   logic              park_session_valid;
   logic [8:0]        park_session;
@@ -494,7 +491,6 @@ module shaper_slice #(
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
-    .rewrite_solvent    (rewrite_solvent),
     .rewrite_unlimited  (rewrite_unlimited),
     .session_op_valid   (session_op_valid),
     .session_op_park    (session_op_park),
@@ -517,7 +513,6 @@ module shaper_slice #(
     .insert_accepted    (insert_accepted),
     .waiting            (waiting),
     .rounds             (rounds),
-    .blocked            (blocked),
     .moveout_available  (moveout_available),
     .moveout_flow       (moveout_flow),
     .moveout_session    (moveout_session),
@@ -529,8 +524,7 @@ module shaper_slice #(
     .has_free           (has_free),
     .relieved           (relieved),
     .relieved_unlimited (relieved_unlimited),
-    .roomy              (roomy),
-    .steady             (steady)
+    .roomy              (roomy)
   );
 
   logic [127:0] quantum;
@@ -689,7 +683,7 @@ module shaper_slice #(
     .insert_increment (rel_insert_increment),
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
-    .steady           (steady),
+    .occupied         (8'd0),
     .push_valid       (rel_push_valid),
     .push_class       (rel_push_class),
     .push_flow        (rel_push_flow),
@@ -735,7 +729,7 @@ module shaper_slice #(
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
-    .steady           (present & ~roomy),
+    .occupied         (present & ~roomy),
     .push_valid       (aux_push_valid),
     .push_class       (aux_push_class),
     .push_flow        (aux_push_flow),
@@ -872,25 +866,9 @@ module shaper_slice #(
     .count_mismatch    (count_mismatch)
   );
 
-  // Classes whose last pop found no room, because the popped flow's session is parked. A
-  // session release may let the waiting flows in again, and a full class pops nothing that
-  // would clear the flag, so every release clears it.
-  always_ff @(posedge clk) begin
-    if (!unit_rst_n[RST_AUX]) begin
-      blocked <= 8'd0;
-    end else if (unpark_valid || near_release_valid) begin
-      blocked <= 8'd0;
-    end else if (aux_insert_valid && aux_link_pop) begin
-      blocked[aux_query_class] <= !insert_accepted;
-    end
-  end
-
   // A granted flow gives up its entry to the waiting flows of its class at the grant that
-  // spends its visit, and only while another unmasked entry of the class is sure to be served
-  // at its own next grant. Leaving the class to an entry that parks at once would empty it
-  // for several frames, since the stacks refill it at one pop a frame. Nor does it rotate
-  // while the class's last pop found no room, as the waiting flows are then likely parked
-  // too. A flow that cannot rotate stays spent and goes at its next chance.
+  // spends its visit, beside the entries that the eligible set's guards ask for. A flow that
+  // cannot rotate stays spent and goes at its next chance.
   logic [7:0] rotate_classes;
 
   assign rotate_classes = waiting & (rewrite_unlimited ? relieved_unlimited : relieved) & {8{grant_spent}};
@@ -913,7 +891,6 @@ module shaper_slice #(
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
-    .rewrite_solvent    (rewrite_solvent),
     .rewrite_unlimited  (rewrite_unlimited),
     .park_session_valid (park_session_valid),
     .release_busy       (unpark_valid),

@@ -27,7 +27,6 @@ module slice_dequeue (
   output logic         rewrite_valid,
   output logic         rewrite_keep,
   output logic [23:0]  rewrite_finish,
-  output logic         rewrite_solvent,
   output logic         rewrite_unlimited,
   output logic         park_session_valid,
   output logic [8:0]   park_session,
@@ -642,21 +641,11 @@ module slice_dequeue (
   assign cal_request_index = at[0] ? park_slot_q : park_slot;
   assign cal_request_data = cal_new;
 
-  // Whether the flow's next grant leaves both buckets non-negative, so that the flow cannot park
-  // at it by its own debit (cycle 7)
-  logic flow_solvent;
-  logic session_solvent;
-
-  assign flow_solvent = !rate_limited(flow_rate_read) || $signed(flow_tokens) >= $signed({1'b0, next_bytes, 4'd0});
-  assign session_solvent = !rate_limited(session_rate_read)
-                           || $signed(session_tokens) >= $signed({1'b0, next_bytes, 4'd0});
-
+  // Whether the flow can never park, with both of its buckets unlimited (cycle 7)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rewrite_solvent <= 1'b0;
       rewrite_unlimited <= 1'b0;
     end else if (at[7]) begin
-      rewrite_solvent <= flow_solvent && session_solvent;
       rewrite_unlimited <= !rate_limited(flow_rate_read) && !rate_limited(session_rate_read);
     end
   end

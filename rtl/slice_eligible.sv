@@ -31,7 +31,6 @@ module slice_eligible #(
   input  logic                       rewrite_valid,
   input  logic                       rewrite_keep,
   input  logic [23:0]                rewrite_finish,
-  input  logic                       rewrite_solvent,
   input  logic                       rewrite_unlimited,
 
   // Session park and release
@@ -53,7 +52,6 @@ module slice_eligible #(
   // Masked entry to move out of a class that has waiting flows; rounds of the waiting stacks
   input  logic [7:0]                 waiting,
   input  logic [31:0]                rounds,
-  input  logic [7:0]                 blocked,
   output logic                       moveout_available,
   output logic [9:0]                 moveout_flow,
   output logic [8:0]                 moveout_session,
@@ -68,8 +66,7 @@ module slice_eligible #(
   output logic [7:0]                 has_free,
   output logic [7:0]                 roomy,
   output logic [7:0]                 relieved,
-  output logic [7:0]                 relieved_unlimited,
-  output logic [7:0]                 steady
+  output logic [7:0]                 relieved_unlimited
 );
 
   import shaper_pkg::*;
@@ -86,16 +83,11 @@ module slice_eligible #(
   logic [23:0] finish [ENTRIES];
   logic [23:0] limit [ENTRIES];
   logic [ROUND_W-1:0] round_stamp [ENTRIES];
-  logic        solvent [ENTRIES];
   logic        unlimited [ENTRIES];
-  logic        senior [ENTRIES];
   logic [9:0]  flow [ENTRIES];
   logic [8:0]  session [ENTRIES];
   logic        valid [ENTRIES];
   logic        masked [ENTRIES];
-
-  // Two or more unmasked entries, per class
-  logic [7:0]  crowded;
 
   // Finish time of the last grant, per class
   logic [23:0] virtual_time [8];
@@ -256,7 +248,6 @@ module slice_eligible #(
   logic [3:0]          visit_stage;
   logic [23:0]         grant_limit;
   logic [ROUND_W-1:0]  grant_round;
-  logic                grant_senior;
   logic [23:0]         overrun_rounded;
   logic [BALANCE_W-1:0] overrun;
   logic [ROUND_W-1:0]  missed;
@@ -274,7 +265,6 @@ module slice_eligible #(
       visit_stage <= 4'd0;
       grant_limit <= 24'd0;
       grant_round <= '0;
-      grant_senior <= 1'b0;
       grant_spent <= 1'b0;
       overrun <= '0;
       grant_balance <= '0;
@@ -286,7 +276,6 @@ module slice_eligible #(
       if (raise_pending) begin
         grant_limit <= limit[grant_entry];
         grant_round <= round_stamp[grant_entry];
-        grant_senior <= senior[grant_entry];
       end
       if (visit_stage[0]) begin
         grant_spent <= !earlier(grant_finish, grant_limit);
@@ -312,14 +301,12 @@ module slice_eligible #(
   end
 
   // A spent entry that is kept starts its next visit at once, with its balance, when no flow
-  // waits, or when it is alone in its class and the last pop of the class found no room (the
-  // waiting flows' sessions are parked). Otherwise it stays spent and rotates at its next
-  // chance, so that a flow left alone while its class is refilled pays for the extra grants.
-  // A balance at its floor moves the limit up to the grant's finish time, so that the limit
-  // never leaves the window of V and the entry stays spent.
+  // waits. Otherwise it stays spent and rotates at its next chance, and its limit keeps what
+  // it overran, so that a flow left alone while its class is refilled pays for the extra
+  // grants. Only an overrun of 2**21 moves the limit up to the grant's finish time, so that
+  // the limit never leaves the window of V.
   logic       renew;
   logic       floor_limit;
-  logic [7:0] senior_held;
 
   assign renew = grant_spent && !waiting[grant_class];
   assign floor_limit = grant_far && !renew;
@@ -522,9 +509,7 @@ module slice_eligible #(
     logic [23:0] entry_finish;
     logic [23:0] entry_limit;
     logic [ROUND_W-1:0] entry_round;
-    logic        entry_solvent;
     logic        entry_unlimited;
-    logic        entry_senior;
     logic [9:0]  entry_flow;
     logic [8:0]  entry_session;
     logic        entry_valid;
@@ -543,9 +528,7 @@ module slice_eligible #(
         entry_finish <= 24'd0;
         entry_limit <= 24'd0;
         entry_round <= '0;
-        entry_solvent <= 1'b0;
         entry_unlimited <= 1'b0;
-        entry_senior <= 1'b0;
         entry_flow <= 10'd0;
         entry_session <= 9'd0;
         entry_valid <= 1'b0;
@@ -553,9 +536,7 @@ module slice_eligible #(
       end else if (rewrite_hit) begin
         entry_finish <= rewrite_finish;
         entry_valid <= rewrite_keep;
-        entry_solvent <= rewrite_solvent;
         entry_unlimited <= rewrite_unlimited;
-        entry_senior <= grant_spent && !renew && (grant_senior || !senior_held[grant_class]);
         if (renew) begin
           entry_limit <= renew_limit;
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
@@ -568,9 +549,7 @@ module slice_eligible #(
         entry_finish <= insert_finish;
         entry_limit <= insert_limit;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
-        entry_solvent <= 1'b0;
         entry_unlimited <= insert_open && !insert_masked;
-        entry_senior <= 1'b0;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
         entry_valid <= 1'b1;
@@ -593,9 +572,7 @@ module slice_eligible #(
     assign finish[entry] = entry_finish;
     assign limit[entry] = entry_limit;
     assign round_stamp[entry] = entry_round;
-    assign solvent[entry] = entry_solvent;
     assign unlimited[entry] = entry_unlimited;
-    assign senior[entry] = entry_senior;
     assign flow[entry] = entry_flow;
     assign session[entry] = entry_session;
     assign valid[entry] = entry_valid;
@@ -627,16 +604,14 @@ module slice_eligible #(
   end
 
 
-  // Class summaries: crowded is two or more unmasked entries
+  // Class summaries: roomy is two or more free entries
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
       present[class_index] = 1'b0;
-      crowded[class_index] = 1'b0;
       has_free[class_index] = 1'b0;
       roomy[class_index] = 1'b0;
       for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
         if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
-          crowded[class_index] = crowded[class_index] || present[class_index];
           present[class_index] = 1'b1;
         end
         if (!valid[class_index * CLASS_ENTRIES + slot]) begin
@@ -647,44 +622,31 @@ module slice_eligible #(
     end
   end
 
-  // Rotation guards. A granted flow may hand its entry on only while another unmasked entry
-  // of its class is solvent (its last grant left both buckets enough for its next packet, so
-  // it cannot park at its next grant); a newcomer is not known yet. The first flow kept spent
-  // for want of such an entry becomes the senior of its class and goes before the others, or
-  // a newcomer with a short visit would always leave first. A class with a solvent entry is
-  // steady, and a waiting flow in debt may sit out a round without leaving it empty. The
-  // registers take the state of cycle 7, which nothing that acts on unmasked entries
-  // changes before the rotation in cycle 8.
+  // Rotation guards, from the state of cycle 7, which nothing that acts on unmasked entries
+  // changes before the rotation in cycle 8. A granted flow may hand its entry on while another
+  // entry of its class is unmasked. A flow that can never park (flow and session unlimited)
+  // needs another such entry beside it, as judged at that entry's last grant or, for a
+  // newcomer, at its own flow's last grant, since it is the only entry sure of a grant in every
+  // frame, and the waiting flows may belong to parked sessions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       relieved <= 8'd0;
       relieved_unlimited <= 8'd0;
-      senior_held <= 8'd0;
-      steady <= 8'd0;
     end else begin
       for (int class_index = 0; class_index < 8; class_index++) begin
-        logic solvent_other;
-        logic senior_other;
-        logic solvent_any;
+        logic present_other;
         logic unlimited_other;
+        present_other = 1'b0;
         unlimited_other = 1'b0;
-        solvent_other = 1'b0;
-        senior_other = 1'b0;
-        solvent_any = 1'b0;
         for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
-          if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
-            solvent_any = solvent_any || solvent[class_index * CLASS_ENTRIES + slot];
-            if (grant_entry != ENTRY_W'(class_index * CLASS_ENTRIES + slot)) begin
-              solvent_other = 1'b1;
-              unlimited_other = unlimited_other || unlimited[class_index * CLASS_ENTRIES + slot];
-              senior_other = senior_other || senior[class_index * CLASS_ENTRIES + slot];
-            end
+          if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]
+              && grant_entry != ENTRY_W'(class_index * CLASS_ENTRIES + slot)) begin
+            present_other = 1'b1;
+            unlimited_other = unlimited_other || unlimited[class_index * CLASS_ENTRIES + slot];
           end
         end
-        relieved[class_index] <= solvent_other;
+        relieved[class_index] <= present_other;
         relieved_unlimited[class_index] <= unlimited_other;
-        senior_held[class_index] <= senior_other;
-        steady[class_index] <= solvent_any;
       end
     end
   end

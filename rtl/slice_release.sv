@@ -3,7 +3,8 @@
 // (masked if its session is parked), goes to the waiting stacks when its class has no
 // room, or, still in debt, is kept in the drained slot until the calendar comes round.
 // A waiting flow whose balance is a whole quantum or more in debt sits out one round instead,
-// while its class is steady, and goes back on the stacks one quantum less in debt.
+// while its class has an unmasked entry and no more than the one free entry that it would
+// take, and goes back on the stacks one quantum less in debt.
 module slice_release #(
   parameter int WRITE_DELAY = 5
 ) (
@@ -43,7 +44,7 @@ module slice_release #(
   output logic [21:0]  insert_increment,
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
-  input  logic [7:0]   steady,
+  input  logic [7:0]   occupied,
   output logic         push_valid,
   output logic [2:0]   push_class,
   output logic [9:0]   push_flow,
@@ -204,7 +205,7 @@ module slice_release #(
 
   assign decide = stage[5];
   assign keep = !pop_mode && refill_negative;
-  assign skip = pop_mode && owes_round && steady[flow_place[2:0]];
+  assign skip = pop_mode && owes_round && occupied[flow_place[2:0]];
 
   assign query_valid = stage[4];
   // Class and session of a listed flow never change, so the held copy serves
