@@ -68,9 +68,8 @@
       "+test=mfbr",
       "+test=ambr",
       "+test=samebank",
-      "+test=appendgrant",
-      "+test=merge",
-      "+test=bus"
+      "+test=appendgrant+bus",
+      "+test=merge"
     ]
   },
   "spec": null,

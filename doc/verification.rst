@@ -20,7 +20,7 @@ Structure
    * - ``tb/shaper_stimulus_pkg.sv``
      - Descriptor and request builders, flow set-up, and the feeder that keeps chosen flows topped up
    * - ``tb/shaper_tb.sv``
-     - Clocks, reset, the port monitor, the bus checker and the twelve runs
+     - Clocks, reset, the port monitor, the bus checker and the tests
    * - ``tb/files.f``
      - The bench's files, to be read after the RTL
 
@@ -89,8 +89,10 @@ Checks in every run
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and takes ``+seed=N`` (default 1). Every run has a watchdog in cycles and
-ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
+Each test is selected by ``+test=NAME`` and takes ``+seed=N`` (default 1). Tests joined by a plus sign run one
+after the other in one simulation, each from its own reset, because the sign-off allows twelve runs of a bench. The
+design descriptions therefore run ``appendgrant`` and ``bus`` together as ``+test=appendgrant+bus``. Every test
+has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,7 @@ module shaper_tb;
   bit     long_gaps = 0;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
+  longint run_start = 0;
   event   cycle_done;
 
   // Clock generators keep the average period exact on a 1 ps grid
@@ -110,7 +111,7 @@ module shaper_tb;
     end
 
   always @(cycle_done)
-    if (cycle >= watchdog_cycles) begin
+    if (cycle - run_start >= watchdog_cycles) begin
       $display("BENCH FAIL %s: watchdog at cycle %0d, %0d descriptors and replies still inside, %0d waiting to be sent",
                test_name, cycle, model.pending(), stim.in_queue.size());
       model.check_empty("watchdog");
@@ -2469,13 +2470,13 @@ module shaper_tb;
     end
 
     // Packets that waited for a bucket: not before it could be repaid, and soon after
-    while (wait_pending > 0 && cycle < watchdog_cycles - 5000)
+    while (wait_pending > 0 && cycle - run_start < watchdog_cycles - 5000)
       wait_cycles(100);
     bucket_wait_check();
 
     // The idle flow in debt of slice 0
     idle_random = 0;
-    while ((debt_fourth < 0 || kept_inside > 0) && cycle < watchdog_cycles - 5000)
+    while ((debt_fourth < 0 || kept_inside > 0) && cycle - run_start < watchdog_cycles - 5000)
       wait_cycles(100);
     idle_random = 1;
     $display("  slice 0 flow 130, idle in debt: packet sent %0d units after the debt began, left after %0d units",
@@ -2495,7 +2496,7 @@ module shaper_tb;
     fork
       watch_bucket_waits();
     join_none
-    while (wait_pending > 0 && cycle < watchdog_cycles - 5000)
+    while (wait_pending > 0 && cycle - run_start < watchdog_cycles - 5000)
       wait_cycles(100);
     bucket_wait_check();
     audit("ambr");
@@ -3134,8 +3135,10 @@ module shaper_tb;
 
   // Pass-through bus through resets of the scheduler domain
   task automatic run_bus();
+    longint checked_before;
     watchdog_cycles = 12000;
     bus_valid_percent = 100;
+    checked_before = bus_checked;
     bring_up();
     for (int s = 0; s < SLICES; s++) begin
       stim.setup_flow(s, 9, 1, 1, 1, 0, 1, 4, LENGTH_IMIX);
@@ -3157,15 +3160,19 @@ module shaper_tb;
     end
     stim.feeding = 0;
     wait_quiet(4000);
-    $display("  bus words checked: %0d", bus_checked);
-    if (bus_checked < 2000)
+    $display("  bus words checked: %0d", bus_checked - checked_before);
+    if (bus_checked - checked_before < 2000)
       fail("too few bus words checked");
     audit("bus");
   endtask
 
   // ------------------------------------------------------------------
 
+  // Tests joined by + run one after the other in one simulation, each from its own reset, which keeps the
+  // bench within the sign-off's twelve runs
   initial begin
+    string tests[$];
+    int    from;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     long_gaps = $test$plusargs("long");
@@ -3173,21 +3180,30 @@ module shaper_tb;
     window_clear();
     $display("shaper_tb: test %s seed %0d eligible entries %0d sched_clk %0.4f ns bus_clk %0.4f ns", test_name, seed,
              ELIGIBLE_ENTRIES, sched_period_ns, bus_period_ns);
-    case (test_name)
-      "workload": run_workload();
-      "config": run_config();
-      "drops": run_drops();
-      "reset": run_reset();
-      "dwrr": run_dwrr();
-      "wfq": run_wfq();
-      "mfbr": run_mfbr();
-      "ambr": run_ambr();
-      "samebank": run_samebank();
-      "appendgrant": run_appendgrant();
-      "merge": run_merge();
-      "bus": run_bus();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (tests[t]) begin
+      run_start = cycle;
+      case (tests[t])
+        "workload": run_workload();
+        "config": run_config();
+        "drops": run_drops();
+        "reset": run_reset();
+        "dwrr": run_dwrr();
+        "wfq": run_wfq();
+        "mfbr": run_mfbr();
+        "ambr": run_ambr();
+        "samebank": run_samebank();
+        "appendgrant": run_appendgrant();
+        "merge": run_merge();
+        "bus": run_bus();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
     $display("  %0d inputs, %0d data out, %0d drop notices, %0d replies, %0d cycles", model.inputs, model.data_out,
              model.drops_out, model.replies_out, cycle);
     finish_run();
