@@ -69,7 +69,8 @@
       "+test=ambr",
       "+test=samebank",
       "+test=appendgrant+bus",
-      "+test=merge"
+      "+test=merge",
+      "+test=sharing"
     ]
   },
   "spec": null,

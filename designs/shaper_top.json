@@ -73,7 +73,8 @@
       "+test=ambr",
       "+test=samebank",
       "+test=appendgrant+bus",
-      "+test=merge"
+      "+test=merge",
+      "+test=sharing"
     ]
   },
   "spec": null,

@@ -221,6 +221,23 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
      - Random words with every mix of TVALID through four resets of ``sched_rst_n``
      - Pass-through bus; Clocks and resets
      - 3,500
+   * - ``sharing``
+     - First ``wfq`` again, with the session writes of its kilobyte turns sent ahead of all their flows and a
+       further check that no flow of a full class misses more than 8 N grants of its class in a row. Then class 2
+       of every slice is filled while its session is parked for about 60 units, with one case a slice: four flows
+       of 1,500 bytes at inverse weights 1 to 4, three of 9,000 bytes at 1, 2 and 1, one flow more than the
+       entries with 512 bytes at inverse weight 4, one more with 1,500 bytes at 1, 2 and 2 in turn, two more with
+       16,384 and 16,383 bytes in turn, and forty flows of 512 bytes. Each flow is held to its weighted share of
+       the class's grants up to the grant that empties the first of them. Next, in every slice, an unlimited flow
+       with 700 queued descriptors of 64 to 1,463 bytes shares its class with three flows (inverse weights 2, 2
+       and 8) of a session at code 7E with a bucket of 32,767 bytes, and the slice must grant in every frame until
+       the flow has sent them all. Then a session at code 62 with a bucket of 1,024 bytes, in both session banks,
+       has two flows with 1,000-byte packets, which two unlimited flows with 1,500-byte packets join in their
+       class 10 units later. Over the next 60 units the session must get its rate and each of its flows half of
+       it. Last, a session alone in its slice is held to its rate over 100 units at codes 88, 84, 82, 81, 60 and
+       7C with burst code 0, 8A and 89 with burst code 1, and 94, 9C, A2 and A7 with burst codes 2, 3, 4 and 15.
+     - Virtual finish time, Latency, Sessions, Token buckets, Scheduling in a slice
+     - 169,000
 
 With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 16-bit timestamps
 (slots of 32 cycles, 2.1 million cycles). This takes most of an hour and is outside the twelve.
@@ -268,17 +285,26 @@ time unit of 256 cycles.
        1.5 units and 100 cycles after the first departure
      - The rate is given per unit, so the bucket stops being negative within one unit of D / R after the first
        grant. Half a unit and 100 cycles are left for the release, the grant and the egress path.
-   * - Bytes of one backlogged flow through a bucket of B bytes over 100 units (``ambr``)
-     - 100 R plus or minus (B + L + R / 4)
+   * - Bytes of one backlogged flow or session through a bucket of B bytes over T units (100 in ``ambr`` and
+       ``sharing``, 60 for the session beside a full class in ``sharing``)
+     - T R plus or minus (B + L + R / 4)
      - The bucket lies between -L and B at both ends of the window, and the refill and the release come in
        slots, two of which (a quarter of a unit) may fall on either side of the window
    * - Grants of each of N backlogged flows of one class against its share, G w / W of the class's G grants
        (weight w, the weights' sum W, equal packets)
      - 2 (1 + N w / W) packets, 4 for equal weights
      - The fairness bound of self-clocked fair queueing taken against every other flow of the class, doubled as
-       for pairs
+       for pairs. It also holds for the turns at a class's entries, where a visit is one quantum of virtual time,
+       at most four packets of 512 bytes at inverse weight 1 and 16 entries.
+   * - Grants of its class in a row without one of N backlogged flows of equal weight (``sharing``)
+     - At most 8 N
+     - Such a flow falls G / N packets behind its share, and four packets are allowed at each end of the stretch
+   * - Bytes of each of the two flows of equal weight of a session over 60 units (``sharing``)
+     - Half of the session's bytes, plus or minus 2 packets
+     - The session's flows take turns at its returns, one packet each, and a turn may fall on either side of the
+       window
    * - Grants of a slice in N frames while an unlimited flow holds descriptors (``dwrr``, N is 300 beside
-       parking sessions and about 275 beside a masked entry)
+       parking sessions and about 275 beside a masked entry; ``sharing``, about 900 beside a limited session)
      - At least N - 1
      - One every frame, less the ends of the window
    * - Departures of three or four slices of equal rank, each with a head at the merge (``merge``)
@@ -319,7 +345,8 @@ takes one descriptor a frame, so ``wfq`` fills for 12 cycles per descriptor of i
 Where the window must start at a known point, as for the unlimited flow beside parking sessions in ``dwrr``, one
 packet of 16,383 bytes of another flow parks the flow's session for 20 units instead. The flow's descriptors are
 queued meanwhile, the session is written to no limit before it comes due, and the window starts at the flow's
-first departure.
+first departure. ``sharing`` fills whole classes this way, up to 900 descriptors a slice, and parks the session
+for about 60 units.
 
 Assumptions
 -----------
@@ -350,24 +377,21 @@ Limits of the bench
   ports, since either way keeps shares and frames within the bounds above.
 * The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
-  entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank`` and the parking sessions
-  of slice 0 in ``dwrr`` are sized from the set size, while ``workload`` and the class shares of ``dwrr`` fill no
-  class beyond its entries above 16.
+  entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank``, the parking sessions
+  of slice 0 in ``dwrr`` and three of the weighted classes of ``sharing`` are sized from the set size, while
+  ``workload`` and the class shares of ``dwrr`` fill no class beyond its entries above 16. The classes of four
+  flows of 1,500 bytes and three of 9,000 bytes in ``sharing`` have more flows than entries only at 16 entries.
 * A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
   cleared counters read back as the model expects.
 * The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of
   the slice beside them.
 * Priority at the merge is checked over windows, not decision by decision.
-* Three cases are left unchecked because the RTL does not meet them. In a class with two more backlogged flows
-  than entries, all of equal weight with packets of 16,384 and 16,383 bytes in turn, one flow took about 88% of the
-  class's bytes over 20,000 cycles, where the turns of Virtual finish time give each a quarter. Two flows of a
-  session in the second session bank, moved out of a full class while the session was parked, were not served
-  for 12,000 cycles while two unlimited flows of another session filled their class, where Sessions has them
-  return when the session comes due. And at 64 entries, when the kilobyte turns of ``wfq`` sent the session
-  writes of all six slices ahead of the flow writes, two of the ten flows of class 3 in slice 0 sent nothing
-  in the 8,000 cycles of the window, although each held at least 20 descriptors. Their session had been held to
-  a low AMBR rate for the fill just before. The run sends each slice's session write together with its flows,
-  and the turns then hold at 16, 64 and 96 entries.
+* The unlimited flows that join the limited session's class in ``sharing`` are kept supplied but not held
+  backlogged, since the slice takes their descriptors no faster than it sends them. A frame in which one of them
+  is empty lets the session's flows in, so the test only bites while they hold the class.
+* The session rates of ``sharing`` are sampled only at codes whose refill in one slot of 32 cycles fits in the
+  bucket (up to 88 with burst code 0, 90 with 1, 98 with 2, A0 with 3 and every code with 4 and above), because
+  refills come in slots.
 * Two counters are checked more loosely than Top table 1 and Slice table 3 give them, even in an empty block.
   The count of accepted descriptors may include the reading request and later transfers up to its reply, and the
   class mismatch count may include dropped descriptors.

@@ -1900,7 +1900,7 @@ module shaper_tb;
   endtask
 
   // Weight shares within a class, and a flow coming back after finish times have wrapped
-  task automatic run_wfq();
+  task automatic run_wfq(bit sessions_first = 0);
     longint start_cycle;
     longint stop_cycle;
     longint idle_from[$];
@@ -2056,7 +2056,7 @@ module shaper_tb;
     end
     model.log_enable = 0;
     model.departures.delete();
-    kilobyte_turns();
+    kilobyte_turns(sessions_first);
     visit_after_calendar();
     audit("wfq");
   endtask
@@ -2069,7 +2069,11 @@ module shaper_tb;
   // inverse weights 1, 2 and 3 in turn with packets of 512 bytes, each held to its weighted share of the class's
   // grants. The three classes then swap their waiting stacks each at its own pace, and a visit must be credited
   // with the rounds of its own class.
-  task automatic kilobyte_turns();
+  //
+  // In wfq each slice's session write goes just ahead of its own flows. The sharing run sends the session writes
+  // of all six slices ahead of all the flows, and also requires that no flow of a full class misses more than
+  // eight turns of the class in a row.
+  task automatic kilobyte_turns(bit sessions_first = 0);
     int     flows;
     int     group_slice[$];
     int     group_class[$];
@@ -2088,10 +2092,11 @@ module shaper_tb;
     group_slice.push_back(3);
     group_class.push_back(5);
     group_first.push_back(460);
-    // Each slice's session write goes just ahead of its own flows. With the writes of all six sessions sent
-    // first, two flows of slice 0 went unserved through the whole window at 64 entries.
+    if (sessions_first)
+      for (int s = 0; s < SLICES; s++)
+        stim.setup_session(s, 42, 0, 0);
     foreach (group_slice[g]) begin
-      if (group_class[g] == 3)
+      if (group_class[g] == 3 && !sessions_first)
         stim.setup_session(group_slice[g], 42, 0, 0);
       for (int k = 0; k < flows; k++) begin
         stim.setup_flow(group_slice[g], group_first[g] + k, 42, group_class[g], 1, 0, 1, 24, LENGTH_FIXED,
@@ -2146,6 +2151,8 @@ module shaper_tb;
                          s, group_class[g], first + k, k % 2 == 0 ? 1024 : 1000, bytes[first + k], share, tolerance));
       end
       $display("  slice %0d class %0d, %0d flows of 1,024 and 1,000 bytes in turn: bytes%s", s, group_class[g], flows, counts);
+      if (sessions_first)
+        longest_absence(s, group_class[g], first, flows, start_cycle, stop_cycle);
     end
     weighted_grants(3, 1, start_cycle, stop_cycle);
     model.log_enable = 0;
@@ -3166,6 +3173,406 @@ module shaper_tb;
     audit("bus");
   endtask
 
+  // The wfq run with the session writes of its kilobyte turns sent ahead of all their flows, then flows beyond a
+  // class's entries, frames and turns beside limited sessions, and small buckets at fast codes. The wfq part goes
+  // first so that it repeats that run cycle for cycle up to the writes.
+  task automatic run_sharing();
+    run_wfq(1);
+    run_start = cycle;
+    watchdog_cycles = 150000;
+    bring_up();
+    weights_beyond_entries();
+    frames_beside_limited();
+    limited_beside_full_class();
+    fast_small_buckets();
+    audit("sharing");
+  endtask
+
+  // Queues the listed descriptors while their session is parked by one 16,383-byte packet of another flow, and
+  // writes the session to no limit once all are in, so that the flows come back together when it comes due. The
+  // descriptors go to the slices in turn, so that each slice takes one a frame. Slices with no count are left out.
+  task automatic queue_while_parked(int session, int parker, int first_flow, int counts[SLICES], int depths[SLICES],
+                                    output longint filled);
+    int most;
+    int waited;
+    bit done;
+    for (int s = 0; s < SLICES; s++)
+      if (counts[s] > 0)
+        stim.send_data(s, parker, 16383);
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (counts[s] > 0 && model.flow_packets[s][parker] == 0)
+          done = 0;
+    end while (!done && waited < 2000);
+    if (!done)
+      fail($sformatf("testbench precondition: the packets of flow %0d that park session %0d did not leave", parker, session));
+
+    most = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (counts[s] * depths[s] > most)
+        most = counts[s] * depths[s];
+    for (int n = 0; n < most; n++)
+      for (int s = 0; s < SLICES; s++)
+        if (n < counts[s] * depths[s])
+          stim.send_data(s, first_flow + n % counts[s]);
+    wait_sent(14000);
+    filled = cycle;
+    for (int s = 0; s < SLICES; s++)
+      if (counts[s] > 0)
+        stim.setup_session(s, session, 0, 0);
+  endtask
+
+  // Flows of one class share its service by weight, also where they take turns at its entries (Virtual finish
+  // time). Class 2 of every slice is filled with one case while its session is parked for about 60 units, and each
+  // flow is held to its weighted share of the class's grants up to the grant that empties the first of them:
+  //
+  //   slice 0: four flows of 1,500 bytes at inverse weights 1, 2, 3 and 4, 200 descriptors each
+  //   slice 1: three flows of 9,000 bytes at inverse weights 1, 2 and 1, 200 each
+  //   slice 2: one flow more than the entries, 512 bytes at inverse weight 4, 61 each
+  //   slice 3: one flow more than the entries, 1,500 bytes at inverse weights 1, 2 and 2 in turn, 61 each
+  //   slice 4: two flows more than the entries, 16,384 and 16,383 bytes in turn at equal weights, 64 each
+  //   slice 5: forty flows of 512 bytes at equal weights, 22 each
+  task automatic weights_beyond_entries();
+    int     counts[SLICES];
+    int     lengths[SLICES];
+    int     depths[SLICES];
+    longint filled;
+    counts = '{4, 3, CLASS_ENTRIES + 1, CLASS_ENTRIES + 1, CLASS_ENTRIES + 2, 40};
+    lengths = '{1500, 9000, 512, 1500, 16384, 512};
+    depths = '{200, 200, 61, 61, 64, 22};
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 45, 8'h60, 0);
+      stim.setup_flow(s, 700, 45, 6, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      for (int k = 0; k < counts[s]; k++) begin
+        int weight;
+        case (s)
+          0: weight = k + 1;
+          1: weight = k == 1 ? 2 : 1;
+          2: weight = 4;
+          3: weight = k % 3 == 0 ? 1 : 2;
+          default: weight = 1;
+        endcase
+        stim.setup_flow(s, 600 + k, 45, 2, weight, 0, 1, 0, LENGTH_FIXED, s == 4 && k % 2 == 1 ? 16383 : lengths[s]);
+      end
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    queue_while_parked(45, 700, 600, counts, depths, filled);
+    wait_quiet(30000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      longint first;
+      longint window_end;
+      longint last[int];
+      int     grants[int];
+      int     total;
+      int     worst;
+      real    weights;
+      real    worst_off;
+      real    worst_tolerance;
+      string  figures;
+      first = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].klass == 2) begin
+          if (first < 0)
+            first = model.departures[i].cycle;
+          last[model.departures[i].flow] = model.departures[i].cycle;
+        end
+      if (first < filled) begin
+        fail($sformatf("testbench precondition: slice %0d class 2 was served before all of its descriptors were queued", s));
+        continue;
+      end
+
+      // Grants up to the last one of the first flow to run dry
+      window_end = last[600];
+      for (int k = 0; k < counts[s]; k++) begin
+        grants[600 + k] = 0;
+        if (last[600 + k] < window_end)
+          window_end = last[600 + k];
+      end
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].klass == 2 && model.departures[i].cycle <= window_end)
+          grants[model.departures[i].flow]++;
+      total = 0;
+      weights = 0.0;
+      for (int k = 0; k < counts[s]; k++) begin
+        total += grants[600 + k];
+        weights += 1.0 / real'(model.flow_config[s][600 + k].inverse_weight);
+      end
+
+      worst = -1;
+      worst_off = 0.0;
+      figures = "";
+      for (int k = 0; k < counts[s]; k++) begin
+        real share;
+        real tolerance;
+        real off;
+        share = real'(total) / real'(model.flow_config[s][600 + k].inverse_weight) / weights;
+        tolerance = 2.0 * (1.0 + real'(counts[s]) / real'(model.flow_config[s][600 + k].inverse_weight) / weights);
+        off = real'(grants[600 + k]) - share;
+        figures = $sformatf("%s %0d/%0.1f", figures, grants[600 + k], share);
+        if ((off > tolerance || -off > tolerance) && (worst < 0 || off * off > worst_off * worst_off)) begin
+          worst = k;
+          worst_off = off;
+          worst_tolerance = tolerance;
+        end
+      end
+      $display("  slice %0d class 2, %0d flows of %0d%s bytes, %0d grants: grants/share%s", s, counts[s], lengths[s],
+               s == 4 ? " and 16383" : "", total, figures);
+      if (worst >= 0)
+        fail($sformatf("slice %0d class 2 flow %0d (inverse weight %0d, %0d bytes) got %0d of %0d grants, %0.1f from its weighted share, allowed %0.1f (Virtual finish time)",
+                       s, 600 + worst, model.flow_config[s][600 + worst].inverse_weight,
+                       stim.tb_flow[s][600 + worst].length_low, grants[600 + worst], total, worst_off, worst_tolerance));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // An unlimited flow that is always backlogged can be served in every frame (Latency). In every slice flow U
+  // (800, inverse weight 1, packets of 64 to 1,463 bytes) has 700 descriptors queued while its session is parked,
+  // and then shares class 2 with three flows of session 2 at inverse weights 2, 2 and 8, which are kept supplied
+  // with packets of 64 to 1,500 bytes. Session 2 pays 3,584 bytes a unit (code 7E) from a bucket of 32,767 bytes
+  // (burst code 15), so its flows park and come due throughout. The slice must grant in every frame from U's first
+  // departure to its last.
+  task automatic frames_beside_limited();
+    int     counts[SLICES];
+    int     depths[SLICES];
+    longint filled;
+    int     waited;
+    bit     done;
+    for (int s = 0; s < SLICES; s++) begin
+      counts[s] = 1;
+      depths[s] = 700;
+      stim.setup_session(s, 46, 8'h60, 0);
+      stim.setup_session(s, 2, 8'h7E, 15);
+      stim.setup_flow(s, 701, 46, 6, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      stim.setup_flow(s, 800, 46, 2, 1, 0, 1, 0, LENGTH_UNIFORM, 64, 1463);
+      for (int k = 0; k < 3; k++)
+        stim.setup_flow(s, 801 + k, 2, 2, k == 2 ? 8 : 2, 0, 1, 8, LENGTH_UNIFORM, 64, 1500);
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    queue_while_parked(46, 701, 800, counts, depths, filled);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 3; k++)
+        stim.feed_flow(s, 801 + k);
+    stim.feeding = 1;
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (model.flow_outstanding(s, 800) > 0)
+          done = 0;
+    end while (!done && waited < 30000);
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    for (int s = 0; s < SLICES; s++) begin
+      longint first;
+      longint last;
+      int     frames;
+      int     grants;
+      first = -1;
+      last = -1;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 800) begin
+          if (first < 0)
+            first = model.departures[i].cycle;
+          last = model.departures[i].cycle;
+        end
+      frames = int'(last - first) / 10;
+      grants = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].kind == int'(KIND_DATA)
+            && model.departures[i].cycle >= first && model.departures[i].cycle < first + 10 * frames)
+          grants++;
+      $display("  slice %0d: flow 800 beside three flows of a session at code 7E: %0d grants in %0d frames", s, grants, frames);
+      if (first < filled || model.flow_packets[s][800] < 700)
+        fail($sformatf("testbench precondition: slice %0d flow 800 did not send its 700 queued descriptors after they were all in", s));
+      else if (grants < frames - 1)
+        fail($sformatf("slice %0d made %0d grants in %0d frames while unlimited flow 800 was backlogged beside the flows of a limited session, a grant every frame is the rule (Latency, Scheduling in a slice)",
+                       s, grants, frames));
+    end
+
+    // Unlimited again to drain
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 2, 0, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A parked session's flows return when it comes due (Sessions) and take turns with the other flows of their
+  // class (Virtual finish time). Session A pays 320 bytes a unit (code 62) from a bucket of 1,024 bytes, and its
+  // two flows of inverse weight 1 are kept supplied with 1,000-byte packets. After 10 units two flows of the
+  // unlimited session 47 join them in the class, kept supplied with 1,500-byte packets, which fills the class at
+  // 16 entries. Over the 60 units that start 2 units later, A must send its rate within a bucket, a packet and a
+  // quarter unit, and each of its flows half of that within two packets. A is session 60 of the first bank in
+  // even slices and session 316 of the second in odd ones, in class 3, 4 or 5 by pairs of slices.
+  task automatic limited_beside_full_class();
+    longint start_cycle;
+    longint stop_cycle;
+    real    rate;
+    rate = rate_bytes_per_cycle(8'h62) * UNIT_CYCLES;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 60 + 256 * (s % 2), 8'h62, 0);
+      stim.setup_session(s, 47, 0, 0);
+      for (int k = 0; k < 2; k++) begin
+        stim.setup_flow(s, 810 + k, 60 + 256 * (s % 2), 3 + s / 2, 1, 0, 1, 4, LENGTH_FIXED, 1000);
+        stim.setup_flow(s, 812 + k, 47, 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1500);
+        stim.feed_flow(s, 810 + k);
+      end
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    stim.feeding = 1;
+    wait_cycles(10 * UNIT_CYCLES);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++)
+        stim.feed_flow(s, 812 + k);
+    wait_cycles(2 * UNIT_CYCLES);
+    start_cycle = cycle;
+    wait_cycles(60 * UNIT_CYCLES);
+    stop_cycle = cycle;
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    for (int s = 0; s < SLICES; s++) begin
+      longint bytes[int];
+      int     max_length[int];
+      longint session_bytes;
+      real    tolerance;
+      stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
+      for (int f = 810; f <= 813; f++)
+        if (!bytes.exists(f))
+          bytes[f] = 0;
+      session_bytes = bytes[810] + bytes[811];
+      tolerance = real'(session_bucket_bytes(0) + 1000) + rate / 4.0;
+      $display("  slice %0d session %0d in class %0d: flows 810 and 811 sent %0d and %0d bytes in 60 units beside %0d and %0d of session 47, the rate gives %0.0f +- %0.0f",
+               s, 60 + 256 * (s % 2), 3 + s / 2, bytes[810], bytes[811], bytes[812], bytes[813], 60.0 * rate, tolerance);
+      if (real'(session_bytes) < 60.0 * rate - tolerance || real'(session_bytes) > 60.0 * rate + tolerance)
+        fail($sformatf("slice %0d session %0d sent %0d bytes in 60 units beside two unlimited flows of its class, its rate gives %0.0f +- %0.0f (Sessions, Token buckets)",
+                       s, 60 + 256 * (s % 2), session_bytes, 60.0 * rate, tolerance));
+      else if (bytes[810] * 2 > session_bytes + 4000 || bytes[810] * 2 < session_bytes - 4000)
+        fail($sformatf("slice %0d flows 810 and 811 of equal weight sent %0d and %0d bytes of their session's %0d, each must get half within two packets (Virtual finish time)",
+                       s, bytes[810], bytes[811], session_bytes));
+    end
+
+    // Unlimited again to drain
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 60 + 256 * (s % 2), 0, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // A bucket goes negative by at most one packet and repays it before its session is eligible again, so a
+  // backlogged session gets exactly the rate of its code, however small its bucket (Token buckets). Each slice
+  // holds one session with one flow, kept supplied with packets of one length, and the bytes of 100 units after
+  // 20 of warm-up must be the code's rate within a bucket, a packet and a quarter unit. Every code is taken where
+  // the refill of one slot (32 cycles) fits in its bucket, in two rounds of six slices.
+  task automatic fast_small_buckets();
+    int codes[] = '{8'h88, 8'h84, 8'h82, 8'h81, 8'h8A, 8'h89, 8'h60, 8'h7C, 8'h94, 8'h9C, 8'hA2, 8'hA7};
+    int bursts[] = '{0, 0, 0, 0, 1, 1, 0, 0, 2, 3, 4, 15};
+    int lengths[] = '{1500, 1500, 1000, 600, 1500, 3000, 256, 1500, 9000, 16383, 16383, 16383};
+    for (int round = 0; round < 2; round++) begin
+      longint start_cycle;
+      longint stop_cycle;
+      for (int s = 0; s < SLICES; s++) begin
+        int k;
+        k = round * SLICES + s;
+        stim.setup_session(s, 52, codes[k], bursts[k]);
+        stim.setup_flow(s, 830, 52, 4, 1, 0, 1, 24, LENGTH_FIXED, lengths[k]);
+        stim.feed_flow(s, 830);
+      end
+      model.log_enable = 1;
+      model.departures.delete();
+      stim.feeding = 1;
+      wait_cycles(20 * UNIT_CYCLES);
+      start_cycle = cycle;
+      window_clear();
+      window_on = 1;
+      wait_cycles(100 * UNIT_CYCLES);
+      stop_cycle = cycle;
+      window_on = 0;
+      stim.feeding = 0;
+      stim.feed_clear();
+
+      for (int s = 0; s < SLICES; s++) begin
+        longint bytes[int];
+        int     max_length[int];
+        int     k;
+        int     bucket;
+        real    rate;
+        real    tolerance;
+        k = round * SLICES + s;
+        check_backlogged(s, 830, "small buckets at fast codes");
+        stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
+        if (!bytes.exists(830))
+          bytes[830] = 0;
+        bucket = session_bucket_bytes(4'(bursts[k]));
+        rate = rate_bytes_per_cycle(8'(codes[k])) * UNIT_CYCLES;
+        tolerance = real'(bucket + lengths[k]) + rate / 4.0;
+        $display("  slice %0d session code %02h, burst code %0d (%0d bytes), %0d-byte packets: %0d bytes in 100 units, %0.1f%% of the rate's %0.0f +- %0.0f",
+                 s, codes[k], bursts[k], bucket, lengths[k], bytes[830], real'(bytes[830]) / rate, 100.0 * rate, tolerance);
+        if (real'(bytes[830]) < 100.0 * rate - tolerance || real'(bytes[830]) > 100.0 * rate + tolerance)
+          fail($sformatf("slice %0d session at code %02h with a bucket of %0d bytes sent %0d bytes in 100 units with %0d-byte packets, the token rules give %0.0f +- %0.0f (Token buckets)",
+                         s, codes[k], bucket, bytes[830], lengths[k], 100.0 * rate, tolerance));
+      end
+
+      // Unlimited again to drain
+      for (int s = 0; s < SLICES; s++)
+        stim.setup_session(s, 52, 0, 0);
+      wait_quiet(8000);
+      model.log_enable = 0;
+      model.departures.delete();
+    end
+  endtask
+
+  // A flow of a full class that misses G grants of its class in a row falls G / N packets short of an equal share
+  // of the N flows, so with four packets allowed at each end of a window G may not exceed 8 N (Virtual finish time)
+  function automatic void longest_absence(int s, int klass, int first, int flows, longint from_cycle, longint to_cycle);
+    int since[int];
+    int longest[int];
+    int worst;
+    for (int k = 0; k < flows; k++) begin
+      since[first + k] = 0;
+      longest[first + k] = 0;
+    end
+    foreach (model.departures[i]) begin
+      departure_t d;
+      d = model.departures[i];
+      if (d.kind != int'(KIND_DATA) || d.slice != s || d.klass != klass || d.cycle < from_cycle || d.cycle > to_cycle)
+        continue;
+      for (int k = 0; k < flows; k++)
+        if (first + k == d.flow)
+          since[first + k] = 0;
+        else begin
+          since[first + k]++;
+          if (since[first + k] > longest[first + k])
+            longest[first + k] = since[first + k];
+        end
+    end
+    worst = first;
+    for (int k = 0; k < flows; k++)
+      if (longest[first + k] > longest[worst])
+        worst = first + k;
+    $display("  slice %0d class %0d: at most %0d grants of the class in a row without one of its %0d flows, allowed %0d",
+             s, klass, longest[worst], flows, 8 * flows);
+    if (longest[worst] > 8 * flows)
+      fail($sformatf("slice %0d class %0d flow %0d missed %0d grants of its class in a row beside %0d other backlogged flows, at most %0d keep an equal share (Virtual finish time)",
+                     s, klass, worst, longest[worst], flows - 1, 8 * flows));
+  endfunction
+
   // ------------------------------------------------------------------
 
   // Tests joined by + run one after the other in one simulation, each from its own reset, which keeps the
@@ -3201,6 +3608,7 @@ module shaper_tb;
         "appendgrant": run_appendgrant();
         "merge": run_merge();
         "bus": run_bus();
+        "sharing": run_sharing();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
