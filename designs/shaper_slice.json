@@ -68,9 +68,9 @@
       "+test=mfbr",
       "+test=ambr",
       "+test=samebank",
-      "+test=appendgrant",
+      "+test=appendgrant+bus",
       "+test=merge",
-      "+test=bus"
+      "+test=sharing"
     ]
   },
   "spec": null,
