@@ -363,6 +363,7 @@ module shaper_slice #(
   logic [7:0]   relieved;
   logic [7:0]   relieved_unlimited;
   logic [7:0]   roomy;
+  logic [7:0]   crowded;
   logic [7:0]   has_free;
   logic [7:0]   waiting;
   logic [31:0]  rounds;
@@ -524,7 +525,8 @@ module shaper_slice #(
     .has_free           (has_free),
     .relieved           (relieved),
     .relieved_unlimited (relieved_unlimited),
-    .roomy              (roomy)
+    .roomy              (roomy),
+    .crowded            (crowded)
   );
 
   logic [127:0] quantum;
@@ -684,6 +686,7 @@ module shaper_slice #(
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
     .occupied         (8'd0),
+    .occupied_open    (8'd0),
     .push_valid       (rel_push_valid),
     .push_class       (rel_push_class),
     .push_flow        (rel_push_flow),
@@ -729,7 +732,8 @@ module shaper_slice #(
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
-    .occupied         (present & ~roomy),
+    .occupied         (crowded & ~roomy),
+    .occupied_open    (present & ~roomy),
     .push_valid       (aux_push_valid),
     .push_class       (aux_push_class),
     .push_flow        (aux_push_flow),

@@ -65,6 +65,7 @@ module slice_eligible #(
   output logic [7:0]                 present,
   output logic [7:0]                 has_free,
   output logic [7:0]                 roomy,
+  output logic [7:0]                 crowded,
   output logic [7:0]                 relieved,
   output logic [7:0]                 relieved_unlimited
 );
@@ -335,7 +336,10 @@ module slice_eligible #(
   // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, and
   // its limit by as much in cycle 5, so that the raise takes nothing from its visit. The limit
   // is worked out in cycle 4 from registers, off the paths of the class muxes, and nothing
-  // else writes a limit in cycles 4 and 5.
+  // else writes a limit in cycles 4 and 5. An entry inserted since its session last parked is
+  // raised one unit beyond V. The flows of a parked session all fall behind V and would tie,
+  // and the lowest slot would win every time, so the flow that came back from the calendar
+  // goes after the one that waited in the set.
   logic        raise [ENTRIES];
   logic        raise_late [ENTRIES];
   logic        raise_later [ENTRIES];
@@ -510,6 +514,7 @@ module slice_eligible #(
     logic [23:0] entry_limit;
     logic [ROUND_W-1:0] entry_round;
     logic        entry_unlimited;
+    logic        entry_fresh;
     logic [9:0]  entry_flow;
     logic [8:0]  entry_session;
     logic        entry_valid;
@@ -529,6 +534,7 @@ module slice_eligible #(
         entry_limit <= 24'd0;
         entry_round <= '0;
         entry_unlimited <= 1'b0;
+        entry_fresh <= 1'b0;
         entry_flow <= 10'd0;
         entry_session <= 9'd0;
         entry_valid <= 1'b0;
@@ -537,6 +543,7 @@ module slice_eligible #(
         entry_finish <= rewrite_finish;
         entry_valid <= rewrite_keep;
         entry_unlimited <= rewrite_unlimited;
+        entry_fresh <= 1'b0;
         if (renew) begin
           entry_limit <= renew_limit;
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
@@ -550,13 +557,14 @@ module slice_eligible #(
         entry_limit <= insert_limit;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         entry_unlimited <= insert_open && !insert_masked;
+        entry_fresh <= 1'b1;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
         entry_valid <= 1'b1;
         entry_masked <= insert_masked;
       end else begin
         if (raise[entry]) begin
-          entry_finish <= virtual_time[class_of(entry)];
+          entry_finish <= virtual_time[class_of(entry)] + {23'd0, entry_fresh};
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
         if (raise_later[entry]) begin
@@ -564,6 +572,7 @@ module slice_eligible #(
         end
         if (session_hit) begin
           entry_masked <= session_op_park;
+          entry_fresh <= entry_fresh && !session_op_park;
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
       end
@@ -610,8 +619,10 @@ module slice_eligible #(
       present[class_index] = 1'b0;
       has_free[class_index] = 1'b0;
       roomy[class_index] = 1'b0;
+      crowded[class_index] = 1'b0;
       for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
         if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
+          crowded[class_index] = crowded[class_index] || present[class_index];
           present[class_index] = 1'b1;
         end
         if (!valid[class_index * CLASS_ENTRIES + slot]) begin

@@ -45,6 +45,7 @@ module slice_release #(
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
   input  logic [7:0]   occupied,
+  input  logic [7:0]   occupied_open,
   output logic         push_valid,
   output logic [2:0]   push_class,
   output logic [9:0]   push_flow,
@@ -205,7 +206,8 @@ module slice_release #(
 
   assign decide = stage[5];
   assign keep = !pop_mode && refill_negative;
-  assign skip = pop_mode && owes_round && occupied[flow_place[2:0]];
+  assign skip = pop_mode && owes_round
+                && (flow_word[FC_OPEN_BIT] ? occupied_open[flow_place[2:0]] : occupied[flow_place[2:0]]);
 
   assign query_valid = stage[4];
   // Class and session of a listed flow never change, so the held copy serves
