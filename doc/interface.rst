@@ -343,8 +343,10 @@ Token buckets
    Each step of the mantissa adds one eighth, and each step of the exponent doubles the rate.
    Codes with ``e`` of 21 and above are above 400 Gb/s and behave as no limit.
    A packet may be sent whenever the bucket is not negative, so a bucket goes negative by at most one packet, and that debt is repaid before the flow or session is eligible again.
-   The long-term rate is therefore exact, to within the dropped fractions, for every bucket that holds at least a quarter of a unit of its rate: every flow, and every session up to code 0x80 with its smallest bucket.
-   A flow or session that goes negative is held back for at least 64 cycles and comes back within 32 cycles of the time its bucket stops being negative, plus 0.022% of the wait, so a bucket that refills faster than that loses what exceeds its size meanwhile.
+   Buckets are refilled every 32 cycles, an eighth of a unit.
+   A flow or session that goes negative comes back at the first refill that leaves its bucket not negative: a session whose debt is repaid within four refills is released at that refill itself, and any other wait ends within two refills of it, plus 0.022% of the wait.
+   The long-term rate is therefore exact, to within the dropped fractions, for every bucket that holds at least one refill: every flow, and every session up to code 0x88 at burst code 0, 0x90 at 1, 0x98 at 2 and 0xA0 at 3, and at any code from burst code 4 on.
+   A faster session keeps at most its bucket of each refill, and a session whose bucket holds less than two and a half refills can lose up to half a refill on a wait of more than four refills.
    Over any interval ``t``, the bytes a flow sends are at most its burst plus its rate times ``t`` plus one packet.
    A flow's MFBR bucket holds at most 32,767 bytes.
    A session's AMBR bucket holds at most ``1024 * 2**b`` bytes for burst code ``b`` from 0 to 4, and 32,767 bytes for codes 5 and above.

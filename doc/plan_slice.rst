@@ -62,9 +62,9 @@ The slowest code (0x01, 1.125 tokens per unit) is 2.53 Mb/s, code 0x08 is 4.49 M
 The fields are sized from these ranges as follows.
 
 * Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
-* Refill stamp: 16 bits in the flow context and 14 bits in the session context, which the background sweep keeps far from wrapping (section Sizes and units below).
+* Refill stamp: 15 bits in the flow context and 14 bits in the session context, which the background sweep keeps far from wrapping (section Sizes and units below).
 * Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
-* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below at 16 entries). Larger debts are cut at -512 units, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
+* Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below at 16 entries). Larger debts are cut at -512 units when the flow leaves, while a flow kept in its entry holds its debt in the entry's limit, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
 
 Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
 
@@ -85,8 +85,10 @@ Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
      - head length (length field, 0 for 16,384)
    * - 90:71
      - MFBR tokens, signed
-   * - 106:91
-     - last refill, slots
+   * - 105:91
+     - last refill, slots modulo 2**15
+   * - 106
+     - open: flow and session were both unlimited at the flow's last grant
    * - 116:107
      - link in a calendar list or waiting stack
    * - 117
@@ -183,11 +185,17 @@ Loop budget: the longest stages are c1 (an 8:1 class mux and a four-way modulo c
 The park estimate runs from the context words in parallel with the refill: a bucket grows along a line from its stamp, so the debt is repaid at the stamp plus (debit + 2 - tokens) over the rate, or, for a session bucket that is capped now, at now plus (debit + 1 - size) over the rate.
 Its stage 1 registers the debts and the mantissa's factor, stage 2 multiplies, and stage 3 registers three waits in slots (the flow's, and the session's from its stamp and from now).
 The factor is 8 / (8 + m) in 2**-12, rounded up, and the product is shifted down by 9 + e and rounded up to whole slots, so a wait is never short and at most one slot long (plus 0.022% of the wait, which is under a unit for any wait below 4,000 units).
-A wait that fits between two slots ahead of real time and 254 ahead of the drain lands on its own slot.
-A longer wait lands on the slot that it reaches modulo the calendar, where the item is kept turn by turn until it is repaid, and only when that slot lies outside the window does it take the slot two ahead, which brings it back at most the drain's lag plus three slots late.
+A wait that fits between one slot ahead of real time and 254 ahead of the drain lands on its own slot.
+A longer wait lands on the slot that it reaches modulo the calendar, where the item is kept turn by turn until it is repaid, and only when that slot lies outside the window does it take the slot one ahead, which brings it back at most the drain's lag plus two slots late.
 The offset of each of the three waits is taken beside the compares that choose among them, so c8 holds one compare, a three-way select and the 8-bit add of the slot.
 As an example, a flow at code 0x4E (56 bytes a unit) that owes 16,382 bytes waits 2,341 slots; it lands 37 slots ahead (2,341 modulo 256), is kept there on 9 turns and leaves on the 10th visit, within a slot of its bucket turning positive.
 The latest of the waits that apply is taken in c8, from three compares side by side, so c7 carries no compare.
+
+The drain loads a slot once real time has reached it and then releases its sessions one a frame, so a session comes back up to two slots after its boundary, and a bucket smaller than two and a half slots of its rate would overflow meanwhile.
+A session that parks alone (its flow's bucket is fine) with a wait of at most four slots therefore goes to a list of four near parks in the dequeue instead of the calendar.
+The list holds the session and its due slot, and releases one session a cycle from the boundary of that slot on, through the same mask operation as the calendar, in cycles when neither the calendar's release nor a park uses it.
+The granted flow keeps its entry under the session's mask, and the session context still gets the due slot, so that the enqueue and the move-out park the session's other flows on that slot.
+When the list is full the session parks in the calendar as before.
 
 The refill's first stage takes the balance without the refill (tokens - debit), the capped balance (size - debit) and the room under the cap, so its second stage is one shift and one add.
 Every unit with a refill reads its own copy of the time unit counter, and all copies load on the same edge.
@@ -377,20 +385,20 @@ One pop a frame hands out one quantum, so the stacks keep up with a busy class o
 A larger class has more room to wait for a pop, and its visits are long anyway.
 With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
 At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
-A class whose grants average more than Q (1,500-byte packets at inverse weight 2 or more in all of its flows at 16 entries, say) cannot be served exactly, because the waiting flows' debts then reach the floor of -512 units and the shares tend toward one packet a visit.
+A class whose grants average several quanta (packets of 9,000 bytes and more in every flow at 16 entries, say) is not served exactly: all of its flows are in debt after each visit, the pop sits out one of them a frame, and a flow left alone in the set runs on with a debt that is cut at -512 units when it leaves.
 From 64 entries a weight-1 flow of full-size packets overruns its visit about threefold and sits out rounds to repay it, which the testbench covers only with packets of 64 to 1,500 bytes and one waiting flow in the class.
 
-A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, and goes back on the stacks one quantum less in debt, while its class holds a solvent entry (below).
+A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, and goes back on the stacks one quantum less in debt, while its class has another unmasked entry to serve and no more than the one free entry that the flow would take.
+The other entry must be one of two or more unmasked entries, except for a flow that is open (its flow and session were both unlimited at its last grant), which sits out beside a single one.
 This uses the pop's read and write slots like a pop that finds no room.
 A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
 
-A flow rotates only while another unmasked entry of its class is solvent, that is, its last grant left both of its buckets enough for its next packet, so it cannot park at its next grant.
-Handing the class to an entry that parks at once would empty it for several frames, because the stacks refill it at one pop a frame.
-A newcomer is not solvent until its first grant, so the first flow of a class that is kept spent for want of a solvent entry becomes the class's senior and rotates before the others.
-A flow also does not rotate while the last pop of its class found no room, since the waiting flows' sessions are then most likely parked.
-A flow that cannot rotate stays spent, and its extra grants are debited when it goes.
-It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits, when it is alone in its class and the last pop found no room, or when its balance is at the floor.
+A flow that can never park (flow and session unlimited) is the only entry sure of a grant in every frame, so it rotates only beside another open entry, as judged at that entry's last grant or, for a newcomer, at its flow's last grant (the open bit of the flow context).
+Any other spent flow rotates beside any other unmasked entry of its class.
+A flow that cannot rotate stays spent, and its limit keeps what it overran, so that its extra grants are debited when it goes; only an overrun of 2**21 moves the limit up to the grant's finish time, which keeps the limit in the window of V.
+It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits.
 Raising an entry to V in c3 raises its limit by the same amount in c4, so a raise takes nothing from its visit.
+An entry inserted since its session last parked is raised one unit beyond V. The flows of a parked session all fall behind V while it is parked and would tie at V, and the lowest slot would then win every time; this way the flow that came back from the calendar goes after the one that waited in the set.
 A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
 The pop in c7 already counts the entry that the frame's grant gives up in c8 (it retires, parks or rotates), so a class with waiting flows gets a flow back in the next frame, and a grant that parks the last unmasked entry's session does not leave the class empty.
 
@@ -434,7 +442,7 @@ For the buckets, a refill alone can be dropped in favour of a newer word, since 
      - the same rule; the windows do not overlap in practice
    * - drain and the parks
      - none
-     - a park lands at least two slots after real time and at most 254 after the drain, while the drain never passes real time, so no park touches the slot loaded or the slot written back
+     - a park lands at least one slot after real time and at most 254 after the drain, while the drain never passes real time; a park's word is written at most three cycles after its slot is chosen, and the drain loads the next slot no sooner than nine cycles after real time reaches it, so no park touches the slot loaded or the slot written back
    * - tail link and free-list push of one descriptor
      - c9 and c7
      - the tail link is suppressed when the tail is the granted head (see the first row)

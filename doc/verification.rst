@@ -239,8 +239,8 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
      - Virtual finish time, Latency, Sessions, Token buckets, Scheduling in a slice
      - 169,000
 
-With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 16-bit timestamps
-(slots of 32 cycles, 2.1 million cycles). This takes most of an hour and is outside the twelve.
+With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 15-bit flow
+timestamps (slots of 32 cycles, 1.05 million cycles). This takes most of an hour and is outside the twelve.
 
 Tolerances
 ----------
@@ -375,7 +375,7 @@ Limits of the bench
   ports only where handing it on empties the class, which ``dwrr`` sets up with two entries a class. Whether a
   class that becomes eligible just before a choice takes the empty rounds of the others is not visible at the
   ports, since either way keeps shares and frames within the bounds above.
-* The wrap of 16-bit timestamps needs ``+long``, which is too slow for the regular runs.
+* The wrap of the 15-bit flow timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
   entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank``, the parking sessions
   of slice 0 in ``dwrr`` and three of the weighted classes of ``sharing`` are sized from the set size, while
@@ -395,6 +395,23 @@ Limits of the bench
 * Two counters are checked more loosely than Top table 1 and Slice table 3 give them, even in an empty block.
   The count of accepted descriptors may include the reading request and later transfers up to its reply, and the
   class mismatch count may include dropped descriptors.
+
+Runs that fail
+--------------
+
+Two runs fail on the current RTL and stay in as listed misses (``signoff/pending``). While they fail, the
+sign-off's coverage and mutant checks, which need every run to pass first, cannot run.
+
+* ``sharing`` at 16 entries: the three flows of 9,000 bytes at inverse weights 1, 2 and 1 get 200, 178 and 174 of
+  552 grants against 221, 110 and 221, and the four flows of 16,384 and 16,383 bytes get 64, 40, 52 and 61 of
+  217 against 54 each. Among the forty flows of 512 bytes one gets 22 of 673 grants against 16.8 (allowed 4). At
+  64 and 96 entries the 16-kilobyte flows stray by 4.7 and 4.6 grants and the forty flows by 5.8 and 4.6, against
+  4. The frames, the turns beside unlimited flows, the split of a parked session's service and the session rates
+  pass at all three sizes.
+* ``wfq`` in the sign-off's simulator: of eight equal flows of 512 bytes in two entries, one gets 152 of 1,171
+  grants against 146.4 plus or minus 4. The project's simulator passes it. A visit here is four packets, and a flow
+  that happens to hold its entry across a swap of the stacks is credited a quantum, so a flow can lead by a visit
+  at the window's end.
 
 Simulator notes
 ---------------

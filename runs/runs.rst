@@ -467,3 +467,21 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 370,540 placed cells in all
+   * - sharing_faults (bench, release 1.4 against the mended RTL)
+     - slice
+     - simulation, 16, 64 and 96 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sharing fails on weights of packets of several quanta and by about a grant on visits of four packets
+   * - sharing_faults (CI run on the mended RTL, before the last two mends)
+     - slice, top
+     - detailed routing and the CI checks
+     - +2.8 (slice, flow)
+     - 0
+     - +11.8 (slice)
+     - 0
+     - 0
+     - 55,751 placed cells in the slice
