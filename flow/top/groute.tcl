@@ -7,6 +7,11 @@ source flow/top/report_stage.tcl
 source flow/top/port_branches.tcl
 read_stage 1
 
+# Estimates go by the extraction rules again, as the clock wire setting of read_stage drops them. On the RC
+# table the global routes read the top's deep sched_clk tree about 100 ps late at SS and the slices' short
+# branches about 40, so hold repair padded paths out of the slices that extraction clears by 50 ps.
+use_extraction_rules $platform/rcx_patterns.rules
+
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 global_route -congestion_report_file $reports/groute_congestion.rpt
 estimate_parasitics -global_routing
