@@ -30,6 +30,9 @@ proc release_bus_repeaters {} {
 }
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+
+# The last sizing is for paths that a slew buffer took under the target of power recovery, which runs first
+# and had spent their slack: one bus path lost 60 ps to a buffer on its repeater's wire.
 eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
   "buffer_far_clock_sinks SS $eco_clock_slew_limit $clock_sink_reach $slew_buffer" \
@@ -39,7 +42,8 @@ eco_round [file rootname $out].spef [list \
   "pad_port_branches {desc_in_data[*]} FF $eco_hold_margin $port_branch_cell 3" \
   "repair_hold $eco_hold_margin" \
   "release_bus_repeaters" \
-  "with_scan_enable_free {buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit}"] $filler_masters \
+  "with_scan_enable_free {buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit}" \
+  "repair_setup_sizing $power_setup_target"] $filler_masters \
   [list "recover_power_by_vt SS $power_setup_target $eco_slew_limit"]
 estimate_parasitics -global_routing
 report_stage eco
