@@ -21,6 +21,21 @@ proc port_hold_margin {margin} {
   set_input_delay {*}[at_mean_arrival bus_clk] -min [expr {-$margin}] [get_ports {bus_in_data[*] bus_in_side[*]}]
 }
 
+# The scan inputs into the slices cross the slices' own wiring, which the flow's extraction leaves out, and
+# sign-off read them 30 to 47 ps below the flow (run record Top hold buffers). Power recovery and setup repair
+# take them with a budget 45 ps tighter, as the kit-update ECO does.
+set scan_input_extra 45
+proc with_scan_inputs_tightened {extra command} {
+  set ports {}
+  foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ne "scan_in\[40\]"} { lappend ports $port }
+  }
+  set_input_delay {*}[at_mean_arrival sched_clk] -max \
+    [expr {0.2 * [get_property [get_clocks sched_clk] period] + $extra}] $ports
+  uplevel #0 $command
+  read_constraints_again
+}
+
 # The planned bus repeaters may take one more buffer where the route left their wire slow (M2 across the
 # spine)
 proc release_bus_repeaters {} {
@@ -37,14 +52,14 @@ eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
   "buffer_far_clock_sinks SS $eco_clock_slew_limit $clock_sink_reach $slew_buffer" \
   "balance_slice_clocks 0" \
-  "repair_setup_sizing $setup_margin" \
+  "with_scan_inputs_tightened $scan_input_extra {repair_setup_sizing $setup_margin}" \
   "port_hold_margin $port_hold_margin" \
   "pad_port_branches {desc_in_data[*]} FF $eco_hold_margin $port_branch_cell 3" \
   "repair_hold $eco_hold_margin" \
   "release_bus_repeaters" \
   "with_scan_enable_free {buffer_slow_nets SS $slew_buffer $slew_reach $eco_slew_limit}" \
-  "repair_setup_sizing $power_setup_target"] $filler_masters \
-  [list "recover_power_by_vt SS $power_setup_target $eco_slew_limit"]
+  "with_scan_inputs_tightened $scan_input_extra {repair_setup_sizing $power_setup_target}"] $filler_masters \
+  [list "with_scan_inputs_tightened $scan_input_extra {recover_power_by_vt SS $power_setup_target $eco_slew_limit}"]
 estimate_parasitics -global_routing
 report_stage eco
 
