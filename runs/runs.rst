@@ -467,3 +467,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 370,540 placed cells in all
+   * - top_hold_buffers
+     - top
+     - final, and sign-off slack check before the scan-input change
+     - +32.3, and +12.7 (sign-off) before the scan-input change
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,339 hold buffers, 39,020 placed cells at the top
