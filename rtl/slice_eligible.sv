@@ -253,7 +253,6 @@ module slice_eligible #(
   logic [BALANCE_W-1:0] overrun;
   logic [ROUND_W-1:0]  missed;
   logic [BALANCE_W+1:0] balance_wide;
-  logic                grant_saturated;
   logic                grant_far;
   logic [23:0]         renew_limit;
 
@@ -269,7 +268,6 @@ module slice_eligible #(
       grant_spent <= 1'b0;
       overrun <= '0;
       grant_balance <= '0;
-      grant_saturated <= 1'b0;
       grant_far <= 1'b0;
       renew_limit <= 24'd0;
     end else begin
@@ -284,7 +282,6 @@ module slice_eligible #(
         overrun <= (overrun_rounded > 24'(OVERRUN_MAX)) ? BALANCE_W'(OVERRUN_MAX) : overrun_rounded[BALANCE_W-1:0];
       end
       if (visit_stage[2]) begin
-        grant_saturated <= grant_spent && $signed(balance_wide) < -$signed(12'(1 << (BALANCE_W - 1)));
         if (!grant_spent) begin
           grant_balance <= '0;
         end else if ($signed(balance_wide) < -$signed(12'(1 << (BALANCE_W - 1)))) begin
