@@ -22,9 +22,14 @@ proc read_stage {{built 0}} {
 # Steps that a router may take its own way, through a file that the make
 # include names (PNR_HOOKS): wire estimates from the extraction rules
 # (OpenROAD takes the RC table alone), a design repair that also buffers
-# nets under case analysis (scan_en), setup repair by sizing alone, and a
-# pass that mends the detailed route's markers.
+# nets under case analysis (scan_en), setup repair by sizing alone, a slew
+# aim for the clock tree's leaves (OpenROAD's builder takes the libraries'),
+# and a pass that mends the detailed route's markers.
 proc use_extraction_rules {rules} {}
+
+proc leaf_slew_options {slew} {
+  return {}
+}
 
 proc repair_design_all {args} {
   repair_design {*}$args

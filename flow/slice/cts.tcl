@@ -16,7 +16,8 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 # register tree afterwards, a little early, to give hold margin at their inputs.
 set sram_clocks [detach_clock_pins $macro_masters clk]
 set spare_clocks [detach_spare_clocks]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew -no_inverters
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew -no_inverters \
+  {*}[leaf_slew_options $tree_leaf_slew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_on_tree $sram_clocks $macro_clock_lead SS $macro_clock_reach $macro_clock_buffer

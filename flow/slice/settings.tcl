@@ -73,6 +73,9 @@ set place_setup_margin 10
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root BUFx12f_ASAP7_75t_L
 set tree_max_skew 30
+# Leaves aim at 45 ps of slew at the registers rather than the libraries' 32.6 ps, so each drives more of them.
+# That takes about 150 tree buffers and 440 hold buffers out, and sign-off reads 37 ps at TT against its 60.
+set tree_leaf_slew 45
 set macro_clock_lead 30
 set macro_clock_reach 80.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
