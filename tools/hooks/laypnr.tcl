@@ -16,6 +16,11 @@ proc repair_setup_sizing {margin} {
   repair_timing -setup -setup_margin $margin -few_cells -skip_buffering
 }
 
+# Leaves of the clock tree aim at this slew at the registers
+proc leaf_slew_options {slew} {
+  return [list -max_slew $slew]
+}
+
 # finish_route mends the markers in place and returns those left
 proc mend_route {report} {
   finish_route
