@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/slice_context_copy.sv",
     "rtl/slice_refill.sv",
+    "rtl/slice_refill_share.sv",
     "rtl/slice_background.sv",
     "rtl/slice_calendar.sv",
     "rtl/slice_counters.sv",

@@ -78,6 +78,86 @@ module shaper_slice #(
   logic        ready;
   logic        sweep_finished;
 
+  // Refill requests and results of the units
+  logic [13:0] background_session_refill_last;
+  logic [13:0] background_session_refill_stamp;
+  logic [13:0] calendar_refill_last;
+  logic [13:0] calendar_refill_stamp;
+  logic [13:0] dequeue_session_refill_last;
+  logic [13:0] dequeue_session_refill_stamp;
+  logic [13:0] session_all_stamp [3];
+  logic [14:0] aux_refill_last;
+  logic [14:0] aux_refill_stamp;
+  logic [14:0] background_flow_refill_last;
+  logic [14:0] background_flow_refill_stamp;
+  logic [14:0] dequeue_flow_refill_last;
+  logic [14:0] dequeue_flow_refill_stamp;
+  logic [14:0] enqueue_refill_last;
+  logic [14:0] enqueue_refill_stamp;
+  logic [14:0] flow_all_stamp [5];
+  logic [14:0] release_refill_last;
+  logic [14:0] release_refill_stamp;
+  logic [18:0] aux_refill_debit;
+  logic [18:0] background_flow_refill_debit;
+  logic [18:0] background_session_refill_debit;
+  logic [18:0] calendar_refill_debit;
+  logic [18:0] dequeue_flow_refill_debit;
+  logic [18:0] dequeue_session_refill_debit;
+  logic [18:0] enqueue_refill_debit;
+  logic [18:0] release_refill_debit;
+  logic [19:0] aux_refill_bucket_max;
+  logic [19:0] aux_refill_result;
+  logic [19:0] aux_refill_tokens;
+  logic [19:0] background_flow_refill_bucket_max;
+  logic [19:0] background_flow_refill_result;
+  logic [19:0] background_flow_refill_tokens;
+  logic [19:0] background_session_refill_bucket_max;
+  logic [19:0] background_session_refill_result;
+  logic [19:0] background_session_refill_tokens;
+  logic [19:0] calendar_refill_bucket_max;
+  logic [19:0] calendar_refill_result;
+  logic [19:0] calendar_refill_tokens;
+  logic [19:0] dequeue_flow_refill_bucket_max;
+  logic [19:0] dequeue_flow_refill_result;
+  logic [19:0] dequeue_flow_refill_tokens;
+  logic [19:0] dequeue_session_refill_bucket_max;
+  logic [19:0] dequeue_session_refill_result;
+  logic [19:0] dequeue_session_refill_tokens;
+  logic [19:0] enqueue_refill_bucket_max;
+  logic [19:0] enqueue_refill_result;
+  logic [19:0] enqueue_refill_tokens;
+  logic [19:0] flow_all_result [5];
+  logic [19:0] release_refill_bucket_max;
+  logic [19:0] release_refill_result;
+  logic [19:0] release_refill_tokens;
+  logic [19:0] session_all_result [3];
+  logic [7:0] aux_refill_code;
+  logic [7:0] background_flow_refill_code;
+  logic [7:0] background_session_refill_code;
+  logic [7:0] calendar_refill_code;
+  logic [7:0] dequeue_flow_refill_code;
+  logic [7:0] dequeue_session_refill_code;
+  logic [7:0] enqueue_refill_code;
+  logic [7:0] release_refill_code;
+  logic aux_refill_negative;
+  logic aux_refill_start;
+  logic background_flow_refill_negative;
+  logic background_flow_refill_start;
+  logic background_session_refill_negative;
+  logic background_session_refill_start;
+  logic calendar_refill_negative;
+  logic calendar_refill_start;
+  logic dequeue_flow_refill_negative;
+  logic dequeue_flow_refill_start;
+  logic dequeue_session_refill_negative;
+  logic dequeue_session_refill_start;
+  logic enqueue_refill_negative;
+  logic enqueue_refill_start;
+  logic flow_all_negative [5];
+  logic release_refill_negative;
+  logic release_refill_start;
+  logic session_all_negative [3];
+
   slice_frame #(.COPIES(NOW_COPIES)) u_frame (
     .clk      (clk),
     .rst_n    (unit_rst_n[RST_FRAME]),
@@ -653,6 +733,16 @@ module shaper_slice #(
     .sc_port_config      (sc_port_config),
     .unpark_valid        (unpark_valid),
     .unpark_session      (unpark_session)
+,
+    .share_refill_start (calendar_refill_start),
+    .share_refill_tokens (calendar_refill_tokens),
+    .share_refill_code (calendar_refill_code),
+    .share_refill_last (calendar_refill_last),
+    .share_refill_bucket_max (calendar_refill_bucket_max),
+    .share_refill_debit (calendar_refill_debit),
+    .share_refill_result (calendar_refill_result),
+    .share_refill_negative (calendar_refill_negative),
+    .share_refill_stamp (calendar_refill_stamp)
   );
 
   slice_release #(.WRITE_DELAY(5)) u_release (
@@ -696,6 +786,16 @@ module shaper_slice #(
     .keep_flow        (rel_keep_flow),
     .keep_link        (keep_link),
     .keep_link_valid  (keep_link_valid)
+,
+    .share_refill_start (release_refill_start),
+    .share_refill_tokens (release_refill_tokens),
+    .share_refill_code (release_refill_code),
+    .share_refill_last (release_refill_last),
+    .share_refill_bucket_max (release_refill_bucket_max),
+    .share_refill_debit (release_refill_debit),
+    .share_refill_result (release_refill_result),
+    .share_refill_negative (release_refill_negative),
+    .share_refill_stamp (release_refill_stamp)
   );
 
   // The second list worker pops a waiting flow, or else releases a second calendar flow
@@ -743,6 +843,16 @@ module shaper_slice #(
     .keep_flow        (aux_keep_flow),
     .keep_link        (keep_link),
     .keep_link_valid  (keep_link_valid)
+,
+    .share_refill_start (aux_refill_start),
+    .share_refill_tokens (aux_refill_tokens),
+    .share_refill_code (aux_refill_code),
+    .share_refill_last (aux_refill_last),
+    .share_refill_bucket_max (aux_refill_bucket_max),
+    .share_refill_debit (aux_refill_debit),
+    .share_refill_result (aux_refill_result),
+    .share_refill_negative (aux_refill_negative),
+    .share_refill_stamp (aux_refill_stamp)
   );
 
   // Descriptor slots
@@ -868,6 +978,16 @@ module shaper_slice #(
     .count_no_slot     (count_no_slot),
     .count_disabled    (count_disabled),
     .count_mismatch    (count_mismatch)
+,
+    .share_refill_start (enqueue_refill_start),
+    .share_refill_tokens (enqueue_refill_tokens),
+    .share_refill_code (enqueue_refill_code),
+    .share_refill_last (enqueue_refill_last),
+    .share_refill_bucket_max (enqueue_refill_bucket_max),
+    .share_refill_debit (enqueue_refill_debit),
+    .share_refill_result (enqueue_refill_result),
+    .share_refill_negative (enqueue_refill_negative),
+    .share_refill_stamp (enqueue_refill_stamp)
   );
 
   // A granted flow gives up its entry to the waiting flows of its class at the grant that
@@ -951,6 +1071,25 @@ module shaper_slice #(
     .out_data           (deq_out_data),
     .out_class          (deq_out_class),
     .same_flow          (same_flow)
+,
+    .share_flow_refill_start (dequeue_flow_refill_start),
+    .share_flow_refill_tokens (dequeue_flow_refill_tokens),
+    .share_flow_refill_code (dequeue_flow_refill_code),
+    .share_flow_refill_last (dequeue_flow_refill_last),
+    .share_flow_refill_bucket_max (dequeue_flow_refill_bucket_max),
+    .share_flow_refill_debit (dequeue_flow_refill_debit),
+    .share_flow_refill_result (dequeue_flow_refill_result),
+    .share_flow_refill_negative (dequeue_flow_refill_negative),
+    .share_flow_refill_stamp (dequeue_flow_refill_stamp),
+    .share_session_refill_start (dequeue_session_refill_start),
+    .share_session_refill_tokens (dequeue_session_refill_tokens),
+    .share_session_refill_code (dequeue_session_refill_code),
+    .share_session_refill_last (dequeue_session_refill_last),
+    .share_session_refill_bucket_max (dequeue_session_refill_bucket_max),
+    .share_session_refill_debit (dequeue_session_refill_debit),
+    .share_session_refill_result (dequeue_session_refill_result),
+    .share_session_refill_negative (dequeue_session_refill_negative),
+    .share_session_refill_stamp (dequeue_session_refill_stamp)
   );
 
   // Background sweep and move-out
@@ -993,6 +1132,25 @@ module shaper_slice #(
     .cal_port_write    (cal_snoop),
     .cal_port_index    (cal_port_index),
     .cal_port_data     (cal_port_data)
+,
+    .share_flow_refill_start (background_flow_refill_start),
+    .share_flow_refill_tokens (background_flow_refill_tokens),
+    .share_flow_refill_code (background_flow_refill_code),
+    .share_flow_refill_last (background_flow_refill_last),
+    .share_flow_refill_bucket_max (background_flow_refill_bucket_max),
+    .share_flow_refill_debit (background_flow_refill_debit),
+    .share_flow_refill_result (background_flow_refill_result),
+    .share_flow_refill_negative (background_flow_refill_negative),
+    .share_flow_refill_stamp (background_flow_refill_stamp),
+    .share_session_refill_start (background_session_refill_start),
+    .share_session_refill_tokens (background_session_refill_tokens),
+    .share_session_refill_code (background_session_refill_code),
+    .share_session_refill_last (background_session_refill_last),
+    .share_session_refill_bucket_max (background_session_refill_bucket_max),
+    .share_session_refill_debit (background_session_refill_debit),
+    .share_session_refill_result (background_session_refill_result),
+    .share_session_refill_negative (background_session_refill_negative),
+    .share_session_refill_stamp (background_session_refill_stamp)
   );
 
   // Class table and counters
@@ -1077,5 +1235,63 @@ module shaper_slice #(
     else $error("two waiting pushes in one cycle");
   assert property (@(posedge clk) disable iff (!unit_rst_n[RST_PORTS]) !(park_session_valid && unpark_valid))
     else $error("session park and release in one cycle");
+
+  // Token bucket refills, one for the flows' buckets and one for the sessions', shared by the units
+  // whose refills start on different cycles of the frame
+  slice_refill_share #(.USERS(5), .LAST_W(15)) u_flow_refills (
+    .clk        (clk),
+    .rst_n      (unit_rst_n[RST_DEQUEUE]),
+    .start      ({background_flow_refill_start, aux_refill_start, release_refill_start, enqueue_refill_start, dequeue_flow_refill_start}),
+    .tokens     ('{dequeue_flow_refill_tokens, enqueue_refill_tokens, release_refill_tokens, aux_refill_tokens, background_flow_refill_tokens}),
+    .code       ('{dequeue_flow_refill_code, enqueue_refill_code, release_refill_code, aux_refill_code, background_flow_refill_code}),
+    .last       ('{dequeue_flow_refill_last, enqueue_refill_last, release_refill_last, aux_refill_last, background_flow_refill_last}),
+    .bucket_max ('{dequeue_flow_refill_bucket_max, enqueue_refill_bucket_max, release_refill_bucket_max, aux_refill_bucket_max, background_flow_refill_bucket_max}),
+    .debit      ('{dequeue_flow_refill_debit, enqueue_refill_debit, release_refill_debit, aux_refill_debit, background_flow_refill_debit}),
+    .now        (now_copy[NOW_DEQUEUE][14:0]),
+    .result     (flow_all_result),
+    .negative   (flow_all_negative),
+    .stamp      (flow_all_stamp)
+  );
+
+  assign dequeue_flow_refill_result = flow_all_result[0];
+  assign enqueue_refill_result = flow_all_result[1];
+  assign release_refill_result = flow_all_result[2];
+  assign aux_refill_result = flow_all_result[3];
+  assign background_flow_refill_result = flow_all_result[4];
+  assign dequeue_flow_refill_negative = flow_all_negative[0];
+  assign enqueue_refill_negative = flow_all_negative[1];
+  assign release_refill_negative = flow_all_negative[2];
+  assign aux_refill_negative = flow_all_negative[3];
+  assign background_flow_refill_negative = flow_all_negative[4];
+  assign dequeue_flow_refill_stamp = flow_all_stamp[0];
+  assign enqueue_refill_stamp = flow_all_stamp[1];
+  assign release_refill_stamp = flow_all_stamp[2];
+  assign aux_refill_stamp = flow_all_stamp[3];
+  assign background_flow_refill_stamp = flow_all_stamp[4];
+
+  slice_refill_share #(.USERS(3), .LAST_W(14)) u_session_refills (
+    .clk        (clk),
+    .rst_n      (unit_rst_n[RST_DEQUEUE]),
+    .start      ({background_session_refill_start, calendar_refill_start, dequeue_session_refill_start}),
+    .tokens     ('{dequeue_session_refill_tokens, calendar_refill_tokens, background_session_refill_tokens}),
+    .code       ('{dequeue_session_refill_code, calendar_refill_code, background_session_refill_code}),
+    .last       ('{dequeue_session_refill_last, calendar_refill_last, background_session_refill_last}),
+    .bucket_max ('{dequeue_session_refill_bucket_max, calendar_refill_bucket_max, background_session_refill_bucket_max}),
+    .debit      ('{dequeue_session_refill_debit, calendar_refill_debit, background_session_refill_debit}),
+    .now        (now_copy[NOW_CALENDAR][13:0]),
+    .result     (session_all_result),
+    .negative   (session_all_negative),
+    .stamp      (session_all_stamp)
+  );
+
+  assign dequeue_session_refill_result = session_all_result[0];
+  assign calendar_refill_result = session_all_result[1];
+  assign background_session_refill_result = session_all_result[2];
+  assign dequeue_session_refill_negative = session_all_negative[0];
+  assign calendar_refill_negative = session_all_negative[1];
+  assign background_session_refill_negative = session_all_negative[2];
+  assign dequeue_session_refill_stamp = session_all_stamp[0];
+  assign calendar_refill_stamp = session_all_stamp[1];
+  assign background_session_refill_stamp = session_all_stamp[2];
 
 endmodule

@@ -49,7 +49,25 @@ module slice_background (
   input  logic [31:0]  cal_read_data,
   input  logic         cal_port_write,
   input  logic [7:0]   cal_port_index,
-  input  logic [31:0]  cal_port_data
+  input  logic [31:0]  cal_port_data,
+  output logic           share_flow_refill_start,
+  output logic [19:0]    share_flow_refill_tokens,
+  output logic [7:0]     share_flow_refill_code,
+  output logic [14:0]    share_flow_refill_last,
+  output logic [19:0]    share_flow_refill_bucket_max,
+  output logic [18:0]    share_flow_refill_debit,
+  input  logic [19:0]    share_flow_refill_result,
+  input  logic           share_flow_refill_negative,
+  input  logic [14:0]    share_flow_refill_stamp,
+  output logic           share_session_refill_start,
+  output logic [19:0]    share_session_refill_tokens,
+  output logic [7:0]     share_session_refill_code,
+  output logic [13:0]    share_session_refill_last,
+  output logic [19:0]    share_session_refill_bucket_max,
+  output logic [18:0]    share_session_refill_debit,
+  input  logic [19:0]    share_session_refill_result,
+  input  logic           share_session_refill_negative,
+  input  logic [13:0]    share_session_refill_stamp
 );
 
   import shaper_pkg::*;
@@ -137,20 +155,15 @@ module slice_background (
     end
   end
 
-  slice_refill #(.LAST_W(FLOW_LAST_W)) u_flow_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (stage[3]),
-    .tokens     (flow_tokens_read),
-    .code       (flow_rate_read),
-    .last       (flow_last_read),
-    .now        (now_slot[FLOW_LAST_W-1:0]),
-    .bucket_max (FLOW_BUCKET_MAX),
-    .debit      (19'd0),
-    .result     (flow_tokens),
-    .negative   (flow_negative_unused),
-    .stamp      (flow_stamp)
-  );
+  assign share_flow_refill_start = stage[3];
+  assign share_flow_refill_tokens = flow_tokens_read;
+  assign share_flow_refill_code = flow_rate_read;
+  assign share_flow_refill_last = flow_last_read;
+  assign share_flow_refill_bucket_max = FLOW_BUCKET_MAX;
+  assign share_flow_refill_debit = 19'd0;
+  assign flow_tokens = share_flow_refill_result;
+  assign flow_negative_unused = share_flow_refill_negative;
+  assign flow_stamp = share_flow_refill_stamp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,20 +221,15 @@ module slice_background (
     end
   end
 
-  slice_refill #(.LAST_W(SESSION_LAST_W)) u_session_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (stage[6]),
-    .tokens     (session_tokens_read),
-    .code       (session_rate_read),
-    .last       (session_last_read),
-    .now        (now_slot[13:0]),
-    .bucket_max (session_size_read),
-    .debit      (19'd0),
-    .result     (session_tokens),
-    .negative   (session_negative_unused),
-    .stamp      (session_stamp)
-  );
+  assign share_session_refill_start = stage[6];
+  assign share_session_refill_tokens = session_tokens_read;
+  assign share_session_refill_code = session_rate_read;
+  assign share_session_refill_last = session_last_read;
+  assign share_session_refill_bucket_max = session_size_read;
+  assign share_session_refill_debit = 19'd0;
+  assign session_tokens = share_session_refill_result;
+  assign session_negative_unused = share_session_refill_negative;
+  assign session_stamp = share_session_refill_stamp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

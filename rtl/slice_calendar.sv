@@ -54,7 +54,16 @@ module slice_calendar (
 
   // Release of a parked session
   output logic         unpark_valid,
-  output logic [8:0]   unpark_session
+  output logic [8:0]   unpark_session,
+  output logic           share_refill_start,
+  output logic [19:0]    share_refill_tokens,
+  output logic [7:0]     share_refill_code,
+  output logic [13:0]    share_refill_last,
+  output logic [19:0]    share_refill_bucket_max,
+  output logic [18:0]    share_refill_debit,
+  input  logic [19:0]    share_refill_result,
+  input  logic           share_refill_negative,
+  input  logic [13:0]    share_refill_stamp
 );
 
   import shaper_pkg::*;
@@ -137,20 +146,15 @@ module slice_calendar (
     end
   end
 
-  slice_refill #(.LAST_W(SESSION_LAST_W)) u_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (session_stage[3]),
-    .tokens     (session_tokens_read),
-    .code       (session_rate_read),
-    .last       (session_last_read),
-    .now        (now_slot[13:0]),
-    .bucket_max (session_size_read),
-    .debit      (19'd0),
-    .result     (session_tokens),
-    .negative   (session_negative),
-    .stamp      (session_stamp)
-  );
+  assign share_refill_start = session_stage[3];
+  assign share_refill_tokens = session_tokens_read;
+  assign share_refill_code = session_rate_read;
+  assign share_refill_last = session_last_read;
+  assign share_refill_bucket_max = session_size_read;
+  assign share_refill_debit = 19'd0;
+  assign session_tokens = share_refill_result;
+  assign session_negative = share_refill_negative;
+  assign session_stamp = share_refill_stamp;
 
   assign session_keep = session_stage[5] && session_negative;
 

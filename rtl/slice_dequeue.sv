@@ -98,7 +98,25 @@ module slice_dequeue (
   output logic         out_valid,
   output logic [127:0] out_data,
   output logic [2:0]   out_class,
-  output logic         same_flow
+  output logic         same_flow,
+  output logic           share_flow_refill_start,
+  output logic [19:0]    share_flow_refill_tokens,
+  output logic [7:0]     share_flow_refill_code,
+  output logic [14:0]    share_flow_refill_last,
+  output logic [19:0]    share_flow_refill_bucket_max,
+  output logic [18:0]    share_flow_refill_debit,
+  input  logic [19:0]    share_flow_refill_result,
+  input  logic           share_flow_refill_negative,
+  input  logic [14:0]    share_flow_refill_stamp,
+  output logic           share_session_refill_start,
+  output logic [19:0]    share_session_refill_tokens,
+  output logic [7:0]     share_session_refill_code,
+  output logic [13:0]    share_session_refill_last,
+  output logic [19:0]    share_session_refill_bucket_max,
+  output logic [18:0]    share_session_refill_debit,
+  input  logic [19:0]    share_session_refill_result,
+  input  logic           share_session_refill_negative,
+  input  logic [13:0]    share_session_refill_stamp
 );
 
   import shaper_pkg::*;
@@ -264,35 +282,25 @@ module slice_dequeue (
   logic        session_negative;
   logic [13:0] session_stamp;
 
-  slice_refill #(.LAST_W(FLOW_LAST_W)) u_flow_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (at[5]),
-    .tokens     (flow_tokens_read),
-    .code       (flow_rate_read),
-    .last       (flow_last_read),
-    .now        (now_slot[FLOW_LAST_W-1:0]),
-    .bucket_max (FLOW_BUCKET_MAX),
-    .debit      ({head_bytes_read, 4'd0}),
-    .result     (flow_tokens),
-    .negative   (flow_negative),
-    .stamp      (flow_stamp)
-  );
+  assign share_flow_refill_start = at[5];
+  assign share_flow_refill_tokens = flow_tokens_read;
+  assign share_flow_refill_code = flow_rate_read;
+  assign share_flow_refill_last = flow_last_read;
+  assign share_flow_refill_bucket_max = FLOW_BUCKET_MAX;
+  assign share_flow_refill_debit = {head_bytes_read, 4'd0};
+  assign flow_tokens = share_flow_refill_result;
+  assign flow_negative = share_flow_refill_negative;
+  assign flow_stamp = share_flow_refill_stamp;
 
-  slice_refill #(.LAST_W(SESSION_LAST_W)) u_session_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (at[5]),
-    .tokens     (session_tokens_read),
-    .code       (session_rate_read),
-    .last       (session_last_read),
-    .now        (now_slot[13:0]),
-    .bucket_max (session_size_read),
-    .debit      ({head_bytes_read, 4'd0}),
-    .result     (session_tokens),
-    .negative   (session_negative),
-    .stamp      (session_stamp)
-  );
+  assign share_session_refill_start = at[5];
+  assign share_session_refill_tokens = session_tokens_read;
+  assign share_session_refill_code = session_rate_read;
+  assign share_session_refill_last = session_last_read;
+  assign share_session_refill_bucket_max = session_size_read;
+  assign share_session_refill_debit = {head_bytes_read, 4'd0};
+  assign session_tokens = share_session_refill_result;
+  assign session_negative = share_session_refill_negative;
+  assign session_stamp = share_session_refill_stamp;
 
   // Park estimate, in parallel with the refill. From its stamp the bucket grows along a
   // line, so the debt is repaid at the stamp plus the debt over the rate; a session bucket

@@ -103,7 +103,16 @@ module slice_enqueue (
   output logic         count_queued,
   output logic         count_no_slot,
   output logic         count_disabled,
-  output logic         count_mismatch
+  output logic         count_mismatch,
+  output logic           share_refill_start,
+  output logic [19:0]    share_refill_tokens,
+  output logic [7:0]     share_refill_code,
+  output logic [14:0]    share_refill_last,
+  output logic [19:0]    share_refill_bucket_max,
+  output logic [18:0]    share_refill_debit,
+  input  logic [19:0]    share_refill_result,
+  input  logic           share_refill_negative,
+  input  logic [14:0]    share_refill_stamp
 );
 
   import shaper_pkg::*;
@@ -319,20 +328,15 @@ module slice_enqueue (
 
   // Only an append starts the refill. Other items never read the flow context, so the port
   // carries no word for them, and the result would be garbage that nothing writes back.
-  slice_refill #(.LAST_W(FLOW_LAST_W)) u_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (at[4] && appending),
-    .tokens     (held_tokens),
-    .code       (held_rate),
-    .last       (held_last),
-    .now        (now_slot[FLOW_LAST_W-1:0]),
-    .bucket_max (FLOW_BUCKET_MAX),
-    .debit      (19'd0),
-    .result     (refill_tokens),
-    .negative   (refill_negative_unused),
-    .stamp      (refill_stamp)
-  );
+  assign share_refill_start = at[4] && appending;
+  assign share_refill_tokens = held_tokens;
+  assign share_refill_code = held_rate;
+  assign share_refill_last = held_last;
+  assign share_refill_bucket_max = FLOW_BUCKET_MAX;
+  assign share_refill_debit = 19'd0;
+  assign refill_tokens = share_refill_result;
+  assign refill_negative_unused = share_refill_negative;
+  assign refill_stamp = share_refill_stamp;
 
   logic [14:0] length_full;
   logic [7:0]  weight;

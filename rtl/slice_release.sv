@@ -54,7 +54,16 @@ module slice_release #(
   output logic         keep_valid,
   output logic [9:0]   keep_flow,
   input  logic [9:0]   keep_link,
-  input  logic         keep_link_valid
+  input  logic         keep_link_valid,
+  output logic           share_refill_start,
+  output logic [19:0]    share_refill_tokens,
+  output logic [7:0]     share_refill_code,
+  output logic [14:0]    share_refill_last,
+  output logic [19:0]    share_refill_bucket_max,
+  output logic [18:0]    share_refill_debit,
+  input  logic [19:0]    share_refill_result,
+  input  logic           share_refill_negative,
+  input  logic [14:0]    share_refill_stamp
 );
 
   import shaper_pkg::*;
@@ -168,20 +177,15 @@ module slice_release #(
 
   assign weight = (flow_weight == 8'd0) ? 8'd1 : flow_weight;
 
-  slice_refill #(.LAST_W(FLOW_LAST_W)) u_refill (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (stage[3]),
-    .tokens     (tokens_read),
-    .code       (rate_read),
-    .last       (last_read),
-    .now        (now_slot[FLOW_LAST_W-1:0]),
-    .bucket_max (FLOW_BUCKET_MAX),
-    .debit      (19'd0),
-    .result     (refill_tokens),
-    .negative   (refill_negative),
-    .stamp      (refill_stamp)
-  );
+  assign share_refill_start = stage[3];
+  assign share_refill_tokens = tokens_read;
+  assign share_refill_code = rate_read;
+  assign share_refill_last = last_read;
+  assign share_refill_bucket_max = FLOW_BUCKET_MAX;
+  assign share_refill_debit = 19'd0;
+  assign refill_tokens = share_refill_result;
+  assign refill_negative = share_refill_negative;
+  assign refill_stamp = share_refill_stamp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
