@@ -82,7 +82,7 @@ module slice_eligible #(
 
   // Entries
   logic [23:0] finish [ENTRIES];
-  logic [23:0] limit [ENTRIES];
+  logic [23:0] remaining [ENTRIES];
   logic [ROUND_W-1:0] round_stamp [ENTRIES];
   logic        unlimited [ENTRIES];
   logic [9:0]  flow [ENTRIES];
@@ -247,38 +247,38 @@ module slice_eligible #(
   localparam int OVERRUN_MAX = (1 << BALANCE_W) - 1;
 
   logic [3:0]          visit_stage;
-  logic [23:0]         grant_limit;
+  logic [23:0]         grant_remaining;
   logic [ROUND_W-1:0]  grant_round;
   logic [23:0]         overrun_rounded;
   logic [BALANCE_W-1:0] overrun;
   logic [ROUND_W-1:0]  missed;
   logic [BALANCE_W+1:0] balance_wide;
   logic                grant_far;
-  logic [23:0]         renew_limit;
+  logic [23:0]         renew_remaining;
 
-  assign overrun_rounded = (grant_finish - grant_limit + UNIT_HALF) >> BALANCE_UNIT_SHIFT;
+  assign overrun_rounded = (UNIT_HALF - grant_remaining) >> BALANCE_UNIT_SHIFT;
   assign missed = rounds[int'(grant_class) * ROUND_W +: ROUND_W] - grant_round;
   assign balance_wide = (BALANCE_W + 2)'(missed) * (BALANCE_W + 2)'(VISIT_QUANTUM_UNITS) - {2'b00, overrun};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       visit_stage <= 4'd0;
-      grant_limit <= 24'd0;
+      grant_remaining <= 24'd0;
       grant_round <= '0;
       grant_spent <= 1'b0;
       overrun <= '0;
       grant_balance <= '0;
       grant_far <= 1'b0;
-      renew_limit <= 24'd0;
+      renew_remaining <= 24'd0;
     end else begin
       visit_stage <= {visit_stage[2:0], raise_pending};
       if (raise_pending) begin
-        grant_limit <= limit[grant_entry];
+        grant_remaining <= remaining[grant_entry];
         grant_round <= round_stamp[grant_entry];
       end
       if (visit_stage[0]) begin
-        grant_spent <= !earlier(grant_finish, grant_limit);
-        grant_far <= !earlier(grant_finish, grant_limit) && (grant_finish - grant_limit) >= 24'h200000;
+        grant_spent <= !earlier(24'd0, grant_remaining);
+        grant_far <= !earlier(24'd0, grant_remaining) && (24'd0 - grant_remaining) >= 24'h200000;
         overrun <= (overrun_rounded > 24'(OVERRUN_MAX)) ? BALANCE_W'(OVERRUN_MAX) : overrun_rounded[BALANCE_W-1:0];
       end
       if (visit_stage[2]) begin
@@ -293,7 +293,7 @@ module slice_eligible #(
         end
       end
       if (visit_stage[3]) begin
-        renew_limit <= grant_finish + VISIT_QUANTUM + (24'($signed(grant_balance)) << BALANCE_UNIT_SHIFT);
+        renew_remaining <= VISIT_QUANTUM + (24'($signed(grant_balance)) << BALANCE_UNIT_SHIFT);
       end
     end
   end
@@ -301,8 +301,9 @@ module slice_eligible #(
   // A spent entry that is kept starts its next visit at once, with its balance, when no flow
   // waits. Otherwise it stays spent and rotates at its next chance, and its limit keeps what
   // it overran, so that a flow left alone while its class is refilled pays for the extra
-  // grants. Only an overrun of 2**21 moves the limit up to the grant's finish time, so that
-  // the limit never leaves the window of V.
+  // grants. Only an overrun of 2**21 moves the limit up to the grant's finish time. An entry
+  // holds its limit as what remains of its visit beyond its finish time, so that a raise of the
+  // finish time moves the limit with it.
   logic       renew;
   logic       floor_limit;
 
@@ -330,19 +331,12 @@ module slice_eligible #(
     end
   end
 
-  // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, and
-  // its limit by as much in cycle 5, so that the raise takes nothing from its visit. The limit
-  // is worked out in cycle 4 from registers, off the paths of the class muxes, and nothing
-  // else writes a limit in cycles 4 and 5. An entry inserted since its session last parked is
-  // raised one unit beyond V. The flows of a parked session all fall behind V and would tie,
+  // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, with
+  // its limit, so that the raise takes nothing from its visit. An entry inserted since its
+  // session last parked is raised one unit beyond V. The flows of a parked session all fall behind V and would tie,
   // and the lowest slot would win every time, so the flow that came back from the calendar
   // goes after the one that waited in the set.
   logic        raise [ENTRIES];
-  logic        raise_late [ENTRIES];
-  logic        raise_later [ENTRIES];
-  logic [23:0] raise_to;
-  logic [23:0] raise_from [CLASS_ENTRIES];
-  logic [23:0] raise_limit [CLASS_ENTRIES];
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -351,30 +345,6 @@ module slice_eligible #(
     for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
       if (raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_copy[3]])) begin
         raise[int'(select_copy[3]) * CLASS_ENTRIES + slot] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      raise_to <= 24'd0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        raise_late[entry] <= 1'b0;
-        raise_later[entry] <= 1'b0;
-      end
-      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
-        raise_from[slot] <= 24'd0;
-        raise_limit[slot] <= 24'd0;
-      end
-    end else begin
-      raise_to <= virtual_time[select_copy[3]];
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        raise_late[entry] <= raise[entry];
-        raise_later[entry] <= raise_late[entry];
-      end
-      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
-        raise_from[slot] <= class_finish[slot];
-        raise_limit[slot] <= limit[int'(grant_class) * CLASS_ENTRIES + slot] + raise_to - raise_from[slot];
       end
     end
   end
@@ -434,7 +404,8 @@ module slice_eligible #(
 
   logic [ENTRY_W-1:0] insert_entry;
   logic [23:0]        insert_finish;
-  logic [23:0]        insert_limit;
+  logic [23:0]        insert_remaining;
+  logic [23:0]        rewrite_remaining;
   logic               insert_masked;
   logic [8:0]         lookup_session;
   logic               lookup_parked;
@@ -447,7 +418,9 @@ module slice_eligible #(
   assign insert_accepted = insert_valid && answer_room;
   assign insert_entry = ENTRY_W'(int'(answer_class) * CLASS_ENTRIES + int'(answer_slot));
   assign insert_finish = virtual_time[answer_class] + {2'b00, insert_increment};
-  assign insert_limit = virtual_time[answer_class] + insert_budget;
+  assign insert_remaining = insert_budget - {2'b00, insert_increment};
+  assign rewrite_remaining = (renew ? renew_remaining : floor_limit ? 24'd0 : grant_remaining)
+                             + grant_finish - rewrite_finish;
 
   // A park or release of the same session in this cycle wins over the stored state
   always_comb begin
@@ -505,10 +478,10 @@ module slice_eligible #(
     assign free_hit = moveout_take && (moveout_entry == ENTRY_W'(entry));
     assign insert_hit = insert_accepted && (insert_entry == ENTRY_W'(entry));
     assign session_hit = session_op_valid && valid[entry] && (session[entry] == session_op_session);
-    assign update = rewrite_hit || free_hit || insert_hit || raise[entry] || raise_later[entry] || session_hit;
+    assign update = rewrite_hit || free_hit || insert_hit || raise[entry] || session_hit;
 
     logic [23:0] entry_finish;
-    logic [23:0] entry_limit;
+    logic [23:0] entry_remaining;
     logic [ROUND_W-1:0] entry_round;
     logic        entry_unlimited;
     logic        entry_fresh;
@@ -528,7 +501,7 @@ module slice_eligible #(
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         entry_finish <= 24'd0;
-        entry_limit <= 24'd0;
+        entry_remaining <= 24'd0;
         entry_round <= '0;
         entry_unlimited <= 1'b0;
         entry_fresh <= 1'b0;
@@ -541,17 +514,15 @@ module slice_eligible #(
         entry_valid <= rewrite_keep;
         entry_unlimited <= rewrite_unlimited;
         entry_fresh <= 1'b0;
+        entry_remaining <= rewrite_remaining;
         if (renew) begin
-          entry_limit <= renew_limit;
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
-        end else if (floor_limit) begin
-          entry_limit <= grant_finish;
         end
       end else if (free_hit) begin
         entry_valid <= 1'b0;
       end else if (insert_hit) begin
         entry_finish <= insert_finish;
-        entry_limit <= insert_limit;
+        entry_remaining <= insert_remaining;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         entry_unlimited <= insert_open && !insert_masked;
         entry_fresh <= 1'b1;
@@ -564,9 +535,6 @@ module slice_eligible #(
           entry_finish <= virtual_time[class_of(entry)] + {23'd0, entry_fresh};
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
-        if (raise_later[entry]) begin
-          entry_limit <= raise_limit[entry % CLASS_ENTRIES];
-        end
         if (session_hit) begin
           entry_masked <= session_op_park;
           entry_fresh <= entry_fresh && !session_op_park;
@@ -576,7 +544,7 @@ module slice_eligible #(
     end
 
     assign finish[entry] = entry_finish;
-    assign limit[entry] = entry_limit;
+    assign remaining[entry] = entry_remaining;
     assign round_stamp[entry] = entry_round;
     assign unlimited[entry] = entry_unlimited;
     assign flow[entry] = entry_flow;
