@@ -49,6 +49,8 @@ Units
      - held copy of a memory word, kept current by watching the port's writes
    * - ``slice_refill``
      - bucket refill and debit in two stages: elapsed time times the mantissa with the balance terms, then shift, cap and debit
+   * - ``slice_refill_share``
+     - one refill shared by the units whose refills start in different cycles of the frame: five for the flows' buckets (dequeue, enqueue, release, second release, sweep) and three for the sessions' (dequeue, calendar, sweep)
 
 Units and widths
 ----------------
@@ -164,7 +166,7 @@ Dequeue loop
    * - c4
      - contexts captured; head descriptor address; finish time compared with the visit's limit; the raised entries' new limits worked out
    * - c5
-     - descriptor read; refill stage 1 for both buckets; deficit debited by the head's length; park estimate stage 1; raised limits written; waiting stacks swapped at the end of a round
+     - descriptor read; refill stage 1 for both buckets; deficit debited by the head's length; park estimate stage 1; waiting stacks swapped at the end of a round
    * - c6
      - descriptor captured; refill stage 2 (cap and debit); free-list push of the head; park estimate stage 2; the class's round count read for the balance
    * - c7
@@ -198,7 +200,7 @@ The granted flow keeps its entry under the session's mask, and the session conte
 When the list is full the session parks in the calendar as before.
 
 The refill's first stage takes the balance without the refill (tokens - debit), the capped balance (size - debit) and the room under the cap, so its second stage is one shift and one add.
-Every unit with a refill reads its own copy of the time unit counter, and all copies load on the same edge.
+The units' refills start on fixed cycles of the frame that never coincide, so one refill serves the five flow refills and one the three session refills, and each unit keeps its own result, sign and stamp from the cycle its result lands. Units that read the time unit counter for other work have their own copies of it, and all copies load on the same edge.
 DWRR registers each class's deficit plus quantum and the signs of both every cycle, since the deficits change only at a choice (c0) and a debit (c5); the choice in c0 then starts at flops.
 The chosen class is held in four more copies for the eligible set's muxes.
 
@@ -397,7 +399,7 @@ A flow that can never park (flow and session unlimited) is the only entry sure o
 Any other spent flow rotates beside any other unmasked entry of its class.
 A flow that cannot rotate stays spent, and its limit keeps what it overran, so that its extra grants are debited when it goes; only an overrun of 2**21 moves the limit up to the grant's finish time, which keeps the limit in the window of V.
 It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits.
-Raising an entry to V in c3 raises its limit by the same amount in c4, so a raise takes nothing from its visit.
+An entry holds its limit as what remains of its visit beyond its finish time, so raising the entry to V in c3 moves its limit with it and takes nothing from its visit.
 An entry inserted since its session last parked is raised one unit beyond V. The flows of a parked session all fall behind V while it is parked and would tie at V, and the lowest slot would then win every time; this way the flow that came back from the calendar goes after the one that waited in the set.
 A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
 The pop in c7 already counts the entry that the frame's grant gives up in c8 (it retires, parks or rotates), so a class with waiting flows gets a flow back in the next frame, and a grant that parks the last unmasked entry's session does not leave the class empty.

@@ -1,7 +1,7 @@
 // Token bucket refill and debit in two stages: elapsed time times rate, then shift, cap and debit.
 // Everything that does not wait for the product is taken in the first stage (the balance
 // without the refill, the room under the cap and the capped balance), so the second stage
-// is one shift and one add. Each instance gets its own copy of the slot counter.
+// is one shift and one add.
 module slice_refill #(
   parameter int LAST_W = 16
 ) (
