@@ -372,3 +372,41 @@ modules and the limits are held in another form. The bench shows the same behavi
 state. The layout with the tree's new slew aim ran sign-off's slack, electrical and clocks checks only, and the
 top was not laid out again on it, although the slice's registers now see the clock 14 ps earlier at SS
 (286 against 300 ps).
+
+Taken on the main branch
+------------------------
+
+The shared refills, the relative limits and the tree's leaf slew are taken on the RTL with the sharing mends
+(commits 02e26ee, 02a4cbc and 2646d2a). The bench prints the same lines at 16, 64 and 96 entries with the
+shared refills, and the same pass and fail lines with the relative limits, whose raise now moves the limit by the
+one unit that a returning flow is raised beyond V as well. The layout of commit 23db371 (run with the flow of
+the main branch, the top's hold-buffer work included) gave these figures, from the flow's reports and
+``make check-figures``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Main branch
+   * - slice synthesis, cells and flops
+     - 46,644 and 9,345
+     - 44,935 and 8,733
+   * - slice placed cells (hold buffers)
+     - 54,941 (1,886)
+     - 52,238 (1,849)
+   * - top placed cells (hold buffers)
+     - 40,894 (3,218)
+     - 39,237 (1,460)
+   * - placed cells in all
+     - 370,540
+     - 352,665
+   * - slice flow setup and hold
+     - +20.8 ps and -
+     - +19.6 and +11.4 ps
+   * - top flow setup and hold, sched_clk and bus_clk
+     - +31.2 / +42.8 and +12.3 / +10.9 ps
+     - +30.9 / +30.1 and +12.3 / +11.1 ps
+
+The slice's setup repair grew (3,952 rebuffered cells against 3,592), so the layout keeps about a third of the
+synthesized saving. The sharing mends themselves add about 1,200 synthesized cells to release 1.4's (47,805).
