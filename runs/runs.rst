@@ -496,10 +496,10 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 1,339 hold buffers, 39,020 placed cells at the top
    * - slice_area (main branch, shared refills and relative limits)
      - slice, top
-     - final, and the layout figures
-     - +19.6 (slice), +30.1 (top)
+     - whole sign-off, open on the failing bench runs
+     - +24.1 and +12.3 (sign-off)
      - 0
-     - +11.4, +11.1
+     - +11.8, +10.7
      - 0
      - 0
      - 352,665 placed cells in all (slice 52,238, top 39,237)

@@ -410,3 +410,30 @@ the main branch, the top's hold-buffer work included) gave these figures, from t
 
 The slice's setup repair grew (3,952 rebuffered cells against 3,592), so the layout keeps about a third of the
 synthesized saving. The sharing mends themselves add about 1,200 synthesized cells to release 1.4's (47,805).
+
+Whole sign-off runs of both levels on these layouts (``signoff run`` without ``--record``) passed every check
+except these: bench, coverage, mutants and gatesim, open on the rows of the two failing runs; record, open,
+since ``runs/signoff.csv`` holds release 1.4's figures; the top's levels check, which reads the slice's verdict;
+and at first the slice's drc, lvs and rebuilt checks, which failed on a GDS and a pin file left from an earlier
+layout. With the GDS written again the slice's drc and lvs passed, and the slice's pin file was written again
+from its new layout (commit 10ef434).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Slice
+     - Top
+   * - setup at SS, hold at FF
+     - +24.1 ps, +11.8 ps
+     - +12.3 ps, +10.7 ps
+   * - IR drop
+     - 0.43%
+     - 1.16%
+   * - sched_clk insertion at SS
+     - 0.293 ns
+     - 0.556 ns
+   * - power
+     - 64.1 mW
+     - 36.4 mW of its own
+
