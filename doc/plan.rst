@@ -111,10 +111,10 @@ Sizes and units
 Rates
    Token buckets count sixteenths of a byte, and rates are given per time unit of 256 cycles (222.6 ns).
    A rate code adds ``(8 + m) * 2**e / 8`` tokens per unit, which spans 2.53 Mb/s (code 0x01) to beyond 400 Gb/s in steps of one eighth of an octave.
-   The slice keeps time in slots of 32 cycles, an eighth of a unit, so a bucket is refilled and released at that grain and a 16-bit timestamp wraps after 1.8 ms.
+   The slice keeps time in slots of 32 cycles, an eighth of a unit, so a bucket is refilled and released at that grain and a 15-bit flow timestamp wraps after 0.9 ms.
    Tokens are 20 bits with sign, so a bucket holds up to 32,767 bytes and can carry the debt of one 16,383-byte packet.
    The background sweep visits every flow context at least once in 2,048 frames (80 units) and every session context once in 1,024 frames, and refills any context whose stamp is 1,024 units (8,192 slots) old or more.
-   A stamp is therefore never more than about 1,100 units old, inside the 16-bit flow stamp (8,192 units) and the 14-bit session stamp (2,048 units, 0.46 ms), so elapsed time never aliases.
+   A stamp is therefore never more than about 1,100 units old, inside the 15-bit flow stamp (4,096 units) and the 14-bit session stamp (2,048 units, 0.46 ms), so elapsed time never aliases.
 
 Finish times
    The increment of a finish time is length times inverse weight: at most 16,383 x 255 = 4,177,665, just under 2**22, so no scaling is needed.
