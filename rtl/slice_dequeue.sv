@@ -565,7 +565,12 @@ module slice_dequeue (
   logic                  near_ready;
   logic [$clog2(NEAR_PARKS)-1:0] near_pick;
 
-  assign near_park = session_short && !flow_short && (park_slots <= 8'(NEAR_PARK_SLOTS)) && near_room;
+  // The wait itself must be short, since park_offset folds a long wait into the calendar
+  logic near_wait;
+
+  assign near_wait = take_line ? ($signed(session_remaining) <= $signed(25'(NEAR_PARK_SLOTS)))
+                               : ($signed(session_capped_remaining) <= $signed(25'(NEAR_PARK_SLOTS)));
+  assign near_park = session_short && !flow_short && near_wait && (park_slots <= 8'(NEAR_PARK_SLOTS)) && near_room;
 
   always_comb begin
     near_room = 1'b0;
