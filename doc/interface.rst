@@ -345,11 +345,11 @@ Token buckets
    A packet may be sent whenever the bucket is not negative, so a bucket goes negative by at most one packet, and that debt is repaid before the flow or session is eligible again.
    Buckets are refilled every 32 cycles, an eighth of a unit.
    A flow or session that goes negative comes back at the first refill that leaves its bucket not negative: a session whose debt is repaid within four refills is released at that refill itself, and any other wait ends within two refills of it, plus 0.022% of the wait.
-   The long-term rate is therefore exact, to within the dropped fractions, for every bucket that holds at least one refill: every flow, and every session up to code 0x88 at burst code 0, 0x90 at 1, 0x98 at 2 and 0xA0 at 3, and at any code from burst code 4 on.
-   A faster session keeps at most its bucket of each refill, and a session whose bucket holds less than two and a half refills can lose up to half a refill on a wait of more than four refills.
+   The long-term rate is therefore exact, to within the dropped fractions.
    Over any interval ``t``, the bytes a flow sends are at most its burst plus its rate times ``t`` plus one packet.
    A flow's MFBR bucket holds at most 32,767 bytes.
-   A session's AMBR bucket holds at most ``1024 * 2**b`` bytes for burst code ``b`` from 0 to 4, and 32,767 bytes for codes 5 and above.
+   A session's AMBR bucket holds at most ``1024 * 2**b`` bytes for burst code ``b`` from 0 to 4, and 32,767 bytes for codes 5 and above, or three refills of its rate where that is more, up to 32,767 bytes.
+   A smaller bucket would lose part of each refill to the refill grain and to a release up to two refills late, so code 0x90 (16,384 bytes a unit), for example, holds 6,144 bytes at burst codes 0 to 2.
    A bucket starts full when its flow or session is configured.
 
 Virtual finish time

@@ -126,8 +126,8 @@ Calendar
    A parked item's due slot is computed from its debt and rate, rounded up to whole slots, so it comes back within a slot of the time its bucket stops being negative.
    A wait longer than the calendar lands on the slot that it reaches modulo 256 and is kept there, one visit per turn, until it is repaid.
    Buckets refill at slot boundaries, so a park lands at least one slot ahead, on the first slot whose refill repays the debt.
-   The drain reaches a slot up to two slots after it begins, which a bucket that holds two and a half slots of its rate can absorb; a session whose debt is repaid within four slots therefore waits in a list of four beside the dequeue instead and is released at the boundary itself.
-   A bucket then loses refill only where one slot of its rate exceeds its size, for example a session with the smallest bucket (1,024 bytes) above code 0x88 (8,192 bytes a unit, 294 Gb/s); no flow code gets there, since a flow's bucket holds 32,767 bytes and the fastest limited code adds 15,360 bytes a slot.
+   The drain reaches a slot up to two slots after it begins, so a session's bucket holds at least three slots of its rate, which absorbs the grain and the lag; a session whose debt is repaid within four slots waits in a list of four beside the dequeue instead and is released at the boundary itself.
+   A flow's bucket holds 32,767 bytes, more than two slots of the fastest limited code (15,360 bytes a slot).
 
 Throughput
    One enqueue and one dequeue per 10-cycle frame per slice give 115 M/s per slice and 690 M/s for six.

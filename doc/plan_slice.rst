@@ -193,8 +193,10 @@ The offset of each of the three waits is taken beside the compares that choose a
 As an example, a flow at code 0x4E (56 bytes a unit) that owes 16,382 bytes waits 2,341 slots; it lands 37 slots ahead (2,341 modulo 256), is kept there on 9 turns and leaves on the 10th visit, within a slot of its bucket turning positive.
 The latest of the waits that apply is taken in c8, from three compares side by side, so c7 carries no compare.
 
-The drain loads a slot once real time has reached it and then releases its sessions one a frame, so a session comes back up to two slots after its boundary, and a bucket smaller than two and a half slots of its rate would overflow meanwhile.
-A session that parks alone (its flow's bucket is fine) with a wait of at most four slots therefore goes to a list of four near parks in the dequeue instead of the calendar.
+The drain loads a slot once real time has reached it and then releases its sessions one a frame, so a session comes back up to two slots after its boundary.
+A session's bucket is therefore sized at least three slots of its rate where it is refilled (``session_bucket_size``), so that it never overflows meanwhile.
+A session that parks alone (its flow's bucket is fine) with a wait of at most four slots goes to a list of four near parks in the dequeue instead of the calendar, and so comes back at the boundary itself.
+The wait itself must be four slots or less, not only its offset in the calendar, which folds a longer wait.
 The list holds the session and its due slot, and releases one session a cycle from the boundary of that slot on, through the same mask operation as the calendar, in cycles when neither the calendar's release nor a park uses it.
 The granted flow keeps its entry under the session's mask, and the session context still gets the due slot, so that the enqueue and the move-out park the session's other flows on that slot.
 When the list is full the session parks in the calendar as before.

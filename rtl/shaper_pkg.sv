@@ -240,6 +240,23 @@ package shaper_pkg;
     return size;
   endfunction
 
+  // Session bucket as refilled: the burst size, but at least three refills of the rate. The
+  // slot grain and a calendar release up to two refills late would otherwise cap away part of
+  // the rate of a fast session with a small bucket.
+  function automatic logic [19:0] session_bucket_size(input logic [3:0] burst, input logic [7:0] code);
+    logic [19:0] size;
+    logic [20:0] refills;
+    size = session_bucket_max(burst);
+    refills = 21'd0;
+    if (rate_limited(code) && code[7:3] >= 5'd15) begin
+      refills = 21'(6'd3 * {2'd0, 4'd8 + {1'b0, code[2:0]}}) << (code[7:3] - 5'd6);
+    end
+    if (refills > 21'd524272) begin
+      refills = 21'd524272;
+    end
+    return (refills > {1'b0, size}) ? refills[19:0] : size;
+  endfunction
+
   // Length field to bytes: 0 stands for 16,384
   function automatic logic [14:0] length_bytes(input logic [13:0] length);
     return (length == 14'd0) ? 15'd16384 : {1'b0, length};

@@ -142,7 +142,7 @@ module slice_calendar (
       session_tokens_read <= session_word[SC_TOKENS_LSB +: 20];
       session_last_read <= session_word[SC_LAST_LSB +: 14];
       session_rate_read <= session_word[SC_RATE_LSB +: 8];
-      session_size_read <= session_bucket_max(session_word[SC_BURST_LSB +: 4]);
+      session_size_read <= session_bucket_size(session_word[SC_BURST_LSB +: 4], session_word[SC_RATE_LSB +: 8]);
     end
   end
 

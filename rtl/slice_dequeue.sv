@@ -256,7 +256,7 @@ module slice_dequeue (
       session_tokens_read <= session_word[SC_TOKENS_LSB +: 20];
       session_last_read <= session_word[SC_LAST_LSB +: 14];
       session_rate_read <= session_rate;
-      session_size_read <= session_bucket_max(session_burst);
+      session_size_read <= session_bucket_size(session_burst, session_rate);
     end
   end
 

@@ -601,7 +601,7 @@ module slice_enqueue (
   always_comb begin
     sc_request_data = session_word;
     sc_request_data[11:0] = item[11:0];
-    sc_request_data[SC_TOKENS_LSB +: 20] = session_bucket_max(item[11:8]);
+    sc_request_data[SC_TOKENS_LSB +: 20] = session_bucket_size(item[11:8], item[7:0]);
     sc_request_data[SC_LAST_LSB +: 14] = now_slot[13:0];
   end
 
