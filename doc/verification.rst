@@ -183,14 +183,18 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        class's virtual time wraps, which must resume when the session comes due and not before; a burst after an
        idle gap of over 20,000 cycles and again after 70,000 more (beyond one turn of the calendar, so every slot
        has been drained and written back once); a packet for a flow idle 1,070 units while 1,090 units in debt must
-       wait for the rest of its debt (the background sweep's refill). Packets that wait for the debt of their
-       bucket must leave soon after it is repaid: flows at codes 4B, 4E and 4F with waits of 68 to 372 units,
-       queued behind the packets that made the debt or sent after 20 or 30 idle units, and sessions with
-       1,024-byte buckets at codes 4E and 4F (274 and 68 units). During the second idle gap, the bytes of 100 units
-       through small buckets: sessions of 1,024 bytes at codes 70 and 78 with 1,500-byte packets, and a flow at
-       code 97 with 16,383-byte packets. Last, the bucket waits are repeated across 2,048 units after reset (where
-       the count of units carries into bit 11) for a flow and a session at code 57 in every slice, with waits of 20
-       to 42 units that begin 8 units before that point and must end within the same bound.
+       wait for the rest of its debt (the background sweep's refill). Packets that wait for the debt of their bucket
+       must leave soon after it is repaid: flows at codes 4B, 4E and 4F with waits of 68 to 372 units, queued behind
+       the packets that made the debt or sent after 20 or 30 idle units, and sessions with 1,024-byte buckets at
+       codes 4E and 4F (274 and 68 units). Three sessions with buckets of 32,767 bytes are left 16,382 or 15,480
+       bytes in debt by three packets, with waits that the calendar folds onto an offset of four slots or less:
+       4,096 slots at code 48 with a fourth packet queued, 256 at code 68 with a packet of another flow and class
+       sent 15 units after the third, and 258 at code 67. A session's next packet, of any of its flows, must not
+       leave before its rate has repaid the debt. During the second idle gap, the bytes of 100 units through small
+       buckets: sessions of 1,024 bytes at codes 70 and 78 with 1,500-byte packets, and a flow at code 97 with
+       16,383-byte packets. Last, the bucket waits are repeated across 2,048 units after reset (where the count of
+       units carries into bit 11) for a flow and a session at code 57 in every slice, with waits of 20 to 42 units
+       that begin 8 units before that point and must end within the same bound.
      - Token buckets, Sessions, Scheduling in a slice, Where requests meet (background sweep); design review R2,
        R3, R4
      - 535,000
@@ -285,6 +289,10 @@ time unit of 256 cycles.
        1.5 units and 100 cycles after the first departure
      - The rate is given per unit, so the bucket stops being negative within one unit of D / R after the first
        grant. Half a unit and 100 cycles are left for the release, the grant and the egress path.
+   * - Departure of a session's next packet, of any of its flows, after a debt D of its bucket (``ambr``)
+     - No earlier than D / R less 32 cycles after the first packet of the debt
+     - The bucket is full at that packet's grant, and the refill that repays the debt counts from the start of
+       the grant's slot, at most one refill (32 cycles) before it
    * - Bytes of one backlogged flow or session through a bucket of B bytes over T units (100 in ``ambr`` and
        ``sharing``, 60 for the session beside a full class in ``sharing``)
      - T R plus or minus (B + L + R / 4)

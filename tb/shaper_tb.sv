@@ -2574,14 +2574,15 @@ module shaper_tb;
   // Packets that wait for a bucket in debt. Each case writes a flow or session, which fills its bucket, and
   // sends packets until the bucket is in debt, then one more that must wait for the debt. That last packet is
   // queued behind the others (the grant parks the flow) or sent some units after the one before (the enqueue
-  // parks it).
-  localparam int WAIT_CASES = 12;
+  // parks it), on the same flow or on another flow of the session.
+  localparam int WAIT_CASES = 14;
   localparam int WAIT_LATE_CYCLES = 3 * UNIT_CYCLES / 2 + 100;
 
   int     wait_count = 0;
   bit     wait_late = 0;
   int     wait_slice[WAIT_CASES];
   int     wait_flow[WAIT_CASES];
+  int     wait_next_flow[WAIT_CASES];
   bit     wait_by_session[WAIT_CASES];
   int     wait_code[WAIT_CASES];
   int     wait_packets[WAIT_CASES];
@@ -2598,27 +2599,36 @@ module shaper_tb;
   // Slice 0: four flows of one class at code 4B (44 bytes a unit), each with a debt of 16,382 bytes or 372
   // units. Slice 4: flows of an unlimited session at codes 4E (56 bytes a unit, 292.5 units) and 4F (60 bytes a
   // unit, mantissa 7, 68 and 136 units), with the last packet queued or sent after 20 or 30 idle units. Slice 5:
-  // sessions with 1,024-byte buckets at the same codes, 274 and 68 units.
+  // sessions with 1,024-byte buckets at the same codes, 274 and 68 units, and sessions with 32,767-byte buckets
+  // (burst code 5) that three packets leave 16,382 or 15,480 bytes in debt. Their waits fold onto a calendar
+  // offset of four slots or less: 4,096 slots at code 48 (32 bytes a unit), 256 at code 68 (512 bytes a unit),
+  // whose next packet comes from a flow of another class 15 units after the third, and 258 at code 67.
   // The late set has a flow and a session at code 57 (120 bytes a unit) in every slice, with waits of 20 to 42
   // units.
   task automatic bucket_wait_setup(bit late = 0);
-    int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5};
-    int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151};
-    int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2};
-    int sessions[] = '{14, 14, 14, 14, 50, 50, 50, 50, 50, 60, 61};
-    bit by_session[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
-    int codes[] = '{8'h4B, 8'h4B, 8'h4B, 8'h4B, 8'h4E, 8'h4E, 8'h4F, 8'h4F, 8'h4F, 8'h4E, 8'h4F};
-    int longest[] = '{3, 3, 3, 3, 3, 3, 2, 2, 2, 1, 0};
-    int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104};
-    int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64};
-    int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0};
+    int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5, 5, 5, 5};
+    int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151, 152, 153, 155};
+    int next_flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151, 152, 154, 155};
+    int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2, 3, 4, 5};
+    int next_classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2, 3, 6, 5};
+    int sessions[] = '{14, 14, 14, 14, 50, 50, 50, 50, 50, 60, 61, 62, 63, 64};
+    bit by_session[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+    int codes[] = '{8'h4B, 8'h4B, 8'h4B, 8'h4B, 8'h4E, 8'h4E, 8'h4F, 8'h4F, 8'h4F, 8'h4E, 8'h4F, 8'h48, 8'h68, 8'h67};
+    int bursts[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 5, 5, 5};
+    int longest[] = '{3, 3, 3, 3, 3, 3, 2, 2, 2, 1, 0, 3, 3, 2};
+    int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104, 0, 0, 15481};
+    int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64, 16383, 64, 64};
+    int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0, 0, 15, 0};
     if (late) begin
       slices = '{0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5};
       flows = '{180, 180, 180, 180, 180, 180, 181, 181, 181, 181, 181, 181};
+      next_flows = flows;
       classes = '{3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4};
+      next_classes = classes;
       sessions = '{80, 80, 80, 80, 80, 80, 81, 81, 81, 81, 81, 81};
       by_session = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
       codes = '{8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57, 8'h57};
+      bursts = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
       longest = '{2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0};
       rest = '{2401, 2881, 3361, 3841, 4321, 4801, 3664, 4144, 4624, 5104, 5584, 6064};
       last = '{64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64};
@@ -2630,12 +2640,13 @@ module shaper_tb;
       int bucket;
       wait_slice[k] = slices[k];
       wait_flow[k] = flows[k];
+      wait_next_flow[k] = next_flows[k];
       wait_by_session[k] = by_session[k];
       wait_code[k] = codes[k];
       wait_packets[k] = longest[k] + (rest[k] > 0) + 1;
       wait_last_length[k] = last[k];
       wait_idle_units[k] = idle[k];
-      bucket = wait_by_session[k] ? session_bucket_bytes(0) : FLOW_BUCKET_BYTES;
+      bucket = wait_by_session[k] ? session_bucket_bytes(4'(bursts[k])) : FLOW_BUCKET_BYTES;
       wait_debt[k] = longest[k] * 16383 + rest[k] - bucket;
       wait_last_sent[k] = idle[k] == 0;
       wait_written[k] = cycle;
@@ -2643,15 +2654,17 @@ module shaper_tb;
       wait_before[k] = -1;
       wait_left[k] = -1;
       if (wait_by_session[k])
-        stim.setup_session(slices[k], sessions[k], codes[k], 0);
+        stim.setup_session(slices[k], sessions[k], codes[k], bursts[k]);
       stim.setup_flow(slices[k], flows[k], sessions[k], classes[k], 1, wait_by_session[k] ? 0 : codes[k], 1, 0,
                       LENGTH_FIXED, 16383);
+      if (next_flows[k] != flows[k])
+        stim.setup_flow(slices[k], next_flows[k], sessions[k], next_classes[k], 1, 0, 1, 0, LENGTH_FIXED, 64);
       for (int n = 0; n < longest[k]; n++)
         stim.send_data(slices[k], flows[k], 16383);
       if (rest[k] > 0)
         stim.send_data(slices[k], flows[k], rest[k]);
       if (idle[k] == 0) begin
-        stim.send_data(slices[k], flows[k], last[k]);
+        stim.send_data(slices[k], next_flows[k], last[k]);
         kept_inside++;
       end
     end
@@ -2671,11 +2684,12 @@ module shaper_tb;
         if (sent >= wait_packets[k] - 1 && wait_before[k] < 0)
           wait_before[k] = cycle;
         if (!wait_last_sent[k] && wait_before[k] >= 0 && cycle >= wait_before[k] + wait_idle_units[k] * UNIT_CYCLES) begin
-          stim.send_data(wait_slice[k], wait_flow[k], wait_last_length[k]);
+          stim.send_data(wait_slice[k], wait_next_flow[k], wait_last_length[k]);
           wait_last_sent[k] = 1;
           kept_inside++;
         end
-        if (sent >= wait_packets[k]) begin
+        if (wait_next_flow[k] == wait_flow[k] ? sent >= wait_packets[k]
+                                               : model.flow_packets[wait_slice[k]][wait_next_flow[k]] >= 1) begin
           wait_left[k] = cycle;
           kept_inside--;
           wait_pending--;
@@ -2707,6 +2721,13 @@ module shaper_tb;
       if (real'(wait_left[k] - wait_written[k]) < due - real'(UNIT_CYCLES))
         fail($sformatf("%s left %0.1f units after its write, before a debt of %0.1f units could be repaid (Token buckets)",
                        what, real'(wait_left[k] - wait_written[k]) / UNIT_CYCLES, due / UNIT_CYCLES));
+
+      // A session's bucket is full at the first grant, and the refill that repays the debt counts from that
+      // grant's slot, which began at most one refill (32 cycles) before it. Its next packet, of any of its flows,
+      // leaves no earlier.
+      if (wait_by_session[k] && real'(wait_left[k] - wait_first[k]) < due - real'(SLOT_CYCLES))
+        fail($sformatf("%s: the session's next packet left %0d cycles after the first packet of a debt of %0d bytes, which its rate repays in %0.0f, less one refill (Token buckets, Sessions)",
+                       what, wait_left[k] - wait_first[k], wait_debt[k], due));
 
       // The flows of slice 0 also wait 370 units from the packet that began the debt
       if (!wait_late && wait_slice[k] == 0 && wait_left[k] - wait_before[k] < 370 * UNIT_CYCLES)
