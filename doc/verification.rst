@@ -227,21 +227,29 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
      - 3,500
    * - ``sharing``
      - First ``wfq`` again, with the session writes of its kilobyte turns sent ahead of all their flows and a
-       further check that no flow of a full class misses more than 8 N grants of its class in a row. Then class 2
-       of every slice is filled while its session is parked for about 60 units, with one case a slice: four flows
-       of 1,500 bytes at inverse weights 1 to 4, three of 9,000 bytes at 1, 2 and 1, one flow more than the
-       entries with 512 bytes at inverse weight 4, one more with 1,500 bytes at 1, 2 and 2 in turn, two more with
-       16,384 and 16,383 bytes in turn, and forty flows of 512 bytes. Each flow is held to its weighted share of
-       the class's grants up to the grant that empties the first of them. Next, in every slice, an unlimited flow
-       with 700 queued descriptors of 64 to 1,463 bytes shares its class with three flows (inverse weights 2, 2
-       and 8) of a session at code 7E with a bucket of 32,767 bytes, and the slice must grant in every frame until
-       the flow has sent them all. Then a session at code 62 with a bucket of 1,024 bytes, in both session banks,
-       has two flows with 1,000-byte packets, which two unlimited flows with 1,500-byte packets join in their
-       class 10 units later. Over the next 60 units the session must get its rate and each of its flows half of
-       it. Last, a session alone in its slice is held to its rate over 100 units at codes 88, 84, 82, 81, 60 and
-       7C with burst code 0, 8A and 89 with burst code 1, and 94, 9C, A2 and A7 with burst codes 2, 3, 4 and 15.
+       further check that no flow of a full class misses more than 8 N grants of its class in a row. Then class 2 of
+       every slice is filled while its session is parked for about 60 units, with one case a slice: four flows of
+       1,500 bytes at inverse weights 1 to 4, three of 9,000 bytes at 1, 2 and 1, one flow more than the entries
+       with 512 bytes at inverse weight 4, one more with 1,500 bytes at 1, 2 and 2 in turn, two more with 16,384 and
+       16,383 bytes in turn, and forty flows of 512 bytes. Each flow is held to its weighted share of the class's
+       grants up to the grant that empties the first of them. A second pass takes 24 flows of 1,500 bytes at inverse
+       weights 1 to 4 in turn, the three flows of 9,000 bytes again over the class's first 450 grants, three flows
+       more than the entries with 512 and 1,500 bytes in turn at equal weights, two more at inverse weights 0 and 1
+       in turn, two more with 64 to 1,500 bytes at inverse weights 1 and 2 in turn, and 48 flows of 512 bytes at
+       inverse weights 1, 2 and 3 in turn. Where the lengths differ, the shares are of the class's bytes. Next, in
+       every slice, an unlimited flow with 700 queued descriptors of 64 to 1,463 bytes shares its class with three
+       flows (inverse weights 2, 2 and 8) of a session at code 7E with a bucket of 32,767 bytes, and the slice must
+       grant in every frame until the flow has sent them all. Then a session at code 62 with a bucket of 1,024
+       bytes, in both session banks, has two flows with 1,000-byte packets, which two unlimited flows with
+       1,500-byte packets join in their class 10 units later. Over the next 60 units the session must get its rate
+       and each of its flows half of it. A session alone in its slice is held to its rate over 100 units at codes
+       88, 84, 82, 81, 60 and 7C with burst code 0, 8A and 89 with burst code 1, and 94, 9C, A2 and A7 with burst
+       codes 2, 3, 4 and 15. A third round takes codes whose three refills exceed the burst code's bucket: 90 with
+       burst code 0 and packets of 1,500 and 9,000 bytes, 98 with 1 and 3,000 bytes, A0 with 2 and 9,000 bytes, and
+       80 and A0 with 0 and 16,383 bytes. Last, the session beside the full class has three flows, and each must get
+       a third of its bytes.
      - Virtual finish time, Latency, Sessions, Token buckets, Scheduling in a slice
-     - 169,000
+     - 247,000
 
 With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 15-bit flow
 timestamps (slots of 32 cycles, 1.05 million cycles). This takes most of an hour and is outside the twelve.
@@ -299,18 +307,20 @@ time unit of 256 cycles.
      - The bucket lies between -L and B at both ends of the window, and the refill and the release come in
        slots, two of which (a quarter of a unit) may fall on either side of the window
    * - Grants of each of N backlogged flows of one class against its share, G w / W of the class's G grants
-       (weight w, the weights' sum W, equal packets)
-     - 2 (1 + N w / W) packets, 4 for equal weights
+       (weight w, the weights' sum W, equal packets), or its bytes against the same share of the class's bytes
+       where the lengths differ (``sharing``)
+     - 2 (1 + N w / W) packets, 4 for equal weights, counted in the class's longest packet where the lengths
+       differ
      - The fairness bound of self-clocked fair queueing taken against every other flow of the class, doubled as
        for pairs. It also holds for the turns at a class's entries, where a visit is one quantum of virtual time,
        at most four packets of 512 bytes at inverse weight 1 and 16 entries.
    * - Grants of its class in a row without one of N backlogged flows of equal weight (``sharing``)
      - At most 8 N
      - Such a flow falls G / N packets behind its share, and four packets are allowed at each end of the stretch
-   * - Bytes of each of the two flows of equal weight of a session over 60 units (``sharing``)
-     - Half of the session's bytes, plus or minus 2 packets
-     - The session's flows take turns at its returns, one packet each, and a turn may fall on either side of the
-       window
+   * - Bytes of each of the two or three flows of equal weight of a session over 60 units (``sharing``)
+     - An equal part of the session's bytes, plus or minus 2 packets
+     - The session's flows take turns at its returns, one packet each, so each stays within a packet of an equal
+       part, and a turn may fall on either side of the window
    * - Grants of a slice in N frames while an unlimited flow holds descriptors (``dwrr``, N is 300 beside
        parking sessions and about 275 beside a masked entry; ``sharing``, about 900 beside a limited session)
      - At least N - 1
@@ -386,9 +396,10 @@ Limits of the bench
 * The wrap of the 15-bit flow timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
   entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank``, the parking sessions
-  of slice 0 in ``dwrr`` and three of the weighted classes of ``sharing`` are sized from the set size, while
+  of slice 0 in ``dwrr`` and six of the weighted classes of ``sharing`` are sized from the set size, while
   ``workload`` and the class shares of ``dwrr`` fill no class beyond its entries above 16. The classes of four
-  flows of 1,500 bytes and three of 9,000 bytes in ``sharing`` have more flows than entries only at 16 entries.
+  flows of 1,500 bytes and of three flows of 9,000 bytes in ``sharing`` have more flows than entries only at 16
+  entries.
 * A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
   cleared counters read back as the model expects.
 * The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of
@@ -397,9 +408,10 @@ Limits of the bench
 * The unlimited flows that join the limited session's class in ``sharing`` are kept supplied but not held
   backlogged, since the slice takes their descriptors no faster than it sends them. A frame in which one of them
   is empty lets the session's flows in, so the test only bites while they hold the class.
-* The session rates of ``sharing`` are sampled only at codes whose refill in one slot of 32 cycles fits in the
-  bucket (up to 88 with burst code 0, 90 with 1, 98 with 2, A0 with 3 and every code with 4 and above), because
-  refills come in slots.
+* The session rates of ``sharing`` count B at the burst code's size. In their third round the session's bucket
+  holds three refills of its rate, which is more, so a window that starts just after a release two refills late
+  could hold up to two refills beyond the bound. A session alone in its slice is released with little lag, and
+  the measured bytes stay within a sixth of the tolerance.
 * Two counters are checked more loosely than Top table 1 and Slice table 3 give them, even in an empty block.
   The count of accepted descriptors may include the reading request and later transfers up to its reply, and the
   class mismatch count may include dropped descriptors.
@@ -412,10 +424,19 @@ sign-off's coverage and mutant checks, which need every run to pass first, canno
 
 * ``sharing`` at 16 entries: the three flows of 9,000 bytes at inverse weights 1, 2 and 1 get 200, 178 and 174 of
   552 grants against 221, 110 and 221, and the four flows of 16,384 and 16,383 bytes get 64, 40, 52 and 61 of
-  217 against 54 each. Among the forty flows of 512 bytes one gets 22 of 673 grants against 16.8 (allowed 4). At
-  64 and 96 entries the 16-kilobyte flows stray by 4.7 and 4.6 grants and the forty flows by 5.8 and 4.6, against
-  4. The frames, the turns beside unlimited flows, the split of a parked session's service and the session rates
-  pass at all three sizes.
+  217 against 54 each. Among the forty flows of 512 bytes one gets 22 of 673 grants against 16.8 (allowed 4). In
+  the second pass a flow of inverse weight 2 among the 24 flows of 1,500 bytes gets 38 of 551 grants against
+  22.0 (allowed 3.9), the flows of 9,000 bytes get 146, 162 and 142 of 450 against 180, 90 and 180, and a flow of
+  inverse weight 1 among the 48 flows of 512 bytes gets 8 of 470 against 16.0 (allowed 5.3). Of the three flows
+  of the parked session, one sends 4,000 of 19,000 bytes in one slice.
+* ``sharing`` at 64 and 96 entries: the 16-kilobyte flows stray by 4.7 and 4.6 grants and the forty flows by 5.8
+  and 4.6, against 4. Among the 24 flows of 1,500 bytes a flow of inverse weight 1 gets 24 grants against 51.6 and
+  51.0 (allowed 5.8), and among the 48 flows of 512 bytes a flow of inverse weight 3 gets 14 against 6.6 and 5.9
+  (allowed 3.1). At 96 entries the three flows of the parked session send 9,000, 9,000 and 1,000 or 9,000, 0 and
+  10,000 bytes in every slice.
+* In ``sharing`` the frames, the turns beside unlimited flows, the split between two flows of a parked session,
+  the other cases of the second pass and the session rates pass at all three sizes, and the split among three
+  flows passes at 64 entries.
 * ``wfq`` in the sign-off's simulator: of eight equal flows of 512 bytes in two entries, one gets 152 of 1,171
   grants against 146.4 plus or minus 4. The project's simulator passes it. A visit here is four packets, and a flow
   that happens to hold its entry across a swap of the stacks is credited a quantum, so a flow can lead by a visit

@@ -3195,17 +3195,19 @@ module shaper_tb;
   endtask
 
   // The wfq run with the session writes of its kilobyte turns sent ahead of all their flows, then flows beyond a
-  // class's entries, frames and turns beside limited sessions, and small buckets at fast codes. The wfq part goes
-  // first so that it repeats that run cycle for cycle up to the writes.
+  // class's entries in two passes, frames and turns beside limited sessions, and small buckets at fast codes. The
+  // wfq part goes first so that it repeats that run cycle for cycle up to the writes.
   task automatic run_sharing();
     run_wfq(1);
     run_start = cycle;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 260000;
     bring_up();
-    weights_beyond_entries();
+    weights_beyond_entries(0);
+    weights_beyond_entries(1);
     frames_beside_limited();
-    limited_beside_full_class();
+    limited_beside_full_class(2);
     fast_small_buckets();
+    limited_beside_full_class(3);
     audit("sharing");
   endtask
 
@@ -3249,7 +3251,9 @@ module shaper_tb;
 
   // Flows of one class share its service by weight, also where they take turns at its entries (Virtual finish
   // time). Class 2 of every slice is filled with one case while its session is parked for about 60 units, and each
-  // flow is held to its weighted share of the class's grants up to the grant that empties the first of them:
+  // flow is held to its weighted share of the class's grants up to the grant that empties the first of them, or
+  // over the class's first 450 grants in one case. Where the packets of the class differ in length, the shares
+  // are of its bytes, and the bound is counted in its longest packets. Two passes of six cases:
   //
   //   slice 0: four flows of 1,500 bytes at inverse weights 1, 2, 3 and 4, 200 descriptors each
   //   slice 1: three flows of 9,000 bytes at inverse weights 1, 2 and 1, 200 each
@@ -3257,28 +3261,45 @@ module shaper_tb;
   //   slice 3: one flow more than the entries, 1,500 bytes at inverse weights 1, 2 and 2 in turn, 61 each
   //   slice 4: two flows more than the entries, 16,384 and 16,383 bytes in turn at equal weights, 64 each
   //   slice 5: forty flows of 512 bytes at equal weights, 22 each
-  task automatic weights_beyond_entries();
+  //
+  //   slice 0: 24 flows of 1,500 bytes at inverse weights 1 to 4 in turn, 42 each
+  //   slice 1: three flows of 9,000 bytes at inverse weights 1, 2 and 1, 200 each, over 450 grants
+  //   slice 2: three flows more than the entries, 512 and 1,500 bytes in turn at equal weights, by bytes
+  //   slice 3: two flows more than the entries, 1,024 bytes at inverse weights 0 and 1 in turn
+  //   slice 4: two flows more than the entries, 64 to 1,500 bytes at inverse weights 1 and 2 in turn, by bytes
+  //   slice 5: 48 flows of 512 bytes at inverse weights 1, 2 and 3 in turn, 20 each
+  //
+  // Slices 2 to 4 hold up to 1,000 descriptors, and at most 200 a flow.
+  task automatic weights_beyond_entries(int pass);
     int     counts[SLICES];
-    int     lengths[SLICES];
     int     depths[SLICES];
+    int     window_grants[SLICES];
+    bit     by_bytes[SLICES];
+    string  cases[SLICES];
     longint filled;
-    counts = '{4, 3, CLASS_ENTRIES + 1, CLASS_ENTRIES + 1, CLASS_ENTRIES + 2, 40};
-    lengths = '{1500, 9000, 512, 1500, 16384, 512};
-    depths = '{200, 200, 61, 61, 64, 22};
+    if (pass == 0) begin
+      counts = '{4, 3, CLASS_ENTRIES + 1, CLASS_ENTRIES + 1, CLASS_ENTRIES + 2, 40};
+      depths = '{200, 200, 61, 61, 64, 22};
+      window_grants = '{0, 0, 0, 0, 0, 0};
+      by_bytes = '{0, 0, 0, 0, 0, 0};
+    end else begin
+      counts = '{24, 3, CLASS_ENTRIES + 3, CLASS_ENTRIES + 2, CLASS_ENTRIES + 2, 48};
+      depths = '{42, 200, 0, 0, 0, 20};
+      for (int s = 2; s < 5; s++)
+        depths[s] = 1000 / counts[s] < 200 ? 1000 / counts[s] : 200;
+      window_grants = '{0, 450, 0, 0, 0, 0};
+      by_bytes = '{0, 0, 1, 0, 1, 0};
+    end
     for (int s = 0; s < SLICES; s++) begin
       stim.setup_session(s, 45, 8'h60, 0);
       stim.setup_flow(s, 700, 45, 6, 1, 0, 1, 0, LENGTH_FIXED, 16383);
       for (int k = 0; k < counts[s]; k++) begin
-        int weight;
-        case (s)
-          0: weight = k + 1;
-          1: weight = k == 1 ? 2 : 1;
-          2: weight = 4;
-          3: weight = k % 3 == 0 ? 1 : 2;
-          default: weight = 1;
-        endcase
-        stim.setup_flow(s, 600 + k, 45, 2, weight, 0, 1, 0, LENGTH_FIXED, s == 4 && k % 2 == 1 ? 16383 : lengths[s]);
+        int length;
+        length = beyond_length(pass, s, k);
+        stim.setup_flow(s, 600 + k, 45, 2, beyond_weight(pass, s, k), 0, 1, 0,
+                        length > 0 ? LENGTH_FIXED : LENGTH_UNIFORM, length > 0 ? length : 64, 1500);
       end
+      cases[s] = beyond_case(pass, s, counts[s]);
     end
     wait_quiet(4000);
     model.log_enable = 1;
@@ -3290,40 +3311,60 @@ module shaper_tb;
       longint first;
       longint window_end;
       longint last[int];
-      int     grants[int];
-      int     total;
+      longint amounts[int];
+      longint total;
+      int     grants;
+      int     longest;
       int     worst;
       real    weights;
       real    worst_off;
       real    worst_tolerance;
       string  figures;
+      string  unit;
       first = -1;
+      grants = 0;
+      window_end = -1;
+      longest = 0;
       foreach (model.departures[i])
         if (model.departures[i].slice == s && model.departures[i].klass == 2) begin
           if (first < 0)
             first = model.departures[i].cycle;
           last[model.departures[i].flow] = model.departures[i].cycle;
+          grants++;
+          if (grants == window_grants[s])
+            window_end = model.departures[i].cycle;
+          if (model.departures[i].length > longest)
+            longest = model.departures[i].length;
         end
       if (first < filled) begin
         fail($sformatf("testbench precondition: slice %0d class 2 was served before all of its descriptors were queued", s));
         continue;
       end
 
-      // Grants up to the last one of the first flow to run dry
-      window_end = last[600];
+      // Grants up to the last one of the first flow to run dry, or the set number of grants
+      if (window_grants[s] == 0)
+        window_end = last[600];
+      else if (window_end < 0) begin
+        fail($sformatf("testbench precondition: slice %0d class 2 made %0d grants, fewer than %0d", s, grants,
+                       window_grants[s]));
+        continue;
+      end
       for (int k = 0; k < counts[s]; k++) begin
-        grants[600 + k] = 0;
-        if (last[600 + k] < window_end)
+        amounts[600 + k] = 0;
+        if (window_grants[s] == 0 && last[600 + k] < window_end)
           window_end = last[600 + k];
+        if (window_grants[s] > 0 && last[600 + k] < window_end)
+          fail($sformatf("testbench precondition: slice %0d flow %0d ran dry within the first %0d grants of its class",
+                         s, 600 + k, window_grants[s]));
       end
       foreach (model.departures[i])
         if (model.departures[i].slice == s && model.departures[i].klass == 2 && model.departures[i].cycle <= window_end)
-          grants[model.departures[i].flow]++;
+          amounts[model.departures[i].flow] += by_bytes[s] ? model.departures[i].length : 1;
       total = 0;
       weights = 0.0;
       for (int k = 0; k < counts[s]; k++) begin
-        total += grants[600 + k];
-        weights += 1.0 / real'(model.flow_config[s][600 + k].inverse_weight);
+        total += amounts[600 + k];
+        weights += 1.0 / real'(effective_weight(s, 600 + k));
       end
 
       worst = -1;
@@ -3333,26 +3374,85 @@ module shaper_tb;
         real share;
         real tolerance;
         real off;
-        share = real'(total) / real'(model.flow_config[s][600 + k].inverse_weight) / weights;
-        tolerance = 2.0 * (1.0 + real'(counts[s]) / real'(model.flow_config[s][600 + k].inverse_weight) / weights);
-        off = real'(grants[600 + k]) - share;
-        figures = $sformatf("%s %0d/%0.1f", figures, grants[600 + k], share);
+        share = real'(total) / real'(effective_weight(s, 600 + k)) / weights;
+        tolerance = 2.0 * (1.0 + real'(counts[s]) / real'(effective_weight(s, 600 + k)) / weights);
+        if (by_bytes[s])
+          tolerance *= real'(longest);
+        off = real'(amounts[600 + k]) - share;
+        figures = $sformatf("%s %0d/%0.1f", figures, amounts[600 + k], share);
         if ((off > tolerance || -off > tolerance) && (worst < 0 || off * off > worst_off * worst_off)) begin
           worst = k;
           worst_off = off;
           worst_tolerance = tolerance;
         end
       end
-      $display("  slice %0d class 2, %0d flows of %0d%s bytes, %0d grants: grants/share%s", s, counts[s], lengths[s],
-               s == 4 ? " and 16383" : "", total, figures);
+      if (by_bytes[s])
+        unit = "bytes";
+      else
+        unit = "grants";
+      $display("  slice %0d class 2, %s, %0d %s: %s/share%s", s, cases[s], total, unit, unit, figures);
       if (worst >= 0)
-        fail($sformatf("slice %0d class 2 flow %0d (inverse weight %0d, %0d bytes) got %0d of %0d grants, %0.1f from its weighted share, allowed %0.1f (Virtual finish time)",
+        fail($sformatf("slice %0d class 2 flow %0d (inverse weight %0d, %0d bytes) got %0d of %0d %s, %0.1f from its weighted share, allowed %0.1f (Virtual finish time)",
                        s, 600 + worst, model.flow_config[s][600 + worst].inverse_weight,
-                       stim.tb_flow[s][600 + worst].length_low, grants[600 + worst], total, worst_off, worst_tolerance));
+                       stim.tb_flow[s][600 + worst].length_low, amounts[600 + worst], total, unit, worst_off,
+                       worst_tolerance));
     end
     model.log_enable = 0;
     model.departures.delete();
   endtask
+
+  // Inverse weight 0 behaves as 1
+  function automatic int effective_weight(int s, int f);
+    return model.flow_config[s][f].inverse_weight == 0 ? 1 : int'(model.flow_config[s][f].inverse_weight);
+  endfunction
+
+  function automatic int beyond_weight(int pass, int s, int k);
+    if (pass == 0)
+      case (s)
+        0: return k + 1;
+        1: return k == 1 ? 2 : 1;
+        2: return 4;
+        3: return k % 3 == 0 ? 1 : 2;
+        default: return 1;
+      endcase
+    case (s)
+      0: return k % 4 + 1;
+      1: return k == 1 ? 2 : 1;
+      3: return k % 2;
+      4: return k % 2 + 1;
+      5: return k % 3 + 1;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Packet length of each flow; 0 for lengths of 64 to 1,500 bytes drawn at random
+  function automatic int beyond_length(int pass, int s, int k);
+    int lengths[SLICES];
+    if (pass == 0) begin
+      lengths = '{1500, 9000, 512, 1500, 16384, 512};
+      return s == 4 && k % 2 == 1 ? 16383 : lengths[s];
+    end
+    lengths = '{1500, 9000, 512, 1024, 0, 512};
+    return s == 2 && k % 2 == 1 ? 1500 : lengths[s];
+  endfunction
+
+  function automatic string beyond_case(int pass, int s, int count);
+    string weights;
+    case (s)
+      0: weights = pass == 0 ? "inverse weights 1 to 4" : "inverse weights 1 to 4 in turn";
+      1: weights = "inverse weights 1, 2 and 1";
+      2: weights = pass == 0 ? "inverse weight 4" : "equal weights";
+      3: weights = pass == 0 ? "inverse weights 1, 2 and 2 in turn" : "inverse weights 0 and 1 in turn";
+      4: weights = pass == 0 ? "equal weights" : "inverse weights 1 and 2 in turn";
+      default: weights = pass == 0 ? "equal weights" : "inverse weights 1, 2 and 3 in turn";
+    endcase
+    if (beyond_length(pass, s, 0) == 0)
+      return $sformatf("%0d flows of 64 to 1500 bytes at %s", count, weights);
+    if (beyond_length(pass, s, 1) != beyond_length(pass, s, 0))
+      return $sformatf("%0d flows of %0d and %0d bytes at %s", count, beyond_length(pass, s, 0),
+                       beyond_length(pass, s, 1), weights);
+    return $sformatf("%0d flows of %0d bytes at %s", count, beyond_length(pass, s, 0), weights);
+  endfunction
 
   // An unlimited flow that is always backlogged can be served in every frame (Latency). In every slice flow U
   // (800, inverse weight 1, packets of 64 to 1,463 bytes) has 700 descriptors queued while its session is parked,
@@ -3433,24 +3533,28 @@ module shaper_tb;
 
   // A parked session's flows return when it comes due (Sessions) and take turns with the other flows of their
   // class (Virtual finish time). Session A pays 320 bytes a unit (code 62) from a bucket of 1,024 bytes, and its
-  // two flows of inverse weight 1 are kept supplied with 1,000-byte packets. After 10 units two flows of the
-  // unlimited session 47 join them in the class, kept supplied with 1,500-byte packets, which fills the class at
-  // 16 entries. Over the 60 units that start 2 units later, A must send its rate within a bucket, a packet and a
-  // quarter unit, and each of its flows half of that within two packets. A is session 60 of the first bank in
-  // even slices and session 316 of the second in odd ones, in class 3, 4 or 5 by pairs of slices.
-  task automatic limited_beside_full_class();
+  // two or three flows of inverse weight 1 are kept supplied with 1,000-byte packets. After 10 units two flows of
+  // the unlimited session 47 join them in the class, kept supplied with 1,500-byte packets, which fills the class
+  // at 16 entries. Over the 60 units that start 2 units later, A must send its rate within a bucket, a packet and
+  // a quarter unit, and each of its flows an equal part of that within two packets. With two flows A is session
+  // 60 of the first bank in even slices and session 316 of the second in odd ones, with three 49 and 305. The
+  // class is 3, 4 or 5 by pairs of slices.
+  task automatic limited_beside_full_class(int flows);
     longint start_cycle;
     longint stop_cycle;
+    int     sessions[SLICES];
     real    rate;
     rate = rate_bytes_per_cycle(8'h62) * UNIT_CYCLES;
     for (int s = 0; s < SLICES; s++) begin
-      stim.setup_session(s, 60 + 256 * (s % 2), 8'h62, 0);
+      sessions[s] = (flows == 2 ? 60 : 49) + 256 * (s % 2);
+      stim.setup_session(s, sessions[s], 8'h62, 0);
       stim.setup_session(s, 47, 0, 0);
-      for (int k = 0; k < 2; k++) begin
-        stim.setup_flow(s, 810 + k, 60 + 256 * (s % 2), 3 + s / 2, 1, 0, 1, 4, LENGTH_FIXED, 1000);
-        stim.setup_flow(s, 812 + k, 47, 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1500);
+      for (int k = 0; k < flows; k++) begin
+        stim.setup_flow(s, 810 + k, sessions[s], 3 + s / 2, 1, 0, 1, 4, LENGTH_FIXED, 1000);
         stim.feed_flow(s, 810 + k);
       end
+      for (int k = 0; k < 2; k++)
+        stim.setup_flow(s, 810 + flows + k, 47, 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1500);
     end
     wait_quiet(4000);
     model.log_enable = 1;
@@ -3459,7 +3563,7 @@ module shaper_tb;
     wait_cycles(10 * UNIT_CYCLES);
     for (int s = 0; s < SLICES; s++)
       for (int k = 0; k < 2; k++)
-        stim.feed_flow(s, 812 + k);
+        stim.feed_flow(s, 810 + flows + k);
     wait_cycles(2 * UNIT_CYCLES);
     start_cycle = cycle;
     wait_cycles(60 * UNIT_CYCLES);
@@ -3472,40 +3576,67 @@ module shaper_tb;
       int     max_length[int];
       longint session_bytes;
       real    tolerance;
+      string  figures;
+      string  others;
       stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
-      for (int f = 810; f <= 813; f++)
+      for (int f = 810; f < 812 + flows; f++)
         if (!bytes.exists(f))
           bytes[f] = 0;
-      session_bytes = bytes[810] + bytes[811];
+      session_bytes = 0;
+      figures = "";
+      for (int k = 0; k < flows; k++) begin
+        session_bytes += bytes[810 + k];
+        figures = $sformatf("%s %0d", figures, bytes[810 + k]);
+      end
+      others = $sformatf("%0d and %0d", bytes[810 + flows], bytes[811 + flows]);
       tolerance = real'(session_bucket_bytes(0) + 1000) + rate / 4.0;
-      $display("  slice %0d session %0d in class %0d: flows 810 and 811 sent %0d and %0d bytes in 60 units beside %0d and %0d of session 47, the rate gives %0.0f +- %0.0f",
-               s, 60 + 256 * (s % 2), 3 + s / 2, bytes[810], bytes[811], bytes[812], bytes[813], 60.0 * rate, tolerance);
+      $display("  slice %0d session %0d in class %0d: its %0d flows sent%s bytes in 60 units beside %s of session 47, the rate gives %0.0f +- %0.0f",
+               s, sessions[s], 3 + s / 2, flows, figures, others, 60.0 * rate, tolerance);
       if (real'(session_bytes) < 60.0 * rate - tolerance || real'(session_bytes) > 60.0 * rate + tolerance)
         fail($sformatf("slice %0d session %0d sent %0d bytes in 60 units beside two unlimited flows of its class, its rate gives %0.0f +- %0.0f (Sessions, Token buckets)",
-                       s, 60 + 256 * (s % 2), session_bytes, 60.0 * rate, tolerance));
-      else if (bytes[810] * 2 > session_bytes + 4000 || bytes[810] * 2 < session_bytes - 4000)
-        fail($sformatf("slice %0d flows 810 and 811 of equal weight sent %0d and %0d bytes of their session's %0d, each must get half within two packets (Virtual finish time)",
-                       s, bytes[810], bytes[811], session_bytes));
+                       s, sessions[s], session_bytes, 60.0 * rate, tolerance));
+      else begin
+        int     worst;
+        longint worst_off;
+        worst = 0;
+        worst_off = 0;
+        for (int k = 0; k < flows; k++) begin
+          longint off;
+          off = bytes[810 + k] * flows - session_bytes;
+          if (off < 0)
+            off = -off;
+          if (off > worst_off) begin
+            worst = k;
+            worst_off = off;
+          end
+        end
+        if (worst_off > flows * 2000)
+          fail($sformatf("slice %0d session %0d: flow %0d of its %0d flows of equal weight sent %0d bytes of their %0d, each must get an equal part within two packets (Virtual finish time)",
+                         s, sessions[s], 810 + worst, flows, bytes[810 + worst], session_bytes));
+      end
     end
 
     // Unlimited again to drain
     for (int s = 0; s < SLICES; s++)
-      stim.setup_session(s, 60 + 256 * (s % 2), 0, 0);
+      stim.setup_session(s, sessions[s], 0, 0);
     wait_quiet(8000);
     model.log_enable = 0;
     model.departures.delete();
   endtask
 
   // A bucket goes negative by at most one packet and repays it before its session is eligible again, so a
-  // backlogged session gets exactly the rate of its code, however small its bucket (Token buckets). Each slice
-  // holds one session with one flow, kept supplied with packets of one length, and the bytes of 100 units after
-  // 20 of warm-up must be the code's rate within a bucket, a packet and a quarter unit. Every code is taken where
-  // the refill of one slot (32 cycles) fits in its bucket, in two rounds of six slices.
+  // backlogged session gets exactly the rate of its code, however small its burst code (Token buckets). Each
+  // slice holds one session with one flow, kept supplied with packets of one length, and the bytes of 100 units
+  // after 20 of warm-up must be the code's rate within the burst code's bucket, a packet and a quarter unit. The
+  // first two rounds take codes whose refill of one slot (32 cycles) fits in that bucket, the third codes whose
+  // three slots do not, so that the session's bucket is sized by its rate instead.
   task automatic fast_small_buckets();
-    int codes[] = '{8'h88, 8'h84, 8'h82, 8'h81, 8'h8A, 8'h89, 8'h60, 8'h7C, 8'h94, 8'h9C, 8'hA2, 8'hA7};
-    int bursts[] = '{0, 0, 0, 0, 1, 1, 0, 0, 2, 3, 4, 15};
-    int lengths[] = '{1500, 1500, 1000, 600, 1500, 3000, 256, 1500, 9000, 16383, 16383, 16383};
-    for (int round = 0; round < 2; round++) begin
+    int codes[] = '{8'h88, 8'h84, 8'h82, 8'h81, 8'h8A, 8'h89, 8'h60, 8'h7C, 8'h94, 8'h9C, 8'hA2, 8'hA7,
+                    8'h90, 8'h98, 8'hA0, 8'h80, 8'h90, 8'hA0};
+    int bursts[] = '{0, 0, 0, 0, 1, 1, 0, 0, 2, 3, 4, 15, 0, 1, 2, 0, 0, 0};
+    int lengths[] = '{1500, 1500, 1000, 600, 1500, 3000, 256, 1500, 9000, 16383, 16383, 16383,
+                      1500, 3000, 9000, 16383, 9000, 16383};
+    for (int round = 0; round < 3; round++) begin
       longint start_cycle;
       longint stop_cycle;
       for (int s = 0; s < SLICES; s++) begin
