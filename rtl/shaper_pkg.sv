@@ -182,7 +182,9 @@ package shaper_pkg;
   localparam logic [23:0] VISIT_QUANTUM = 24'(VISIT_QUANTUM_UNITS) << BALANCE_UNIT_SHIFT;
   localparam int BALANCE_W = 10;
   localparam int FC_BALANCE_LSB = 118;
-  localparam int ROUND_W = 4;
+  localparam int ROUND_W = 6;
+  localparam int JUMP_W = 6;
+  localparam int QUANTUM_SHIFT = $clog2(VISIT_QUANTUM_UNITS);
 
   // Memory frame slots: the cycle of the frame in which each access is on the macro
   localparam int FC_REL_WRITE = 0;

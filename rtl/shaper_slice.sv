@@ -446,7 +446,13 @@ module shaper_slice #(
   logic [7:0]   crowded;
   logic [7:0]   has_free;
   logic [7:0]   waiting;
-  logic [31:0]  rounds;
+  logic [8*ROUND_W-1:0] rounds;
+  logic [8*JUMP_W-1:0]  jumps;
+  logic [8*JUMP_W-1:0]  jumped;
+  logic [7:0]           live;
+  logic                 jump_valid;
+  logic [2:0]           jump_class;
+  logic [JUMP_W-1:0]    jump_rounds;
 
   slice_ingress u_ingress (
     .clk            (clk),
@@ -505,6 +511,7 @@ module shaper_slice #(
   logic [23:0]       grant_finish;
   logic              grant_spent;
   logic [9:0]        grant_balance;
+  logic [9:0]        grant_waiting_balance;
   logic              rewrite_valid;
   logic              rewrite_keep;
   logic [23:0]       rewrite_finish;
@@ -569,6 +576,7 @@ module shaper_slice #(
     .grant_finish       (grant_finish),
     .grant_spent        (grant_spent),
     .grant_balance      (grant_balance),
+    .grant_waiting_balance (grant_waiting_balance),
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
@@ -591,9 +599,11 @@ module shaper_slice #(
                          | ({22{aux_insert_valid}} & aux_insert_increment)),
     .insert_budget      (({24{enq_insert_valid}} & VISIT_QUANTUM) | ({24{rel_insert_valid}} & rel_insert_budget)
                          | ({24{aux_insert_valid}} & aux_insert_budget)),
+    .insert_jump        (jump_valid ? jump_rounds : '0),
     .insert_accepted    (insert_accepted),
     .waiting            (waiting),
     .rounds             (rounds),
+    .jumps              (jumps),
     .moveout_available  (moveout_available),
     .moveout_flow       (moveout_flow),
     .moveout_session    (moveout_session),
@@ -605,6 +615,7 @@ module shaper_slice #(
     .has_free           (has_free),
     .relieved           (relieved),
     .relieved_unlimited (relieved_unlimited),
+    .live               (live),
     .roomy              (roomy),
     .crowded            (crowded)
   );
@@ -671,8 +682,13 @@ module shaper_slice #(
     .pop_link_strobe (aux_link_strobe && aux_link_pop),
     .pop_link        (aux_link),
     .pop_link_valid  (aux_link_valid),
+    .jump_valid      (jump_valid),
+    .jump_class      (jump_class),
+    .jump_rounds     (jump_rounds),
     .waiting         (waiting),
-    .rounds          (rounds)
+    .rounds          (rounds),
+    .jumps           (jumps),
+    .jumped          (jumped)
   );
 
   // Calendar and flow releases
@@ -776,7 +792,12 @@ module shaper_slice #(
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
     .occupied         (8'd0),
-    .occupied_open    (8'd0),
+    .live             (8'd0),
+    .jumps            (jumps),
+    .jumped           (jumped),
+    .jump_valid       (),
+    .jump_class       (),
+    .jump_rounds      (),
     .push_valid       (rel_push_valid),
     .push_class       (rel_push_class),
     .push_flow        (rel_push_flow),
@@ -833,7 +854,12 @@ module shaper_slice #(
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
     .occupied         (crowded & ~roomy),
-    .occupied_open    (present & ~roomy),
+    .live             (live),
+    .jumps            (jumps),
+    .jumped           (jumped),
+    .jump_valid       (jump_valid),
+    .jump_class       (jump_class),
+    .jump_rounds      (jump_rounds),
     .push_valid       (aux_push_valid),
     .push_class       (aux_push_class),
     .push_flow        (aux_push_flow),
@@ -961,6 +987,7 @@ module shaper_slice #(
     .push_flow         (enq_push_flow),
     .push_link         (push_link),
     .push_link_valid   (push_link_valid),
+    .jumps             (jumps),
     .parked_query_valid (parked_query_valid),
     .parked_query      (parked_query),
     .parked_answer     (parked_answer),
@@ -1012,6 +1039,7 @@ module shaper_slice #(
     .grant_finish       (grant_finish),
     .grant_class        (select_class),
     .grant_balance      (grant_balance),
+    .grant_waiting_balance (grant_waiting_balance),
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),

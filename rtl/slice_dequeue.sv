@@ -24,6 +24,7 @@ module slice_dequeue (
   input  logic [23:0]  grant_finish,
   input  logic [2:0]   grant_class,
   input  logic [9:0]   grant_balance,
+  input  logic [9:0]   grant_waiting_balance,
   output logic         rewrite_valid,
   output logic         rewrite_keep,
   output logic [23:0]  rewrite_finish,
@@ -703,7 +704,9 @@ module slice_dequeue (
       fc_request_data[FC_LINK_VALID_BIT] = rotate_link_valid;
     end
     // A parked flow keeps only a debt, since it comes back without waiting for a round
-    if (rotate_q || (park_flow_q && grant_balance[BALANCE_W-1])) begin
+    if (rotate_q) begin
+      fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = grant_waiting_balance;
+    end else if (park_flow_q && grant_balance[BALANCE_W-1]) begin
       fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = grant_balance;
     end else begin
       fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = '0;

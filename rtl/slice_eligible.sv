@@ -26,6 +26,7 @@ module slice_eligible #(
   output logic [23:0]                grant_finish,
   output logic                       grant_spent,
   output logic [9:0]                 grant_balance,
+  output logic [9:0]                 grant_waiting_balance,
 
   // Rewrite of the granted entry by the dequeue loop
   input  logic                       rewrite_valid,
@@ -47,11 +48,13 @@ module slice_eligible #(
   input  logic                       insert_open,
   input  logic [21:0]                insert_increment,
   input  logic [23:0]                insert_budget,
+  input  logic [shaper_pkg::JUMP_W-1:0] insert_jump,
   output logic                       insert_accepted,
 
   // Masked entry to move out of a class that has waiting flows; rounds of the waiting stacks
   input  logic [7:0]                 waiting,
-  input  logic [31:0]                rounds,
+  input  logic [8*shaper_pkg::ROUND_W-1:0] rounds,
+  input  logic [8*shaper_pkg::JUMP_W-1:0]  jumps,
   output logic                       moveout_available,
   output logic [9:0]                 moveout_flow,
   output logic [8:0]                 moveout_session,
@@ -67,7 +70,8 @@ module slice_eligible #(
   output logic [7:0]                 roomy,
   output logic [7:0]                 crowded,
   output logic [7:0]                 relieved,
-  output logic [7:0]                 relieved_unlimited
+  output logic [7:0]                 relieved_unlimited,
+  output logic [7:0]                 live
 );
 
   import shaper_pkg::*;
@@ -252,13 +256,23 @@ module slice_eligible #(
   logic [23:0]         overrun_rounded;
   logic [BALANCE_W-1:0] overrun;
   logic [ROUND_W-1:0]  missed;
-  logic [BALANCE_W+1:0] balance_wide;
+  logic [12:0]         balance_wide;
   logic                grant_far;
   logic [23:0]         renew_remaining;
 
+  function automatic logic [BALANCE_W-1:0] clamp_balance(input logic [12:0] value);
+    if ($signed(value) < -$signed(13'(1 << (BALANCE_W - 1)))) begin
+      return {1'b1, {(BALANCE_W - 1){1'b0}}};
+    end else if ($signed(value) >= $signed(13'(1 << (BALANCE_W - 1)))) begin
+      return {1'b0, {(BALANCE_W - 1){1'b1}}};
+    end else begin
+      return value[BALANCE_W-1:0];
+    end
+  endfunction
+
   assign overrun_rounded = (UNIT_HALF - grant_remaining) >> BALANCE_UNIT_SHIFT;
   assign missed = rounds[int'(grant_class) * ROUND_W +: ROUND_W] - grant_round;
-  assign balance_wide = (BALANCE_W + 2)'(missed) * (BALANCE_W + 2)'(VISIT_QUANTUM_UNITS) - {2'b00, overrun};
+  assign balance_wide = (13'(missed) << QUANTUM_SHIFT) - 13'(overrun);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,6 +282,7 @@ module slice_eligible #(
       grant_spent <= 1'b0;
       overrun <= '0;
       grant_balance <= '0;
+      grant_waiting_balance <= '0;
       grant_far <= 1'b0;
       renew_remaining <= 24'd0;
     end else begin
@@ -282,14 +297,11 @@ module slice_eligible #(
         overrun <= (overrun_rounded > 24'(OVERRUN_MAX)) ? BALANCE_W'(OVERRUN_MAX) : overrun_rounded[BALANCE_W-1:0];
       end
       if (visit_stage[2]) begin
+        grant_waiting_balance <= clamp_balance(balance_wide - (13'(jumps[int'(grant_class) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT));
         if (!grant_spent) begin
           grant_balance <= '0;
-        end else if ($signed(balance_wide) < -$signed(12'(1 << (BALANCE_W - 1)))) begin
-          grant_balance <= {1'b1, {(BALANCE_W - 1){1'b0}}};
-        end else if ($signed(balance_wide) >= $signed(12'(1 << (BALANCE_W - 1)))) begin
-          grant_balance <= {1'b0, {(BALANCE_W - 1){1'b1}}};
         end else begin
-          grant_balance <= balance_wide[BALANCE_W-1:0];
+          grant_balance <= clamp_balance(balance_wide);
         end
       end
       if (visit_stage[3]) begin
@@ -523,7 +535,7 @@ module slice_eligible #(
       end else if (insert_hit) begin
         entry_finish <= insert_finish;
         entry_remaining <= insert_remaining;
-        entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
+        entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W] + ROUND_W'(insert_jump);
         entry_unlimited <= insert_open && !insert_masked;
         entry_fresh <= 1'b1;
         entry_flow <= insert_flow;
@@ -623,6 +635,27 @@ module slice_eligible #(
         end
         relieved[class_index] <= present_other;
         relieved_unlimited[class_index] <= unlimited_other;
+      end
+    end
+  end
+
+  // A class is live while one of its unmasked entries has visit left. A popped flow in debt
+  // sits out only beside such an entry; with none, every waiting flow of the class is owed
+  // rounds, and the pop takes them at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= 8'd0;
+    end else begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        logic any;
+        any = 1'b0;
+        for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+          if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]
+              && earlier(24'd0, remaining[class_index * CLASS_ENTRIES + slot])) begin
+            any = 1'b1;
+          end
+        end
+        live[class_index] <= any;
       end
     end
   end

@@ -83,6 +83,7 @@ module slice_enqueue (
   output logic [9:0]   push_flow,
   input  logic [9:0]   push_link,
   input  logic         push_link_valid,
+  input  logic [8*shaper_pkg::JUMP_W-1:0] jumps,
   output logic         parked_query_valid,
   output logic [8:0]   parked_query,
   input  logic         parked_answer,
@@ -409,6 +410,15 @@ module slice_enqueue (
   logic [9:0] push_link_q;
   logic       push_link_valid_q;
   logic [7:0] park_slot_q;
+  logic [BALANCE_W-1:0] push_balance_q;
+
+  // A pushed idle flow owes nothing, less the jumps of the round that it joins
+  logic [12:0]          pushed_jumps;
+  logic [BALANCE_W-1:0] pushed_balance;
+
+  assign pushed_jumps = 13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT;
+  assign pushed_balance = (pushed_jumps >= 13'(1 << (BALANCE_W - 1))) ? {1'b1, {(BALANCE_W - 1){1'b0}}}
+                                                                      : BALANCE_W'(13'd0 - pushed_jumps);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -417,12 +427,14 @@ module slice_enqueue (
       push_link_q <= 10'd0;
       push_link_valid_q <= 1'b0;
       park_slot_q <= 8'd0;
+      push_balance_q <= '0;
     end else if (at[6]) begin
       park_q <= park;
       pushed_q <= push_valid;
       push_link_q <= push_link;
       push_link_valid_q <= push_link_valid;
       park_slot_q <= park_slot;
+      push_balance_q <= pushed_balance;
     end
   end
 
@@ -587,6 +599,7 @@ module slice_enqueue (
       end else if (pushed_q) begin
         fc_request_data[FC_LINK_LSB +: 10] = push_link_q;
         fc_request_data[FC_LINK_VALID_BIT] = push_link_valid_q;
+        fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = push_balance_q;
       end
     end
   end

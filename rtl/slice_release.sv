@@ -2,10 +2,13 @@
 // stack. The flow context is read, the bucket refilled, and the flow then gets an entry
 // (masked if its session is parked), goes to the waiting stacks when its class has no
 // room, or, still in debt, is kept in the drained slot until the calendar comes round.
-// A waiting flow whose balance is a whole quantum or more in debt sits out one round instead,
-// while its class has an unmasked entry and no more than the one free entry that it would
-// take, and goes back on the stacks one quantum less in debt.
-module slice_release #(
+// A popped flow is credited the rounds that its class has jumped since it was pushed. One
+// that is still a whole quantum or more in debt sits out a round, a quantum less in debt,
+// beside an entry of its class that has visit left. With no such entry it takes the rounds it
+// owes at once for the whole class (a jump) and goes in.
+module slice_release
+  import shaper_pkg::*;
+#(
   parameter int WRITE_DELAY = 5
 ) (
   input  logic         clk,
@@ -45,7 +48,12 @@ module slice_release #(
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
   input  logic [7:0]   occupied,
-  input  logic [7:0]   occupied_open,
+  input  logic [7:0]   live,
+  input  logic [8*JUMP_W-1:0] jumps,
+  input  logic [8*JUMP_W-1:0] jumped,
+  output logic         jump_valid,
+  output logic [2:0]   jump_class,
+  output logic [JUMP_W-1:0] jump_rounds,
   output logic         push_valid,
   output logic [2:0]   push_class,
   output logic [9:0]   push_flow,
@@ -159,19 +167,49 @@ module slice_release #(
     end
   end
 
-  // Visit budget: a quantum plus the balance, negative after a large overrun
-  localparam logic [BALANCE_W-1:0] BALANCE_QUANTUM = BALANCE_W'(VISIT_QUANTUM_UNITS);
+  // Visit budget: a quantum plus the balance, negative after a large overrun. A popped flow's
+  // balance is what its pusher stored plus the rounds jumped since its round began.
+  localparam logic [12:0] BALANCE_QUANTUM = 13'(VISIT_QUANTUM_UNITS);
 
-  logic [23:0] budget;
-  logic        owes_round;
+  function automatic logic [BALANCE_W-1:0] clamp_balance(input logic [12:0] value);
+    if ($signed(value) < -$signed(13'(1 << (BALANCE_W - 1)))) begin
+      return {1'b1, {(BALANCE_W - 1){1'b0}}};
+    end else if ($signed(value) >= $signed(13'(1 << (BALANCE_W - 1)))) begin
+      return {1'b0, {(BALANCE_W - 1){1'b1}}};
+    end else begin
+      return value[BALANCE_W-1:0];
+    end
+  endfunction
+
+  logic [12:0]       balance_now;
+  logic [12:0]       balance_kept;
+  logic [12:0]       owed;
+  logic [12:0]       owed_whole;
+  logic [12:0]       owed_jump;
+  logic [23:0]       budget;
+  logic [23:0]       jump_budget;
+  logic              owes_round;
+  logic [JUMP_W-1:0] owed_rounds;
+
+  assign balance_now = 13'($signed(balance_read))
+                       + (pop_mode ? (13'(jumped[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT) : 13'd0);
+  assign owed = 13'd0 - balance_now;
+  assign owed_whole = owed >> QUANTUM_SHIFT;
+  assign owed_jump = (owed_whole > 13'((1 << JUMP_W) - 1)) ? 13'((1 << JUMP_W) - 1) : owed_whole;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       budget <= 24'd0;
+      jump_budget <= 24'd0;
       owes_round <= 1'b0;
+      owed_rounds <= '0;
+      balance_kept <= 13'd0;
     end else if (stage[3]) begin
-      budget <= VISIT_QUANTUM + (24'($signed(balance_read)) << BALANCE_UNIT_SHIFT);
-      owes_round <= $signed(balance_read) <= -$signed(BALANCE_QUANTUM);
+      budget <= VISIT_QUANTUM + (24'($signed(clamp_balance(balance_now))) << BALANCE_UNIT_SHIFT);
+      jump_budget <= VISIT_QUANTUM + (24'($signed(balance_now + (owed_jump << QUANTUM_SHIFT))) << BALANCE_UNIT_SHIFT);
+      owes_round <= $signed(balance_now) <= -$signed(BALANCE_QUANTUM);
+      owed_rounds <= JUMP_W'(owed_jump);
+      balance_kept <= balance_now;
     end
   end
 
@@ -210,8 +248,11 @@ module slice_release #(
 
   assign decide = stage[5];
   assign keep = !pop_mode && refill_negative;
-  assign skip = pop_mode && owes_round
-                && (flow_word[FC_OPEN_BIT] ? occupied_open[flow_place[2:0]] : occupied[flow_place[2:0]]);
+  logic jump;
+
+  assign skip = pop_mode && owes_round && live[flow_place[2:0]]
+                && (flow_word[FC_OPEN_BIT] || occupied[flow_place[2:0]]);
+  assign jump = pop_mode && owes_round && !live[flow_place[2:0]];
 
   assign query_valid = stage[4];
   // Class and session of a listed flow never change, so the held copy serves
@@ -221,7 +262,10 @@ module slice_release #(
   assign insert_flow = flow_held;
   assign insert_open = flow_word[FC_OPEN_BIT];
   assign insert_increment = increment;
-  assign insert_budget = budget;
+  assign insert_budget = jump ? jump_budget : budget;
+  assign jump_valid = decide && jump && insert_accepted;
+  assign jump_class = flow_place[2:0];
+  assign jump_rounds = owed_rounds;
   assign push_valid = decide && !keep && (skip || !insert_accepted);
   assign push_class = flow_place[2:0];
   assign push_flow = flow_held;
@@ -239,8 +283,19 @@ module slice_release #(
   assign link_change = keep_valid || push_valid;
   assign new_link = keep_valid ? keep_link : push_link;
   assign new_link_valid = keep_valid ? keep_link_valid : push_link_valid;
-  assign balance_change = decide && skip;
-  assign new_balance = balance_read + BALANCE_QUANTUM;
+  // A pushed flow keeps its balance less the jumps of the round that it joins. A popped flow
+  // that sits out, or finds no room, has lost its turn in the round and is credited a quantum
+  // for it, though not beyond a quantum in all.
+  logic [12:0] balance_turned;
+
+  assign balance_change = push_valid;
+
+  assign balance_turned = !pop_mode ? balance_kept
+                          : skip ? balance_kept + BALANCE_QUANTUM
+                          : ($signed(balance_kept) >= $signed(BALANCE_QUANTUM)) ? balance_kept
+                          : ($signed(balance_kept) >= 0) ? BALANCE_QUANTUM
+                          : balance_kept + BALANCE_QUANTUM;
+  assign new_balance = clamp_balance(balance_turned - (13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT));
 
   // Write-back, in the decision cycle or held for a later slot
   logic                 write_now;
