@@ -529,6 +529,7 @@ module shaper_slice #(
   logic              enq_insert_valid, rel_insert_valid, aux_insert_valid;
   logic [9:0]        enq_insert_flow, rel_insert_flow, aux_insert_flow;
   logic              enq_insert_open, rel_insert_open, aux_insert_open;
+  logic              rel_insert_popped, aux_insert_popped;
   logic [21:0]       enq_insert_increment, rel_insert_increment, aux_insert_increment;
   logic [23:0]       rel_insert_budget, aux_insert_budget;
   logic              insert_accepted;
@@ -600,6 +601,7 @@ module shaper_slice #(
     .insert_budget      (({24{enq_insert_valid}} & VISIT_QUANTUM) | ({24{rel_insert_valid}} & rel_insert_budget)
                          | ({24{aux_insert_valid}} & aux_insert_budget)),
     .insert_jump        (jump_valid ? jump_rounds : '0),
+    .insert_popped      (aux_insert_valid && aux_insert_popped),
     .insert_accepted    (insert_accepted),
     .waiting            (waiting),
     .rounds             (rounds),
@@ -788,6 +790,7 @@ module shaper_slice #(
     .insert_valid     (rel_insert_valid),
     .insert_flow      (rel_insert_flow),
     .insert_open      (rel_insert_open),
+    .insert_popped    (rel_insert_popped),
     .insert_increment (rel_insert_increment),
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
@@ -850,6 +853,7 @@ module shaper_slice #(
     .insert_valid     (aux_insert_valid),
     .insert_flow      (aux_insert_flow),
     .insert_open      (aux_insert_open),
+    .insert_popped    (aux_insert_popped),
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),

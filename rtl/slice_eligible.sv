@@ -46,6 +46,7 @@ module slice_eligible #(
   input  logic                       insert_valid,
   input  logic [9:0]                 insert_flow,
   input  logic                       insert_open,
+  input  logic                       insert_popped,
   input  logic [21:0]                insert_increment,
   input  logic [23:0]                insert_budget,
   input  logic [shaper_pkg::JUMP_W-1:0] insert_jump,
@@ -344,10 +345,13 @@ module slice_eligible #(
   end
 
   // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, with
-  // its limit, so that the raise takes nothing from its visit. An entry inserted since its
-  // session last parked is raised one unit beyond V. The flows of a parked session all fall behind V and would tie,
-  // and the lowest slot would win every time, so the flow that came back from the calendar
-  // goes after the one that waited in the set.
+  // its limit, so that the raise takes nothing from its visit. The flows of a parked session all
+  // fall behind V and would tie, and the lowest slot would win every time, so each entry counts
+  // the parks of its session since it was last served (up to 3) and is raised that much less
+  // than 3 beyond V, and so is every entry of the session when it is released, however far
+  // ahead its finish time had stayed. The session's flows then take their turns in order. A flow
+  // popped from the waiting stacks comes in at one park, ahead of the flow that the calendar
+  // brings back.
   logic        raise [ENTRIES];
 
   always_comb begin
@@ -496,7 +500,7 @@ module slice_eligible #(
     logic [23:0] entry_remaining;
     logic [ROUND_W-1:0] entry_round;
     logic        entry_unlimited;
-    logic        entry_fresh;
+    logic [1:0]  entry_turns;
     logic [9:0]  entry_flow;
     logic [8:0]  entry_session;
     logic        entry_valid;
@@ -516,7 +520,7 @@ module slice_eligible #(
         entry_remaining <= 24'd0;
         entry_round <= '0;
         entry_unlimited <= 1'b0;
-        entry_fresh <= 1'b0;
+        entry_turns <= 2'd0;
         entry_flow <= 10'd0;
         entry_session <= 9'd0;
         entry_valid <= 1'b0;
@@ -525,7 +529,7 @@ module slice_eligible #(
         entry_finish <= rewrite_finish;
         entry_valid <= rewrite_keep;
         entry_unlimited <= rewrite_unlimited;
-        entry_fresh <= 1'b0;
+        entry_turns <= 2'd0;
         entry_remaining <= rewrite_remaining;
         if (renew) begin
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
@@ -537,19 +541,24 @@ module slice_eligible #(
         entry_remaining <= insert_remaining;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W] + ROUND_W'(insert_jump);
         entry_unlimited <= insert_open && !insert_masked;
-        entry_fresh <= 1'b1;
+        entry_turns <= insert_popped ? 2'd1 : 2'd0;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
         entry_valid <= 1'b1;
         entry_masked <= insert_masked;
       end else begin
         if (raise[entry]) begin
-          entry_finish <= virtual_time[class_of(entry)] + {23'd0, entry_fresh};
+          entry_finish <= virtual_time[class_of(entry)] + {22'd0, 2'd3 - entry_turns};
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
         if (session_hit) begin
           entry_masked <= session_op_park;
-          entry_fresh <= entry_fresh && !session_op_park;
+          if (session_op_park && grant_entry != ENTRY_W'(entry) && entry_turns != 2'd3) begin
+            entry_turns <= entry_turns + 2'd1;
+          end
+          if (!session_op_park) begin
+            entry_finish <= virtual_time[class_of(entry)] + {22'd0, 2'd3 - entry_turns};
+          end
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
       end

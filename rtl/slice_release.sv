@@ -44,6 +44,7 @@ module slice_release
   output logic         insert_valid,
   output logic [9:0]   insert_flow,
   output logic         insert_open,
+  output logic         insert_popped,
   output logic [21:0]  insert_increment,
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
@@ -261,6 +262,7 @@ module slice_release
   assign insert_valid = decide && !keep && !skip;
   assign insert_flow = flow_held;
   assign insert_open = flow_word[FC_OPEN_BIT];
+  assign insert_popped = pop_mode;
   assign insert_increment = increment;
   assign insert_budget = jump ? jump_budget : budget;
   assign jump_valid = decide && jump && insert_accepted;
