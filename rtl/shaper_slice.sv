@@ -442,8 +442,6 @@ module shaper_slice #(
   logic [7:0]   present;
   logic [7:0]   relieved;
   logic [7:0]   relieved_unlimited;
-  logic [7:0]   roomy;
-  logic [7:0]   crowded;
   logic [7:0]   has_free;
   logic [7:0]   waiting;
   logic [8*ROUND_W-1:0] rounds;
@@ -617,9 +615,7 @@ module shaper_slice #(
     .has_free           (has_free),
     .relieved           (relieved),
     .relieved_unlimited (relieved_unlimited),
-    .live               (live),
-    .roomy              (roomy),
-    .crowded            (crowded)
+    .live               (live)
   );
 
   logic [127:0] quantum;
@@ -794,7 +790,6 @@ module shaper_slice #(
     .insert_increment (rel_insert_increment),
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
-    .occupied         (8'd0),
     .live             (8'd0),
     .jumps            (jumps),
     .jumped           (jumped),
@@ -857,7 +852,6 @@ module shaper_slice #(
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
-    .occupied         (crowded & ~roomy),
     .live             (live),
     .jumps            (jumps),
     .jumped           (jumped),

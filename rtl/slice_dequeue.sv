@@ -553,6 +553,17 @@ module slice_dequeue (
     end
   end
 
+  // A flow that parks its session owes one quantum more, so that when it comes back it sits out
+  // once and the session's other flows take their turns first; the sit-out credits it back
+  logic [BALANCE_W-1:0] owed_balance;
+  logic [BALANCE_W:0]   parker_debt;
+  logic [BALANCE_W-1:0] parker_balance;
+
+  assign owed_balance = grant_balance[BALANCE_W-1] ? grant_balance : '0;
+  assign parker_debt = {owed_balance[BALANCE_W-1], owed_balance} - (BALANCE_W + 1)'(VISIT_QUANTUM_UNITS);
+  assign parker_balance = (parker_debt[BALANCE_W] && !parker_debt[BALANCE_W-1]) ? {1'b1, {(BALANCE_W - 1){1'b0}}}
+                                                                             : parker_debt[BALANCE_W-1:0];
+
   // Near parks. A session whose debt is repaid within a few slot boundaries waits here instead
   // of in the calendar, and is released at the boundary itself, one session a cycle, with the
   // granted flow kept in its entry under the session's mask. The calendar's drain takes up to
@@ -706,6 +717,8 @@ module slice_dequeue (
     // A parked flow keeps only a debt, since it comes back without waiting for a round
     if (rotate_q) begin
       fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = grant_waiting_balance;
+    end else if (park_flow_q && park_session_q) begin
+      fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = parker_balance;
     end else if (park_flow_q && grant_balance[BALANCE_W-1]) begin
       fc_request_data[FC_BALANCE_LSB +: BALANCE_W] = grant_balance;
     end else begin

@@ -68,8 +68,6 @@ module slice_eligible #(
 
   output logic [7:0]                 present,
   output logic [7:0]                 has_free,
-  output logic [7:0]                 roomy,
-  output logic [7:0]                 crowded,
   output logic [7:0]                 relieved,
   output logic [7:0]                 relieved_unlimited,
   output logic [7:0]                 live
@@ -599,20 +597,16 @@ module slice_eligible #(
   end
 
 
-  // Class summaries: roomy is two or more free entries
+  // Class summaries
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
       present[class_index] = 1'b0;
       has_free[class_index] = 1'b0;
-      roomy[class_index] = 1'b0;
-      crowded[class_index] = 1'b0;
       for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
         if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
-          crowded[class_index] = crowded[class_index] || present[class_index];
           present[class_index] = 1'b1;
         end
         if (!valid[class_index * CLASS_ENTRIES + slot]) begin
-          roomy[class_index] = roomy[class_index] || has_free[class_index];
           has_free[class_index] = 1'b1;
         end
       end

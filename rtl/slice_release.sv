@@ -48,7 +48,6 @@ module slice_release
   output logic [21:0]  insert_increment,
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
-  input  logic [7:0]   occupied,
   input  logic [7:0]   live,
   input  logic [8*JUMP_W-1:0] jumps,
   input  logic [8*JUMP_W-1:0] jumped,
@@ -251,8 +250,7 @@ module slice_release
   assign keep = !pop_mode && refill_negative;
   logic jump;
 
-  assign skip = pop_mode && owes_round && live[flow_place[2:0]]
-                && (flow_word[FC_OPEN_BIT] || occupied[flow_place[2:0]]);
+  assign skip = pop_mode && owes_round && live[flow_place[2:0]];
   assign jump = pop_mode && owes_round && !live[flow_place[2:0]];
 
   assign query_valid = stage[4];
