@@ -66,6 +66,7 @@ The fields are sized from these ranges as follows.
 * Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
 * Refill stamp: 15 bits in the flow context and 14 bits in the session context, which the background sweep keeps far from wrapping (section Sizes and units below).
 * Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
+* Rounds: each class counts its rounds in 6 bits and the jumps of its current and previous round in 6 bits each, saturating, and an entry holds a 6-bit round stamp and a 2-bit count of its session's parks, so a visit is credited correctly while it spans up to 63 rounds.
 * Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below at 16 entries). Larger debts are cut at -512 units when the flow leaves, while a flow kept in its entry holds its debt in the entry's limit, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
 
 Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
@@ -96,7 +97,7 @@ Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
    * - 117
      - link valid
    * - 127:118
-     - balance of the flow's visits, signed, units of 64
+     - balance of the flow's visits, signed, units of 64 (on the waiting stacks, less the jumps of the round that the flow joined)
 
 Session context (256x64, bank = session bit 8)
 
@@ -162,7 +163,7 @@ Dequeue loop
    * - c2
      - minimum over the groups, grant registered, V of the class set to its F, context read addresses, grant compared with the enqueue's flow
    * - c3
-     - flow and session context reads; entries of the class behind the new V raised to it; the grant's visit (its limit, round and seniority) taken from registers
+     - flow and session context reads; entries of the class behind the new V raised to it; the grant's visit (its limit and round) taken from registers
    * - c4
      - contexts captured; head descriptor address; finish time compared with the visit's limit; the raised entries' new limits worked out
    * - c5
@@ -379,30 +380,38 @@ When a class has more backlogged flows than entries, its flows take turns in the
 An entry holds a limit beside its finish time, set on insert to V + Q + the flow's balance.
 Each grant compares its finish time with its entry's limit in c4, from registers, and a grant at or past the limit has spent the visit.
 At such a grant the flow gives up its entry to the waiting flows of its class in c8 (rotation) and writes its balance back with its context.
-What it overran the limit by is debited, and a quantum is credited for every swap of its class's stacks while it held the entry, since it missed that round's list.
+What it overran the limit by is debited, and a quantum is credited for every round of its class while it held the entry, since it missed that round's list.
 The stacks give every waiting flow one turn a round, so each flow gets one quantum a round and its bytes follow its weight.
 For example, at 16 entries (Q = 2,048) with 512-byte packets a flow at inverse weight 1 sends four packets a visit and one at inverse weight 2 sends two, while one at inverse weight 3 sends four packets in three visits (two, one, one) as its overrun is carried.
 
 Q depends on the entries a class, C: it is 4,096 / C but not below 512, that is 2,048 at 16 entries, 1,024 at 32 and 512 from 64 entries on.
 With two entries a class Q is the smallest power of two above a 1,500-byte packet at inverse weight 1.
-One pop a frame hands out one quantum, so the stacks keep up with a busy class only while its grants average no more than Q of virtual time, and with two entries a class Q must cover a full-size packet of a weight-1 flow.
-A larger class has more room to wait for a pop, and its visits are long anyway.
+With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow is never in debt after a visit.
 With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
 At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
-A class whose grants average several quanta (packets of 9,000 bytes and more in every flow at 16 entries, say) is not served exactly: all of its flows are in debt after each visit, the pop sits out one of them a frame, and a flow left alone in the set runs on with a debt that is cut at -512 units when it leaves.
-From 64 entries a weight-1 flow of full-size packets overruns its visit about threefold and sits out rounds to repay it, which the testbench covers only with packets of 64 to 1,500 bytes and one waiting flow in the class.
+From 64 entries a weight-1 flow of full-size packets overruns its visit about threefold and repays it in sit-outs or jumps (below).
 
-A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, and goes back on the stacks one quantum less in debt, while its class has another unmasked entry to serve and no more than the one free entry that the flow would take.
-The other entry must be one of two or more unmasked entries, except for a flow that is open (its flow and session were both unlimited at its last grant), which sits out beside a single one.
-This uses the pop's read and write slots like a pop that finds no room.
+A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, beside any unmasked entry of its class that has visit left, and goes back on the stacks one quantum less in debt.
+A popped flow that finds no room has lost its turn in the round too, and is credited a quantum, though not beyond a quantum in all.
+Both use the pop's read and write slots.
 A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
+A flow that parks its session comes back owing one quantum more, so that it sits out once and the session's other flows go first, and the sit-out gives the quantum back.
+
+When the popped flow still owes a quantum or more and no entry of its class has visit left, nothing in the class could repay its debt meanwhile.
+The class then takes the rounds that the flow owes at once (a jump): its round count moves on by that many, so every entry in the set is credited them through its round stamp, and the flow goes in with what is left of its debt, less than a quantum.
+The waiting flows are credited lazily.
+A flow on the pop side was pushed in the previous round, so its pusher stores its balance less the jumps of that round so far, and the pop adds the jumps since that round began, from two counts a class (the jumps of the current round and of the previous one).
+A pop in flight counts as a waiting flow, so that a spent flow does not renew its visit only because the one waiting flow is being popped.
+As an example, three flows of 9,000-byte packets at inverse weights 1, 2 and 1 at 16 entries owe about 109, 249 and 109 units after each grant; each pop in debt finds no entry with visit left, jumps the rounds that it still owes (up to three or seven) and credits the others, and the grants split 2:1:2.
 
 A flow that can never park (flow and session unlimited) is the only entry sure of a grant in every frame, so it rotates only beside another open entry, as judged at that entry's last grant or, for a newcomer, at its flow's last grant (the open bit of the flow context).
 Any other spent flow rotates beside any other unmasked entry of its class.
 A flow that cannot rotate stays spent, and its limit keeps what it overran, so that its extra grants are debited when it goes; only an overrun of 2**21 moves the limit up to the grant's finish time, which keeps the limit in the window of V.
 It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits.
 An entry holds its limit as what remains of its visit beyond its finish time, so raising the entry to V in c3 moves its limit with it and takes nothing from its visit.
-An entry inserted since its session last parked is raised one unit beyond V. The flows of a parked session all fall behind V while it is parked and would tie at V, and the lowest slot would then win every time; this way the flow that came back from the calendar goes after the one that waited in the set.
+The flows of a parked session all fall behind V while it is parked and would tie at V, and the lowest slot would then win every time.
+Each entry therefore counts the parks of its session since it was last served, up to 3, and a raise, or the release of its session, puts it that count less than 3 beyond V.
+A flow that came back from the calendar counts 0 and one popped from the waiting stacks 1, so the session's flows that waited longest go first.
 A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
 The pop in c7 already counts the entry that the frame's grant gives up in c8 (it retires, parks or rotates), so a class with waiting flows gets a flow back in the next frame, and a grant that parks the last unmasked entry's session does not leave the class empty.
 

@@ -419,28 +419,21 @@ Limits of the bench
 Runs that fail
 --------------
 
-Two runs fail on the current RTL and stay in as listed misses (``signoff/pending``). While they fail, the
-sign-off's coverage and mutant checks, which need every run to pass first, cannot run.
+Two runs fail in the sign-off's simulator and stay in as listed misses (``signoff/pending``). While they fail, the
+sign-off's coverage and mutant checks, which need every run to pass first, cannot run. The project's simulator
+passes every run at 16, 64 and 96 entries with the bench's seed, and at 64 and 96 entries with seeds 1 to 6 as
+well. At 16 entries both misses also show with other seeds, because the stimulus of the other slices moves each
+case's phase.
 
-* ``sharing`` at 16 entries: the three flows of 9,000 bytes at inverse weights 1, 2 and 1 get 200, 178 and 174 of
-  552 grants against 221, 110 and 221, and the four flows of 16,384 and 16,383 bytes get 64, 40, 52 and 61 of
-  217 against 54 each. Among the forty flows of 512 bytes one gets 22 of 673 grants against 16.8 (allowed 4). In
-  the second pass a flow of inverse weight 2 among the 24 flows of 1,500 bytes gets 38 of 551 grants against
-  22.0 (allowed 3.9), the flows of 9,000 bytes get 146, 162 and 142 of 450 against 180, 90 and 180, and a flow of
-  inverse weight 1 among the 48 flows of 512 bytes gets 8 of 470 against 16.0 (allowed 5.3). Of the three flows
-  of the parked session, one sends 4,000 of 19,000 bytes in one slice.
-* ``sharing`` at 64 and 96 entries: the 16-kilobyte flows stray by 4.7 and 4.6 grants and the forty flows by 5.8
-  and 4.6, against 4. Among the 24 flows of 1,500 bytes a flow of inverse weight 1 gets 24 grants against 51.6 and
-  51.0 (allowed 5.8), and among the 48 flows of 512 bytes a flow of inverse weight 3 gets 14 against 6.6 and 5.9
-  (allowed 3.1). At 96 entries the three flows of the parked session send 9,000, 9,000 and 1,000 or 9,000, 0 and
-  10,000 bytes in every slice.
-* In ``sharing`` the frames, the turns beside unlimited flows, the split between two flows of a parked session,
-  the other cases of the second pass and the session rates pass at all three sizes, and the split among three
-  flows passes at 64 entries.
-* ``wfq`` in the sign-off's simulator: of eight equal flows of 512 bytes in two entries, one gets 152 of 1,171
-  grants against 146.4 plus or minus 4. The project's simulator passes it. A visit here is four packets, and a flow
-  that happens to hold its entry across a swap of the stacks is credited a quantum, so a flow can lead by a visit
-  at the window's end.
+* ``wfq``, in the sign-off's simulator and with seed 4: of eight equal flows of 512 bytes in two entries, one gets
+  152 of 1,173 grants against 146.6 plus or minus 4. A visit here is four packets. The waiting stacks hand out
+  each round in the reverse order of the one before, so a flow can get the last visit of one round and the first
+  of the next, and a flow that holds its entry across a swap of the stacks takes the round it missed as a visit of
+  twice the length. A count over a window can therefore lead or lag by more than one visit.
+* ``sharing`` at 16 entries, in the sign-off's simulator and with seeds 2 and 3: of the three flows of the parked
+  session, one sends 4,000 or 9,000 of 19,000 bytes in up to three slices. With two entries a class the
+  session's flows wait on the stacks while it is parked, and which of them the pop finds first when the session
+  comes back follows the phase of the stacks. The wfq case above also shows in this run, which repeats ``wfq``.
 
 Simulator notes
 ---------------

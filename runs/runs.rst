@@ -503,3 +503,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 352,665 placed cells in all (slice 52,238, top 39,237)
+   * - class_turns (bench, 5f62ff4 against 8ae7404, seeds 1 to 6, and the sign-off's simulator)
+     - slice
+     - simulation, 16, 64 and 96 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every run passes at 64 and 96 entries; at 16 entries wfq and sharing miss in some phases and in the sign-off's simulator
