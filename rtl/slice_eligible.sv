@@ -654,7 +654,8 @@ module slice_eligible #(
         any = 1'b0;
         for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
           if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]
-              && earlier(24'd0, remaining[class_index * CLASS_ENTRIES + slot])) begin
+              && !remaining[class_index * CLASS_ENTRIES + slot][23]
+              && |remaining[class_index * CLASS_ENTRIES + slot][22:0]) begin
             any = 1'b1;
           end
         end
