@@ -759,7 +759,7 @@ module shaper_slice #(
     .share_refill_stamp (calendar_refill_stamp)
   );
 
-  slice_release #(.WRITE_DELAY(5)) u_release (
+  slice_release #(.WRITE_DELAY(5), .POPS(1'b0)) u_release (
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_RELEASE]),
     .scan_en          (scan_en),

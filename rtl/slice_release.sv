@@ -9,7 +9,8 @@
 module slice_release
   import shaper_pkg::*;
 #(
-  parameter int WRITE_DELAY = 5
+  parameter int WRITE_DELAY = 5,
+  parameter bit POPS = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -79,18 +80,22 @@ module slice_release
   // Stage valid bits after the start
   logic [WRITE_DELAY:1] stage;
   logic                 pop_mode;
+  logic                 popping;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= '0;
-      pop_mode <= 1'b0;
+      popping <= 1'b0;
     end else begin
       stage <= {stage[WRITE_DELAY-1:1], start};
       if (start) begin
-        pop_mode <= start_pop;
+        popping <= start_pop;
       end
     end
   end
+
+  // A worker that never pops keeps none of the pop's logic
+  assign pop_mode = POPS && popping;
 
   logic [9:0] start_flow_held;
 

@@ -65,7 +65,6 @@ module slice_waiting
       waiting[class_index] = push_full[class_index] || pop_full[class_index] || popping[class_index];
       rounds[class_index * ROUND_W +: ROUND_W] = round_count[class_index];
       jumps[class_index * JUMP_W +: JUMP_W] = jump_count[class_index];
-      jumped[class_index * JUMP_W +: JUMP_W] = saturate({1'b0, jump_last[class_index]} + {1'b0, jump_count[class_index]});
     end
   end
 
@@ -139,6 +138,18 @@ module slice_waiting
         pop_top[popped_class] <= pop_link;
         pop_full[popped_class] <= pop_link_valid;
         popping[popped_class] <= 1'b0;
+      end
+    end
+  end
+
+  // Jumps since the previous round began, registered; a pop reads them two cycles after a
+  // swap or a jump at the earliest
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jumped <= '0;
+    end else begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        jumped[class_index * JUMP_W +: JUMP_W] <= saturate({1'b0, jump_last[class_index]} + {1'b0, jump_count[class_index]});
       end
     end
   end
