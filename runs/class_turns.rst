@@ -86,4 +86,9 @@ picks the one that goes in when the session comes back. The project's simulator 
 (``wfq``) and 2 and 3 (``sharing``). Three more schemes were tried on scratch copies and dropped: a quantum of
 1,024 at 16 entries (it broke the 24-flow case and the split of two flows), keeping a popped flow that finds no
 room at the head of the pop side (it blocked the class's other flows), and a served bit per entry in place of the
-count of parks (it favoured the lowest slot at every new turn). The layout of these RTL changes has not been run.
+count of parks (it favoured the lowest slot at every new turn). The trial with a quantum of 1,024 also showed a
+weakness that the bench as built does not reach: a spent flow that can never park stays in its entry while the
+flows beside it were never granted, since their open bit is clear until their first grant, and in the 24-flow case
+one such flow got 40 grants against 21.4. Setting the open bit from the flow's own rate at configuration cured it
+but lost frames in ``ambr`` (93.5 descriptors per 1,000 cycles against 100). The layout of these RTL changes has
+not been run.
