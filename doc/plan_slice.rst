@@ -186,6 +186,7 @@ The next grant reads the contexts in its c3, after the write-back in c1, so back
 Loop budget: the longest stages are c1 (an 8:1 class mux and a four-way modulo compare of 24-bit finish times, about 20 gate levels), c2 (three-way compare and the port address, about 20), c8 (the due slot from the registered wait estimate, about 20) and the bucket stage 2 in c6 (shift, saturate, cap and debit, about 20).
 The park estimate runs from the context words in parallel with the refill: a bucket grows along a line from its stamp, so the debt is repaid at the stamp plus (debit + 2 - tokens) over the rate, or, for a session bucket that is capped now, at now plus (debit + 1 - size) over the rate.
 Its stage 1 registers the debts and the mantissa's factor, stage 2 multiplies, and stage 3 registers three waits in slots (the flow's, and the session's from its stamp and from now).
+The flow's multiplier and shifter also serve the enqueue's estimate for an idle flow, which registers its debt in c3, multiplies in c4 and takes its wait in c5, cycles that the dequeue's flow estimate leaves free, so the frame phase alone chooses the operands.
 The factor is 8 / (8 + m) in 2**-12, rounded up, and the product is shifted down by 9 + e and rounded up to whole slots, so a wait is never short and at most one slot long (plus 0.022% of the wait, which is under a unit for any wait below 4,000 units).
 A wait that fits between one slot ahead of real time and 254 ahead of the drain lands on its own slot.
 A longer wait lands on the slot that it reaches modulo the calendar, where the item is kept turn by turn until it is repaid, and only when that slot lies outside the window does it take the slot one ahead, which brings it back at most the drain's lag plus two slots late.

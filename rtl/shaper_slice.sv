@@ -95,6 +95,10 @@ module shaper_slice #(
   logic [14:0] enqueue_refill_last;
   logic [14:0] enqueue_refill_stamp;
   logic [14:0] flow_all_stamp [5];
+  logic [19:0] enqueue_estimate_debt;
+  logic [2:0]  enqueue_estimate_mantissa;
+  logic [4:0]  enqueue_estimate_exponent;
+  logic [23:0] enqueue_estimate_slots;
   logic [14:0] release_refill_last;
   logic [14:0] release_refill_stamp;
   logic [18:0] aux_refill_debit;
@@ -987,7 +991,11 @@ module shaper_slice #(
     .share_refill_debit (enqueue_refill_debit),
     .share_refill_result (enqueue_refill_result),
     .share_refill_negative (enqueue_refill_negative),
-    .share_refill_stamp (enqueue_refill_stamp)
+    .share_refill_stamp (enqueue_refill_stamp),
+    .share_estimate_debt (enqueue_estimate_debt),
+    .share_estimate_mantissa (enqueue_estimate_mantissa),
+    .share_estimate_exponent (enqueue_estimate_exponent),
+    .share_estimate_slots (enqueue_estimate_slots)
   );
 
   // A granted flow gives up its entry to the waiting flows of its class at the grant that
@@ -1089,7 +1097,11 @@ module shaper_slice #(
     .share_session_refill_debit (dequeue_session_refill_debit),
     .share_session_refill_result (dequeue_session_refill_result),
     .share_session_refill_negative (dequeue_session_refill_negative),
-    .share_session_refill_stamp (dequeue_session_refill_stamp)
+    .share_session_refill_stamp (dequeue_session_refill_stamp),
+    .enq_estimate_debt (enqueue_estimate_debt),
+    .enq_estimate_mantissa (enqueue_estimate_mantissa),
+    .enq_estimate_exponent (enqueue_estimate_exponent),
+    .enq_estimate_slots (enqueue_estimate_slots)
   );
 
   // Background sweep and move-out

@@ -116,7 +116,13 @@ module slice_dequeue (
   output logic [18:0]    share_session_refill_debit,
   input  logic [19:0]    share_session_refill_result,
   input  logic           share_session_refill_negative,
-  input  logic [13:0]    share_session_refill_stamp
+  input  logic [13:0]    share_session_refill_stamp,
+
+  // The enqueue's park estimate, worked out by the flow's estimate datapath
+  input  logic [19:0]  enq_estimate_debt,
+  input  logic [2:0]   enq_estimate_mantissa,
+  input  logic [4:0]   enq_estimate_exponent,
+  output logic [23:0]  enq_estimate_slots
 );
 
   import shaper_pkg::*;
@@ -318,31 +324,54 @@ module slice_dequeue (
   assign flow_since = {1'b0, FLOW_LAST_W'(now_slot[FLOW_LAST_W-1:0] - flow_last_read)};
   assign session_since = now_slot[13:0] - session_last_read;
 
-  logic [19:0] flow_debt;
+  logic [19:0] estimate_debt;
   logic [19:0] session_debt;
   logic [19:0] session_capped_debt;
-  logic [12:0] flow_factor;
+  logic [12:0] estimate_factor;
   logic [12:0] session_factor;
   logic [15:0] flow_age;
   logic [13:0] session_age;
-  logic [32:0] flow_scaled;
+  logic [32:0] estimate_scaled;
+  logic [23:0] estimate_slots;
   logic [32:0] session_scaled;
   logic [32:0] session_capped_scaled;
   logic [24:0] flow_remaining;
   logic [24:0] session_remaining;
   logic [24:0] session_capped_remaining;
 
+  // The flow's multiplier and shifter also serve the enqueue, which loads its debt in cycle 3,
+  // multiplies in cycle 4 and takes the slots in cycle 5, ahead of the flow's own use in
+  // cycles 5 to 7. The frame phase alone chooses the user.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_debt <= 20'd0;
+      estimate_factor <= 13'd0;
+      estimate_scaled <= 33'd0;
+    end else begin
+      if (phase[5]) begin
+        estimate_debt <= flow_owed[20] ? 20'd0 : flow_owed[19:0];
+        estimate_factor <= wait_factor(flow_rate_read[2:0]);
+      end else if (phase[3]) begin
+        estimate_debt <= enq_estimate_debt;
+        estimate_factor <= wait_factor(enq_estimate_mantissa);
+      end
+      if (phase[4] || phase[6]) begin
+        estimate_scaled <= {13'd0, estimate_debt} * {20'd0, estimate_factor};
+      end
+    end
+  end
+
+  assign estimate_slots = wait_slots(estimate_scaled, phase[7] ? flow_rate_read[7:3] : enq_estimate_exponent);
+  assign enq_estimate_slots = estimate_slots;
+
   // The factor of the mantissa is registered with the debts, so that the multiply starts at a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flow_debt <= 20'd0;
       session_debt <= 20'd0;
       session_capped_debt <= 20'd0;
-      flow_factor <= 13'd0;
       session_factor <= 13'd0;
       flow_age <= 16'd0;
       session_age <= 14'd0;
-      flow_scaled <= 33'd0;
       session_scaled <= 33'd0;
       session_capped_scaled <= 33'd0;
       flow_remaining <= 25'd0;
@@ -350,21 +379,18 @@ module slice_dequeue (
       session_capped_remaining <= 25'd0;
     end else begin
       if (at[5]) begin
-        flow_debt <= flow_owed[20] ? 20'd0 : flow_owed[19:0];
         session_debt <= session_owed[20] ? 20'd0 : session_owed[19:0];
         session_capped_debt <= session_capped_owed[20] ? 20'd0 : session_capped_owed[19:0];
-        flow_factor <= wait_factor(flow_rate_read[2:0]);
         session_factor <= wait_factor(session_rate_read[2:0]);
         flow_age <= flow_since;
         session_age <= session_since;
       end
       if (at[6]) begin
-        flow_scaled <= {13'd0, flow_debt} * {20'd0, flow_factor};
         session_scaled <= {13'd0, session_debt} * {20'd0, session_factor};
         session_capped_scaled <= {13'd0, session_capped_debt} * {20'd0, session_factor};
       end
       if (at[7]) begin
-        flow_remaining <= {1'b0, wait_slots(flow_scaled, flow_rate_read[7:3])} - {9'd0, flow_age};
+        flow_remaining <= {1'b0, estimate_slots} - {9'd0, flow_age};
         session_remaining <= {1'b0, wait_slots(session_scaled, session_rate_read[7:3])} - {11'd0, session_age};
         session_capped_remaining <= {1'b0, wait_slots(session_capped_scaled, session_rate_read[7:3])};
       end

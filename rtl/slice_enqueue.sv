@@ -112,7 +112,13 @@ module slice_enqueue (
   output logic [18:0]    share_refill_debit,
   input  logic [19:0]    share_refill_result,
   input  logic           share_refill_negative,
-  input  logic [14:0]    share_refill_stamp
+  input  logic [14:0]    share_refill_stamp,
+
+  // Park estimate, worked out by the dequeue
+  output logic [19:0]  share_estimate_debt,
+  output logic [2:0]   share_estimate_mantissa,
+  output logic [4:0]   share_estimate_exponent,
+  input  logic [23:0]  share_estimate_slots
 );
 
   import shaper_pkg::*;
@@ -299,26 +305,19 @@ module slice_enqueue (
   logic [FLOW_LAST_W-1:0] held_last;
   logic [7:0]  held_rate;
   logic [7:0]  held_weight;
-  logic [19:0] held_debt;
-  logic [12:0] held_factor;
 
-  // Fields as read, for the refill, the increment and the park estimate. Two tokens in the
-  // debt cover the dropped fractions.
+  // Fields as read, for the refill, the increment and the park estimate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_tokens <= 20'd0;
       held_last <= '0;
       held_rate <= 8'd0;
       held_weight <= 8'd0;
-      held_debt <= 20'd0;
-      held_factor <= 13'd0;
     end else if (at[3]) begin
       held_tokens <= flow_tokens_held;
       held_last <= flow_last;
       held_rate <= flow_rate;
       held_weight <= flow_weight;
-      held_debt <= 20'd2 - flow_tokens_held;
-      held_factor <= wait_factor(flow_rate[2:0]);
     end
   end
 
@@ -343,7 +342,6 @@ module slice_enqueue (
   logic [18:0] product_low;
   logic [17:0] product_high;
   logic [21:0] increment;
-  logic [32:0] owed_scaled;
   logic        owed_valid;
   logic [15:0] since_last;
   logic [23:0] owed_slots;
@@ -352,18 +350,22 @@ module slice_enqueue (
   assign weight = (held_weight == 8'd0) ? 8'd1 : held_weight;
 
   // The bucket of an idle flow in debt refills along a line from its stamp, so the debt is
-  // repaid at the stamp plus the debt over the rate
+  // repaid at the stamp plus the debt over the rate. The dequeue's estimate datapath takes the
+  // debt in cycle 3, multiplies in cycle 4 and gives the slots in cycle 5, between its own uses.
+  // Two tokens in the debt cover the dropped fractions.
+  assign share_estimate_debt = 20'd2 - flow_tokens_held;
+  assign share_estimate_mantissa = flow_rate[2:0];
+  assign share_estimate_exponent = held_rate[7:3];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_low <= 19'd0;
       product_high <= 18'd0;
-      owed_scaled <= 33'd0;
       owed_valid <= 1'b0;
       since_last <= 16'd0;
     end else if (at[4]) begin
       product_low <= length_full * weight[3:0];
       product_high <= 18'(length_full * weight[7:4]);
-      owed_scaled <= {13'd0, held_debt} * {20'd0, held_factor};
       owed_valid <= held_tokens[19] && rate_limited(held_rate);
       since_last <= {1'b0, FLOW_LAST_W'(now_slot[FLOW_LAST_W-1:0] - held_last)};
     end
@@ -375,7 +377,7 @@ module slice_enqueue (
       owed_slots <= 24'd0;
     end else if (at[5]) begin
       increment <= {3'd0, product_low} + {product_high, 4'd0};
-      owed_slots <= wait_slots(owed_scaled, held_rate[7:3]);
+      owed_slots <= share_estimate_slots;
     end
   end
 
