@@ -101,9 +101,13 @@ if {$level eq "shaper_top" && $slice_lib eq ""} {
 
 set_reset_inputs [expr {$level eq "shaper_top" ? "sched_rst_n" : "rst_n"}]
 
-# Registers follow the RTL one to one, so that sign-off's register check pairs them by name.
+# Registers pair by name with the RTL's, so that sign-off's register check finds them. In the slice, those
+# that are constant or equal to another from reset on go too, which its rtl check follows; the top keeps
+# every one.
 set_register_policy keep
-set_keep_registers
+if {$level eq "shaper_top"} {
+  set_keep_registers
+}
 set_design_rules -same_polarity
 
 # Constraints of the functional mode
