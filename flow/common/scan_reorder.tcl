@@ -38,7 +38,23 @@ proc leaf_net {inst} {
   return [$net getName]
 }
 
-proc reorder_chain {index} {
+# Rising clock arrival at the driver of a leaf net
+proc leaf_arrival {name corner} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { return 0.0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set arrival [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+      if {$arrival ne ""} { return $arrival }
+    }
+  }
+  return 0.0
+}
+
+# With a corner, the next leaf is the nearest one whose clock arrives no later than the current leaf's,
+# plus the tolerance (ps), so that the hop needs no hold buffer. Where none is left, the chain goes on at
+# the latest leaf that remains.
+proc reorder_chain {index {corner ""} {tolerance 0.0}} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_in\[$index\]"]
   set head [$port getNet]
@@ -71,18 +87,35 @@ proc reorder_chain {index} {
       dict lappend by_leaf [leaf_net $inst] [list $inst $x $y]
     }
   }
+  set arrival [dict create]
+  if {$corner ne ""} {
+    foreach leaf [dict keys $by_leaf] { dict set arrival $leaf [leaf_arrival $leaf $corner] }
+  }
   lassign [[lindex $members 0] getLocation] at_x at_y
+  set at_arrival ""
   set ordered {}
   while {[dict size $by_leaf] || [llength $last_leaf]} {
     if {[dict size $by_leaf]} {
       set best ""
       set best_distance 1e18
+      set later {}
       dict for {leaf flops} $by_leaf {
+        if {$at_arrival ne "" && [dict get $arrival $leaf] > $at_arrival + $tolerance} {
+          lappend later $leaf
+          continue
+        }
         foreach flop $flops {
           set distance [expr {abs([lindex $flop 1] - $at_x) + abs([lindex $flop 2] - $at_y)}]
           if {$distance < $best_distance} { set best_distance $distance; set best $leaf }
         }
       }
+      if {$best eq ""} {
+        set best [lindex $later 0]
+        foreach leaf $later {
+          if {[dict get $arrival $leaf] > [dict get $arrival $best]} { set best $leaf }
+        }
+      }
+      if {$corner ne ""} { set at_arrival [dict get $arrival $best] }
       set left [dict get $by_leaf $best]
       dict unset by_leaf $best
     } else {

@@ -23,10 +23,12 @@ estimate_parasitics -placement
 hang_on_tree $sram_clocks $macro_clock_lead SS $macro_clock_reach $macro_clock_buffer
 hang_spares_on_leaves $spare_clocks SS
 
-# Chains leaf by leaf, before hold repair
+# Chains leaf by leaf, before hold repair, each hop towards a leaf that the clock reaches no later
 foreach group $scan_groups {
   lassign $group clock count first
-  for {set chain $first} {$chain < $first + $count} {incr chain} { reorder_chain $chain }
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    reorder_chain $chain $scan_hold_corner $scan_leaf_tolerance
+  }
 }
 spare_registers_dont_touch
 

@@ -61,6 +61,10 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set scan_groups {{sched_clk 6 0}}
 set scan_max_length 2000
 set scan_skip {*u_reset_sync*stage*}
+# After the tree, a chain steps from leaf to leaf only towards a clock that arrives no later at FF, give or
+# take the tolerance (ps), so the hops between leaves need no hold buffers at their scan inputs
+set scan_hold_corner FF
+set scan_leaf_tolerance 0.0
 
 # Placement
 set place_density 0.55
