@@ -437,3 +437,95 @@ from its new layout (commit 10ef434).
      - 64.1 mW
      - 36.4 mW of its own
 
+
+Shared estimates, dropped registers and scan order
+--------------------------------------------------
+
+The main branch at commit 61668a5 was laid out again as the starting point, since its RTL has changed since the
+layout above: 43,551 synthesized and 53,056 placed cells a slice, with flow setup +26.4 ps and hold +11.8 ps.
+Each change below was then laid out in full on top of the one before, and its figures come from the flow's final
+report and the classes of ``make check-figures``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Synthesized cells
+     - Registers
+     - Placed cells
+     - Hold buffers (scan inputs)
+     - Setup, hold
+   * - main branch
+     - 43,551
+     - 8,581
+     - 53,056
+     - 1,355 (595)
+     - +26.4 ps, +11.8 ps
+   * - one park-estimate multiplier and shifter for the enqueue and the dequeue's flow
+     - 43,107
+     - 8,515
+     - 51,668
+     - 2,121 (675)
+     - +23.0 ps, +11.8 ps
+   * - synthesis drops registers that are constant or equal from reset on
+     - 42,330
+     - 8,257
+     - 50,215
+     - 1,481 (528)
+     - +13.2 ps, +11.7 ps
+   * - scan hops only towards a leaf that the clock reaches no later
+     - 42,330
+     - 8,257
+     - 50,098
+     - 1,339 (424)
+     - +13.2 ps, +12.0 ps
+
+Shared park estimate. The enqueue multiplies its estimate for an idle flow in cycle 4 and shifts it in cycle 5,
+and the dequeue's flow estimate does so in cycles 6 and 7, so one set of debt, factor and product registers, one
+20 x 13 multiplier and one 33-bit shifter serve both, with the frame phase choosing the operands. Synthesis lost
+444 cells and 66 registers and the layout 1,388 cells, although its hold repair drew 766 more buffers than the
+main branch's, which shows how far the layout's repair moves between two netlists.
+
+Dropped registers. Synthesis of the slice still pairs registers with the RTL by name, but now also joins the copies of the slot counter and of the unit resets and drops registers that only ever hold a constant
+(the enqueue's reply bits, the refills' constant bucket bits, the visit budgets' low bits), 258 bits in all.
+Sign-off's rtl check passed on that layout in 14 minutes (7 of 7 items), with 78 compare points of the shared
+product resting on its random cycles, and the equivalence checker proved the synthesized netlist and the final layout's netlist (with the scan order
+below) equal to the RTL. The top
+keeps every register, since neither its rtl check nor its layout was run on such a netlist.
+
+Scan order. After the tree each chain still goes leaf by leaf, but it now steps only to the nearest leaf whose
+driver sees the clock at FF no later than the current one, and jumps to the latest leaf left where none is. On
+the placement of the shared estimate it cut the ends that miss hold before the tree stage's repair from 246 to 161
+and that repair's buffers from 811 to 700. In the full layout on the dropped registers, 104 hold buffers at scan
+inputs went. The chains grow from about 3,300 to 4,500 um of flop-to-flop wire.
+
+With the slice at 50,098 the block comes to 339,825 cells with the top's 39,237, still 12,058 over the 327,767
+of release 1.3, or about 2,000 cells a slice.
+
+Tried and dropped
+-----------------
+
+The session's estimate from its stamp on the same multiplier, one cycle after the enqueue's, with its debt taken
+straight from the context words in cycle 4, brought synthesis to 41,596 cells and 8,204 registers. Its detailed
+route ended with 3,040 violations, most of them on M2 and M4 between the flow-context macros and in the north
+strip above them, and extraction then refused the layout (674 faults), so it is not taken.
+
+One multiplier of the finish-time increment for the enqueue (cycle 4) and the dequeue (cycle 7) brought synthesis
+to 41,361 cells and 8,220 registers on top of the dropped registers. Its global route led long wires round
+congested bins, so that setup read -245 ps on the global route and -128 ps on extraction, and the incremental route left
+2,735 markers, so the run was stopped. Its placement is the same with the new scan order, and a second run
+on it read -507 ps on the global route after the tree. Both RTL changes pass the bench with the same lines as the main branch,
+and may route on another draw of synthesis or placement.
+
+Two settings of the router's repair were run from the same placement input as the dropped registers and stopped
+once the tree stage showed no gain: slack beyond the target given to area (48,259 placed cells after placement
+and 49,298 after the tree, against 48,277 and 49,281), and a lower price of period in area (47,888 after
+placement, but 49,681 after the tree and 50,132 after the global-route repair, the same as without it). Both
+change cell sizes rather than the number of buffers.
+
+Not checked on these layouts
+----------------------------
+
+The top was not synthesized or laid out again on the new slice. No gate-level simulation or whole sign-off ran
+on the new layouts. Synthesis notes that one register without a reset was taken to power up at the only constant
+that it can load, which a simulation from a random start could show.
