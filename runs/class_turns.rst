@@ -90,5 +90,21 @@ count of parks (it favoured the lowest slot at every new turn). The trial with a
 weakness that the bench as built does not reach: a spent flow that can never park stays in its entry while the
 flows beside it were never granted, since their open bit is clear until their first grant, and in the 24-flow case
 one such flow got 40 grants against 21.4. Setting the open bit from the flow's own rate at configuration cured it
-but lost frames in ``ambr`` (93.5 descriptors per 1,000 cycles against 100). The layout of these RTL changes has
-not been run.
+but lost frames in ``ambr`` (93.5 descriptors per 1,000 cycles against 100).
+
+The layout of commit f0a1246 takes these changes together with the area changes of run record *Slice area*. The
+slice's whole sign-off passes every check but those tied to the two runs and the record of release 1.4's
+figures:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  gatesim      20 of 24 items passed
+   figures: ... power_mw=63.572 ... setup_slack_ns=0.032412 hold_slack_ns=0.010466
+   SIGNOFF OPEN shaper_slice (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, record
+
+The four gate-level misses are ``wfq`` and ``sharing`` on the synthesized and the final netlist, with the same
+line as the RTL run.

@@ -512,3 +512,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - -
      - -
      - every run passes at 64 and 96 entries; at 16 entries wfq and sharing miss in some phases and in the sign-off's simulator
+   * - class_turns and slice_area (main branch, commit f0a1246)
+     - slice, top
+     - whole sign-off, open on the failing bench runs and the record
+     - +32.4 and +22.0 (sign-off)
+     - 0
+     - +10.5, +11.5
+     - 0
+     - 0
+     - 346,711 placed cells in all (slice 51,298, top 38,923)

@@ -523,9 +523,42 @@ and 49,298 after the tree, against 48,277 and 49,281), and a lower price of peri
 placement, but 49,681 after the tree and 50,132 after the global-route repair, the same as without it). Both
 change cell sizes rather than the number of buffers.
 
+Taken with the class turns
+--------------------------
+
+The RTL of run record *Class turns and session waits* (the jumps, the counts of parks and the parker's debt) adds
+to the slice, and the layout of commit f0a1246 takes both together. Figures from the flow's reports and
+``make check-figures``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice area changes alone
+     - With the class turns
+   * - slice synthesis, cells and registers
+     - 42,330 and 8,257
+     - 43,077 and 8,531
+   * - slice placed cells (hold buffers)
+     - 50,098 (1,339)
+     - 51,298 (1,651)
+   * - slice setup at SS and hold at FF (flow)
+     - +13.2 ps and +12.0 ps
+     - +21.0 ps and +11.1 ps
+   * - top placed cells (hold buffers)
+     - 39,237 (1,460), laid out on the slice before
+     - 38,923 (1,673)
+   * - placed cells in all
+     - about 339,825
+     - 346,711
+
+The class turns add 274 registers (the rounds and jumps of each class, 6-bit round stamps and 2-bit counts of
+parks in the entries, the pop's jump budget) and about 750 synthesized cells, of which the calendar's release
+worker keeps none, since it never pops. Hold buffers move by several hundred between netlists, as above, and the
+slice's 1,651 are within the 2,000 allowed.
+
 Not checked on these layouts
 ----------------------------
 
-The top was not synthesized or laid out again on the new slice. No gate-level simulation or whole sign-off ran
-on the new layouts. Synthesis notes that one register without a reset was taken to power up at the only constant
-that it can load, which a simulation from a random start could show.
+No gate-level simulation ran on them. Synthesis notes that one register without a reset was taken to power up at
+the only constant that it can load, which a simulation from a random start could show.
