@@ -173,18 +173,34 @@ package shaper_pkg;
   // Visits to the eligible set: a flow keeps its entry for one quantum of virtual time while
   // others wait. Its balance (a quantum for each round it missed while in the set, less what
   // it overran) is kept in the flow context's spare bits, signed, in units of 64.
-  // The quantum is 4,096 / (entries a class), not below 512. A visit collects a quantum for
-  // every round it spans, and with few waiting flows it spans several, so a large quantum
-  // lets shares stray by many packets. Two entries a class need a full-size packet's worth,
-  // since the stacks refill them at one pop a frame.
+  // The quantum is 4,096 / (entries a class), not below 512, and 1,536 with two entries a class.
+  // A visit collects a quantum for every round it spans, and with few waiting flows it spans
+  // several, so a large quantum lets shares stray by many packets. Two entries a class need a
+  // full-size packet's worth, since the stacks refill them at one pop a frame, and no more,
+  // since the stacks hand out a flow two visits in a row at the turn of a round.
   localparam int BALANCE_UNIT_SHIFT = 6;
-  localparam int VISIT_QUANTUM_UNITS = (64 / (ELIGIBLE_ENTRIES / 8) > 8) ? 64 / (ELIGIBLE_ENTRIES / 8) : 8;
+  localparam int VISIT_QUANTUM_UNITS = (ELIGIBLE_ENTRIES / 8 <= 2) ? 24
+                                      : (64 / (ELIGIBLE_ENTRIES / 8) > 8) ? 64 / (ELIGIBLE_ENTRIES / 8) : 8;
   localparam logic [23:0] VISIT_QUANTUM = 24'(VISIT_QUANTUM_UNITS) << BALANCE_UNIT_SHIFT;
   localparam int BALANCE_W = 10;
   localparam int FC_BALANCE_LSB = 118;
   localparam int ROUND_W = 6;
   localparam int JUMP_W = 6;
   localparam int QUANTUM_SHIFT = $clog2(VISIT_QUANTUM_UNITS);
+
+  // Quanta to units of 64 and back. With a quantum of 24 units, a debt is divided by 8 and then by 3, as a
+  // multiply by 43 / 2**7, which is exact below 128; larger debts than 1,023 units never occur.
+  function automatic logic [12:0] quanta_units(input logic [12:0] count);
+    return 13'(count * 13'(VISIT_QUANTUM_UNITS));
+  endfunction
+
+  function automatic logic [12:0] whole_quanta(input logic [12:0] units);
+    if (VISIT_QUANTUM_UNITS == 24) begin
+      return (units[12:10] != 3'd0) ? 13'((1 << JUMP_W) - 1) : 13'((14'(units[9:3]) * 14'd43) >> 7);
+    end else begin
+      return units >> QUANTUM_SHIFT;
+    end
+  endfunction
 
   // Memory frame slots: the cycle of the frame in which each access is on the macro
   localparam int FC_REL_WRITE = 0;

@@ -535,6 +535,7 @@ module shaper_slice #(
   logic [21:0]       enq_insert_increment, rel_insert_increment, aux_insert_increment;
   logic [23:0]       rel_insert_budget, aux_insert_budget;
   logic              insert_accepted;
+  logic              insert_parked;
 
   logic              moveout_available;
   logic [9:0]        moveout_flow;
@@ -605,6 +606,7 @@ module shaper_slice #(
     .insert_jump        (jump_valid ? jump_rounds : '0),
     .insert_popped      (aux_insert_valid && aux_insert_popped),
     .insert_accepted    (insert_accepted),
+    .insert_parked      (insert_parked),
     .waiting            (waiting),
     .rounds             (rounds),
     .jumps              (jumps),
@@ -664,6 +666,17 @@ module shaper_slice #(
 
   assign pop_room = has_free | ({7'd0, grant_leaves} << select_class);
 
+  logic [7:0] stacked;
+  logic [7:0] holding;
+  logic [7:0] offering;
+  logic       pop_from_hold;
+  logic       hold_valid;
+  logic [2:0] hold_class;
+  logic [9:0] hold_flow;
+  logic       served_last;
+  logic       rank_new;
+  logic       sat_last;
+
   slice_waiting u_waiting (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_WAITING]),
@@ -688,6 +701,22 @@ module shaper_slice #(
     .jump_class      (jump_class),
     .jump_rounds     (jump_rounds),
     .waiting         (waiting),
+    .stacked         (stacked),
+    .pop_from_hold   (pop_from_hold),
+    .hold_valid      (hold_valid),
+    .hold_class      (hold_class),
+    .hold_flow       (hold_flow),
+    .session_released (session_op_valid && !session_op_park),
+    .parker_valid    (park_session_valid),
+    .parker_class    (select_class),
+    .parker_flow     (grant_flow),
+    .turn_class      (aux_query_class),
+    .turn_flow       (aux_insert_flow),
+    .sat_last        (sat_last),
+    .served_last     (served_last),
+    .rank_new        (rank_new),
+    .holding         (holding),
+    .offering        (offering),
     .rounds          (rounds),
     .jumps           (jumps),
     .jumped          (jumped)
@@ -794,6 +823,17 @@ module shaper_slice #(
     .insert_increment (rel_insert_increment),
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
+    .insert_parked    (insert_parked),
+    .served_last      (1'b0),
+    .stacked          (8'd0),
+    .rank_new         (1'b0),
+    .from_hold        (1'b0),
+    .holding          (8'd0),
+    .offering         (8'd0),
+    .hold_valid       (),
+    .hold_class       (),
+    .hold_flow        (),
+    .sat_last         (),
     .live             (8'd0),
     .jumps            (jumps),
     .jumped           (jumped),
@@ -856,6 +896,17 @@ module shaper_slice #(
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
     .insert_accepted  (insert_accepted),
+    .insert_parked    (insert_parked),
+    .served_last      (served_last),
+    .stacked          (stacked),
+    .rank_new         (rank_new),
+    .from_hold        (pop_from_hold),
+    .holding          (holding),
+    .offering         (offering),
+    .hold_valid       (hold_valid),
+    .hold_class       (hold_class),
+    .hold_flow        (hold_flow),
+    .sat_last         (sat_last),
     .live             (live),
     .jumps            (jumps),
     .jumped           (jumped),
@@ -1022,6 +1073,7 @@ module shaper_slice #(
     .share_estimate_exponent (enqueue_estimate_exponent),
     .share_estimate_slots (enqueue_estimate_slots)
   );
+
 
   // A granted flow gives up its entry to the waiting flows of its class at the grant that
   // spends its visit, beside the entries that the eligible set's guards ask for. A flow that

@@ -51,6 +51,7 @@ module slice_eligible #(
   input  logic [23:0]                insert_budget,
   input  logic [shaper_pkg::JUMP_W-1:0] insert_jump,
   output logic                       insert_accepted,
+  output logic                       insert_parked,
 
   // Masked entry to move out of a class that has waiting flows; rounds of the waiting stacks
   input  logic [7:0]                 waiting,
@@ -271,7 +272,7 @@ module slice_eligible #(
 
   assign overrun_rounded = (UNIT_HALF - grant_remaining) >> BALANCE_UNIT_SHIFT;
   assign missed = rounds[int'(grant_class) * ROUND_W +: ROUND_W] - grant_round;
-  assign balance_wide = (13'(missed) << QUANTUM_SHIFT) - 13'(overrun);
+  assign balance_wide = quanta_units(13'(missed)) - 13'(overrun);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,7 +297,7 @@ module slice_eligible #(
         overrun <= (overrun_rounded > 24'(OVERRUN_MAX)) ? BALANCE_W'(OVERRUN_MAX) : overrun_rounded[BALANCE_W-1:0];
       end
       if (visit_stage[2]) begin
-        grant_waiting_balance <= clamp_balance(balance_wide - (13'(jumps[int'(grant_class) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT));
+        grant_waiting_balance <= clamp_balance(balance_wide - quanta_units(13'(jumps[int'(grant_class) * JUMP_W +: JUMP_W])));
         if (!grant_spent) begin
           grant_balance <= '0;
         end else begin
@@ -373,6 +374,7 @@ module slice_eligible #(
   logic                 query_parked;
   logic [SLOT_W-1:0]    query_slot;
   logic                 answer_room;
+  logic                 answer_parked;
   logic [SLOT_W-1:0]    answer_slot;
   logic [2:0]           answer_class;
   logic [8:0]           answer_session;
@@ -405,11 +407,13 @@ module slice_eligible #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_room <= 1'b0;
+      answer_parked <= 1'b0;
       answer_slot <= '0;
       answer_class <= 3'd0;
       answer_session <= 9'd0;
     end else begin
       answer_room <= query_valid && query_room;
+      answer_parked <= query_parked;
       answer_slot <= query_slot;
       answer_class <= query_class;
       answer_session <= query_session;
@@ -430,6 +434,7 @@ module slice_eligible #(
   assign parked_answer = lookup_parked;
 
   assign insert_accepted = insert_valid && answer_room;
+  assign insert_parked = answer_parked;
   assign insert_entry = ENTRY_W'(int'(answer_class) * CLASS_ENTRIES + int'(answer_slot));
   assign insert_finish = virtual_time[answer_class] + {2'b00, insert_increment};
   assign insert_remaining = insert_budget - {2'b00, insert_increment};

@@ -418,7 +418,7 @@ module slice_enqueue (
   logic [12:0]          pushed_jumps;
   logic [BALANCE_W-1:0] pushed_balance;
 
-  assign pushed_jumps = 13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT;
+  assign pushed_jumps = quanta_units(13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]));
   assign pushed_balance = (pushed_jumps >= 13'(1 << (BALANCE_W - 1))) ? {1'b1, {(BALANCE_W - 1){1'b0}}}
                                                                       : BALANCE_W'(13'd0 - pushed_jumps);
 

@@ -5,7 +5,10 @@
 // A popped flow is credited the rounds that its class has jumped since it was pushed. One
 // that is still a whole quantum or more in debt sits out a round, a quantum less in debt,
 // beside an entry of its class that has visit left. With no such entry it takes the rounds it
-// owes at once for the whole class (a jump) and goes in.
+// owes at once for the whole class (a jump) and goes in. A popped flow of a parked session that
+// is neither of its class's last two parkers is held aside by the stacks instead of pushed back.
+// The last parker sits out once when popped, and so does either parker while a held flow is
+// being offered.
 module slice_release
   import shaper_pkg::*;
 #(
@@ -49,6 +52,17 @@ module slice_release
   output logic [21:0]  insert_increment,
   output logic [23:0]  insert_budget,
   input  logic         insert_accepted,
+  input  logic         insert_parked,
+  input  logic         served_last,
+  input  logic [7:0]   stacked,
+  input  logic         rank_new,
+  input  logic         from_hold,
+  input  logic [7:0]   holding,
+  input  logic [7:0]   offering,
+  output logic         hold_valid,
+  output logic [2:0]   hold_class,
+  output logic [9:0]   hold_flow,
+  output logic         sat_last,
   input  logic [7:0]   live,
   input  logic [8*JUMP_W-1:0] jumps,
   input  logic [8*JUMP_W-1:0] jumped,
@@ -197,9 +211,10 @@ module slice_release
   logic [JUMP_W-1:0] owed_rounds;
 
   assign balance_now = 13'($signed(balance_read))
-                       + (pop_mode ? (13'(jumped[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT) : 13'd0);
+                       + ((pop_mode && !from_hold) ? quanta_units(13'(jumped[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]))
+                                                   : 13'd0);
   assign owed = 13'd0 - balance_now;
-  assign owed_whole = owed >> QUANTUM_SHIFT;
+  assign owed_whole = whole_quanta(owed);
   assign owed_jump = (owed_whole > 13'((1 << JUMP_W) - 1)) ? 13'((1 << JUMP_W) - 1) : owed_whole;
 
   always_ff @(posedge clk) begin
@@ -211,7 +226,7 @@ module slice_release
       balance_kept <= 13'd0;
     end else if (stage[3]) begin
       budget <= VISIT_QUANTUM + (24'($signed(clamp_balance(balance_now))) << BALANCE_UNIT_SHIFT);
-      jump_budget <= VISIT_QUANTUM + (24'($signed(balance_now + (owed_jump << QUANTUM_SHIFT))) << BALANCE_UNIT_SHIFT);
+      jump_budget <= VISIT_QUANTUM + (24'($signed(balance_now + quanta_units(owed_jump))) << BALANCE_UNIT_SHIFT);
       owes_round <= $signed(balance_now) <= -$signed(BALANCE_QUANTUM);
       owed_rounds <= JUMP_W'(owed_jump);
       balance_kept <= balance_now;
@@ -246,6 +261,32 @@ module slice_release
     end
   end
 
+  // Turn hints of a popped flow, registered a cycle ahead of the outcome
+  logic turn_last;
+  logic turn_new;
+  logic turn_holding;
+  logic turn_offering;
+  logic turn_stacked;
+  logic turn_from_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_last <= 1'b0;
+      turn_new <= 1'b0;
+      turn_holding <= 1'b0;
+      turn_offering <= 1'b0;
+      turn_stacked <= 1'b0;
+      turn_from_hold <= 1'b0;
+    end else if (stage[4]) begin
+      turn_last <= served_last;
+      turn_new <= rank_new;
+      turn_holding <= holding[flow_place[2:0]];
+      turn_offering <= offering[flow_place[2:0]];
+      turn_stacked <= stacked[flow_place[2:0]];
+      turn_from_hold <= from_hold;
+    end
+  end
+
   // Outcome (stage 5)
   logic decide;
   logic keep;
@@ -255,7 +296,9 @@ module slice_release
   assign keep = !pop_mode && refill_negative;
   logic jump;
 
-  assign skip = pop_mode && owes_round && live[flow_place[2:0]];
+  assign skip = pop_mode && ((owes_round && live[flow_place[2:0]])
+                             || (!insert_parked && turn_stacked
+                                 && (turn_last || (turn_offering && !turn_new && !turn_from_hold))));
   assign jump = pop_mode && owes_round && !live[flow_place[2:0]];
 
   assign query_valid = stage[4];
@@ -271,7 +314,12 @@ module slice_release
   assign jump_valid = decide && jump && insert_accepted;
   assign jump_class = flow_place[2:0];
   assign jump_rounds = owed_rounds;
-  assign push_valid = decide && !keep && (skip || !insert_accepted);
+  assign hold_valid = decide && pop_mode && !skip && !insert_accepted && insert_parked
+                      && (turn_from_hold || (turn_new && !turn_holding));
+  assign hold_class = flow_place[2:0];
+  assign sat_last = decide && skip && turn_last;
+  assign hold_flow = flow_held;
+  assign push_valid = decide && !keep && (skip || !insert_accepted) && !hold_valid;
   assign push_class = flow_place[2:0];
   assign push_flow = flow_held;
   assign keep_valid = decide && keep;
@@ -284,7 +332,7 @@ module slice_release
   logic                 balance_change;
   logic [BALANCE_W-1:0] new_balance;
 
-  assign write_needed = !pop_mode || push_valid;
+  assign write_needed = !pop_mode || push_valid || hold_valid;
   assign link_change = keep_valid || push_valid;
   assign new_link = keep_valid ? keep_link : push_link;
   assign new_link_valid = keep_valid ? keep_link_valid : push_link_valid;
@@ -293,14 +341,15 @@ module slice_release
   // for it, though not beyond a quantum in all.
   logic [12:0] balance_turned;
 
-  assign balance_change = push_valid;
+  assign balance_change = push_valid || hold_valid;
 
   assign balance_turned = !pop_mode ? balance_kept
                           : skip ? balance_kept + BALANCE_QUANTUM
                           : ($signed(balance_kept) >= $signed(BALANCE_QUANTUM)) ? balance_kept
                           : ($signed(balance_kept) >= 0) ? BALANCE_QUANTUM
                           : balance_kept + BALANCE_QUANTUM;
-  assign new_balance = clamp_balance(balance_turned - (13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W]) << QUANTUM_SHIFT));
+  assign new_balance = hold_valid ? clamp_balance(balance_kept)
+                       : clamp_balance(balance_turned - quanta_units(13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W])));
 
   // Write-back, in the decision cycle or held for a later slot
   logic                 write_now;

@@ -5,7 +5,10 @@
 // is a swap, or a jump of several at once when a popped flow owes more than its class can
 // serve meanwhile. A jump credits every waiting flow of the class lazily: a flow on the pop
 // side was pushed in the previous round, so its pusher stores its balance less the jumps of
-// that round so far, and the pop adds the jumps since that round began.
+// that round so far, and the pop adds the jumps since that round began. With two entries a
+// class a parked session's flows can take no entry, so the stacks would hand its next turn to
+// whichever of them the pop finds first; each class instead holds one of them aside, the one
+// that parked its session least recently, and offers it again after a session release.
 module slice_waiting
   import shaper_pkg::*;
 (
@@ -29,6 +32,25 @@ module slice_waiting
   input  logic        pop_link_strobe,
   input  logic [9:0]  pop_link,
   input  logic        pop_link_valid,
+  output logic        pop_from_hold,
+
+  // One popped flow of a parked session held aside per class, offered again after a session release
+  input  logic        hold_valid,
+  input  logic [2:0]  hold_class,
+  input  logic [9:0]  hold_flow,
+  input  logic        session_released,
+  output logic [7:0]  holding,
+  output logic [7:0]  offering,
+
+  // The two flows of each class that last parked their sessions, against the popped flow
+  input  logic        parker_valid,
+  input  logic [2:0]  parker_class,
+  input  logic [9:0]  parker_flow,
+  input  logic [2:0]  turn_class,
+  input  logic [9:0]  turn_flow,
+  input  logic        sat_last,
+  output logic        served_last,
+  output logic        rank_new,
 
   // Jump of the popped flow's class
   input  logic                  jump_valid,
@@ -36,6 +58,7 @@ module slice_waiting
   input  logic [JUMP_W-1:0]     jump_rounds,
 
   output logic [7:0]            waiting,
+  output logic [7:0]            stacked,
   output logic [8*ROUND_W-1:0]  rounds,
   output logic [8*JUMP_W-1:0]   jumps,
   output logic [8*JUMP_W-1:0]   jumped
@@ -52,6 +75,11 @@ module slice_waiting
   logic [ROUND_W-1:0] round_count [8];
   logic [JUMP_W-1:0]  jump_count [8];
   logic [JUMP_W-1:0]  jump_last [8];
+  logic [9:0] held [8];
+  logic [7:0] held_full;
+  logic [7:0] retry;
+  logic       offer_held;
+  logic [3:0] released_recently;
 
   function automatic logic [JUMP_W-1:0] saturate(input logic [JUMP_W:0] value);
     return value[JUMP_W] ? {JUMP_W{1'b1}} : value[JUMP_W-1:0];
@@ -62,7 +90,8 @@ module slice_waiting
 
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
-      waiting[class_index] = push_full[class_index] || pop_full[class_index] || popping[class_index];
+      waiting[class_index] = push_full[class_index] || pop_full[class_index] || popping[class_index] || held_full[class_index];
+      stacked[class_index] = push_full[class_index] || pop_full[class_index] || held_full[class_index];
       rounds[class_index * ROUND_W +: ROUND_W] = round_count[class_index];
       jumps[class_index * JUMP_W +: JUMP_W] = jump_count[class_index];
     end
@@ -75,19 +104,23 @@ module slice_waiting
     for (int step = 7; step >= 0; step--) begin
       logic [2:0] candidate;
       candidate = pointer + 3'(step);
-      if (pop_full[candidate] && has_free[candidate]) begin
+      if ((pop_full[candidate] || (held_full[candidate] && retry[candidate])) && has_free[candidate]) begin
         pop_available = pop_enable;
         pop_class = candidate;
       end
     end
-    pop_flow = pop_top[pop_class];
+    offer_held = held_full[pop_class] && retry[pop_class];
+    pop_flow = offer_held ? held[pop_class] : pop_top[pop_class];
   end
+
+  assign holding = held_full;
+  assign offering = held_full & (retry | {8{session_released || released_recently != 4'd0}});
 
   logic state_clk;
 
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (push_valid || pop_take || pop_link_strobe || swap || jump_valid),
+    .enable    (push_valid || pop_take || pop_link_strobe || swap || jump_valid || hold_valid || session_released),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
@@ -101,7 +134,11 @@ module slice_waiting
         round_count[class_index] <= '0;
         jump_count[class_index] <= '0;
         jump_last[class_index] <= '0;
+        held[class_index] <= 10'd0;
       end
+      held_full <= 8'd0;
+      retry <= 8'd0;
+      pop_from_hold <= 1'b0;
       push_full <= 8'd0;
       pop_full <= 8'd0;
       pointer <= 3'd0;
@@ -129,16 +166,78 @@ module slice_waiting
         push_top[push_class] <= push_flow;
         push_full[push_class] <= 1'b1;
       end
+      if (session_released) begin
+        retry <= held_full;
+      end
       if (pop_take) begin
         popped_class <= pop_class;
         pointer <= pop_class + 3'd1;
         popping[pop_class] <= 1'b1;
+        pop_from_hold <= offer_held;
+        if (offer_held) begin
+          held_full[pop_class] <= 1'b0;
+          retry[pop_class] <= 1'b0;
+        end
       end
       if (pop_link_strobe) begin
-        pop_top[popped_class] <= pop_link;
-        pop_full[popped_class] <= pop_link_valid;
+        if (!pop_from_hold) begin
+          pop_top[popped_class] <= pop_link;
+          pop_full[popped_class] <= pop_link_valid;
+        end
         popping[popped_class] <= 1'b0;
       end
+      if (hold_valid) begin
+        held[hold_class] <= hold_flow;
+        held_full[hold_class] <= 1'b1;
+        retry[hold_class] <= session_released || (released_recently != 4'd0);
+      end
+    end
+  end
+
+  // Parkers of each class, the later one sitting out once at the pop that finds it
+  logic [9:0] parker_last [8];
+  logic [9:0] parker_before [8];
+  logic [7:0] last_full;
+  logic [7:0] before_full;
+  logic [7:0] last_sat;
+  logic       last_match;
+
+  assign last_match = last_full[turn_class] && parker_last[turn_class] == turn_flow;
+  assign served_last = last_match && !last_sat[turn_class];
+  assign rank_new = (ELIGIBLE_ENTRIES / 8 <= 2) && !last_match
+                    && !(before_full[turn_class] && parker_before[turn_class] == turn_flow);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        parker_last[class_index] <= 10'd0;
+        parker_before[class_index] <= 10'd0;
+      end
+      last_full <= 8'd0;
+      before_full <= 8'd0;
+      last_sat <= 8'd0;
+    end else begin
+      if (sat_last) begin
+        last_sat[turn_class] <= 1'b1;
+      end
+      if (parker_valid) begin
+        last_sat[parker_class] <= 1'b0;
+        if (!(last_full[parker_class] && parker_last[parker_class] == parker_flow)) begin
+          parker_last[parker_class] <= parker_flow;
+          parker_before[parker_class] <= parker_last[parker_class];
+          last_full[parker_class] <= 1'b1;
+          before_full[parker_class] <= last_full[parker_class];
+        end
+      end
+    end
+  end
+
+  // A release between a pop's query and its hold must still offer the held flow again
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_recently <= 4'd0;
+    end else begin
+      released_recently <= {released_recently[2:0], session_released};
     end
   end
 

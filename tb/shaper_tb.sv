@@ -1675,7 +1675,7 @@ module shaper_tb;
     longint last_cycle;
     int     waited;
     bit     done;
-    quantum = 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    quantum = CLASS_ENTRIES <= 2 ? 1536 : 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
     for (int s = 2; s < SLICES; s++) begin
       stim.setup_session(s, 500, 8'h6C, 0);
       stim.setup_session(s, 120, 8'h6C, 0);
@@ -1800,7 +1800,7 @@ module shaper_tb;
     int     waited;
     bit     done;
     watchdog_cycles += 12000;
-    quantum = 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    quantum = CLASS_ENTRIES <= 2 ? 1536 : 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
     packets = CLASS_ENTRIES == 2 ? 32 : 128;
     length = quantum / packets;
     fillers = CLASS_ENTRIES - 1;
