@@ -383,11 +383,12 @@ Each grant compares its finish time with its entry's limit in c4, from registers
 At such a grant the flow gives up its entry to the waiting flows of its class in c8 (rotation) and writes its balance back with its context.
 What it overran the limit by is debited, and a quantum is credited for every round of its class while it held the entry, since it missed that round's list.
 The stacks give every waiting flow one turn a round, so each flow gets one quantum a round and its bytes follow its weight.
-For example, at 16 entries (Q = 2,048) with 512-byte packets a flow at inverse weight 1 sends four packets a visit and one at inverse weight 2 sends two, while one at inverse weight 3 sends four packets in three visits (two, one, one) as its overrun is carried.
+For example, at 16 entries (Q = 1,536) with 512-byte packets a flow at inverse weight 1 sends three packets a visit and one at inverse weight 3 sends one, while one at inverse weight 2 sends three packets in two visits (two, one) as its overrun is carried.
 
-Q depends on the entries a class, C: it is 4,096 / C but not below 512, that is 2,048 at 16 entries, 1,024 at 32 and 512 from 64 entries on.
-With two entries a class Q is the smallest power of two above a 1,500-byte packet at inverse weight 1.
-With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow is never in debt after a visit.
+Q depends on the entries a class, C: it is 1,536 at two entries a class (16 entries), and otherwise 4,096 / C but not below 512, that is 1,024 at 32 and 512 from 64 entries on.
+With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow never owes a whole quantum after a visit and needs no sit-out or jump.
+It is no larger because the stacks hand a flow two visits in a row at the turn of a round, so a flow's count over a window strays by up to about a visit and a half: with eight equal flows of 512 bytes, Q = 2,048 let a flow stray by 5.75 packets in a model of the class and 5.4 in the bench, where Q = 1,536 keeps them within 4 and the bench within 2.
+A quantum of 1,536 is 24 units of 64, so the whole quanta of a debt are found by a shift of 3 and a multiply by 43 / 2**7, which divides by 3 exactly below 128.
 With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
 At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
 From 64 entries a weight-1 flow of full-size packets overruns its visit about threefold and repays it in sit-outs or jumps (below).
@@ -397,6 +398,14 @@ A popped flow that finds no room has lost its turn in the round too, and is cred
 Both use the pop's read and write slots.
 A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
 A flow that parks its session comes back owing one quantum more, so that it sits out once and the session's other flows go first, and the sit-out gives the quantum back.
+
+With two entries a class a parked session's flows can take no entry, so while the session is parked they are popped, find no room and go back on the stacks, and the stacks alone would decide which of them goes in when the session comes back.
+The waiting stacks therefore remember, for each class, the last two flows that parked a session in it, and hold aside one popped flow of a parked session that is neither of them.
+The held flow counts as waiting, is offered to the next pop of its class after any session's release, ahead of the stacks, and is held again if its session is still parked.
+The last parker sits out once when a pop finds it, and either parker sits out while a held flow is being offered, so a session's flows go in the order in which they were last served.
+For a session with up to three flows in such a class this is exact: with three, the held flow is the one served least recently, and with two, the last parker sits out and the other goes in.
+With more flows, or with several parked sessions in one class, the hold serves the first eligible flow that it finds.
+A held flow keeps its balance as it was at the hold, without the jumps of its class meanwhile, since its session could not have used them.
 
 When the popped flow still owes a quantum or more and no entry of its class has visit left, nothing in the class could repay its debt meanwhile.
 The class then takes the rounds that the flow owes at once (a jump): its round count moves on by that many, so every entry in the set is credited them through its round stamp, and the flow goes in with what is left of its debt, less than a quantum.

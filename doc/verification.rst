@@ -313,7 +313,7 @@ time unit of 256 cycles.
        differ
      - The fairness bound of self-clocked fair queueing taken against every other flow of the class, doubled as
        for pairs. It also holds for the turns at a class's entries, where a visit is one quantum of virtual time,
-       at most four packets of 512 bytes at inverse weight 1 and 16 entries.
+       three packets of 512 bytes at inverse weight 1 and 16 entries, and at most two visits come in a row.
    * - Grants of its class in a row without one of N backlogged flows of equal weight (``sharing``)
      - At most 8 N
      - Such a flow falls G / N packets behind its share, and four packets are allowed at each end of the stretch
@@ -416,24 +416,12 @@ Limits of the bench
   The count of accepted descriptors may include the reading request and later transfers up to its reply, and the
   class mismatch count may include dropped descriptors.
 
-Runs that fail
---------------
+Seeds
+-----
 
-Two runs fail in the sign-off's simulator and stay in as listed misses (``signoff/pending``). While they fail, the
-sign-off's coverage and mutant checks, which need every run to pass first, cannot run. The project's simulator
-passes every run at 16, 64 and 96 entries with the bench's seed, and at 64 and 96 entries with seeds 1 to 6 as
-well. At 16 entries both misses also show with other seeds, because the stimulus of the other slices moves each
-case's phase.
-
-* ``wfq``, in the sign-off's simulator and with seed 4: of eight equal flows of 512 bytes in two entries, one gets
-  152 of 1,173 grants against 146.6 plus or minus 4. A visit here is four packets. The waiting stacks hand out
-  each round in the reverse order of the one before, so a flow can get the last visit of one round and the first
-  of the next, and a flow that holds its entry across a swap of the stacks takes the round it missed as a visit of
-  twice the length. A count over a window can therefore lead or lag by more than one visit.
-* ``sharing`` at 16 entries, in the sign-off's simulator and with seeds 2 and 3: of the three flows of the parked
-  session, one sends 4,000 or 9,000 of 19,000 bytes in up to three slices. With two entries a class the
-  session's flows wait on the stacks while it is parked, and which of them the pop finds first when the session
-  comes back follows the phase of the stacks. The wfq case above also shows in this run, which repeats ``wfq``.
+Every run passes at 16, 64 and 96 entries in the project's simulator with the bench's seed, and in the sign-off's
+simulator. The runs whose outcome depends most on phase (``sharing``, ``wfq``, ``dwrr`` and ``ambr``) also pass with
+seeds 1 to 6 at all three sizes, since the stimulus of the other slices moves each case's phase.
 
 Simulator notes
 ---------------

@@ -521,3 +521,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 346,711 placed cells in all (slice 51,298, top 38,923)
+   * - parked_turns (bench, 1b51738 against e989f0a, seeds 1 to 6, and the sign-off's simulator)
+     - slice, top
+     - simulation, 16, 64 and 96 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every run passes at all three sizes in both simulators; slice synthesis 44,421 cells
