@@ -3208,6 +3208,8 @@ module shaper_tb;
     limited_beside_full_class(2);
     fast_small_buckets();
     limited_beside_full_class(3);
+    watchdog_cycles += 30000;
+    limited_beside_full_class(3, 1);
     audit("sharing");
   endtask
 
@@ -3538,8 +3540,9 @@ module shaper_tb;
   // at 16 entries. Over the 60 units that start 2 units later, A must send its rate within a bucket, a packet and
   // a quarter unit, and each of its flows an equal part of that within two packets. With two flows A is session
   // 60 of the first bank in even slices and session 316 of the second in odd ones, with three 49 and 305. The
-  // class is 3, 4 or 5 by pairs of slices.
-  task automatic limited_beside_full_class(int flows);
+  // class is 3, 4 or 5 by pairs of slices. In the last pass the unlimited flows send 1,500 - 100 s bytes a packet
+  // in slice s, so that A's returns meet the waiting stacks in six different phases.
+  task automatic limited_beside_full_class(int flows, bit mixed_lengths = 0);
     longint start_cycle;
     longint stop_cycle;
     int     sessions[SLICES];
@@ -3554,7 +3557,7 @@ module shaper_tb;
         stim.feed_flow(s, 810 + k);
       end
       for (int k = 0; k < 2; k++)
-        stim.setup_flow(s, 810 + flows + k, 47, 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1500);
+        stim.setup_flow(s, 810 + flows + k, 47, 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, mixed_lengths ? 1500 - 100 * s : 1500);
     end
     wait_quiet(4000);
     model.log_enable = 1;
