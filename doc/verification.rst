@@ -247,7 +247,8 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        codes 2, 3, 4 and 15. A third round takes codes whose three refills exceed the burst code's bucket: 90 with
        burst code 0 and packets of 1,500 and 9,000 bytes, 98 with 1 and 3,000 bytes, A0 with 2 and 9,000 bytes, and
        80 and A0 with 0 and 16,383 bytes. Last, the session beside the full class has three flows, and each must get
-       a third of its bytes.
+       a third of its bytes, once with the unlimited flows' packets at 1,500 bytes and once at 1,500 - 100 s bytes
+       in slice s, so that the session's returns meet the waiting stacks in six phases.
      - Virtual finish time, Latency, Sessions, Token buckets, Scheduling in a slice
      - 247,000
 

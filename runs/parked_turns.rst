@@ -43,6 +43,9 @@ flow for offering at once.
    * - Three flows of a parked session, bytes of 19,000 in 60 units (``sharing``)
      - 8,000, 7,000 and 4,000 (sign-off's simulator); misses with seeds 2 and 3
      - 6,000, 6,000 and 7,000 (in some order) in every slice, seeds 1 to 6
+   * - Three flows of a parked session, unlimited packets of 1,500 - 100 s bytes in slice s (bench's seed)
+     - 4,000 for one flow in slices 4 and 5; at 64 entries 0 or 19,000 for one flow in slices 0, 1 and 5
+     - 6,000, 6,000 and 7,000 (in some order) in every slice at 16, 64 and 96 entries, seeds 1 to 6
    * - Two flows of a parked session, seeds 1 to 6
      - 9,000 and 10,000, in 3 of 36 slices 8,000 and 11,000
      - 9,000 and 10,000
