@@ -173,8 +173,10 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
    * - ``mfbr``
      - MFBR accuracy at a slow (code 50) and a fast (code 90) rate, the mantissa step (7B against 7C), a rate change
        while backlogged, the full first bucket (exactly 33 packets of 1,000 bytes at codes 08 and 01), codes A8 and
-       FF as no limit, fractional codes under the bound; after a reset, two classes of 9,000-byte packets with
-       quantum 256 beside an on-and-off class 0 flow, each of which must get at least 40% of its bytes
+       FF as no limit, fractional codes under the bound; after a reset, a flow at code 88 left 16,382 bytes in
+       debt and idle for 264 slots, whose refill saturates (its low 21 bits alone would give 8 slots) and must
+       send its next two packets at once, and two classes of 9,000-byte packets with quantum 256 beside an
+       on-and-off class 0 flow, each of which must get at least 40% of its bytes
      - Token buckets, Deficit-weighted round robin; design review R4 (rates)
      - 37,500
    * - ``ambr``
@@ -184,7 +186,7 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        idle gap of over 20,000 cycles and again after 70,000 more (beyond one turn of the calendar, so every slot
        has been drained and written back once); a packet for a flow idle 1,070 units while 1,090 units in debt must
        wait for the rest of its debt (the background sweep's refill). Packets that wait for the debt of their bucket
-       must leave soon after it is repaid: flows at codes 4B, 4E and 4F with waits of 68 to 372 units, queued behind
+       must leave soon after it is repaid: flows at codes 4B, 4D, 4E and 4F with waits of 68 to 372 units, queued behind
        the packets that made the debt or sent after 20 or 30 idle units, and sessions with 1,024-byte buckets at
        codes 4E and 4F (274 and 68 units). Three sessions with buckets of 32,767 bytes are left 16,382 or 15,480
        bytes in debt by three packets, with waits that the calendar folds onto an offset of four slots or less:

@@ -2240,8 +2240,42 @@ module shaper_tb;
     wait_cycles(400);
     apply_reset(16);
     wait_ready();
+    saturated_refill();
     long_packet_rounds();
     audit("mfbr");
+  endtask
+
+  // Slice 0: a flow at code 88 (8,192 bytes a unit, 1,024 bytes a slot) ends three packets of 16,383 bytes 16,382
+  // bytes in debt and goes idle. Two packets of 64 bytes sent 264 slots after the third refill it by 270,336
+  // bytes, far above the bucket: the refill saturates and the bucket is full, so both must leave at once. The sum
+  // taken without the saturation would be 8 slots of refill (264 modulo 128 slots, where the refill's low 21 bits
+  // wrap), which leaves the bucket 8,190 bytes in debt and holds the second packet for 8 slots or more.
+  task automatic saturated_refill();
+    longint third;
+    longint sent;
+    watchdog_cycles += 12000;
+    stim.setup_flow(0, 700, 70, 2, 1, 8'h88, 1, 0, LENGTH_FIXED, 16383);
+    wait_cycles(400);
+    model.log_enable = 1;
+    for (int n = 0; n < 3; n++)
+      stim.send_data(0, 700, 16383);
+    while (model.flow_packets[0][700] < 3)
+      @(cycle_done);
+    third = cycle;
+    while (cycle < third + 264 * SLOT_CYCLES - 16)
+      @(cycle_done);
+    sent = cycle;
+    stim.send_data(0, 700, 64);
+    stim.send_data(0, 700, 64);
+    while (model.flow_packets[0][700] < 5 && cycle < sent + 2000)
+      @(cycle_done);
+    $display("  slice 0 flow 700 (code 88) idle 264 slots after a debt of 16,382 bytes: its next two packets left within %0d cycles",
+             cycle - sent);
+    if (model.flow_packets[0][700] < 5 || cycle - sent > 200)
+      fail($sformatf("slice 0 flow 700 at code 88, idle 264 slots after a debt of 16,382 bytes, took %0d cycles to send two packets of 64 bytes, where a refill of 270,336 bytes fills its bucket (Token buckets)",
+                     cycle - sent));
+    model.log_enable = 0;
+    model.departures.delete();
   endtask
 
   // Slice 4: two classes with 9,000-byte packets and quanta of 256 beside a flow of class 0 at code 78, so that at
@@ -2575,7 +2609,7 @@ module shaper_tb;
   // sends packets until the bucket is in debt, then one more that must wait for the debt. That last packet is
   // queued behind the others (the grant parks the flow) or sent some units after the one before (the enqueue
   // parks it), on the same flow or on another flow of the session.
-  localparam int WAIT_CASES = 14;
+  localparam int WAIT_CASES = 15;
   localparam int WAIT_LATE_CYCLES = 3 * UNIT_CYCLES / 2 + 100;
 
   int     wait_count = 0;
@@ -2597,8 +2631,9 @@ module shaper_tb;
   int     wait_pending = 0;
 
   // Slice 0: four flows of one class at code 4B (44 bytes a unit), each with a debt of 16,382 bytes or 372
-  // units. Slice 4: flows of an unlimited session at codes 4E (56 bytes a unit, 292.5 units) and 4F (60 bytes a
-  // unit, mantissa 7, 68 and 136 units), with the last packet queued or sent after 20 or 30 idle units. Slice 5:
+  // units. Slice 4: flows of an unlimited session at codes 4E (56 bytes a unit, 292.5 units), 4F (60 bytes a
+  // unit, mantissa 7, 68 and 136 units) and 4D (52 bytes a unit, mantissa 5, 315 units), with the last packet
+  // queued or sent after 20 or 30 idle units. Slice 5:
   // sessions with 1,024-byte buckets at the same codes, 274 and 68 units, and sessions with 32,767-byte buckets
   // (burst code 5) that three packets leave 16,382 or 15,480 bytes in debt. Their waits fold onto a calendar
   // offset of four slots or less: 4,096 slots at code 48 (32 bytes a unit), 256 at code 68 (512 bytes a unit),
@@ -2606,19 +2641,19 @@ module shaper_tb;
   // The late set has a flow and a session at code 57 (120 bytes a unit) in every slice, with waits of 20 to 42
   // units.
   task automatic bucket_wait_setup(bit late = 0);
-    int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5, 5, 5, 5};
-    int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151, 152, 153, 155};
-    int next_flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151, 152, 154, 155};
-    int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2, 3, 4, 5};
-    int next_classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2, 3, 6, 5};
-    int sessions[] = '{14, 14, 14, 14, 50, 50, 50, 50, 50, 60, 61, 62, 63, 64};
-    bit by_session[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
-    int codes[] = '{8'h4B, 8'h4B, 8'h4B, 8'h4B, 8'h4E, 8'h4E, 8'h4F, 8'h4F, 8'h4F, 8'h4E, 8'h4F, 8'h48, 8'h68, 8'h67};
-    int bursts[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 5, 5, 5};
-    int longest[] = '{3, 3, 3, 3, 3, 3, 2, 2, 2, 1, 0, 3, 3, 2};
-    int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104, 0, 0, 15481};
-    int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64, 16383, 64, 64};
-    int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0, 0, 15, 0};
+    int slices[] = '{0, 0, 0, 0, 4, 4, 4, 4, 4, 5, 5, 5, 5, 5, 4};
+    int flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151, 152, 153, 155, 145};
+    int next_flows[] = '{120, 121, 122, 123, 140, 141, 142, 143, 144, 150, 151, 152, 154, 155, 145};
+    int classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2, 3, 4, 5, 6};
+    int next_classes[] = '{5, 5, 5, 5, 1, 2, 3, 4, 5, 1, 2, 3, 6, 5, 6};
+    int sessions[] = '{14, 14, 14, 14, 50, 50, 50, 50, 50, 60, 61, 62, 63, 64, 50};
+    bit by_session[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0};
+    int codes[] = '{8'h4B, 8'h4B, 8'h4B, 8'h4B, 8'h4E, 8'h4E, 8'h4F, 8'h4F, 8'h4F, 8'h4E, 8'h4F, 8'h48, 8'h68, 8'h67, 8'h4D};
+    int bursts[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 5, 5, 5, 0};
+    int longest[] = '{3, 3, 3, 3, 3, 3, 2, 2, 2, 1, 0, 3, 3, 2, 3};
+    int rest[] = '{0, 0, 0, 0, 0, 0, 4081, 8161, 8161, 0, 5104, 0, 0, 15481, 0};
+    int last[] = '{16383, 16383, 16383, 16383, 16383, 64, 64, 64, 64, 16383, 64, 16383, 64, 64, 16383};
+    int idle[] = '{0, 0, 0, 0, 0, 20, 0, 0, 30, 0, 0, 0, 15, 0, 0};
     if (late) begin
       slices = '{0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5};
       flows = '{180, 180, 180, 180, 180, 180, 181, 181, 181, 181, 181, 181};
