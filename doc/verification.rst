@@ -175,8 +175,11 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        while backlogged, the full first bucket (exactly 33 packets of 1,000 bytes at codes 08 and 01), codes A8 and
        FF as no limit, fractional codes under the bound; after a reset, a flow at code 88 left 16,382 bytes in
        debt and idle for 264 slots, whose refill saturates (its low 21 bits alone would give 8 slots) and must
-       send its next two packets at once, and two classes of 9,000-byte packets with quantum 256 beside an
-       on-and-off class 0 flow, each of which must get at least 40% of its bytes
+       send its next two packets at once; in every slice, flows at codes 08 and 09 whose debts take exactly 520
+       and 519.1 slots, with their next packets sent 22 to 27 slots later, one offset a slice, where the first
+       may leave no later than 60 cycles after the second in any slice and no later than it over the six slices
+       together; and two classes of 9,000-byte packets with quantum 256 beside an on-and-off class 0 flow, each of
+       which must get at least 40% of its bytes
      - Token buckets, Deficit-weighted round robin; design review R4 (rates)
      - 37,500
    * - ``ambr``

@@ -2241,6 +2241,7 @@ module shaper_tb;
     apply_reset(16);
     wait_ready();
     saturated_refill();
+    exact_waits();
     long_packet_rounds();
     audit("mfbr");
   endtask
@@ -2274,6 +2275,100 @@ module shaper_tb;
     if (model.flow_packets[0][700] < 5 || cycle - sent > 200)
       fail($sformatf("slice 0 flow 700 at code 88, idle 264 slots after a debt of 16,382 bytes, took %0d cycles to send two packets of 64 bytes, where a refill of 270,336 bytes fills its bucket (Token buckets)",
                      cycle - sent));
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
+  // In every slice, flow A at code 08 (a quarter of a sixteenth of a byte a slot) and flow B at code 09 of one
+  // class are left 128 and 144 sixteenths in debt by their third packets, granted A first in consecutive frames,
+  // and go idle. A's debt takes exactly 520 slots and B's 519.1, which rounds up to 520, so A's due slot is never
+  // after B's. A fourth packet for each is sent 22 to 27 slots after A's third, one offset a slice, so that the
+  // enqueue parks both in six phases of the slots. A's fourth packet must leave no later than 60 cycles after B's
+  // in every slice, and no later than B's over the six slices together. A wait taken one slot longer when the debt
+  // divides exactly puts A about a slot behind B in most phases.
+  task automatic exact_waits();
+    longint third[SLICES];
+    longint fourth_a[SLICES];
+    longint fourth_b[SLICES];
+    int     left;
+    longint began;
+    longint behind;
+    watchdog_cycles += 24000;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_flow(s, 710, 71, 3, 1, 8'h08, 1, 0, LENGTH_FIXED, 64);
+      stim.setup_flow(s, 711, 71, 3, 1, 8'h09, 1, 0, LENGTH_FIXED, 64);
+    end
+    wait_cycles(400);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 710, 16382);
+      stim.send_data(s, 711, 16383);
+      stim.send_data(s, 710, 16383);
+      stim.send_data(s, 711, 16383);
+      stim.send_data(s, 710, 10);
+      stim.send_data(s, 711, 10);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      while (model.flow_packets[s][710] < 3)
+        @(cycle_done);
+      third[s] = cycle;
+    end
+    began = cycle;
+    left = 0;
+    while (left < SLICES) begin
+      @(cycle_done);
+      left = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (cycle == third[s] + (22 + s) * SLOT_CYCLES) begin
+          stim.send_data(s, 710, 64);
+          stim.send_data(s, 711, 64);
+        end
+        left += cycle > third[s] + (22 + s) * SLOT_CYCLES;
+      end
+    end
+    left = 0;
+    while (left < 2 * SLICES && cycle < began + 20000) begin
+      @(cycle_done);
+      left = 0;
+      for (int s = 0; s < SLICES; s++)
+        left += (model.flow_packets[s][710] >= 4) + (model.flow_packets[s][711] >= 4);
+    end
+    behind = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      int count_a;
+      int count_b;
+      fourth_a[s] = -1;
+      fourth_b[s] = -1;
+      count_a = 0;
+      count_b = 0;
+      foreach (model.departures[i])
+        if (model.departures[i].slice == s && model.departures[i].flow == 710) begin
+          count_a++;
+          if (count_a == 4)
+            fourth_a[s] = model.departures[i].cycle;
+        end else if (model.departures[i].slice == s && model.departures[i].flow == 711) begin
+          count_b++;
+          if (count_b == 4)
+            fourth_b[s] = model.departures[i].cycle;
+        end
+      $display("  slice %0d flows at codes 08 and 09, waits of 520 slots, fourth packets sent %0d slots after A's third: left %0d and %0d cycles after it",
+               s, 22 + s, fourth_a[s] - third[s], fourth_b[s] - third[s]);
+      if (fourth_a[s] < 0 || fourth_b[s] < 0)
+        fail($sformatf("slice %0d: a fourth packet of flows 710 and 711 never left", s));
+      else if (fourth_a[s] - third[s] < 510 * SLOT_CYCLES)
+        fail($sformatf("testbench precondition: slice %0d flow 710 did not wait for its debt (%0d cycles)", s,
+                       fourth_a[s] - third[s]));
+      else if (fourth_a[s] > fourth_b[s] + 60)
+        fail($sformatf("slice %0d: flow 710 at code 08, with a debt that its rate repays in exactly 520 slots, left %0d cycles after flow 711, whose wait of 519.1 slots rounds up to the same slot (Token buckets)",
+                       s, fourth_a[s] - fourth_b[s]));
+      else
+        behind += fourth_a[s] - fourth_b[s];
+    end
+    $display("  flows at codes 08 and 09 over six slices: A's fourth packets left %0d cycles after B's in all", behind);
+    if (behind > 0)
+      fail($sformatf("flow 710 at code 08, whose debt its rate repays in exactly 520 slots, left %0d cycles after flow 711 (519.1 slots) over six slices, where its due slot is never later (Token buckets)",
+                     behind));
     model.log_enable = 0;
     model.departures.delete();
   endtask
