@@ -178,8 +178,10 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        send its next two packets at once; in every slice, flows at codes 08 and 09 whose debts take exactly 520
        and 519.1 slots, with their next packets sent 22 to 27 slots later, one offset a slice, where the first
        may leave no later than 60 cycles after the second in any slice and no later than it over the six slices
-       together; and two classes of 9,000-byte packets with quantum 256 beside an on-and-off class 0 flow, each of
-       which must get at least 40% of its bytes
+       together; in every slice, a session at code 4F whose refill 620 slots after its release is wide enough to set
+       bit 13 of the refill's product, and which must then send two packets of 1,024 bytes at once and the third
+       within 145 slots (its debt of 1,024 bytes takes 137); and two classes of 9,000-byte packets with quantum
+       256 beside an on-and-off class 0 flow, each of which must get at least 40% of its bytes
      - Token buckets, Deficit-weighted round robin; design review R4 (rates)
      - 37,500
    * - ``ambr``

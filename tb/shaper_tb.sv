@@ -2241,7 +2241,10 @@ module shaper_tb;
     apply_reset(16);
     wait_ready();
     saturated_refill();
-    exact_waits();
+    fork
+      exact_waits();
+      wide_session_refill();
+    join
     long_packet_rounds();
     audit("mfbr");
   endtask
@@ -2277,6 +2280,63 @@ module shaper_tb;
                      cycle - sent));
     model.log_enable = 0;
     model.departures.delete();
+  endtask
+
+  // In every slice, session 72 at code 4F (7.5 bytes a slot, a bucket of 1,024 bytes) is left 1,000 bytes in debt
+  // by one packet of its flow 712 and released when it is repaid. About 620 slots after the release, three
+  // packets of 1,024 bytes follow. The refill at the first grant is 620 slots times 15 in the refill's product,
+  // which sets its bit 13, and fills the bucket, so the first two leave at once and leave the session 1,024 bytes
+  // in debt, which its rate repays in 137 slots: the third must leave within 145 slots of the second. Without bit
+  // 13 the refill would be 554 bytes, and the third would wait about 199 slots.
+  task automatic wide_session_refill();
+    longint first[SLICES];
+    longint second[SLICES];
+    longint third[SLICES];
+    longint sent;
+    int     left;
+    watchdog_cycles += 12000;
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 72, 8'h4F, 0);
+      stim.setup_flow(s, 712, 72, 4, 1, 0, 1, 0, LENGTH_FIXED, 1024);
+    end
+    wait_cycles(400);
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 712, 2024);
+    for (int s = 0; s < SLICES; s++) begin
+      while (model.flow_packets[s][712] < 1)
+        @(cycle_done);
+      first[s] = cycle;
+    end
+    while (cycle < first[SLICES - 1] + (133 + 620) * SLOT_CYCLES)
+      @(cycle_done);
+    sent = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      second[s] = -1;
+      third[s] = -1;
+      for (int n = 0; n < 3; n++)
+        stim.send_data(s, 712, 1024);
+    end
+    left = 0;
+    while (left < SLICES && cycle < sent + 8000) begin
+      @(cycle_done);
+      left = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (model.flow_packets[s][712] >= 3 && second[s] < 0)
+          second[s] = cycle;
+        if (model.flow_packets[s][712] >= 4 && third[s] < 0)
+          third[s] = cycle;
+        left += third[s] >= 0;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      $display("  slice %0d session 72 at code 4F, 620 slots after its release: three packets of 1,024 bytes, the second %0d cycles after they were sent, the third %0d slots after the second",
+               s, second[s] - sent, (third[s] - second[s]) / SLOT_CYCLES);
+      if (second[s] < 0 || third[s] < 0 || second[s] - sent > 400)
+        fail($sformatf("slice %0d: session 72 at code 4F, with 620 slots of refill since its release, did not send two packets of 1,024 bytes at once and a third after its debt (Token buckets, Sessions)", s));
+      else if (third[s] - second[s] > 145 * SLOT_CYCLES)
+        fail($sformatf("slice %0d: session 72 at code 4F waited %0d slots to send its third packet of 1,024 bytes, where its debt of 1,024 bytes is repaid in 137 slots after its bucket was filled (Token buckets, Sessions)",
+                       s, (third[s] - second[s]) / SLOT_CYCLES));
+    end
   endtask
 
   // In every slice, flow A at code 08 (a quarter of a sixteenth of a byte a slot) and flow B at code 09 of one
