@@ -118,3 +118,43 @@ Survivors that stay, and why
 With the top's whole-design bar met, the sign-off reports that nothing fails under the row
 ``shaper_top:mutants`` in ``signoff/pending`` any more, so that row is to be removed. The run table of the
 Verification page does not list the new checks yet.
+
+Held turns
+----------
+
+The RTL of the held turns (run record *Parked turns at two entries a class*) was the first to reach the mutant
+check since the class turns, because wfq and sharing had failed until then. Its first draw over the slice caught
+24 of 30 (bar 26) and 13 of 20 in control (bar 14), and the top's 24 of 30 and 16 of 20. Four new checks answer
+survivors, each seen to fail with its mutant put into a scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Check (testbench description, mfbr and ambr)
+     - With the mutant
+   * - slice 13: the flow refill's saturation stuck at 0
+     - a flow at code 88 idle 264 slots after a debt of 16,382 bytes sends two packets at once
+     - the second waits 298 cycles against 48
+   * - slice 97: the park factor for mantissa 5 never taken
+     - a bucket wait at code 4D
+     - the flow comes back 22.1 units late
+   * - slice 4: the wait rounding's remainder test stuck at 1
+     - flows at codes 08 and 09 with waits of exactly 520 and 519.1 slots, in six phases
+     - the exact flow falls a slot behind in four phases, +80 cycles in all against -131
+   * - top 16: bit 13 of the session refill's product stuck at 0
+     - a session refilled over 620 slots at code 4F sends its third packet 137 slots after the second
+     - 197 or 198 slots in every slice
+   * - top 14: the enqueue's refill result taken a cycle off (landing inverted)
+     - the idle flows of the exact waits in every slice
+     - mfbr fails with 12 errors
+
+With these, ``signoff run signoff/shaper_slice.toml --only lock,design,mutants`` caught 26 of 30 and 14 of 20,
+and the same for the top 26 of 30 and 16 of 20; both bars are met, the slice's exactly. The slice's survivors
+over all modules are 3 (sweep refills every flow), 11 (slot counter reset to 2), 15 and 22 as before; in control
+92 (the pop's offered-class hint read for another class), 95 and 100 (an entry's free and rewrite strobes for
+one entry), 98 and 99 (estimate registers loaded on other frame cycles) and 110 (a renewed entry's round
+stamp). By reasoning only, not by a run: 11 lasts until the first slot's end, when the counter's copies load
+the counter's next value, so that time moves on by three slots once and then as before; 92 acts only when a
+pop races a session release while another class holds a flow aside. The top's are 1, 23 and 25 as above and 27 (slot counter reset value), and in
+control 92, 94, 100 and 109, which were not looked at since the draw meets its bar.
