@@ -29,8 +29,10 @@ swap_banned_cells
 # Repair in place first, as in the slice. The scan inputs run from the north edge straight into the slices,
 # over their wiring, which this session's extraction does not see: sign-off read those paths 31 to 40 ps
 # below the flow on release 1.4's ECO (run record Scheduling and merge faults). Their budget is
-# tightened by that much for the repair only.
-set kit_setup_margin 10
+# tightened by that much for the repair only. Every path is repaired to 25 ps: at 10 ps the Vt swaps left
+# a path from a slice's output into the merge at +10.9 ps in the flow and -4.0 ps at sign-off (layouts of
+# the held turns), and at 25 ps they reach +13.3 ps in the flow and +12.6 ps at sign-off.
+set kit_setup_margin 25
 set kit_slew_limit 300
 set kit_scan_input_extra 45
 set scan_inputs {}
