@@ -77,3 +77,54 @@ The hold and the history hold three flow numbers and a few bits for each class. 
 more flows, or two parked sessions in one class, the hold takes the first eligible flow that it finds. The hold
 acts only with two entries a class, where a parked session's flow can take no entry; from 32 entries the masked
 entries and their park counts order the flows as before.
+
+Layout and sign-off
+-------------------
+
+Both levels were laid out on the RTL of commit ac827d7 (the flow and its settings unchanged), and the kit-update
+ECO taken on the result. Figures from the flow's final reports and ``make check-figures``, and from sign-off:
+the slice's whole run, and for all four layouts ``signoff run ... --record`` with the size, placement, routing,
+power, slack, electrical, lvs, constrained and exceptions checks, which renewed ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Slice ECO
+     - Top ECO
+   * - setup at SS, hold at FF (flow)
+     - +13.4 ps, +12.0 ps
+     - +20.5 ps, +11.0 ps
+     - -
+     - +13.3 ps, +10.6 ps
+   * - setup at SS, hold at FF (sign-off)
+     - +25.7 ps, +11.5 ps
+     - +20.2 ps, +9.9 ps
+     - +17.2 ps, +11.6 ps
+     - +12.6 ps, +10.0 ps
+   * - TT workload power
+     - 64.3 mW
+     - 422.3 mW
+     - 64.5 mW
+     - 424.8 mW
+   * - placed cells (hold buffers, of them on scan inputs)
+     - 54,581 (1,855, 471)
+     - 39,082 (1,337, 159)
+     - -
+     - -
+
+The slice's whole run passed 26 checks, DRC, LVS, IR drop (0.46%) and rtl among them. It failed three for reasons
+of the run, not of the layout: its gate-level simulation and mutant draw had read the testbench while the new
+mfbr checks were being written, and its pin file had not been written yet. Run again on the committed testbench,
+the gate-level runs pass 24 of 24 and the mutant draws meet their bars (run record *Mutants*, section Held
+turns), and the built pin file equals the committed one.
+
+The top's kit-update ECO first repaired its paths to 10 ps in the flow, which left a path from slice 5's
+``deq_data[48]`` into the merge's arrival buffer at +10.9 ps in the flow and -4.0 ps at sign-off. The ECO now
+repairs every path to 25 ps; its Vt swaps reach +13.3 ps in the flow and +12.6 ps at sign-off, and the ECO
+targets (outline, pins, macros, clocks, placement kept, banned cells, route changes) pass at both levels.
+
+Not run here: the release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) and the whole
+sign-off of the top and of the two ECO layouts beyond the checks listed above.

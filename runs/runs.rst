@@ -530,3 +530,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - -
      - -
      - every run passes at all three sizes in both simulators; slice synthesis 44,421 cells
+   * - parked_turns (layouts of commit ac827d7 and their kit-update ECO)
+     - slice, top
+     - slice whole sign-off; record checks of all four layouts
+     - +25.7 and +20.2 (sign-off); ECO +17.2 and +12.6
+     - 0
+     - +11.5, +9.9
+     - 0
+     - 0
+     - 366,568 placed cells in all (slice 54,581, top 39,082); slice cell area 7,914
