@@ -183,7 +183,7 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        within 145 slots (its debt of 1,024 bytes takes 137); and two classes of 9,000-byte packets with quantum
        256 beside an on-and-off class 0 flow, each of which must get at least 40% of its bytes
      - Token buckets, Deficit-weighted round robin; design review R4 (rates)
-     - 37,500
+     - 75,000
    * - ``ambr``
      - AMBR accuracy of two sessions beside unlimited ones; 48 flows of one session over its AMBR in class 1 while
        another session waits; class 7 arrivals beside the saturated class; a flow masked by its session while the
@@ -257,7 +257,7 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        a third of its bytes, once with the unlimited flows' packets at 1,500 bytes and once at 1,500 - 100 s bytes
        in slice s, so that the session's returns meet the waiting stacks in six phases.
      - Virtual finish time, Latency, Sessions, Token buckets, Scheduling in a slice
-     - 247,000
+     - 267,000
 
 With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 15-bit flow
 timestamps (slots of 32 cycles, 1.05 million cycles). This takes most of an hour and is outside the twelve.
