@@ -126,5 +126,12 @@ The top's kit-update ECO first repaired its paths to 10 ps in the flow, which le
 repairs every path to 25 ps; its Vt swaps reach +13.3 ps in the flow and +12.6 ps at sign-off, and the ECO
 targets (outline, pins, macros, clocks, placement kept, banned cells, route changes) pass at both levels.
 
-Not run here: the release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) and the whole
-sign-off of the top and of the two ECO layouts beyond the checks listed above.
+The top's whole sign-off (``signoff run signoff/shaper_top.toml``) then passed 25 checks: design, bench,
+coverage, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros, grid, routing, power, IR drop,
+LVS, corners, parasitics, slack, clocks, electrical, SDC, constrained, exceptions, size and rebuilt. Its DRC and
+mutant checks and the record, levels and goals checks had not finished when the work landed; the top's mutant
+draw passed in a run of its own (run record *Mutants*). A clean clone of commit 233cb85 passed CI, 22 of 22 steps
+in 44 minutes with an empty HOME.
+
+Not run here: the release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout), and the whole
+sign-off of the two ECO layouts beyond the checks listed above.
