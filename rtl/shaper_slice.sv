@@ -451,6 +451,7 @@ module shaper_slice #(
   logic [8*ROUND_W-1:0] rounds;
   logic [8*JUMP_W-1:0]  jumps;
   logic [8*JUMP_W-1:0]  jumped;
+  logic [8*JUMP_W-1:0]  jumps_round;
   logic [7:0]           live;
   logic                 jump_valid;
   logic [2:0]           jump_class;
@@ -531,6 +532,7 @@ module shaper_slice #(
   logic              enq_insert_valid, rel_insert_valid, aux_insert_valid;
   logic [9:0]        enq_insert_flow, rel_insert_flow, aux_insert_flow;
   logic              enq_insert_open, rel_insert_open, aux_insert_open;
+  logic              enq_insert_unlimited, rel_insert_unlimited, aux_insert_unlimited;
   logic              rel_insert_popped, aux_insert_popped;
   logic [21:0]       enq_insert_increment, rel_insert_increment, aux_insert_increment;
   logic [23:0]       rel_insert_budget, aux_insert_budget;
@@ -598,6 +600,8 @@ module shaper_slice #(
                          | ({10{aux_insert_valid}} & aux_insert_flow)),
     .insert_open        ((enq_insert_valid && enq_insert_open) || (rel_insert_valid && rel_insert_open)
                          || (aux_insert_valid && aux_insert_open)),
+    .insert_unlimited   ((enq_insert_valid && enq_insert_unlimited) || (rel_insert_valid && rel_insert_unlimited)
+                         || (aux_insert_valid && aux_insert_unlimited)),
     .insert_increment   (({22{enq_insert_valid}} & enq_insert_increment)
                          | ({22{rel_insert_valid}} & rel_insert_increment)
                          | ({22{aux_insert_valid}} & aux_insert_increment)),
@@ -687,6 +691,7 @@ module shaper_slice #(
                       | ({3{rel_push_valid}} & rel_push_class) | ({3{aux_push_valid}} & aux_push_class)),
     .push_flow       (({10{enq_push_valid}} & enq_push_flow) | ({10{deq_push_valid}} & deq_push_flow)
                       | ({10{rel_push_valid}} & rel_push_flow) | ({10{aux_push_valid}} & aux_push_flow)),
+    .push_new        (enq_push_valid || rel_push_valid),
     .push_link       (push_link),
     .push_link_valid (push_link_valid),
     .has_free        (pop_room),
@@ -719,6 +724,7 @@ module shaper_slice #(
     .offering        (offering),
     .rounds          (rounds),
     .jumps           (jumps),
+    .jumps_round     (jumps_round),
     .jumped          (jumped)
   );
 
@@ -819,6 +825,7 @@ module shaper_slice #(
     .insert_valid     (rel_insert_valid),
     .insert_flow      (rel_insert_flow),
     .insert_open      (rel_insert_open),
+    .insert_unlimited (rel_insert_unlimited),
     .insert_popped    (rel_insert_popped),
     .insert_increment (rel_insert_increment),
     .insert_budget    (rel_insert_budget),
@@ -835,7 +842,7 @@ module shaper_slice #(
     .hold_flow        (),
     .sat_last         (),
     .live             (8'd0),
-    .jumps            (jumps),
+    .jumps            (jumps_round),
     .jumped           (jumped),
     .jump_valid       (),
     .jump_class       (),
@@ -892,6 +899,7 @@ module shaper_slice #(
     .insert_valid     (aux_insert_valid),
     .insert_flow      (aux_insert_flow),
     .insert_open      (aux_insert_open),
+    .insert_unlimited (aux_insert_unlimited),
     .insert_popped    (aux_insert_popped),
     .insert_increment (aux_insert_increment),
     .insert_budget    (aux_insert_budget),
@@ -1033,6 +1041,7 @@ module shaper_slice #(
     .insert_valid      (enq_insert_valid),
     .insert_flow       (enq_insert_flow),
     .insert_open       (enq_insert_open),
+    .insert_unlimited  (enq_insert_unlimited),
     .insert_increment  (enq_insert_increment),
     .insert_accepted   (insert_accepted),
     .push_valid        (enq_push_valid),
@@ -1040,7 +1049,7 @@ module shaper_slice #(
     .push_flow         (enq_push_flow),
     .push_link         (push_link),
     .push_link_valid   (push_link_valid),
-    .jumps             (jumps),
+    .jumps             (jumps_round),
     .parked_query_valid (parked_query_valid),
     .parked_query      (parked_query),
     .parked_answer     (parked_answer),

@@ -46,6 +46,7 @@ module slice_eligible #(
   input  logic                       insert_valid,
   input  logic [9:0]                 insert_flow,
   input  logic                       insert_open,
+  input  logic                       insert_unlimited,
   input  logic                       insert_popped,
   input  logic [21:0]                insert_increment,
   input  logic [23:0]                insert_budget,
@@ -378,11 +379,14 @@ module slice_eligible #(
   logic [SLOT_W-1:0]    answer_slot;
   logic [2:0]           answer_class;
   logic [8:0]           answer_session;
+  logic                 query_session_open;
+  logic                 answer_session_open;
 
   always_comb begin
     logic [COUNT_W-1:0] same_session;
     logic               free_found;
     same_session = '0;
+    query_session_open = 1'b0;
     free_found = 1'b0;
     query_slot = '0;
     for (int slot = CLASS_ENTRIES - 1; slot >= 0; slot--) begin
@@ -395,6 +399,8 @@ module slice_eligible #(
       if (valid[int'(query_class) * CLASS_ENTRIES + slot]
           && session[int'(query_class) * CLASS_ENTRIES + slot] == query_session) begin
         same_session = same_session + COUNT_W'(1);
+        query_session_open = query_session_open || (unlimited[int'(query_class) * CLASS_ENTRIES + slot]
+                                                    && !masked[int'(query_class) * CLASS_ENTRIES + slot]);
       end
     end
     query_room = free_found && ((int'(same_session) < QUOTA) || !query_parked);
@@ -411,12 +417,14 @@ module slice_eligible #(
       answer_slot <= '0;
       answer_class <= 3'd0;
       answer_session <= 9'd0;
+      answer_session_open <= 1'b0;
     end else begin
       answer_room <= query_valid && query_room;
       answer_parked <= query_parked;
       answer_slot <= query_slot;
       answer_class <= query_class;
       answer_session <= query_session;
+      answer_session_open <= query_session_open;
     end
   end
 
@@ -543,7 +551,7 @@ module slice_eligible #(
         entry_finish <= insert_finish;
         entry_remaining <= insert_remaining;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W] + ROUND_W'(insert_jump);
-        entry_unlimited <= insert_open && !insert_masked;
+        entry_unlimited <= (insert_open || (insert_unlimited && answer_session_open)) && !insert_masked;
         entry_turns <= insert_popped ? 2'd1 : 2'd0;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
@@ -623,7 +631,9 @@ module slice_eligible #(
   // entry of its class is unmasked. A flow that can never park (flow and session unlimited)
   // needs another such entry beside it, as judged at that entry's last grant or, for a
   // newcomer, at its own flow's last grant, since it is the only entry sure of a grant in every
-  // frame, and the waiting flows may belong to parked sessions.
+  // frame, and the waiting flows may belong to parked sessions. A newcomer whose own bucket is
+  // unlimited also counts where an open entry of its session is in the class: the session
+  // is unlimited then, though the newcomer's bit may date from before the session was.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       relieved <= 8'd0;

@@ -76,6 +76,7 @@ module slice_enqueue (
   output logic         insert_valid,
   output logic [9:0]   insert_flow,
   output logic         insert_open,
+  output logic         insert_unlimited,
   output logic [21:0]  insert_increment,
   input  logic         insert_accepted,
   output logic         push_valid,
@@ -402,6 +403,7 @@ module slice_enqueue (
   assign insert_valid = at[6] && idle_append && !park;
   assign insert_flow = flow_held;
   assign insert_open = flow_word[FC_OPEN_BIT];
+  assign insert_unlimited = !rate_limited(flow_rate);
   assign insert_increment = increment;
   assign push_valid = insert_valid && !insert_accepted;
   assign push_class = flow_place[2:0];

@@ -48,6 +48,7 @@ module slice_release
   output logic         insert_valid,
   output logic [9:0]   insert_flow,
   output logic         insert_open,
+  output logic         insert_unlimited,
   output logic         insert_popped,
   output logic [21:0]  insert_increment,
   output logic [23:0]  insert_budget,
@@ -308,6 +309,7 @@ module slice_release
   assign insert_valid = decide && !keep && !skip;
   assign insert_flow = flow_held;
   assign insert_open = flow_word[FC_OPEN_BIT];
+  assign insert_unlimited = !rate_limited(flow_word[FC_RATE_LSB +: 8]);
   assign insert_popped = pop_mode;
   assign insert_increment = increment;
   assign insert_budget = jump ? jump_budget : budget;

@@ -1,6 +1,10 @@
-// Waiting flows, two stacks per class: flows are pushed on one and popped from the other,
+// Waiting flows, two sides per class: flows are pushed on one and popped from the other,
 // and the two swap when the pop side runs empty, so every waiting flow gets an entry
-// within one round. A pushed flow's link goes out in its own context write-back. Each class
+// within one round. A pushed flow's link goes out in its own context write-back, so each
+// side is a set of stacks. A single stack would run every round in the reverse order of the
+// round before; instead each side holds a stack for each quarter of a round, by the count of
+// the previous round's pushes, and the pop side empties its quarters in order, so a flow's
+// place in a round moves by a quarter of the round at most. Each class
 // counts its rounds, so the eligible set can tell how many rounds a visit spanned. A round
 // is a swap, or a jump of several at once when a popped flow owes more than its class can
 // serve meanwhile. A jump credits every waiting flow of the class lazily: a flow on the pop
@@ -20,6 +24,7 @@ module slice_waiting
   input  logic        push_valid,
   input  logic [2:0]  push_class,
   input  logic [9:0]  push_flow,
+  input  logic        push_new,
   output logic [9:0]  push_link,
   output logic        push_link_valid,
 
@@ -61,13 +66,22 @@ module slice_waiting
   output logic [7:0]            stacked,
   output logic [8*ROUND_W-1:0]  rounds,
   output logic [8*JUMP_W-1:0]   jumps,
+  output logic [8*JUMP_W-1:0]   jumps_round,
   output logic [8*JUMP_W-1:0]   jumped
 );
 
-  logic [9:0] push_top [8];
-  logic [7:0] push_full;
-  logic [9:0] pop_top [8];
-  logic [7:0] pop_full;
+  localparam int SEGMENTS = 4;
+  localparam int COUNT_W = 11;
+
+  logic [9:0] push_top [8][SEGMENTS];
+  logic [SEGMENTS-1:0] push_full [8];
+  logic [9:0] pop_top [8][SEGMENTS];
+  logic [SEGMENTS-1:0] pop_full [8];
+  logic [1:0] push_segment [8];
+  logic [COUNT_W-1:0] push_count [8];
+  logic [COUNT_W-1:0] round_size [8];
+  logic [1:0] pop_segment [8];
+  logic [1:0] popped_segment;
   logic [2:0] pointer;
   logic [2:0] pop_class;
   logic [2:0] popped_class;
@@ -85,13 +99,61 @@ module slice_waiting
     return value[JUMP_W] ? {JUMP_W{1'b1}} : value[JUMP_W-1:0];
   endfunction
 
-  assign push_link = push_top[push_class];
-  assign push_link_valid = push_full[push_class];
+  // A flow that comes back from idle or from the calendar has had no turn in the current
+  // round, so it joins the end of it, on the last quarter of the pop side. A pop of that
+  // quarter whose next flow arrives in the same cycle hands the push its link.
+  logic new_behind_pop;
+
+  assign new_behind_pop = pop_link_strobe && !pop_from_hold && popped_class == push_class
+                          && popped_segment == 2'd3;
+
+  always_comb begin
+    if (push_new && new_behind_pop) begin
+      push_link = pop_link;
+      push_link_valid = pop_link_valid;
+    end else if (push_new) begin
+      push_link = pop_top[push_class][3];
+      push_link_valid = pop_full[push_class][3];
+    end else begin
+      push_link = push_top[push_class][push_segment[push_class]];
+      push_link_valid = push_full[push_class][push_segment[push_class]];
+    end
+  end
+
+  // First quarter of each class's pop side that still holds flows
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      pop_segment[class_index] = 2'd3;
+      for (int segment = SEGMENTS - 1; segment >= 0; segment--) begin
+        if (pop_full[class_index][segment]) begin
+          pop_segment[class_index] = 2'(segment);
+        end
+      end
+    end
+  end
+
+  // Quarter of the round that the next push of a class goes to
+  function automatic logic [1:0] quarter(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] size);
+    logic [COUNT_W+1:0] scaled;
+    scaled = {count, 2'b00};
+    if (scaled >= (COUNT_W+2)'(size) * 3) begin
+      return 2'd3;
+    end else if (scaled >= (COUNT_W+2)'(size) * 2) begin
+      return 2'd2;
+    end else if (scaled >= (COUNT_W+2)'(size)) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  logic [COUNT_W-1:0] pushed_count;
+
+  assign pushed_count = push_count[push_class] + COUNT_W'(push_count[push_class] != '1);
 
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
-      waiting[class_index] = push_full[class_index] || pop_full[class_index] || popping[class_index] || held_full[class_index];
-      stacked[class_index] = push_full[class_index] || pop_full[class_index] || held_full[class_index];
+      waiting[class_index] = |push_full[class_index] || |pop_full[class_index] || popping[class_index] || held_full[class_index];
+      stacked[class_index] = |push_full[class_index] || |pop_full[class_index] || held_full[class_index];
       rounds[class_index * ROUND_W +: ROUND_W] = round_count[class_index];
       jumps[class_index * JUMP_W +: JUMP_W] = jump_count[class_index];
     end
@@ -104,13 +166,13 @@ module slice_waiting
     for (int step = 7; step >= 0; step--) begin
       logic [2:0] candidate;
       candidate = pointer + 3'(step);
-      if ((pop_full[candidate] || (held_full[candidate] && retry[candidate])) && has_free[candidate]) begin
+      if ((|pop_full[candidate] || (held_full[candidate] && retry[candidate])) && has_free[candidate]) begin
         pop_available = pop_enable;
         pop_class = candidate;
       end
     end
     offer_held = held_full[pop_class] && retry[pop_class];
-    pop_flow = offer_held ? held[pop_class] : pop_top[pop_class];
+    pop_flow = offer_held ? held[pop_class] : pop_top[pop_class][pop_segment[pop_class]];
   end
 
   assign holding = held_full;
@@ -129,8 +191,15 @@ module slice_waiting
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       for (int class_index = 0; class_index < 8; class_index++) begin
-        push_top[class_index] <= 10'd0;
-        pop_top[class_index] <= 10'd0;
+        for (int segment = 0; segment < SEGMENTS; segment++) begin
+          push_top[class_index][segment] <= 10'd0;
+          pop_top[class_index][segment] <= 10'd0;
+        end
+        push_full[class_index] <= '0;
+        pop_full[class_index] <= '0;
+        push_segment[class_index] <= 2'd0;
+        push_count[class_index] <= '0;
+        round_size[class_index] <= '0;
         round_count[class_index] <= '0;
         jump_count[class_index] <= '0;
         jump_last[class_index] <= '0;
@@ -139,19 +208,23 @@ module slice_waiting
       held_full <= 8'd0;
       retry <= 8'd0;
       pop_from_hold <= 1'b0;
-      push_full <= 8'd0;
-      pop_full <= 8'd0;
       pointer <= 3'd0;
       popped_class <= 3'd0;
+      popped_segment <= 2'd0;
       popping <= 8'd0;
     end else begin
       // Swap in cycle 5, when no push or pop is in progress
       if (swap) begin
         for (int class_index = 0; class_index < 8; class_index++) begin
-          if (!pop_full[class_index] && push_full[class_index]) begin
-            pop_top[class_index] <= push_top[class_index];
-            pop_full[class_index] <= 1'b1;
-            push_full[class_index] <= 1'b0;
+          if (pop_full[class_index] == '0 && push_full[class_index] != '0) begin
+            for (int segment = 0; segment < SEGMENTS; segment++) begin
+              pop_top[class_index][segment] <= push_top[class_index][segment];
+            end
+            pop_full[class_index] <= push_full[class_index];
+            push_full[class_index] <= '0;
+            push_segment[class_index] <= 2'd0;
+            push_count[class_index] <= '0;
+            round_size[class_index] <= push_count[class_index];
             round_count[class_index] <= round_count[class_index] + 1'b1;
             jump_last[class_index] <= jump_count[class_index];
             jump_count[class_index] <= '0;
@@ -162,15 +235,21 @@ module slice_waiting
         round_count[jump_class] <= round_count[jump_class] + ROUND_W'(jump_rounds);
         jump_count[jump_class] <= saturate({1'b0, jump_count[jump_class]} + {1'b0, jump_rounds});
       end
-      if (push_valid) begin
-        push_top[push_class] <= push_flow;
-        push_full[push_class] <= 1'b1;
+      if (push_valid && push_new) begin
+        pop_top[push_class][3] <= push_flow;
+        pop_full[push_class][3] <= 1'b1;
+      end else if (push_valid) begin
+        push_top[push_class][push_segment[push_class]] <= push_flow;
+        push_full[push_class][push_segment[push_class]] <= 1'b1;
+        push_count[push_class] <= pushed_count;
+        push_segment[push_class] <= quarter(pushed_count, round_size[push_class]);
       end
       if (session_released) begin
         retry <= held_full;
       end
       if (pop_take) begin
         popped_class <= pop_class;
+        popped_segment <= pop_segment[pop_class];
         pointer <= pop_class + 3'd1;
         popping[pop_class] <= 1'b1;
         pop_from_hold <= offer_held;
@@ -180,9 +259,9 @@ module slice_waiting
         end
       end
       if (pop_link_strobe) begin
-        if (!pop_from_hold) begin
-          pop_top[popped_class] <= pop_link;
-          pop_full[popped_class] <= pop_link_valid;
+        if (!pop_from_hold && !(push_valid && push_new && new_behind_pop)) begin
+          pop_top[popped_class][popped_segment] <= pop_link;
+          pop_full[popped_class][popped_segment] <= pop_link_valid;
         end
         popping[popped_class] <= 1'b0;
       end
@@ -241,6 +320,13 @@ module slice_waiting
     end
   end
 
+  // Jumps since the previous round began, as a flow that joins the current round must store them
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      jumps_round[class_index * JUMP_W +: JUMP_W] = saturate({1'b0, jump_last[class_index]} + {1'b0, jump_count[class_index]});
+    end
+  end
+
   // Jumps since the previous round began, registered; a pop reads them two cycles after a
   // swap or a jump at the earliest
   always_ff @(posedge clk) begin
@@ -255,6 +341,11 @@ module slice_waiting
 
   assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && swap))
     else $error("waiting push collides with the stack swap");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(push_valid && push_new && popping[push_class] && popped_segment == 2'd3 && !pop_from_hold
+                     && popped_class == push_class && !pop_link_strobe))
+    else $error("waiting newcomer pushed on a stack whose pop is in flight");
 
   assert property (@(posedge clk) disable iff (!rst_n) !(jump_valid && swap))
     else $error("waiting jump collides with the stack swap");
