@@ -73,9 +73,9 @@
       "+test=mfbr",
       "+test=ambr",
       "+test=samebank",
-      "+test=appendgrant+bus",
-      "+test=merge",
-      "+test=sharing"
+      "+test=appendgrant+bus+merge",
+      "+test=sharing",
+      "+test=turns+parkflows"
     ]
   },
   "spec": null,

@@ -522,8 +522,8 @@ module shaper_tb;
   endtask
 
   // Tests that rely on backlogged flows check it: with at least 20 inside, some are past the egress path
-  function automatic void check_backlogged(int s, int f, string why);
-    if (flow_least[s][f] < 20)
+  function automatic void check_backlogged(int s, int f, string why, int least = 20);
+    if (flow_least[s][f] < least)
       fail($sformatf("testbench precondition: slice %0d flow %0d had only %0d descriptors inside during the window (%s)",
                      s, f, flow_least[s][f], why));
   endfunction
@@ -3918,6 +3918,270 @@ module shaper_tb;
                      s, klass, worst, longest[worst], flows - 1, 8 * flows));
   endfunction
 
+  // Flows beyond a class's entries take turns, and each keeps its weighted share of the class within about a
+  // visit and a half over any window (Virtual finish time). In every slice session 1 pays 320 bytes a unit (code
+  // 62) from a bucket of 1,024 bytes, and one packet of its flow 1001 parks it for about 48 units. While it is
+  // parked, its flows 300 onwards are written to class 0 at inverse weights 1, 2 and 3 in turn, unlimited, and
+  // 512-byte descriptors are queued for them in passes, one for each flow in flow order. The session is then
+  // written to no limit and comes back at its slot. The class holds far more flows than entries: 48 flows and 16
+  // passes at 16 entries, 72 and 11 at 64, 88 and 9 at 96. Grants are counted from the session's return up to the
+  // grant that would empty the first flow, and every flow must be within max(1.5 visits, 1 packet) of its share,
+  // where a visit is Q / (512 w) packets at inverse weight w.
+  //
+  // Which flows the stacks hold at the return depends on the phase of the park, so the parking packet is
+  // 16,383 - 100 s bytes in slice s, which moves the return by 8 frames a slice.
+  task automatic run_turns();
+    int     flows;
+    int     passes;
+    int     quantum;
+    int     waited;
+    bit     done;
+    longint filled;
+    real    weights;
+    watchdog_cycles = 45000;
+    flows = 48 + 4 * (CLASS_ENTRIES - 2);
+    passes = 792 / flows;
+    if (CLASS_ENTRIES <= 2)
+      quantum = 1536;
+    else
+      quantum = 4096 / CLASS_ENTRIES > 512 ? 4096 / CLASS_ENTRIES : 512;
+    bring_up();
+
+    // Park session 1
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 1, 8'h62, 0);
+      stim.setup_flow(s, 1001, 1, 0, 1, 0, 1, 0, LENGTH_FIXED, 16383 - 100 * s);
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 1001);
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (model.flow_packets[s][1001] == 0)
+          done = 0;
+    end while (!done && waited < 2000);
+    if (!done)
+      fail("testbench precondition: the packets of flow 1001 that park session 1 did not leave");
+
+    // Flows and their passes while it is parked
+    for (int k = 0; k < flows; k++)
+      for (int s = 0; s < SLICES; s++)
+        stim.setup_flow(s, 300 + k, 1, 0, 1 + k % 3, 0, 1, 0, LENGTH_FIXED, 512);
+    for (int p = 0; p < passes; p++)
+      for (int k = 0; k < flows; k++)
+        for (int s = 0; s < SLICES; s++)
+          stim.send_data(s, 300 + k);
+    wait_sent(14000);
+    filled = cycle;
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 1, 0, 0);
+    wait_quiet(30000);
+
+    weights = 0.0;
+    for (int k = 0; k < flows; k++)
+      weights += 1.0 / real'(1 + k % 3);
+    for (int s = 0; s < SLICES; s++) begin
+      int    sent[int];
+      int    grants[int];
+      int    first_grant[int];
+      int    total;
+      bit    early;
+      string figures;
+      string misses;
+
+      // Grants from the session's return, stopping before the one that empties the first flow
+      for (int k = 0; k < flows; k++) begin
+        sent[300 + k] = 0;
+        grants[300 + k] = 0;
+        first_grant[300 + k] = 0;
+      end
+      total = 0;
+      early = 0;
+      foreach (model.departures[i]) begin
+        departure_t d;
+        d = model.departures[i];
+        if (d.kind != int'(KIND_DATA) || d.slice != s || d.flow < 300 || d.flow >= 300 + flows)
+          continue;
+        if (d.cycle < filled)
+          early = 1;
+        sent[d.flow]++;
+        if (sent[d.flow] == passes)
+          break;
+        total++;
+        grants[d.flow]++;
+        if (first_grant[d.flow] == 0)
+          first_grant[d.flow] = total;
+      end
+      if (early || total == 0) begin
+        fail($sformatf("testbench precondition: slice %0d class 0 was served before all of its descriptors were queued", s));
+        continue;
+      end
+
+      figures = "";
+      misses = "";
+      for (int w = 1; w <= 3; w++) begin
+        real due;
+        real bound;
+        int  least;
+        int  most;
+        due = real'(total) / real'(w) / weights;
+        bound = 1.5 * real'(quantum) / real'(512 * w);
+        if (bound < 1.0)
+          bound = 1.0;
+        least = 1 << 30;
+        most = 0;
+        for (int k = w - 1; k < flows; k += 3) begin
+          if (grants[300 + k] < least)
+            least = grants[300 + k];
+          if (grants[300 + k] > most)
+            most = grants[300 + k];
+          if (real'(grants[300 + k]) > due + bound || real'(grants[300 + k]) < due - bound)
+            misses = $sformatf("%s\n    flow %0d, inverse weight %0d: %0d grants, the first at grant %0d, due %0.1f +- %0.1f",
+                               misses, 300 + k, w, grants[300 + k], first_grant[300 + k], due, bound);
+        end
+        figures = $sformatf("%s; inverse weight %0d: %0d to %0d, due %0.1f +- %0.1f", figures, w, least, most, due, bound);
+      end
+      $display("  slice %0d class 0, %0d flows of 512 bytes, %0d passes, Q %0d: %0d grants%s", s, flows, passes,
+               quantum, total, figures);
+      figures = "";
+      for (int k = 0; k < flows; k++)
+        figures = $sformatf("%s %0d", figures, grants[300 + k]);
+      $display("    grants of flows 300 to %0d:%s", 299 + flows, figures);
+      if (misses != "")
+        fail($sformatf("slice %0d class 0: flows taking turns at its entries strayed from their weighted shares of %0d grants by more than a visit and a half (Virtual finish time):%s",
+                       s, total, misses));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
+    audit("turns");
+  endtask
+
+  // Every flow of a parked session gets its turn when the session comes due, however many flows it has in a
+  // class (Sessions, Virtual finish time). Session A pays 320 bytes a unit (code 62) from a bucket of 1,024 bytes
+  // and its flows of inverse weight 1 are kept supplied with 1,000-byte packets, at least six queued. After 10
+  // units the two flows of the unlimited session 48 join their class, kept supplied with 1,500-byte packets, and
+  // 10 units later the bytes of 120 units are counted. A must send its rate within a bucket, a packet and a
+  // quarter unit, and each of its flows an equal part of A's bytes within two packets. Three phases: two such
+  // sessions with two flows each, then A with four flows, then with five. A is in the first session bank in even
+  // slices and in the second in odd ones, and the class is 3, 4 or 5 by pairs of slices.
+  task automatic run_parkflows();
+    watchdog_cycles = 20000;
+    bring_up();
+    parked_session_flows(0, 2, 2);
+    parked_session_flows(1, 1, 4);
+    parked_session_flows(2, 1, 5);
+    audit("parkflows");
+  endtask
+
+  task automatic parked_session_flows(int phase, int sessions, int flows);
+    int     first;
+    int     joiners;
+    longint start_cycle;
+    longint stop_cycle;
+    real    rate;
+    string  misses;
+    watchdog_cycles += 160 * UNIT_CYCLES;
+    first = 840 + 10 * phase;
+    joiners = first + sessions * flows;
+    rate = rate_bytes_per_cycle(8'h62) * UNIT_CYCLES;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int j = 0; j < sessions; j++) begin
+        stim.setup_session(s, 64 + j + 256 * (s % 2), 8'h62, 0);
+        for (int k = 0; k < flows; k++) begin
+          stim.setup_flow(s, first + j * flows + k, 64 + j + 256 * (s % 2), 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1000);
+          stim.feed_flow(s, first + j * flows + k);
+        end
+      end
+      stim.setup_session(s, 48, 0, 0);
+      for (int k = 0; k < 2; k++)
+        stim.setup_flow(s, joiners + k, 48, 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1500);
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    stim.feeding = 1;
+    wait_cycles(10 * UNIT_CYCLES);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++)
+        stim.feed_flow(s, joiners + k);
+    wait_cycles(10 * UNIT_CYCLES);
+    start_cycle = cycle;
+    window_clear();
+    window_on = 1;
+    wait_cycles(120 * UNIT_CYCLES);
+    stop_cycle = cycle;
+    window_on = 0;
+    stim.feeding = 0;
+    stim.feed_clear();
+
+    // Each slice's flows that missed their part go into one report for the phase
+    misses = "";
+    for (int s = 0; s < SLICES; s++)
+      for (int j = 0; j < sessions; j++) begin
+        longint bytes[int];
+        int     max_length[int];
+        longint session_bytes;
+        int     session;
+        real    due;
+        real    tolerance;
+        string  figures;
+        string  flows_off;
+        session = 64 + j + 256 * (s % 2);
+        stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
+        session_bytes = 0;
+        for (int k = 0; k < flows; k++) begin
+          check_backlogged(s, first + j * flows + k, "flows of a parked session", 6);
+          if (!bytes.exists(first + j * flows + k))
+            bytes[first + j * flows + k] = 0;
+          session_bytes += bytes[first + j * flows + k];
+        end
+        for (int k = 0; k < 2; k++)
+          if (!bytes.exists(joiners + k))
+            bytes[joiners + k] = 0;
+
+        // Rate of the session
+        tolerance = real'(session_bucket_bytes(0) + 1000) + rate / 4.0;
+        if (real'(session_bytes) < 120.0 * rate - tolerance || real'(session_bytes) > 120.0 * rate + tolerance)
+          fail($sformatf("slice %0d session %0d sent %0d bytes in 120 units beside two unlimited flows of its class, its rate gives %0.0f +- %0.0f (Sessions, Token buckets)",
+                         s, session, session_bytes, 120.0 * rate, tolerance));
+
+        // Equal parts of its bytes
+        due = real'(session_bytes) / real'(flows);
+        figures = "";
+        flows_off = "";
+        for (int k = 0; k < flows; k++) begin
+          int f;
+          f = first + j * flows + k;
+          figures = $sformatf("%s %0d", figures, bytes[f]);
+          if (real'(bytes[f]) > due + 2000.0 || real'(bytes[f]) < due - 2000.0)
+            flows_off = $sformatf("%s, flow %0d %0d", flows_off, f, bytes[f]);
+        end
+        $display("  slice %0d session %0d in class %0d: %0d bytes in 120 units (rate %0.0f +- %0.0f), its %0d flows sent%s, equal part %0.0f +- 2000, beside %0d and %0d of session 48",
+                 s, session, 3 + s / 2, session_bytes, 120.0 * rate, tolerance, flows, figures, due, bytes[joiners],
+                 bytes[joiners + 1]);
+        if (flows_off != "")
+          misses = $sformatf("%s\n    slice %0d session %0d: equal part %0.0f +- 2000 of %0d bytes%s", misses, s, session,
+                             due, session_bytes, flows_off);
+      end
+    if (misses != "")
+      fail($sformatf("flows of equal weight of a parked session with %0d flows in a class missed an equal part of its bytes by more than two packets (Sessions, Virtual finish time):%s",
+                     flows, misses));
+
+    // Unlimited again to drain
+    for (int s = 0; s < SLICES; s++)
+      for (int j = 0; j < sessions; j++)
+        stim.setup_session(s, 64 + j + 256 * (s % 2), 0, 0);
+    wait_quiet(8000);
+    model.log_enable = 0;
+    model.departures.delete();
+  endtask
+
   // ------------------------------------------------------------------
 
   // Tests joined by + run one after the other in one simulation, each from its own reset, which keeps the
@@ -3954,6 +4218,8 @@ module shaper_tb;
         "merge": run_merge();
         "bus": run_bus();
         "sharing": run_sharing();
+        "turns": run_turns();
+        "parkflows": run_parkflows();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
