@@ -36,7 +36,7 @@ Units
    * - ``slice_release``
      - release of a flow from the calendar or from a waiting stack (two instances, ``u_release`` and ``u_aux``)
    * - ``slice_waiting``
-     - two stacks of waiting flows per class
+     - waiting flows per class, a pop side and a push side of four stacks each
    * - ``slice_background``
      - sweep of old contexts, move-out of masked entries
    * - ``slice_descq``
@@ -383,11 +383,23 @@ Each grant compares its finish time with its entry's limit in c4, from registers
 At such a grant the flow gives up its entry to the waiting flows of its class in c8 (rotation) and writes its balance back with its context.
 What it overran the limit by is debited, and a quantum is credited for every round of its class while it held the entry, since it missed that round's list.
 The stacks give every waiting flow one turn a round, so each flow gets one quantum a round and its bytes follow its weight.
+
+The order of the turns matters as much as their number.
+A waiting flow's link goes out in its own context write-back, so every list is a stack, and a single stack a side would run each round in the reverse order of the round before: a flow popped late in one round would come early in the next, with two visits in a row, and one popped early would wait nearly two rounds.
+Each side therefore holds four stacks, one for each quarter of a round.
+A class counts the pushes of the current round, and a push goes to the quarter that its count reaches against the previous round's count; the swap hands all four stacks to the pop side, which empties them in order.
+A flow's place in the round then moves by a quarter of the round at most, since only the order within a quarter is reversed.
+A flow that comes back from idle or from the calendar has had no turn in the current round, so it is pushed on the last quarter of the pop side and takes its turn at the end of the round it joins.
+Otherwise the flows of a parked session that return from the calendar one after another, two a frame at most, would each start a round of their own, a few flows long, and the first of them would take many visits before the last had one.
+Such a flow stores its balance less the jumps since the previous round began, which is what its pop adds back.
+A newcomer pushed on the quarter that is being popped takes, as its link, the next flow that the pop returns in the same cycle.
 For example, at 16 entries (Q = 1,536) with 512-byte packets a flow at inverse weight 1 sends three packets a visit and one at inverse weight 3 sends one, while one at inverse weight 2 sends three packets in two visits (two, one) as its overrun is carried.
 
 Q depends on the entries a class, C: it is 1,536 at two entries a class (16 entries), and otherwise 4,096 / C but not below 512, that is 1,024 at 32 and 512 from 64 entries on.
 With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow never owes a whole quantum after a visit and needs no sit-out or jump.
-It is no larger because the stacks hand a flow two visits in a row at the turn of a round, so a flow's count over a window strays by up to about a visit and a half: with eight equal flows of 512 bytes, Q = 2,048 let a flow stray by 5.75 packets in a model of the class and 5.4 in the bench, where Q = 1,536 keeps them within 4 and the bench within 2.
+It is no larger because a visit can come up to a quarter of a round early or late, and a flow's grants in a window can include one visit more or less than its share, so a flow's count over a window strays by up to about a visit and a half.
+With 48 flows of 512 bytes at inverse weights 1 to 3 in one class, that is 4.5 packets for a weight-1 flow, and the bench keeps every flow within it.
+From 64 entries the jumps (below) credit every waiting flow of the class several quanta at once, so a weight-1 flow can send two to four packets in one visit, and its count strays by up to about 2.5 packets where the visit and a half of Q = 512 is 1.5 (README, What is open).
 A quantum of 1,536 is 24 units of 64, so the whole quanta of a debt are found by a shift of 3 and a multiply by 43 / 2**7, which divides by 3 exactly below 128.
 With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
 At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
@@ -415,6 +427,7 @@ A pop in flight counts as a waiting flow, so that a spent flow does not renew it
 As an example, three flows of 9,000-byte packets at inverse weights 1, 2 and 1 at 16 entries owe about 109, 249 and 109 units after each grant; each pop in debt finds no entry with visit left, jumps the rounds that it still owes (up to three or seven) and credits the others, and the grants split 2:1:2.
 
 A flow that can never park (flow and session unlimited) is the only entry sure of a grant in every frame, so it rotates only beside another open entry, as judged at that entry's last grant or, for a newcomer, at its flow's last grant (the open bit of the flow context).
+That bit dates from the flow's last grant, which may be from before its session was written unlimited, so a newcomer whose own bucket is unlimited also counts as open where an open entry of its own session is in the class at its insert; otherwise an unlimited flow beside such newcomers could not rotate and would overrun its visit at every grant.
 Any other spent flow rotates beside any other unmasked entry of its class.
 A flow that cannot rotate stays spent, and its limit keeps what it overran, so that its extra grants are debited when it goes; only an overrun of 2**21 moves the limit up to the grant's finish time, which keeps the limit in the window of V.
 It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits.
