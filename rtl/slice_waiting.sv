@@ -71,17 +71,19 @@ module slice_waiting
 );
 
   localparam int SEGMENTS = 4;
-  localparam int COUNT_W = 11;
+  localparam int SEGMENT_W = $clog2(SEGMENTS);
+  localparam int COUNT_W = 10;
+  localparam logic [SEGMENT_W-1:0] LAST = SEGMENT_W'(SEGMENTS - 1);
 
   logic [9:0] push_top [8][SEGMENTS];
   logic [SEGMENTS-1:0] push_full [8];
   logic [9:0] pop_top [8][SEGMENTS];
   logic [SEGMENTS-1:0] pop_full [8];
-  logic [1:0] push_segment [8];
+  logic [SEGMENT_W-1:0] push_segment [8];
   logic [COUNT_W-1:0] push_count [8];
   logic [COUNT_W-1:0] round_size [8];
-  logic [1:0] pop_segment [8];
-  logic [1:0] popped_segment;
+  logic [SEGMENT_W-1:0] pop_segment [8];
+  logic [SEGMENT_W-1:0] popped_segment;
   logic [2:0] pointer;
   logic [2:0] pop_class;
   logic [2:0] popped_class;
@@ -105,15 +107,15 @@ module slice_waiting
   logic new_behind_pop;
 
   assign new_behind_pop = pop_link_strobe && !pop_from_hold && popped_class == push_class
-                          && popped_segment == 2'd3;
+                          && popped_segment == LAST;
 
   always_comb begin
     if (push_new && new_behind_pop) begin
       push_link = pop_link;
       push_link_valid = pop_link_valid;
     end else if (push_new) begin
-      push_link = pop_top[push_class][3];
-      push_link_valid = pop_full[push_class][3];
+      push_link = pop_top[push_class][LAST];
+      push_link_valid = pop_full[push_class][LAST];
     end else begin
       push_link = push_top[push_class][push_segment[push_class]];
       push_link_valid = push_full[push_class][push_segment[push_class]];
@@ -123,27 +125,25 @@ module slice_waiting
   // First quarter of each class's pop side that still holds flows
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
-      pop_segment[class_index] = 2'd3;
+      pop_segment[class_index] = LAST;
       for (int segment = SEGMENTS - 1; segment >= 0; segment--) begin
         if (pop_full[class_index][segment]) begin
-          pop_segment[class_index] = 2'(segment);
+          pop_segment[class_index] = SEGMENT_W'(segment);
         end
       end
     end
   end
 
-  // Quarter of the round that the next push of a class goes to
-  function automatic logic [1:0] quarter(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] size);
-    logic [COUNT_W+1:0] scaled;
-    scaled = {count, 2'b00};
-    if (scaled >= (COUNT_W+2)'(size) * 3) begin
-      return 2'd3;
-    end else if (scaled >= (COUNT_W+2)'(size) * 2) begin
-      return 2'd2;
-    end else if (scaled >= (COUNT_W+2)'(size)) begin
-      return 2'd1;
+  // Part of the round that the next push of a class goes to
+  function automatic logic [SEGMENT_W-1:0] part(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] size);
+    logic [SEGMENT_W-1:0] found;
+    found = '0;
+    for (int boundary = 1; boundary < SEGMENTS; boundary++) begin
+      if ((COUNT_W+SEGMENT_W)'(count) * SEGMENTS >= (COUNT_W+SEGMENT_W)'(size) * boundary) begin
+        found = SEGMENT_W'(boundary);
+      end
     end
-    return 2'd0;
+    return found;
   endfunction
 
   logic [COUNT_W-1:0] pushed_count;
@@ -197,7 +197,7 @@ module slice_waiting
         end
         push_full[class_index] <= '0;
         pop_full[class_index] <= '0;
-        push_segment[class_index] <= 2'd0;
+        push_segment[class_index] <= '0;
         push_count[class_index] <= '0;
         round_size[class_index] <= '0;
         round_count[class_index] <= '0;
@@ -210,7 +210,7 @@ module slice_waiting
       pop_from_hold <= 1'b0;
       pointer <= 3'd0;
       popped_class <= 3'd0;
-      popped_segment <= 2'd0;
+      popped_segment <= '0;
       popping <= 8'd0;
     end else begin
       // Swap in cycle 5, when no push or pop is in progress
@@ -222,7 +222,7 @@ module slice_waiting
             end
             pop_full[class_index] <= push_full[class_index];
             push_full[class_index] <= '0;
-            push_segment[class_index] <= 2'd0;
+            push_segment[class_index] <= '0;
             push_count[class_index] <= '0;
             round_size[class_index] <= push_count[class_index];
             round_count[class_index] <= round_count[class_index] + 1'b1;
@@ -236,13 +236,13 @@ module slice_waiting
         jump_count[jump_class] <= saturate({1'b0, jump_count[jump_class]} + {1'b0, jump_rounds});
       end
       if (push_valid && push_new) begin
-        pop_top[push_class][3] <= push_flow;
-        pop_full[push_class][3] <= 1'b1;
+        pop_top[push_class][LAST] <= push_flow;
+        pop_full[push_class][LAST] <= 1'b1;
       end else if (push_valid) begin
         push_top[push_class][push_segment[push_class]] <= push_flow;
         push_full[push_class][push_segment[push_class]] <= 1'b1;
         push_count[push_class] <= pushed_count;
-        push_segment[push_class] <= quarter(pushed_count, round_size[push_class]);
+        push_segment[push_class] <= part(pushed_count, round_size[push_class]);
       end
       if (session_released) begin
         retry <= held_full;
@@ -343,7 +343,7 @@ module slice_waiting
     else $error("waiting push collides with the stack swap");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(push_valid && push_new && popping[push_class] && popped_segment == 2'd3 && !pop_from_hold
+                   !(push_valid && push_new && popping[push_class] && popped_segment == LAST && !pop_from_hold
                      && popped_class == push_class && !pop_link_strobe))
     else $error("waiting newcomer pushed on a stack whose pop is in flight");
 
