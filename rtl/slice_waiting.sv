@@ -72,7 +72,7 @@ module slice_waiting
 
   localparam int SEGMENTS = 4;
   localparam int SEGMENT_W = $clog2(SEGMENTS);
-  localparam int COUNT_W = 10;
+  localparam int COUNT_W = 11;
   localparam logic [SEGMENT_W-1:0] LAST = SEGMENT_W'(SEGMENTS - 1);
 
   logic [9:0] push_top [8][SEGMENTS];
@@ -136,11 +136,16 @@ module slice_waiting
 
   // Part of the round that the next push of a class goes to
   function automatic logic [SEGMENT_W-1:0] part(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] size);
-    logic [SEGMENT_W-1:0] found;
+    logic [COUNT_W+SEGMENT_W-1:0] scaled;
+    logic [COUNT_W+SEGMENT_W-1:0] boundary;
+    logic [SEGMENT_W-1:0]         found;
+    scaled = {count, {SEGMENT_W{1'b0}}};
+    boundary = '0;
     found = '0;
-    for (int boundary = 1; boundary < SEGMENTS; boundary++) begin
-      if ((COUNT_W+SEGMENT_W)'(count) * SEGMENTS >= (COUNT_W+SEGMENT_W)'(size) * boundary) begin
-        found = SEGMENT_W'(boundary);
+    for (int index = 1; index < SEGMENTS; index++) begin
+      boundary = boundary + (COUNT_W+SEGMENT_W)'(size);
+      if (scaled >= boundary) begin
+        found = SEGMENT_W'(index);
       end
     end
     return found;
