@@ -79,3 +79,32 @@ puts "scan swap: $swapped flops swapped, [llength $skipped] left as they are"
 foreach name $skipped {
   puts "  not a scan flop: $name"
 }
+
+# Test enable of the clock gates
+# Gates that synthesis infers come with SE tied low, so their registers would get no clock in shift. Each
+# gate's SE goes to scan_en, as in the wrapper, and a tie left with no load goes.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq $scan_en} continue
+  if {$net ne "NULL"} {
+    $enable disconnect
+    dict set ties [$net getName] $net
+  }
+  $enable connect $scan_en
+  incr opened
+}
+dict for {name net} $ties {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads || [llength [$net getBTerms]]} continue
+  foreach driver $drivers { odb::dbInst_destroy $driver }
+  odb::dbNet_destroy $net
+}
+puts "scan swap: $opened clock gates take their test enable from scan_en"
