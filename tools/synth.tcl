@@ -28,7 +28,7 @@ read_liberty $libraries
 
 # Cells kept out
 # The layout flow swaps every flop for its SDFH twin, so only flops with a scan twin may be used. Clock gates
-# come only from the wrapper's instance, which stays as placed.
+# come from the wrapper's instance, which stays as placed, and in the slice also from the gating below.
 set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
 # The coming kit update bans SLVT cells of the smallest drive of each function, and AND-OR-invert or
@@ -69,6 +69,8 @@ foreach cell [get_lib_cells */*_ASAP7_75t_*] {
 }
 set kit_update [lsort -unique $kit_update]
 set_dont_use [concat $barred $kit_update]
+set gate_cell ICGx2_ASAP7_75t_L
+set_dont_use -unless_named $gate_cell
 set handle [open $out/kit_update_cells.txt w]
 puts $handle [join $kit_update \n]
 close $handle
@@ -118,6 +120,13 @@ read_sdc -read_dir /opt/signoff $project/constraints/$level.sdc
 set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+
+# Clock gating of the slice
+# Registers that hold their value get an inferred gate in place of a hold multiplexer, also behind a
+# wrapper's gate. Their SE comes out tied low, and the layout's scan swap connects it to scan_en.
+if {$level eq "shaper_slice"} {
+  set_clock_gating -cells $gate_cell
 }
 
 synthesize -effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}] -stages $out/stages
