@@ -91,8 +91,9 @@ Runs
 
 Each test is selected by ``+test=NAME`` and takes ``+seed=N`` (default 1). Tests joined by a plus sign run one
 after the other in one simulation, each from its own reset, because the sign-off allows twelve runs of a bench. The
-design descriptions therefore run ``appendgrant`` and ``bus`` together as ``+test=appendgrant+bus``. Every test
-has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
+design descriptions therefore run ``appendgrant``, ``bus`` and ``merge`` together as
+``+test=appendgrant+bus+merge``, and ``turns`` and ``parkflows`` as ``+test=turns+parkflows``. Every test has a
+watchdog in cycles, and every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +259,26 @@ has a watchdog in cycles, and every run ends with ``BENCH PASS`` as its last lin
        in slice s, so that the session's returns meet the waiting stacks in six phases.
      - Virtual finish time, Latency, Sessions, Token buckets, Scheduling in a slice
      - 267,000
+   * - ``turns``
+     - In every slice, one 16,383 - 100 s byte packet of flow 1001 in slice s parks session 1 (code 62, burst
+       code 0) for about 48 units, which moves the session's return by 8 frames from slice to slice. While it is
+       parked, its unlimited flows 300 onwards are written to class 0 at inverse weights 1, 2 and 3 in turn, and
+       512-byte descriptors are queued in passes, one for each flow in flow order. The class holds 48 flows and
+       16 passes at 16 entries, 72 and 11 at 64, 88 and 9 at 96 (48 + 4 (C - 2) flows for C entries a class, and
+       as many passes as fit in 792 descriptors). The session is then written to no limit. From its first grant
+       after the return up to the grant that would empty the first flow, every flow is held to its weighted share
+       of the class's grants, and the run prints each flow's grants, its share and the bound.
+     - Virtual finish time (turns at a class's entries)
+     - 22,000
+   * - ``parkflows``
+     - In every slice, session A at code 62 with burst code 0 has flows of inverse weight 1 in one class (3, 4 or
+       5 by pairs of slices, A in the first session bank in even slices and the second in odd ones), kept
+       supplied with 1,000-byte packets, at least six queued. After 10 units two unlimited flows of session 48
+       join the class with 1,500-byte packets, and 10 units later the bytes of 120 units are counted. Three
+       phases: two such sessions with two flows each, then A with four flows and with five. Each session must
+       send its rate, and each of its flows an equal part of the session's bytes.
+     - Sessions (a parked session's flows return when it comes due), Virtual finish time
+     - 112,000
 
 With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 15-bit flow
 timestamps (slots of 32 cycles, 1.05 million cycles). This takes most of an hour and is outside the twelve.
@@ -310,7 +331,7 @@ time unit of 256 cycles.
      - The bucket is full at that packet's grant, and the refill that repays the debt counts from the start of
        the grant's slot, at most one refill (32 cycles) before it
    * - Bytes of one backlogged flow or session through a bucket of B bytes over T units (100 in ``ambr`` and
-       ``sharing``, 60 for the session beside a full class in ``sharing``)
+       ``sharing``, 60 for the session beside a full class in ``sharing``, 120 in ``parkflows``)
      - T R plus or minus (B + L + R / 4)
      - The bucket lies between -L and B at both ends of the window, and the refill and the release come in
        slots, two of which (a quarter of a unit) may fall on either side of the window
@@ -325,10 +346,19 @@ time unit of 256 cycles.
    * - Grants of its class in a row without one of N backlogged flows of equal weight (``sharing``)
      - At most 8 N
      - Such a flow falls G / N packets behind its share, and four packets are allowed at each end of the stretch
-   * - Bytes of each of the two or three flows of equal weight of a session over 60 units (``sharing``)
+   * - Bytes of each of the two or three flows of equal weight of a session over 60 units (``sharing``), and of
+       its two, four or five flows over 120 units (``parkflows``)
      - An equal part of the session's bytes, plus or minus 2 packets
      - The session's flows take turns at its returns, one packet each, so each stays within a packet of an equal
        part, and a turn may fall on either side of the window
+   * - Grants of each flow of a class with far more flows than entries, from a parked session's return
+       (``turns``), against G w / W of the class's G grants
+     - 1.5 visits or 1 packet, whichever is more, where a visit is Q / (512 w) packets of 512 bytes at inverse
+       weight w. That is 4.5, 2.25 and 1.5 packets at inverse weights 1, 2 and 3 with 16 entries (Q = 1,536),
+       and 1.5, 1 and 1 from 64 entries on (Q = 512)
+     - The stacks give every waiting flow one visit a round, so a window that ends inside a round finds each flow
+       up to about a visit ahead of its share or behind it, and the visit's overrun carried to the next adds half
+       a visit. A packet is the least that a count can stray by
    * - Grants of a slice in N frames while an unlimited flow holds descriptors (``dwrr``, N is 300 beside
        parking sessions and about 275 beside a masked entry; ``sharing``, about 900 beside a limited session)
      - At least N - 1
@@ -404,10 +434,10 @@ Limits of the bench
 * The wrap of the 15-bit flow timestamps needs ``+long``, which is too slow for the regular runs.
 * The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
   entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank``, the parking sessions
-  of slice 0 in ``dwrr`` and six of the weighted classes of ``sharing`` are sized from the set size, while
-  ``workload`` and the class shares of ``dwrr`` fill no class beyond its entries above 16. The classes of four
-  flows of 1,500 bytes and of three flows of 9,000 bytes in ``sharing`` have more flows than entries only at 16
-  entries.
+  of slice 0 in ``dwrr``, six of the weighted classes of ``sharing`` and the class of ``turns`` are sized from the
+  set size, while ``workload`` and the class shares of ``dwrr`` fill no class beyond its entries above 16. The
+  classes of four flows of 1,500 bytes and of three flows of 9,000 bytes in ``sharing`` have more flows than
+  entries only at 16 entries.
 * A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
   cleared counters read back as the model expects.
 * The calendar's lag (R11) is not measured directly, only through the rates of parked flows and the throughput of
@@ -427,9 +457,37 @@ Limits of the bench
 Seeds
 -----
 
-Every run passes at 16, 64 and 96 entries in the project's simulator with the bench's seed, and in the sign-off's
-simulator. The runs whose outcome depends most on phase (``sharing``, ``wfq``, ``dwrr`` and ``ambr``) also pass with
-seeds 1 to 6 at all three sizes, since the stimulus of the other slices moves each case's phase.
+Every run but ``turns+parkflows`` (below) passes at 16, 64 and 96 entries in the project's simulator with the
+bench's seed, and in the sign-off's simulator. The runs whose outcome depends most on phase (``sharing``, ``wfq``,
+``dwrr`` and ``ambr``) also pass with seeds 1 to 6 at all three sizes, since the stimulus of the other slices moves
+each case's phase.
+
+Runs that fail
+--------------
+
+The run ``turns+parkflows`` fails on the current RTL at 16, 64 and 96 entries, in both simulators and with seeds
+1 to 4, and stays in as a listed miss (``signoff/pending``). While it fails, the sign-off's coverage and mutant
+checks, which need every run to pass first, cannot run. The figures below are from the project's simulator with
+the bench's seed; the sign-off's simulator gives the same ones at 16 entries.
+
+* ``turns`` at 16 entries, in five of the six slices: flows 309 and 333 (inverse weight 1) get 9 of 404 to 433
+  grants against 13.8 to 14.8 plus or minus 4.5, with their first grants at grants 291 to 321, and 6 of 352
+  against 12.0 in slice 5. In slice 0 flows of inverse weight 3 get 2 and 6 of 360 against 4.1 plus or minus 1.5.
+  The waiting stacks are last in, first out, so each round of turns runs in the reverse order of the one before.
+  A flow popped late in one round is popped early in the next and gets two visits in a row, and one popped early
+  waits nearly two rounds.
+* ``turns`` at 64 and 96 entries, in every slice: 22 to 39 of the 72 or 88 flows are outside the bound. Flows
+  of inverse weight 1 get 0 of 227 grants against 5.2 plus or minus 1.5 at 64 entries, and 0 of 232 against 4.3
+  at 96, while flows 339 and 348 get 8 of 215 against 4.0.
+* ``parkflows`` with five flows in a class, at every size and in every slice: one or two of the session's flows
+  get 1,000 bytes or none in the 120 units, where 7,600 of 38,000 plus or minus 2,000 are due, while others get
+  12,000 or 13,000. With four flows the split misses at 64 entries in every slice (12,000, 13,000, 0 and 13,000
+  bytes). At 16 entries the stacks hold aside one flow of a parked session and remember the
+  last two flows that parked it, which is exact for up to three flows only. At 96 entries a flow that the
+  background moves out to the calendar comes back counting no parks, as if it had just been served, and ranks
+  last at every release.
+* In ``parkflows`` the sessions' rates (38,000 of 38,400 bytes), the two sessions with two flows each, and four
+  flows at 16 and 96 entries pass.
 
 Simulator notes
 ---------------
