@@ -401,8 +401,10 @@ takes one descriptor a frame, so ``wfq`` fills for 12 cycles per descriptor of i
 Where the window must start at a known point, as for the unlimited flow beside parking sessions in ``dwrr``, one
 packet of 16,383 bytes of another flow parks the flow's session for 20 units instead. The flow's descriptors are
 queued meanwhile, the session is written to no limit before it comes due, and the window starts at the flow's
-first departure. ``sharing`` fills whole classes this way, up to 900 descriptors a slice, and parks the session
-for about 60 units.
+first departure. In ``dwrr`` the flow holds 350 descriptors in each of slices 0 and 1 at that point. That is more
+than the window's 300 frames can take, so the flow stays backlogged to the end of the window whatever share the
+parking sessions get, and the order in which the waiting flows take their turns does not matter. ``sharing`` fills
+whole classes this way, up to 900 descriptors a slice, and parks the session for about 60 units.
 
 Assumptions
 -----------

@@ -1551,6 +1551,11 @@ module shaper_tb;
   // U's backlog builds up while its session is parked by one packet of 16,383 bytes of another flow at 768 bytes
   // a unit. The session is written to no limit before it comes due 20 units later, so U has no limit from its
   // first departure on.
+  //
+  // U is fed to 350 descriptors in both slices, more than the 300 frames can take, so that it stays backlogged
+  // whatever share of the grants the parking flows get. The input takes about 730 descriptors for the two slices
+  // in the 14 units of feeding, so a deeper backlog would not be reached. With the parking flows' two each, at most
+  // 463 of the 1,024 slots are used.
   task automatic busy_beside_parking();
     int     parkers[2];
     int     codes[2];
@@ -1560,7 +1565,7 @@ module shaper_tb;
     codes = '{8'h50, 8'h58};
     for (int s = 0; s < 2; s++) begin
       stim.setup_session(s, 500, 8'h6C, 0);
-      stim.setup_flow(s, 900, 500, 3, 1, 0, 1, s == 0 ? 340 : 220, LENGTH_FIXED, 256);
+      stim.setup_flow(s, 900, 500, 3, 1, 0, 1, 350, LENGTH_FIXED, 256);
       stim.setup_flow(s, 901, 500, 3, 1, 0, 1, 0, LENGTH_FIXED, 16383);
       for (int k = 0; k < parkers[s]; k++) begin
         stim.setup_session(s, 100 + k, codes[s], 0);
@@ -1599,17 +1604,23 @@ module shaper_tb;
     // Every frame of the 300 from U's first departure
     for (int s = 0; s < 2; s++) begin
       int grants;
+      int held;
       first[s] = -1;
       foreach (model.departures[i])
         if (model.departures[i].slice == s && model.departures[i].flow == 900 && first[s] < 0)
           first[s] = model.departures[i].cycle;
       grants = 0;
+      held = model.flow_outstanding(s, 900);
       foreach (model.departures[i])
         if (model.departures[i].slice == s && model.departures[i].kind == int'(KIND_DATA)
-            && model.departures[i].cycle >= first[s] && model.departures[i].cycle < first[s] + 3000)
-          grants++;
-      $display("  slice %0d: flow 900 beside %0d parking sessions at code %02h: %0d grants in 300 frames, %0d descriptors left",
-               s, parkers[s], codes[s], grants, model.flow_outstanding(s, 900));
+            && model.departures[i].cycle >= first[s]) begin
+          if (model.departures[i].cycle < first[s] + 3000)
+            grants++;
+          if (model.departures[i].flow == 900)
+            held++;
+        end
+      $display("  slice %0d: flow 900 beside %0d parking sessions at code %02h: %0d grants in 300 frames, %0d descriptors at its first departure, %0d left",
+               s, parkers[s], codes[s], grants, held, model.flow_outstanding(s, 900));
       if (first[s] < 0 || model.flow_outstanding(s, 900) == 0)
         fail($sformatf("testbench precondition: slice %0d flow 900 did not hold descriptors for 300 frames", s));
       else if (grants < 299)
