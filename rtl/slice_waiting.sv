@@ -139,7 +139,7 @@ module slice_waiting
     logic [COUNT_W+SEGMENT_W-1:0] scaled;
     logic [COUNT_W+SEGMENT_W-1:0] boundary;
     logic [SEGMENT_W-1:0]         found;
-    scaled = {count, {SEGMENT_W{1'b0}}};
+    scaled = (COUNT_W+SEGMENT_W)'(count * SEGMENTS);
     boundary = '0;
     found = '0;
     for (int index = 1; index < SEGMENTS; index++) begin
