@@ -16,7 +16,9 @@ set macro_halo 2.0
 set channel_density 0.35
 set mouth_depth 6.0
 set mouth_overhang 4.0
-set mouth_density 0.5
+# With the ordered waiting stacks the global route overflowed by 18 at the mouth of the flow-context
+# channel under flow context 2's lowest pins; 0.4 leaves it none
+set mouth_density 0.4
 set short_row 14.0
 set tap_distance 25
 
