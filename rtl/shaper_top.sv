@@ -84,6 +84,7 @@ module shaper_top
     .clk           (sched_clk),
     .port_rst_n    (port_rst_n),
     .rst_n         (core_rst_n_q),
+    .scan_en       (scan_en),
     .desc_in_valid (desc_in_valid),
     .desc_in_data  (desc_in_data),
     .desc_in_ready (desc_in_ready),
@@ -96,6 +97,7 @@ module shaper_top
   top_steer u_steer (
     .clk          (sched_clk),
     .rst_n        (core_rst_n_q),
+    .scan_en      (scan_en),
     .fifo_head    (fifo_head),
     .fifo_empty   (fifo_empty),
     .fifo_pop     (fifo_pop),
@@ -130,6 +132,7 @@ module shaper_top
     .clk            (sched_clk),
     .port_rst_n     (port_rst_n),
     .rst_n          (core_rst_n_q),
+    .scan_en        (scan_en),
     .deq_valid      (deq_valid),
     .deq_data       (deq_data),
     .deq_ready      (deq_ready),

@@ -12,6 +12,7 @@ module top_arrival_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Slice link
   input  logic              deq_valid,
@@ -70,13 +71,21 @@ module top_arrival_buffer
   assign arrival_rank = thermometer((deq_data[KIND_MSB:KIND_LSB] == KIND_CONFIG) ? REPLY_RANK : deq_data[CLASS_MSB:CLASS_LSB]);
   assign arrival_hint = thermometer(deq_data[HINT_MSB:HINT_LSB]);
 
-  // Entries
+  // Entries, each behind a clock gate that the reset leaves shut
   for (genvar e = 0; e < ARRIVAL_DEPTH; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (write_ptr == PTR_W'(e) && !entry_valid[e]) begin
-        entries[e] <= deq_data;
-        entry_rank[e] <= arrival_rank;
-      end
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write_ptr == PTR_W'(e) && !entry_valid[e]),
+      .rst_n     (1'b1),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= deq_data;
+      entry_rank[e] <= arrival_rank;
     end
 
     // The arriving entry is always free, so it never meets a valid one

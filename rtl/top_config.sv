@@ -31,6 +31,7 @@ module top_config
   logic                     request_valid_q;
   logic [1:0]               request_op_q;
   logic [DESC_W-1:0]        request_data_q;
+  logic                     request_clk;
 
   logic [2:0]               table_id;
   logic [11:0]              index;
@@ -55,11 +56,17 @@ module top_config
   logic                     queue_pop_q;
 
   // Request register
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      request_op_q <= request_op;
-      request_data_q <= request_data;
-    end
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_valid),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_op_q <= request_op;
+    request_data_q <= request_data;
   end
 
   always_ff @(posedge clk) begin
@@ -201,6 +208,7 @@ module top_config
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (queue_push),
     .push_data (entry),
     .pop       (queue_pop),

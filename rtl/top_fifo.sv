@@ -1,4 +1,7 @@
 // Small flop FIFO with a registered occupancy count
+// Each entry has a clock gate of its own, so the storage needs no hold
+// multiplexer: the kit's flops have only QN, and an enabled bit took a
+// flop, an inverter and a multiplexer.
 module top_fifo #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 4,
@@ -6,6 +9,7 @@ module top_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -22,9 +26,21 @@ module top_fifo #(
   logic             full;
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr] <= push_data;
+  // The gates are not opened by the reset, so every entry keeps its value
+  // exactly as an enabled register would.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_ptr == PTR_W'(e)),
+      .rst_n     (1'b1),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= push_data;
     end
   end
 

@@ -9,6 +9,7 @@ module top_input_stage
   input  logic              clk,
   input  logic              port_rst_n,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              desc_in_valid,
   input  logic [DESC_W-1:0] desc_in_data,
@@ -28,14 +29,21 @@ module top_input_stage
   logic [COUNT_W-1:0] fifo_count;
   logic [COUNT_W+1:0] committed;
   logic              ready_next;
+  logic              capture_clk;
 
   // Port flops
   assign transfer = desc_in_valid & ready_q;
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      capture_data_q <= desc_in_data;
-    end
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (transfer),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_data_q <= desc_in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -53,6 +61,7 @@ module top_input_stage
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (capture_valid_q),
     .push_data (capture_data_q),
     .pop       (pop),

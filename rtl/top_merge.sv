@@ -15,6 +15,7 @@ module top_merge
   input  logic                           clk,
   input  logic                           port_rst_n,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Slice dequeue links
   input  logic [SLICES-1:0]              deq_valid,
@@ -75,6 +76,7 @@ module top_merge
   logic                     out_valid_q;
   logic                     out_busy_q;
   logic [DESC_W-1:0]        out_data_q;
+  logic                     out_clk;
   logic                     sent_event_q;
 
   // Highest rank present
@@ -113,6 +115,7 @@ module top_merge
     top_arrival_buffer u_arrival (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .deq_valid   (deq_valid[s]),
       .deq_data    (deq_data[s]),
       .deq_ready   (deq_ready[s]),
@@ -270,10 +273,16 @@ module top_merge
   end
 
   // Output stage
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data_q <= out_next;
-    end
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= out_next;
   end
 
   // out_busy_q is a copy of out_valid_q for the grant logic, so that

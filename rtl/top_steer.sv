@@ -9,6 +9,7 @@ module top_steer
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Input FIFO
   input  logic [DESC_W-1:0]              fifo_head,
@@ -48,6 +49,7 @@ module top_steer
   logic                     dispatch;
   logic                     steer_load;
   logic                     accept_event_q;
+  logic                     steer_clk;
 
   logic [SLICES-1:0]        skid_push;
   logic [SLICES-1:0]        skid_empty;
@@ -96,12 +98,18 @@ module top_steer
   assign steer_load = !steer_valid_q || dispatch;
   assign fifo_pop = steer_load & !fifo_empty;
 
-  always_ff @(posedge clk) begin
-    if (steer_load) begin
-      steer_data_q <= fifo_head;
-      steer_dest_q <= head_dest;
-      steer_op_q <= head_op;
-    end
+  clock_gate u_steer_gate (
+    .clk       (clk),
+    .enable    (steer_load),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (steer_clk)
+  );
+
+  always_ff @(posedge steer_clk) begin
+    steer_data_q <= fifo_head;
+    steer_dest_q <= head_dest;
+    steer_op_q <= head_op;
   end
 
   always_ff @(posedge clk) begin
@@ -130,6 +138,7 @@ module top_steer
     ) u_skid (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (skid_push[s]),
       .push_data (steer_data_q),
       .pop       (grant[s]),
@@ -197,12 +206,21 @@ module top_steer
 
   // Shared enqueue bus
   // The bus register is held once per slice, so that each copy can stand beside its slice's
-  // pins. All copies load the same word, and every slice still sees one bus.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (|grant) begin
-        enq_data_q[s] <= enq_data_next;
-      end
+  // pins. All copies load the same word, and every slice still sees one bus. Each copy has its
+  // own clock gate beside it.
+  for (genvar s = 0; s < SLICES; s++) begin : g_enq
+    logic enq_clk;
+
+    clock_gate u_enq_gate (
+      .clk       (clk),
+      .enable    (|grant),
+      .rst_n     (1'b1),
+      .scan_en   (scan_en),
+      .gated_clk (enq_clk)
+    );
+
+    always_ff @(posedge enq_clk) begin
+      enq_data_q[s] <= enq_data_next;
     end
   end
 
