@@ -57,6 +57,8 @@ module shaper_top
 
   logic [BUS_DATA_W-1:0]         bus_mid_data;
   logic [BUS_SIDE_W-1:0]         bus_mid_side;
+  logic [BUS_DATA_W-1:0]         bus_out_data_n;
+  logic [BUS_SIDE_W-1:0]         bus_out_side_n;
 
   // Reset synchronizer, both edges
   reset_sync u_reset_sync (
@@ -242,12 +244,18 @@ module shaper_top
     .side_out (bus_mid_side)
   );
 
+  // The second stage holds the complement. The kit's flops give only QN, so
+  // the first stage's QN loads it straight and its QN drives the outputs,
+  // where true values in both stages took an inverter behind every flop.
   top_bus_stage u_bus_stage_2 (
     .bus_clk  (bus_clk),
-    .data_in  (bus_mid_data),
-    .side_in  (bus_mid_side),
-    .data_out (bus_out_data),
-    .side_out (bus_out_side)
+    .data_in  (~bus_mid_data),
+    .side_in  (~bus_mid_side),
+    .data_out (bus_out_data_n),
+    .side_out (bus_out_side_n)
   );
+
+  assign bus_out_data = ~bus_out_data_n;
+  assign bus_out_side = ~bus_out_side_n;
 
 endmodule
