@@ -78,7 +78,9 @@ puts "bus repeaters: $repeaters"
 set port_buffer [insert_buffer -net scan_en -buffer_cell $scan_en_root_buffer -buffer_name scan_en_port \
   -net_name scan_en_buffered]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
-global_placement -timing_driven -density $place_density
+# The placer times nets but leaves the netlist alone. Its own repair passes, on ideal clocks and early wire
+# estimates, kept some 3,000 buffers, and most of them sat on paths that the repair after the tree finds met.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 create_spare_clusters $spare_sites $spare_mix {*}$spare_ties $spare_clock $slice_halo
 estimate_parasitics -placement
 
