@@ -33,6 +33,7 @@ Inside a slice the SRAM clock pins are tapped about 30 ps ahead of the flops, wh
 The clocks are asynchronous, and no signal crosses between them.
 
 Every context and eligible-set register bank, the DWRR and calendar registers and the configuration registers have a clock gate.
+At the top, every FIFO and arrival entry and every wide data register loads through a gate of its own, which the reset leaves shut, so that these registers need no hold multiplexer.
 The gates are held open while the reset is asserted, so that gated banks see their synchronous clear, and in scan shift.
 
 Timing budget at the slow corner (SS, 0.63 V, 100 C):
@@ -311,9 +312,9 @@ A change of about 20 gates and 4 registers takes two clusters when its gates mat
 Each cluster stands on a site that the level's settings give.
 In the slice there are 33 sites: two staggered rows of seven and eight over the logic band, three or four down each of the four channels between the macro columns, and five in the north strip, one over each group of macros that no channel cluster reaches.
 The strip overflowed at full density, so it takes only those five.
-The top has 35 sites in two staggered rows 30 um apart along the spine, over the 510 um that its logic takes.
+The top has 31 sites in two staggered rows 34 um apart along the spine, over the 510 um that its logic takes, since its clock-gated storage leaves it about 26,500 placed cells and 35 clusters would pass 2% of them.
 On the placement of release 1.2, every logic cell had a cluster centre within 24.4 um in the slice and 24.3 um at the top, which leaves about 5 um for the new placement and the spread of a cluster's own cells against the 30 um that a fix may reach.
-That gives 561 spare cells in a slice and 595 at the top, 1.2% and 1.5% of the placed cells.
+That gives 561 spare cells in a slice and 527 at the top, 1.2% and 2.0% of the placed cells; on the top's present placement every logic cell has a full cluster within 27.4 um.
 
 Spare inputs are tied low through the cluster's TIELO and spare outputs stay open.
 The clusters go in after global placement and before detailed placement: each spare takes the nearest free sites to its cluster's site and is fixed, and detailed placement moves the other cells out of its way.

@@ -131,9 +131,9 @@ set detail_layers {M2 M7}
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Spare cells (plan, Spare cells): one cluster of the mix below at each site (um), placed before any
-# other cell and fixed. The sites stand in two staggered rows along the spine, 30 um apart, over the
-# stretch that the spine's logic takes (x 80 to 590 um). Every placed logic cell then has a cluster
-# centre within 24.3 um on the placement of release 1.2.
+# other cell and fixed. The sites stand in two staggered rows along the spine, 34 um apart, over the
+# stretch that the spine's logic takes (x 80 to 590 um), so that the spares stay under 2% of the top's
+# placed cells now that its storage is clock-gated.
 set spare_prefix spare_
 set spare_mix {
   INVx1_ASAP7_75t_L   2 inv
@@ -151,10 +151,10 @@ set spare_mix {
 set spare_ties {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
 set spare_clock sched_clk
 set spare_sites {
-  {95.0 139.5} {125.0 139.5} {155.0 139.5} {185.0 139.5} {215.0 139.5} {245.0 139.5} {275.0 139.5} {305.0 139.5} {335.0 139.5}
-  {365.0 139.5} {395.0 139.5} {425.0 139.5} {455.0 139.5} {485.0 139.5} {515.0 139.5} {545.0 139.5} {575.0 139.5} {80.0 158.5}
-  {110.0 158.5} {140.0 158.5} {170.0 158.5} {200.0 158.5} {230.0 158.5} {260.0 158.5} {290.0 158.5} {320.0 158.5} {350.0 158.5}
-  {380.0 158.5} {410.0 158.5} {440.0 158.5} {470.0 158.5} {500.0 158.5} {530.0 158.5} {560.0 158.5} {590.0 158.5}
+  {97.0 139.5} {131.0 139.5} {165.0 139.5} {199.0 139.5} {233.0 139.5} {267.0 139.5} {301.0 139.5} {335.0 139.5} {369.0 139.5}
+  {403.0 139.5} {437.0 139.5} {471.0 139.5} {505.0 139.5} {539.0 139.5} {573.0 139.5} {80.0 158.5} {114.0 158.5} {148.0 158.5}
+  {182.0 158.5} {216.0 158.5} {250.0 158.5} {284.0 158.5} {318.0 158.5} {352.0 158.5} {386.0 158.5} {420.0 158.5} {454.0 158.5}
+  {488.0 158.5} {522.0 158.5} {556.0 158.5} {590.0 158.5}
 }
 
 # A trial's changed settings, from a file under build/
