@@ -539,3 +539,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 366,568 placed cells in all (slice 54,581, top 39,082); slice cell area 7,914
+   * - top_area (clock-gated top storage, bus complement, placement without repair)
+     - top
+     - final and kit-update ECO
+     - +30.8; ECO +23.8
+     - 0
+     - +11.6; ECO +11.8
+     - 0
+     - 0
+     - 26,462 placed cells at the top (from 39,082), 3,002 hold buffers
