@@ -539,3 +539,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 366,568 placed cells in all (slice 54,581, top 39,082); slice cell area 7,914
+   * - slice_gates (clock gates inferred in the slice's synthesis, commit bda0851)
+     - slice
+     - layout to the final stage and its kit-update ECO
+     - +18.3; ECO +10.1
+     - 0
+     - +11.4; ECO +11.5
+     - 0
+     - 0
+     - 50,067 placed cells (54,581 on the main branch); synthesis 38,565 (45,473); cell area 7,857
