@@ -162,6 +162,10 @@ Checks
   low and ENA also tied low the check's cell models still pass the clock when the bench holds the reset high,
   so the check sees the test enable only through the gates' X enables from power-up.
 
+* The metal-only ECO cases (``make check-metal-eco-cases``) on the new slice ECO: the gated register
+  (``u_ingress.buffer_data[0][9]``, now behind an inferred gate too), the spent XOR spares and the moved net fail
+  as expected.
+
 Tried and not taken
 -------------------
 
@@ -213,6 +217,8 @@ What is open
   builder puts behind each gate, the hold buffers that the route stage's margin adds, and gates placed beside
   their registers so that they can drive them directly.
 * No sign-off check beyond the bench ran on this layout. The clocks check (slew at the gated registers) and the
-  slack check in particular are still to be run, as is the top's layout on the new slice views.
+  slack check in particular are still to be run. The top was synthesized on the new slice's views and laid out
+  up to its global route, but its detailed route, final stage and kit-update ECO did not run, so the top's half of
+  ``make eco-targets`` is unchecked.
 * The scan shift check's bench holds the reset low, which opens every gate, and its cell models pass an unknown
   clock, so it does not prove on its own that a gate's test enable works.
