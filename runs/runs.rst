@@ -548,3 +548,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 26,462 placed cells at the top (from 39,082), 3,002 hold buffers
+   * - slice_gates (clock gates inferred in the slice's synthesis, commit bda0851)
+     - slice
+     - layout to the final stage and its kit-update ECO
+     - +18.3; ECO +10.1
+     - 0
+     - +11.4; ECO +11.5
+     - 0
+     - 0
+     - 50,067 placed cells (54,581 on the main branch); synthesis 38,565 (45,473); cell area 7,857
