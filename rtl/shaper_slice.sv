@@ -667,14 +667,14 @@ module shaper_slice #(
   assign pop_room = has_free | ({7'd0, grant_leaves} << select_class);
 
   logic [7:0] stacked;
-  logic [7:0] holding;
-  logic [7:0] offering;
+  logic       offering;
+  logic       hold_seen;
   logic       pop_from_hold;
   logic       hold_valid;
   logic [2:0] hold_class;
   logic [9:0] hold_flow;
   logic       served_last;
-  logic       rank_new;
+  logic       hold_next;
   logic       sat_last;
 
   slice_waiting u_waiting (
@@ -703,20 +703,23 @@ module shaper_slice #(
     .waiting         (waiting),
     .stacked         (stacked),
     .pop_from_hold   (pop_from_hold),
+    .parker_valid    (park_session_valid),
+    .parker_class    (select_class),
+    .parker_session  (grant_session),
+    .parker_flow     (grant_flow),
+    .turn_class      (aux_query_class),
+    .turn_session    (aux_query_session),
+    .turn_flow       (aux_insert_flow),
+    .sat_last        (sat_last),
+    .served_last     (served_last),
+    .hold_next       (hold_next),
+    .offering        (offering),
+    .hold_seen       (hold_seen),
     .hold_valid      (hold_valid),
     .hold_class      (hold_class),
     .hold_flow       (hold_flow),
     .session_released (session_op_valid && !session_op_park),
-    .parker_valid    (park_session_valid),
-    .parker_class    (select_class),
-    .parker_flow     (grant_flow),
-    .turn_class      (aux_query_class),
-    .turn_flow       (aux_insert_flow),
-    .sat_last        (sat_last),
-    .served_last     (served_last),
-    .rank_new        (rank_new),
-    .holding         (holding),
-    .offering        (offering),
+    .released_session (session_op_session),
     .rounds          (rounds),
     .jumps           (jumps),
     .jumped          (jumped)
@@ -826,10 +829,10 @@ module shaper_slice #(
     .insert_parked    (insert_parked),
     .served_last      (1'b0),
     .stacked          (8'd0),
-    .rank_new         (1'b0),
+    .hold_next        (1'b0),
     .from_hold        (1'b0),
-    .holding          (8'd0),
-    .offering         (8'd0),
+    .offering         (1'b0),
+    .hold_seen        (),
     .hold_valid       (),
     .hold_class       (),
     .hold_flow        (),
@@ -899,10 +902,10 @@ module shaper_slice #(
     .insert_parked    (insert_parked),
     .served_last      (served_last),
     .stacked          (stacked),
-    .rank_new         (rank_new),
+    .hold_next        (hold_next),
     .from_hold        (pop_from_hold),
-    .holding          (holding),
     .offering         (offering),
+    .hold_seen        (hold_seen),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),
     .hold_flow        (hold_flow),

@@ -83,6 +83,8 @@ module slice_eligible #(
   localparam int SLOT_W = $clog2(CLASS_ENTRIES);
   localparam int GROUP_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int COUNT_W = $clog2(CLASS_ENTRIES + 1);
+  localparam int TURNS_W = (COUNT_W > 2) ? COUNT_W : 2;
+  localparam logic [TURNS_W-1:0] TURNS_MAX = '1;
 
   // Entries
   logic [23:0] finish [ENTRIES];
@@ -93,6 +95,7 @@ module slice_eligible #(
   logic [8:0]  session [ENTRIES];
   logic        valid [ENTRIES];
   logic        masked [ENTRIES];
+  logic [TURNS_W-1:0] turns [ENTRIES];
 
   // Finish time of the last grant, per class
   logic [23:0] virtual_time [8];
@@ -346,9 +349,10 @@ module slice_eligible #(
   // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, with
   // its limit, so that the raise takes nothing from its visit. The flows of a parked session all
   // fall behind V and would tie, and the lowest slot would win every time, so each entry counts
-  // the parks of its session since it was last served (up to 3) and is raised that much less
-  // than 3 beyond V, and so is every entry of the session when it is released, however far
-  // ahead its finish time had stayed. The session's flows then take their turns in order. A flow
+  // the parks of its session since it was last served and is raised that much less than
+  // TURNS_MAX beyond V, and so is every entry of the session when it is released, however far
+  // ahead its finish time had stayed. The count reaches the class's entries, so it never ties
+  // two of one session's flows that hold entries, and they take their turns in order. A flow
   // popped from the waiting stacks comes in at one park, ahead of the flow that the calendar
   // brings back.
   logic        raise [ENTRIES];
@@ -457,11 +461,32 @@ module slice_eligible #(
   logic [ENTRY_W-1:0] moveout_pick;
   logic [ENTRY_W-1:0] moveout_entry;
 
+  // Only a full class gives up a masked entry, since a waiting flow can take a free one itself
+  // or is held back by its own session's share. The entry that has missed the fewest parks goes,
+  // as its flow was served most recently.
+  logic [ENTRIES-1:0] moveout_candidate;
+  logic [TURNS_MAX:0] moveout_turns_seen;
+  logic [TURNS_W-1:0] moveout_turns;
+
   always_comb begin
+    moveout_turns_seen = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      moveout_candidate[entry] = valid[entry] && masked[entry] && waiting[class_of(entry)]
+                                 && !has_free[class_of(entry)];
+      if (moveout_candidate[entry]) begin
+        moveout_turns_seen[turns[entry]] = 1'b1;
+      end
+    end
+    moveout_turns = TURNS_MAX;
+    for (int count = TURNS_MAX; count >= 0; count--) begin
+      if (moveout_turns_seen[count]) begin
+        moveout_turns = TURNS_W'(count);
+      end
+    end
     moveout_found = 1'b0;
     moveout_pick = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (valid[entry] && masked[entry] && waiting[class_of(entry)]) begin
+      if (moveout_candidate[entry] && turns[entry] == moveout_turns) begin
         moveout_found = 1'b1;
         moveout_pick = ENTRY_W'(entry);
       end
@@ -479,6 +504,46 @@ module slice_eligible #(
       moveout_entry <= moveout_pick;
       moveout_flow <= flow[moveout_pick];
       moveout_session <= session[moveout_pick];
+    end
+  end
+
+  // A moved-out flow keeps the parks it had missed, one flow a class, so that it does not come
+  // back from the calendar as if it had just been served and go out again at the next move-out
+  logic [9:0]         kept_flow [8];
+  logic [TURNS_W-1:0] kept_turns [8];
+  logic [7:0]         kept_valid;
+  logic               insert_kept;
+  logic [TURNS_W-1:0] insert_turns;
+  logic               kept_clk;
+
+  assign insert_kept = kept_valid[answer_class] && kept_flow[answer_class] == insert_flow;
+  assign insert_turns = (insert_kept && kept_turns[answer_class] > TURNS_W'(insert_popped))
+                        ? kept_turns[answer_class] : TURNS_W'(insert_popped);
+
+  clock_gate u_kept_gate (
+    .clk       (clk),
+    .enable    (moveout_take || insert_accepted),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    if (!rst_n) begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        kept_flow[class_index] <= 10'd0;
+        kept_turns[class_index] <= '0;
+      end
+      kept_valid <= 8'd0;
+    end else begin
+      if (insert_accepted && insert_kept) begin
+        kept_valid[answer_class] <= 1'b0;
+      end
+      if (moveout_take) begin
+        kept_flow[class_of(int'(moveout_entry))] <= moveout_flow;
+        kept_turns[class_of(int'(moveout_entry))] <= turns[moveout_entry];
+        kept_valid[class_of(int'(moveout_entry))] <= 1'b1;
+      end
     end
   end
 
@@ -503,7 +568,7 @@ module slice_eligible #(
     logic [23:0] entry_remaining;
     logic [ROUND_W-1:0] entry_round;
     logic        entry_unlimited;
-    logic [1:0]  entry_turns;
+    logic [TURNS_W-1:0] entry_turns;
     logic [9:0]  entry_flow;
     logic [8:0]  entry_session;
     logic        entry_valid;
@@ -523,7 +588,7 @@ module slice_eligible #(
         entry_remaining <= 24'd0;
         entry_round <= '0;
         entry_unlimited <= 1'b0;
-        entry_turns <= 2'd0;
+        entry_turns <= '0;
         entry_flow <= 10'd0;
         entry_session <= 9'd0;
         entry_valid <= 1'b0;
@@ -532,7 +597,7 @@ module slice_eligible #(
         entry_finish <= rewrite_finish;
         entry_valid <= rewrite_keep;
         entry_unlimited <= rewrite_unlimited;
-        entry_turns <= 2'd0;
+        entry_turns <= '0;
         entry_remaining <= rewrite_remaining;
         if (renew) begin
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
@@ -544,23 +609,23 @@ module slice_eligible #(
         entry_remaining <= insert_remaining;
         entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W] + ROUND_W'(insert_jump);
         entry_unlimited <= insert_open && !insert_masked;
-        entry_turns <= insert_popped ? 2'd1 : 2'd0;
+        entry_turns <= insert_turns;
         entry_flow <= insert_flow;
         entry_session <= answer_session;
         entry_valid <= 1'b1;
         entry_masked <= insert_masked;
       end else begin
         if (raise[entry]) begin
-          entry_finish <= virtual_time[class_of(entry)] + {22'd0, 2'd3 - entry_turns};
+          entry_finish <= virtual_time[class_of(entry)] + 24'(TURNS_MAX - entry_turns);
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
         if (session_hit) begin
           entry_masked <= session_op_park;
-          if (session_op_park && grant_entry != ENTRY_W'(entry) && entry_turns != 2'd3) begin
-            entry_turns <= entry_turns + 2'd1;
+          if (session_op_park && grant_entry != ENTRY_W'(entry) && entry_turns != TURNS_MAX) begin
+            entry_turns <= entry_turns + 1'b1;
           end
           if (!session_op_park) begin
-            entry_finish <= virtual_time[class_of(entry)] + {22'd0, 2'd3 - entry_turns};
+            entry_finish <= virtual_time[class_of(entry)] + 24'(TURNS_MAX - entry_turns);
           end
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
@@ -575,6 +640,7 @@ module slice_eligible #(
     assign session[entry] = entry_session;
     assign valid[entry] = entry_valid;
     assign masked[entry] = entry_masked;
+    assign turns[entry] = entry_turns;
   end
 
   // Parked sessions, gated in groups of 64

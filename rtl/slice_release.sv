@@ -5,10 +5,10 @@
 // A popped flow is credited the rounds that its class has jumped since it was pushed. One
 // that is still a whole quantum or more in debt sits out a round, a quantum less in debt,
 // beside an entry of its class that has visit left. With no such entry it takes the rounds it
-// owes at once for the whole class (a jump) and goes in. A popped flow of a parked session that
-// is neither of its class's last two parkers is held aside by the stacks instead of pushed back.
-// The last parker sits out once when popped, and so does either parker while a held flow is
-// being offered.
+// owes at once for the whole class (a jump) and goes in. A popped flow that finds its session
+// parked is shown to the stacks, which may hold it aside for its session's next turn instead of
+// taking it back. The flow that last parked its session sits out once when popped, and so does
+// every flow of a session whose held flow is being offered.
 module slice_release
   import shaper_pkg::*;
 #(
@@ -55,10 +55,10 @@ module slice_release
   input  logic         insert_parked,
   input  logic         served_last,
   input  logic [7:0]   stacked,
-  input  logic         rank_new,
+  input  logic         hold_next,
   input  logic         from_hold,
-  input  logic [7:0]   holding,
-  input  logic [7:0]   offering,
+  input  logic         offering,
+  output logic         hold_seen,
   output logic         hold_valid,
   output logic [2:0]   hold_class,
   output logic [9:0]   hold_flow,
@@ -263,8 +263,7 @@ module slice_release
 
   // Turn hints of a popped flow, registered a cycle ahead of the outcome
   logic turn_last;
-  logic turn_new;
-  logic turn_holding;
+  logic turn_next;
   logic turn_offering;
   logic turn_stacked;
   logic turn_from_hold;
@@ -272,16 +271,14 @@ module slice_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_last <= 1'b0;
-      turn_new <= 1'b0;
-      turn_holding <= 1'b0;
+      turn_next <= 1'b0;
       turn_offering <= 1'b0;
       turn_stacked <= 1'b0;
       turn_from_hold <= 1'b0;
     end else if (stage[4]) begin
       turn_last <= served_last;
-      turn_new <= rank_new;
-      turn_holding <= holding[flow_place[2:0]];
-      turn_offering <= offering[flow_place[2:0]];
+      turn_next <= hold_next;
+      turn_offering <= offering;
       turn_stacked <= stacked[flow_place[2:0]];
       turn_from_hold <= from_hold;
     end
@@ -298,7 +295,7 @@ module slice_release
 
   assign skip = pop_mode && ((owes_round && live[flow_place[2:0]])
                              || (!insert_parked && turn_stacked
-                                 && (turn_last || (turn_offering && !turn_new && !turn_from_hold))));
+                                 && (turn_last || (turn_offering && !turn_from_hold))));
   assign jump = pop_mode && owes_round && !live[flow_place[2:0]];
 
   assign query_valid = stage[4];
@@ -314,8 +311,8 @@ module slice_release
   assign jump_valid = decide && jump && insert_accepted;
   assign jump_class = flow_place[2:0];
   assign jump_rounds = owed_rounds;
-  assign hold_valid = decide && pop_mode && !skip && !insert_accepted && insert_parked
-                      && (turn_from_hold || (turn_new && !turn_holding));
+  assign hold_seen = decide && pop_mode && !skip && !insert_accepted && insert_parked;
+  assign hold_valid = hold_seen && turn_next;
   assign hold_class = flow_place[2:0];
   assign sat_last = decide && skip && turn_last;
   assign hold_flow = flow_held;

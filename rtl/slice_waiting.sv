@@ -5,10 +5,11 @@
 // is a swap, or a jump of several at once when a popped flow owes more than its class can
 // serve meanwhile. A jump credits every waiting flow of the class lazily: a flow on the pop
 // side was pushed in the previous round, so its pusher stores its balance less the jumps of
-// that round so far, and the pop adds the jumps since that round began. With two entries a
-// class a parked session's flows can take no entry, so the stacks would hand its next turn to
-// whichever of them the pop finds first; each class instead holds one of them aside, the one
-// that parked its session least recently, and offers it again after a session release.
+// that round so far, and the pop adds the jumps since that round began. Where a class has too
+// few entries to give a parked session any, its flows can take no entry while it is parked,
+// and the stacks alone would choose its next flow. Each class therefore keeps two lanes, each
+// following one parked session: the flow that last parked it, and the flow that comes next
+// after that one in flow-number order, which is held aside and offered at the release.
 module slice_waiting
   import shaper_pkg::*;
 (
@@ -34,23 +35,24 @@ module slice_waiting
   input  logic        pop_link_valid,
   output logic        pop_from_hold,
 
-  // One popped flow of a parked session held aside per class, offered again after a session release
+  // Parked sessions' turns: parkers, the popped flow against them, and the held flows
+  input  logic        parker_valid,
+  input  logic [2:0]  parker_class,
+  input  logic [8:0]  parker_session,
+  input  logic [9:0]  parker_flow,
+  input  logic [2:0]  turn_class,
+  input  logic [8:0]  turn_session,
+  input  logic [9:0]  turn_flow,
+  input  logic        sat_last,
+  output logic        served_last,
+  output logic        hold_next,
+  output logic        offering,
+  input  logic        hold_seen,
   input  logic        hold_valid,
   input  logic [2:0]  hold_class,
   input  logic [9:0]  hold_flow,
   input  logic        session_released,
-  output logic [7:0]  holding,
-  output logic [7:0]  offering,
-
-  // The two flows of each class that last parked their sessions, against the popped flow
-  input  logic        parker_valid,
-  input  logic [2:0]  parker_class,
-  input  logic [9:0]  parker_flow,
-  input  logic [2:0]  turn_class,
-  input  logic [9:0]  turn_flow,
-  input  logic        sat_last,
-  output logic        served_last,
-  output logic        rank_new,
+  input  logic [8:0]  released_session,
 
   // Jump of the popped flow's class
   input  logic                  jump_valid,
@@ -113,14 +115,11 @@ module slice_waiting
     pop_flow = offer_held ? held[pop_class] : pop_top[pop_class];
   end
 
-  assign holding = held_full;
-  assign offering = held_full & (retry | {8{session_released || released_recently != 4'd0}});
-
   logic state_clk;
 
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (push_valid || pop_take || pop_link_strobe || swap || jump_valid || hold_valid || session_released),
+    .enable    (push_valid || pop_take || pop_link_strobe || swap || jump_valid),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
@@ -134,10 +133,7 @@ module slice_waiting
         round_count[class_index] <= '0;
         jump_count[class_index] <= '0;
         jump_last[class_index] <= '0;
-        held[class_index] <= 10'd0;
       end
-      held_full <= 8'd0;
-      retry <= 8'd0;
       pop_from_hold <= 1'b0;
       push_full <= 8'd0;
       pop_full <= 8'd0;
@@ -166,18 +162,11 @@ module slice_waiting
         push_top[push_class] <= push_flow;
         push_full[push_class] <= 1'b1;
       end
-      if (session_released) begin
-        retry <= held_full;
-      end
       if (pop_take) begin
         popped_class <= pop_class;
         pointer <= pop_class + 3'd1;
         popping[pop_class] <= 1'b1;
         pop_from_hold <= offer_held;
-        if (offer_held) begin
-          held_full[pop_class] <= 1'b0;
-          retry[pop_class] <= 1'b0;
-        end
       end
       if (pop_link_strobe) begin
         if (!pop_from_hold) begin
@@ -186,48 +175,142 @@ module slice_waiting
         end
         popping[popped_class] <= 1'b0;
       end
-      if (hold_valid) begin
-        held[hold_class] <= hold_flow;
-        held_full[hold_class] <= 1'b1;
-        retry[hold_class] <= session_released || (released_recently != 4'd0);
-      end
     end
   end
 
-  // Parkers of each class, the later one sitting out once at the pop that finds it
-  logic [9:0] parker_last [8];
-  logic [9:0] parker_before [8];
-  logic [7:0] last_full;
-  logic [7:0] before_full;
-  logic [7:0] last_sat;
-  logic       last_match;
+  // Lanes of parked sessions, two a class. A lane follows one session: its last parker, which
+  // sits out once when a pop finds it, and the nearest flow after the parker in flow-number
+  // order, wrapping, that a pop has found while the session is parked. The first such flow is
+  // held at once, since the session may return before the stacks go round. A nearer one found
+  // later cannot replace it, because the pop writes back only the popped flow's context, so the
+  // held flow is offered early and goes back on the stacks, and the nearer one is held when the
+  // pop reaches it again.
+  localparam bit HOLDS = ELIGIBLE_ENTRIES / 8 < 4;
 
-  assign last_match = last_full[turn_class] && parker_last[turn_class] == turn_flow;
-  assign served_last = last_match && !last_sat[turn_class];
-  assign rank_new = (ELIGIBLE_ENTRIES / 8 <= 2) && !last_match
-                    && !(before_full[turn_class] && parker_before[turn_class] == turn_flow);
+  logic [1:0] lane_valid [8];
+  logic [8:0] lane_session [8][2];
+  logic [9:0] lane_parker [8][2];
+  logic [1:0] lane_sat [8];
+  logic [9:0] lane_next [8][2];
+  logic [1:0] lane_known [8];
+  logic [1:0] lane_held [8];
+  logic [1:0] lane_retry [8];
+  logic [9:0] lane_flow [8][2];
+  logic [7:0] lane_recent;
 
-  always_ff @(posedge clk) begin
+  // Held flows as the pop sees them, the first lane's first
+  logic [7:0] offer_lane;
+
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      logic [1:0] offered;
+      offered = lane_held[class_index] & lane_retry[class_index];
+      offer_lane[class_index] = !offered[0];
+      held_full[class_index] = |lane_held[class_index];
+      retry[class_index] = |offered;
+      held[class_index] = lane_flow[class_index][offer_lane[class_index]];
+    end
+  end
+
+  // Popped flow against its session's lane
+  logic [1:0] turn_hit;
+  logic       turn_found;
+  logic       turn_lane;
+  logic [9:0] turn_distance;
+  logic [9:0] next_distance;
+  logic       turn_nearer;
+
+  assign turn_hit[0] = lane_valid[turn_class][0] && lane_session[turn_class][0] == turn_session;
+  assign turn_hit[1] = lane_valid[turn_class][1] && lane_session[turn_class][1] == turn_session;
+  assign turn_found = |turn_hit;
+  assign turn_lane = turn_hit[1];
+  assign turn_distance = turn_flow - lane_parker[turn_class][turn_lane] - 10'd1;
+  assign next_distance = lane_next[turn_class][turn_lane] - lane_parker[turn_class][turn_lane] - 10'd1;
+  assign turn_nearer = !lane_known[turn_class][turn_lane] || turn_distance < next_distance;
+
+  assign served_last = turn_found && lane_parker[turn_class][turn_lane] == turn_flow
+                       && !lane_sat[turn_class][turn_lane];
+  assign hold_next = HOLDS && turn_found
+                    && (pop_from_hold ? lane_known[turn_class][turn_lane] && lane_next[turn_class][turn_lane] == turn_flow
+                                      : !lane_held[turn_class][turn_lane]
+                                        && (turn_nearer || lane_next[turn_class][turn_lane] == turn_flow));
+  assign offering = turn_found && lane_held[turn_class][turn_lane]
+                    && (lane_retry[turn_class][turn_lane] || session_released || released_recently != 4'd0);
+
+  // Lane of a parker: its session's own, or else one that holds no flow, the older first
+  logic [1:0] parker_hit;
+  logic       parker_lane;
+  logic       parker_take;
+  logic       older;
+
+  assign parker_hit[0] = lane_valid[parker_class][0] && lane_session[parker_class][0] == parker_session;
+  assign parker_hit[1] = lane_valid[parker_class][1] && lane_session[parker_class][1] == parker_session;
+  assign older = !lane_recent[parker_class];
+  assign parker_lane = (parker_hit != 2'd0) ? parker_hit[1]
+                       : !lane_held[parker_class][older] ? older : !older;
+  assign parker_take = (parker_hit != 2'd0) || !lane_held[parker_class][parker_lane];
+
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (parker_valid || sat_last || hold_seen || session_released || pop_take),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       for (int class_index = 0; class_index < 8; class_index++) begin
-        parker_last[class_index] <= 10'd0;
-        parker_before[class_index] <= 10'd0;
-      end
-      last_full <= 8'd0;
-      before_full <= 8'd0;
-      last_sat <= 8'd0;
-    end else begin
-      if (sat_last) begin
-        last_sat[turn_class] <= 1'b1;
-      end
-      if (parker_valid) begin
-        last_sat[parker_class] <= 1'b0;
-        if (!(last_full[parker_class] && parker_last[parker_class] == parker_flow)) begin
-          parker_last[parker_class] <= parker_flow;
-          parker_before[parker_class] <= parker_last[parker_class];
-          last_full[parker_class] <= 1'b1;
-          before_full[parker_class] <= last_full[parker_class];
+        lane_valid[class_index] <= 2'd0;
+        lane_sat[class_index] <= 2'd0;
+        lane_known[class_index] <= 2'd0;
+        lane_held[class_index] <= 2'd0;
+        lane_retry[class_index] <= 2'd0;
+        for (int lane = 0; lane < 2; lane++) begin
+          lane_session[class_index][lane] <= 9'd0;
+          lane_parker[class_index][lane] <= 10'd0;
+          lane_next[class_index][lane] <= 10'd0;
+          lane_flow[class_index][lane] <= 10'd0;
         end
+      end
+      lane_recent <= 8'd0;
+    end else begin
+      if (sat_last && turn_found) begin
+        lane_sat[turn_class][turn_lane] <= 1'b1;
+      end
+      if (parker_valid && parker_take) begin
+        lane_valid[parker_class][parker_lane] <= 1'b1;
+        lane_session[parker_class][parker_lane] <= parker_session;
+        lane_parker[parker_class][parker_lane] <= parker_flow;
+        lane_sat[parker_class][parker_lane] <= 1'b0;
+        lane_recent[parker_class] <= parker_lane;
+        lane_next[parker_class][parker_lane] <= lane_flow[parker_class][parker_lane];
+        lane_known[parker_class][parker_lane] <= lane_held[parker_class][parker_lane];
+      end
+      if (hold_seen && turn_found && !pop_from_hold && turn_nearer) begin
+        lane_next[turn_class][turn_lane] <= turn_flow;
+        lane_known[turn_class][turn_lane] <= 1'b1;
+      end
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (session_released && lane_valid[class_index][lane] && lane_session[class_index][lane] == released_session) begin
+            lane_retry[class_index][lane] <= 1'b1;
+          end
+        end
+      end
+      if (hold_seen && turn_found && !pop_from_hold && turn_nearer && lane_held[turn_class][turn_lane]) begin
+        lane_retry[turn_class][turn_lane] <= 1'b1;
+      end
+      if (hold_valid) begin
+        lane_held[hold_class][turn_lane] <= 1'b1;
+        lane_flow[hold_class][turn_lane] <= hold_flow;
+        lane_retry[hold_class][turn_lane] <= session_released || released_recently != 4'd0;
+      end
+      if (pop_take && offer_held) begin
+        lane_held[pop_class][offer_lane[pop_class]] <= 1'b0;
+        lane_retry[pop_class][offer_lane[pop_class]] <= 1'b0;
       end
     end
   end
