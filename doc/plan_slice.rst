@@ -66,7 +66,7 @@ The fields are sized from these ranges as follows.
 * Tokens: a bucket holds at most 32,767 bytes (524,272 tokens) and goes negative by at most one packet of 16,384 bytes (262,144 tokens), so a signed 20-bit field is enough.
 * Refill stamp: 15 bits in the flow context and 14 bits in the session context, which the background sweep keeps far from wrapping (section Sizes and units below).
 * Finish time: the largest increment is 16,384 bytes at inverse weight 255, which is 4,177,920 and below 2**22, so one unit of virtual time is one byte times the inverse weight and no scaling is needed. Finish times are 24 bits and compared modulo 2**24; every entry lies within [V, V + 2**22] of its class.
-* Rounds: each class counts its rounds in 6 bits and the jumps of its current and previous round in 6 bits each, saturating, and an entry holds a 6-bit round stamp and a 2-bit count of its session's parks, so a visit is credited correctly while it spans up to 63 rounds.
+* Rounds: each class counts its rounds in 6 bits and the jumps of its current and previous round in 6 bits each, saturating, and an entry holds a 6-bit round stamp and a count of its session's parks (2 bits up to three entries a class, 3 bits at four to seven and 4 bits at eight to twelve), so a visit is credited correctly while it spans up to 63 rounds.
 * Lag: a flow that leaves the set comes back at V + head length x inverse weight. For a flow that is parked or handed to the waiting stacks this is exactly its F - V when it left, since V is then its own finish time; an idle flow left at F = V, so its lag is 0. No lag field is stored. What a flow is owed or owes across its visits to the set is its balance instead, a signed count of units of 64 of virtual time in the 10 spare bits (-512 to +511 units, that is -16 to almost +16 quanta of the rotation below at 16 entries). Larger debts are cut at -512 units when the flow leaves, while a flow kept in its entry holds its debt in the entry's limit, and an idle flow's balance is 0. A masked flow that is moved out may lose up to one packet of credit.
 
 Flow context (256x128, bank = flow bits 9:8, word = bits 7:0)
@@ -399,12 +399,18 @@ Both use the pop's read and write slots.
 A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
 A flow that parks its session comes back owing one quantum more, so that it sits out once and the session's other flows go first, and the sit-out gives the quantum back.
 
-With two entries a class a parked session's flows can take no entry, so while the session is parked they are popped, find no room and go back on the stacks, and the stacks alone would decide which of them goes in when the session comes back.
-The waiting stacks therefore remember, for each class, the last two flows that parked a session in it, and hold aside one popped flow of a parked session that is neither of them.
-The held flow counts as waiting, is offered to the next pop of its class after any session's release, ahead of the stacks, and is held again if its session is still parked.
-The last parker sits out once when a pop finds it, and either parker sits out while a held flow is being offered, so a session's flows go in the order in which they were last served.
-For a session with up to three flows in such a class this is exact: with three, the held flow is the one served least recently, and with two, the last parker sits out and the other goes in.
-With more flows, or with several parked sessions in one class, the hold serves the first eligible flow that it finds.
+With fewer than four entries a class (16 and 24 entries) a parked session's share is 0, so its flows can take no entry.
+While the session is parked they are popped, find no room and go back on the stacks, and the stacks alone would decide which of them goes in when the session comes back.
+The waiting stacks therefore keep two lanes for each class, and each lane follows one parked session: the flow that last parked it (the parker), and the flow that is to go next.
+That is the session's flow that comes after the parker in flow-number order, counting on from 1,023 to 0, so the flows take their turns by number however many there are.
+For example, with flows 100 to 104 of one session in the class, the hold takes 103 after 102 has parked the session, and 100 after 104.
+A popped flow of a parked session that is nearer to the parker than any found before is held aside at once, so that a flow is ready even when the session comes back before the stacks have gone round.
+A nearer flow that is found later cannot simply take the held flow's place, because the pop writes back only the popped flow's context.
+The held flow is then offered to the next pop instead, finds its session parked and goes back on the stacks, and the nearer flow is held when the pop reaches it again.
+The held flow counts as waiting, is offered to the next pop of its class after its session's release, ahead of the stacks, and is held again if its session is still parked.
+The parker sits out once when a pop finds it (at every size), and every flow of a session whose held flow is being offered sits out, so the held flow goes in first.
+A lane is taken at the first park of a session in the class, and it passes to another session only while it holds no flow, the less recently parked lane first.
+A third parked session in a class finds no free lane while the other two hold flows, and its flows then go in in the stacks' order.
 A held flow keeps its balance as it was at the hold, without the jumps of its class meanwhile, since its session could not have used them.
 
 When the popped flow still owes a quantum or more and no entry of its class has visit left, nothing in the class could repay its debt meanwhile.
@@ -420,7 +426,8 @@ A flow that cannot rotate stays spent, and its limit keeps what it overran, so t
 It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits.
 An entry holds its limit as what remains of its visit beyond its finish time, so raising the entry to V in c3 moves its limit with it and takes nothing from its visit.
 The flows of a parked session all fall behind V while it is parked and would tie at V, and the lowest slot would then win every time.
-Each entry therefore counts the parks of its session since it was last served, up to 3, and a raise, or the release of its session, puts it that count less than 3 beyond V.
+Each entry therefore counts the parks of its session since it was last served, and a raise, or the release of its session, puts it that count less than the count's largest value beyond V.
+The count is wide enough to reach the class's entries, so it does not saturate while a session holds all of them, and a session with four or more flows in the set still serves them in turn.
 A flow that came back from the calendar counts 0 and one popped from the waiting stacks 1, so the session's flows that waited longest go first.
 A waiting flow otherwise gets an entry when one is freed by a retire, a park or a move-out.
 The pop in c7 already counts the entry that the frame's grant gives up in c8 (it retires, parks or rotates), so a class with waiting flows gets a flow back in the next frame, and a grant that parks the last unmasked entry's session does not leave the class empty.
@@ -483,7 +490,10 @@ When the dequeue drives a session's AMBR bucket negative, the session is parked 
 A flow whose session is parked is inserted masked while the session holds less than its share of the class (see above), and otherwise waits.
 At each grant every entry of the granted class that lies behind the new V is raised to it, masked or not, so a masked entry's finish time never leaves the window while its session waits.
 When its session is released, the entry is unmasked and competes at once.
-While a class has waiting flows, the background moves one masked entry of that class to its session's due slot every other frame.
+While a class has waiting flows and no free entry, the background moves one masked entry of that class to its session's due slot every other frame.
+It takes the entry that has missed the fewest parks, whose flow was served most recently.
+Each class remembers the last flow that it moved out with the parks that its entry had missed, and the flow gets them back when it is inserted again, so it does not come back ranked as if it had just been served.
+A class with a free entry gives up no masked entry, since a flow that waits there is kept out by its own session's share, and moving out one of that session's entries would only trade one masked flow for another.
 
 Review cases
 ------------
