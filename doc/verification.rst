@@ -459,37 +459,20 @@ Limits of the bench
 Seeds
 -----
 
-Every run but ``turns+parkflows`` (below) passes at 16, 64 and 96 entries in the project's simulator with the
-bench's seed, and in the sign-off's simulator. The runs whose outcome depends most on phase (``sharing``, ``wfq``,
-``dwrr`` and ``ambr``) also pass with seeds 1 to 6 at all three sizes, since the stimulus of the other slices moves
-each case's phase.
+Every run passes at 16 entries in the project's simulator with the bench's seed and with seeds 2 and 3, and
+every run but ``turns+parkflows`` passes at 64 and 96 entries (below). The runs whose outcome depends most on phase
+(``sharing``, ``wfq``, ``dwrr`` and ``ambr``) were run with seeds 1 to 3 at all three sizes on the current RTL.
 
 Runs that fail
 --------------
 
-The run ``turns+parkflows`` fails on the current RTL at 16, 64 and 96 entries, in both simulators and with seeds
-1 to 4, and stays in as a listed miss (``signoff/pending``). While it fails, the sign-off's coverage and mutant
-checks, which need every run to pass first, cannot run. The figures below are from the project's simulator with
-the bench's seed; the sign-off's simulator gives the same ones at 16 entries.
-
-* ``turns`` at 16 entries, in five of the six slices: flows 309 and 333 (inverse weight 1) get 9 of 404 to 433
-  grants against 13.8 to 14.8 plus or minus 4.5, with their first grants at grants 291 to 321, and 6 of 352
-  against 12.0 in slice 5. In slice 0 flows of inverse weight 3 get 2 and 6 of 360 against 4.1 plus or minus 1.5.
-  The waiting stacks are last in, first out, so each round of turns runs in the reverse order of the one before.
-  A flow popped late in one round is popped early in the next and gets two visits in a row, and one popped early
-  waits nearly two rounds.
-* ``turns`` at 64 and 96 entries, in every slice: 22 to 39 of the 72 or 88 flows are outside the bound. Flows
-  of inverse weight 1 get 0 of 227 grants against 5.2 plus or minus 1.5 at 64 entries, and 0 of 232 against 4.3
-  at 96, while flows 339 and 348 get 8 of 215 against 4.0.
-* ``parkflows`` with five flows in a class, at every size and in every slice: one or two of the session's flows
-  get 1,000 bytes or none in the 120 units, where 7,600 of 38,000 plus or minus 2,000 are due, while others get
-  12,000 or 13,000. With four flows the split misses at 64 entries in every slice (12,000, 13,000, 0 and 13,000
-  bytes). At 16 entries the stacks hold aside one flow of a parked session and remember the
-  last two flows that parked it, which is exact for up to three flows only. At 96 entries a flow that the
-  background moves out to the calendar comes back counting no parks, as if it had just been served, and ranks
-  last at every release.
-* In ``parkflows`` the sessions' rates (38,000 of 38,400 bytes), the two sessions with two flows each, and four
-  flows at 16 and 96 entries pass.
+``turns`` fails at 64 and 96 entries and stays in as a listed miss (``signoff/pending``, row
+``bench-range-turns``); the sign-off's bench runs at 16 entries, where it passes. With the bench's seed 48 of the
+432 flows of the six slices are outside the bound at 64 entries and 48 of 528 at 96, by up to 2.3 and 1.8 packets
+where the bound of a weight-1 flow is 1.5 (run record *Order of the turns*). Flows at inverse weights 2 and 3
+sit out rounds in debt, each sit-out takes a frame's pop, the class's entries drain, and the jumps that follow
+credit every waiting flow several quanta at once, so a weight-1 flow sends two to four packets in one visit.
+``parkflows`` passes at all three sizes.
 
 Simulator notes
 ---------------

@@ -557,3 +557,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 50,067 placed cells (54,581 on the main branch); synthesis 38,565 (45,473); cell area 7,857
+   * - turn_order (bench, order of the turns and the held turns of any number of flows, seeds 1 to 3)
+     - slice
+     - simulation, 16, 64 and 96 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every run passes at 16 entries; turns misses at 64 and 96 (48 of 432 and 48 of 528 flows, up to 2.3 packets); slice synthesis 43,689 cells with clock gates

@@ -1,0 +1,67 @@
+Order of the turns
+==================
+
+The testbench's ``turns`` run fills one class with far more flows than entries while their session is parked
+(48, 72 and 88 flows of 512 bytes at inverse weights 1 to 3, at 16, 64 and 96 entries), and holds every flow
+to a visit and a half of its weighted share of the grants from the session's return. On commit 7ab71ec it
+failed at every size. The figures below come from the project's simulator with seed 1, the slice level,
+``make bench-range`` or one run of the same command line for each size; the counts add up the six slices, each
+of which starts the park in a different phase.
+
+Causes and mends
+----------------
+
+The waiting stacks are last in, first out, so every round ran in the reverse order of the round before. A flow
+popped late in one round was pushed near the top and came early in the next, with two visits in a row, while a
+flow popped early waited nearly two rounds. Each side of the stacks now holds a stack for each quarter of a
+round, by the count of the previous round's pushes, and the pop side empties its quarters in order. A flow's
+place in a round moves by a quarter of the round at most. Two parts a side were tried and let flows at 16
+entries stray beyond the bound again.
+
+At 64 and 96 entries a parked session's flows come back from the calendar two a frame at most, and each was
+pushed for the next round. While they trickled in, the pop side ran empty again and again, so the first rounds
+after the return were a few flows long, and the first returners took many visits before the last had one. A
+flow that comes back from idle or from the calendar has had no turn in the current round, so it now joins the
+end of that round, on the last quarter of the pop side, storing its balance less all the jumps since the
+previous round began.
+
+With the order kept, a second fault showed in ``sharing`` at 16 entries: one flow at inverse weight 4 took 24 of
+515 grants against 10.3. Its session had been written unlimited while it was parked, and the newcomers beside it
+still carried an open bit from before that write, so the unlimited flow found no other open entry, could not
+rotate, and overran its visit at every grant. A newcomer whose own bucket is unlimited now counts as open where
+an open entry of its session is in the class.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``turns``, seed 1
+     - 7ab71ec
+     - Ordered stacks
+   * - 16 entries
+     - 11 flows out of bound in 5 slices, worst 6.0 packets off
+     - every flow within its bound
+   * - 64 entries
+     - 192 of 432 flows out of bound, worst 6.1
+     - 48 of 432, worst 2.3 against 1.5
+   * - 96 entries
+     - 162 of 528 flows out of bound, worst 4.3
+     - 48 of 528, worst 1.8 against 1.5
+
+What is left at 64 and 96 entries comes from the jumps. A flow at inverse weight 2 or 3 owes a quantum or more
+after most of its visits and sits out rounds, each sit-out taking a frame's pop without filling an entry, so the
+class's entries drain until none has visit left, and the class jumps. A jump credits every waiting flow a
+quantum for each round jumped, and with 88 flows the class jumped about 13 rounds in 7 (a trace of the 96-entry
+case). A weight-1 flow then sends two to four packets in one visit rather than one, and its count over the window
+strays by more than a visit and a half of Q = 512. Capping a jump at one round was tried and left as many flows
+out of bound. The fault stays open at 64 and 96 entries (README, What is open).
+
+Slice synthesis grew from 45,473 to 48,170 cells with the four stacks a side (8 classes x 2 sides x 4 stacks of
+10 bits, and the counts of each round's pushes), before the clock gates that synthesis now infers; with those
+gates and the held turns of any number of flows it gives 43,689. In the layout the extra logic left the global
+route 18 over on M4 under flow context 2's lowest pins, at the mouth of the flow-context channel, with 73% of
+the free area filled; a placement density of 0.4 below the channel mouths, for 0.5, left none.
+
+Not run: seeds beyond 1 to 3 for the whole bench, and the top level's bench at 64 and 96 entries.
