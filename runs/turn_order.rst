@@ -64,4 +64,48 @@ gates and the held turns of any number of flows it gives 43,689. In the layout t
 route 18 over on M4 under flow context 2's lowest pins, at the mouth of the flow-context channel, with 73% of
 the free area filled; a placement density of 0.4 below the channel mouths, for 0.5, left none.
 
+Layout
+------
+
+The slice laid out on the merged RTL (ordered stacks, held turns of any number of flows, inferred clock gates;
+``make pnr-slice`` with 6 and then 8 threads) routes with no overflow and no router marker, but misses setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps), failing endpoints
+     - Hold at FF (ps)
+     - Placed cells
+   * - placement
+     - +6.4, 0
+     - -6.9
+     - 50,155
+   * - clock tree, before its repair
+     - -359.2, 1,436
+     - -41.4
+     - 51,749
+   * - clock tree, repaired
+     - -61.5, 399
+     - +8.0
+     - 53,770
+   * - global route
+     - -343.1, 1,281
+     - +4.3
+     - 53,770
+   * - ECO
+     - -114.4, 1,105
+     - +9.6
+     - 55,377
+   * - final
+     - -283.3, 1,160
+     - +9.3
+     - 55,377
+
+The worst path runs from ``u_enqueue.since_last`` to an eligible entry's finish time with 380.8 ps of launch
+clock latency. The swing between the tree's estimate and the global route's parasitics is larger than anything
+the same flow showed on the RTL of commit 7ab71ec with the clock gates (+18.3 ps at the final stage), and was not
+traced before the work landed. The detailed route took 482 s and the ECO's incremental route several mending
+rounds, against 116 s and 179 s on that RTL. The top was not laid out on this slice before landing.
+
 Not run: seeds beyond 1 to 3 for the whole bench, and the top level's bench at 64 and 96 entries.
