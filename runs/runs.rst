@@ -566,3 +566,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - -
      - -
      - every run passes at 16 entries; turns misses at 64 and 96 (48 of 432 and 48 of 528 flows, up to 2.3 packets); slice synthesis 43,689 cells with clock gates
+   * - turn_order (layout of the current RTL, slice then top)
+     - slice, top
+     - final stage of both; no kit-update ECO
+     - slice -283.3 (1,160 endpoints); top +32.2
+     - slice -76,130
+     - slice +9.3; top +11.2
+     - 0
+     - 0
+     - 359,963 placed cells in all (slice 55,377, top 27,701); slice cell area 8,717

@@ -106,6 +106,8 @@ The worst path runs from ``u_enqueue.since_last`` to an eligible entry's finish 
 clock latency. The swing between the tree's estimate and the global route's parasitics is larger than anything
 the same flow showed on the RTL of commit 7ab71ec with the clock gates (+18.3 ps at the final stage), and was not
 traced before the work landed. The detailed route took 482 s and the ECO's incremental route several mending
-rounds, against 116 s and 179 s on that RTL. The top was not laid out on this slice before landing.
+rounds, against 116 s and 179 s on that RTL. The top, laid out on this slice's views (``make top-final``, 8 threads), meets timing in the flow with setup
++32.2 ps at SS and hold +11.2 ps at FF, places 27,701 cells and leaves no router marker. The kit-update ECO and
+``make eco-targets`` were not run before landing.
 
 Not run: seeds beyond 1 to 3 for the whole bench, and the top level's bench at 64 and 96 entries.
