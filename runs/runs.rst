@@ -575,3 +575,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 359,963 placed cells in all (slice 55,377, top 27,701); slice cell area 8,717
+   * - turn_order (slice layout trial, placement density 0.3 for 8 um below the channel mouths)
+     - slice
+     - detailed route; the ECO's extraction refused the layout
+     - global route -92.4 (614 endpoints), repaired -58.6
+     - -9,795
+     - +6.5
+     - 0
+     - 165
+     - not adopted; 56,157 placed cells after the global route's repair

@@ -102,12 +102,77 @@ The slice laid out on the merged RTL (ordered stacks, held turns of any number o
      - +9.3
      - 55,377
 
-The worst path runs from ``u_enqueue.since_last`` to an eligible entry's finish time with 380.8 ps of launch
-clock latency. The swing between the tree's estimate and the global route's parasitics is larger than anything
-the same flow showed on the RTL of commit 7ab71ec with the clock gates (+18.3 ps at the final stage), and was not
-traced before the work landed. The detailed route took 482 s and the ECO's incremental route several mending
-rounds, against 116 s and 179 s on that RTL. The top, laid out on this slice's views (``make top-final``, 8 threads), meets timing in the flow with setup
-+32.2 ps at SS and hold +11.2 ps at FF, places 27,701 cells and leaves no router marker. The kit-update ECO and
-``make eco-targets`` were not run before landing.
+The top, laid out on this slice's views (``make top-final``, 8 threads), meets timing in the flow with setup
++32.2 ps at SS and hold +11.2 ps at FF, places 27,701 cells and leaves no router marker. ``make check-figures``
+on both layouts counts 2,180 hold buffers in the slice (871 on scan inputs) and 3,853 at the top (1,389 on scan
+inputs), and 360,026 placed cells in all. The slice's kit-update ECO on this layout repairs so much that its
+route ends with 20 markers after three passes, and ``make eco-targets`` can't run.
+
+Where the slice loses its setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,160 failing endpoints of the final stage fall into a few families (start and end registers, worst slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst (ps)
+   * - ``u_enqueue.since_last``, ``owed_slots``
+     - ``u_eligible.g_entry[].entry_finish``
+     - 69
+     - -283.3
+   * - ``u_dwrr.select_class`` and others
+     - enables of inferred clock gates and of the entries' gates
+     - 108 (65 from the class select)
+     - -231.1
+   * - ``u_dequeue.product_low``
+     - ``u_eligible.g_entry[].entry_finish``
+     - 113
+     - -217.5
+   * - ``u_aux.u_flow_copy.copy``
+     - ``u_waiting.lane_next``, ``lane_known``, ``lane_retry``
+     - 164
+     - -80.4
+   * - ``u_dwrr.select_class``
+     - ``u_dwrr.deficit``
+     - 131
+     - -52.8
+
+Two things make these paths worse in the layout than in placement.
+
+* A clock gate's clock pin sits higher in the tree than the registers behind it. On the path into
+  ``clockgate$_509`` the gate's clock arrives at 282.4 ps against 396.3 ps at the launching register, and the
+  gate's setup time is 84.6 ps at the 326 ps slew of its enable, so the enable has about 200 ps less than a data
+  input would. The 90 inferred gates that fail hold 900 register bits, mostly the entries' finish times (384) and
+  rounds (96), the hold lanes' next flows (160), the DWRR deficits (126) and the stacks' tops (80). Before the
+  tree the flow times clocks as ideal and sees none of it (placement +6.4 ps, the tree before its repair
+  -359.2 ps, with clock gate enables at the top of the list).
+* The ECO repairs from -177.8 ps on the extracted route (1,139 endpoints) and changes so many cells that its
+  incremental route takes 5,827 nets afresh. That route leaves 495 tracks of overflow above the least the routes
+  held, the tightest near (140.2, 119.7) um, and the detailed route detours there. The worst net of the final
+  path, from a BUFx3 to ten entry multiplexers within a box of 76 um half-perimeter, came out 274 um long, and
+  the AO332 behind it reads 367 ps. So the final stage reads -283.3 ps where the ECO's own estimate read
+  -114.4 ps.
+
+Two trials followed, each from a clean build folder with 8 threads, and neither was adopted.
+
+* A placement density of 0.3 over 8 um below the channel mouths (for 0.4 over 6 um) gave far better timing on
+  the same netlist (placement +46.0 ps, the tree repaired +20.5 ps, global route -92.4 ps on 614 endpoints,
+  repaired -58.6 ps), but the detailed route stalled at 94 violations and left 165 markers after its mending
+  pass (1,055 s). They lie at the lower ends of the pin edges of flow contexts 1 and 2, where the flow-context
+  read data leave for the five copy registers (``u_*.u_flow_copy``), as shorts and end-of-line faults on M2 to
+  M4. Three rounds that routed the marked nets again left 152, 136 and more, and the ECO's extraction refuses a
+  layout with shorts.
+* A gating-check margin of 150 ps in synthesis (``tools/synth.tcl``), meant to keep the multiplexers of
+  registers whose enables come late, gave a netlist equal byte for byte to the one without it, so the inference
+  does not read that margin. Naming the 900 bits as exceptions instead would cost about 1,700 cells a slice,
+  against a placed-cell figure that is already missed, and was not run.
+
+The slice's timing therefore needs shallower paths into the eligible entries and the gate enables in the RTL,
+for example write data for the entries from registers and enables that do not pass through the DWRR's class
+select. That is left open (README, What is open).
 
 Not run: seeds beyond 1 to 3 for the whole bench, and the top level's bench at 64 and 96 entries.
