@@ -171,8 +171,11 @@ Two trials followed, each from a clean build folder with 8 threads, and neither 
   does not read that margin. Naming the 900 bits as exceptions instead would cost about 1,700 cells a slice,
   against a placed-cell figure that is already missed, and was not run.
 
-The slice's timing therefore needs shallower paths into the eligible entries and the gate enables in the RTL,
-for example write data for the entries from registers and enables that do not pass through the DWRR's class
-select. That is left open (README, What is open).
+The slice's timing therefore needs shallower paths into the eligible entries and the gate enables in the RTL.
+In the enqueue the worst path is the park decision of cycle 6: the owed slots less the slots since the flow's
+last packet (a 25-bit subtraction and a zero test) decide ``insert_valid``, which selects the entry that every
+finish-time bit is written to. Both operands are registers a cycle earlier, so the difference could be taken
+then. In the dequeue the finish time is the sum of the granted finish and both partial products in cycle 8.
+That work is left open (README, What is open).
 
 Not run: seeds beyond 1 to 3 for the whole bench, and the top level's bench at 64 and 96 entries.
