@@ -174,8 +174,9 @@ Two trials followed, each from a clean build folder with 8 threads, and neither 
 The slice's timing therefore needs shallower paths into the eligible entries and the gate enables in the RTL.
 In the enqueue the worst path is the park decision of cycle 6: the owed slots less the slots since the flow's
 last packet (a 25-bit subtraction and a zero test) decide ``insert_valid``, which selects the entry that every
-finish-time bit is written to. Both operands are registers a cycle earlier, so the difference could be taken
-then. In the dequeue the finish time is the sum of the granted finish and both partial products in cycle 8.
+finish-time bit is written to. The slots since the last packet are a register a cycle earlier, and the
+dequeue already subtracts its own age from the same estimate in the cycle that the estimate comes out
+(``flow_remaining``), so the enqueue's difference could be registered then too. In the dequeue the finish time is the sum of the granted finish and both partial products in cycle 8.
 That work is left open (README, What is open).
 
 Not run: seeds beyond 1 to 3 for the whole bench, and the top level's bench at 64 and 96 entries.
