@@ -584,3 +584,39 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 165
      - not adopted; 56,157 placed cells after the global route's repair
+   * - slice_signoff_misses (make signoff on commit 0fe76b4; slice whole sign-off)
+     - slice
+     - sign-off, whole run
+     - sign-off -235.75 (1,040 endpoints); TT -66.96, FF -15.26
+     - sign-off -63,020
+     - sign-off +8.2
+     - 0
+     - 0
+     - 8,613.5; 102 pins over the slew limit at SS
+   * - slice_signoff_misses (repairs at 10% of area for 1% of the period, slice layout trial)
+     - slice
+     - global route
+     - -465.1 after the route stage's repair (1,066 endpoints)
+     - -98,167
+     - -
+     - 19% of the die over detailed routing's room
+     - -
+     - not adopted
+   * - slice_signoff_misses (routability-driven global placement, slice layout trial)
+     - slice
+     - placement
+     - placement identical to the flow's
+     - -
+     - -
+     - -
+     - -
+     - not adopted
+   * - slice_signoff_misses (kit-update ECO taking back a round that leaves markers)
+     - slice
+     - ECO, second route round
+     - -
+     - -
+     - -
+     - -
+     - 20 (round taken back), then 2,432 after a first pass
+     - not adopted

@@ -4,18 +4,18 @@ shaper_slice,bench_dequeue_per_kcycle,100
 shaper_slice,bench_egress_per_kcycle,600
 shaper_slice,bench_steady_end_ns,20947
 shaper_slice,bench_steady_start_ns,7035
-shaper_slice,cell_area_um2,7913.67
+shaper_slice,cell_area_um2,8613.48
 shaper_slice,core_area_um2,26522.2
 shaper_slice,die_area_um2,26887.1
 shaper_slice,excepted_endpoints,0
 shaper_slice,exceptions,1
-shaper_slice,hold_slack_ns,0.01148
+shaper_slice,hold_slack_ns,0.008161
 shaper_slice,period_ns,0.8695
-shaper_slice,power_mw,64.2904
-shaper_slice,setup_slack_ns,0.025668
-shaper_slice,synth_cells,45473
-shaper_slice,timed_endpoints,37762
-shaper_slice,wire_length_um,467353
+shaper_slice,power_mw,61.1561
+shaper_slice,setup_slack_ns,-0.235745
+shaper_slice,synth_cells,43689
+shaper_slice,timed_endpoints,44202
+shaper_slice,wire_length_um,564191
 shaper_slice_eco,bench_cycles,16000
 shaper_slice_eco,bench_dequeue_per_kcycle,100
 shaper_slice_eco,bench_egress_per_kcycle,600
@@ -30,7 +30,7 @@ shaper_slice_eco,hold_slack_ns,0.011634
 shaper_slice_eco,period_ns,0.8695
 shaper_slice_eco,power_mw,64.4894
 shaper_slice_eco,setup_slack_ns,0.017249
-shaper_slice_eco,synth_cells,45473
+shaper_slice_eco,synth_cells,43689
 shaper_slice_eco,timed_endpoints,37762
 shaper_slice_eco,wire_length_um,467353
 shaper_top,bench_cycles,16000
