@@ -399,7 +399,7 @@ Q depends on the entries a class, C: it is 1,536 at two entries a class (16 entr
 With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow never owes a whole quantum after a visit and needs no sit-out or jump.
 It is no larger because a visit can come up to a quarter of a round early or late, and a flow's grants in a window can include one visit more or less than its share, so a flow's count over a window strays by up to about a visit and a half.
 With 48 flows of 512 bytes at inverse weights 1 to 3 in one class, that is 4.5 packets for a weight-1 flow, and the bench keeps every flow within it.
-From 64 entries the jumps (below) credit every waiting flow of the class several quanta at once, so a weight-1 flow can send two to four packets in one visit, and its count strays by up to about 2.5 packets where the visit and a half of Q = 512 is 1.5 (README, What is open).
+From 24 entries the jumps (below) credit every waiting flow of the class several quanta at once, so a weight-1 flow can send two to four packets in one visit, and a flow's count strays beyond the visit and a half, by up to about 2.5 packets where the visit and a half of Q = 512 is 1.5 (README, What is open).
 A quantum of 1,536 is 24 units of 64, so the whole quanta of a debt are found by a shift of 3 and a multiply by 43 / 2**7, which divides by 3 exactly below 128.
 With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
 At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
@@ -411,7 +411,7 @@ Both use the pop's read and write slots.
 A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
 A flow that parks its session comes back owing one quantum more, so that it sits out once and the session's other flows go first, and the sit-out gives the quantum back.
 
-With fewer than four entries a class (16 and 24 entries) a parked session's share is 0, so its flows can take no entry.
+A parked session's flows that find its share of the class taken can get no entry, and with fewer than four entries a class (16 and 24 entries) the share is 0, so none of them can.
 While the session is parked they are popped, find no room and go back on the stacks, and the stacks alone would decide which of them goes in when the session comes back.
 The waiting stacks therefore keep two lanes for each class, and each lane follows one parked session: the flow that last parked it (the parker), and the flow that is to go next.
 That is the session's flow that comes after the parker in flow-number order, counting on from 1,023 to 0, so the flows take their turns by number however many there are.
@@ -503,10 +503,15 @@ When the dequeue drives a session's AMBR bucket negative, the session is parked 
 A flow whose session is parked is inserted masked while the session holds less than its share of the class (see above), and otherwise waits.
 At each grant every entry of the granted class that lies behind the new V is raised to it, masked or not, so a masked entry's finish time never leaves the window while its session waits.
 When its session is released, the entry is unmasked and competes at once.
-While a class has waiting flows and no free entry, the background moves one masked entry of that class to its session's due slot every other frame.
+While a class has waiting flows, no free entry and fewer than two unmasked entries, the background moves one masked entry of that class to its session's due slot every other frame.
 It takes the entry that has missed the fewest parks, whose flow was served most recently.
 Each class remembers the last flow that it moved out with the parks that its entry had missed, and the flow gets them back when it is inserted again, so it does not come back ranked as if it had just been served.
 A class with a free entry gives up no masked entry, since a flow that waits there is kept out by its own session's share, and moving out one of that session's entries would only trade one masked flow for another.
+Nor does a class with two or more unmasked entries, because at least one of them can rotate when it is spent, and the waiting flows get their turns that way.
+A move-out there mostly hands the entry to a flow of a parked session once more.
+For example, at 32 entries a class may hold two unlimited flows and one masked entry for each of two parked sessions, with the other flow of each session waiting.
+The parker of one session comes back from the calendar about a frame ahead of its session, finds no room and waits, and a move-out would then take that session's masked entry, whose flow is the one due to go next.
+The moved-out flow lands one slot after its session's release, since its due slot is too close, so the parker takes its turn again and the session's two flows send about 14,000 and 24,000 bytes where 19,000 each are due.
 
 Review cases
 ------------

@@ -469,10 +469,29 @@ module slice_eligible #(
   logic [ENTRY_W-1:0] moveout_pick;
   logic [ENTRY_W-1:0] moveout_entry;
 
-  // Only a full class gives up a masked entry, since a waiting flow can take a free one itself
-  // or is held back by its own session's share. The entry that has missed the fewest parks goes,
-  // as its flow was served most recently.
+  // Only a full class with fewer than two unmasked entries gives up a masked entry. Beside two
+  // or more a waiting flow gets its turn when a spent one rotates, and a move-out there
+  // mostly hands the entry to the same session's parker just before its release, while the
+  // moved-out flow comes back a slot late. The entry that has missed the fewest parks goes, as
+  // its flow was served most recently.
   logic [ENTRIES-1:0] moveout_candidate;
+  logic [7:0]         rotating;
+
+  // Two unmasked entries
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      logic seen;
+      seen = 1'b0;
+      rotating[class_index] = 1'b0;
+      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+        if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
+          rotating[class_index] = rotating[class_index] || seen;
+          seen = 1'b1;
+        end
+      end
+    end
+  end
+
   logic [TURNS_MAX:0] moveout_turns_seen;
   logic [TURNS_W-1:0] moveout_turns;
 
@@ -480,7 +499,7 @@ module slice_eligible #(
     moveout_turns_seen = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       moveout_candidate[entry] = valid[entry] && masked[entry] && waiting[class_of(entry)]
-                                 && !has_free[class_of(entry)];
+                                 && !has_free[class_of(entry)] && !rotating[class_of(entry)];
       if (moveout_candidate[entry]) begin
         moveout_turns_seen[turns[entry]] = 1'b1;
       end
@@ -516,17 +535,22 @@ module slice_eligible #(
   end
 
   // A moved-out flow keeps the parks it had missed, one flow a class, so that it does not come
-  // back from the calendar as if it had just been served and go out again at the next move-out
+  // back from the calendar as if it had just been served and go out again at the next move-out.
+  // It went to its session's due slot, so if it comes back masked the session has parked again
+  // while it was out, and that park counts as missed too.
   logic [9:0]         kept_flow [8];
   logic [TURNS_W-1:0] kept_turns [8];
   logic [7:0]         kept_valid;
   logic               insert_kept;
+  logic [TURNS_W-1:0] kept_missed;
   logic [TURNS_W-1:0] insert_turns;
   logic               kept_clk;
 
   assign insert_kept = kept_valid[answer_class] && kept_flow[answer_class] == insert_flow;
-  assign insert_turns = (insert_kept && kept_turns[answer_class] > TURNS_W'(insert_popped))
-                        ? kept_turns[answer_class] : TURNS_W'(insert_popped);
+  assign kept_missed = (insert_masked && kept_turns[answer_class] != TURNS_MAX) ? kept_turns[answer_class] + 1'b1
+                                                                               : kept_turns[answer_class];
+  assign insert_turns = (insert_kept && kept_missed > TURNS_W'(insert_popped))
+                        ? kept_missed : TURNS_W'(insert_popped);
 
   clock_gate u_kept_gate (
     .clk       (clk),

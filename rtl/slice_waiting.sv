@@ -9,9 +9,9 @@
 // is a swap, or a jump of several at once when a popped flow owes more than its class can
 // serve meanwhile. A jump credits every waiting flow of the class lazily: a flow on the pop
 // side was pushed in the previous round, so its pusher stores its balance less the jumps of
-// that round so far, and the pop adds the jumps since that round began. Where a class has too
-// few entries to give a parked session any, its flows can take no entry while it is parked,
-// and the stacks alone would choose its next flow. Each class therefore keeps two lanes, each
+// that round so far, and the pop adds the jumps since that round began. A parked session's
+// flows that find its share of the class taken go back on the stacks, which alone would
+// then choose its next flow. Each class therefore keeps two lanes, each
 // following one parked session: the flow that last parked it, and the flow that comes next
 // after that one in flow-number order, which is held aside and offered at the release.
 module slice_waiting
@@ -269,7 +269,6 @@ module slice_waiting
   // later cannot replace it, because the pop writes back only the popped flow's context, so the
   // held flow is offered early and goes back on the stacks, and the nearer one is held when the
   // pop reaches it again.
-  localparam bit HOLDS = ELIGIBLE_ENTRIES / 8 < 4;
 
   logic [1:0] lane_valid [8];
   logic [8:0] lane_session [8][2];
@@ -314,7 +313,7 @@ module slice_waiting
 
   assign served_last = turn_found && lane_parker[turn_class][turn_lane] == turn_flow
                        && !lane_sat[turn_class][turn_lane];
-  assign hold_next = HOLDS && turn_found
+  assign hold_next = turn_found
                     && (pop_from_hold ? lane_known[turn_class][turn_lane] && lane_next[turn_class][turn_lane] == turn_flow
                                       : !lane_held[turn_class][turn_lane]
                                         && (turn_nearer || lane_next[turn_class][turn_lane] == turn_flow));

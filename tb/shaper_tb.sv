@@ -4090,7 +4090,24 @@ module shaper_tb;
     audit("parkflows");
   endtask
 
-  task automatic parked_session_flows(int phase, int sessions, int flows);
+  // The same three cases with the flow numbers 100 and up, the second session's from 110, and session 48's
+  // flows at 200 and 201, each from its own reset. At 32 entries the held turns and the move-out's count of
+  // missed parks decide whether every flow gets its part with these numbers.
+  task automatic run_parknumbers();
+    watchdog_cycles = 20000;
+    bring_up();
+    parked_session_flows(0, 1, 4, 100, 10, 200);
+    bring_up();
+    parked_session_flows(1, 1, 5, 100, 10, 200);
+    bring_up();
+    parked_session_flows(2, 2, 2, 100, 10, 200);
+    audit("parknumbers");
+  endtask
+
+  // Flow k of session j is first + j * stride + k, with stride 0 meaning the flows of all sessions in a row
+  // from 840 + 10 * phase, and session 48's two flows follow them unless joiners is given
+  task automatic parked_session_flows(int phase, int sessions, int flows, int first_flow = 0, int stride = 0,
+                                      int joiner_flow = 0);
     int     first;
     int     joiners;
     longint start_cycle;
@@ -4098,15 +4115,17 @@ module shaper_tb;
     real    rate;
     string  misses;
     watchdog_cycles += 160 * UNIT_CYCLES;
-    first = 840 + 10 * phase;
-    joiners = first + sessions * flows;
+    first = (first_flow != 0) ? first_flow : 840 + 10 * phase;
+    if (stride == 0)
+      stride = flows;
+    joiners = (joiner_flow != 0) ? joiner_flow : first + sessions * flows;
     rate = rate_bytes_per_cycle(8'h62) * UNIT_CYCLES;
     for (int s = 0; s < SLICES; s++) begin
       for (int j = 0; j < sessions; j++) begin
         stim.setup_session(s, 64 + j + 256 * (s % 2), 8'h62, 0);
         for (int k = 0; k < flows; k++) begin
-          stim.setup_flow(s, first + j * flows + k, 64 + j + 256 * (s % 2), 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1000);
-          stim.feed_flow(s, first + j * flows + k);
+          stim.setup_flow(s, first + j * stride + k, 64 + j + 256 * (s % 2), 3 + s / 2, 1, 0, 1, 8, LENGTH_FIXED, 1000);
+          stim.feed_flow(s, first + j * stride + k);
         end
       end
       stim.setup_session(s, 48, 0, 0);
@@ -4147,10 +4166,10 @@ module shaper_tb;
         stim.window_bytes(s, start_cycle, stop_cycle, 0, bytes, max_length);
         session_bytes = 0;
         for (int k = 0; k < flows; k++) begin
-          check_backlogged(s, first + j * flows + k, "flows of a parked session", 6);
-          if (!bytes.exists(first + j * flows + k))
-            bytes[first + j * flows + k] = 0;
-          session_bytes += bytes[first + j * flows + k];
+          check_backlogged(s, first + j * stride + k, "flows of a parked session", 6);
+          if (!bytes.exists(first + j * stride + k))
+            bytes[first + j * stride + k] = 0;
+          session_bytes += bytes[first + j * stride + k];
         end
         for (int k = 0; k < 2; k++)
           if (!bytes.exists(joiners + k))
@@ -4168,7 +4187,7 @@ module shaper_tb;
         flows_off = "";
         for (int k = 0; k < flows; k++) begin
           int f;
-          f = first + j * flows + k;
+          f = first + j * stride + k;
           figures = $sformatf("%s %0d", figures, bytes[f]);
           if (real'(bytes[f]) > due + 2000.0 || real'(bytes[f]) < due - 2000.0)
             flows_off = $sformatf("%s, flow %0d %0d", flows_off, f, bytes[f]);
@@ -4231,6 +4250,7 @@ module shaper_tb;
         "sharing": run_sharing();
         "turns": run_turns();
         "parkflows": run_parkflows();
+        "parknumbers": run_parknumbers();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
