@@ -358,7 +358,7 @@ Virtual finish time
    An inverse weight of 0 behaves as 1.
    A flow that goes idle keeps what it was owed, up to 2**22 units of virtual time, when it comes back.
    A slice holds an eighth of its eligible entries (2 of 16 to 12 of 96) for each class.
-   Where a class has more backlogged flows than entries, they take turns: a flow yields its entry after a visit of 1,536 units of virtual time with two entries a class, and otherwise of 4,096 / (entries a class) units, at least 512, and what it took beyond its visit or missed is carried to its next one. The turns keep their order from round to round, to within a quarter of a round, and a flow that comes back from idle or from its wait in the calendar takes its turn at the end of the current round, so shares hold within a few packets over a few hundred grants.
+   Where a class has more backlogged flows than entries, they take turns: a flow yields its entry after a visit of 1,536 units of virtual time with two entries a class, and otherwise of 4,096 / (entries a class) units rounded down to a multiple of 64, at least 512, and what it took beyond its visit or missed is carried to its next one. The turns keep their order from round to round, to within a quarter of a round, and a flow that comes back from idle or from its wait in the calendar takes its turn at the end of the current round, so shares hold within a few packets over a few hundred grants.
 
 Deficit-weighted round robin
    Each class has a quantum in bytes (table 2).

@@ -395,7 +395,7 @@ Such a flow stores its balance less the jumps since the previous round began, wh
 A newcomer pushed on the quarter that is being popped takes, as its link, the next flow that the pop returns in the same cycle.
 For example, at 16 entries (Q = 1,536) with 512-byte packets a flow at inverse weight 1 sends three packets a visit and one at inverse weight 3 sends one, while one at inverse weight 2 sends three packets in two visits (two, one) as its overrun is carried.
 
-Q depends on the entries a class, C: it is 1,536 at two entries a class (16 entries), and otherwise 4,096 / C but not below 512, that is 1,024 at 32 and 512 from 64 entries on.
+Q depends on the entries a class, C: it is 1,536 at two entries a class (16 entries), and otherwise 4,096 / C rounded down to a multiple of 64 but not below 512, that is 1,344 at 24, 1,024 at 32 and 512 from 64 entries on, since the balances are kept in units of 64.
 With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow never owes a whole quantum after a visit and needs no sit-out or jump.
 It is no larger because a visit can come up to a quarter of a round early or late, and a flow's grants in a window can include one visit more or less than its share, so a flow's count over a window strays by up to about a visit and a half.
 With 48 flows of 512 bytes at inverse weights 1 to 3 in one class, that is 4.5 packets for a weight-1 flow, and the bench keeps every flow within it.

@@ -173,7 +173,8 @@ package shaper_pkg;
   // Visits to the eligible set: a flow keeps its entry for one quantum of virtual time while
   // others wait. Its balance (a quantum for each round it missed while in the set, less what
   // it overran) is kept in the flow context's spare bits, signed, in units of 64.
-  // The quantum is 4,096 / (entries a class), not below 512, and 1,536 with two entries a class.
+  // The quantum is 4,096 / (entries a class) rounded down to units of 64, not below 512, and 1,536 with two
+  // entries a class.
   // A visit collects a quantum for every round it spans, and with few waiting flows it spans
   // several, so a large quantum lets shares stray by many packets. Two entries a class need a
   // full-size packet's worth, since the stacks refill them at one pop a frame, and no more,
@@ -189,7 +190,12 @@ package shaper_pkg;
   localparam int QUANTUM_SHIFT = $clog2(VISIT_QUANTUM_UNITS);
 
   // Quanta to units of 64 and back. With a quantum of 24 units, a debt is divided by 8 and then by 3, as a
-  // multiply by 43 / 2**7, which is exact below 128; larger debts than 1,023 units never occur.
+  // multiply by 43 / 2**7, which is exact below 128; larger debts than 1,023 units never occur. A quantum of
+  // another size that is no power of two (21, 12, 10 or 9 units) divides by a multiply with the reciprocal
+  // rounded up to 20 bits, which is exact for every 13-bit debt.
+  localparam bit QUANTUM_POWER_OF_TWO = (VISIT_QUANTUM_UNITS & (VISIT_QUANTUM_UNITS - 1)) == 0;
+  localparam int QUANTUM_RECIPROCAL = ((1 << 20) + VISIT_QUANTUM_UNITS - 1) / VISIT_QUANTUM_UNITS;
+
   function automatic logic [12:0] quanta_units(input logic [12:0] count);
     return 13'(count * 13'(VISIT_QUANTUM_UNITS));
   endfunction
@@ -197,8 +203,10 @@ package shaper_pkg;
   function automatic logic [12:0] whole_quanta(input logic [12:0] units);
     if (VISIT_QUANTUM_UNITS == 24) begin
       return (units[12:10] != 3'd0) ? 13'((1 << JUMP_W) - 1) : 13'((14'(units[9:3]) * 14'd43) >> 7);
-    end else begin
+    end else if (QUANTUM_POWER_OF_TWO) begin
       return units >> QUANTUM_SHIFT;
+    end else begin
+      return 13'((38'(units) * 38'(QUANTUM_RECIPROCAL)) >> 20);
     end
   endfunction
 

@@ -1686,7 +1686,7 @@ module shaper_tb;
     longint last_cycle;
     int     waited;
     bit     done;
-    quantum = CLASS_ENTRIES <= 2 ? 1536 : 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    quantum = CLASS_ENTRIES <= 2 ? 1536 : 64 * (64 / CLASS_ENTRIES) < 512 ? 512 : 64 * (64 / CLASS_ENTRIES);
     for (int s = 2; s < SLICES; s++) begin
       stim.setup_session(s, 500, 8'h6C, 0);
       stim.setup_session(s, 120, 8'h6C, 0);
@@ -1799,11 +1799,13 @@ module shaper_tb;
   // calendar, and its rate is then written to no limit. Once it is back, flows of inverse weight 8 fill the other
   // entries of the class, and one more flow W waits. Their visits end later than X's in virtual time, so X must
   // hand its entry on at the grant that ends its own visit: with packets of Q / 32 bytes at inverse weight 1
-  // (Q / 128 from 8 entries a class, to give the fillers time), X sends exactly 32 (128) packets before W's first.
+  // (Q / 128 from three entries a class, to give the fillers time), rounded down, X sends exactly the packets
+  // that reach Q, the last one at or past it, before W's first.
   task automatic visit_after_calendar();
     int     quantum;
     int     packets;
     int     length;
+    int     visit_due;
     int     fillers;
     longint back[SLICES];
     longint joined[SLICES];
@@ -1811,9 +1813,10 @@ module shaper_tb;
     int     waited;
     bit     done;
     watchdog_cycles += 12000;
-    quantum = CLASS_ENTRIES <= 2 ? 1536 : 4096 / CLASS_ENTRIES < 512 ? 512 : 4096 / CLASS_ENTRIES;
+    quantum = CLASS_ENTRIES <= 2 ? 1536 : 64 * (64 / CLASS_ENTRIES) < 512 ? 512 : 64 * (64 / CLASS_ENTRIES);
     packets = CLASS_ENTRIES == 2 ? 32 : 128;
     length = quantum / packets;
+    visit_due = (quantum + length - 1) / length;
     fillers = CLASS_ENTRIES - 1;
     for (int s = 0; s < SLICES; s++) begin
       stim.setup_session(s, 44, 0, 0);
@@ -1901,9 +1904,9 @@ module shaper_tb;
         fail($sformatf("testbench precondition: slice %0d flow 420 waited only %0d cycles for its debt", s, held));
       else if (first_w < 0)
         fail($sformatf("slice %0d: waiting flow 421 of class 4 was not served within 12,000 cycles", s));
-      else if (visit != packets)
+      else if (visit != visit_due)
         fail($sformatf("slice %0d: flow 420 back from the calendar with no balance sent %0d packets of %0d bytes at inverse weight 1 in its visit, a visit of one quantum (%0d) is %0d (Slice micro-architecture, Frame schedules)",
-                       s, visit, length, quantum, packets));
+                       s, visit, length, quantum, visit_due));
     end
     wait_quiet(8000);
     model.log_enable = 0;
@@ -3955,7 +3958,7 @@ module shaper_tb;
     if (CLASS_ENTRIES <= 2)
       quantum = 1536;
     else
-      quantum = 4096 / CLASS_ENTRIES > 512 ? 4096 / CLASS_ENTRIES : 512;
+      quantum = 64 * (64 / CLASS_ENTRIES) > 512 ? 64 * (64 / CLASS_ENTRIES) : 512;
     bring_up();
 
     // Park session 1
