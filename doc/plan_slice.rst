@@ -163,17 +163,17 @@ Dequeue loop
    * - c2
      - minimum over the groups, grant registered, V of the class set to its F, context read addresses, grant compared with the enqueue's flow
    * - c3
-     - flow and session context reads; entries of the class behind the new V raised to it; the grant's visit (its limit and round) taken from registers
+     - flow and session context reads; entries of the class compared with the new V; the grant's visit (its limit and round) taken from registers
    * - c4
-     - contexts captured; head descriptor address; finish time compared with the visit's limit; the raised entries' new limits worked out
+     - contexts captured; entries of the class that lay behind the new V raised to it; head descriptor address; finish time compared with the visit's limit; the raised entries' new limits worked out
    * - c5
      - descriptor read; refill stage 1 for both buckets; deficit debited by the head's length; park estimate stage 1; waiting stacks swapped at the end of a round
    * - c6
      - descriptor captured; refill stage 2 (cap and debit); free-list push of the head; park estimate stage 2; the class's round count read for the balance
    * - c7
-     - retire, flow short and session short decided; next length x inverse weight, stage 1; park estimate stage 3; balance and rotation decided; pop counts the entry that the grant gives up
+     - retire, flow short and session short decided; next length x inverse weight, stage 1, with F added to the low half; park estimate stage 3; balance and rotation decided; pop counts the entry that the grant gives up
    * - c8
-     - multiply stage 2 and F + product; entry rewritten, handed to the waiting stacks, or freed; due slot; calendar read requested; descriptor to the egress buffer
+     - multiply stage 2 (the high half added); entry rewritten, handed to the waiting stacks, or freed; due slot; calendar read requested; descriptor to the egress buffer
    * - c9
      - calendar read; the session's entries masked if it parks
    * - c10 (c0)
@@ -188,6 +188,7 @@ Loop budget: the longest stages are c1 (an 8:1 class mux and a four-way modulo c
 The park estimate runs from the context words in parallel with the refill: a bucket grows along a line from its stamp, so the debt is repaid at the stamp plus (debit + 2 - tokens) over the rate, or, for a session bucket that is capped now, at now plus (debit + 1 - size) over the rate.
 Its stage 1 registers the debts and the mantissa's factor, stage 2 multiplies, and stage 3 registers three waits in slots (the flow's, and the session's from its stamp and from now).
 The flow's multiplier and shifter also serve the enqueue's estimate for an idle flow, which registers its debt in c3, multiplies in c4 and takes its wait in c5, cycles that the dequeue's flow estimate leaves free, so the frame phase alone chooses the operands.
+The enqueue subtracts the slots since the flow's last packet from that wait in c5, as the dequeue does with its own in c7, and registers the park decision there, so its insert in c6 starts at flops.
 The factor is 8 / (8 + m) in 2**-12, rounded up, and the product is shifted down by 9 + e and rounded up to whole slots, so a wait is never short and at most one slot long (plus 0.022% of the wait, which is under a unit for any wait below 4,000 units).
 A wait that fits between one slot ahead of real time and 254 ahead of the drain lands on its own slot.
 A longer wait lands on the slot that it reaches modulo the calendar, where the item is kept turn by turn until it is repaid, and only when that slot lies outside the window does it take the slot one ahead, which brings it back at most the drain's lag plus two slots late.
@@ -206,6 +207,7 @@ When the list is full the session parks in the calendar as before.
 The refill's first stage takes the balance without the refill (tokens - debit), the capped balance (size - debit) and the room under the cap, so its second stage is one shift and one add.
 The units' refills start on fixed cycles of the frame that never coincide, so one refill serves the five flow refills and one the three session refills, and each unit keeps its own result, sign and stamp from the cycle its result lands. Units that read the time unit counter for other work have their own copies of it, and all copies load on the same edge.
 DWRR registers each class's deficit plus quantum and the signs of both every cycle, since the deficits change only at a choice (c0) and a debit (c5); the choice in c0 then starts at flops.
+The chosen class's deficit is registered the same way, so the debit in c5 starts at a flop too.
 The chosen class is held in four more copies for the eligible set's muxes.
 
 DWRR makes a choice in every frame in which some class is present, because a flow that is always backlogged must be served in every frame even with packets longer than its quantum.
@@ -354,7 +356,10 @@ The eligible set and the waiting stacks change in fixed cycles too.
      - insert (pop or second release)
      - push (pop or second release)
    * - c3
-     - raise of the granted class to V
+     - entries of the granted class compared with V
+     -
+   * - c4
+     - entries that lay behind V raised to it
      -
    * - c5
      - query for the enqueue's insert
@@ -437,7 +442,7 @@ That bit dates from the flow's last grant, which may be from before its session 
 Any other spent flow rotates beside any other unmasked entry of its class.
 A flow that cannot rotate stays spent, and its limit keeps what it overran, so that its extra grants are debited when it goes; only an overrun of 2**21 moves the limit up to the grant's finish time, which keeps the limit in the window of V.
 It starts a new visit at once (the limit is set to its finish time + Q + its balance) only when no flow of its class waits.
-An entry holds its limit as what remains of its visit beyond its finish time, so raising the entry to V in c3 moves its limit with it and takes nothing from its visit.
+An entry holds its limit as what remains of its visit beyond its finish time, so raising the entry to V in c4 moves its limit with it and takes nothing from its visit.
 The flows of a parked session all fall behind V while it is parked and would tie at V, and the lowest slot would then win every time.
 Each entry therefore counts the parks of its session since it was last served, and a raise, or the release of its session, puts it that count less than the count's largest value beyond V.
 The count is wide enough to reach the class's entries, so it does not saturate while a session holds all of them, and a session with four or more flows in the set still serves them in turn.
@@ -516,5 +521,5 @@ The moved-out flow lands one slot after its session's release, since its due slo
 Review cases
 ------------
 
-Masked entries going stale are fixed by the raise in c3 of every grant, and an assertion checks that every valid entry lies within [V, V + 2**22] of its class outside that cycle.
+Masked entries going stale are fixed by the raise in c4 of every grant, and an assertion checks that every valid entry lies within [V, V + 2**22] of its class outside c3 and c4.
 The memory schedule was recounted above: the flow context has exactly ten accesses in the worst frame, the session context eight, the calendar eight; releases need no session read because the parked state is in registers, and a second release uses the pop's slots only in a frame without a pop.

@@ -456,7 +456,7 @@ module slice_dequeue (
   logic        session_short;
   logic [9:0]  next_desc_q;
   logic [13:0] next_length_q;
-  logic [18:0] product_low;
+  logic [23:0] finish_low;
   logic [17:0] product_high;
 
   always_ff @(posedge clk) begin
@@ -466,7 +466,7 @@ module slice_dequeue (
       session_short <= 1'b0;
       next_desc_q <= 10'd0;
       next_length_q <= 14'd0;
-      product_low <= 19'd0;
+      finish_low <= 24'd0;
       product_high <= 18'd0;
     end else if (at[7]) begin
       retire_q <= retire;
@@ -474,13 +474,12 @@ module slice_dequeue (
       session_short <= session_negative;
       next_desc_q <= next_desc;
       next_length_q <= next_length;
-      product_low <= next_bytes * weight[3:0];
+      finish_low <= grant_finish + {5'd0, 19'(next_bytes * weight[3:0])};
       product_high <= 18'(next_bytes * weight[7:4]);
     end
   end
 
   // Outcome (cycle 8)
-  logic [21:0] increment;
   logic        backlogged_after;
   logic        park_flow;
   logic        rotate;
@@ -489,14 +488,14 @@ module slice_dequeue (
   logic [7:0]  park_limit;
   logic        near_park;
 
-  assign increment = {3'd0, product_low} + {product_high, 4'd0};
   assign backlogged_after = !retire_q;
   assign park_flow = backlogged_after && (flow_short || (session_short && !near_park));
   assign rotate = backlogged_after && !park_flow && waiting[grant_class];
 
   assign rewrite_valid = at[8];
   assign rewrite_keep = backlogged_after && !park_flow && !rotate;
-  assign rewrite_finish = grant_finish + {2'b00, increment};
+  // The granted finish time is added to the low product in cycle 7, so cycle 8 adds two terms
+  assign rewrite_finish = finish_low + {2'b00, product_high, 4'd0};
 
   assign park_session_valid = at[8] && session_short;
   assign park_session = grant_session;

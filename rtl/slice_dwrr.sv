@@ -240,9 +240,20 @@ module slice_dwrr #(
   end
 
   // Choice and deficit updates
+  // The debited class's deficit is registered every cycle, so the debit of cycle 5 starts at a
+  // flop. Neither the class nor its deficit changes between the choice and the debit.
+  logic signed [17:0] debit_base;
   logic signed [18:0] debited;
 
-  assign debited = 19'(deficit[debit_class]) - $signed({4'b0000, debit_length});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      debit_base <= 18'sd0;
+    end else begin
+      debit_base <= deficit[debit_class];
+    end
+  end
+
+  assign debited = 19'(debit_base) - $signed({4'b0000, debit_length});
 
   logic state_clk;
 

@@ -347,8 +347,8 @@ module slice_eligible #(
     end
   end
 
-  // Raise (cycle 3): every entry of the granted class behind the new V is moved up to it, with
-  // its limit, so that the raise takes nothing from its visit. The flows of a parked session all
+  // Raise (cycles 3 and 4): every entry of the granted class behind the new V is moved up to it,
+  // with its limit, so that the raise takes nothing from its visit. The flows of a parked session all
   // fall behind V and would tie, and the lowest slot would win every time, so each entry counts
   // the parks of its session since it was last served and is raised that much less than
   // TURNS_MAX beyond V, and so is every entry of the session when it is released, however far
@@ -356,15 +356,21 @@ module slice_eligible #(
   // two of one session's flows that hold entries, and they take their turns in order. A flow
   // popped from the waiting stacks comes in at one park, ahead of the flow that the calendar
   // brings back.
-  logic        raise [ENTRIES];
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      raise[entry] = 1'b0;
-    end
-    for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
-      if (raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_copy[3]])) begin
-        raise[int'(select_copy[3]) * CLASS_ENTRIES + slot] = 1'b1;
+  // The compare of cycle 3 is registered and the entries are written in cycle 4, so that the
+  // entries' clock gates open on a flop. A gate enable closes about 200 ps before a data input
+  // in the layout. Nothing else writes a finish time or round in cycle 4 but a session release,
+  // which writes the same value, and the rounds hold from cycle 3 to cycle 5.
+  logic        raise [CLASS_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+        raise[slot] <= 1'b0;
+      end
+    end else begin
+      for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+        raise[slot] <= raise_pending && class_valid[slot] && earlier(class_finish[slot], virtual_time[select_copy[3]]);
       end
     end
   end
@@ -587,14 +593,17 @@ module slice_eligible #(
     logic free_hit;
     logic insert_hit;
     logic session_hit;
+    logic raise_hit;
     logic update;
     logic entry_clk;
+    logic [23:0] lifted;
 
     assign rewrite_hit = rewrite_valid && (grant_entry == ENTRY_W'(entry));
     assign free_hit = moveout_take && (moveout_entry == ENTRY_W'(entry));
     assign insert_hit = insert_accepted && (insert_entry == ENTRY_W'(entry));
     assign session_hit = session_op_valid && valid[entry] && (session[entry] == session_op_session);
-    assign update = rewrite_hit || free_hit || insert_hit || raise[entry] || session_hit;
+    assign raise_hit = raise[entry % CLASS_ENTRIES] && (select_copy[3] == class_of(entry));
+    assign update = rewrite_hit || free_hit || insert_hit || raise_hit || session_hit;
 
     logic [23:0] entry_finish;
     logic [23:0] entry_remaining;
@@ -605,6 +614,8 @@ module slice_eligible #(
     logic [8:0]  entry_session;
     logic        entry_valid;
     logic        entry_masked;
+
+    assign lifted = virtual_time[class_of(entry)] + 24'(TURNS_MAX - entry_turns);
 
     clock_gate u_gate (
       .clk       (clk),
@@ -647,8 +658,8 @@ module slice_eligible #(
         entry_valid <= 1'b1;
         entry_masked <= insert_masked;
       end else begin
-        if (raise[entry]) begin
-          entry_finish <= virtual_time[class_of(entry)] + 24'(TURNS_MAX - entry_turns);
+        if (raise_hit) begin
+          entry_finish <= lifted;
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
         if (session_hit) begin
@@ -657,7 +668,7 @@ module slice_eligible #(
             entry_turns <= entry_turns + 1'b1;
           end
           if (!session_op_park) begin
-            entry_finish <= virtual_time[class_of(entry)] + 24'(TURNS_MAX - entry_turns);
+            entry_finish <= lifted;
           end
           entry_round <= rounds[int'(class_of(entry)) * ROUND_W +: ROUND_W];
         end
@@ -770,14 +781,14 @@ module slice_eligible #(
   end
 
   // ---------------------------------------------------------------------------
-  // Every valid entry lies within [V, V + 2**22] of its class, except in the cycle
+  // Every valid entry lies within [V, V + 2**22] of its class, except in the two cycles
   // after a grant, before the raise has acted.
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_window
     logic [23:0] ahead;
     assign ahead = finish[entry] - virtual_time[class_of(entry)];
     assert property (@(posedge clk) disable iff (!rst_n)
-      (valid[entry] && !raise_pending) |-> (ahead <= 24'h400000))
+      (valid[entry] && !raise_pending && !visit_stage[0]) |-> (ahead <= 24'h400000))
       else $error("entry %0d: finish time outside the window of its class", entry);
   end
 

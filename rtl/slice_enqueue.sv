@@ -346,7 +346,9 @@ module slice_enqueue (
   logic [21:0] increment;
   logic        owed_valid;
   logic [15:0] since_last;
-  logic [23:0] owed_slots;
+  logic [24:0] owed_left;
+  logic [24:0] remaining;
+  logic        park_due;
 
   assign length_full = length_bytes(length);
   assign weight = (held_weight == 8'd0) ? 8'd1 : held_weight;
@@ -373,26 +375,30 @@ module slice_enqueue (
     end
   end
 
+  // The park test is registered with the estimate, as the dequeue does with its own, so that
+  // cycle 6 starts the insert from a flop.
+  assign owed_left = {1'b0, share_estimate_slots} - {9'd0, since_last};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       increment <= 22'd0;
-      owed_slots <= 24'd0;
+      remaining <= 25'd0;
+      park_due <= 1'b0;
     end else if (at[5]) begin
       increment <= {3'd0, product_low} + {product_high, 4'd0};
-      owed_slots <= share_estimate_slots;
+      remaining <= owed_left;
+      park_due <= owed_valid && !owed_left[24] && (owed_left != 25'd0);
     end
   end
 
   // Outcome of an append to an idle flow (cycle 6)
   logic        idle_append;
-  logic [24:0] remaining;
   logic        park;
   logic [7:0]  park_limit;
   logic [7:0]  park_slot;
 
   assign idle_append = appending && !was_backlogged;
-  assign remaining = {1'b0, owed_slots} - {9'd0, since_last};
-  assign park = idle_append && owed_valid && !remaining[24] && (remaining != 25'd0);
+  assign park = idle_append && park_due;
   assign park_limit = 8'(PARK_MAX_AHEAD) - drain_lag;
   assign park_slot = now_slot[7:0] + park_offset(remaining, park_limit);
 

@@ -311,6 +311,25 @@ module slice_waiting
   assign next_distance = lane_next[turn_class][turn_lane] - lane_parker[turn_class][turn_lane] - 10'd1;
   assign turn_nearer = !lane_known[turn_class][turn_lane] || turn_distance < next_distance;
 
+  // The outcome of a pop comes a cycle after its query, and only the outcome's own writes move a
+  // lane's session, parker or next flow in between, so the lane and the compares are registered
+  // for the writes.
+  logic turn_found_q;
+  logic turn_lane_q;
+  logic turn_nearer_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_found_q <= 1'b0;
+      turn_lane_q <= 1'b0;
+      turn_nearer_q <= 1'b0;
+    end else begin
+      turn_found_q <= turn_found;
+      turn_lane_q <= turn_lane;
+      turn_nearer_q <= turn_nearer;
+    end
+  end
+
   assign served_last = turn_found && lane_parker[turn_class][turn_lane] == turn_flow
                        && !lane_sat[turn_class][turn_lane];
   assign hold_next = turn_found
@@ -326,8 +345,17 @@ module slice_waiting
   logic       parker_take;
   logic       older;
 
-  assign parker_hit[0] = lane_valid[parker_class][0] && lane_session[parker_class][0] == parker_session;
-  assign parker_hit[1] = lane_valid[parker_class][1] && lane_session[parker_class][1] == parker_session;
+  // The parker is the grant, which holds still from cycle 2, and only a parker takes a lane, so
+  // the session match is registered a cycle ahead of the park.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parker_hit <= 2'd0;
+    end else begin
+      parker_hit[0] <= lane_valid[parker_class][0] && lane_session[parker_class][0] == parker_session;
+      parker_hit[1] <= lane_valid[parker_class][1] && lane_session[parker_class][1] == parker_session;
+    end
+  end
+
   assign older = !lane_recent[parker_class];
   assign parker_lane = (parker_hit != 2'd0) ? parker_hit[1]
                        : !lane_held[parker_class][older] ? older : !older;
@@ -360,8 +388,8 @@ module slice_waiting
       end
       lane_recent <= 8'd0;
     end else begin
-      if (sat_last && turn_found) begin
-        lane_sat[turn_class][turn_lane] <= 1'b1;
+      if (sat_last && turn_found_q) begin
+        lane_sat[turn_class][turn_lane_q] <= 1'b1;
       end
       if (parker_valid && parker_take) begin
         lane_valid[parker_class][parker_lane] <= 1'b1;
@@ -372,9 +400,9 @@ module slice_waiting
         lane_next[parker_class][parker_lane] <= lane_flow[parker_class][parker_lane];
         lane_known[parker_class][parker_lane] <= lane_held[parker_class][parker_lane];
       end
-      if (hold_seen && turn_found && !pop_from_hold && turn_nearer) begin
-        lane_next[turn_class][turn_lane] <= turn_flow;
-        lane_known[turn_class][turn_lane] <= 1'b1;
+      if (hold_seen && turn_found_q && !pop_from_hold && turn_nearer_q) begin
+        lane_next[turn_class][turn_lane_q] <= turn_flow;
+        lane_known[turn_class][turn_lane_q] <= 1'b1;
       end
       for (int class_index = 0; class_index < 8; class_index++) begin
         for (int lane = 0; lane < 2; lane++) begin
@@ -383,13 +411,13 @@ module slice_waiting
           end
         end
       end
-      if (hold_seen && turn_found && !pop_from_hold && turn_nearer && lane_held[turn_class][turn_lane]) begin
-        lane_retry[turn_class][turn_lane] <= 1'b1;
+      if (hold_seen && turn_found_q && !pop_from_hold && turn_nearer_q && lane_held[turn_class][turn_lane_q]) begin
+        lane_retry[turn_class][turn_lane_q] <= 1'b1;
       end
       if (hold_valid) begin
-        lane_held[hold_class][turn_lane] <= 1'b1;
-        lane_flow[hold_class][turn_lane] <= hold_flow;
-        lane_retry[hold_class][turn_lane] <= session_released || released_recently != 4'd0;
+        lane_held[hold_class][turn_lane_q] <= 1'b1;
+        lane_flow[hold_class][turn_lane_q] <= hold_flow;
+        lane_retry[hold_class][turn_lane_q] <= session_released || released_recently != 4'd0;
       end
       if (pop_take && offer_held) begin
         lane_held[pop_class][offer_lane[pop_class]] <= 1'b0;
