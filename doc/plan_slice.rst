@@ -2,7 +2,7 @@ Slice micro-architecture
 ========================
 
 A slice works in frames of 10 cycles of ``sched_clk``.
-In every frame it takes one descriptor or configuration request from its ingress buffer, makes one grant, releases up to two parked flows and one parked session from the calendar, pops one waiting flow or moves one masked entry out, and sweeps one flow and one session context.
+In every frame it takes one descriptor or configuration request from its ingress buffer, makes one grant, releases up to two parked flows and one parked session from the calendar, pops one waiting flow (two from 24 entries) or moves one masked entry out, and sweeps one flow and one session context.
 Each of the eleven macros has a fixed schedule in the frame, with one named slot for every access and no arbitration.
 A unit puts its request on the memory's port in the cycle before its slot; the requests are merged and registered in front of the macros, and the read data is captured in the cycle after the slot, the only cycle in which the macro holds it.
 
@@ -34,7 +34,7 @@ Units
    * - ``slice_calendar``
      - drain of the calendar and session release
    * - ``slice_release``
-     - release of a flow from the calendar or from a waiting stack (two instances, ``u_release`` and ``u_aux``)
+     - release of a flow from the calendar or from a waiting stack (two instances, ``u_release`` and ``u_aux``; ``u_release`` pops only from 24 entries)
    * - ``slice_waiting``
      - waiting flows per class, a pop side and a push side of four stacks each
    * - ``slice_background``
@@ -235,7 +235,7 @@ Each memory has one access per cycle at most; the tables give the slot of each a
    * - Slot
      - Access
    * - 0
-     - flow release: write (of the previous frame's release)
+     - flow release or early pop: write (previous frame)
    * - 1
      - dequeue: write (previous frame's grant)
    * - 2
@@ -245,7 +245,7 @@ Each memory has one access per cycle at most; the tables give the slot of each a
    * - 4
      - pop or second release: write (previous frame)
    * - 5
-     - flow release: read
+     - flow release or early pop: read
    * - 6
      - background: write (previous frame)
    * - 7
@@ -338,6 +338,7 @@ Each memory has one access per cycle at most; the tables give the slot of each a
 
 In the worst frame every busy flow sits in one flow-context bank and every access above is made.
 A release is one flow per frame with its own read and write, and the read and write of the pop slot serve a second release in any frame without a pop, so the drain takes up to two flows and one session a frame against at most one new park per grant.
+From 24 entries the release's slots serve a second pop (the early pop) in any frame in which the calendar has no flow to release, so the slots are shared the other way round too and no frame has more accesses than the table shows.
 A flow that is released and still in debt is kept in the slot being drained and written back with it, so it costs no calendar access; a session that is still in debt is kept the same way.
 This is also how a wait longer than the calendar is served, one turn at a time, on the slot that its wait reaches modulo the calendar.
 
@@ -360,22 +361,22 @@ The eligible set and the waiting stacks change in fixed cycles too.
      -
    * - c4
      - entries that lay behind V raised to it
-     -
+     - early pop chosen (from 24 entries), counting free entries only
    * - c5
      - query for the enqueue's insert
      - stacks swap where the pop side is empty
    * - c6
      - insert (enqueue); masked entry taken by the background
-     - push (enqueue)
+     - push (enqueue); next flow of the early pop's stack
    * - c7
      -
-     - pop chosen, counting the entry that the grant gives up in c8
+     - pop chosen, counting the entry that the grant gives up in c8 but not the free entry that the early pop takes
    * - c8
-     - granted entry rewritten or freed; query for the release's insert
-     - push (rotation by the dequeue)
+     - granted entry rewritten or freed; query for the release's or early pop's insert
+     - push (rotation by the dequeue, from 24 entries on the pop side after a visit that spanned a round)
    * - c9
-     - insert (release); session masked (dequeue park)
-     - push (release); next flow of the popped stack
+     - insert (release or early pop); session masked (dequeue park)
+     - push (release or early pop); next flow of the popped stack
 
 An insert is checked one cycle ahead (a free slot, and for a flow whose session is parked the session's share of the class, a quarter of the class's entries rounded down); nothing that happens in the query's cycle can take that room away.
 The share limits masked entries only, since they hold room that no grant frees.
@@ -387,6 +388,10 @@ An entry holds a limit beside its finish time, set on insert to V + Q + the flow
 Each grant compares its finish time with its entry's limit in c4, from registers, and a grant at or past the limit has spent the visit.
 At such a grant the flow gives up its entry to the waiting flows of its class in c8 (rotation) and writes its balance back with its context.
 What it overran the limit by is debited, and a quantum is credited for every round of its class while it held the entry, since it missed that round's list.
+From 24 entries a flow whose visit spanned the end of a round joins the current round at its end instead, on the last quarter of the pop side as a newcomer does, and is credited the rounds it missed less that one.
+Otherwise it would wait out the whole of the current round and only then send the credited quantum, as a double visit, and until then a weight-1 flow is a visit (two packets at Q = 1,024) behind its share.
+The visit counts as spanning a swap when it missed more rounds than its class jumped since the previous round began, so a flow inserted after a jump in its round goes to the push side as before.
+A pop of the last quarter in flight in c8 would overwrite the newcomer, and such a flow goes to the push side as well.
 The stacks give every waiting flow one turn a round, so each flow gets one quantum a round and its bytes follow its weight.
 
 The order of the turns matters as much as their number.
@@ -404,15 +409,20 @@ Q depends on the entries a class, C: it is 1,536 at two entries a class (16 entr
 With two entries a class, Q covers a full-size packet of a weight-1 flow, so such a flow never owes a whole quantum after a visit and needs no sit-out or jump.
 It is no larger because a visit can come up to a quarter of a round early or late, and a flow's grants in a window can include one visit more or less than its share, so a flow's count over a window strays by up to about a visit and a half.
 With 48 flows of 512 bytes at inverse weights 1 to 3 in one class, that is 4.5 packets for a weight-1 flow, and the bench keeps every flow within it.
-From 24 entries the jumps (below) credit every waiting flow of the class several quanta at once, so a weight-1 flow can send two to four packets in one visit, and a flow's count strays beyond the visit and a half, by up to about 2.5 packets where the visit and a half of Q = 512 is 1.5 (README, What is open).
+From 24 entries the same case, with 48 + 4 (C - 2) flows, keeps every flow within the visit and a half at 32 and 96 entries; at 24, 40 and 64 entries one to three flows are just outside it (at 24, one flow at inverse weight 3 with 6 grants where 4.7 are due and a bound of 1.3 packets; at 64, two flows at inverse weight 2 with 6 where 4.9 and 5.0 are due and a bound of one packet; README, What is open).
+Both were credited by jumps in the first rounds after the session's release, where the flows of inverse weight 2 and 3 all owe a quantum or more at once and even two pops a frame cannot refill the class.
 A quantum of 1,536 is 24 units of 64, so the whole quanta of a debt are found by a shift of 3 and a multiply by 43 / 2**7, which divides by 3 exactly below 128.
 With C entries and L waiting flows a round is L pops long, so a visit spans about C / L rounds, collects a quantum for each and lasts about Q (C + L) / L.
 At 64 entries with eleven flows of inverse weights 1 to 3 in a class and Q = 2,048, a weight-1 flow sent about 15 packets of 512 bytes a visit, and its grants over 1,250 frames strayed from its share by up to 8 packets, where Q = 512 keeps them within 2.
 From 64 entries a weight-1 flow of full-size packets overruns its visit about threefold and repays it in sit-outs or jumps (below).
 
 A popped flow that is a quantum or more in debt sits out the round instead of taking an entry, beside any unmasked entry of its class that has visit left, and goes back on the stacks one quantum less in debt.
+From 24 entries it also sits out while its class holds two or more unmasked entries, whether or not they have visit left, because each of them is granted at least once more and the two pops a frame refill the entries that they give up.
+Without that, a class of flows whose packets cost a quantum or more (inverse weight 1 to 3 with 512-byte packets at Q = 512) rarely holds an entry with visit left, and nearly every pop in debt would jump.
 A popped flow that finds no room has lost its turn in the round too, and is credited a quantum, though not beyond a quantum in all.
 Both use the pop's read and write slots.
+From 24 entries a flow that finds its own session parked is credited only up to a balance of zero, as a parked flow keeps only a debt.
+Without that, every flow of a session that was parked for a few rounds comes back with a quantum in hand, and at Q = 512 or 1,024 the flows whose packets cost more than a quantum start a packet ahead of their share.
 A flow that comes back from the calendar or from idle is not held back, and a parked flow keeps only a debt, since it returns without waiting for a round.
 A flow that parks its session comes back owing one quantum more, so that it sits out once and the session's other flows go first, and the sit-out gives the quantum back.
 
@@ -430,11 +440,12 @@ A lane is taken at the first park of a session in the class, and it passes to an
 A third parked session in a class finds no free lane while the other two hold flows, and its flows then go in in the stacks' order.
 A held flow keeps its balance as it was at the hold, without the jumps of its class meanwhile, since its session could not have used them.
 
-When the popped flow still owes a quantum or more and no entry of its class has visit left, nothing in the class could repay its debt meanwhile.
+When the popped flow still owes a quantum or more and no entry of its class has visit left (from 24 entries, and the class holds at most one unmasked entry), nothing in the class could repay its debt meanwhile.
 The class then takes the rounds that the flow owes at once (a jump): its round count moves on by that many, so every entry in the set is credited them through its round stamp, and the flow goes in with what is left of its debt, less than a quantum.
 The waiting flows are credited lazily.
 A flow on the pop side was pushed in the previous round, so its pusher stores its balance less the jumps of that round so far, and the pop adds the jumps since that round began, from two counts a class (the jumps of the current round and of the previous one).
 A pop in flight counts as a waiting flow, so that a spent flow does not renew its visit only because the one waiting flow is being popped.
+The early pop jumps in c9, only a cycle before the pop of c7 reads the jumps in c0, so from 24 entries the register of the jumps since the round began takes a jump or a swap in its own cycle.
 As an example, three flows of 9,000-byte packets at inverse weights 1, 2 and 1 at 16 entries owe about 109, 249 and 109 units after each grant; each pop in debt finds no entry with visit left, jumps the rounds that it still owes (up to three or seven) and credits the others, and the grants split 2:1:2.
 
 A flow that can never park (flow and session unlimited) is the only entry sure of a grant in every frame, so it rotates only beside another open entry, as judged at that entry's last grant or, for a newcomer, at its flow's last grant (the open bit of the flow context).
@@ -522,4 +533,4 @@ Review cases
 ------------
 
 Masked entries going stale are fixed by the raise in c4 of every grant, and an assertion checks that every valid entry lies within [V, V + 2**22] of its class outside c3 and c4.
-The memory schedule was recounted above: the flow context has exactly ten accesses in the worst frame, the session context eight, the calendar eight; releases need no session read because the parked state is in registers, and a second release uses the pop's slots only in a frame without a pop.
+The memory schedule was recounted above: the flow context has exactly ten accesses in the worst frame, the session context eight, the calendar eight; releases need no session read because the parked state is in registers, and a second release uses the pop's slots only in a frame without a pop, and an early pop uses the release's slots only in a frame without a release.

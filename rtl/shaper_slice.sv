@@ -453,6 +453,7 @@ module shaper_slice #(
   logic [8*JUMP_W-1:0]  jumped;
   logic [8*JUMP_W-1:0]  jumps_round;
   logic [7:0]           live;
+  logic [7:0]           crowded;
   logic                 jump_valid;
   logic [2:0]           jump_class;
   logic [JUMP_W-1:0]    jump_rounds;
@@ -515,6 +516,10 @@ module shaper_slice #(
   logic              grant_spent;
   logic [9:0]        grant_balance;
   logic [9:0]        grant_waiting_balance;
+  logic              grant_late;
+  logic [9:0]        grant_late_balance;
+  logic [9:0]        rotate_balance;
+  logic              push_late_taken;
   logic              rewrite_valid;
   logic              rewrite_keep;
   logic [23:0]       rewrite_finish;
@@ -583,6 +588,8 @@ module shaper_slice #(
     .grant_spent        (grant_spent),
     .grant_balance      (grant_balance),
     .grant_waiting_balance (grant_waiting_balance),
+    .grant_late         (grant_late),
+    .grant_late_balance (grant_late_balance),
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),
@@ -608,12 +615,13 @@ module shaper_slice #(
     .insert_budget      (({24{enq_insert_valid}} & VISIT_QUANTUM) | ({24{rel_insert_valid}} & rel_insert_budget)
                          | ({24{aux_insert_valid}} & aux_insert_budget)),
     .insert_jump        (jump_valid ? jump_rounds : '0),
-    .insert_popped      (aux_insert_valid && aux_insert_popped),
+    .insert_popped      ((aux_insert_valid && aux_insert_popped) || (rel_insert_valid && rel_insert_popped)),
     .insert_accepted    (insert_accepted),
     .insert_parked      (insert_parked),
     .waiting            (waiting),
     .rounds             (rounds),
     .jumps              (jumps),
+    .jumps_round        (jumps_round),
     .moveout_available  (moveout_available),
     .moveout_flow       (moveout_flow),
     .moveout_session    (moveout_session),
@@ -625,7 +633,8 @@ module shaper_slice #(
     .has_free           (has_free),
     .relieved           (relieved),
     .relieved_unlimited (relieved_unlimited),
-    .live               (live)
+    .live               (live),
+    .crowded            (crowded)
   );
 
   logic [127:0] quantum;
@@ -665,10 +674,25 @@ module shaper_slice #(
 
   // A pop may take the entry that the current grant gives up at cycle 8, so a class with
   // waiting flows is refilled in the frame after it loses an entry and never goes empty.
+  // From 24 entries the calendar's worker pops too, in cycle 4 of a frame with no flow to
+  // release, because flows that sit out rounds take pops without filling an entry and one pop a
+  // frame would fall behind. That pop counts free entries only, and the pop of cycle 7 then
+  // leaves the early pop's free entry to it.
+  localparam bit EARLY_POPS = ELIGIBLE_ENTRIES > 16;
+
   logic [7:0] pop_room;
   logic       grant_leaves;
+  logic       pop_early;
+  logic [7:0] early_taken;
+  logic       rel_pop;
 
-  assign pop_room = has_free | ({7'd0, grant_leaves} << select_class);
+  if (EARLY_POPS) begin : g_early_room
+    assign pop_early = phase[4] && !flow_available;
+    assign pop_room = pop_early ? has_free : (has_free & ~early_taken) | ({7'd0, grant_leaves} << select_class);
+  end else begin : g_room
+    assign pop_early = 1'b0;
+    assign pop_room = has_free | ({7'd0, grant_leaves} << select_class);
+  end
 
   logic [7:0] stacked;
   logic       offering;
@@ -681,7 +705,23 @@ module shaper_slice #(
   logic       hold_next;
   logic       sat_last;
 
-  slice_waiting u_waiting (
+  // Classes where a pop in debt sits out rather than jumps. With two pops a frame, two unmasked
+  // entries keep the class served while the waiting flows are refilled, even where none of them
+  // has visit left, which at a quantum of 512 is the usual case.
+  logic [7:0] debt_room;
+
+  if (EARLY_POPS) begin : g_debt_room
+    assign debt_room = live | crowded;
+  end else begin : g_debt_live
+    assign debt_room = live;
+  end
+
+  // Turn hints and their outcome go to whichever worker has the pop in cycles 8 and 9
+  logic turn_early;
+
+  assign turn_early = EARLY_POPS && rel_pop && (phase[8] || phase[9]);
+
+  slice_waiting #(.EARLY_POPS(EARLY_POPS)) u_waiting (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_WAITING]),
     .scan_en         (scan_en),
@@ -691,17 +731,22 @@ module shaper_slice #(
                       | ({3{rel_push_valid}} & rel_push_class) | ({3{aux_push_valid}} & aux_push_class)),
     .push_flow       (({10{enq_push_valid}} & enq_push_flow) | ({10{deq_push_valid}} & deq_push_flow)
                       | ({10{rel_push_valid}} & rel_push_flow) | ({10{aux_push_valid}} & aux_push_flow)),
-    .push_new        (enq_push_valid || rel_push_valid),
+    .push_new        (enq_push_valid || (rel_push_valid && !rel_pop)),
+    .push_late       (deq_push_valid && grant_late),
+    .push_late_taken (push_late_taken),
     .push_link       (push_link),
     .push_link_valid (push_link_valid),
     .has_free        (pop_room),
     .pop_enable      (ready),
     .pop_available   (pop_available),
     .pop_flow        (pop_flow),
-    .pop_take        (phase[7] && pop_available),
-    .pop_link_strobe (aux_link_strobe && aux_link_pop),
-    .pop_link        (aux_link),
-    .pop_link_valid  (aux_link_valid),
+    .pop_take        ((phase[7] || pop_early) && pop_available),
+    .pop_link_strobe ((aux_link_strobe && aux_link_pop) || (rel_link_strobe && rel_pop)),
+    .pop_link        (rel_link_strobe && rel_pop ? rel_link : aux_link),
+    .pop_link_valid  (rel_link_strobe && rel_pop ? rel_link_valid : aux_link_valid),
+    .early_cycle     (EARLY_POPS && phase[4]),
+    .pop_early       (pop_early),
+    .early_taken     (early_taken),
     .jump_valid      (jump_valid),
     .jump_class      (jump_class),
     .jump_rounds     (jump_rounds),
@@ -712,9 +757,10 @@ module shaper_slice #(
     .parker_class    (select_class),
     .parker_session  (grant_session),
     .parker_flow     (grant_flow),
-    .turn_class      (aux_query_class),
-    .turn_session    (aux_query_session),
-    .turn_flow       (aux_insert_flow),
+    .turn_class      (turn_early ? rel_query_class : aux_query_class),
+    .turn_session    (turn_early ? rel_query_session : aux_query_session),
+    .turn_flow       (turn_early ? rel_insert_flow : aux_insert_flow),
+    .turn_early      (turn_early),
     .sat_last        (sat_last),
     .served_last     (served_last),
     .hold_next       (hold_next),
@@ -738,7 +784,15 @@ module shaper_slice #(
   logic       flow_available;
   logic [9:0] drain_flow;
   logic       rel_link_strobe;
-  logic       rel_link_pop_unused;
+  logic       rel_pop_start;
+  logic       rel_hold_seen, aux_hold_seen;
+  logic       rel_hold_valid, aux_hold_valid;
+  logic [2:0] rel_hold_class, aux_hold_class;
+  logic [9:0] rel_hold_flow, aux_hold_flow;
+  logic       rel_sat_last, aux_sat_last;
+  logic       rel_jump_valid, aux_jump_valid;
+  logic [2:0] rel_jump_class, aux_jump_class;
+  logic [JUMP_W-1:0] rel_jump_rounds, aux_jump_rounds;
   logic [9:0] rel_link;
   logic       rel_link_valid;
   logic       rel_keep_valid, aux_keep_valid;
@@ -763,7 +817,7 @@ module shaper_slice #(
     .release_start       (release_start),
     .flow_available      (flow_available),
     .flow_head           (drain_flow),
-    .release_link_strobe (rel_link_strobe),
+    .release_link_strobe (rel_link_strobe && !rel_pop),
     .release_link        (rel_link),
     .release_link_valid  (rel_link_valid),
     .aux_link_strobe     (aux_link_strobe && !aux_link_pop),
@@ -801,14 +855,16 @@ module shaper_slice #(
     .share_refill_stamp (calendar_refill_stamp)
   );
 
-  slice_release #(.WRITE_DELAY(5), .POPS(1'b0)) u_release (
+  assign rel_pop_start = pop_early && pop_available;
+
+  slice_release #(.WRITE_DELAY(5), .POPS(EARLY_POPS)) u_release (
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_RELEASE]),
     .scan_en          (scan_en),
     .now_slot         (now_copy[NOW_RELEASE]),
-    .start            (release_start),
-    .start_pop        (1'b0),
-    .start_flow       (drain_flow),
+    .start            (release_start || rel_pop_start),
+    .start_pop        (rel_pop_start),
+    .start_flow       (rel_pop_start ? pop_flow : drain_flow),
     .fc_request       (rel_fc_request),
     .fc_request_write (rel_fc_write),
     .fc_request_index (rel_fc_index),
@@ -819,7 +875,7 @@ module shaper_slice #(
     .fc_port_data     (fc_port_data),
     .fc_port_config   (fc_port_config),
     .link_strobe      (rel_link_strobe),
-    .link_pop         (rel_link_pop_unused),
+    .link_pop         (rel_pop),
     .link             (rel_link),
     .link_valid       (rel_link_valid),
     .query_valid      (rel_query_valid),
@@ -834,22 +890,22 @@ module shaper_slice #(
     .insert_budget    (rel_insert_budget),
     .insert_accepted  (insert_accepted),
     .insert_parked    (insert_parked),
-    .served_last      (1'b0),
-    .stacked          (8'd0),
-    .hold_next        (1'b0),
+    .served_last      (served_last),
+    .stacked          (stacked),
+    .hold_next        (hold_next),
     .from_hold        (1'b0),
-    .offering         (1'b0),
-    .hold_seen        (),
-    .hold_valid       (),
-    .hold_class       (),
-    .hold_flow        (),
-    .sat_last         (),
-    .live             (8'd0),
-    .jumps            (jumps_round),
+    .offering         (offering),
+    .hold_seen        (rel_hold_seen),
+    .hold_valid       (rel_hold_valid),
+    .hold_class       (rel_hold_class),
+    .hold_flow        (rel_hold_flow),
+    .sat_last         (rel_sat_last),
+    .live             (debt_room),
+    .jumps            (rel_pop ? jumps : jumps_round),
     .jumped           (jumped),
-    .jump_valid       (),
-    .jump_class       (),
-    .jump_rounds      (),
+    .jump_valid       (rel_jump_valid),
+    .jump_class       (rel_jump_class),
+    .jump_rounds      (rel_jump_rounds),
     .push_valid       (rel_push_valid),
     .push_class       (rel_push_class),
     .push_flow        (rel_push_flow),
@@ -913,17 +969,17 @@ module shaper_slice #(
     .hold_next        (hold_next),
     .from_hold        (pop_from_hold),
     .offering         (offering),
-    .hold_seen        (hold_seen),
-    .hold_valid       (hold_valid),
-    .hold_class       (hold_class),
-    .hold_flow        (hold_flow),
-    .sat_last         (sat_last),
-    .live             (live),
+    .hold_seen        (aux_hold_seen),
+    .hold_valid       (aux_hold_valid),
+    .hold_class       (aux_hold_class),
+    .hold_flow        (aux_hold_flow),
+    .sat_last         (aux_sat_last),
+    .live             (debt_room),
     .jumps            (jumps),
     .jumped           (jumped),
-    .jump_valid       (jump_valid),
-    .jump_class       (jump_class),
-    .jump_rounds      (jump_rounds),
+    .jump_valid       (aux_jump_valid),
+    .jump_class       (aux_jump_class),
+    .jump_rounds      (aux_jump_rounds),
     .push_valid       (aux_push_valid),
     .push_class       (aux_push_class),
     .push_flow        (aux_push_flow),
@@ -944,6 +1000,16 @@ module shaper_slice #(
     .share_refill_negative (aux_refill_negative),
     .share_refill_stamp (aux_refill_stamp)
   );
+
+  // Pop outcomes of the two workers, which decide in cycles 9 and 2
+  assign hold_seen = rel_hold_seen || aux_hold_seen;
+  assign hold_valid = rel_hold_valid || aux_hold_valid;
+  assign hold_class = rel_hold_valid ? rel_hold_class : aux_hold_class;
+  assign hold_flow = rel_hold_valid ? rel_hold_flow : aux_hold_flow;
+  assign sat_last = rel_sat_last || aux_sat_last;
+  assign jump_valid = rel_jump_valid || aux_jump_valid;
+  assign jump_class = rel_jump_valid ? rel_jump_class : aux_jump_class;
+  assign jump_rounds = rel_jump_valid ? rel_jump_rounds : aux_jump_rounds;
 
   // Descriptor slots
   logic       free_available;
@@ -1094,6 +1160,24 @@ module shaper_slice #(
 
   assign rotate_classes = waiting & (rewrite_unlimited ? relieved_unlimited : relieved) & {8{grant_spent}};
 
+  // The rotated flow's balance goes out with the write-back in cycle 1, three cycles after
+  // its push, and depends on whether the push joined the current round
+  if (EARLY_POPS) begin : g_rotate_late
+    logic late;
+
+    always_ff @(posedge clk) begin
+      if (!unit_rst_n[RST_DEQUEUE]) begin
+        late <= 1'b0;
+      end else if (deq_push_valid) begin
+        late <= push_late_taken;
+      end
+    end
+
+    assign rotate_balance = late ? grant_late_balance : grant_waiting_balance;
+  end else begin : g_rotate
+    assign rotate_balance = grant_waiting_balance;
+  end
+
   slice_dequeue u_dequeue (
     .clk                (clk),
     .rst_n              (unit_rst_n[RST_DEQUEUE]),
@@ -1109,7 +1193,7 @@ module shaper_slice #(
     .grant_finish       (grant_finish),
     .grant_class        (select_class),
     .grant_balance      (grant_balance),
-    .grant_waiting_balance (grant_waiting_balance),
+    .grant_waiting_balance (rotate_balance),
     .rewrite_valid      (rewrite_valid),
     .rewrite_keep       (rewrite_keep),
     .rewrite_finish     (rewrite_finish),

@@ -27,6 +27,8 @@ module slice_eligible #(
   output logic                       grant_spent,
   output logic [9:0]                 grant_balance,
   output logic [9:0]                 grant_waiting_balance,
+  output logic                       grant_late,
+  output logic [9:0]                 grant_late_balance,
 
   // Rewrite of the granted entry by the dequeue loop
   input  logic                       rewrite_valid,
@@ -58,6 +60,7 @@ module slice_eligible #(
   input  logic [7:0]                 waiting,
   input  logic [8*shaper_pkg::ROUND_W-1:0] rounds,
   input  logic [8*shaper_pkg::JUMP_W-1:0]  jumps,
+  input  logic [8*shaper_pkg::JUMP_W-1:0]  jumps_round,
   output logic                       moveout_available,
   output logic [9:0]                 moveout_flow,
   output logic [8:0]                 moveout_session,
@@ -72,7 +75,8 @@ module slice_eligible #(
   output logic [7:0]                 has_free,
   output logic [7:0]                 relieved,
   output logic [7:0]                 relieved_unlimited,
-  output logic [7:0]                 live
+  output logic [7:0]                 live,
+  output logic [7:0]                 crowded
 );
 
   import shaper_pkg::*;
@@ -312,6 +316,30 @@ module slice_eligible #(
         renew_remaining <= VISIT_QUANTUM + (24'($signed(grant_balance)) << BALANCE_UNIT_SHIFT);
       end
     end
+  end
+
+  // Late join. A visit that spanned the end of a round missed that round's list, and from 24
+  // entries the flow joins the current round at its end with the rounds it missed less this
+  // one, so that it is not a visit behind until it sends a double one. A swap shows as more
+  // rounds missed than jumps since the previous round began; jumps in that round ahead of the
+  // insert can hide one, and the flow then waits for the next round as before.
+  if (CLASS_ENTRIES > 2) begin : g_late
+    logic [JUMP_W-1:0] since;
+
+    assign since = jumps_round[int'(grant_class) * JUMP_W +: JUMP_W];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_late <= 1'b0;
+        grant_late_balance <= '0;
+      end else if (visit_stage[2]) begin
+        grant_late <= missed > ROUND_W'(since);
+        grant_late_balance <= clamp_balance(balance_wide - quanta_units(13'(since) + 13'd1));
+      end
+    end
+  end else begin : g_no_late
+    assign grant_late = 1'b0;
+    assign grant_late_balance = '0;
   end
 
   // A spent entry that is kept starts its next visit at once, with its balance, when no flow
@@ -778,6 +806,32 @@ module slice_eligible #(
         live[class_index] <= any;
       end
     end
+  end
+
+  // A class is crowded while it holds two or more unmasked entries. Only the sizes with a
+  // second pop a frame use it.
+  if (CLASS_ENTRIES > 2) begin : g_crowded
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        crowded <= 8'd0;
+      end else begin
+        for (int class_index = 0; class_index < 8; class_index++) begin
+          logic one;
+          logic two;
+          one = 1'b0;
+          two = 1'b0;
+          for (int slot = 0; slot < CLASS_ENTRIES; slot++) begin
+            if (valid[class_index * CLASS_ENTRIES + slot] && !masked[class_index * CLASS_ENTRIES + slot]) begin
+              two = two || one;
+              one = 1'b1;
+            end
+          end
+          crowded[class_index] <= two;
+        end
+      end
+    end
+  end else begin : g_no_crowded
+    assign crowded = 8'd0;
   end
 
   // ---------------------------------------------------------------------------

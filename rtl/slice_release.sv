@@ -4,11 +4,12 @@
 // room, or, still in debt, is kept in the drained slot until the calendar comes round.
 // A popped flow is credited the rounds that its class has jumped since it was pushed. One
 // that is still a whole quantum or more in debt sits out a round, a quantum less in debt,
-// beside an entry of its class that has visit left. With no such entry it takes the rounds it
-// owes at once for the whole class (a jump) and goes in. A popped flow that finds its session
-// parked is shown to the stacks, which may hold it aside for its session's next turn instead of
-// taking it back. The flow that last parked its session sits out once when popped, and so does
-// every flow of a session whose held flow is being offered.
+// while its class has room for that (live): an entry with visit left, or from 24 entries also
+// two unmasked entries. Otherwise it takes the rounds it owes at once for the whole class (a
+// jump) and goes in. A popped flow that finds its session parked is shown to the stacks, which
+// may hold it aside for its session's next turn instead of taking it back. The flow that last
+// parked its session sits out once when popped, and so does every flow of a session whose held
+// flow is being offered.
 module slice_release
   import shaper_pkg::*;
 #(
@@ -337,15 +338,23 @@ module slice_release
   assign new_link_valid = keep_valid ? keep_link_valid : push_link_valid;
   // A pushed flow keeps its balance less the jumps of the round that it joins. A popped flow
   // that sits out, or finds no room, has lost its turn in the round and is credited a quantum
-  // for it, though not beyond a quantum in all.
+  // for it, though not beyond a quantum in all. From 24 entries one that finds its own session
+  // parked is credited only up to a balance of zero, as a parked flow keeps only a debt.
+  // Otherwise a flow whose packets cost more than a quantum comes back from its session's park
+  // a packet ahead of its share.
+  localparam bit PARKED_DEBT_ONLY = ELIGIBLE_ENTRIES > 16;
+
   logic [12:0] balance_turned;
+  logic        parked_turn;
 
   assign balance_change = push_valid || hold_valid;
+  assign parked_turn = PARKED_DEBT_ONLY && insert_parked;
 
   assign balance_turned = !pop_mode ? balance_kept
                           : skip ? balance_kept + BALANCE_QUANTUM
                           : ($signed(balance_kept) >= $signed(BALANCE_QUANTUM)) ? balance_kept
-                          : ($signed(balance_kept) >= 0) ? BALANCE_QUANTUM
+                          : ($signed(balance_kept) >= 0) ? (parked_turn ? balance_kept : BALANCE_QUANTUM)
+                          : (parked_turn && $signed(balance_kept) >= -$signed(BALANCE_QUANTUM)) ? 13'd0
                           : balance_kept + BALANCE_QUANTUM;
   assign new_balance = hold_valid ? clamp_balance(balance_kept)
                        : clamp_balance(balance_turned - quanta_units(13'(jumps[int'(flow_place[2:0]) * JUMP_W +: JUMP_W])));

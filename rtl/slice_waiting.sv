@@ -14,9 +14,14 @@
 // then choose its next flow. Each class therefore keeps two lanes, each
 // following one parked session: the flow that last parked it, and the flow that comes next
 // after that one in flow-number order, which is held aside and offered at the release.
+// With EARLY_POPS a second pop is chosen in cycle 4 for the calendar's worker when it has no
+// flow to release. It takes plain stack flows only and never offers a held flow. A flow whose
+// visit spanned the end of a round then also joins the current round, as a newcomer does.
 module slice_waiting
   import shaper_pkg::*;
-(
+#(
+  parameter bit EARLY_POPS = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -26,6 +31,8 @@ module slice_waiting
   input  logic [2:0]  push_class,
   input  logic [9:0]  push_flow,
   input  logic        push_new,
+  input  logic        push_late,
+  output logic        push_late_taken,
   output logic [9:0]  push_link,
   output logic        push_link_valid,
 
@@ -39,6 +46,9 @@ module slice_waiting
   input  logic [9:0]  pop_link,
   input  logic        pop_link_valid,
   output logic        pop_from_hold,
+  input  logic        early_cycle,
+  input  logic        pop_early,
+  output logic [7:0]  early_taken,
 
   // Parked sessions' turns: parkers, the popped flow against them, and the held flows
   input  logic        parker_valid,
@@ -48,6 +58,7 @@ module slice_waiting
   input  logic [2:0]  turn_class,
   input  logic [8:0]  turn_session,
   input  logic [9:0]  turn_flow,
+  input  logic        turn_early,
   input  logic        sat_last,
   output logic        served_last,
   output logic        hold_next,
@@ -111,11 +122,20 @@ module slice_waiting
   assign new_behind_pop = pop_link_strobe && !pop_from_hold && popped_class == push_class
                           && popped_segment == LAST;
 
+  // A flow whose visit spanned the end of a round joins the current one too, unless a pop of
+  // that quarter is in flight, whose next flow would overwrite it
+  logic push_joins;
+
+  assign push_late_taken = EARLY_POPS && push_late
+                           && !(popping[push_class] && popped_class == push_class && popped_segment == LAST
+                                && !pop_from_hold && !pop_link_strobe);
+  assign push_joins = push_new || push_late_taken;
+
   always_comb begin
-    if (push_new && new_behind_pop) begin
+    if (push_joins && new_behind_pop) begin
       push_link = pop_link;
       push_link_valid = pop_link_valid;
-    end else if (push_new) begin
+    end else if (push_joins) begin
       push_link = pop_top[push_class][LAST];
       push_link_valid = pop_full[push_class][LAST];
     end else begin
@@ -166,20 +186,48 @@ module slice_waiting
     end
   end
 
-  // Round robin over the classes that can take a waiting flow
+  // Round robin over the classes that can take a waiting flow. The early pop leaves a class
+  // alone while its held flow is due, since that flow goes in ahead of the stacks.
+  logic early;
+
+  assign early = EARLY_POPS && pop_early;
+
   always_comb begin
     pop_available = 1'b0;
     pop_class = pointer;
     for (int step = 7; step >= 0; step--) begin
       logic [2:0] candidate;
+      logic       due;
       candidate = pointer + 3'(step);
-      if ((|pop_full[candidate] || (held_full[candidate] && retry[candidate])) && has_free[candidate]) begin
+      due = held_full[candidate] && retry[candidate];
+      if (((|pop_full[candidate] && !(early && due)) || (due && !early)) && has_free[candidate]) begin
         pop_available = pop_enable;
         pop_class = candidate;
       end
     end
-    offer_held = held_full[pop_class] && retry[pop_class];
+    offer_held = held_full[pop_class] && retry[pop_class] && !early;
     pop_flow = offer_held ? held[pop_class] : pop_top[pop_class][pop_segment[pop_class]];
+  end
+
+  // Class of the frame's early pop, whose insert is still to come when the pop of cycle 7
+  // looks for room
+  if (EARLY_POPS) begin : g_early
+    logic       taken;
+    logic [2:0] taken_class;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken <= 1'b0;
+        taken_class <= 3'd0;
+      end else if (early_cycle) begin
+        taken <= pop_take;
+        taken_class <= pop_class;
+      end
+    end
+
+    assign early_taken = {7'd0, taken} << taken_class;
+  end else begin : g_no_early
+    assign early_taken = 8'd0;
   end
 
   logic state_clk;
@@ -236,7 +284,7 @@ module slice_waiting
         round_count[jump_class] <= round_count[jump_class] + ROUND_W'(jump_rounds);
         jump_count[jump_class] <= saturate({1'b0, jump_count[jump_class]} + {1'b0, jump_rounds});
       end
-      if (push_valid && push_new) begin
+      if (push_valid && push_joins) begin
         pop_top[push_class][LAST] <= push_flow;
         pop_full[push_class][LAST] <= 1'b1;
       end else if (push_valid) begin
@@ -253,7 +301,7 @@ module slice_waiting
         pop_from_hold <= offer_held;
       end
       if (pop_link_strobe) begin
-        if (!pop_from_hold && !(push_valid && push_new && new_behind_pop)) begin
+        if (!pop_from_hold && !(push_valid && push_joins && new_behind_pop)) begin
           pop_top[popped_class][popped_segment] <= pop_link;
           pop_full[popped_class][popped_segment] <= pop_link_valid;
         end
@@ -332,8 +380,14 @@ module slice_waiting
 
   assign served_last = turn_found && lane_parker[turn_class][turn_lane] == turn_flow
                        && !lane_sat[turn_class][turn_lane];
+  // The early pop never offers a held flow, and the pop of cycle 7 may have set the flag for
+  // its own flow by the early pop's query
+  logic turn_held;
+
+  assign turn_held = pop_from_hold && !(EARLY_POPS && turn_early);
+
   assign hold_next = turn_found
-                    && (pop_from_hold ? lane_known[turn_class][turn_lane] && lane_next[turn_class][turn_lane] == turn_flow
+                    && (turn_held ? lane_known[turn_class][turn_lane] && lane_next[turn_class][turn_lane] == turn_flow
                                       : !lane_held[turn_class][turn_lane]
                                         && (turn_nearer || lane_next[turn_class][turn_lane] == turn_flow));
   assign offering = turn_found && lane_held[turn_class][turn_lane]
@@ -400,7 +454,7 @@ module slice_waiting
         lane_next[parker_class][parker_lane] <= lane_flow[parker_class][parker_lane];
         lane_known[parker_class][parker_lane] <= lane_held[parker_class][parker_lane];
       end
-      if (hold_seen && turn_found_q && !pop_from_hold && turn_nearer_q) begin
+      if (hold_seen && turn_found_q && !turn_held && turn_nearer_q) begin
         lane_next[turn_class][turn_lane_q] <= turn_flow;
         lane_known[turn_class][turn_lane_q] <= 1'b1;
       end
@@ -411,7 +465,7 @@ module slice_waiting
           end
         end
       end
-      if (hold_seen && turn_found_q && !pop_from_hold && turn_nearer_q && lane_held[turn_class][turn_lane_q]) begin
+      if (hold_seen && turn_found_q && !turn_held && turn_nearer_q && lane_held[turn_class][turn_lane_q]) begin
         lane_retry[turn_class][turn_lane_q] <= 1'b1;
       end
       if (hold_valid) begin
@@ -443,13 +497,37 @@ module slice_waiting
   end
 
   // Jumps since the previous round began, registered; a pop reads them two cycles after a
-  // swap or a jump at the earliest
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      jumped <= '0;
-    end else begin
-      for (int class_index = 0; class_index < 8; class_index++) begin
-        jumped[class_index * JUMP_W +: JUMP_W] <= saturate({1'b0, jump_last[class_index]} + {1'b0, jump_count[class_index]});
+  // swap or a jump at the earliest. The early pop jumps in cycle 9, one cycle before the pop of
+  // cycle 7 reads them, so with early pops the register takes the jump of its own cycle.
+  if (EARLY_POPS) begin : g_jumped_ahead
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        jumped <= '0;
+      end else begin
+        for (int class_index = 0; class_index < 8; class_index++) begin
+          logic [JUMP_W-1:0] last;
+          logic [JUMP_W-1:0] count;
+          last = jump_last[class_index];
+          count = jump_count[class_index];
+          if (swap && pop_full[class_index] == '0 && push_full[class_index] != '0) begin
+            last = jump_count[class_index];
+            count = '0;
+          end
+          if (jump_valid && jump_class == 3'(class_index)) begin
+            count = saturate({1'b0, count} + {1'b0, jump_rounds});
+          end
+          jumped[class_index * JUMP_W +: JUMP_W] <= saturate({1'b0, last} + {1'b0, count});
+        end
+      end
+    end
+  end else begin : g_jumped
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        jumped <= '0;
+      end else begin
+        for (int class_index = 0; class_index < 8; class_index++) begin
+          jumped[class_index * JUMP_W +: JUMP_W] <= saturate({1'b0, jump_last[class_index]} + {1'b0, jump_count[class_index]});
+        end
       end
     end
   end
@@ -458,7 +536,7 @@ module slice_waiting
     else $error("waiting push collides with the stack swap");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(push_valid && push_new && popping[push_class] && popped_segment == LAST && !pop_from_hold
+                   !(push_valid && push_joins && popping[push_class] && popped_segment == LAST && !pop_from_hold
                      && popped_class == push_class && !pop_link_strobe))
     else $error("waiting newcomer pushed on a stack whose pop is in flight");
 
