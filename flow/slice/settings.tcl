@@ -13,7 +13,10 @@ set core_margin 0.54
 set band_min 32.0
 set channel_min 21.0
 set macro_halo 2.0
-set channel_density 0.35
+# The placer fills the band to the density that the channels and the strip leave it (0.89 at 0.35 and 0.5), and
+# the detailed route then stalled under the flow-context channels; more logic in the channels and the strip
+# lets it close
+set channel_density 0.40
 set mouth_depth 6.0
 set mouth_overhang 4.0
 # With the ordered waiting stacks the global route overflowed by 18 at the mouth of the flow-context
@@ -45,7 +48,7 @@ set column_gap 0.96
 # address and control logic of neighbouring channels meets: over the macros
 # only M5 runs, upright, so without it those wires went round by the band.
 set north_strip 5.4
-set north_strip_density 0.5
+set north_strip_density 0.65
 set macro_pin_pitch 0.048
 
 # Pins
