@@ -158,3 +158,89 @@ stamp). By reasoning only, not by a run: 11 lasts until the first slot's end, wh
 the counter's next value, so that time moves on by three slots once and then as before; 92 acts only when a
 pop races a session release while another class holds a flow aside. The top's are 1, 23 and 25 as above and 27 (slot counter reset value), and in
 control 92, 94, 100 and 109, which were not looked at since the draw meets its bar.
+
+Top draw of commit 8a2a3e2
+--------------------------
+
+The top's draw on the RTL of commit 8a2a3e2 caught 25 of 30 over all modules (bar 26) and 15 of 20 in control
+logic (bar 14), as on commit 6b9da69. The check took 1,491 s with four jobs on a machine shared with layout and
+simulation jobs. We found that none of the five survivors over all modules changes an output that the ports can
+show, so the all-module bar can't be met on this draw by the testbench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no test reaches it
+   * - 1
+     - slice 4, bit 3 of eligible entry 14's session set when the entry is moved out
+     - as above: the field is read only while the entry is valid, and an insert writes it first
+   * - 23
+     - slice 5, the egress's ``turn_enqueue`` without reset
+     - the first enqueue reservation after reset rewrites it, and until then the egress is empty, so the
+       dequeue's reservation always finds both places free
+   * - 25
+     - slice 0, the descriptor stack's ``pop_capture`` without reset
+     - it copies a register that is reset, so it is 0 from the second cycle of a reset of at least 16
+   * - 27
+     - slice 4, bit 6 of the slot counter's next value inverted
+     - see below
+   * - 28
+     - slice 2, bit 4 of the calendar SRAM's address inverted at the macro pin
+     - every read and write takes the same pin, so words only trade places, and the reset sweep writes all 256
+
+The report names the reset of 23 and 25 after ``u_aux.u_flow_copy.u_gate.rst_n`` because the flattened netlist
+names the units' shared reset net after that pin. Neither mutant touches a clock gate.
+
+Mutant 27 inverts the output of the counter's reset multiplexer, not only its reset value. Bit 6 of
+``now_slot`` then toggles in every cycle and loads its inverse at each slot end. A slot is 32 cycles, an even
+number, so the bit is back at its right value at every slot end, where the copies load the counter's next
+value. The copies, which are all that the units read, never see the fault. Only the counter itself is wrong, and
+it feeds nothing but the copies and an assertion, which the mutant tool drops.
+
+The sign-off tried none of the survivors for equivalence. Its prover could not read the design, because the
+flattened RTL keeps a memory cell (``$mem_v2``, four words of 128 bits with one write port each, which looks
+like the flow context's bank read data ``fc_bank_data``) that ABC does not model
+(``mutants/proofs/proof_model.log``). With that analysis running, 27 would be a candidate for a proof and 28
+for the rule on RAM address bits, and both would be redrawn. Reaching the bar on this draw depends on that, not
+on the bench.
+
+A park right after reset
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fault that the pending row had in mind, a slot counter that resets to 64, was not seen by the bench
+either. Put into a scratch copy of the RTL (with the counter's assertion taken out, as the mutant tool does), all
+twelve runs passed. It puts real time 64 slots ahead of the calendar's drain, which starts behind anyway by the
+slots that pass during the reset sweep and catches up at one slot a frame. A park in the first few hundred
+cycles after the sweep is then held until the drain has caught up.
+
+The reset run now ends with one more reset. In every slice, session 96 at code 6C (96 bytes a slot, a bucket
+of 1,024 bytes) is left 1,000 bytes in debt by the first packet after it, and the next packet of 64 bytes must
+leave within 14 slots of the first. The debt is repaid in 11 slots, and the design takes 380 cycles in every
+slice and for seeds 1 to 5. This adds about 720 cycles to the reset run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check (reset run)
+     - With the fault
+     - Run
+   * - top 27, bit 6 of the slot counter's next value inverted
+     - session 96 in debt after reset, next packet within 14 slots
+     - 380 cycles in every slice, as without it
+     - the draw's mutant bench, ``+signoff_mutant=27``
+   * - slot counter reset to 64 (not drawn)
+     - the same
+     - 830 cycles (25 slots) in every slice, ``BENCH FAIL reset: 6 errors``
+     - scratch RTL, all six slices
+
+With the check the top's draw gave the same figures again, 25 of 30 and 15 of 20 (1,508 s). The bench's runs
+took 85.0 s together (``rtl_simulation_s``), and 91.9 s in the run before the change, against the budget of
+40 s. This overrun is older than the new check. The runs take 1.26 million cycles, 535,000 of them in ambr
+(283,000 in the first section of this record) and 267,000 in sharing, at about 14,000 cycles a second.
+
+The slice's draw with the check still meets its bars exactly, 26 of 30 and 14 of 20 (1,705 s, runs 86.4 s
+together). Its survivor 12 is a true reset value of the slot counter, 2 in place of 0. The new check does not
+catch it, because a lag of two more slots is made up before the first park after the sweep.

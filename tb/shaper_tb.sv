@@ -1419,6 +1419,55 @@ module shaper_tb;
     wait_quiet(3000);
     $display("  bus words checked through resets: %0d", bus_checked);
     audit("reset");
+    park_after_reset();
+  endtask
+
+  // The calendar's drain starts behind real time by the slots that pass during the reset sweep, and catches up
+  // at one slot a frame. In every slice, session 96 at code 6C (96 bytes a slot, a bucket of 1,024 bytes) is left
+  // 1,000 bytes in debt by the first packet after a reset, so a second packet of 64 bytes waits 11 slots in the
+  // calendar and must leave within 14 slots of the first. A slot counter that starts 64 slots ahead holds it
+  // behind a drain that lags by 64 more, about 25 slots.
+  task automatic park_after_reset();
+    longint first[SLICES];
+    longint second[SLICES];
+    int     left;
+    watchdog_cycles += 3000;
+    apply_reset(16);
+    wait_ready();
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 96, 8'h6C, 0);
+      stim.setup_flow(s, 960, 96, 2, 1, 0, 1, 0, LENGTH_FIXED, 64);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      stim.send_data(s, 960, 2024);
+      stim.send_data(s, 960, 64);
+      first[s] = -1;
+      second[s] = -1;
+    end
+
+    left = 0;
+    while (left < SLICES && cycle - run_start < watchdog_cycles - 500) begin
+      @(cycle_done);
+      left = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (model.flow_packets[s][960] >= 1 && first[s] < 0)
+          first[s] = cycle;
+        if (model.flow_packets[s][960] >= 2 && second[s] < 0)
+          second[s] = cycle;
+        left += second[s] >= 0;
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      $display("  slice %0d session 96 at code 6C, 1,000 bytes in debt after reset: the next packet left %0d cycles after the first",
+               s, second[s] - first[s]);
+      if (first[s] < 0 || second[s] < 0)
+        fail($sformatf("slice %0d: session 96 at code 6C did not send both packets after reset (Token buckets, Sessions)", s));
+      else if (second[s] - first[s] > 14 * SLOT_CYCLES)
+        fail($sformatf("slice %0d: session 96 at code 6C waited %0d slots after a reset to repay a debt of 1,000 bytes, which its rate repays in 11 (Token buckets, Sessions)",
+                       s, (second[s] - first[s]) / SLOT_CYCLES));
+    end
+    wait_quiet(3000);
   endtask
 
   // Class shares by quantum
