@@ -24,7 +24,7 @@ test-sram-kit:
 
 # The testbench at other eligible-set sizes, on the bench file lists of both levels: make bench-range
 # Each run takes one thread, RANGE_JOBS at a time. RANGE_TESTS replaces the tests of the design descriptions.
-RANGE_SIZES ?= 64 96
+RANGE_SIZES ?= 24 32 40 64 96
 RANGE_LEVELS ?= shaper_slice shaper_top
 RANGE_JOBS ?= 3
 RANGE_WORK ?= $(BUILD)/bench_range
