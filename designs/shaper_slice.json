@@ -71,7 +71,7 @@
       "+test=samebank",
       "+test=appendgrant+bus+merge",
       "+test=sharing",
-      "+test=turns+parkflows+parknumbers"
+      "+test=turns+parkflows+parknumbers+parkdebt"
     ]
   },
   "spec": null,

@@ -92,7 +92,8 @@ Runs
 Each test is selected by ``+test=NAME`` and takes ``+seed=N`` (default 1). Tests joined by a plus sign run one
 after the other in one simulation, each from its own reset, because the sign-off allows twelve runs of a bench. The
 design descriptions therefore run ``appendgrant``, ``bus`` and ``merge`` together as
-``+test=appendgrant+bus+merge``, and ``turns`` and ``parkflows`` as ``+test=turns+parkflows``. Every test has a
+``+test=appendgrant+bus+merge``, and ``turns``, ``parkflows``, ``parknumbers`` and ``parkdebt`` as
+``+test=turns+parkflows+parknumbers+parkdebt``. Every test has a
 watchdog in cycles, and every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``.
 
 .. list-table::
@@ -137,9 +138,11 @@ watchdog in cycles, and every run ends with ``BENCH PASS`` as its last line, or 
      - Resets of the minimum 16 cycles falling at random points: in mid-traffic, in each cycle from 4 before to 4
        after a transfer on ``desc_in`` and on ``desc_out``, released in each of 13 cycles before a descriptor is
        offered, and again while the slices clear their memories. An access follows in the first cycle after
-       release. The bus is checked throughout.
-     - Clocks and resets; design review R6 and R7
-     - 12,000
+       release. The bus is checked throughout. A last reset leaves session 96 (code 6C, 96 bytes a slot) of every
+       slice 1,000 bytes in debt after its first packet, and its next 64-byte packet must leave within 14 slots,
+       where the debt is repaid in 11, so that a slot time base that starts ahead of the calendar's drain shows.
+     - Clocks and resets; Token buckets; design review R6 and R7
+     - 12,700
    * - ``dwrr``
      - Always-backlogged classes with quanta from 256 to 65,536 (0) and packets from 1 to 16,384 (0) bytes; shares
        compared by quantum; a lone class with packets longer than its quantum must keep every frame, and every
@@ -279,6 +282,22 @@ watchdog in cycles, and every run ends with ``BENCH PASS`` as its last line, or 
        send its rate, and each of its flows an equal part of the session's bytes.
      - Sessions (a parked session's flows return when it comes due), Virtual finish time
      - 112,000
+   * - ``parknumbers``
+     - The three cases of ``parkflows`` with other flow numbers, each from its own reset: one session with four
+       flows (100 to 103), one with five (100 to 104), and two sessions with flows 100 and 101 and 110 and 111,
+       with session 48's unlimited flows at 200 and 201. Which flow parks the session and which flow a pop reaches
+       at its release follow the flow numbers, so these cases meet the held turns and the move-out in other orders.
+       The same checks as ``parkflows``.
+     - Sessions, Virtual finish time
+     - 112,000
+   * - ``parkdebt``
+     - In every slice, session 1 fills class 2 with C + 2 flows of 512 bytes (C entries a class) while a
+       16,383-byte packet holds it parked, and the last flow has a 9,000-byte packet at its head. Soon after that
+       packet leaves, the session is parked again for about 6 units. From its return up to the grant that would
+       empty the first flow, every flow must get an equal part of the class's grants within four packets, where
+       the flow of the long packet may still owe any part of its overrun beyond a visit.
+     - Virtual finish time (what a flow took beyond its visit or missed is carried), Sessions
+     - 9,000
 
 With ``+long`` the ``ambr`` run adds an idle gap of 16.9 million cycles, beyond the wrap of the 15-bit flow
 timestamps (slots of 32 cycles, 1.05 million cycles). This takes most of an hour and is outside the twelve.
@@ -434,10 +453,10 @@ Limits of the bench
   class that becomes eligible just before a choice takes the empty rounds of the others is not visible at the
   ports, since either way keeps shares and frames within the bounds above.
 * The wrap of the 15-bit flow timestamps needs ``+long``, which is too slow for the regular runs.
-* The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 64 and 96
-  entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank``, the parking sessions
-  of slice 0 in ``dwrr``, six of the weighted classes of ``sharing`` and the class of ``turns`` are sized from the
-  set size, while ``workload`` and the class shares of ``dwrr`` fill no class beyond its entries above 16. The
+* The regular runs use the built size of 16 eligible entries. ``make bench-range`` runs every test at 24, 32, 40,
+  64 and 96 entries (run record *Testbench at 64 and 96 eligible entries*). ``wfq``, ``samebank``, the parking sessions
+  of slice 0 in ``dwrr``, six of the weighted classes of ``sharing`` and the classes of ``turns`` and
+  ``parkdebt`` are sized from the set size, while ``workload`` and the class shares of ``dwrr`` fill no class beyond its entries above 16. The
   classes of four flows of 1,500 bytes and of three flows of 9,000 bytes in ``sharing`` have more flows than
   entries only at 16 entries.
 * A counter clear and a count in the same cycle cannot be placed from the ports. The bench only checks that
@@ -459,20 +478,20 @@ Limits of the bench
 Seeds
 -----
 
-Every run passes at 16 entries in the project's simulator with the bench's seed and with seeds 2 and 3, and
-every run but ``turns+parkflows`` passes at 64 and 96 entries (below). The runs whose outcome depends most on phase
-(``sharing``, ``wfq``, ``dwrr`` and ``ambr``) were run with seeds 1 to 3 at all three sizes on the current RTL.
+Every run passes at 16 entries in the project's simulator with the bench's seed, and with seeds 2 and 3 at the slice level. With the
+bench's seed every run passes at 24, 32, 40, 64 and 96 entries at both levels, except ``turns`` at 24, 40 and 64
+entries (below).
 
 Runs that fail
 --------------
 
-``turns`` fails at 64 and 96 entries and stays in as a listed miss (``signoff/pending``, row
-``bench-range-turns``); the sign-off's bench runs at 16 entries, where it passes. With the bench's seed 48 of the
-432 flows of the six slices are outside the bound at 64 entries and 48 of 528 at 96, by up to 2.3 and 1.8 packets
-where the bound of a weight-1 flow is 1.5 (run record *Order of the turns*). Flows at inverse weights 2 and 3
-sit out rounds in debt, each sit-out takes a frame's pop, the class's entries drain, and the jumps that follow
-credit every waiting flow several quanta at once, so a weight-1 flow sends two to four packets in one visit.
-``parkflows`` passes at all three sizes.
+``turns`` fails at 24, 40 and 64 entries at both levels and stays in as a listed miss (``signoff/pending``, row
+``bench-range-turns``); the sign-off's bench runs at 16 entries, where it passes, and it passes at 32 and 96
+entries too. With the bench's seed one flow of the six slices is outside the bound at 24 entries (inverse weight
+3, 6 grants where 4.7 +- 1.3 are due), three at 40 and two at 64 (inverse weight 2, 6 grants where 4.9 and
+5.0 +- 1.0 are due). The flows that miss were credited by jumps in the first rounds after their session's
+release, when every flow of inverse weight 2 and 3 owes a quantum at once (run record *Turns from 24 entries*).
+``parkflows``, ``parknumbers`` and ``parkdebt`` pass at every size.
 
 Simulator notes
 ---------------

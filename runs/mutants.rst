@@ -244,3 +244,42 @@ took 85.0 s together (``rtl_simulation_s``), and 91.9 s in the run before the ch
 The slice's draw with the check still meets its bars exactly, 26 of 30 and 14 of 20 (1,705 s, runs 86.4 s
 together). Its survivor 12 is a true reset value of the slot counter, 2 in place of 0. The new check does not
 catch it, because a lag of two more slots is made up before the first park after the sweep.
+
+Draws on the RTL of commit 8b6709d
+----------------------------------
+
+The RTL changes since commit 8a2a3e2 moved both draws. The slice's caught 25 of 30 (4 proved equivalent) and
+14 of 20 in control, so the all-module bar of 26 was missed. Its new survivor 31 is bit 7 of
+``balance_kept + BALANCE_QUANTUM`` stuck at 0 in ``u_aux.balance_turned``, the balance of a popped flow that
+neither sits out nor finds room. At 16 entries the bit matters only for a flow that owes between 25 and 152
+units before its credit, and the mutant then adds 128 units to its debt. Such a flow is popped with no room while
+its session is parked, since a parked session's share of a two-entry class is 0. ``sharing`` reaches the arm too,
+109 times, but only within its tolerances.
+
+The new test ``parkdebt`` builds that case on purpose. In every slice a session's class holds C + 2 flows of
+512 bytes while the session is parked, the last flow sends a 9,000-byte packet, and the session is parked again
+for about 6 units. From its return every flow must get an equal part of the grants within four packets. The flow
+of the long packet may still owe any part of its overrun beyond a visit, which the interface carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slices
+     - Grants of flows 300 to 303, without the mutant
+     - With mutant 31
+   * - 0 to 2
+     - 40, 39, 37, 36 of 152 (due 38.5 +- 4)
+     - 40, 15, 39, 2 of 96 (due 27.5 +- 4), ``BENCH ERROR``
+   * - 3 to 5
+     - 40, 42, 40, 42 of 164 (due 41.0 +- 4)
+     - 40, 39, 26, 9 of 114 (due 32.1 +- 4), ``BENCH ERROR``
+
+With it the slice's draw catches 26 of 30 and 14 of 20 and passes (2,637 s with three jobs). The test passes at
+16, 24, 32, 64 and 96 entries. It adds about 8,850 cycles to the joined run ``turns+parkflows+parknumbers+parkdebt``.
+
+The top's draw on the same RTL caught 24 of 30 and 15 of 20. Its survivors over all modules are 0 (a freed
+entry's session field), 8 (the reset value of ``session_tokens_read`` in the dequeue, which loads the session
+context in every frame before any use), 23 and 25 (the registers without reset above), 27 (the slot counter's
+bit above) and 28 (the calendar address bit above). None of them changes an output that the ports can show, by
+the reasoning of this record, and the proof step could not read the flattened RTL (``$mem_v2``) to try them.
+By that reasoning ``parkdebt`` reaches none of these six either.

@@ -4156,6 +4156,184 @@ module shaper_tb;
     audit("parknumbers");
   endtask
 
+  // A flow left in debt by a long packet just before its session parks may come back owing less, never more (Virtual
+  // finish time). Session 1 fills class 2 with C + 2 flows of 512 bytes while flow 1001 holds it parked, and the last
+  // flow (the debtor) has a 9,000-byte packet at its head. Soon after that packet leaves, flow 1001 parks the session
+  // again for about 6 units, and at 16 entries the debtor is popped again and again meanwhile and finds no room. From
+  // the second return up to the grant that would empty the first flow, every flow must get an equal part of the
+  // class's grants within four packets, where the debtor may still owe any part of its overrun (9,000 bytes less a
+  // visit).
+  task automatic run_parkdebt();
+    int     flows;
+    int     passes;
+    int     debtor;
+    int     quantum;
+    int     waited;
+    bit     done;
+    longint filled;
+    watchdog_cycles = 20000;
+    flows = CLASS_ENTRIES + 2;
+    passes = 200 / flows;
+    debtor = 299 + flows;
+    if (CLASS_ENTRIES <= 2)
+      quantum = 1536;
+    else
+      quantum = 64 * (64 / CLASS_ENTRIES) > 512 ? 64 * (64 / CLASS_ENTRIES) : 512;
+    bring_up();
+
+    // Park session 1 while its flows fill class 2
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 1, 8'h72, 0);
+      stim.setup_flow(s, 1001, 1, 3, 1, 0, 1, 0, LENGTH_FIXED, 16383);
+      for (int k = 0; k < flows; k++)
+        stim.setup_flow(s, 300 + k, 1, 2, 1, 0, 1, 0, LENGTH_FIXED, 512);
+    end
+    wait_quiet(4000);
+    model.log_enable = 1;
+    model.departures.delete();
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, 1001);
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (model.flow_packets[s][1001] == 0)
+          done = 0;
+    end while (!done && waited < 2000);
+    if (!done)
+      fail("testbench precondition: the packets of flow 1001 that park session 1 did not leave");
+    for (int s = 0; s < SLICES; s++)
+      stim.send_data(s, debtor, 9000);
+    for (int p = 0; p < passes; p++)
+      for (int k = 0; k < flows; k++)
+        for (int s = 0; s < SLICES; s++)
+          stim.send_data(s, 300 + k);
+    wait_sent(6000);
+    filled = cycle;
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 1, 0, 0);
+
+    // Second park soon after the debtor's long packet
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (model.flow_packets[s][debtor] == 0)
+          done = 0;
+    end while (!done && waited < 10000);
+    if (!done)
+      fail("testbench precondition: the 9,000-byte packets of the debtor did not leave");
+    for (int s = 0; s < SLICES; s++) begin
+      stim.setup_session(s, 1, 8'h7A, 0);
+      stim.send_data(s, 1001);
+    end
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (model.flow_packets[s][1001] < 2)
+          done = 0;
+    end while (!done && waited < 2000);
+    if (!done)
+      fail("testbench precondition: the packets of flow 1001 that park session 1 again did not leave");
+    for (int s = 0; s < SLICES; s++)
+      stim.setup_session(s, 1, 0, 0);
+    wait_quiet(20000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      int    sent[int];
+      int    grants[int];
+      int    total;
+      int    after;
+      bit    early;
+      real   due;
+      real   overrun;
+      real   owed;
+      real   worst;
+      string figures;
+      string misses;
+
+      // Grants from the second return, up to the one that empties the first flow
+      for (int k = 0; k < flows; k++) begin
+        sent[300 + k] = 0;
+        grants[300 + k] = 0;
+      end
+      total = 0;
+      after = 0;
+      early = 0;
+      foreach (model.departures[i]) begin
+        departure_t d;
+        d = model.departures[i];
+        if (d.kind != int'(KIND_DATA) || d.slice != s)
+          continue;
+        if (d.flow == 1001)
+          after++;
+        if (d.flow < 300 || d.flow >= 300 + flows)
+          continue;
+        if (d.cycle < filled)
+          early = 1;
+        sent[d.flow]++;
+        if (after < 2)
+          continue;
+        if (sent[d.flow] == passes + (d.flow == debtor ? 1 : 0))
+          break;
+        total++;
+        grants[d.flow]++;
+      end
+      if (early || total == 0) begin
+        fail($sformatf("testbench precondition: slice %0d class 2 was served before all of its descriptors were queued, or not after session 1 came back", s));
+        continue;
+      end
+
+      // Equal parts, with the part of the overrun still owed that fits best
+      overrun = real'(9000 - quantum) / 512.0;
+      owed = 0.0;
+      worst = 1.0e9;
+      for (int step = 0; real'(step) / 4.0 <= overrun; step++) begin
+        real x;
+        real off;
+        x = real'(step) / 4.0;
+        off = 0.0;
+        for (int k = 0; k < flows; k++) begin
+          real miss;
+          miss = real'(grants[300 + k]) + (300 + k == debtor ? x : 0.0) - (real'(total) + x) / real'(flows);
+          if (miss < 0.0)
+            miss = -miss;
+          if (miss > off)
+            off = miss;
+        end
+        if (off < worst) begin
+          worst = off;
+          owed = x;
+        end
+      end
+      due = (real'(total) + owed) / real'(flows);
+      figures = "";
+      misses = "";
+      for (int k = 0; k < flows; k++) begin
+        real count;
+        count = real'(grants[300 + k]) + (300 + k == debtor ? owed : 0.0);
+        figures = $sformatf("%s %0d", figures, grants[300 + k]);
+        if (count > due + 4.0 || count < due - 4.0)
+          misses = $sformatf("%s, flow %0d %0d", misses, 300 + k, grants[300 + k]);
+      end
+      $display("  slice %0d class 2, %0d flows of session 1, debtor %0d: %0d grants after the second park, each%s, due %0.1f +- 4 with %0.2f of the debtor's %0.1f packets of overrun still owed",
+               s, flows, debtor, total, figures, due, owed, overrun);
+      if (misses != "")
+        fail($sformatf("slice %0d class 2: flows of a session back from its park strayed from equal parts of %0d grants by more than four packets, however much of its overrun the debtor, flow %0d, still owed (Virtual finish time)%s",
+                       s, total, debtor, misses));
+    end
+    model.log_enable = 0;
+    model.departures.delete();
+    audit("parkdebt");
+  endtask
+
   // Flow k of session j is first + j * stride + k, with stride 0 meaning the flows of all sessions in a row
   // from 840 + 10 * phase, and session 48's two flows follow them unless joiners is given
   task automatic parked_session_flows(int phase, int sessions, int flows, int first_flow = 0, int stride = 0,
@@ -4303,6 +4481,7 @@ module shaper_tb;
         "turns": run_turns();
         "parkflows": run_parkflows();
         "parknumbers": run_parknumbers();
+        "parkdebt": run_parkdebt();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
