@@ -620,3 +620,75 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - -
      - 20 (round taken back), then 2,432 after a first pass
      - not adopted
+   * - slice_layout_1_5 (committed floorplan, channels 0.35 and strip 0.5, on the RTL of commit bc74f7c)
+     - slice
+     - detailed route; the ECO's extraction refused the layout
+     - global route, repaired -91.1 (289 endpoints)
+     - -5,651
+     - +1.0
+     - 0
+     - 663
+     - 8,734; 55,436 placed cells
+   * - slice_layout_1_5 (channels 0.45)
+     - slice
+     - detailed route; the ECO's extraction refused the layout
+     - global route, repaired -46.7 (415 endpoints)
+     - -5,992
+     - +1.5
+     - 0
+     - 19
+     - 8,733; not adopted
+   * - slice_layout_1_5 (mux band at 0.45)
+     - slice
+     - global route
+     - -
+     - -
+     - -
+     - 31
+     - -
+     - not adopted
+   * - slice_layout_1_5 (channels 0.40, strip 0.65; adopted in commit f324cb3)
+     - slice
+     - final
+     - -86.3 (679 endpoints)
+     - -21,417
+     - +4.7
+     - 0
+     - 0
+     - 8,638; 54,242 placed cells
+   * - slice_layout_1_5 (top on the slice's views)
+     - top
+     - final
+     - +29.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 26,374 placed cells
+   * - slice_layout_1_5 (kit-update ECO of the slice)
+     - slice
+     - ECO route round; stopped by its own route check
+     - -85.0 after its setup repair
+     - -35,086
+     - +6.7
+     - -
+     - -
+     - 774 nets outside the ECO given new guides
+   * - turns_beyond_16 (bench, no layout)
+     - both
+     - ``make bench-range`` at 16 to 96 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 138 of 144 runs pass
+   * - slice_flop_sizing (trial, 4 threads; not adopted)
+     - slice
+     - ECO (its route left 21 markers)
+     - -27.3 (ECO database, extracted with faults allowed)
+     - -1,229
+     - +8.1
+     - 0
+     - 21
+     - 8,588
