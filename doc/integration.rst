@@ -4,6 +4,7 @@ Integration notes
 The shaper is one hard block per chip, between the classifier (north), the egress header editor (south) and the packet buffer's read bus (west to east).
 It is delivered as a routed layout with its pin file, a LEF, Liberty views per corner, the netlist, SPEF and the SDC of each mode.
 The six slices inside it are hardened once and placed six times; the chip sees only the top.
+The delivered views are those of release 1.4 (commit e29c1c2), and the figures below are that release's. The main branch's layouts are not signed off yet (README, What is open), the top's pin file is release 1.4's, and the slice's pins keep their names and edges but not all their places.
 
 Connections
 -----------
