@@ -692,3 +692,12 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 21
      - 8,588
+   * - slice_layout_1_5 (top whole sign-off on the current slice's views)
+     - top
+     - sign-off, whole run
+     - sign-off: the slice instances' minimum period -86.28; the top's own paths pass
+     - -518
+     - pass
+     - 0
+     - 0
+     - 26,374 placed cells; clock slew and one port register's skew over their limits

@@ -151,3 +151,24 @@ The run record *Slice: repairs that size the scan flops* takes the same floorpla
 letting the repairs choose larger and SLVT scan flops, but its ECO route leaves 21 markers under the east edge of
 flow context 2, where the read data leave the macro's lowest pins for the copy registers. That mouth needs room
 of its own before the change can be taken.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/shaper_top.toml`` on the top laid out on this slice's views (8 cores, at the lowest
+priority beside the CI run) failed two checks that the flow does not see:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail min_period/func/SS: -0.086283 ns (at least 0), u_slice_0/sched_clk; 6 of 6 endpoints miss
+   FAIL  clocks       12 of 16 items passed
+         fail port_skew/func/SS/sched_clk: 0.064616 ns (at most 0.043475),
+              u_merge.g_arrival[2].u_arrival.deq_ready_q$_SDFF_PP0_/CLK at 0.6549, mean 0.5902
+         fail slew/func/TT: 84.92 ps (at most 60), spare_c09_reg1/CLK; 24 of 8904 pins over
+
+The minimum period is the slice's own setup miss, carried by its Liberty views. The clock slew is at spare
+registers: the tree hung twenty of the top's spare registers on one leaf, ``clkbuf_leaf_52``, 13 to 131 um
+away, where release 1.3 kept every spare within 38 um of its leaf. The late port register of the merge is not
+yet traced. All three are listed in ``signoff/pending``. Setup and hold of the top's own paths, electrical
+checks, LVS, routing, IR drop, equivalence, the bench and coverage passed.
