@@ -167,6 +167,11 @@ priority beside the CI run) failed two checks that the flow does not see:
               u_merge.g_arrival[2].u_arrival.deq_ready_q$_SDFF_PP0_/CLK at 0.6549, mean 0.5902
          fail slew/func/TT: 84.92 ps (at most 60), spare_c09_reg1/CLK; 24 of 8904 pins over
 
+It also failed its rtl check, whose reader left a ``$mem_v2`` cell for the slice's flow-context bank read data
+(``read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2``), its levels check, which reads
+the slice's verdict, and its record against release 1.4's figures. Gate-level simulation (24 runs), DRC and the
+goals passed, and the mutant draw gave 24 of 30 as in CI.
+
 The minimum period is the slice's own setup miss, carried by its Liberty views. The clock slew is at spare
 registers: the tree hung twenty of the top's spare registers on one leaf, ``clkbuf_leaf_52``, 13 to 131 um
 away, where release 1.3 kept every spare within 38 um of its leaf. The late port register of the merge is not
