@@ -118,11 +118,11 @@ Sign-off of the adopted layout
 Setup at TT and FF, hold, slew and the other electrical items, DRC, LVS, IR drop, equivalence, routing,
 placement, the bench and coverage passed. No pin is over the slew limit any more, so the pending row for slew
 went, and the pin file was written again from this layout, since the pin placer orders the slice's pins by the
-netlist. Gate-level simulation failed on a time-out: the ``ambr`` run on the final netlist from all ones gave no
-verdict within 20 minutes, and the run after it was then not started. The sign-off ran at the lowest priority
-beside the CI run and other simulations, on a machine loaded with about 14 runnable jobs on 15 cores, so this
-says nothing yet about the netlist. The run has to be repeated on a quiet machine. The other 22 gate-level
-runs passed. The mutant draw of this run is not reported here; CI's own draw is.
+netlist. Gate-level simulation first failed on a time-out: the ``ambr`` run on the final netlist from all ones
+gave no verdict within 20 minutes, while the sign-off ran at the lowest priority beside the CI run on a machine
+with about 14 runnable jobs on 15 cores. Run again alone (``--only gatesim``, 6 cores, with the testbench of
+commit 78afe28), all 24 gate-level runs passed in 3,349 s, ``ambr`` taking about 1,000 s of CPU each. The mutant
+draw of the first run used the testbench before ``parkdebt``; CI's draw with it passes (run record *Mutants*).
 
 The top and the kit-update ECO
 ------------------------------
