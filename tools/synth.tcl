@@ -115,6 +115,14 @@ set_design_rules -same_polarity
 # Constraints of the functional mode
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $project/constraints/$level.sdc
+# Synthesis keeps no margin of its own for what layout loses: the clock tree's skew and the wires' detours.
+# The slice's failing paths lost 57 ps to skew on average in its layout, so its synthesis times every path
+# with a late derate 5% above the constraints' (SYNTH_LATE_DERATE). The top met its clocks without it.
+if {$level eq "shaper_slice"} {
+  set late_derate [expr {[info exists ::env(SYNTH_LATE_DERATE)] ? $::env(SYNTH_LATE_DERATE) : 1.10}]
+  set_timing_derate -late $late_derate -cell_delay
+  set_timing_derate -late $late_derate -net_delay
+}
 
 # The clock gate is an instance of the wrapper; keep it also where its enable is constant.
 set gates [get_cells -quiet -hierarchical *u_icg]
