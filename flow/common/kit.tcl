@@ -58,6 +58,11 @@ set kit_update_cells [lsort -unique $kit_update_cells]
 set dont_use [concat $kit_update_cells SDF* ICG* DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R]
 set_dont_use $dont_use
 
+# Scan flops that a level's repairs may size or take in SLVT (settings: sized_flops)
+if {[info exists sized_flops] && [llength $sized_flops]} {
+  unset_dont_use [get_lib_cells $sized_flops]
+}
+
 # Hold repair may also take the kit's delay cells, as one of them gives the delay of a string of buffers.
 # Other repairs keep off them.
 proc repair_hold {margin args} {

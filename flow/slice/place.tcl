@@ -11,7 +11,11 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 if {[llength $padded_masters]} {
   set_placement_padding -masters [get_lib_cells $padded_masters] -left 1 -right 1
 }
+# Global placement times the flops at their synthesized sizes. Free to size them, it spread the logic
+# otherwise, and the detailed route left 195 markers under flow context 2's lowest pins.
+set_dont_use [get_lib_cells $sized_flops]
 global_placement -timing_driven -density $place_density
+unset_dont_use [get_lib_cells $sized_flops]
 create_spare_clusters $spare_sites $spare_mix {*}$spare_ties $spare_clock $macro_halo
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

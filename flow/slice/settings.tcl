@@ -77,6 +77,10 @@ set padded_masters {}
 set routing_layers {M2 M5}
 set clock_layers {M4 M5}
 set place_setup_margin 10
+# Repairs may size the scan flops and take them in SLVT (SDFHx1 in SLVT is a kit-update cell). The launch
+# flops of the failing paths spent 60 to 130 ps from clock to QN as SDFHx1 in LVT.
+set sized_flops {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
+  SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL}
 
 # Clock tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
