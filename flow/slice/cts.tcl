@@ -13,7 +13,8 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 
 # The SRAMs come off the clock before the tree is built, or the builder puts
 # them on a tree of their own far ahead of the registers. They are hung on the
-# register tree afterwards, a little early, to give hold margin at their inputs.
+# register tree afterwards, early by the lead of the settings, which gives their
+# inputs hold margin and their read data time.
 set sram_clocks [detach_clock_pins $macro_masters clk]
 set spare_clocks [detach_spare_clocks]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew -no_inverters \

@@ -89,7 +89,10 @@ set tree_max_skew 30
 # Leaves aim at 45 ps of slew at the registers rather than the libraries' 32.6 ps, so each drives more of them.
 # That takes about 150 tree buffers and 440 hold buffers out, and sign-off reads 37 ps at TT against its 60.
 set tree_leaf_slew 45
-set macro_clock_lead 30
+# The SRAMs' clock pins come this much (ps) ahead of the registers' mean arrival. Their inputs come straight
+# from the port registers with some 700 ps to spare at SS, while their read data, 218 ps after the clock, fed
+# failing paths into the enqueue unit; at a lead of 30 the inputs also took hold buffers.
+set macro_clock_lead 90
 set macro_clock_reach 80.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Hold margins cover how far each stage's estimate reads above sign-off's slack (run record Flow margins
