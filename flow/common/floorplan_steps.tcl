@@ -67,3 +67,38 @@ proc block_short_rows {halo min_width} {
   }
   puts "short rows: $count placement blockages"
 }
+
+# A hard placement blockage over a rectangle (um), row by row, round the fixed cells in it (taps and end caps)
+proc block_around_fixed {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lx [expr {round($x1 * $dbu)}]
+  set ux [expr {round($x2 * $dbu)}]
+  set ly [expr {round($y1 * $dbu)}]
+  set uy [expr {round($y2 * $dbu)}]
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $ly || [$box yMax] > $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} continue
+    set from [expr {max($lx, [$box xMin])}]
+    set to [expr {min($ux, [$box xMax])}]
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {![$inst isFixed]} continue
+      set ibox [$inst getBBox]
+      if {[$ibox yMin] >= [$box yMax] || [$ibox yMax] <= [$box yMin]} continue
+      if {[$ibox xMax] <= $from || [$ibox xMin] >= $to} continue
+      lappend taken [list [$ibox xMin] [$ibox xMax]]
+    }
+    set x $from
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $to $to]]] {
+      lassign $span a b
+      if {$a > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] [expr {min($a, $to)}] [$box yMax]
+        incr count
+      }
+      set x [expr {max($x, $b)}]
+    }
+  }
+  return $count
+}

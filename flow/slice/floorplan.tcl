@@ -89,6 +89,7 @@ set spare [expr {$core_width - $row_width}]
 set channel [expr {$channel_min + $spare / $pair_count}]
 set x $margin
 set channels {}
+set pin_corners {}
 set core_top [expr {$margin + $core_height}]
 foreach column $macro_columns {
   lassign $column orient wrappers
@@ -109,6 +110,7 @@ foreach column $macro_columns {
       [expr {round(($x + $width) * $dbu)}] [expr {round($column_top * $dbu)}]
   }
   if {$orient eq "MY"} { lappend channels [list [expr {$x + $width}] [expr {$x + $width + $channel}] $y $column_top] }
+  lappend pin_corners [list [expr {$orient eq "MY" ? $x + $width : $x}] [expr {$orient eq "MY" ? 1 : -1}] $y]
   set x [expr {$x + $width + ($orient eq "MY" ? $channel : $back_gap)}]
 }
 puts [format "slice: channels %.2f um" $channel]
@@ -138,6 +140,22 @@ foreach span [expr {$mouth_density > 0 ? $channels : {}}] {
 block_short_rows $macro_halo $short_row
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -row_min_width $short_row \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Each column's lowest pins sit at its bottom corner on the pin edge, where the wires out of them turn
+# down into the band. Cells placed at those corners, and the ECO's hold buffers among them, left the detailed
+# route's markers there; a keep-out across each channel's mouth, under both corners, leaves it to the wires.
+# Across the whole mouth, so that no piece of row between two keep-outs is left without a tap. It is made
+# after the taps and end caps, which it leaves in place.
+foreach {west east} $pin_corners {
+  lassign $west west_edge west_side west_bottom
+  lassign $east east_edge east_side east_bottom
+  if {$west_side != 1 || $east_side != -1} { error "slice: the macro columns do not pair round their channels" }
+  set middle [expr {($west_edge + $east_edge) / 2.0}]
+  block_around_fixed [expr {$west_edge - $corner_keepout_inside}] [expr {$west_bottom - $corner_keepout_depth}] \
+    $middle $west_bottom
+  block_around_fixed $middle [expr {$east_bottom - $corner_keepout_depth}] \
+    [expr {$east_edge + $corner_keepout_inside}] $east_bottom
+}
 
 # Signal pins on the spine-facing edge, centred
 set pins [lmap term [$block getBTerms] {

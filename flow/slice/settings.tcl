@@ -22,6 +22,10 @@ set mouth_overhang 4.0
 # With the ordered waiting stacks the global route overflowed by 18 at the mouth of the flow-context
 # channel under flow context 2's lowest pins; 0.4 leaves it none
 set mouth_density 0.4
+# Hard keep-out across each channel's mouth, under both columns' bottom corners (um): how far it reaches under
+# the macros and how deep. The ECO's route left its markers within 2 um of a pin edge and 6 um of the bottom.
+set corner_keepout_inside 1.0
+set corner_keepout_depth 6.0
 set short_row 14.0
 set tap_distance 25
 
