@@ -22,3 +22,18 @@ proc reroute_marked_nets {report} {
   global_route -end_incremental
   puts "nets routed again at the markers: $count"
 }
+
+# Every signal net's wire is removed; the global routes stay as the detailed route's guides. The clock
+# trees keep theirs: routed again, they moved registers' clocks by up to 80 ps.
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}

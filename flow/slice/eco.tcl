@@ -28,12 +28,23 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex $r
 set left [mend_route $reports/eco_drc.rpt]
 puts "markers after the mending pass: $left"
 
-# Nets at markers that the incremental route left are routed again from fresh global routes, up to three times
-for {set round 1} {$left && $round <= 3} {incr round} {
+# Nets at markers that the incremental route left are routed again from fresh global routes, once
+if {$left} {
   reroute_marked_nets $reports/eco_drc.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
     -top_routing_layer [lindex $routing_layers 1] -verbose 1
   set left [mend_route $reports/eco_drc.rpt]
-  puts "markers after routing their nets again ($round): $left"
+  puts "markers after routing their nets again: $left"
+}
+
+# Markers that still stand sit where the old wires leave the new ones no room: every signal wire is then
+# routed again from the global routes, as the route stage did
+if {$left} {
+  set count [destroy_signal_wires]
+  puts "signal wires removed for a full detailed route: $count"
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
+    -top_routing_layer [lindex $routing_layers 1] -verbose 1
+  set left [mend_route $reports/eco_drc.rpt]
+  puts "markers after the full detailed route: $left"
 }
 save_stage

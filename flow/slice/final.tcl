@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report_placed.tcl
 source flow/common/eco_steps.tcl
+source flow/common/final_steps.tcl
 read_stage 1
 
 # Supplies for the fill and every cell added since the grid
@@ -41,6 +42,14 @@ read_constraints_again
 
 # Slew misses left on the extracted wires are mended in place
 if {[with_scan_enable_free {swap_slew_drivers SS}]} {
+  save_stage
+  write_verilog $out.v
+  write_verilog -include_pwr_gnd $out.pg.v
+}
+# Setup misses left on the extracted wires, where the ECO's route took them another way, are mended by
+# another Vt in place, up to this much setup slack (ps)
+set final_setup_margin 5
+if {[repair_setup_in_place $final_setup_margin]} {
   save_stage
   write_verilog $out.v
   write_verilog -include_pwr_gnd $out.pg.v
