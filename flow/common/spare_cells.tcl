@@ -266,11 +266,18 @@ proc detach_spare_clocks {} {
 }
 
 # Each on the nearest net of the built tree that clocks registers, reached
-# from the clock's port net through buffers alone, so never behind a clock gate
-proc hang_spares_on_leaves {detached corner} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# from the clock's port net through buffers alone, so never behind a clock gate.
+# Where that net's nearest pin lies beyond reach (um), as over the top's sparse
+# stretches, the register gets a buffer of its own halfway to it: a leaf's wire
+# run out that far broke the clock slew limit. A net higher in the tree would
+# be nearer, but would clock the spare hundreds of ps ahead of the registers
+# that an ECO gives it.
+proc hang_spares_on_leaves {detached corner {reach 0} {buffer ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set leaves [dict create]
   set farthest 0.0
+  set buffered 0
   foreach entry $detached {
     lassign $entry iterm root
     if {![dict exists $leaves [$root getName]]} {
@@ -288,21 +295,46 @@ proc hang_spares_on_leaves {detached corner} {
       dict set leaves [$root getName] $nets
     }
     lassign [pin_centre $iterm] x y
-    set best ""
-    set best_distance 1e18
-    foreach candidate [dict get $leaves [$root getName]] {
-      lassign $candidate net points
-      foreach point $points {
-        lassign $point px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best_distance} { set best_distance $distance; set best $net }
-      }
+    lassign [nearest_net [dict get $leaves [$root getName]] $x $y] best best_distance at
+    if {$reach > 0 && $buffer ne "" && $best_distance > $reach * $dbu} {
+      set inst [$iterm getInst]
+      set master [[ord::get_db] findMaster $buffer]
+      set name clock_sink_buffer_spare_$buffered
+      set tap [odb::dbInst_create $block $master $name]
+      # Halfway between the net's nearest pin and the register, so each wire is half as long
+      lassign $at px py
+      $tap setLocation [expr {round(($px + $x) / 2.0)}] [expr {round(($py + $y) / 2.0)}]
+      $tap setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$tap findITerm Y] connect $net
+      [$tap findITerm A] connect $best
+      $iterm connect $net
+      incr buffered
+    } else {
+      $iterm connect $best
     }
-    $iterm connect $best
     set farthest [expr {max($farthest, $best_distance / double($dbu))}]
   }
-  puts [format "spare cells: %d registers hung on their nearest leaves, the farthest %.1f um from a leaf pin" \
-    [llength $detached] $farthest]
+  if {$buffered} { detailed_placement }
+  puts [format "spare cells: %d registers hung on their nearest leaves, %d of them beyond %.0f um on a buffer of\
+    their own; the farthest %.1f um from a leaf pin" [llength $detached] $buffered $reach $farthest]
+}
+
+# The net of a list of {net points} with a pin nearest to (x, y), the distance and that pin (database units)
+proc nearest_net {candidates x y} {
+  set best ""
+  set best_distance 1e18
+  set at {}
+  foreach candidate $candidates {
+    lassign $candidate net points
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance} { set best_distance $distance; set best $net; set at $point }
+    }
+  }
+  return [list $best $best_distance $at]
 }
 
 # After the tree: registers too may no longer be sized or moved

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 balance_slice_clocks 1
-hang_spares_on_leaves $spare_clocks SS
+hang_spares_on_leaves $spare_clocks SS $spare_clock_reach $spare_clock_buffer
 
 # Chains leaf by leaf, before hold repair
 foreach group $scan_groups {

@@ -150,6 +150,11 @@ set spare_mix {
 }
 set spare_ties {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
 set spare_clock sched_clk
+# A spare register further than this (um) from every leaf's pins gets a clock buffer of its own halfway to the
+# nearest: on one leaf's wire at 13 to 131 um, 24 spare registers read up to 84.92 ps of clock slew at TT,
+# against 60
+set spare_clock_reach 20.0
+set spare_clock_buffer BUFx4_ASAP7_75t_L
 set spare_sites {
   {97.0 139.5} {131.0 139.5} {165.0 139.5} {199.0 139.5} {233.0 139.5} {267.0 139.5} {301.0 139.5} {335.0 139.5} {369.0 139.5}
   {403.0 139.5} {437.0 139.5} {471.0 139.5} {505.0 139.5} {539.0 139.5} {573.0 139.5} {80.0 158.5} {114.0 158.5} {148.0 158.5}
