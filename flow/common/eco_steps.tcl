@@ -159,8 +159,11 @@ proc buffer_slow_nets {corner buffer_cell reach limit} {
 # A register whose clock pin is over the clock slew limit (ps) at a corner and
 # stands beyond reach (um) of the rest of its leaf gets a buffer of its own
 # beside it. Moving the register instead rerouted its data nets through the
-# crowded north strip of the slice, one of them 160 um round.
-proc buffer_far_clock_sinks {corner limit reach buffer_cell} {
+# crowded north strip of the slice, one of them 160 um round. With from_parent,
+# the buffer is fed from the net ahead of the leaf's own buffer, so that the
+# register keeps about the leaf's arrival: fed from the leaf, two of the top's
+# port registers came 65 ps after the mean, against a limit of 43.5.
+proc buffer_far_clock_sinks {corner limit reach buffer_cell {from_parent 0}} {
   set_max_transition -clock_path $limit [all_clocks]
   with_output_to_variable text { report_check_types -max_slew -violators -corner $corner }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -185,9 +188,22 @@ proc buffer_far_clock_sinks {corner limit reach buffer_cell} {
     if {!$others} continue
     lassign [$iterm getAvgXY] found x y
     if {abs($sum_x / $others - $x) + abs($sum_y / $others - $y) < $reach * $dbu} continue
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_sink_buffer -net_name clock_sink_buffer_net
-    puts "clock sink buffer: [$inst getName]"
+    set leaf_driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_sink_buffer -net_name clock_sink_buffer_net]
+    set fed leaf
+    if {$from_parent && $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+      set parent [[$leaf_driver findITerm A] getNet]
+      set input [[sta::sta_to_db_inst $buffer] findITerm A]
+      $input disconnect
+      $input connect $parent
+      set fed [$parent getName]
+    }
+    puts "clock sink buffer: [$inst getName] fed from $fed"
     incr count
   }
   puts "clock sink buffers: $count"

@@ -50,7 +50,7 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 # and had spent their slack: one bus path lost 60 ps to a buffer on its repeater's wire.
 eco_round [file rootname $out].spef [list \
   "report_stage eco_extracted" \
-  "buffer_far_clock_sinks SS $eco_clock_slew_limit $clock_sink_reach $slew_buffer" \
+  "buffer_far_clock_sinks SS $eco_clock_slew_limit $clock_sink_reach $slew_buffer 1" \
   "balance_slice_clocks 0" \
   "with_scan_inputs_tightened $scan_input_extra {repair_setup_sizing $setup_margin}" \
   "port_hold_margin $port_hold_margin" \
