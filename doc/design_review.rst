@@ -168,7 +168,7 @@ Findings from reading the freeze's layout and sign-off reports, each with the ru
    * - C9
      - The kit ECO's routing step was not incremental in effect. Its global route gave new guides only to the ECO's own nets (4 in the slice), but when three nets of about 200 um were routed direct through the full north strip at once, the detailed route began with 86 markers and ripped up loaded nets over three restarts: 190 nets changed and six went round the macros (+145 to +167 um, setup -113.5 ps). At the top the ECO buffered to the frozen flow's 280 ps margin: 47 buffers, 96 nets routed again and 599 moved, four by 16 to 22 um.
      - high
-     - The ECO routes only nets it changed or names: in the slice, the one detoured net over the slew target, alone, and at the top, buffers at the ECO's own 300 ps target. The stage checks that no other net got new guides and lists every net that the router moved. ``make eco-targets`` compares each ECO DEF with the signed-off one and fails if a net that the ECO did not route grows by over 10 um or loses its wire.
+     - The ECO routes only nets it changed or names: in the slice, the one detoured net over the slew target, alone, and at the top, buffers at the ECO's own 300 ps target. Where the incremental global route gives another net new guides to make room, the stage gives it its old ones back, checks that no other net keeps new guides, and lists every net that the router moved. ``make eco-targets`` compares each ECO DEF with the signed-off one and fails if a net that the ECO did not route grows by over 10 um or loses its wire.
      - run record *ECO closure*; ``make eco-targets``; ``make check-route-diff-cases``; whole runs of ``signoff/shaper_slice_eco.toml`` and ``signoff/shaper_top_eco.toml``
    * - C10
      - The first leaf-order reorder moved each chain's way out to its new last flop at the first buffer on the old way, which in some chains also fed the old last flop's functional loads: 17 registers' next states changed. Its second form overflowed the slice's global route by 62 in the north strip.

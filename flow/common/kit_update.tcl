@@ -364,6 +364,41 @@ proc guide_signatures {} {
   return $signatures
 }
 
+# Every guide of the given nets, as they can be made again: layer, via layer, box and congestion
+proc guide_records {names} {
+  set block [ord::get_db_block]
+  set records {}
+  foreach name $names {
+    set net [$block findNet $name]
+    dict set records $name [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+    }]
+  }
+  return $records
+}
+
+# Nets outside the ECO that the incremental global route gave new guides to make room round the ECO's
+# congestion get their old guides back; they keep their wires, and the detailed route follows the old guides
+# wherever it rips one up
+proc restore_guides {records names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach record [dict get $records $name] {
+      lassign $record layer via x1 y1 x2 y2 congested
+      set box [odb::Rect]
+      $box init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+        $box $congested
+    }
+  }
+}
+
 # Wire length of a net and its pins' direct length (half the perimeter of their box), in um
 proc net_wire_um {net} {
   set wire [$net getWire]
@@ -417,13 +452,16 @@ proc detoured_slow_nets {slew_limit ratio reach} {
 
 # The ECO's route. The repairs run inside an incremental global route, with unchanged cells locked while
 # new and resized ones are legalized. Only the ECO's nets lose their wires and get new guides: nets of new,
-# resized or moved cells, and the nets named in reroute. The detailed route loads every other wire and may
-# shift some to make way; those are listed by name as the router's, with their lengths, in the report,
-# and scripts/route_diff.py compares the written DEF with the signed-off one.
+# resized or moved cells, and the nets named in reroute. Where the incremental global route makes room round
+# the ECO's congestion by giving other nets new guides, those get their old ones back: on the slice of
+# release 1.5, 43 hold buffers moved the guides of 103 other nets. The detailed route loads every other wire
+# and may shift some to make way; those are listed by name as the router's, with their lengths, in the
+# report, and scripts/route_diff.py compares the written DEF with the signed-off one.
 proc kit_round {repairs reroute fill_cells layers report} {
   set block [ord::get_db_block]
   set before [placed_cells]
   set guides_before [guide_signatures]
+  set records_before [guide_records [dict keys $guides_before]]
   set lengths_before {}
   foreach net [$block getNets] {
     dict set lengths_before [$net getName] [net_wire_um $net]
@@ -490,7 +528,16 @@ proc kit_round {repairs reroute fill_cells layers report} {
     if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $signature} { lappend stray $name }
   }
   puts "kit route: [llength $stray] nets outside the ECO got new guides"
-  if {[llength $stray]} { error "kit route: the incremental global route gave new guides to [lrange $stray 0 9]" }
+  if {[llength $stray]} {
+    restore_guides $records_before $stray
+    set guides_restored [guide_signatures]
+    set left {}
+    foreach name $stray {
+      if {[dict get $guides_restored $name] ne [dict get $guides_before $name]} { lappend left $name }
+    }
+    if {[llength $left]} { error "kit route: [llength $left] nets outside the ECO kept new guides: [lrange $left 0 9]" }
+    puts "kit route: their old guides restored"
+  }
 
   filler_placement $fill_cells
   global_connect
