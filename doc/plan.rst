@@ -28,7 +28,7 @@ Clocking
 ``sched_clk`` (0.8695 ns) enters at the north edge centre and runs along the spine to the six slice clock pins and the top's flops.
 The tree builder balances each slice's clock pin by the latest insertion that the slice's view gives, which leaves the slices' registers ahead of the top's.
 Buffers at each slice's clock pin then bring the slice registers' mean arrival, which the views stage writes beside each view, to the top registers' mean, after the tree and again on extracted wires (run record *Flat hold at the ports*).
-Inside a slice the SRAM clock pins are tapped about 30 ps ahead of the flops, which buys hold margin at the SRAM inputs and costs only the registered address paths.
+Inside a slice the SRAM clock pins are tapped about 90 ps ahead of the flops' mean arrival, which buys hold margin at the SRAM inputs and time for the read data, and costs only the registered address and data paths into the SRAMs, which have some 700 ps to spare (run record *Slice timing closure of release 1.5*).
 ``bus_clk`` (0.7142 ns) enters at the west edge and runs along the spine to the two bus register columns only.
 The clocks are asynchronous, and no signal crosses between them.
 
@@ -138,7 +138,7 @@ Floorplan
 ---------
 
 The outline was set from the trial synthesis at a slice utilization of 63% (cells and macros over the core at the floorplan), and it is held as handed off.
-The slice's floorplan keeps its core height and stops if the netlist fills more than 67% of it; the present netlist fills 66.4% and closes with room for the kit-update ECO.
+The slice's floorplan keeps its core height and stops if the netlist fills more than 67% of it; the present netlist fills 66.8% and closes with room for the kit-update ECO.
 
 
 .. list-table::
@@ -171,6 +171,7 @@ The flow-context and descriptor pairs stand at the middle of the row, next to th
 A logic band of about 35 um runs the full width along the spine edge, with the ports at its centre.
 A 5.4 um strip of rows also runs along the slice's outer edge, above the macros, because the memories' address and control pins sit at the top of each pin channel and only upright M5 crosses a macro; without it, wires between neighbouring channels went round through the band (run record *Slice: a routing strip above the macros*).
 Stacked macros stand 0.96 um apart.
+Each channel's mouth is kept free of cells for 6 um under the columns' bottom corners, where the lowest pins' wires turn into the band; with cells there the ECO's route left markers (run record *Slice timing closure of release 1.5*).
 
 Slices route on M1 to M5 and bring their power out on M5 straps.
 The top routes on M1 to M7 and crosses the slices on M6 and M7.

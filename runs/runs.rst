@@ -701,3 +701,66 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - 0
      - 0
      - 26,374 placed cells; clock slew and one port register's skew over their limits
+   * - slice_timing_1_5 (trial 1: repairs size the scan flops; the ECO routes every wire again)
+     - slice
+     - final
+     - -34.5 (202 endpoints)
+     - -1,505
+     - +8.1
+     - 0
+     - 0
+     - 8,588; 53,413 placed cells; not adopted
+   * - slice_timing_1_5 (trial 2: 1 and the SRAMs clocked 90 ps ahead)
+     - slice
+     - final
+     - -74.6 (387 endpoints)
+     - -6,706
+     - +9.1
+     - 0
+     - 0
+     - 8,684; the full route of the ECO moved the clock wires; not adopted
+   * - slice_timing_1_5 (trial 3: 2 and a late derate of 1.10 in synthesis)
+     - slice
+     - final
+     - -52.4 (42 endpoints; the ECO's input +13.3)
+     - -969
+     - +9.3
+     - 0
+     - 0
+     - 8,672; the full route of the ECO moved the clock wires; not adopted
+   * - slice_timing_1_5 (trial 5: 3 and a keep-out under each column's corner)
+     - slice
+     - final; sign-off in part
+     - +9.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,625; 18 n-wells without a tap at sign-off; not adopted
+   * - slice_timing_1_5 (trial 6: keep-out across each channel's mouth; adopted in commits 3eb7f86 to 9d6274c)
+     - slice
+     - final; sign-off without DRC, IR, gate-level runs and mutants
+     - +7.6; sign-off passes setup at every corner
+     - 0
+     - +5.8; sign-off +5.6
+     - 0
+     - 0
+     - 8,680; 53,696 placed cells
+   * - slice_timing_1_5 (top on trial 6's views)
+     - top
+     - final; sign-off of slack, clocks and electrical
+     - +33.1; sign-off passes
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 26,853 placed cells; no clock pin over 60 ps of slew, no port register over 43.5 ps of skew
+   * - slice_timing_1_5 (kit-update ECO of trial 6 and its top)
+     - both
+     - ECO final; make eco-targets
+     - slice +5.0, top +24.8
+     - -
+     - slice +7.1, top +11.2
+     - -
+     - 0
+     - 103 nets outside the slice's ECO given their old guides back; targets and route changes pass

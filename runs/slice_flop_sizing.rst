@@ -1,8 +1,9 @@
 Slice: repairs that size the scan flops
 =======================================
 
-This trial is not adopted, because the ECO's route did not close on it. Its change to the flow is kept as
-``runs/slice_flop_sizing.patch``, which applies to commit f324cb3 and later (``git apply``).
+This trial was not adopted at first, because the ECO's route did not close on it. Its change to the flow was
+adopted in commit 04b815a, together with the changes of run record *Slice timing closure of release 1.5*, which
+let the ECO's route close; the patch that this record kept is therefore gone from ``runs/``.
 
 The slice missed setup at SS by 86.3 ps on 679 endpoints in the flow's final timing (commit f324cb3). Every
 register of the layout was an ``SDFHx1`` in LVT, because the kit file keeps ``SDF*`` out of every repair, and
