@@ -33,6 +33,12 @@ swap_banned_cells
 set kit_setup_margin 10
 set kit_slew_limit 300
 repair_in_place $kit_setup_margin $kit_slew_limit
+# The scan-enable tree's pins show their slew only with scan_en free of its case analysis, and sign-off read
+# two at 0.3232 ns where the flow's function mode read none. Its slow drivers take SLVT in place at the slice
+# ECO's own target (settings: eco_slew_limit, 290 ps), as sign-off reads slews up to 1.09 times this
+# extraction. The same target for every net took the ECO's route through three rounds, and the router then
+# moved two nets outside the ECO by over 10 um.
+with_scan_enable_free {swap_slow_drivers $eco_slew_limit}
 grow_in_place $kit_slew_limit $out.grown.spef
 report_kit_slack in_place $slack_report
 set_max_transition $kit_slew_limit [current_design]
