@@ -1,6 +1,10 @@
 # shaper_slice: the hardened slice, placed six times in shaper_top
 include = "signoff/shaper_slice.limits.toml"
 design = "designs/shaper_slice.json"
+# Every tool's time-out three times over: beside the other checks of a whole run, the rtl check's comparison
+# of the netlist synthesized under the late derate ran out of time and fell back to a reader that merges
+# registers (run record Slice timing closure of release 1.5)
+patience = 3
 
 [files]
 synth = "build/shaper_slice/synth.v"

@@ -1,6 +1,8 @@
 # shaper_slice after the kit-update ECO, on the updated extraction rules
 include = "signoff/shaper_slice.limits.toml"
 design = "designs/shaper_slice.json"
+# Every tool's time-out three times over, as for the signed-off slice (signoff/shaper_slice.toml)
+patience = 3
 
 [files]
 synth = "build/shaper_slice/synth.v"
