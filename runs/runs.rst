@@ -764,3 +764,21 @@ Setup is at SS and hold at FF, with 5% OCV, on the flow's own extraction unless 
      - -
      - 0
      - 103 nets outside the slice's ECO given their old guides back; targets and route changes pass
+   * - slice_timing_1_5 (make signoff on commit 378aa86: the slice's whole sign-off)
+     - slice
+     - sign-off, whole run
+     - +21.59 (sign-off)
+     - 0
+     - +5.63
+     - 0
+     - 0
+     - 8,577; 28 checks pass, rtl fails on a time-out (passes alone with patience 3)
+   * - slice_timing_1_5 (make signoff on commit 378aa86: the top's whole sign-off)
+     - top
+     - sign-off, whole run
+     - +33.8 (sign-off)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,145; 27 checks pass, levels fails on the slice's verdict, rtl and mutants open on tool: rows

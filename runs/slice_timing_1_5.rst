@@ -118,8 +118,45 @@ Sign-off of the adopted layout
 
 The whole sign-off of trial 6 (``signoff run signoff/shaper_slice.toml``, from the trial's folder, so without the
 lock comparison) passed slack at every corner and mode, electrical, LVS, parasitics, corners, crossings, the
-bench and equivalence. Its ``rebuilt`` check found the committed pin file out of date: the new netlist moved the
-slice's pins along the bottom edge.
+bench and equivalence before it was stopped. Its ``rebuilt`` check found the committed pin file out of date:
+the new netlist moved the slice's pins along the bottom edge, and the pin file was renewed (commit 2560b09).
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 378aa86 then laid both levels out again, with the same
+figures as trials 6 and its top to the digit, and ran the slice's whole sign-off::
+
+   PASS  lock, rebuilt, placement, size, structure, grid, design, lvs, equiv, crossings, parasitics
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners, routing, coverage, macros, exceptions, clocks, constrained, sdc, bench, power, drc, ir
+   PASS  gatesim      24 of 24 items passed, 3902 s
+   FAIL  rtl          4 of 6 items passed, 4179 s
+   PASS  mutants      2 of 2 items passed, 4883 s
+   PASS  goals
+   N/A   levels, faults, frozen, antenna; record: 17 figures written to runs/signoff.csv
+   SIGNOFF FAIL shaper_slice (not signed off): 28 passed; failed: rtl
+
+Its figures: setup +21.59 ps and hold +5.63 ps at sign-off, 61.36 mW, 8,577 um2 of cells, 509,556 um of wire,
+44,463 synthesized cells. The rtl check ran out of time on its first reading of the RTL beside the other
+checks, and its fallback reader, which merges registers, left 963 of the RTL's registers and 741 of the
+netlist's without a partner, so that 9,317 next states and 10 of 1,049 SRAM inputs (each ``ce_in``) could not be shown equal;
+the 130 outputs and the clocks and resets of the 9,545 paired registers were proved equal. Run alone with every time-out
+three times over (``patience = 3``, now in ``signoff/shaper_slice.toml``), the rtl check passed 7 of 7 items
+in 2,121 s (95 of 32,254 compare points rest on 20,000 random cycles). No whole run has been made with
+``patience = 3``, so the slice has no single SIGNOFF PASS yet, and the top's levels check, which reads the
+slice's verdict, fails in the same ``make signoff``.
+
+The top's whole run in that ``make signoff``::
+
+   PASS  lock, rebuilt, size, structure, crossings, design, equiv, parasitics, electrical, corners, slack
+   PASS  placement, grid, bench, macros, power, lvs, routing, exceptions, clocks, constrained, sdc, coverage
+   PASS  ir, gatesim (24 of 24), drc (4,373 s), goals
+   OPEN  rtl, mutants (24 of 30 caught; both on their tool: rows)
+   FAIL  levels       build/signoff/shaper_slice/report.json says FAIL
+   SIGNOFF FAIL shaper_top (not signed off): 27 passed; failed: levels; open: mutants, rtl
+
+Its figures: setup +33.8 ps and hold +10.8 ps at sign-off, 395.03 mW, 5,145 um2 of cells, 893,600 um of wire,
+15,819 synthesized cells. The ECO layouts' whole runs followed in the same ``make signoff``; they judge the
+ECO as it was before the scan-enable mend below, and had not ended when this record was written.
 
 Top on the new slice
 --------------------
@@ -164,3 +201,13 @@ slice's target of 2,000. A trial (trial 7, 6 threads) kept every buffer out of h
 kit's delay cells alone. It placed 53,193 cells with 2,497 hold cells (2,310 of them ``HB3xp67``), setup +11.6 ps
 and hold +1.4 ps at FF in the flow: 503 fewer cells, still over the target, and hold 4.4 ps nearer its limit
 than the adopted layout, under the ECO's margin of 7 ps. It was not adopted.
+
+The whole sign-off of that slice ECO (``signoff run signoff/shaper_slice_eco.toml`` in the same ``make
+signoff``) read two scan-enable pins at 0.3232 and 0.3229 ns at SS, against 0.32, where the ECO's own check,
+in function mode with scan_en held by case analysis, saw no slew on that tree at all. A first mend judged every
+net at the slice ECO's target of 290 ps: the ECO then routed three rounds, and ``make eco-targets`` found two
+nets outside the ECO moved by 10.0 and 14.0 um, over its bound of 10. The adopted mend (commit 1319677) swaps
+the slow drivers to SLVT in place once more with scan_en free, at 290 ps, and keeps 300 ps for the rest: the
+scan-enable tree's ``BUFx12f`` in RVT became SLVT, the ECO's route and its figures stayed as above, ``make
+eco-targets`` passed at both levels, and sign-off's electrical and slack checks of that ECO slice, run alone
+from a trial folder, passed every item.
